@@ -1,0 +1,708 @@
+=====================================
+Quartzite-GXB interface specification
+=====================================
+
+``gxb_top`` is the offset-load gather crossbar of a 400G capture filter. The parser writes
+packets into its 64 KB segment buffer, and eight filter engines bind to a packet and read it back
+with tagged loads of 1, 2 or 4 bytes. This specification gives what you see at the ports and
+registers of ``gxb_top``, and at the ports of its hardened partition ``gxb_slice``, fully enough
+to write a testbench and a reference model from it.
+
+Times are counted in rising edges of ``clk`` unless ``pclk`` is named. A transfer is *sampled
+at edge X* when its valid and its handshake are both high at the rising edge X. Engine buses are
+packed with engine 0 in the low bits, so engine e's tag is ``eng_req_tag[4e+3:4e]`` and its data
+``eng_rsp_data[32e+31:32e]``.
+
+Ports
+=====
+
+gxb_top
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 6 6 66
+
+   * - Port
+     - Dir
+     - Width
+     - Function
+   * - ``clk``
+     - in
+     - 1
+     - core clock, 1.176 ns
+   * - ``rst_n``
+     - in
+     - 1
+     - core reset, asynchronous, active low
+   * - ``scan_en``
+     - in
+     - 1
+     - scan shift enable, 0 in functional use
+   * - ``scan_in``
+     - in
+     - 24
+     - scan chain inputs (chains 0 to 15 pass through slice i / 4, chain i mod 4)
+   * - ``scan_out``
+     - out
+     - 24
+     - scan chain outputs
+   * - ``eng_req_valid``
+     - in
+     - 8
+     - one request per engine per cycle, each spending one credit
+   * - ``eng_req_bind``
+     - in
+     - 8
+     - 1 for a bind, 0 for a load
+   * - ``eng_req_tag``
+     - in
+     - 32
+     - 4 bits per engine
+   * - ``eng_req_offset``
+     - in
+     - 128
+     - 16 bits per engine, byte offset of a load in its packet; for a bind, bits [7:0] hold the
+       descriptor index
+   * - ``eng_req_size``
+     - in
+     - 16
+     - 2 bits per engine: 0 for 1 byte, 1 for 2 bytes, 2 for 4 bytes, 3 malformed
+   * - ``eng_req_credit``
+     - out
+     - 8
+     - one cycle high returns one request credit to the engine
+   * - ``eng_rsp_valid``
+     - out
+     - 8
+     - one response per engine per cycle, which the engine must take
+   * - ``eng_rsp_tag``
+     - out
+     - 32
+     - tag of the request answered
+   * - ``eng_rsp_data``
+     - out
+     - 256
+     - 32 bits per engine, network order, zero-extended
+   * - ``eng_rsp_error``
+     - out
+     - 8
+     - the request failed (section Bounds and errors); data is zero
+   * - ``eng_pkt_valid``
+     - out
+     - 1
+     - packet notice, one cycle for each stored descriptor
+   * - ``eng_pkt_desc``
+     - out
+     - 8
+     - descriptor index
+   * - ``eng_pkt_length``
+     - out
+     - 16
+     - packet length in bytes, after truncation
+   * - ``eng_pkt_port``
+     - out
+     - 8
+     - port sampled with the first beat
+   * - ``eng_pkt_time``
+     - out
+     - 24
+     - timestamp sampled with the first beat
+   * - ``ing_valid``
+     - in
+     - 1
+     - a beat is offered
+   * - ``ing_ready``
+     - out
+     - 1
+     - the writer takes the beat; a registered output
+   * - ``ing_data``
+     - in
+     - 512
+     - beat byte k in bits [8k+7:8k]
+   * - ``ing_sop``
+     - in
+     - 1
+     - first beat of a packet
+   * - ``ing_eop``
+     - in
+     - 1
+     - last beat of a packet
+   * - ``ing_bytes``
+     - in
+     - 6
+     - valid bytes of the last beat, 0 meaning 64; ignored on other beats
+   * - ``ing_time``
+     - in
+     - 24
+     - timestamp, sampled on the first beat
+   * - ``ing_port``
+     - in
+     - 8
+     - ingress port number, sampled on the first beat
+   * - ``pclk``
+     - in
+     - 1
+     - APB clock, 10 ns, asynchronous to ``clk``
+   * - ``presetn``
+     - in
+     - 1
+     - APB reset, asynchronous, active low
+   * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``
+     - in
+     - 1 each
+     - APB control
+   * - ``apb_paddr``
+     - in
+     - 12
+     - byte address
+   * - ``apb_pwdata``
+     - in
+     - 32
+     - write data
+   * - ``apb_prdata``
+     - out
+     - 32
+     - read data
+   * - ``apb_pready``
+     - out
+     - 1
+     - low for wait states
+   * - ``apb_pslverr``
+     - out
+     - 1
+     - the access failed and changed nothing
+
+gxb_slice
+---------
+
+The top drives the same request broadcast and ingress write controls to all four slices, and a
+slice number on ``slice_id``. Every slice input is registered at the slice's edge and every output
+comes from a register. ``REPLAY_DEPTH`` (Q) is the slice's one parameter. It accepts 2 to 8, and
+this design sets it between 4 and 8.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 6 6 72
+
+   * - Port
+     - Dir
+     - Width
+     - Function
+   * - ``clk``
+     - in
+     - 1
+     - core clock
+   * - ``rst_n``
+     - in
+     - 1
+     - synchronous reset, active low, from a register in the top
+   * - ``slice_id``
+     - in
+     - 2
+     - slice number, tied in the top
+   * - ``req_valid``
+     - in
+     - 8
+     - per engine, a load is broadcast (only in-bounds loads of size 0 to 2)
+   * - ``req_word``
+     - in
+     - 104
+     - 13 bits per engine, word W = A[15:3] of the load's first byte
+   * - ``req_byte``
+     - in
+     - 24
+     - 3 bits per engine, A[2:0]
+   * - ``req_size``
+     - in
+     - 16
+     - 2 bits per engine, 0 to 2
+   * - ``req_tag``
+     - in
+     - 32
+     - 4 bits per engine
+   * - ``wr_valid``
+     - in
+     - 2
+     - bit 0 writes beat word s, bit 1 beat word s + 4 (s is ``slice_id``); both set for a beat
+   * - ``wr_odd``
+     - in
+     - 1
+     - slot parity, selecting the slice's banks 2 and 3 when 1, banks 0 and 1 when 0
+   * - ``wr_row``
+     - in
+     - 9
+     - row, the slot number's bits [9:1]
+   * - ``wr_data``
+     - in
+     - 128
+     - [63:0] beat word s, [127:64] beat word s + 4
+   * - ``rsp_valid``
+     - out
+     - 8
+     - one load half per engine per cycle
+   * - ``rsp_tag``
+     - out
+     - 32
+     - tag of the half
+   * - ``rsp_data``
+     - out
+     - 256
+     - 32 bits per engine, the half's bytes in their final places, zero elsewhere
+   * - ``crd_count``
+     - out
+     - 16
+     - 4 bits per bank of the slice, credits returned in this cycle
+   * - ``stat_replay``
+     - out
+     - 4
+     - load halves that entered the slice's replay queues in this cycle
+   * - ``scan_en``
+     - in
+     - 1
+     - scan shift enable
+   * - ``scan_in``
+     - in
+     - 4
+     - scan chain inputs
+   * - ``scan_out``
+     - out
+     - 4
+     - scan chain outputs
+
+A slice owns the half of a load that falls in its banks. It owns the lower half when W[1:0]
+equals ``slice_id``, and the upper half of a straddling load when (W + 1)[1:0] does, with
+W + 1 taken mod 8192. A request sampled by the slice at edge Z arbitrates at Z + 1 and, when it
+is served there, appears on ``rsp_*`` from edge Z + 3. ``crd_count`` is registered at the edge of
+the arbitration that serves a group on arrival or empties a queue entry. In the first cycle after
+the slice leaves reset, ``crd_count`` carries Q for every bank, and it carries no other credit in
+that cycle.
+
+Engine link
+===========
+
+Requests and credits
+--------------------
+
+Each engine has a request FIFO of four entries in the block and a credit counter of its own. An
+engine may drive ``eng_req_valid`` only while it holds a credit, and every request sampled spends
+one. Each cycle in which ``eng_req_credit`` is high returns one credit. A request sent without a
+credit has no defined outcome. Requests of one engine are issued in order.
+
+A tag is 4 bits, so an engine can have 16 requests outstanding. An engine must not send a request
+with a tag whose response it has not yet sampled. The block does not detect the reuse, and the
+outcome is undefined.
+
+Each cycle in which ``eng_rsp_valid`` is high carries one response with its tag, data and error.
+The engine cannot stall a response.
+
+Initial credits
+---------------
+
+Engines are reset with ``rst_n`` and come out of reset with no credits. After ``rst_n`` rises the
+block leaves reset at the second or third rising edge (edge R). ``eng_req_credit`` stays low
+until edge R + 16 and is then high for four consecutive cycles for every engine, which gives each
+engine its four credits. Counted from the rise of ``rst_n``, the engine samples the four pulses at
+edges between the 18th and the 24th. Every engine must be out of reset, and counting pulses, by
+the 16th rising edge after ``rst_n`` rises.
+
+Credit hold
+-----------
+
+When a complete response of engine e has waited 32 cycles behind the engine's conflict-free
+responses, the block withholds engine e's credit pulses until that response has been sent, and
+then pays back the withheld credits one per cycle. No credit is lost or added, because every
+freed FIFO entry still returns exactly one pulse.
+
+Loads and binds
+===============
+
+Binds
+-----
+
+A bind (``eng_req_bind`` = 1) names a descriptor index d in ``eng_req_offset[7:0]``. Bits [15:8]
+of the offset and ``eng_req_size`` are ignored. The block checks d when it reads the descriptor
+table, one edge after it samples the bind unless the bind waits for the table (section Requests
+that meet). If d is in use (section Descriptors and packet notice), the engine is bound to that packet's
+base and length, and the response carries the length in data bits [15:0] with zero above and
+``eng_rsp_error`` low. If d is not in use, the response has zero data and the error set, and the
+engine is left unbound. Every later request of the same engine uses the binding that the bind
+set, including a request sampled in the next cycle. A binding lasts until the engine's next bind
+or a core reset. An engine is unbound after a core reset.
+
+Loads
+-----
+
+A load (``eng_req_bind`` = 0) reads n bytes (n = 1, 2 or 4, from ``eng_req_size``) at byte
+``eng_req_offset`` of the engine's bound packet.
+
+Address arithmetic
+------------------
+
+A packet with base slot s starts at byte address 64 x s. A load reads the bytes A to A + n - 1,
+each mod 65536, where
+
+   A = (64 x s + offset) mod 65536.
+
+=========================  ===========================
+Field                      Bits
+=========================  ===========================
+Word W                     A[15:3]
+Byte within the word       A[2:0]
+Bank (0 to 15)             W[3:0]
+Slice                      W[1:0]
+Bank within the slice      W[3:2]
+Row within the bank        W[12:4]
+SRAM within the bank       row bit 8
+SRAM address               row bits [7:0]
+=========================  ===========================
+
+Byte j of a word is its bits [8j+7:8j]. Ring slot n (0 to 1023) holds words 8n to 8n + 7 in row
+n[9:1], so an even slot lies in banks 0 to 7 and an odd slot in banks 8 to 15. Beat byte k,
+``ing_data[8k+7:8k]``, is written to byte k mod 8 of word 8n + k / 8 of the beat's slot.
+
+Byte order
+----------
+
+Byte A + i of an n-byte load is returned in ``eng_rsp_data`` bits [8(n-1-i)+7 : 8(n-1-i)] of its
+engine's lane, and the bits above 8n are zero. The first byte in the packet is therefore the most
+significant byte of the value, as in network order.
+
+As an example, take a packet with base slot 5 (byte address 320) whose IPv4 destination address
+10.0.0.1 is at packet bytes 30 to 33. The parser delivers it in the first beat as
+``ing_data[247:240]`` = 0x0A, ``ing_data[255:248]`` = 0x00, ``ing_data[263:256]`` = 0x00 and
+``ing_data[271:264]`` = 0x01. A 4-byte load (size 2) at offset 30 gives A = 350 = 0x015E, so
+W = 43 and A[2:0] = 6.
+
+=====  ====  ====  =====  ==============  ===  ==========  ============
+Half   Word  Bank  Slice  Bank in slice   Row  Word bytes  Packet bytes
+=====  ====  ====  =====  ==============  ===  ==========  ============
+lower  43    11    3      2               2    6, 7        30, 31
+upper  44    12    0      3               2    0, 1        32, 33
+=====  ====  ====  =====  ==============  ===  ==========  ============
+
+The response data is 0x0A000001. A 2-byte load at offset 12 of the same packet reads the
+EtherType bytes 0x08 and 0x00 from word 41 (bank 9) and returns 0x00000800.
+
+Straddles
+---------
+
+A load straddles two words when A[2:0] + n > 8, which only a 2- or 4-byte load can do. Its lower
+half is bytes A[2:0] to 7 of word W, and its upper half is bytes 0 to A[2:0] + n - 9 of word
+W + 1 mod 8192. The two halves lie in adjacent banks, which are always in different slices. The
+engine receives one response holding both.
+
+At the ring's end the upper half wraps from bank 15 to bank 0. For a packet with base slot 1023,
+a 4-byte load at offset 62 gives A = 65534 = 0xFFFE. Its lower half is bytes 6 and 7 of word
+8191 (bank 15, slice 3, row 511), and its upper half is bytes 0 and 1 of word 0 (bank 0, slice 0,
+row 0), which hold packet bytes 64 and 65 in slot 0.
+
+Bounds and errors
+-----------------
+
+A failed request is answered with zero data and ``eng_rsp_error`` set, without a buffer access.
+
+=====================================================  =======================
+Case                                                   Counted in VIOLATIONS
+=====================================================  =======================
+Load with offset + n greater than the packet length    yes
+Load of size 3 (malformed)                             yes
+Load from an engine that is not bound                  yes
+Bind to a descriptor that is not in use                no
+=====================================================  =======================
+
+The sum offset + n is formed without overflow, so offsets near 65535 are out of bounds. A load
+with several faults is counted once. For a packet of length 60, a 4-byte load at offset 56 is in
+bounds and one at offset 57 is not.
+
+Response timing
+===============
+
+A request sampled at edge Y that meets no conflict is answered with ``eng_rsp_valid`` sampled at
+edge Y + 9, a latency of 9 cycles. A load meets no conflict when all of these hold:
+
+#. No earlier request of its engine is still waiting in the block to be issued.
+#. Each bank that it reads has a bank credit when it is issued at edge Y + 2.
+#. No beat writes that bank when it arbitrates at edge Y + 4. The beat sampled at edge Y + 1 is
+   the one written then, in banks 0 to 7 if its slot is even and in banks 8 to 15 if it is odd.
+#. No load of another engine sampled at edge Y has a half on a different word of the same bank
+   and wins. Which of two such loads wins is free.
+
+A bind, and a request that fails, has the same latency when condition 1 holds and, for a bind, its
+descriptor table half is not taken by another bind or by the writer (section Requests that meet).
+
+Each bank has Q credits (Q is at least 4). A group (the load halves issued in one cycle to one
+word of one bank) takes one credit at its issue, and the credit can be used again by an issue two
+edges after the arbitration that serves the group on arrival or empties its queue entry. A bank
+whose replay queue is empty therefore always has a credit.
+
+A load that meets a conflict is answered later. A half that loses its bank waits in the bank's
+replay queue, and while new loads of other engines keep taking that bank, the wait has no bound.
+A conflict-free request is always answered in the cycle named above, and the other responses of
+the engine use the cycles that are left, in a free order. An engine's responses can therefore
+come in a different order from its requests.
+
+To aim loads at the banks that the ingress leaves free, send the loads sampled at edge Y to the
+eight banks that the beat sampled at edge Y + 1 does not write (condition 3). A beat sampled at
+edge X is written to its banks at edge X + 3.
+
+Ingress
+=======
+
+The writer takes a beat at each edge at which ``ing_valid`` and ``ing_ready`` are both high.
+``ing_ready`` is registered and depends on no input of the same cycle, apart from the reset that
+closes it at once. A packet's first beat has ``ing_sop`` set, its last beat ``ing_eop``, and a
+packet of one beat has both. ``ing_time`` and ``ing_port`` are sampled with the first beat and
+``ing_bytes`` with the last.
+
+Each beat of a packet takes the next ring slot and writes all 64 bytes, valid or not. After a core
+reset the first packet starts at slot 0, and every packet starts at the slot after the previous
+packet's last slot, mod 1024. A packet's base is the slot of its first beat, and its length is
+64 x (beats - 1) + the last beat's valid bytes.
+
+A packet may be at most 9216 bytes (144 beats). The beats after the 144th, up to the last, are
+taken and dropped without a write or a slot. The packet is stored with length 9216 and its
+truncated flag set.
+
+The framing errors are handled as follows:
+
+* A beat with ``ing_sop`` set while a packet is open closes the open packet with the beats that it
+  has so far (length 64 x beats) and sets its truncated flag. The beat then starts a new packet if
+  a descriptor is free and CTRL.ING_EN is 1, and is dropped otherwise.
+* A beat with ``ing_sop`` clear while no packet is open is taken and dropped.
+
+``ing_ready`` is low in these cases:
+
+* the core is in reset;
+* no packet is open, and all 256 descriptors are in use or CTRL.ING_EN is 0;
+* the next slot belongs to a packet that is not released, or to the open packet.
+
+It may also be low for one cycle after a beat that closed a packet by a framing error. Otherwise
+``ing_ready`` is high, so the writer takes one beat in every cycle.
+
+Descriptors and packet notice
+=============================
+
+A descriptor is stored for each packet once its last beat has been taken, in index order 0 to
+255 and then 0 again. Each descriptor is 64 bits:
+
+=======  ==============================
+Bits     Field
+=======  ==============================
+[9:0]    base slot
+[25:10]  length in bytes
+[49:26]  timestamp (``ing_time``)
+[57:50]  port (``ing_port``)
+[58]     truncated flag
+[63:59]  zero
+=======  ==============================
+
+For each stored descriptor ``eng_pkt_valid`` is high for one cycle with the index, length, port
+and timestamp, in index order. The notice is sampled within four cycles after the edge that
+samples the packet's last beat (its eop beat, or the beat that closed it by a framing error). A
+load bound by a bind sampled at or after the notice's edge finds every beat of the packet in the
+buffer. The truncated flag is held in the descriptor and is shown at no port.
+
+A descriptor is in use from its notice until it is released. A bind sampled at or after the edge
+that samples the notice finds it in use.
+
+Ring release
+============
+
+The block counts stored descriptors mod 512, which is the 8-bit index with a wrap bit. Software
+keeps the same count from the notices. Writing index r to RELEASE releases every descriptor from
+the oldest unreleased one up to r - 1, together with the ring slots of their packets. With rel
+the current release index and next the count of stored descriptors, r is accepted when
+(r - rel) mod 512 is at most (next - rel) mod 512. Any other r completes with ``apb_pslverr`` and
+changes nothing. Writing r = rel changes nothing and is accepted. Both counts are 0 after a core
+reset.
+
+When the RELEASE write completes on APB, the core has taken it, and the descriptors and slots that
+it frees are free for the writer. Releasing a descriptor does not unbind the engines bound to it.
+Their loads still read its slots, which the writer may overwrite after the release, so you must
+release a packet only when no engine reads it any more.
+
+APB registers
+=============
+
+The APB slave runs on ``pclk`` and takes 32-bit accesses at byte addresses. Unused bits read 0
+and ignore writes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 9 13 14 9 55
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x000
+     - CTRL
+     - read/write
+     - 0x3
+     - [0] ING_EN: when 0 the writer starts no new packet, and an open packet completes.
+       [1] CNT_EN: the counters count only when 1.
+   * - 0x004
+     - RELEASE
+     - read/write
+     - 0x000
+     - [8:0] release index (section Ring release). A read returns the last value accepted since
+       the APB reset.
+   * - 0x008
+     - STATUS
+     - read only
+     - (live)
+     - [0] CORE_RESET: the core is in reset, as seen on ``pclk``. [1] BUSY: a crossing to the
+       core is in progress.
+   * - 0x00C
+     - CONFLICTS
+     - read, any write clears
+     - 0
+     - [31:0] load halves that entered a replay queue
+   * - 0x010
+     - VIOLATIONS
+     - read, any write clears
+     - 0
+     - [31:0] loads that failed (section Bounds and errors)
+
+A write to STATUS is ignored and completes without error. The counters live in the core and are
+cleared only by a core reset. They saturate at 2^32 - 1. A read returns the count at the ``clk``
+cycle in which the core takes it. A clear sets the count to zero, and the events of the ``clk``
+cycle in which it acts are not counted. A write to CTRL acts in the core within four ``clk``
+cycles after the write completes. After a core reset alone RELEASE still reads the last accepted
+value, while the core's release index is 0.
+
+Wait states
+-----------
+
+Accesses to CTRL and STATUS, reads of RELEASE, and accesses to unmapped addresses complete with
+no wait state. A write of RELEASE and any access to CONFLICTS or VIOLATIONS crosses to the core
+and back by a request and acknowledge handshake. ``apb_pready`` stays low until the answer is back
+on ``pclk``. Such an access has at most 8 wait states with the clocks at their functional periods,
+including the time for an earlier crossing to finish.
+
+Errors
+------
+
+An access completes with ``apb_pslverr`` set and changes nothing in these cases:
+
+* the address is none of the five above, including one not a multiple of 4 (a read returns 0);
+* a RELEASE write with an index out of range;
+* a RELEASE write or a counter access while STATUS.CORE_RESET is 1, or when the core enters reset
+  during the access (a read returns 0).
+
+Resets
+======
+
+=============  ========================================================  ==============================
+Reset          Clears                                                    Keeps
+=============  ========================================================  ==============================
+``rst_n``      the ring, the descriptors, the release index, the         the APB registers CTRL and
+               request FIFOs, the bindings, the bank credits and         RELEASE
+               queues, the result tables and the counters
+``presetn``    CTRL, RELEASE and the APB side of the crossing            everything in the core,
+                                                                         counters and release index
+                                                                         included
+=============  ========================================================  ==============================
+
+Each reset must be held low for at least 32 ``clk`` cycles and at least 4 ``pclk`` cycles. That
+covers the synchronizers of both clocks (three edges each), the register that resets the slices
+and the crossing's handshake, with margin. The two resets may be asserted and released in any
+order.
+
+No port takes a transfer while the logic behind it is in reset. From the moment ``rst_n`` falls
+until the block leaves reset, ``ing_ready``, ``eng_req_credit``, ``eng_pkt_valid`` and
+``eng_rsp_valid`` are low, and engine requests are ignored. Loads in flight at a core reset are
+never answered, and an open packet is lost. While the APB side is in reset, ``apb_pready`` and
+``apb_pslverr`` are low and no access completes.
+
+==============================  ==================================================================
+First access after the reset    Outcome
+==============================  ==================================================================
+Beat after ``rst_n``            Taken at the first edge at which ``ing_ready`` is high, no earlier
+                                than the edge at which the block leaves reset. It must be a first
+                                beat, or it is dropped.
+Engine request after ``rst_n``  Possible only after the initial credits (section Initial credits).
+APB access after ``rst_n``      CTRL and STATUS complete normally. A crossing access that starts
+                                within 3 ``pclk`` cycles after ``rst_n`` rises either completes
+                                normally or with ``apb_pslverr`` and no effect. Later ones
+                                complete normally.
+APB access after ``presetn``    An access whose setup phase falls in the first ``pclk`` cycle after
+                                ``presetn`` rises is held with wait states until the APB side
+                                leaves reset, then completes normally.
+==============================  ==================================================================
+
+Requests that meet
+==================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 68
+
+   * - Case
+     - Outcome
+   * - Loads of several engines to one word, sampled at one edge
+     - One read serves them all, and each is answered as if alone.
+   * - Loads of several engines to different words of one bank, sampled at one edge
+     - One word wins by a rotating engine priority, and which one is free. The others wait in the
+       replay queue.
+   * - Two queued loads of one engine to one word
+     - Served by separate reads, the older first.
+   * - A tag reused before its response
+     - Forbidden. The outcome is undefined.
+   * - A beat and a load on one bank (load sampled at Y, beat at Y + 1)
+     - The write wins. The load waits and then reads the word with that beat's data.
+   * - A load and later beats to its word
+     - A load sampled at Y sees every beat sampled up to edge Y + 1. Whether it sees a later one
+       is free. The writer never writes a slot of a packet in use, so a load of a bound packet
+       that is in use returns that packet's bytes.
+   * - A bind and the store of its descriptor
+     - A bind sampled at or after the notice's edge finds the descriptor in use. A bind sampled
+       earlier finds it in use or not, and either is allowed.
+   * - Two binds in one cycle to descriptors of equal index parity (one table half)
+     - They read the table one per cycle, in a free order. The later bind, and the requests of
+       its engine behind it, are delayed.
+   * - A bind and the writer's table read after a release, on one table half
+     - The writer reads first, and the bind waits one cycle.
+   * - A release and the ingress
+     - The freed slots and descriptors are free before the RELEASE write completes. Beats taken
+       during the crossing may or may not use them. No beat is written into a slot of a packet
+       in use.
+   * - A release and a bind to a descriptor that it releases
+     - A bind checked after the release has acted finds the descriptor not in use. The order
+       against a RELEASE write in progress is free.
+   * - A release of a descriptor that engines are bound to
+     - The engines stay bound, and their loads may read overwritten data.
+   * - An APB access and a core reset
+     - The access completes with ``apb_pslverr`` and no effect, as given in section Errors.
+   * - An APB reset during a crossing access
+     - The access is abandoned. The core may or may not have acted on it.
+   * - Two crossing accesses back to back
+     - The second waits, with wait states, until the first crossing has finished.
+   * - A counter clear and counted events in one ``clk`` cycle
+     - The events of that cycle are not counted.
+   * - Late responses of one engine
+     - They are returned in cycles that conflict-free responses leave free, in a free order.
+   * - Merge credit hold
+     - The engine's credit pulses pause and are paid back later, as given in section Credit hold.
+
+Workload figures
+================
+
+The workload run keeps every engine issuing one load per cycle, none straddling, each engine to a
+different bank among the eight that the next beat leaves free (section Response timing), with
+ingress at one beat per cycle and releases that keep the ring from filling. Its figures are
+measured over a steady window of 512 consecutive cycles, the edges E + 64 to E + 575, where E is
+the edge that samples the first load of the run.
+
+=============================  ===============================================================  =====
+Figure                         Definition                                                       Bar
+=============================  ===============================================================  =====
+``loads_per_cycle``            load responses (binds excluded) sampled in the window, over 512  >= 8
+``ingress_beats_per_cycle``    beats sampled in the window, over 512                            >= 1
+``load_latency_cycles``        longest latency (response edge minus request edge) of the        <= 10
+                               loads sampled in the window
+=============================  ===============================================================  =====
+
+The testbench prints each as a line such as ``FIGURE loads_per_cycle 8.000``.
