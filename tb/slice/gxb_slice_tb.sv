@@ -1,0 +1,920 @@
+// Bank slice testbench
+
+`timescale 1ps/1ps
+
+module gxb_slice_tb;
+
+  // Steps from driving a load to reading its response when it is served on arrival
+  localparam integer LATENCY = 4;
+  localparam integer WAIT_LIMIT = 4000;
+  localparam integer STEP_LIMIT = 400000;
+  localparam integer RESET_STEPS = 32;
+
+  // Clock and reset
+  real    period_ns;
+  integer half_period_ps;
+  logic   clk;
+  logic   rst_n;
+
+  // Slice ports
+  logic [1:0]   slice_id;
+  logic [7:0]   req_valid;
+  logic [103:0] req_word;
+  logic [23:0]  req_byte;
+  logic [15:0]  req_size;
+  logic [31:0]  req_tag;
+  logic [1:0]   wr_valid;
+  logic         wr_odd;
+  logic [8:0]   wr_row;
+  logic [127:0] wr_data;
+  wire  [7:0]   rsp_valid;
+  wire  [31:0]  rsp_tag;
+  wire  [255:0] rsp_data;
+  wire  [15:0]  crd_count;
+  wire  [3:0]   stat_replay;
+  logic         scan_en;
+  logic [3:0]   scan_in;
+  wire  [3:0]   scan_out;
+
+  gxb_slice dut (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .slice_id    (slice_id),
+    .req_valid   (req_valid),
+    .req_word    (req_word),
+    .req_byte    (req_byte),
+    .req_size    (req_size),
+    .req_tag     (req_tag),
+    .wr_valid    (wr_valid),
+    .wr_odd      (wr_odd),
+    .wr_row      (wr_row),
+    .wr_data     (wr_data),
+    .rsp_valid   (rsp_valid),
+    .rsp_tag     (rsp_tag),
+    .rsp_data    (rsp_data),
+    .crd_count   (crd_count),
+    .stat_replay (stat_replay),
+    .scan_en     (scan_en),
+    .scan_in     (scan_in),
+    .scan_out    (scan_out)
+  );
+
+  // Reference buffer, one generation number for each word
+  logic [7:0]  generation [0:8191];
+  integer      readers [0:8191];
+
+  // Load halves waiting for this slice, by engine and tag
+  logic        pending [0:7][0:15];
+  integer      pending_step [0:7][0:15];
+  logic [1:0]  pending_bank [0:7][0:15];
+  logic [12:0] pending_word [0:7][0:15];
+  logic [31:0] pending_data [0:7][0:15];
+  logic        pending_on_arrival [0:7][0:15];
+  integer      returned_step [0:7][0:15];
+  logic [3:0]  issued_tag [0:7];
+  logic        tag_busy [0:7][0:15];
+
+  // Bank credits, and credits read but not yet usable as in the front end
+  integer      credits [0:3];
+  integer      capacity [0:3];
+  integer      credit_delay;
+  integer      credit_line [0:3][0:3];
+  logic        issued_since_reset;
+
+  // History of the slice's cycle counter and of the engines with a half here
+  integer      step;
+  integer      cycle_count;
+  integer      count_history [0:15];
+  logic [7:0]  owned_history [0:15];
+
+  // Plan for the next step, filled by the tests
+  logic        plan_valid [0:7];
+  logic [15:0] plan_address [0:7];
+  logic [1:0]  plan_size [0:7];
+  logic        plan_issued [0:7];
+  logic        plan_write;
+  logic        plan_write_odd;
+  logic [8:0]  plan_write_row;
+  logic        plan_write_fresh;
+
+  // Figures
+  integer      errors;
+  integer      loads_issued;
+  integer      halves_here;
+  integer      halves_returned;
+  integer      halves_late;
+  integer      stat_total;
+  integer      writes_fresh;
+  integer      writes_total;
+  integer      last_write_step;
+  integer      rotate;
+  logic [63:0] random_state;
+  string       test_name;
+
+  // Draw a pseudo-random number with xorshift, the same in every simulator
+  function automatic logic [31:0] draw();
+    random_state = random_state ^ (random_state << 13);
+    random_state = random_state ^ (random_state >> 7);
+    random_state = random_state ^ (random_state << 17);
+    return random_state[47:16];
+  endfunction
+
+  function automatic integer below(input integer limit);
+    return draw() % limit;
+  endfunction
+
+  // Content of a buffer word for a generation
+  function automatic logic [63:0] word_value(input logic [12:0] word, input logic [7:0] version);
+    logic [63:0] value;
+    value = {51'd0, word} * 64'h9E37_79B9_7F4A_7C15;
+    value = value ^ ({56'd0, version} * 64'hC2B2_AE3D_27D4_EB4F);
+    value = value ^ {word, 3'd5, version, word, 3'd2, version, 16'hA55A};
+    return value;
+  endfunction
+
+  function automatic logic [63:0] buffer_word(input logic [12:0] word);
+    return word_value(word, generation[word]);
+  endfunction
+
+  // Report an error, and stop after a few
+  task automatic fail(input string message);
+    errors = errors + 1;
+    $display("ERROR step %0d: %s", step, message);
+    if (errors >= 20) begin
+      finish_bench();
+    end
+  endtask
+
+  task automatic finish_bench();
+    $display("SUMMARY test=%s loads=%0d halves=%0d returned=%0d late=%0d replay_stat=%0d fresh_writes=%0d writes=%0d errors=%0d",
+             test_name, loads_issued, halves_here, halves_returned, halves_late, stat_total, writes_fresh, writes_total, errors);
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end
+    else begin
+      $display("BENCH FAIL");
+    end
+    $finish;
+  endtask
+
+  // Find the half of a load that this slice owns
+  task automatic half_here(input logic [15:0] address, input logic [1:0] size,
+                           output logic owned, output logic [12:0] word, output logic upper);
+    logic [12:0] first;
+    logic [12:0] next;
+    integer      length;
+    logic        straddle;
+    length = (size == 2'd0) ? 1 : ((size == 2'd1) ? 2 : 4);
+    first = address[15:3];
+    next = first + 13'd1;
+    straddle = (address[2:0] + length) > 8;
+    owned = 1'b0;
+    word = first;
+    upper = 1'b0;
+    if (first[1:0] == slice_id) begin
+      owned = 1'b1;
+    end
+    else if (straddle && next[1:0] == slice_id) begin
+      owned = 1'b1;
+      word = next;
+      upper = 1'b1;
+    end
+  endtask
+
+  // Place the bytes of one half as the slice must return them
+  function automatic logic [31:0] placed_bytes(input logic [15:0] address, input logic [1:0] size, input logic [12:0] word);
+    logic [31:0] data;
+    logic [15:0] byte_address;
+    logic [63:0] content;
+    integer      length;
+    length = (size == 2'd0) ? 1 : ((size == 2'd1) ? 2 : 4);
+    data = 32'd0;
+    content = buffer_word(word);
+    for (int i = 0; i < length; i++) begin
+      byte_address = address + i[15:0];
+      if (byte_address[15:3] == word) begin
+        data[8*(length-1-i) +: 8] = content[8*byte_address[2:0] +: 8];
+      end
+    end
+    return data;
+  endfunction
+
+  // Check the outputs registered at the last edge
+  task automatic observe();
+    integer      engine;
+    integer      tag;
+    integer      latency;
+    integer      turn_count;
+    logic [1:0]  turn_bank;
+    logic [31:0] data;
+
+    if (!rst_n) begin
+      if (rsp_valid != 8'd0) begin
+        fail("response during reset");
+      end
+      if (crd_count != 16'd0) begin
+        fail("credit during reset");
+      end
+    end
+
+    // Take credits, the first ones after reset being the capacity
+    for (int bank = 0; bank < 4; bank++) begin
+      integer returned;
+      returned = crd_count[4*bank +: 4];
+      if (rst_n && returned != 0) begin
+        if (!issued_since_reset) begin
+          capacity[bank] = capacity[bank] + returned;
+          credits[bank] = credits[bank] + returned;
+        end
+        else begin
+          credit_line[bank][credit_delay] = credit_line[bank][credit_delay] + returned;
+        end
+      end
+      credits[bank] = credits[bank] + credit_line[bank][0];
+      for (int d = 0; d < 3; d++) begin
+        credit_line[bank][d] = credit_line[bank][d + 1];
+      end
+      credit_line[bank][3] = 0;
+      if (credits[bank] + credit_line[bank][0] + credit_line[bank][1] + credit_line[bank][2] > capacity[bank]) begin
+        fail($sformatf("bank %0d returned more credits than it holds", bank));
+      end
+    end
+
+    // Check that the control outputs are known once reset has acted
+    if (step > 2 && (^{rsp_valid, crd_count, stat_replay, scan_out} === 1'bx)) begin
+      fail("unknown control output");
+    end
+    if (rst_n) begin
+      stat_total = stat_total + stat_replay;
+    end
+
+    // Match each response with its waiting half
+    for (engine = 0; engine < 8; engine++) begin
+      if (rsp_valid[engine]) begin
+        tag = rsp_tag[4*engine +: 4];
+        data = rsp_data[32*engine +: 32];
+        if (!pending[engine][tag]) begin
+          fail($sformatf("engine %0d returned tag %0d that is not waiting", engine, tag));
+        end
+        else begin
+          latency = step - pending_step[engine][tag];
+          if (data !== pending_data[engine][tag]) begin
+            fail($sformatf("engine %0d tag %0d data %h, expected %h", engine, tag, data, pending_data[engine][tag]));
+          end
+          if (latency < LATENCY) begin
+            fail($sformatf("engine %0d tag %0d returned after %0d steps", engine, tag, latency));
+          end
+          else if (latency == LATENCY) begin
+            if (!pending_on_arrival[engine][tag]) begin
+              fail($sformatf("engine %0d tag %0d served on arrival although its word lost", engine, tag));
+            end
+          end
+          else begin
+            turn_count = count_history[(step - 3) % 16];
+            turn_bank = turn_count[2:1] + engine[1:0];
+            halves_late = halves_late + 1;
+            if (turn_bank != pending_bank[engine][tag]) begin
+              fail($sformatf("engine %0d tag %0d replayed in bank %0d outside its turn", engine, tag, pending_bank[engine][tag]));
+            end
+            if (owned_history[(step - 4) % 16][engine]) begin
+              fail($sformatf("engine %0d tag %0d replayed beside a new load of the engine", engine, tag));
+            end
+          end
+          pending[engine][tag] = 1'b0;
+          tag_busy[engine][tag] = 1'b0;
+          readers[pending_word[engine][tag]] = readers[pending_word[engine][tag]] - 1;
+          returned_step[engine][tag] = step;
+          halves_returned = halves_returned + 1;
+        end
+      end
+    end
+
+    // Check the halves that had to come back on arrival, and the waiting time
+    for (engine = 0; engine < 8; engine++) begin
+      for (tag = 0; tag < 16; tag++) begin
+        if (pending[engine][tag]) begin
+          latency = step - pending_step[engine][tag];
+          if (pending_on_arrival[engine][tag] && latency >= LATENCY) begin
+            fail($sformatf("engine %0d tag %0d won its bank but was not served on arrival", engine, tag));
+            pending_on_arrival[engine][tag] = 1'b0;
+          end
+          if (latency > WAIT_LIMIT) begin
+            fail($sformatf("engine %0d tag %0d waited over %0d steps", engine, tag, WAIT_LIMIT));
+            pending[engine][tag] = 1'b0;
+          end
+        end
+      end
+    end
+  endtask
+
+  // Issue the planned loads that have credits, and drive the ports for the next edge
+  task automatic drive();
+    logic        owned;
+    logic [12:0] word;
+    logic        upper;
+    logic [1:0]  bank;
+    logic [3:0]  tag;
+    logic        found;
+    logic [7:0]  owned_now;
+    logic [12:0] group_word [0:3][0:7];
+    integer      groups [0:3];
+    logic        here [0:7];
+    logic [12:0] here_word [0:7];
+    logic [1:0]  here_bank [0:7];
+    integer      next_count;
+    integer      winner [0:3];
+    integer      engine;
+
+    req_valid = 8'd0;
+    req_word = 104'd0;
+    req_byte = 24'd0;
+    req_size = 16'd0;
+    req_tag = 32'd0;
+    wr_valid = 2'b00;
+    wr_odd = 1'b0;
+    wr_row = 9'd0;
+    wr_data = 128'd0;
+    owned_now = 8'd0;
+    for (int bank_index = 0; bank_index < 4; bank_index++) begin
+      groups[bank_index] = 0;
+      winner[bank_index] = -1;
+    end
+
+    // Admit loads in rotating engine order while the banks hold credits
+    rotate = (rotate + 1) % 8;
+    for (int turn = 0; turn < 8; turn++) begin
+      engine = (rotate + turn) % 8;
+      plan_issued[engine] = 1'b0;
+      here[engine] = 1'b0;
+      if (plan_valid[engine] && rst_n) begin
+        found = 1'b0;
+        tag = 4'd0;
+        for (int candidate = 0; candidate < 16; candidate++) begin
+          if (!found && !tag_busy[engine][candidate]) begin
+            found = 1'b1;
+            tag = candidate[3:0];
+          end
+        end
+        half_here(plan_address[engine], plan_size[engine], owned, word, upper);
+        bank = word[3:2];
+        if (found && owned) begin
+          logic shared;
+          shared = 1'b0;
+          for (int g = 0; g < groups[bank]; g++) begin
+            if (group_word[bank][g] == word) begin
+              shared = 1'b1;
+            end
+          end
+          if (!shared && credits[bank] > 0) begin
+            credits[bank] = credits[bank] - 1;
+            group_word[bank][groups[bank]] = word;
+            groups[bank] = groups[bank] + 1;
+            shared = 1'b1;
+          end
+          if (shared) begin
+            plan_issued[engine] = 1'b1;
+            here[engine] = 1'b1;
+            here_word[engine] = word;
+            here_bank[engine] = bank;
+          end
+        end
+        else if (found) begin
+          plan_issued[engine] = 1'b1;
+        end
+        if (plan_issued[engine]) begin
+          req_valid[engine] = 1'b1;
+          req_word[13*engine +: 13] = plan_address[engine][15:3];
+          req_byte[3*engine +: 3] = plan_address[engine][2:0];
+          req_size[2*engine +: 2] = plan_size[engine];
+          req_tag[4*engine +: 4] = tag;
+          issued_tag[engine] = tag;
+          loads_issued = loads_issued + 1;
+          issued_since_reset = 1'b1;
+          if (here[engine]) begin
+            owned_now[engine] = 1'b1;
+            tag_busy[engine][tag] = 1'b1;
+            pending[engine][tag] = 1'b1;
+            pending_step[engine][tag] = step;
+            pending_bank[engine][tag] = bank;
+            pending_word[engine][tag] = word;
+            pending_data[engine][tag] = placed_bytes(plan_address[engine], plan_size[engine], word);
+            pending_on_arrival[engine][tag] = 1'b0;
+            readers[word] = readers[word] + 1;
+            halves_here = halves_here + 1;
+          end
+        end
+      end
+    end
+
+    // Drive the ingress write, updating the reference for a fresh one
+    if (plan_write && rst_n) begin
+      logic [12:0] low_word;
+      logic [12:0] high_word;
+      low_word = {plan_write_row, plan_write_odd, 1'b0, slice_id};
+      high_word = {plan_write_row, plan_write_odd, 1'b1, slice_id};
+      if (plan_write_fresh && readers[low_word] == 0 && readers[high_word] == 0) begin
+        generation[low_word] = generation[low_word] + 8'd1;
+        generation[high_word] = generation[high_word] + 8'd1;
+        writes_fresh = writes_fresh + 1;
+      end
+      wr_valid = 2'b11;
+      wr_odd = plan_write_odd;
+      wr_row = plan_write_row;
+      wr_data = {buffer_word(high_word), buffer_word(low_word)};
+      writes_total = writes_total + 1;
+      last_write_step = step;
+    end
+
+    // Predict the winning word of each bank by the rotating priority
+    next_count = (cycle_count + 1) % 8;
+    for (int distance = 0; distance < 8; distance++) begin
+      engine = (next_count + distance) % 8;
+      if (here[engine] && winner[here_bank[engine]] < 0) begin
+        winner[here_bank[engine]] = engine;
+      end
+    end
+    for (engine = 0; engine < 8; engine++) begin
+      if (here[engine]) begin
+        integer chosen;
+        logic   written;
+        chosen = winner[here_bank[engine]];
+        written = (wr_valid != 2'b00) && (here_bank[engine][1] == wr_odd);
+        if (!written && here_word[engine] == here_word[chosen]) begin
+          pending_on_arrival[engine][req_tag[4*engine +: 4]] = 1'b1;
+        end
+      end
+    end
+
+    owned_history[step % 16] = owned_now;
+  endtask
+
+  // Observe the last edge and drive the next one, at every falling edge
+  always @(negedge clk) begin
+    step = step + 1;
+    if (!rst_n) begin
+      cycle_count = 0;
+    end
+    else begin
+      cycle_count = (cycle_count + 1) % 8;
+    end
+    count_history[step % 16] = cycle_count;
+    observe();
+    drive();
+    for (int e = 0; e < 8; e++) begin
+      plan_valid[e] = 1'b0;
+    end
+    plan_write = 1'b0;
+    plan_write_fresh = 1'b0;
+    if (step > STEP_LIMIT) begin
+      fail("watchdog: step limit reached");
+      finish_bench();
+    end
+  end
+
+  // Wait until the step above has taken the plan
+  task automatic advance();
+    @(negedge clk);
+    #1;
+  endtask
+
+  // Count the halves still waiting
+  function automatic integer waiting();
+    integer total;
+    total = 0;
+    for (int e = 0; e < 8; e++) begin
+      for (int t = 0; t < 16; t++) begin
+        total = total + (pending[e][t] ? 1 : 0);
+      end
+    end
+    return total;
+  endfunction
+
+  // Let every waiting half return, then check that all credits are back
+  task automatic drain(input string phase);
+    integer limit;
+    limit = step + WAIT_LIMIT + 100;
+    while (waiting() != 0 && step < limit) begin
+      advance();
+    end
+    for (int i = 0; i < 8; i++) begin
+      advance();
+    end
+    if (waiting() != 0) begin
+      fail($sformatf("%s: %0d halves never returned", phase, waiting()));
+    end
+    for (int bank = 0; bank < 4; bank++) begin
+      if (credits[bank] != capacity[bank]) begin
+        fail($sformatf("%s: bank %0d holds %0d of %0d credits after draining", phase, bank, credits[bank], capacity[bank]));
+      end
+    end
+    $display("step %0d: %s drained, %0d halves here, %0d late, replay statistic %0d", step, phase, halves_here, halves_late, stat_total);
+  endtask
+
+  // Clear the bench state that a reset of the slice clears
+  task automatic forget_slice_state();
+    for (int e = 0; e < 8; e++) begin
+      for (int t = 0; t < 16; t++) begin
+        if (pending[e][t]) begin
+          readers[pending_word[e][t]] = readers[pending_word[e][t]] - 1;
+        end
+        pending[e][t] = 1'b0;
+        tag_busy[e][t] = 1'b0;
+      end
+    end
+    for (int bank = 0; bank < 4; bank++) begin
+      credits[bank] = 0;
+      capacity[bank] = 0;
+      for (int d = 0; d < 4; d++) begin
+        credit_line[bank][d] = 0;
+      end
+    end
+    issued_since_reset = 1'b0;
+  endtask
+
+  // Hold the slice in reset, then check its credits after release
+  task automatic reset_slice();
+    rst_n = 1'b0;
+    forget_slice_state();
+    for (int i = 0; i < RESET_STEPS; i++) begin
+      advance();
+    end
+    rst_n = 1'b1;
+    for (int i = 0; i < 4; i++) begin
+      advance();
+    end
+    for (int bank = 0; bank < 4; bank++) begin
+      if (capacity[bank] < 2 || capacity[bank] > 8 || capacity[bank] != capacity[0]) begin
+        fail($sformatf("bank %0d returned %0d credits after reset", bank, capacity[bank]));
+      end
+    end
+    $display("step %0d: reset released, %0d credits per bank", step, capacity[0]);
+  endtask
+
+  // Write every slot once so that the reference holds the whole slice
+  task automatic fill_buffer();
+    for (int slot = 0; slot < 1024; slot++) begin
+      plan_write = 1'b1;
+      plan_write_odd = slot[0];
+      plan_write_row = slot[9:1];
+      advance();
+    end
+    $display("step %0d: buffer filled", step);
+  endtask
+
+  // Build a load address whose half in this slice lies in the given bank and row
+  function automatic logic [15:0] address_in(input logic [1:0] bank, input logic [8:0] row, input logic [2:0] byte_offset);
+    return {row, bank, slice_id, byte_offset};
+  endfunction
+
+  // Directed: eight engines on one word in one step, then in consecutive steps
+  task automatic test_coalescing();
+    logic [8:0] row;
+    $display("step %0d: coalescing across engines", step);
+    row = 9'd77;
+    for (int e = 0; e < 8; e++) begin
+      plan_valid[e] = 1'b1;
+      plan_address[e] = address_in(2'd1, row, e[2:0]);
+      plan_size[e] = e[1:0] % 3;
+    end
+    advance();
+    for (int repeat_index = 0; repeat_index < 6; repeat_index++) begin
+      for (int e = 0; e < 8; e++) begin
+        plan_valid[e] = 1'b1;
+        plan_address[e] = address_in(2'd2, row + repeat_index[8:0], 3'd7 - e[2:0]);
+        plan_size[e] = 2'd2;
+      end
+      advance();
+    end
+
+    // Mix upper halves from the word below with lower halves of the word itself
+    for (int e = 0; e < 8; e++) begin
+      plan_valid[e] = 1'b1;
+      if (e % 2 == 0) begin
+        plan_address[e] = address_in(2'd3, 9'd200, 3'd0) - 16'd2;
+        plan_size[e] = 2'd2;
+      end
+      else begin
+        plan_address[e] = address_in(2'd3, 9'd200, e[2:0]);
+        plan_size[e] = 2'd0;
+      end
+    end
+    advance();
+    drain("coalescing");
+  endtask
+
+  // Directed: queued loads of one engine to one word, lost to writes, return oldest first
+  task automatic test_two_queued();
+    logic [8:0] row;
+    logic [3:0] tags [0:3];
+    integer     issued;
+    $display("step %0d: two queued loads of one engine to one word", step);
+    row = 9'd300;
+    issued = 0;
+    for (int attempt = 0; attempt < 4; attempt++) begin
+      plan_valid[0] = 1'b1;
+      plan_address[0] = address_in(2'd0, row, 3'd1);
+      plan_size[0] = 2'd1;
+      plan_valid[3] = (attempt == 1);
+      plan_address[3] = address_in(2'd0, row, 3'd4);
+      plan_size[3] = 2'd2;
+      plan_write = 1'b1;
+      plan_write_odd = 1'b0;
+      plan_write_row = 9'd5;
+      advance();
+      if (plan_issued[0]) begin
+        tags[issued] = issued_tag[0];
+        issued = issued + 1;
+      end
+    end
+    for (int wait_step = 0; wait_step < 3; wait_step++) begin
+      plan_write = 1'b1;
+      plan_write_odd = 1'b0;
+      plan_write_row = 9'd6;
+      advance();
+    end
+    drain("two queued loads");
+    if (issued < 2) begin
+      fail("two queued loads: fewer than two loads issued");
+    end
+    for (int i = 1; i < issued; i++) begin
+      if (returned_step[0][tags[i]] <= returned_step[0][tags[i - 1]]) begin
+        fail($sformatf("two queued loads: tag %0d returned before the older tag %0d", tags[i], tags[i - 1]));
+      end
+    end
+  endtask
+
+  // Wait, writing the bank pair, until the next step's loads meet the turn of engines 0 and 4 in a bank
+  task automatic wait_for_turn(input logic [1:0] bank, input logic odd);
+    while (((cycle_count + 2) % 8) / 2 != bank) begin
+      plan_write = 1'b1;
+      plan_write_odd = odd;
+      plan_write_row = 9'd7;
+      advance();
+    end
+  endtask
+
+  // Directed: queued loads to one word in two entries are served by one read, with a new load too
+  task automatic test_queue_coalescing();
+    logic [3:0] tag_old;
+    logic [3:0] tag_young;
+    logic [3:0] tag_new;
+    $display("step %0d: queued loads to one word served together", step);
+
+    // Queue engines 0 and 4 on one word of bank 2, then serve the queue alone in their turn
+    plan_valid[0] = 1'b1;
+    plan_address[0] = address_in(2'd2, 9'd123, 3'd0);
+    plan_size[0] = 2'd2;
+    plan_write = 1'b1;
+    plan_write_odd = 1'b1;
+    plan_write_row = 9'd7;
+    advance();
+    tag_old = issued_tag[0];
+    plan_valid[4] = 1'b1;
+    plan_address[4] = address_in(2'd2, 9'd123, 3'd3);
+    plan_size[4] = 2'd1;
+    plan_write = 1'b1;
+    plan_write_odd = 1'b1;
+    plan_write_row = 9'd7;
+    advance();
+    tag_young = issued_tag[4];
+    plan_write = 1'b1;
+    plan_write_odd = 1'b1;
+    plan_write_row = 9'd7;
+    advance();
+    wait_for_turn(2'd2, 1'b1);
+    advance();
+    drain("queued loads to one word");
+    if (returned_step[0][tag_old] != returned_step[4][tag_young]) begin
+      fail("queued loads to one word were served by different reads");
+    end
+
+    // Queue engine 4 on a word of bank 1, then send a new load of engine 1 to it in engine 4's turn
+    plan_valid[4] = 1'b1;
+    plan_address[4] = address_in(2'd1, 9'd321, 3'd6);
+    plan_size[4] = 2'd0;
+    plan_write = 1'b1;
+    plan_write_odd = 1'b0;
+    plan_write_row = 9'd7;
+    advance();
+    tag_young = issued_tag[4];
+    plan_write = 1'b1;
+    plan_write_odd = 1'b0;
+    plan_write_row = 9'd7;
+    advance();
+    wait_for_turn(2'd1, 1'b0);
+    plan_valid[1] = 1'b1;
+    plan_address[1] = address_in(2'd1, 9'd321, 3'd2);
+    plan_size[1] = 2'd2;
+    advance();
+    tag_new = issued_tag[1];
+    drain("queued load with a new load");
+    if (returned_step[1][tag_new] != returned_step[4][tag_young]) begin
+      fail("queued load was not served with the new load to its word");
+    end
+  endtask
+
+  // Directed: queue loads of every engine in one bank, then let the turns drain them
+  task automatic test_turns();
+    $display("step %0d: replay turns of every engine", step);
+    for (int round = 0; round < 3; round++) begin
+      for (int e = 0; e < 8; e++) begin
+        plan_valid[e] = 1'b1;
+        plan_address[e] = address_in(2'd2, 9'd40 + e[8:0] % 3, e[2:0]);
+        plan_size[e] = 2'd0;
+      end
+      plan_write = 1'b1;
+      plan_write_odd = 1'b1;
+      plan_write_row = 9'd100 + round[8:0];
+      advance();
+    end
+    drain("replay turns");
+  endtask
+
+  // Random loads, with hot words, hot banks and an optional ingress stream
+  task automatic random_traffic(input string phase, input integer steps, input integer load_percent,
+                                input integer hot_percent, input logic ingress, input integer fresh_percent);
+    logic [15:0] hot [0:5];
+    logic [1:0]  hot_bank;
+    integer      slot;
+    $display("step %0d: %s for %0d steps", step, phase, steps);
+    hot_bank = draw();
+    for (int h = 0; h < 6; h++) begin
+      hot[h] = address_in((h < 4) ? hot_bank : draw(), draw(), 3'd0);
+    end
+    slot = below(1024);
+    for (int i = 0; i < steps; i++) begin
+      for (int e = 0; e < 8; e++) begin
+        if (below(100) < load_percent) begin
+          plan_valid[e] = 1'b1;
+          if (below(100) < hot_percent) begin
+            plan_address[e] = hot[below(6)] + below(8);
+          end
+          else if (below(2) == 0) begin
+            plan_address[e] = address_in(draw(), draw(), draw());
+          end
+          else begin
+            plan_address[e] = draw();
+          end
+          plan_size[e] = below(3);
+        end
+      end
+      if (ingress) begin
+        plan_write = 1'b1;
+        plan_write_odd = slot[0];
+        plan_write_row = slot[9:1];
+        plan_write_fresh = below(100) < fresh_percent;
+        slot = (slot + 1) % 1024;
+      end
+      else if (below(100) < fresh_percent) begin
+        slot = below(1024);
+        plan_write = 1'b1;
+        plan_write_odd = slot[0];
+        plan_write_row = slot[9:1];
+        plan_write_fresh = 1'b1;
+      end
+      advance();
+    end
+    drain(phase);
+  endtask
+
+  // Check that the replay statistic counts every half that waited
+  task automatic check_statistic(input string phase);
+    if (stat_total != halves_late) begin
+      fail($sformatf("%s: replay statistic %0d, late halves %0d", phase, stat_total, halves_late));
+    end
+  endtask
+
+  // Clock
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns)) begin
+      period_ns = 1.176;
+    end
+    half_period_ps = $rtoi(period_ns * 500.0);
+    clk = 1'b0;
+    forever begin
+      #(half_period_ps) clk = ~clk;
+    end
+  end
+
+  // Tests
+  initial begin
+    integer seed;
+    integer slice_number;
+
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "all";
+    end
+    if (!$value$plusargs("seed=%d", seed)) begin
+      seed = 1;
+    end
+    if (!$value$plusargs("slice=%d", slice_number)) begin
+      slice_number = seed % 4;
+    end
+    random_state = 64'h2545_F491_4F6C_DD1D ^ {32'd0, seed};
+    for (int i = 0; i < 8; i++) begin
+      void'(draw());
+    end
+
+    slice_id = slice_number[1:0];
+    scan_en = 1'b0;
+    scan_in = 4'd0;
+    rst_n = 1'b0;
+    req_valid = 8'd0;
+    req_word = 104'd0;
+    req_byte = 24'd0;
+    req_size = 16'd0;
+    req_tag = 32'd0;
+    wr_valid = 2'b00;
+    wr_odd = 1'b0;
+    wr_row = 9'd0;
+    wr_data = 128'd0;
+    errors = 0;
+    loads_issued = 0;
+    halves_here = 0;
+    halves_returned = 0;
+    halves_late = 0;
+    stat_total = 0;
+    writes_fresh = 0;
+    writes_total = 0;
+    last_write_step = 0;
+    rotate = 0;
+    step = 0;
+    cycle_count = 0;
+    credit_delay = 2;
+    for (int w = 0; w < 8192; w++) begin
+      generation[w] = 8'd0;
+      readers[w] = 0;
+    end
+    for (int i = 0; i < 16; i++) begin
+      count_history[i] = 0;
+      owned_history[i] = 8'd0;
+    end
+    for (int e = 0; e < 8; e++) begin
+      plan_valid[e] = 1'b0;
+      plan_address[e] = 16'd0;
+      plan_size[e] = 2'd0;
+      plan_issued[e] = 1'b0;
+    end
+    plan_write = 1'b0;
+    plan_write_odd = 1'b0;
+    plan_write_row = 9'd0;
+    plan_write_fresh = 1'b0;
+    forget_slice_state();
+    $display("slice bench: test %s, seed %0d, slice %0d, period %0.3f ns", test_name, seed, slice_number, period_ns);
+
+    reset_slice();
+    fill_buffer();
+
+    if (test_name == "directed" || test_name == "all") begin
+      test_coalescing();
+      test_two_queued();
+      test_turns();
+      test_queue_coalescing();
+      check_statistic("directed");
+    end
+    if (test_name == "ingress" || test_name == "all") begin
+      random_traffic("ingress at full rate", 6000, 60, 40, 1'b1, 20);
+      credit_delay = 0;
+      random_traffic("ingress with fast credits", 4000, 90, 60, 1'b1, 10);
+      credit_delay = 2;
+      check_statistic("ingress");
+    end
+    if (test_name == "random" || test_name == "all") begin
+      random_traffic("random loads", 6000, 50, 20, 1'b0, 5);
+      random_traffic("hot bank", 4000, 100, 90, 1'b0, 2);
+      credit_delay = 1;
+      random_traffic("sparse loads", 3000, 10, 30, 1'b0, 10);
+      credit_delay = 2;
+      check_statistic("random");
+    end
+    if (test_name == "reset" || test_name == "all") begin
+      $display("step %0d: reset in mid traffic", step);
+      for (int i = 0; i < 200; i++) begin
+        for (int e = 0; e < 8; e++) begin
+          plan_valid[e] = 1'b1;
+          plan_address[e] = address_in(draw(), draw() % 4, draw());
+          plan_size[e] = below(3);
+        end
+        plan_write = 1'b1;
+        plan_write_odd = i[0];
+        plan_write_row = 9'd20;
+        advance();
+      end
+      reset_slice();
+      halves_late = 0;
+      stat_total = 0;
+      for (int e = 0; e < 8; e++) begin
+        plan_valid[e] = 1'b1;
+        plan_address[e] = address_in(2'd1, 9'd3, e[2:0]);
+        plan_size[e] = 2'd0;
+      end
+      advance();
+      drain("first loads after reset");
+      random_traffic("loads after reset", 2000, 70, 50, 1'b1, 10);
+      check_statistic("after reset");
+    end
+
+    finish_bench();
+  end
+
+endmodule
