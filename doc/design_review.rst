@@ -11,9 +11,12 @@ Quartzite-GXB interface specification. A case is serious when it loses data, dea
 target or does not fit the floorplan, and minor when it is a budget or margin that would have
 failed later.
 
-The tests and runs in the last column are planned and have not been run yet. ``tb run test=NAME``
-is a run of the top-level testbench, and ``model bank`` and ``model messages`` are the two Murphi
-models of the replay, credit and return-lane rules.
+The last column names the runs that cover each row. ``test=NAME`` is a run of the top-level
+testbench, with the part of the run that holds the case in parentheses, and
+``gxb_slice_tb +test=NAME`` is a run of the slice testbench. ``make model`` runs the protocol
+models (``messages``, ``hold`` and ``bank``, and their fault runs with ``FAULT=N``), as the design
+plan describes in section Protocol models. A cover marked *not run yet* belongs to a level or a
+check that has not been built.
 
 .. list-table::
    :header-rows: 1
@@ -23,7 +26,7 @@ models of the replay, credit and return-lane rules.
      - Failing case
      - Severity
      - Fix
-     - Covered by (planned)
+     - Covered by
    * - R1
      - With beats back to back, a slice's banks 0 and 1 are written on one cycle parity and
        banks 2 and 3 on the other. A turn that advanced every cycle kept each engine on one
@@ -33,22 +36,26 @@ models of the replay, credit and return-lane rules.
      - serious
      - The turn advances every two cycles, k = (cycle[2:1] + e) mod 4, so each turn holds a
        cycle that the beats leave free.
-     - ``model bank`` with ingress writes; ``tb run test=conflicts`` with ingress at one beat
-       per cycle and conflicts in every engine and bank pair
+     - ``make model`` (``bank``, whose ingress writes every cycle, and ``bank FAULT=1`` with the
+       old turn); ``test=conflicts`` (every engine loses to a write in every bank);
+       ``gxb_slice_tb +test=ingress``
    * - R2
      - Engine 0 had two queued loads to one word, both lost to writes. The read of that word
        served both, but the slice has one return lane per engine, so one response was lost and
        its tag never completed.
      - serious
      - A read serves at most one queued load per engine, the oldest.
-     - ``tb run test=coalesce``; ``model bank``
+     - ``gxb_slice_tb +test=directed`` (two queued loads of one engine to one word);
+       ``test=conflicts`` (two queued loads of one engine on one word); ``make model``
+       (``bank`` and ``bank FAULT=2``)
    * - R3
      - With one credit per load half and Q = 4, eight engines loading one word in one cycle could
        issue only four. The other four returned at 13 cycles although none met a conflict.
      - serious
      - One credit per group (the halves issued in one cycle to one word of one bank), and a
        queue entry holds a group.
-     - ``tb run test=coalesce`` with all engines on one word in consecutive cycles
+     - ``test=coalesce`` (eight engines on one word per cycle, with its latency figure held to
+       10); ``gxb_slice_tb +test=directed`` (coalescing across engines)
    * - R4
      - With packets of 64 bytes or less and no release, packet 256 took descriptor 0 after 257
        slots while packet 0 was unreleased. A bind to descriptor 0 then read the wrong packet
@@ -56,7 +63,8 @@ models of the replay, credit and return-lane rules.
      - serious
      - Release by descriptor index. The writer stops at a packet start while all 256
        descriptors are in use, and within a packet at the oldest unreleased slot.
-     - ``tb run test=ring_full``
+     - ``test=ring_full`` (260 one-beat packets without release, then binds to reused
+       descriptors)
    * - R5
      - With the write slot at 40 after a wrap and the release at slot 1000, an APB reset alone
        set the release pointer to 0, and the writer overwrote slots 1000 to 1023 while engines
@@ -65,7 +73,8 @@ models of the replay, credit and return-lane rules.
      - All ring and descriptor state, the release index included, is in the core and cleared by
        the core reset only. A crossing access while the core is in reset completes with
        ``apb_pslverr`` and no effect.
-     - ``tb run test=resets`` with the ring wrapped; ``tb run test=apb``
+     - ``test=resets`` (APB reset alone with the ring wrapped); ``test=apb`` (accesses while the
+       core is in reset)
    * - R6
      - With the ECO, an engine loading with a 32-byte stride stays in slice 0, so its queued
        load in bank 1 is never eligible. If the aged entry simply won, the engine's new load in
@@ -73,7 +82,7 @@ models of the replay, credit and return-lane rules.
      - serious
      - When an aged entry is served, its engines' new loads in that slice lose and are queued,
        which the group credits leave room for. Completed by R19.
-     - the ECO's directed starvation test; ``model bank`` with the aged rule
+     - the ECO's directed starvation test, not run yet. The bank model leaves out the aged rule.
    * - R7
      - With synchronous resets behind a two-stage synchronizer, ``ing_ready`` stayed high for
        one to three edges after ``rst_n`` fell, so the parser completed a transfer into logic
@@ -81,8 +90,7 @@ models of the replay, credit and return-lane rules.
      - serious
      - The synchronizers assert at once, and their outputs close the handshakes
        combinationally.
-     - ``tb run test=resets`` with the reset asserted in every phase of an ingress and an
-       engine transfer
+     - ``test=resets`` (core reset at every phase of a load and of a packet end)
    * - R8
      - At 165 x 83 um the slice's core less its SRAMs is 8,077 um², and about 24,000 cells fill
        only 37 to 45% of it against the 56% target.
@@ -90,57 +98,61 @@ models of the replay, credit and return-lane rules.
      - The outline is derived from the SRAM row and the utilization rule, about 155 x 78 um with
        four pin channels of about 5 um, and the die shrinks to about 320 x 205 um. The first
        synthesis confirms both.
-     - ``utilization script`` on the routed slice
+     - utilization script on the routed slice, not run yet
    * - R9
      - With a six-cycle credit loop, Q = 2 gave each bank two loads in six cycles, 5.3 loads per
        cycle in all against 8.
      - serious
-     - A four-edge loop (taken at edge 3, counted at 5, added at 6, used at 7), and Q planned at
-       4 within 4 to 8.
-     - ``tb run test=workload`` (throughput figure); ``tb run test=conflicts`` at Q = 4 and 8
+     - A four-edge loop (taken at edge 3, counted at 5, added at 6, used at 7), and Q of at least
+       4, set to 6 after the first synthesis.
+     - ``test=workload`` (throughput figure); ``test=hotspot`` (each engine streams to its own
+       bank). Both run at Q = 6 only.
    * - R10
      - The result tables need 8 x 16 x 36 flops, each with a next-state gate, and a 16-to-1
        select, so the merge is near 15,000 cells and the top near 24,000 against an estimate of
        17,000.
      - minor
      - The top is planned at 23,500 cells and corrected after the first synthesis.
-     - cell counts of the first synthesis, in the run records
+     - first synthesis of the top, not run yet. The slice's counts are in the design plan,
+       section Units.
    * - R11
      - With a free response order, completions of replays and out-of-bounds loads could take
        an engine's one response slot and push a conflict-free load to 11 or 13 cycles.
      - minor
      - A pipe of issued tags marks each load's due cycle. A due completion goes out in that
        cycle, and out-of-bounds loads and binds complete in theirs.
-     - ``tb run test=errors``; latency figure of ``tb run test=workload``
+     - ``test=errors`` (bounds at every packet end, with conflict-free loads beside them);
+       latency figure of ``test=workload``; ``make model`` (``messages FAULT=2``)
    * - R12
      - Replay-queue valid bits behind a closed clock gate survived a core reset, and the bank
        then returned Q fresh credits on top of them.
      - minor
      - Clock gates are forced open while their domain is in reset.
-     - ``tb run test=resets`` with queues occupied; four-state reset simulation
+     - ``test=resets`` (core resets in mid-traffic with replays); ``gxb_slice_tb +test=reset``;
+       four-state reset simulation, not run yet
    * - R13
      - An engine that kept its credits across a core reset could overfill its request FIFO.
      - minor
      - Engines are reset with ``rst_n``, as the interface specification states, and the
        testbench's engine models follow it.
-     - ``tb run test=resets`` (core reset in mid-traffic)
+     - ``test=resets`` (core reset at every phase of a load, engines reset with ``rst_n``)
    * - R14
      - The age needs 5 bits an entry, 5Q flops a bank, so room for 25 flops a bank fails at
        Q = 8.
      - minor
      - Room for 5Q flops and about 25Q gates a bank is kept at the chosen Q.
-     - placement of the ECO level with the outline unchanged
+     - placement of the ECO level with the outline unchanged, not run yet
    * - R15
      - Forming the upper half's row W + 1 in S1 adds about 100 ps to the arbitration loop.
      - minor
      - The ownership decode and the increment sit in front of the slice's S0 registers.
-     - ``placed slice timing`` of the arbitration loop
+     - placed slice timing of the arbitration loop, not run yet
    * - R16
      - One 25 fF SRAM clock pin on a BUFx4 leaf raises the leaf's slew from 57 to 108 ps at the
        typical corner, against the 60 ps limit.
      - minor
      - SRAM clock pins are tree sinks with leaf drivers of their own.
-     - ``slice clock check``
+     - slice clock check at sign-off, not run yet
    * - R17
      - After a release of every complete packet while a packet was open, the writer read the
        base of a descriptor that was not written yet. The stale base made the ring look full,
@@ -149,15 +161,16 @@ models of the replay, credit and return-lane rules.
      - The writer counts used slots. A release up to the next descriptor index leaves only the
        open packet's slots in use, and any other release reads the base of a stored
        descriptor.
-     - ``tb run test=ring_full`` with every complete packet released while a packet is open
+     - ``test=ring_full`` (slots run out inside a packet, then every complete packet is released
+       while that packet is open)
    * - R18
      - A completed late load could wait in the merge without limit while the engine's due
        completions took every response cycle.
      - serious
      - After a late entry has waited 32 cycles, the engine's credits are withheld until it is
        returned and then paid back, so the stream of due completions ends.
-     - ``tb run test=conflicts`` with a late load behind a stream of conflict-free loads;
-       ``model messages``
+     - ``test=late`` (a late load behind its engine's stream of conflict-free loads);
+       ``make model`` (``hold`` and ``hold FAULT=1``)
    * - R19
      - After the ECO as first planned, new loads could still win a bank ahead of an entry that
        had waited over 16 cycles, because the aged entry waited for its engines' turns.
@@ -166,11 +179,12 @@ models of the replay, credit and return-lane rules.
        ECO readiness. An aged entry is exempt from the turn rule, a registered pick serves one aged
        entry per slice per cycle, its engines' new loads in that slice lose and are queued, and
        the other banks of the slice that hold aged entries queue their new loads in that cycle.
-     - the ECO's directed starvation test, with the ECO; ``model bank`` with the aged rule
+     - the ECO's directed starvation test, not run yet. The bank model leaves out the aged rule.
    * - R20
      - An engine that left reset one cycle after the block missed its initial credits and never
        sent a request.
      - serious
      - The initial credits are sent 16 cycles after the block leaves reset, and every engine
        must be out of reset within 16 cycles after ``rst_n`` rises.
-     - ``tb run test=resets`` with engines leaving reset late within that window
+     - ``test=resets`` (the window of the initial credits is checked at every core reset). No run
+       brings an engine out of reset later than the block.

@@ -179,7 +179,7 @@ gxb_slice
 The top drives the same request broadcast and ingress write controls to all four slices, and a
 slice number on ``slice_id``. Every slice input is registered at the slice's edge and every output
 comes from a register. ``REPLAY_DEPTH`` (Q) is the slice's one parameter. It accepts 2 to 8, and
-this design sets it between 4 and 8.
+this design sets it to 6.
 
 .. list-table::
    :header-rows: 1
@@ -270,13 +270,52 @@ this design sets it between 4 and 8.
      - 4
      - scan chain outputs
 
-A slice owns the half of a load that falls in its banks. It owns the lower half when W[1:0]
-equals ``slice_id``, and the upper half of a straddling load when (W + 1)[1:0] does, with
-W + 1 taken mod 8192. A request sampled by the slice at edge Z arbitrates at Z + 1 and, when it
-is served there, appears on ``rsp_*`` from edge Z + 3. ``crd_count`` is registered at the edge of
-the arbitration that serves a group on arrival or empties a queue entry. In the first cycle after
-the slice leaves reset, ``crd_count`` carries Q for every bank, and it carries no other credit in
-that cycle.
+Slice timing
+~~~~~~~~~~~~
+
+Edges in this section are counted at the slice's ports. A slice owns the half of a load that falls
+in its banks. It owns the lower half when W[1:0] equals ``slice_id``, and the upper half of a
+straddling load when (W + 1)[1:0] does, with W + 1 taken mod 8192. A request sampled by the slice
+at edge Z arbitrates at edge Z + 1. A half served by the arbitration at edge A appears on
+``rsp_*`` from edge A + 2, so a half served on arrival appears from Z + 3. In every engine field
+whose ``rsp_valid`` bit is 0, ``rsp_tag`` and ``rsp_data`` are zero. A beat sampled on ``wr_*``
+at edge W is written into its banks at edge W + 1.
+
+``crd_count[4k+3:4k]`` carries the credits that bank k returns. A group served on arrival at edge
+A returns one from edge A, and each queue entry that the arbitration at edge A empties returns one
+from edge A + 1. A bank never returns more than Q credits in one cycle. In the cycle after the
+first edge that samples ``rst_n`` high, ``crd_count`` carries Q for every bank and nothing else.
+``stat_replay`` from edge A + 1 counts the new load halves that lost at edge A and entered a
+replay queue.
+
+Requests and writes are dropped at every edge that samples ``rst_n`` low, including a write due at
+the first such edge. The SRAM contents are not cleared by a reset.
+
+Slice arbitration
+~~~~~~~~~~~~~~~~~
+
+Each slice has a 3-bit counter c, which is 0 in the cycle after every edge that samples ``rst_n``
+low and counts up by one in every cycle. The arbitration at edge A uses the value that c has in
+the cycle ending at A. Each bank arbitrates alone, by these rules:
+
+#. A bank that a beat writes at edge A serves nothing else. Every new group in it loses.
+#. Otherwise, when new halves arrive, the winning word is that of the first engine with a new
+   half in the bank, in the order c, c + 1 and so on (mod 8), whether or not engine c has a load.
+   Every new half to that word is served, together with the eligible queued loads to that word,
+   at most one for each engine, which is that engine's oldest queued load to the word in the bank.
+#. With no write and no new half, the bank takes the oldest queue entry that holds an eligible
+   load and serves every eligible queued load to that entry's word, again at most one for each
+   engine, its oldest.
+#. Each new group that loses enters the queue as one entry, which keeps its halves until each has
+   been served.
+
+A queued load of engine e is eligible at edge A only in bank k = (c[2:1] + e) mod 4, and only if
+engine e has no new half in the slice at A, in any bank, whether or not that half wins. The slice
+therefore never returns two halves of one engine in one cycle.
+
+Queue entries are ordered by the edge at which they entered. The order among groups that enter a
+queue at the same edge is free. The top keeps the groups in flight to a bank and in its queue
+within Q, and a slice that is sent more has no defined outcome.
 
 Engine link
 ===========
@@ -289,12 +328,19 @@ engine may drive ``eng_req_valid`` only while it holds a credit, and every reque
 one. Each cycle in which ``eng_req_credit`` is high returns one credit. A request sent without a
 credit has no defined outcome. Requests of one engine are issued in order.
 
+A request frees its FIFO entry at the edge at which it moves on to decode, which is the edge after
+it is sampled when nothing ahead of it waits. The credit pulse for an entry freed at edge X is high
+in the cycle after X. The credit spent by a request sampled at edge Y therefore comes back at edge
+Y + 2 at the earliest and can carry a request sampled at Y + 3, so four credits let an engine send
+a request in every cycle.
+
 A tag is 4 bits, so an engine can have 16 requests outstanding. An engine must not send a request
 with a tag whose response it has not yet sampled. The block does not detect the reuse, and the
 outcome is undefined.
 
 Each cycle in which ``eng_rsp_valid`` is high carries one response with its tag, data and error.
-The engine cannot stall a response.
+The engine cannot stall a response. In every engine field whose ``eng_rsp_valid`` bit is 0,
+``eng_rsp_tag``, ``eng_rsp_data`` and ``eng_rsp_error`` are zero.
 
 Initial credits
 ---------------
@@ -303,16 +349,20 @@ Engines are reset with ``rst_n`` and come out of reset with no credits. After ``
 block leaves reset at the second or third rising edge (edge R). ``eng_req_credit`` stays low
 until edge R + 16 and is then high for four consecutive cycles for every engine, which gives each
 engine its four credits. Counted from the rise of ``rst_n``, the engine samples the four pulses at
-edges between the 18th and the 24th. Every engine must be out of reset, and counting pulses, by
+edges between the 19th and the 23rd. Every engine must be out of reset, and counting pulses, by
 the 16th rising edge after ``rst_n`` rises.
 
 Credit hold
 -----------
 
-When a complete response of engine e has waited 32 cycles behind the engine's conflict-free
-responses, the block withholds engine e's credit pulses until that response has been sent, and
-then pays back the withheld credits one per cycle. No credit is lost or added, because every
-freed FIFO entry still returns exactly one pulse.
+A late response (section Due and late responses) that is ready can wait while its engine's due
+responses take every response cycle. When engine e has sent 32 due responses in consecutive
+cycles, each in a cycle in which a ready late response of engine e could have gone instead, the
+block sends no credit pulse to engine e from the next cycle on and counts the pulses that it holds
+back. In the
+cycle after a late response of engine e is sent, the pulses resume. The held-back ones are paid
+one per cycle with new ones queued behind them, so ``eng_req_credit`` never carries more than one
+credit in a cycle. No credit is lost or added.
 
 Loads and binds
 ===============
@@ -422,7 +472,8 @@ A request sampled at edge Y that meets no conflict is answered with ``eng_rsp_va
 edge Y + 9, a latency of 9 cycles. A load meets no conflict when all of these hold:
 
 #. No earlier request of its engine is still waiting in the block to be issued.
-#. Each bank that it reads has a bank credit when it is issued at edge Y + 2.
+#. Each bank that it reads has, when it is issued at edge Y + 2, at least as many free credits
+   as there are load halves of all engines for that bank in that cycle (section Bank credits).
 #. No beat writes that bank when it arbitrates at edge Y + 4. The beat sampled at edge Y + 1 is
    the one written then, in banks 0 to 7 if its slot is even and in banks 8 to 15 if it is odd.
 #. No load of another engine sampled at edge Y has a half on a different word of the same bank
@@ -431,16 +482,36 @@ edge Y + 9, a latency of 9 cycles. A load meets no conflict when all of these ho
 A bind, and a request that fails, has the same latency when condition 1 holds and, for a bind, its
 descriptor table half is not taken by another bind or by the writer (section Requests that meet).
 
-Each bank has Q credits (Q is at least 4). A group (the load halves issued in one cycle to one
-word of one bank) takes one credit at its issue, and the credit can be used again by an issue two
-edges after the arbitration that serves the group on arrival or empties its queue entry. A bank
-whose replay queue is empty therefore always has a credit.
+Due and late responses
+----------------------
 
-A load that meets a conflict is answered later. A half that loses its bank waits in the bank's
-replay queue, and while new loads of other engines keep taking that bank, the wait has no bound.
-A conflict-free request is always answered in the cycle named above, and the other responses of
-the engine use the cycles that are left, in a free order. An engine's responses can therefore
-come in a different order from its requests.
+A request issued at edge I is due at edge I + 7. Its response is sampled at that edge when every
+half of it was served on arrival, and always for a bind or a failed request. This is a due
+response, and it always takes its cycle.
+
+A load whose halves are not all served on arrival is late. A half that loses its bank waits in the
+bank's replay queue, and while new loads of other engines keep taking that bank, the wait has no
+bound. A late response can be sampled at the earliest six edges after the arbitration that serves
+its last half, one edge later than a half served on arrival. In every cycle in which an engine has
+no due response and at least one late response is ready, one late response is sent. When several
+are ready they are taken round robin by tag, starting after the tag last sent late (after a core
+reset, from tag 0). An engine's responses can therefore come in a different order from its
+requests.
+
+Bank credits
+------------
+
+Each bank has Q credits. A group (the load halves issued in one cycle to one word of one bank)
+takes one credit at its issue. A group served on arrival returns its credit to the issue four
+edges after its own. A group that waits returns it to the issue three edges after the arbitration
+that empties its queue entry. A bank whose replay queue is empty therefore always has a free
+credit.
+
+When a bank has at least as many free credits as the load halves that want it in a cycle, all of
+them issue. Otherwise at most one group issues to that bank in that cycle, chosen by a rotating
+engine priority, and which one is free. A straddling load issues only when both its banks let it.
+A load that does not issue waits in its request FIFO with the later requests of its engine. Under
+sustained traffic that keeps its banks short of credits, that wait has no stated bound.
 
 To aim loads at the banks that the ingress leaves free, send the loads sampled at edge Y to the
 eight banks that the beat sampled at edge Y + 1 does not write (condition 3). A beat sampled at
@@ -468,17 +539,21 @@ The framing errors are handled as follows:
 
 * A beat with ``ing_sop`` set while a packet is open closes the open packet with the beats that it
   has so far (length 64 x beats) and sets its truncated flag. The beat then starts a new packet if
-  a descriptor is free and CTRL.ING_EN is 1, and is dropped otherwise.
+  a descriptor is free, counting the one just closed, and CTRL.ING_EN is 1. Otherwise it is
+  dropped.
 * A beat with ``ing_sop`` clear while no packet is open is taken and dropped.
 
 ``ing_ready`` is low in these cases:
 
 * the core is in reset;
-* no packet is open, and all 256 descriptors are in use or CTRL.ING_EN is 0;
-* the next slot belongs to a packet that is not released, or to the open packet.
+* no packet is open, and CTRL.ING_EN is 0 or 256 descriptors are taken;
+* the next slot belongs to a packet that is not released, or to the open packet, even when the
+  next beat would be dropped because its packet is past the length limit.
 
-It may also be low for one cycle after a beat that closed a packet by a framing error. Otherwise
-``ing_ready`` is high, so the writer takes one beat in every cycle.
+A descriptor is taken from its packet's first beat until it is released, so ``ing_ready`` can fall
+a few cycles before the 256th notice. Otherwise ``ing_ready`` is high, so the writer takes one beat
+in every cycle. A first and last beat that arrives while a packet is open ends two packets, the
+open one and itself. Both descriptors are stored, one cycle apart, and ``ing_ready`` stays high.
 
 Descriptors and packet notice
 =============================
@@ -498,10 +573,15 @@ Bits     Field
 =======  ==============================
 
 For each stored descriptor ``eng_pkt_valid`` is high for one cycle with the index, length, port
-and timestamp, in index order. The notice is sampled within four cycles after the edge that
-samples the packet's last beat (its eop beat, or the beat that closed it by a framing error). A
-load bound by a bind sampled at or after the notice's edge finds every beat of the packet in the
-buffer. The truncated flag is held in the descriptor and is shown at no port.
+and timestamp, in index order. The writer stores one descriptor per cycle. With X the edge that
+samples the beat that closes the packet (its eop beat, or the beat that closed it by a framing
+error), the notice is sampled at edge X + 3, or one edge later when the store is still busy with
+an earlier descriptor of a beat that ended two packets. A load bound by a bind sampled at or after
+the notice's edge finds every beat of the packet in the buffer.
+
+The truncated flag is kept in the descriptor for later use and is shown at no port. A packet cut at
+the limit is therefore seen only as one of the maximum length, which a packet of exactly that size
+also has, and a packet closed by a framing error only by its length.
 
 A descriptor is in use from its notice until it is released. A bind sampled at or after the edge
 that samples the notice finds it in use.
@@ -580,7 +660,8 @@ Accesses to CTRL and STATUS, reads of RELEASE, and accesses to unmapped addresse
 no wait state. A write of RELEASE and any access to CONFLICTS or VIOLATIONS crosses to the core
 and back by a request and acknowledge handshake. ``apb_pready`` stays low until the answer is back
 on ``pclk``. Such an access has at most 8 wait states with the clocks at their functional periods,
-including the time for an earlier crossing to finish.
+including the time for an earlier crossing to finish. A crossing access that fails because
+STATUS.CORE_RESET is 1 completes after one wait state and never reaches the core.
 
 Errors
 ------
@@ -646,7 +727,12 @@ Requests that meet
      - One read serves them all, and each is answered as if alone.
    * - Loads of several engines to different words of one bank, sampled at one edge
      - One word wins by a rotating engine priority, and which one is free. The others wait in the
-       replay queue.
+       replay queue, or in their request FIFOs when the bank is short of credits.
+   * - Loads of several engines to a bank short of credits, in one cycle
+     - At most one group issues to that bank, by a rotating engine priority, and which one is
+       free (section Bank credits).
+   * - New groups that lose in one bank at one edge
+     - Each enters the queue, and the order of age among them is free.
    * - Two queued loads of one engine to one word
      - Served by separate reads, the older first.
    * - A tag reused before its response
@@ -672,6 +758,8 @@ Requests that meet
    * - A release and a bind to a descriptor that it releases
      - A bind checked after the release has acted finds the descriptor not in use. The order
        against a RELEASE write in progress is free.
+   * - A first and last beat while a packet is open
+     - Both packets are stored, the open one first, one cycle apart, and ``ing_ready`` stays high.
    * - A release of a descriptor that engines are bound to
      - The engines stay bound, and their loads may read overwritten data.
    * - An APB access and a core reset
@@ -683,7 +771,8 @@ Requests that meet
    * - A counter clear and counted events in one ``clk`` cycle
      - The events of that cycle are not counted.
    * - Late responses of one engine
-     - They are returned in cycles that conflict-free responses leave free, in a free order.
+     - One per cycle in the cycles that due responses leave free, round robin by tag (section Due
+       and late responses).
    * - Merge credit hold
      - The engine's credit pulses pause and are paid back later, as given in section Credit hold.
 

@@ -63,15 +63,15 @@ Instance                 Clock      Input        Use
 =======================  =========  ===========  ================================================
 
 The synchronized resets also close the handshake outputs combinationally (``ing_ready``,
-``eng_req_credit``, ``eng_pkt_valid``, ``eng_rsp_valid`` and the APB response), so no port takes
-a transfer in the edges before the synchronous resets have acted. Clock gates are forced open
-while their domain is in reset, so that a gated register still sees the edge that resets it. The
-top drives each slice's ``rst_n`` from the synchronized core reset through one register, and the
-slice uses it as a synchronous input. The core side of each synchronizer pair releases within
-three ``clk`` edges and the pclk side only after two ``pclk`` edges, so when the APB side sees
-the core out of reset, the core already is. What each reset does alone, its minimum length and
-the first access after it are given in the interface specification, section Resets. The engines
-are reset with ``rst_n``.
+``eng_req_credit``, ``eng_pkt_valid``, ``eng_rsp_valid`` and the APB response), so no port takes a
+transfer in the edges before the synchronous resets have acted. Each of these outputs is a register
+ANDed with its synchronized reset. Clock gates are forced open while their domain is in reset, so
+that a gated register still sees the edge that resets it. The top drives each slice's ``rst_n`` from
+the synchronized core reset through one register, and the slice uses it as a synchronous input. The
+core side of each synchronizer pair releases within three ``clk`` edges and the pclk side only after
+two ``pclk`` edges, so when the APB side sees the core out of reset, the core already is. What each
+reset does alone, its minimum length and the first access after it are given in the interface
+specification, section Resets. The engines are reset with ``rst_n``.
 
 Memories and addressing
 =======================
@@ -93,8 +93,9 @@ mapping from a load to its word, bank and row.
 
 Each macro sits behind a wrapper. The project supplies its own simulation model of each macro,
 because the kit's ``fakeram_256x64`` model ORs a write into the old word instead of replacing it,
-and the shipped ``fakeregfile_128x64`` model does not match the LEF's ports. Both macros have typical timing views only, so they carry a 10% derate, and every figure
-that rests on them is an estimate.
+and the shipped ``fakeregfile_128x64`` model does not match the LEF's ports. Both macros have
+typical timing views only, so they carry a 10% derate, and every figure that rests on them is an
+estimate.
 
 Pipeline and latency
 ====================
@@ -106,7 +107,7 @@ Stage  Level  Edge  Work
 =====  =====  ====  ========================================================================
 F0     top    1     engine port registers, request FIFO write
 F1     top    2     bind table read, bounds check, base add, word, bank and straddle decode
-F2     top    3     per-bank credit check, issue register (``req_*``), merge entry opened
+F2     top    3     per-bank credit check, issue register (``req_*``), due pipe entered
 S0     slice  4     slice input registers, with ownership and the upper row W + 1 decoded
                     in front of them
 S1     slice  5     bank arbitration, coalescing, replay queue update, SRAM clocked
@@ -138,11 +139,23 @@ Flow control
 Engine link
 -----------
 
-The front end keeps a request FIFO of ``FIFO_DEPTH`` = 4 entries for each engine and returns a
-credit pulse for each entry that it frees. Four entries cover the credit round trip, so an engine
-that meets no stall can issue in every cycle. After a core reset the front end holds the four
-initial credits back for a fixed time (interface specification, section Initial credits), so that
-an engine that leaves reset a few cycles after the block does not miss them.
+The front end keeps a request FIFO of four entries for each engine and returns a credit pulse for
+each entry that it frees. The credit round trip is three cycles (interface specification, section
+Requests and credits), so four entries let an engine that meets no stall issue in every cycle. After
+a core reset the front end holds the four initial credits back for a fixed time (interface
+specification, section Initial credits), so that an engine that leaves reset a few cycles after the
+block does not miss them. The pulses are counted from the first cycle in which the synchronized core
+reset is high, and the four go out in cycles 16 to 19.
+
+One 3-bit priority pointer, cleared by the core reset and advanced in every cycle, orders the
+engines wherever they compete in the front end: engine p first, then p + 1 and on. It ranks the
+loads for short bank credits and picks the bind that reads each descriptor regfile. Bind reads are
+speculative. The bind that wins its regfile reads it even if F1 stalls, and reads again when it
+next wins, and its in-use check is taken in the cycle of the read that enters F1.
+
+While the merge holds an engine's credits (section Merge and due pipe), each FIFO entry that the
+engine frees adds to an owed count instead of a pulse. Once the hold falls, one owed credit is paid
+in each cycle, so ``eng_req_credit`` never has to carry two credits in one cycle.
 
 Bank credits
 ------------
@@ -155,10 +168,16 @@ credit. A bank returns a credit on ``crd_count`` when a group is served on arriv
 entry empties. After its reset each slice returns Q credits for each bank, so the top holds no
 copy of Q. Groups in flight to a bank plus entries in its queue then never exceed Q, and the
 queue cannot overflow whatever the arbiter decides, after the ECO too. Engines whose halves share
-a group share its credit. When credits are short, the issue priority among engines rotates every
-cycle.
+a group share its credit.
 
-The credit loop is four edges long:
+The check in F2 counts engine halves, which are never fewer than the groups. A bank takes all its
+members when the number of engine halves that want it is at most its free credits. Otherwise a half
+is allowed only if no half of another group for that bank comes earlier in the priority pointer's
+order, so at most one group goes. A load issues only when all its halves are allowed. The counter
+takes the exact use of an issue one cycle late and reserves credits in the meantime, one for each
+group when the bank fits and one when it does not.
+
+The credit loop of a group served on arrival is four edges long:
 
 #. The issue at edge 3 takes the credit.
 #. The group is served on arrival at edge 5 (S1), and the slice registers the credit in
@@ -166,63 +185,85 @@ The credit loop is four edges long:
 #. The front end adds ``crd_count`` to the bank's counter at edge 6.
 #. The issue at edge 7 can use the credit again.
 
-A bank can take one new group in every cycle, so it needs Q of at least 4 to accept a group in
-every cycle with all of them served on arrival. Q is therefore planned at 4 and may be set
-between 4 and 8 after the first synthesis. In the throughput case each bank takes a group in
-every second cycle, because the beat holds it in the others, so Q of 2 would still carry that
-case, but a stream of loads to one bank would then wait for credits.
+A group that waits returns its credit one edge after the arbitration that empties its entry, so its
+loop is one edge longer. A bank can take one new group in every cycle, so it needs Q of at least 4
+to accept a group in every cycle with all of them served on arrival. The first synthesis then set
+Q to 6 (section Units). In the throughput case each bank takes a group in every second cycle,
+because the beat holds it in the others, so Q of 2 would still carry that case, but a stream of
+loads to one bank would then wait for credits.
+
+A straddling load whose two banks are both short issues only when it comes first in the
+pointer's order for both. That happens once in every eight cycles, so it cannot deadlock, but
+traffic that keeps both banks short for a long time can make it miss those cycles and wait. This
+is a known weakness, and no run measures that wait.
 
 Arbitration
 -----------
 
-Each bank arbitrates in S1:
+Each bank arbitrates in S1 by the rules of the interface specification, section Slice
+arbitration. An ingress write wins its bank outright. Otherwise new groups win ahead of queued
+entries, a rotating engine priority picks the new word, and a read serves at most one queued load
+of each engine, its oldest to that word. With no write and no new group the bank serves the oldest
+entry that holds an eligible load. Arbitration, grant and queue update close in one cycle.
 
-#. An ingress write wins its bank outright, and every new group of that cycle loses.
-#. Otherwise new groups win ahead of queued entries. Among new groups a rotating engine priority,
-   whose pointer advances every cycle, picks the winning word.
-#. Every new load to the winning word is served by the same read, together with the queued loads
-   to that word that are eligible under rule 4, at most one queued load for each engine (its
-   oldest).
-#. Each losing new group enters the queue as one entry.
-#. With no write and no new group, the bank serves the oldest queue entry that holds an eligible
-   load, together with every other eligible queued load to the same word, one for each engine.
+One 3-bit counter in each slice is both the priority pointer and the turn counter of the return
+lanes. It is cleared by the slice's reset and counts in every cycle. The S0 registers hold the
+engine order and the eligibility that it gives for the next cycle, so neither adds to the
+arbitration loop.
 
-Arbitration, grant and queue update close in one cycle.
+Every new group takes an entry, winning or not, from a ranked pool of free entries. Groups take
+entries in ascending order of their lowest engine, and an entry is kept only if its group lost. An
+entry that empties, or that a winning group used, rejoins the pool one cycle later. Its credit
+leaves the slice no earlier, so the pool always holds an entry for every group that can arrive.
+Entries are ordered by arrival, and entries that enter in the same cycle by entry index, the lower
+index older. Each entry also records, when it is written, which older entries hold the same row,
+so the queued loads to a chosen entry's word need no row compare in S1.
+
+In a write cycle the bank gives its SRAM only the write. The SRAM chip enable is gated by the
+slice's reset, so a write whose S1 edge is the first to sample the reset is dropped. The SRAM
+contents are not reset.
 
 Return lanes
 ------------
 
 A slice returns at most one load half per engine per cycle. New loads cannot collide on a lane,
 because an engine issues one load per cycle and the two halves of a straddling load fall in
-different slices. A queued load of engine e is eligible only in a cycle in which engine e has no
-new load half in that slice, and only in bank k of the slice with
-
-   k = (cycle[2:1] + e) mod 4,
-
-where ``cycle`` is a free-running counter cleared by the slice's reset. The turn lasts two cycles,
-so every turn of a bank holds one cycle that the back-to-back beats leave free.
+different slices. A queued load is eligible only in its engine's turn of its bank and only while
+its engine has no new half in the slice (interface specification, section Slice arbitration). The
+turn moves every two cycles, so every turn of a bank holds one cycle that the back-to-back beats
+leave free.
 
 Merge and due pipe
 ------------------
 
 For each engine the merge keeps a result table of 16 entries indexed by tag, each with 32 data
-bits, the halves expected (0, 1 or 2) and received, the error flag and its state. The front end
-opens the entry at issue. Up to four slice lanes write one engine's table in one cycle, and the
-data of the halves is ORed, because each slice returns its bytes already placed and zero-filled.
-At most one complete entry per engine is returned in a cycle.
+bits, the halves still expected and its state. A pipe of issued requests for each engine carries
+each request's tag, halves, error flag and bind length to the cycle in which it is due when it
+meets no conflict (M1, six edges after issue). No half arrives before its due cycle, so the due
+response is formed from the incoming M0 lanes and the pipe alone. A table entry is opened in the
+due cycle only for a load that misses it, with the halves that arrived in that cycle, and later
+halves are ORed in as they arrive. Up to four slice lanes write one engine's table in one cycle.
+The data of the halves is ORed, because each slice returns its bytes already placed and
+zero-filled. Binds, out-of-bounds, malformed and unbound loads pass through the same pipe and
+complete in their due cycle without a slice access. A conflict-free load therefore always takes
+exactly the latency derived above.
 
-A pipe of issued tags for each engine marks the cycle in which each load is due when it meets no
-conflict (M1, six edges after issue). An entry that completes in its due cycle is returned in that
-cycle, with the incoming M0 data bypassed into the select. Other complete entries use the cycles
-that due entries leave free, in a free order. Binds, out-of-bounds, malformed and unbound loads
-pass through the same pipe and complete in their due cycle without a slice access. A conflict-free
-load therefore always takes exactly the latency derived above.
+Complete late entries use the cycles that due entries leave free, one per cycle. A pointer that
+moves past each tag returned late picks them round robin, and a late entry is returned at the
+earliest in the cycle after it completes.
 
 Due entries can take every response cycle of an engine for as long as it streams conflict-free
-loads. To bound the wait of a late entry, the front end withholds engine e's credit pulses while a
-complete late entry of engine e has waited 32 cycles. It counts them as owed and pays them back
-one per cycle once the entry is returned. The engine's stream then stops, its due entries run
-out, and the late entry finds a free cycle.
+loads. To bound the wait of a late entry, a counter for each engine counts the consecutive cycles
+in which a complete late entry waits while a due response takes the slot. When it reaches 32 it
+raises the engine's merge hold, which falls in the cycle after a late entry is returned. While the
+hold is high the front end owes the engine's credit pulses instead of sending them. The engine's
+stream then stops, its due entries run out, and the late entry finds a free cycle.
+
+The wait of a complete late entry is not derived exactly. The hold model returns every such entry
+within 7 cycles with a threshold of 2 cycles (section Protocol models). At full size the wait is
+expected to be near the threshold plus the FIFO depth plus the pipeline, about 45 cycles, which is
+an extrapolation that no run checks. In the testbench's late run the slowest late load took 60
+cycles from request to response, which also holds its wait in a replay queue.
 
 Ring and descriptors
 --------------------
@@ -230,28 +271,172 @@ Ring and descriptors
 Descriptor indices carry a wrap bit (9 bits). ``desc_next`` is the index of the next descriptor to
 be stored and ``rel_index`` that of the oldest unreleased one, set by the APB register RELEASE
 through the crossing. ``desc_next - rel_index`` (mod 512) descriptors are in use, at most 256.
-While no packet is open, the writer holds ``ing_ready`` low while all 256 are in use.
+The writer counts a descriptor from its packet's first beat, so it refuses a new packet while 256
+packets are started and unreleased, a few cycles before the 256th notice.
+
+``ing_ready`` is a ready register, computed one cycle ahead, ANDed with the core reset.
+CTRL.ING_EN enters that look-ahead only through the start of a new packet, so an open packet
+completes.
 
 The writer tracks the ring as a count of used slots (0 to 1024). It stalls when the next slot
-would overwrite the oldest unreleased slot, that is while the count is 1024. On a release to
-index r the count is rebuilt:
+would overwrite the oldest unreleased slot, that is while the count is 1024, whether or not the
+next beat would be written. On a release to index r the count is rebuilt:
 
 * If r equals ``desc_next``, every complete packet is released. The used slots are then those of
   the open packet, or none when no packet is open.
 * Otherwise the writer reads descriptor r's base slot from the table and sets the count to the
   write slot minus that base (mod 1024). A full ring with no gap cannot occur here, because
-  packet r is still unreleased.
+  packet r is still unreleased. ``ing_ready`` can rise about three cycles after the core takes
+  the release.
 
-The writer's table read has priority over binds on its regfile. The release rules, truncation
-and framing are specified in the interface specification, sections Ingress and Ring release.
+A newer release cancels a table read that is still in flight, and a release to the current index
+is accepted and does nothing. The writer's table read has priority over binds on its regfile.
+
+The writer stores one descriptor per cycle, and the notice follows the table write by one cycle. A
+first and last beat while a packet is open ends two packets, so the second descriptor waits one
+cycle in a hold register, and ``ing_ready`` does not fall. The beat after such a pair cannot end
+two packets, so one hold register is enough. The release rules, truncation and framing are
+specified in the interface specification, sections Ingress and Ring release.
+
+APB crossing
+------------
+
+A RELEASE write and every counter access cross to the core by one four-phase request and
+acknowledge handshake through two-flop synchronizers. The APB side raises the request only while it
+sees the core out of reset. The core leaves reset before the APB side sees it do so (section
+Clocks, resets and modes), so an access that fails on a core reset cannot act in the core. In the
+testbench no crossing access took more than 4 wait states.
 
 Protocol models
 ---------------
 
-The replay, credit and return-lane rules are model-checked in Murphi before the arbiter RTL is
-written (``model bank``, ``model messages``), one model of the messages between the front end,
-the banks and the merge, and one of the bank pipeline cycle by cycle. Their results, what each
-model leaves out, and what writing them settled belong in this section once they have run.
+The replay, credit and return-lane rules are checked in two Murphi models, which ``make model``
+builds with Rumur 2025.02.02, compiles with ``-O2 -mcx16`` and runs with two threads. The message
+model (``gxb_messages.m``) follows a load from the engine through the FIFO, the bank credits, the
+bank and the merge, and stops on any message that its receiver does not expect. The bank model
+(``gxb_bank.m``) is one slice cycle by cycle, with the issue register, the S0 registers, the S1
+arbitration of all four banks and their queues, ``crd_count`` and the front end's counters, and
+an ingress beat in every cycle. Both check ownership, data, order, credit conservation and
+progress. The model's README (``model/README.rst``) lists every invariant and cover.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 11 47 13 13 8 8
+
+   * - Run
+     - Size
+     - States
+     - Rules fired
+     - Time
+     - Result
+   * - ``messages``
+     - 2 engines, 2 tags, 2 banks (one per slice), 2 rows, Q = 2, request FIFO of 2
+     - 405,581
+     - 1,441,412
+     - 41 s
+     - no error
+   * - ``hold``
+     - message model with 1 engine, 5 tags and single-word loads, hold threshold 2
+     - 688,500
+     - 2,268,834
+     - 50 s
+     - no error
+   * - ``bank``
+     - 1 slice of 4 banks, 2 engines, 2 loads in flight per engine, Q = 2
+     - 1,488,700
+     - 5,349,822
+     - 75 s
+     - no error
+
+No run found a counterexample on the rules as specified, and every cover was reached. The models
+give three bounds, each the smallest that passes, because one cycle less fails:
+
+* With the engines and the ingress idle, some load in flight moves within 7 cycles (``messages``).
+* A complete late entry is returned within 7 cycles at a hold threshold of 2 (``hold``).
+* With the ingress streaming, a queued load of an engine is served within 8 cycles in which that
+  engine has no new load in the slice (``bank``).
+
+The 13 fault runs (``make -C model faults``) each break one rule and must stop on their expected
+message, and each of them does. They show that the checks can fail. They are not faults of the
+design, so the design review has no rows for them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 42 36
+
+   * - Run
+     - Rule broken
+     - Stops on
+   * - ``messages FAULT=2``
+     - late entry returned ahead of the due one
+     - conflict-free load not returned in its due cycle
+   * - ``messages FAULT=3``
+     - straddle complete on its first half
+     - half for a result entry that is not open
+   * - ``messages FAULT=4``
+     - queued loads served without a row compare
+     - response data differs from the memory
+   * - ``messages FAULT=5``
+     - one credit per bank and cycle, whatever the row
+     - bank credits not conserved
+   * - ``messages FAULT=6``
+     - engine credit returned at issue as well as owed
+     - engine credit above the FIFO depth
+   * - ``messages FAULT=7``
+     - bank 1 never serves its queue
+     - no progress within the stall limit
+   * - ``messages FAULT=8``
+     - served load left in its queue entry
+     - tag not owned by exactly one place
+   * - ``hold FAULT=1``
+     - no merge credit hold
+     - late entry not returned within the limit
+   * - ``bank FAULT=1``
+     - turn advancing every cycle (review finding R1)
+     - queued load not served within the quiet-cycle limit
+   * - ``bank FAULT=2``
+     - every queued load of an engine to the word served (R2)
+     - two queued loads of one engine served by one read
+   * - ``bank FAULT=3``
+     - credit per served queued load, not per emptied entry
+     - credits not conserved
+   * - ``bank FAULT=4``
+     - queued load eligible beside a new load of its engine
+     - two halves of one engine returned in one cycle
+   * - ``bank FAULT=5``
+     - served load left in its queue entry
+     - load in flight not in exactly one place
+
+The overflow checks of the replay queue and the request FIFO were not seen to fail, because every
+fault that could reach them breaks a conservation invariant one step earlier. The testbench
+repeats the cases of R1 and R2 (``test=conflicts`` and ``gxb_slice_tb +test=directed``).
+
+Writing the models settled these rules, which the interface specification states:
+
+* A read serves each engine's oldest queued load to the winning word in that bank.
+* An engine with a new half in the slice has no eligible queued load there, whether or not the
+  half wins.
+* Owed engine credits are paid one per cycle.
+* A due response is formed from the halves of its own cycle, and a late one goes out at the
+  earliest in the cycle after it completes.
+* A bank returns at most Q credits in one cycle.
+* The merge hold counts from the late entry's completion.
+
+The models leave out the following, so their bounds are figures of the models and not of the
+design:
+
+* The message model compresses the pipeline to issue, S1 and merge, so a load is due two cycles
+  after issue instead of six. It has one bank per slice, so only one bank's turn is used, and a
+  buffer word holds its address as data. Byte offsets, sizes, binds, errors, APB and resets are
+  not modelled, and the hold threshold is 2 cycles instead of 32. Its late entries are picked by a
+  pointer that turns every cycle, where the design starts after the tag last returned late.
+* The ``hold`` run has one engine, because two engines with five tags run past five minutes.
+* The bank model has two engines. With eight, engines e and e + 4 share every turn, which is not
+  covered. Banks 1 and 3 have one row each, loads are counted per engine and not by tag, a served
+  load leaves at S1, and S2, S3 and the merge are not modelled. The ingress never pauses.
+  Several groups that lose in one cycle enter the queue in row order, where the design uses
+  ascending lowest engine, and the interface specification leaves that order free. The aged rule
+  of the ECO is not modelled.
 
 Units
 =====
@@ -278,9 +463,21 @@ Return crossbar     slice  32-to-1 byte select for each engine byte lane, output
 A slice is planned at 24,000 cells, about 2,800 of them scan flops. The top's own logic is
 planned at 23,500 cells rather than the first estimate of 17,000, because the result tables hold
 8 x 16 x 36 flops with a next-state gate each and a 16-to-1 select. The whole design is then about
-120,000 cells. Q moves the slice count most, at about 100 flops per entry per bank. The first
-synthesis counts the cells, and Q is then set within 4 to 8 to come nearest 24,000. SLVT cells
-may be at most 35% of the cells at every level.
+120,000 cells. SLVT cells may be at most 35% of the cells at every level.
+
+Q moves the slice count most, at about 100 flops per entry per bank. The slice was mapped by Yosys
+to the ASAP7 LVT cells at SS at three depths, before buffering, the clock tree and scan, with its
+eight SRAMs counted:
+
+============  =============
+Q             Mapped cells
+============  =============
+4             18,278
+6             23,832
+8             29,729
+============  =============
+
+Q = 6 comes nearest the planned 24,000, so ``REPLAY_DEPTH`` is 6.
 
 Floorplan
 =========
@@ -444,6 +641,9 @@ Top scan port  Chain                       Flops                                
 23             top                         ``pclk`` flops                             about 150
 =============  ==========================  =========================================  ==============
 
+The top's seven chains come out about twice as long as a slice chain, so their lengths are
+rebalanced when the chains are stitched after placement.
+
 Clock tree
 ==========
 
@@ -462,8 +662,9 @@ reset.
 ECO readiness
 =============
 
-The planned ECO gives each replay entry an age, and an entry that has waited over 16 cycles wins
-its bank ahead of new loads. It lands in the arbitration loop of the slice and must keep the
+In the frozen design a queued load can wait without bound while new loads keep taking its bank.
+The planned ECO bounds that wait. It gives each replay entry an age, and an entry that has waited
+over 16 cycles wins its bank ahead of new loads. It lands in the arbitration loop of the slice and must keep the
 slice outline, pins and the top unchanged. The ECO follows these rules:
 
 * An aged entry is exempt from the turn rule of the return lanes.
@@ -475,7 +676,7 @@ slice outline, pins and the top unchanged. The ECO follows these rules:
 
 The displaced new loads need queue room, which the group credits already guarantee. The age needs
 5 bits an entry, so the frozen slice leaves room beside each bank's arbiter for 5Q flops and about
-25Q gates, about 73 um² a slice at Q = 4, which would raise the utilization by about 1.1 points.
+25Q gates, about 109 um² a slice at Q = 6, which would raise the utilization by about 1.7 points.
 The frozen slice also keeps at least 100 ps of setup slack on the arbitration loop at SS. The ECO
 level ``gxb_slice_eco`` is signed off with the same limits and a directed starvation test that
 fails on the frozen RTL and passes with the patch.

@@ -1,7 +1,8 @@
 // Bank slice partition
 
 module gxb_slice #(
-  parameter REPLAY_DEPTH = 4
+  // Six entries bring the slice nearest its planned 24,000 cells
+  parameter REPLAY_DEPTH = 6
 ) (
   input              clk,
   input              rst_n,

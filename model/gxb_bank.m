@@ -1,0 +1,450 @@
+-- Bank slice pipeline
+
+const
+  ENGINES : 2;
+  BANKS : 4;
+  ROWS : 2;
+  TARGETS : 6;
+  LOADS : 2;
+  DEPTH : 2;
+  QUIET_LIMIT : 8;
+  FAULT : 0;
+
+-- Faults of the failing runs, 0 for none:
+-- 1 turn (cycle + e) mod 4, 2 every queued load of an engine served by one read,
+-- 3 credit per served load instead of per emptied entry, 4 queued load served beside
+-- a new load of its engine, 5 served load left queued
+
+type
+  engine_t : 0..ENGINES-1;
+  bank_t : 0..BANKS-1;
+  row_t : 0..ROWS-1;
+  load_count_t : 0..LOADS;
+  slot_t : 0..DEPTH-1;
+  count_t : 0..DEPTH;
+  cycle_t : 0..7;
+  choice_t : 0..TARGETS;
+
+  request_t : record
+    valid : boolean;
+    bank : bank_t;
+    row : row_t;
+  end;
+
+  entry_t : record
+    row : row_t;
+    member : array [engine_t] of boolean;
+  end;
+
+  queue_t : record
+    count : count_t;
+    entry : array [slot_t] of entry_t;
+  end;
+
+  requests_t : array [engine_t] of request_t;
+  lanes_t : array [engine_t] of 0..BANKS;
+  flags_t : array [engine_t] of boolean;
+  choices_t : array [engine_t] of choice_t;
+
+var
+  cycle : cycle_t;
+  phase : 0..1;
+  in_flight : array [engine_t] of load_count_t;
+  issue : requests_t;
+  stage0 : requests_t;
+  queue : array [bank_t] of queue_t;
+  credit : array [bank_t] of count_t;
+  credit_return : array [bank_t] of count_t;
+  waiting : array [engine_t] of 0..QUIET_LIMIT;
+
+-- Ingress beat in S1: banks 0 and 1 on one parity, 2 and 3 on the other
+function written(k : bank_t) : boolean;
+begin
+  return k / 2 = (cycle + phase) % 2;
+end;
+
+-- Return turn of engine e in bank k
+function turn(e : engine_t; k : bank_t) : boolean;
+begin
+  if FAULT = 1 then
+    return k = (cycle + e) % 4;
+  end;
+  return k = (cycle / 2 + e) % 4;
+end;
+
+function eligible(e : engine_t; k : bank_t) : boolean;
+begin
+  return (!stage0[e].valid | FAULT = 4) & turn(e, k);
+end;
+
+-- Decode a load target: banks 0 and 2 hold two rows, banks 1 and 3 one row
+function choice_bank(c : choice_t) : bank_t;
+begin
+  if (c - 1) % 3 = 2 then
+    return (c - 1) / 3 * 2 + 1;
+  end;
+  return (c - 1) / 3 * 2;
+end;
+
+function choice_row(c : choice_t) : row_t;
+begin
+  if (c - 1) % 3 = 1 then
+    return 1;
+  end;
+  return 0;
+end;
+
+-- Count groups (distinct rows) of a request register in bank k
+function groups(reg : requests_t; k : bank_t) : 0..ENGINES;
+var
+  n : 0..ENGINES;
+begin
+  n := 0;
+  for r : row_t do
+    if exists e : engine_t do reg[e].valid & reg[e].bank = k & reg[e].row = r end then
+      n := n + 1;
+    end;
+  end;
+  return n;
+end;
+
+-- Count groups that a set of choices opens in bank k
+function choice_groups(a : choices_t; k : bank_t) : 0..ENGINES;
+var
+  n : 0..ENGINES;
+begin
+  n := 0;
+  for r : row_t do
+    if exists e : engine_t do a[e] != 0 & choice_bank(a[e]) = k & choice_row(a[e]) = r end then
+      n := n + 1;
+    end;
+  end;
+  return n;
+end;
+
+-- Check tags and group credits of two requests; a shared group takes one credit
+function allowed(a0 : choice_t; a1 : choice_t) : boolean;
+begin
+  if a0 != 0 & in_flight[0] = LOADS | a1 != 0 & in_flight[1] = LOADS then
+    return false;
+  end;
+  if a0 != 0 & a1 != 0 & a0 != a1 & choice_bank(a0) = choice_bank(a1) then
+    return credit[choice_bank(a0)] >= 2;
+  end;
+  return (a0 = 0 | credit[choice_bank(a0)] >= 1) & (a1 = 0 | credit[choice_bank(a1)] >= 1);
+end;
+
+procedure clear_request(var reg : request_t);
+begin
+  reg.valid := false;
+  undefine reg.bank;
+  undefine reg.row;
+end;
+
+-- Serve queued loads of one row, at most one per engine (its oldest)
+function serve_queued(k : bank_t; row : row_t; var lanes : lanes_t;
+                      var queued : flags_t) : 0..ENGINES*DEPTH;
+var
+  taken : 0..DEPTH;
+  total : 0..ENGINES*DEPTH;
+begin
+  total := 0;
+  for e : engine_t do
+    if eligible(e, k) then
+      taken := 0;
+      for i : slot_t do
+        if i < queue[k].count & (taken = 0 | FAULT = 2) then
+          if queue[k].entry[i].row = row & queue[k].entry[i].member[e] then
+            in_flight[e] := in_flight[e] - 1;
+            queue[k].entry[i].member[e] := FAULT = 5;
+            lanes[e] := lanes[e] + 1;
+            queued[e] := true;
+            taken := taken + 1;
+          end;
+        end;
+      end;
+      if taken > 1 then
+        error "two queued loads of one engine served by one read";
+      end;
+      total := total + taken;
+    end;
+  end;
+  return total;
+end;
+
+-- Drop emptied entries, keeping age order, and return their credits
+function compact(k : bank_t) : count_t;
+var
+  kept : count_t;
+  freed : count_t;
+  old : queue_t;
+begin
+  old := queue[k];
+  kept := 0;
+  freed := 0;
+  for i : slot_t do
+    if i < old.count then
+      if exists e : engine_t do old.entry[i].member[e] end then
+        queue[k].entry[kept] := old.entry[i];
+        kept := kept + 1;
+      else
+        freed := freed + 1;
+      end;
+    end;
+  end;
+  for i : slot_t do
+    if i >= kept then
+      undefine queue[k].entry[i];
+    end;
+  end;
+  queue[k].count := kept;
+  return freed;
+end;
+
+-- Put one losing group into the queue
+procedure enqueue(k : bank_t; row : row_t);
+var
+  n : count_t;
+begin
+  if queue[k].count = DEPTH then
+    error "replay queue overflow";
+  end;
+  n := queue[k].count;
+  queue[k].entry[n].row := row;
+  for e : engine_t do
+    queue[k].entry[n].member[e] := stage0[e].valid & stage0[e].bank = k & stage0[e].row = row;
+  end;
+  queue[k].count := n + 1;
+end;
+
+function has_new(k : bank_t; row : row_t) : boolean;
+begin
+  return exists e : engine_t do stage0[e].valid & stage0[e].bank = k & stage0[e].row = row end;
+end;
+
+-- One bank in S1: write, new groups, then queued entries
+function arbitrate(k : bank_t; var lanes : lanes_t; var queued : flags_t) : 0..DEPTH+ENGINES;
+var
+  returned : 0..DEPTH+ENGINES;
+  served : 0..ENGINES*DEPTH;
+  freed : count_t;
+  win : row_t;
+  found : boolean;
+  fresh : boolean;
+  e : engine_t;
+begin
+  returned := 0;
+  served := 0;
+  found := false;
+
+  -- let the ingress write take the bank
+  if written(k) then
+    for r : row_t do
+      if has_new(k, r) then
+        enqueue(k, r);
+      end;
+    end;
+    return 0;
+  end;
+
+  -- pick the new group by rotating engine priority
+  for i := 0 to ENGINES - 1 do
+    e := (cycle + i) % ENGINES;
+    if !found & stage0[e].valid & stage0[e].bank = k then
+      found := true;
+      win := stage0[e].row;
+    end;
+  end;
+  fresh := found;
+
+  -- else pick the oldest entry with an eligible load
+  for i : slot_t do
+    if !found & i < queue[k].count then
+      if exists x : engine_t do queue[k].entry[i].member[x] & eligible(x, k) end then
+        found := true;
+        win := queue[k].entry[i].row;
+      end;
+    end;
+  end;
+
+  if !found then
+    return 0;
+  end;
+
+  -- serve the winning row, new loads and queued ones together
+  if fresh then
+    for x : engine_t do
+      if stage0[x].valid & stage0[x].bank = k & stage0[x].row = win then
+        in_flight[x] := in_flight[x] - 1;
+        lanes[x] := lanes[x] + 1;
+      end;
+    end;
+    returned := 1;
+  end;
+  served := serve_queued(k, win, lanes, queued);
+  cover "one read serves a new load and a queued load" fresh & served > 0;
+  freed := compact(k);
+  if FAULT = 3 then
+    returned := returned + served;
+  else
+    returned := returned + freed;
+  end;
+
+  -- queue the losing new groups
+  if fresh then
+    for r : row_t do
+      if r != win & has_new(k, r) then
+        enqueue(k, r);
+      end;
+    end;
+  end;
+  return returned;
+end;
+
+function queued_in_slice(e : engine_t) : boolean;
+begin
+  return exists k : bank_t do exists i : slot_t do
+    i < queue[k].count & queue[k].entry[i].member[e] end end;
+end;
+
+function places(e : engine_t) : 0..2+BANKS*DEPTH;
+var
+  n : 0..2+BANKS*DEPTH;
+begin
+  n := 0;
+  if issue[e].valid then
+    n := n + 1;
+  end;
+  if stage0[e].valid then
+    n := n + 1;
+  end;
+  for k : bank_t do
+    for i : slot_t do
+      if i < queue[k].count & queue[k].entry[i].member[e] then
+        n := n + 1;
+      end;
+    end;
+  end;
+  return n;
+end;
+
+ruleset p : 0..1 do
+  startstate "reset"
+  begin
+    cycle := 0;
+    phase := p;
+    for e : engine_t do
+      in_flight[e] := 0;
+      clear_request(issue[e]);
+      clear_request(stage0[e]);
+      waiting[e] := 0;
+    end;
+    for k : bank_t do
+      queue[k].count := 0;
+      undefine queue[k].entry;
+      credit[k] := 0;
+      credit_return[k] := DEPTH;
+    end;
+  end;
+end;
+
+ruleset a0 : choice_t; a1 : choice_t do
+  rule "cycle"
+    allowed(a0, a1)
+  ==>
+  var
+    a : choices_t;
+    lanes : lanes_t;
+    queued : flags_t;
+    had_queued : flags_t;
+    returned : array [bank_t] of 0..DEPTH+ENGINES;
+    quiet : boolean;
+  begin
+    a[0] := a0;
+    a[1] := a1;
+    for e : engine_t do
+      lanes[e] := 0;
+      queued[e] := false;
+      had_queued[e] := queued_in_slice(e);
+    end;
+    quiet := forall e : engine_t do !stage0[e].valid end;
+
+    -- S1 in every bank
+    for k : bank_t do
+      returned[k] := arbitrate(k, lanes, queued);
+    end;
+    for e : engine_t do
+      if lanes[e] > 1 then
+        error "two load halves of one engine returned by the slice in one cycle";
+      end;
+    end;
+
+    -- check progress of queued loads in cycles without new loads
+    for e : engine_t do
+      if had_queued[e] & quiet & !queued[e] then
+        if waiting[e] + 1 >= QUIET_LIMIT then
+          error "queued load not served within QUIET_LIMIT cycles without new loads";
+        end;
+        waiting[e] := waiting[e] + 1;
+      else
+        waiting[e] := 0;
+      end;
+    end;
+
+    -- S0 takes the issue register
+    stage0 := issue;
+
+    -- issue with group credits
+    for k : bank_t do
+      credit[k] := credit[k] - choice_groups(a, k);
+    end;
+    for e : engine_t do
+      if a[e] != 0 then
+        issue[e].valid := true;
+        issue[e].bank := choice_bank(a[e]);
+        issue[e].row := choice_row(a[e]);
+        in_flight[e] := in_flight[e] + 1;
+      else
+        clear_request(issue[e]);
+      end;
+    end;
+
+    -- count returned credits into the front end
+    for k : bank_t do
+      if credit[k] + credit_return[k] > DEPTH then
+        error "bank credit counter above REPLAY_DEPTH";
+      end;
+      credit[k] := credit[k] + credit_return[k];
+      if returned[k] > DEPTH then
+        error "bank returned more credits than REPLAY_DEPTH";
+      end;
+      credit_return[k] := returned[k];
+    end;
+
+    cycle := (cycle + 1) % 8;
+  end;
+end;
+
+invariant "credits conserved"
+  forall k : bank_t do
+    credit[k] + credit_return[k] + groups(issue, k) + groups(stage0, k) + queue[k].count = DEPTH
+  end;
+
+invariant "each load in flight has exactly one place"
+  forall e : engine_t do
+    places(e) = in_flight[e]
+  end;
+
+cover "replay queue full"
+  exists k : bank_t do queue[k].count = DEPTH end;
+
+cover "two queued loads of one engine to one word"
+  exists k : bank_t do exists e : engine_t do
+    queue[k].count = 2 & queue[k].entry[0].member[e] & queue[k].entry[1].member[e]
+    & queue[k].entry[0].row = queue[k].entry[1].row
+  end end;
+
+cover "one entry holds loads of both engines"
+  exists k : bank_t do exists i : slot_t do
+    i < queue[k].count & forall e : engine_t do queue[k].entry[i].member[e] end
+  end end;

@@ -1,0 +1,53 @@
+# Bank slice partition
+include = "signoff/gxb_slice.limits.toml"
+design = "designs/gxb_slice.json"
+patience = 3
+
+[files]
+synth = "build/gxb_slice/synth.v"
+odb = "build/gxb_slice/final.odb"
+gds = "build/gxb_slice/final.gds"
+
+# Segment buffer SRAM, simulated by the project's own model of the macro
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.v"]
+
+# Port budgets of the slice boundary
+# The top launches requests and writes from registers, so the slice keeps the rest of the
+# cycle for its ownership decode ahead of S0. Outputs leave S3 and credit registers.
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.42]
+output_ns = [0.0, 0.65]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+# The front end adds the returned credits into its bank counters in the same cycle
+[[timing.port]]
+name = "crd_count*"
+output_ns = [0.0, 0.70]
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/gxb_slice.sdc"]
+vars = { SDC_MODE = "func" }
+
+[[mode]]
+name = "scan_shift"
+sdc = ["constraints/gxb_slice.sdc"]
+vars = { SDC_MODE = "scan_shift" }
+
+# Scan is added by the flow
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
+
+# Arbiter bench of the slice alone
+[[extra_bench]]
+top = "gxb_slice_tb"
+files = ["tb/slice/gxb_slice_tb.sv"]
+plusargs = ["+test=random +seed=1", "+test=directed +slice=2"]
