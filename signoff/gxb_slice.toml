@@ -13,6 +13,11 @@ gds = "build/gxb_slice/final.gds"
 name = "fakeram_256x64"
 model = ["tb/models/fakeram_256x64.v"]
 
+# The top's descriptor table, which the slice's bench runs beside it
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["tb/models/fakeregfile_128x64.v"]
+
 # Port budgets of the slice boundary
 # The top launches requests and writes from registers, so the slice keeps the rest of the
 # cycle for its ownership decode ahead of S0. Outputs leave S3 and credit registers.

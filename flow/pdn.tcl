@@ -1,0 +1,15 @@
+# Power grid
+source flow/load.tcl
+read_checkpoint scan
+
+# Join every supply pin to its net
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Build this level's grid
+source flow/pdn_$level.tcl
+pdngen
+
+write_db $build/pdn.odb

@@ -1,0 +1,12 @@
+# Electrical repair after placement
+source flow/load.tcl
+read_checkpoint global_place
+set_dont_use $place_dont_use
+set_routing_layers -signal $routing_layers
+
+estimate_parasitics -placement
+repair_design
+report_worst_slack -max
+report_tns
+
+write_db $build/repair_design.odb
