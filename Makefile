@@ -33,7 +33,9 @@ openroad_stage = @echo "flow: $(stage_level) $(1)$(2)" && mkdir -p $(BUILD)/$(st
   start=$$SECONDS && \
   { LEVEL=$(stage_level) $(3) openroad -exit -no_init -no_splash -threads $(NUM_THREADS) \
   -log $(BUILD)/$(stage_level)/logs/$(1)$(2).log flow/$(1).tcl > /dev/null || \
-  { tail -20 $(BUILD)/$(stage_level)/logs/$(1)$(2).log; exit 1; }; } && \
+  { tail -20 $(BUILD)/$(stage_level)/logs/$(1)$(2).log; exit 1; }; \
+  ! grep -E '^\[WARNING STA-[0-9]+\] .* not found' $(BUILD)/$(stage_level)/logs/$(1)$(2).log || \
+  { echo "flow: a constraint of $(stage_level) $(1) matches nothing"; exit 1; }; } && \
   echo "flow: $(stage_level) $(1)$(2) took $$((SECONDS - start)) s"
 
 # Slice views that the top reads

@@ -56,8 +56,10 @@ module gxb_bank_credits (
   reg [7:0]   bank_firsts;
   reg [7:0]   bank_issued;
 
-  // Index of an engine pair, low < high
-  function integer pair;
+  // Index of an engine pair, low < high. Both functions are automatic
+  // because several always blocks call them, and Yosys shares a static
+  // function's variables between its callers.
+  function automatic integer pair;
     input integer low;
     input integer high;
     begin
@@ -66,7 +68,7 @@ module gxb_bank_credits (
   endfunction
 
   // Count set bits of eight
-  function [3:0] count8;
+  function automatic [3:0] count8;
     input [7:0] bits;
     reg   [1:0] sum01;
     reg   [1:0] sum23;

@@ -78,6 +78,28 @@ proc check_pin_sides {edges top_layer} {
     "[llength $too_high] pins above $top_layer [lrange $too_high 0 4]"
 }
 
+# Follow a net back through buffers to the port that drives it
+proc source_port {net} {
+  for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [$bterm getName]
+      }
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      return ""
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return ""
+}
+
 # Every flip-flop is a scan flop, with its enable on scan_en
 proc check_scan_flops {} {
   set plain {}
@@ -92,8 +114,7 @@ proc check_scan_flops {} {
     }
     if {[string match SDF* $master]} {
       incr scan
-      set net [[$inst findITerm SE] getNet]
-      if {$net eq "NULL" || [$net getName] ne "scan_en"} {
+      if {[source_port [[$inst findITerm SE] getNet]] ne "scan_en"} {
         lappend loose [$inst getName]
       }
     }

@@ -24,6 +24,51 @@ model = ["tb/models/fakeram_256x64.v"]
 name = "fakeregfile_128x64"
 model = ["tb/models/fakeregfile_128x64.v"]
 
+# Scan, clock and reset ports in func
+# Scan ports take the ingress budget. Clocks and resets have no budget of their own, since
+# the resets are bounded by set_max_delay, but are driven like every other port.
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.588]
+output_ns = [0.0, 0.588]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+# Every port in scan_shift keeps its func budget, and scan ports take 3 ns of the 10 ns
+# shift cycle
+[[timing.port]]
+name = "*"
+modes = ["scan_shift"]
+input_ns = [0.0, 0.470]
+output_ns = [0.0, 0.470]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "ing_*"
+modes = ["scan_shift"]
+input_ns = [0.0, 0.588]
+output_ns = [0.0, 0.588]
+
+[[timing.port]]
+name = "apb_*"
+modes = ["scan_shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["scan_shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+
 # Modes
 [[mode]]
 name = "func"

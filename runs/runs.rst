@@ -1,0 +1,116 @@
+Runs
+====
+
+Each row is one run of the flow or of the sign-off command. Slack is at SS with 5% OCV and
+28 ps setup uncertainty, with ideal clocks and placement parasitics. Area is standard-cell
+area with taps, and utilization is over the core less the macros. Overflow and DRC count
+are blank until a level is routed. The records below the table give cause and fix for the
+runs that decided something.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cells
+     - Area (um2)
+   * - P1
+     - gxb_slice, Q = 4, first arbiter RTL
+     - detailed placement
+     - about -510
+     - not kept
+     - not kept
+     -
+     -
+     - 19,288 synthesized
+     - not kept
+   * - P2
+     - gxb_slice, Q = 6, allocation from registers
+     - detailed placement
+     - +12.8
+     - 0
+     - +11.6
+     -
+     -
+     - 26,050
+     - 3,961 (47.9%)
+   * - P3
+     - gxb_top, first placement
+     - detailed placement
+     - -27.9
+     - -199.9
+     - +11.5
+     -
+     -
+     - 53,561
+     - 8,657 (43.3%)
+   * - P4
+     - gxb_slice, parallel-prefix carries
+     - detailed placement
+     - +34.9
+     - 0
+     - +11.4
+     -
+     -
+     - 26,546
+     - 3,998 (48.3%)
+   * - P5
+     - gxb_top on the P4 slice views
+     - detailed placement
+     - -61.3
+     - -342.8
+     - +11.6
+     -
+     -
+     - 53,783
+     - 8,680 (43.4%)
+   * - B1
+     - gxb_top, signoff ``--only lock,design,bench``
+     - RTL bench
+     - 
+     - 
+     - 
+     -
+     -
+     - 12 of 12 runs pass
+     -
+   * - M1
+     - gxb_slice, signoff ``--only mutants`` (in ``make ci``)
+     - mutants
+     -
+     -
+     -
+     -
+     -
+     - passed, 76.7% and 75.0% by the own bench alone
+     -
+   * - M2
+     - gxb_top, signoff ``--only mutants`` (in ``make ci``)
+     - mutants
+     -
+     -
+     -
+     -
+     -
+     - error: run ``test=conflicts`` fails on the RTL as Yosys reads it
+     -
+   * - M3
+     - gxb_top, signoff ``--only bench,mutants`` after the fix
+     - mutants
+     -
+     -
+     -
+     -
+     -
+     - passed
+     -
+
+.. include:: slice_arbiter_timing.rst
+.. include:: top_first_placement.rst
+.. include:: mutant_build.rst
