@@ -111,6 +111,7 @@ runs that decided something.
      - passed
      -
 
+.. include:: cell_counts.rst
 .. include:: slice_arbiter_timing.rst
 .. include:: top_first_placement.rst
 .. include:: mutant_build.rst
