@@ -70,6 +70,16 @@ runs that decided something.
      -
      - 53,783
      - 8,680 (43.4%)
+   * - P6
+     - gxb_top with ``repair_timing -setup`` after electrical repair (withdrawn)
+     - electrical repair
+     - -731.0
+     - -1,329,270
+     - not reached
+     -
+     -
+     - not kept
+     - not kept
    * - B1
      - gxb_top, signoff ``--only lock,design,bench``
      - RTL bench

@@ -24,3 +24,15 @@ the plan's corrected 24,000.
 
 Report excerpts are in ``excerpts/gxb_top_place.rpt`` and
 ``excerpts/gxb_top_place_worst_path.rpt``, and the picture is ``images/gxb_top_placed.png``.
+
+P6 tried ``repair_timing -setup`` in the top's electrical repair stage, ahead of detailed
+placement. The stage met a far worse design than the placed P5 report shows and gave up::
+
+   [INFO RSZ-0094] Found 9192 endpoints with setup violations.
+   [WARNING RSZ-0062] Unable to repair all setup violations.
+   worst slack max -730.97
+
+The cause was not found. The stage times the design before legalization, and its slack
+before repair was not compared with the placed figure of P5. The change was withdrawn, and
+the flow stays as it was for P5. The stage's timing has to be read before repair is tried
+there again.
