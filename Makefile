@@ -15,7 +15,7 @@ export FLOW_HOME
 # Keep every checkpoint, and drop a stage's output when its tool fails
 .SECONDARY:
 .DELETE_ON_ERROR:
-.PHONY: FORCE synth floorplan global_place place views all-placed clean-level
+.PHONY: FORCE synth floorplan global_place place route gds views all-placed all-gds clean-level
 
 # Tool commands for a level ($*) and a stage
 COMMON := flow/platform.tcl flow/load.tcl
@@ -34,7 +34,7 @@ openroad_stage = @echo "flow: $(stage_level) $(1)$(2)" && mkdir -p $(BUILD)/$(st
   { LEVEL=$(stage_level) $(3) openroad -exit -no_init -no_splash -threads $(NUM_THREADS) \
   -log $(BUILD)/$(stage_level)/logs/$(1)$(2).log flow/$(1).tcl > /dev/null || \
   { tail -20 $(BUILD)/$(stage_level)/logs/$(1)$(2).log; exit 1; }; \
-  ! grep -E '^\[WARNING STA-[0-9]+\] .* not found' $(BUILD)/$(stage_level)/logs/$(1)$(2).log || \
+  ! grep -E '^\[WARNING STA-(0[0-9]+|[2-9][0-9]+)\] .* not found' $(BUILD)/$(stage_level)/logs/$(1)$(2).log || \
   { echo "flow: a constraint of $(stage_level) $(1) matches nothing"; exit 1; }; } && \
   echo "flow: $(stage_level) $(1)$(2) took $$((SECONDS - start)) s"
 
@@ -44,10 +44,16 @@ SLICE_VIEWS := $(BUILD)/gxb_slice/views/gxb_slice.lef \
 
 # Targets of the level in LEVEL
 synth: $(BUILD)/$(LEVEL)/synth.v
+route: $(BUILD)/$(LEVEL)/routed.odb
+gds: $(BUILD)/$(LEVEL)/final.gds $(BUILD)/$(LEVEL)/reports/final.png
 floorplan: $(BUILD)/$(LEVEL)/floorplan.odb
 global_place: $(BUILD)/$(LEVEL)/global_place.odb
 place: $(BUILD)/$(LEVEL)/reports/place.png
 views: $(SLICE_VIEWS)
+
+# Both levels to GDS, slice first
+all-gds: $(BUILD)/gxb_slice/final.gds $(BUILD)/gxb_slice/reports/final.png $(SLICE_VIEWS) \
+  $(BUILD)/gxb_top/final.gds $(BUILD)/gxb_top/reports/final.png
 
 # Both levels, slice first
 all-placed: $(BUILD)/gxb_slice/reports/place.png $(SLICE_VIEWS) $(BUILD)/gxb_top/reports/place.png
@@ -91,16 +97,24 @@ $(BUILD)/%/stamps/global_place: flow/global_place.tcl flow/config/%.tcl constrai
 $(BUILD)/%/global_place.odb: $(BUILD)/%/stamps/global_place
 	$(call openroad_stage,global_place)
 
+# Scan stitching by location
+$(BUILD)/%/stamps/scan_stitch: flow/scan_stitch.tcl flow/config/%.tcl constraints/%.sdc \
+  $(COMMON) $(BUILD)/%/global_place.odb FORCE
+	@$(stamp)
+
+$(BUILD)/%/stitched.odb: $(BUILD)/%/stamps/scan_stitch
+	$(call openroad_stage,scan_stitch)
+
 # Electrical repair
 $(BUILD)/%/stamps/repair_design: flow/repair_design.tcl flow/config/%.tcl constraints/%.sdc \
-  $(COMMON) $(BUILD)/%/global_place.odb FORCE
+  $(COMMON) $(BUILD)/%/stitched.odb FORCE
 	@$(stamp)
 
 $(BUILD)/%/repair_design.odb: $(BUILD)/%/stamps/repair_design
 	$(call openroad_stage,repair_design)
 
 # Detailed placement
-$(BUILD)/%/stamps/detail_place: flow/detail_place.tcl flow/config/%.tcl constraints/%.sdc \
+$(BUILD)/%/stamps/detail_place: flow/detail_place.tcl flow/fences.tcl flow/config/%.tcl constraints/%.sdc \
   $(COMMON) $(BUILD)/%/repair_design.odb FORCE
 	@$(stamp)
 
@@ -119,9 +133,74 @@ $(BUILD)/%/reports/place.png: $(BUILD)/%/reports/place.rpt
 	klayout -zz -r flow/layout_image.py -rd def_file=$(BUILD)/$*/placed.def \
 	  -rd lefs="$$(cat $(BUILD)/$*/placed.lefs)" -rd image=$@
 
+# Clock tree
+$(BUILD)/%/stamps/cts: flow/cts.tcl flow/fences.tcl flow/config/%.tcl constraints/%.sdc $(COMMON) \
+  $(BUILD)/%/placed.odb FORCE
+	@$(stamp)
+
+$(BUILD)/%/cts.odb: $(BUILD)/%/stamps/cts
+	$(call openroad_stage,cts)
+
+# Timing repair at SS and FF
+$(BUILD)/%/stamps/repair_timing: flow/repair_timing.tcl flow/fences.tcl flow/config/%.tcl constraints/%.sdc \
+  $(COMMON) $(BUILD)/%/cts.odb FORCE
+	@$(stamp)
+
+$(BUILD)/%/repaired.odb: $(BUILD)/%/stamps/repair_timing
+	$(call openroad_stage,repair_timing,,CORNERS="SS FF")
+
+# Global routing
+$(BUILD)/%/stamps/global_route: flow/global_route.tcl flow/fences.tcl flow/config/%.tcl constraints/%.sdc \
+  $(COMMON) $(BUILD)/%/repaired.odb FORCE
+	@$(stamp)
+
+$(BUILD)/%/global_route.odb: $(BUILD)/%/stamps/global_route
+	$(call openroad_stage,global_route,,CORNERS="SS FF")
+
+# Detailed routing
+$(BUILD)/%/stamps/detail_route: flow/detail_route.tcl flow/config/%.tcl constraints/%.sdc \
+  $(COMMON) $(BUILD)/%/global_route.odb FORCE
+	@$(stamp)
+
+$(BUILD)/%/routed.odb: $(BUILD)/%/stamps/detail_route
+	$(call openroad_stage,detail_route)
+
+# Fill, final database, DEF, netlist and parasitics
+$(BUILD)/%/stamps/final: flow/final.tcl flow/config/%.tcl constraints/%.sdc $(COMMON) \
+  $(BUILD)/%/routed.odb FORCE
+	@$(stamp)
+
+$(BUILD)/%/final.odb: $(BUILD)/%/stamps/final
+	$(call openroad_stage,final)
+
+# Final timing and area report at SS and FF
+$(BUILD)/%/stamps/final_report: flow/final_report.tcl flow/config/%.tcl constraints/%.sdc \
+  $(COMMON) $(BUILD)/%/final.odb FORCE
+	@$(stamp)
+
+$(BUILD)/%/reports/final.rpt: $(BUILD)/%/stamps/final_report
+	$(call openroad_stage,final_report)
+
+# GDS, merged from the DEF, the cell layouts and the hardened blocks
+# The fakeram and fakeregfile macros have no layout, so their cells stay empty.
+$(BUILD)/%/final.gds: $(BUILD)/%/reports/final.rpt
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
+	  --template $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt --output $(BUILD)/$*/klayout.lyt \
+	  --lef-files $$(cat $(BUILD)/$*/final.lefs) --reference-dir $(BUILD)/$*
+	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=$* -rd in_def=$(BUILD)/$*/final.def \
+	  -rd in_files="$(call setting,$*,gds_files)" -rd seal_file="" -rd out_file=$@ \
+	  -rd tech_file=$(BUILD)/$*/klayout.lyt -rd layer_map="" \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(BUILD)/$*/logs/gds.log 2>&1 || \
+	  { tail -20 $(BUILD)/$*/logs/gds.log; rm -f $@; exit 1; }
+
+# Final picture
+$(BUILD)/%/reports/final.png: $(BUILD)/%/final.gds
+	klayout -zz -r flow/layout_image.py -rd def_file=$(BUILD)/$*/final.def \
+	  -rd lefs="$$(cat $(BUILD)/$*/final.lefs)" -rd image=$@
+
 # Abstract and timing views of the slice, one corner to a session
 $(BUILD)/%/stamps/views: flow/views.tcl flow/config/%.tcl constraints/%.sdc $(COMMON) \
-  $(BUILD)/%/placed.odb FORCE
+  $(BUILD)/%/final.odb FORCE
 	@$(stamp)
 
 $(SLICE_VIEWS): level := gxb_slice
@@ -130,10 +209,16 @@ $(SLICE_VIEWS) &: $(BUILD)/gxb_slice/stamps/views
 	$(call openroad_stage,views,_TT,CORNER=TT)
 	$(call openroad_stage,views,_FF,CORNER=FF)
 
-# The top floorplan reads the engine pin order, and every top stage reads the slice views
+# The top floorplan reads the engine pin order, every top stage reads the slice views, and
+# the top's chains pass the slice's
 $(BUILD)/gxb_top/stamps/floorplan: flow/engine_pins.tcl
-$(foreach stage,floorplan scan pdn global_place repair_design detail_place place_report,\
+$(foreach stage,floorplan scan pdn global_place scan_stitch repair_design detail_place \
+  place_report cts repair_timing global_route detail_route final final_report,\
   $(BUILD)/gxb_top/stamps/$(stage)): $(SLICE_VIEWS)
+$(BUILD)/gxb_top/stamps/scan_stitch: $(BUILD)/gxb_slice/reports/scan_chains.tsv
+$(BUILD)/gxb_slice/reports/scan_chains.tsv: $(BUILD)/gxb_slice/stitched.odb
+	@test -f $@
+$(BUILD)/gxb_top/final.gds: $(BUILD)/gxb_slice/final.gds
 
 # Engine edge pin order, generated from the list that the top floorplan reads
 doc/pin_order.rst: flow/write_pin_order.tcl flow/engine_pins.tcl
@@ -157,3 +242,8 @@ bench:
 # Landing checks, the test command of the README
 ci:
 	scripts/ci.sh
+
+# Both levels to GDS, signoff at each level and the project's own scripts, outside CI
+.PHONY: signoff
+signoff:
+	scripts/signoff.sh

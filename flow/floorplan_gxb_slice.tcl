@@ -29,12 +29,13 @@ foreach sram [get_cells -filter "ref_name == fakeram_256x64" *] {
   set channel_x($bank) [expr {$row_margin + $bank * $pair_width + $sram_width}]
 }
 
-# Fence each bank's read mux and read register into its channel
+# Fence each bank's write data register, read mux and read register into its channel
 # Only these cells may stand between the two SRAMs' pin edges, which leaves the channel's
-# tracks to the write data and address wires that run down it.
+# tracks to the wires that run down it.
 foreach bank {0 1 2 3} {
-  set x0 [expr {round(($channel_x($bank) + $macro_halo) * $dbu)}]
-  set x1 [expr {round(($channel_x($bank) + $sram_channel - $macro_halo) * $dbu)}]
+  set site_width [expr {[[lindex [$block getRows] 0] getSpacing]}]
+  set x0 [expr {round(ceil(($channel_x($bank) + $macro_halo) * $dbu / $site_width) * $site_width)}]
+  set x1 [expr {round(floor(($channel_x($bank) + $sram_channel - $macro_halo) * $dbu / $site_width) * $site_width)}]
   set region [odb::dbRegion_create $block read_channel_$bank]
   $region setRegionType EXCLUSIVE
   odb::dbBox_create $region $x0 $sram_y $x1 [expr {$sram_y + round($sram_height * $dbu)}]
@@ -44,12 +45,18 @@ foreach bank {0 1 2 3} {
   set registers [get_cells [list $prefix.read_data*_reg $prefix.read_high_reg]]
   set cone [get_fanin -to [get_pins -of_objects $registers -filter "direction == input"] \
     -only_cells -flat -levels 2]
+  set write_registers [get_fanin -to [get_pins $prefix.u_sram_high.u_macro/wd_in*] \
+    -only_cells -flat -startpoints_only]
+  set write_gates [get_fanin -to [get_pins -of_objects $write_registers -filter "name == CLK"] \
+    -only_cells -flat -levels 1]
+  set write_registers [concat $write_registers [get_cells -quiet $write_gates -filter "ref_name =~ ICG*"]]
   set members 0
-  foreach cell [lsort -unique [concat $registers $cone]] {
-    if {[get_property $cell ref_name] eq "fakeram_256x64"} {
+  foreach cell [lsort -unique [concat $registers $cone $write_registers]] {
+    set inst [sta::sta_to_db_inst $cell]
+    if {[get_property $cell ref_name] eq "fakeram_256x64" || [$inst getGroup] ne "NULL"} {
       continue
     }
-    $group addInst [sta::sta_to_db_inst $cell]
+    $group addInst $inst
     incr members
   }
   puts "floorplan: bank $bank read channel holds $members cells"

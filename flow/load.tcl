@@ -12,20 +12,32 @@ if {![info exists ::env(SDC_MODE)]} {
   set ::env(SDC_MODE) flow
 }
 
-# Read the kit and the hardened blocks at one corner
+# Read the kit and the hardened blocks at one corner, or at each corner that CORNERS lists
 source $platform_dir/liberty_suppressions.tcl
 set corner SS
 if {[info exists ::env(CORNER)]} {
   set corner $::env(CORNER)
 }
-foreach lib $liberty($corner) {
-  read_liberty $lib
+set corners [list $corner]
+if {[info exists ::env(CORNERS)]} {
+  set corners $::env(CORNERS)
+  define_corners {*}$corners
+  set corner [lindex $corners 0]
 }
-foreach macro $macros {
-  read_liberty $macro_lib($macro)
-}
-foreach block $blocks {
-  read_liberty build/$block/views/${block}_$corner.lib
+foreach view_corner $corners {
+  set corner_option {}
+  if {[llength $corners] > 1} {
+    set corner_option [list -corner $view_corner]
+  }
+  foreach lib $liberty($view_corner) {
+    read_liberty {*}$corner_option $lib
+  }
+  foreach macro $macros {
+    read_liberty {*}$corner_option $macro_lib($macro)
+  }
+  foreach block $blocks {
+    read_liberty {*}$corner_option build/$block/views/${block}_$view_corner.lib
+  }
 }
 read_lef $tech_lef
 foreach lef $cell_lefs {

@@ -1,6 +1,6 @@
 # Electrical repair after placement
 source flow/load.tcl
-read_checkpoint global_place
+read_checkpoint stitched
 set_dont_use $place_dont_use
 set_routing_layers -signal $routing_layers
 

@@ -38,7 +38,7 @@ module gxb_slice #(
   wire [31:0]  s0_eligible;
   wire [3:0]   s0_write_valid;
   wire [8:0]   s0_write_row;
-  wire [127:0] s0_write_data;
+  wire [255:0] s0_write_data;
   wire         initial_credit;
 
   wire [31:0]  grant_valid;
@@ -54,6 +54,7 @@ module gxb_slice #(
   gxb_slice_input u_input (
     .clk            (clk),
     .rst_n          (rst_n),
+    .scan_en        (scan_en),
     .slice_id       (slice_id),
     .req_valid      (req_valid),
     .req_word       (req_word),
@@ -97,7 +98,7 @@ module gxb_slice #(
         .eligible       (s0_eligible[8*bank +: 8]),
         .write_valid    (s0_write_valid[bank]),
         .write_row      (s0_write_row),
-        .write_data     (s0_write_data[64*(bank % 2) +: 64]),
+        .write_data     (s0_write_data[64*bank +: 64]),
         .grant_valid    (grant_valid[8*bank +: 8]),
         .grant_info     (grant_info[88*bank +: 88]),
         .read_data      (read_data[64*bank +: 64]),

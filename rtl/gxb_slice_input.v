@@ -3,6 +3,7 @@
 module gxb_slice_input (
   input              clk,
   input              rst_n,
+  input              scan_en,
   input      [1:0]   slice_id,
   input      [7:0]   req_valid,
   input      [103:0] req_word,
@@ -23,7 +24,7 @@ module gxb_slice_input (
   output reg [31:0]  s0_eligible,
   output reg [3:0]   s0_write_valid,
   output reg [8:0]   s0_write_row,
-  output reg [127:0] s0_write_data,
+  output reg [255:0] s0_write_data,
   output reg         initial_credit
 );
 
@@ -169,8 +170,27 @@ module gxb_slice_input (
     s0_write_valid[2] <= rst_n & wr_valid[0] & wr_odd;
     s0_write_valid[3] <= rst_n & wr_valid[1] & wr_odd;
     s0_write_row <= wr_row;
-    s0_write_data <= wr_data;
   end
+
+  // Register each bank's write data behind a clock gate of its own
+  // Each bank's copy is placed in that bank's SRAM channel, so that the SRAM write data
+  // nets stay inside the channel. A shared register drove two channels 78 um apart.
+  generate
+    for (bank = 0; bank < 4; bank = bank + 1) begin : gen_write
+      wire write_clk;
+
+      gxb_clock_gate u_write_gate (
+        .clk         (clk),
+        .enable      ((wr_valid[bank % 2] & (wr_odd == (bank >= 2))) | ~rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (write_clk)
+      );
+
+      always @(posedge write_clk) begin
+        s0_write_data[64*bank +: 64] <= wr_data[64*(bank % 2) +: 64];
+      end
+    end
+  endgenerate
 
   // Flag the first cycle after reset for the initial bank credits
   always @(posedge clk) begin

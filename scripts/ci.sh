@@ -1,30 +1,27 @@
 #!/usr/bin/env bash
 # Landing checks
-# Runs the function checks of both levels, the slice flow to placement, the early
-# constraint checks of both levels and the floorplan check, and prints a count.
+# Runs the function checks of both levels in one lane, and the slice flow to placement with
+# the early constraint checks and the floorplan check in another, and prints a count.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
 jobs=${CI_JOBS:-4}
 out=build/ci
-mkdir -p "$out"
-passed=0
-failed=0
-missed=()
+rm -rf "$out/results"
+mkdir -p "$out/results"
 
-# Run one step and count it
+# Run one step and record its verdict
 step() {
     local name=$1
     shift
     local log="$out/$name.log"
     local start=$SECONDS
-    echo "ci: $name"
+    echo "ci: $name started"
     if "$@" > "$log" 2>&1; then
-        passed=$((passed + 1))
+        echo passed > "$out/results/$name"
         echo "ci: $name passed in $((SECONDS - start)) s"
     else
-        failed=$((failed + 1))
-        missed+=("$name")
+        echo failed > "$out/results/$name"
         echo "ci: $name FAILED in $((SECONDS - start)) s, last lines of $log:"
         tail -15 "$log"
     fi
@@ -37,26 +34,44 @@ signoff_step() {
     step "$name" bash -c 'signoff run "$@" | tee /dev/stderr | tail -1 | grep -Eq "^SIGNOFF (PASS|PARTIAL|OPEN)"' _ "$@"
 }
 
-# Function checks: design rules, bench and mutants
-signoff_step slice_function signoff/gxb_slice.toml --only lock,design,bench,mutants -j "$jobs" --out "$out/gxb_slice_function"
-signoff_step top_function signoff/gxb_top.toml --only lock,design,bench,mutants -j "$jobs" --out "$out/gxb_top_function"
+# Function checks: design rules, bench, coverage and mutants
+function_lane() {
+    signoff_step slice_function signoff/gxb_slice.toml --only lock,design,bench,coverage,mutants \
+        -j "$jobs" --out "$out/gxb_slice_function"
+    signoff_step top_function signoff/gxb_top.toml --only lock,design,bench,coverage,mutants \
+        -j "$jobs" --out "$out/gxb_top_function"
+}
 
-# Slice flow through placement, and top synthesis
-step slice_place make place LEVEL=gxb_slice NUM_THREADS=8
-step top_synth make synth LEVEL=gxb_top NUM_THREADS=8
+# Slice flow through placement with scan stitching, top synthesis, the early checks and the
+# floorplan check with its damaged copy
+flow_lane() {
+    step slice_place make place LEVEL=gxb_slice NUM_THREADS=8
+    step top_synth make synth LEVEL=gxb_top NUM_THREADS=8
+    signoff_step slice_early signoff/gxb_slice.toml --early build/gxb_slice/placed.odb -j 2 \
+        --out "$out/gxb_slice_early"
+    signoff_step top_early signoff/gxb_top.toml --early build/gxb_top/synth.v -j 2 \
+        --out "$out/gxb_top_early"
+    step slice_floorplan env LEVEL=gxb_slice DATABASE=build/gxb_slice/placed.odb NUM_THREADS=1 \
+        openroad -exit -no_init -no_splash scripts/check_floorplan.tcl
+    step floorplan_damaged env DATABASE=build/gxb_slice/placed.odb \
+        openroad -exit -no_init -no_splash tests/check_floorplan_damaged.tcl
+}
 
-# Early constraint and tap checks of each level
-signoff_step slice_early signoff/gxb_slice.toml --early build/gxb_slice/placed.odb -j "$jobs" --out "$out/gxb_slice_early"
-signoff_step top_early signoff/gxb_top.toml --early build/gxb_top/synth.v -j "$jobs" --out "$out/gxb_top_early"
+function_lane &
+function_pid=$!
+flow_lane &
+flow_pid=$!
+wait $function_pid $flow_pid
 
-# Floorplan and scan targets, and the same check on a damaged copy
-step slice_floorplan env LEVEL=gxb_slice DATABASE=build/gxb_slice/placed.odb NUM_THREADS=1 \
-    openroad -exit -no_init -no_splash scripts/check_floorplan.tcl
-step floorplan_damaged env DATABASE=build/gxb_slice/placed.odb \
-    openroad -exit -no_init -no_splash tests/check_floorplan_damaged.tcl
-
+passed=$(grep -lx passed "$out"/results/* 2>/dev/null | wc -l)
+failed=$(grep -Lx passed "$out"/results/* 2>/dev/null | wc -l)
+expected=8
+if [ $((passed + failed)) -ne $expected ]; then
+    echo "ci: only $((passed + failed)) of $expected steps recorded a verdict"
+    failed=$((failed + expected - passed - failed))
+fi
 if [ "$failed" -gt 0 ]; then
-    echo "ci: failed steps: ${missed[*]}"
+    echo "ci: failed steps: $(grep -Lx passed "$out"/results/* | xargs -n1 basename | tr '\n' ' ')"
 fi
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -1,5 +1,5 @@
 # Gather crossbar top level
-include = "signoff/gxb_top.limits.toml"
+include = ["signoff/gxb_top.limits.toml", "signoff/gxb_top_power.toml"]
 design = "design.json"
 patience = 4
 
@@ -79,6 +79,34 @@ vars = { SDC_MODE = "func" }
 name = "scan_shift"
 sdc = ["constraints/gxb_top.sdc"]
 vars = { SDC_MODE = "scan_shift" }
+
+# Clock-domain crossings
+# Each single-bit level between clk and pclk enters a two-flop gxb_sync: the two APB control
+# bits and the request and acknowledge of the register handshake.
+[[crossing]]
+scheme = "synchroniser"
+from = ["ctrl_cnt_en_reg", "ctrl_ing_en_reg", "u_apb.u_ack_sync.d_reg", "u_apb.xreq_reg"]
+reason = "quasi-static control bits and the handshake's request and acknowledge levels"
+
+# The asynchronous resets assert the reset synchronizers at once and release on each clock
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "presetn"]
+reason = "asynchronous active-low resets into gxb_reset_sync on clk and on pclk"
+
+# The handshake's operation and data are held from the request until the acknowledge, so
+# the far side samples them only after its synchronized request or acknowledge
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.xop_q[*]_reg", "u_apb.xdata[*]_reg"]
+gated_by = ["u_apb_core.u_req_sync.meta_q_reg"]
+reason = "APB operation and data, held while the request is up, taken by the core after its synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.xrdata[*]_reg", "u_apb.xerr_reg"]
+gated_by = ["u_apb.u_ack_sync.meta_q_reg"]
+reason = "core read data and error, held while the acknowledge is up, taken by the APB side after its synchronized acknowledge"
 
 # Scan is added by the flow
 [[inserted]]

@@ -21,16 +21,18 @@ set dont_use {
 }
 
 # Floorplan
-# The width is the SRAM row: eight SRAMs of 16.72 um and four 5.28 um channels. The height
-# comes from the first placement of the full RTL, 3965 um2 of cells with taps, held at 48% of
-# the core less the SRAMs (5618 um2), so that the tree, hold and scan growth can take the
-# routed slice to 56%: 3965 / 0.48 + 5618 = 13878 um2, or 332 rows over 155 um.
-set die_width 155.0
+# The width is the SRAM row: eight SRAMs of 16.72 um and four channels of 7.02 um. The first
+# routing attempt with 5.28 um channels overflowed at the channels' mouths, whose vertical
+# tracks carry every wire between a bank's channel and the logic above it. The height comes
+# from the first placement of the full RTL, 3965 um2 of cells with taps, held at 48% of the
+# core less the SRAMs (5618 um2), so that the tree, hold and scan growth can take the routed
+# slice to 56%: 3965 / 0.48 + 5618 = 13878 um2, or 332 rows.
+set die_width 162.0
 set die_height 90.18
 # Keep one row height between the core and the north and south edges, so that the outer
 # rails and their vias lie inside the die
-set core_area {0 0.27 155.0 89.91}
-set sram_channel 5.28
+set core_area {0 0.27 162.0 89.91}
+set sram_channel 7.02
 set macro_halo 0.3
 set pin_layer M3
 set routing_layers M2-M5
@@ -39,3 +41,32 @@ set tap_distance 25
 # Placement
 set place_density 0.60
 set place_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFF* *_ASAP7_75t_R *_ASAP7_75t_SL}
+
+# Clock tree
+# Trunks run on M4 and M5, and the estimate uses M5's resistance in place of the platform's
+# 51 ohm/um.
+set clock_layers M4-M5
+set clock_wire_layer M5
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set sram_master fakeram_256x64
+set sram_clock_pin clk
+set sram_clock_buffer BUFx8_ASAP7_75t_L
+
+# Timing repair
+# Hold inside a block reads a few ps worse in flat timing than alone, so the slice keeps
+# 5 ps of hold margin.
+set setup_margin 10
+set hold_margin 5
+
+# Routing
+set routing_adjustment 0.25
+set layer_adjustments {}
+
+# Fill
+set fill_cells {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L}
+
+# Layouts merged into the GDS
+set gds_files [lmap vt {L R SL} {
+  set path $::env(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_${vt}_220121a.gds
+}]

@@ -23,9 +23,9 @@ set dont_use {
 set slice_gap 10.0
 set spine_height 52.0
 set edge_margin 2.16
-set die_width 324.0
+set die_width 338.364
 set die_height 236.52
-set core_area {0 0.27 324.0 236.25}
+set core_area {0 0.27 338.364 236.25}
 set macro_halo 0.5
 set routing_layers M2-M7
 set tap_distance 25
@@ -33,3 +33,30 @@ set tap_distance 25
 # Placement
 set place_density 0.60
 set place_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFF* *_ASAP7_75t_R *_ASAP7_75t_SL}
+
+# Clock tree
+# Trunks run above the slices on M6 and M7, and the estimate uses M5's resistance in place
+# of the platform's 51 ohm/um.
+set clock_layers M4-M7
+set clock_wire_layer M5
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set sram_master fakeregfile_128x64
+set sram_clock_pin clk
+set sram_clock_buffer BUFx8_ASAP7_75t_L
+
+# Timing repair
+set setup_margin 10
+set hold_margin 5
+
+# Routing
+set routing_adjustment 0.25
+set layer_adjustments {}
+
+# Fill
+set fill_cells {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L}
+
+# Layouts merged into the GDS
+set gds_files [concat [lmap vt {L R SL} {
+  set path $::env(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_${vt}_220121a.gds
+}] build/gxb_slice/final.gds]

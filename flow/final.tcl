@@ -1,0 +1,19 @@
+# Fill, extraction and the final views
+set ::clock_tree_built 1
+source flow/load.tcl
+read_checkpoint routed
+
+# Fill the empty sites, and tie the fill to the rails
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+
+# Write the database, the DEF and the netlist before extraction
+write_db $build/final.odb
+write_def $build/final.def
+set physical_cells [list $tap_cell {*}$fill_cells]
+write_verilog -remove_cells $physical_cells $build/final.v
+
+# Extract and write the parasitics
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build/final.spef

@@ -1,0 +1,31 @@
+# Timing repair after the clock tree, setup at SS and hold at FF
+set ::clock_tree_built 1
+source flow/load.tcl
+read_checkpoint cts
+set_dont_use $place_dont_use
+set_routing_layers -signal $routing_layers -clock $clock_layers
+set_wire_rc -clock -layer $clock_wire_layer
+estimate_parasitics -placement
+
+repair_design
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20
+source flow/fences.tcl
+join_fences repair_timing
+detailed_placement -max_displacement {50 50}
+
+# Repair setup again on the legalized hold buffers
+# Legalizing thousands of hold buffers in the shift paths moves some of them far from
+# their drivers, which costs the input paths up to 100 ps.
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+join_fences repair_timing
+detailed_placement -max_displacement {50 50}
+check_placement -verbose
+
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+write_db $build/repaired.odb
