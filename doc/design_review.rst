@@ -46,7 +46,10 @@ check that has not been built.
      - serious
      - A read serves at most one queued load per engine, the oldest.
      - ``gxb_slice_tb +test=directed`` (two queued loads of one engine to one word);
-       ``test=conflicts`` (two queued loads of one engine on one word); ``make model``
+       ``gxb_slice_tb +test=queue`` (loads of two engines stacked on one word in every bank,
+       served by a new load and by queue reads, the oldest of each engine per read);
+       ``test=conflicts`` (two queued loads of one engine on one word, and new loads of another
+       engine on a word with stacked queued loads, in every bank); ``make model``
        (``bank`` and ``bank FAULT=2``)
    * - R3
      - With one credit per load half and Q = 4, eight engines loading one word in one cycle could
@@ -186,5 +189,7 @@ check that has not been built.
      - serious
      - The initial credits are sent 16 cycles after the block leaves reset, and every engine
        must be out of reset within 16 cycles after ``rst_n`` rises.
-     - ``test=resets`` (the window of the initial credits is checked at every core reset). No run
-       brings an engine out of reset later than the block.
+     - ``test=resets`` (the window of the initial credits is checked at every core reset. Engines
+       then leave reset at the 16th edge after ``rst_n`` rises, and one by one up to it, and each
+       holds its four credits. An engine that leaves reset inside the window keeps only the pulses
+       that it saw, and one that leaves after it never sends a request.)

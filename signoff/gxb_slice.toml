@@ -55,4 +55,4 @@ reason = "scan flops are swapped in after the floorplan and stitched by location
 [[extra_bench]]
 top = "gxb_slice_tb"
 files = ["tb/slice/gxb_slice_tb.sv"]
-plusargs = ["+test=random +seed=1", "+test=directed +slice=2"]
+plusargs = ["+test=random +seed=1", "+test=directed +slice=2", "+test=queue +slice=0", "+test=ingress +seed=3", "+test=reset +seed=2"]

@@ -38,8 +38,9 @@ module gxb_tb;
   localparam int LATENCY_LIMIT = 10;
   localparam int RESPONSE_BOUND = 2000;
   localparam int CREDIT_QUIET = 16;
-  localparam int CREDIT_FIRST = 17;
+  localparam int CREDIT_FIRST = 19;
   localparam int CREDIT_LAST = 23;
+  localparam int ENGINE_WAKE_LIMIT = 16;
   localparam int CTRL_DELAY = 6;
   localparam int NOTICE_DELAY = 4;
   localparam int CROSSING_WAITS = 8;
@@ -91,6 +92,9 @@ module gxb_tb;
 
   // clocks and resets
   real period_ns = 1.176;
+  int clock_stretch = 1;
+  int stretch_request = 1;
+  bit clock_slowed = 0;
   logic clk = 0;
   logic pclk = 0;
   logic rst_n = 1;
@@ -198,7 +202,10 @@ module gxb_tb;
 
   // engines
   int credits [ENGINES];
-  int credits_since_reset [ENGINES];
+  int engine_wake [ENGINES];
+  int pulses_since_reset [ENGINES];
+  int missed_credits [ENGINES];
+  int first_pulse [ENGINES];
   template_t eng_queue [ENGINES][$];
   int eng_auto [ENGINES];
   int auto_slices = 4'hf;
@@ -309,9 +316,14 @@ module gxb_tb;
   // ------------------------------------------------------------------
   // clocks
 
+  // Stretch both phases of clk on request, taking the change at a falling edge
   initial begin
     void'($value$plusargs("period_ns=%f", period_ns));
-    forever #(period_ns / 2.0) clk = ~clk;
+    forever begin
+      #(period_ns * clock_stretch / 2.0) clk = ~clk;
+      if (!clk)
+        clock_stretch = stretch_request;
+    end
   end
 
   initial begin
@@ -456,7 +468,9 @@ module gxb_tb;
   function automatic void clear_engines();
     for (int e = 0; e < ENGINES; e++) begin
       credits[e] = 0;
-      credits_since_reset[e] = 0;
+      pulses_since_reset[e] = 0;
+      missed_credits[e] = 0;
+      first_pulse[e] = 0;
       template_wait[e] = 0;
       for (int t = 0; t < TAGS; t++)
         pending[e][t] = '0;
@@ -519,11 +533,11 @@ module gxb_tb;
     sample_responses(edge_index);
     detect_conflicts(edge_index);
     update_calm(edge_index);
-    if (edge_index == release_edge + CREDIT_LAST)
+    if (edge_index - release_edge + 1 == CREDIT_LAST)
       for (int e = 0; e < ENGINES; e++)
-        if (credits_since_reset[e] < FIFO_DEPTH)
-          fail($sformatf("engine %0d got %0d initial credits by edge %0d after rst_n rose",
-                         e, credits_since_reset[e], CREDIT_LAST + 1));
+        if (pulses_since_reset[e] < FIFO_DEPTH)
+          fail($sformatf("engine %0d got %0d initial credit pulses by edge %0d after rst_n rose, expected %0d",
+                         e, pulses_since_reset[e], CREDIT_LAST, FIFO_DEPTH));
     if (edge_index % 16 == 0)
       check_age(edge_index);
     if (verbose && edge_index % 128 == 0)
@@ -640,8 +654,10 @@ module gxb_tb;
           window_start = edge_index + WINDOW_DELAY;
         end
       end
-      // A bind that may wait for the table is a cause of delay, as is every conflicted load
-      entry.root = entry.is_bind && (release_window(edge_index) || half_binds[sent_offset[e] & 1] > 1);
+      // A bind that may wait for the table is a cause of delay, as is every conflicted load. The writer's
+      // base read after a release takes only the table half of the release index.
+      entry.root = entry.is_bind && ((release_window(edge_index) && ((sent_offset[e] ^ release_target) & 1) == 0) ||
+                                     half_binds[sent_offset[e] & 1] > 1);
       entry.clean = edge_index >= calm_edge && !entry.root;
       if (!entry.clean && entry.halves > 0)
         model.conflicts_uncertain = 1;
@@ -653,14 +669,33 @@ module gxb_tb;
     end
   endfunction
 
+  // Rising edges since rst_n rose, the first edge that samples it high being 1
+  function automatic longint edges_since_release(longint edge_index);
+    return edge_index - release_edge + 1;
+  endfunction
+
+  // An engine with a wake edge of its own counts and sends nothing before that edge
+  function automatic bit engine_awake(int e, longint edge_index);
+    return engine_wake[e] == 0 || edges_since_release(edge_index) >= engine_wake[e];
+  endfunction
+
+  // The block's pulses are counted for every engine, and the engine's own credits only once it is awake
   function automatic void sample_credits(longint edge_index);
+    longint edge_number;
+    edge_number = edges_since_release(edge_index);
     for (int e = 0; e < ENGINES; e++) begin
       if (eng_req_credit[e] !== 1'b1)
         continue;
-      if (edge_index < release_edge + CREDIT_FIRST)
-        fail($sformatf("engine %0d got a credit at edge %0d after rst_n rose", e, edge_index - release_edge + 1));
+      if (edge_number < CREDIT_FIRST)
+        fail($sformatf("engine %0d got a credit at edge %0d after rst_n rose", e, edge_number));
+      pulses_since_reset[e]++;
+      if (first_pulse[e] == 0)
+        first_pulse[e] = int'(edge_number);
+      if (!engine_awake(e, edge_index)) begin
+        missed_credits[e]++;
+        continue;
+      end
       credits[e]++;
-      credits_since_reset[e]++;
       if (credits[e] > FIFO_DEPTH)
         fail($sformatf("engine %0d holds %0d credits, more than the request FIFO depth", e, credits[e]));
     end
@@ -938,6 +973,8 @@ module gxb_tb;
       eng_req_valid[e] = rogue_requests;
       return;
     end
+    if (!engine_awake(e, edge_index))
+      return;
 
     // pick the next request of the engine's program
     from_queue = eng_queue[e].size() > 0;
@@ -1256,8 +1293,8 @@ module gxb_tb;
         break;
       end
     end
-    // bound the wait states unless a reset came near the access
-    if (!aborted && waits > limit && core_resets == core_before && rst_n &&
+    // bound the wait states unless a reset came near the access or clk is slowed
+    if (!aborted && waits > limit && core_resets == core_before && rst_n && !clock_slowed &&
         start_pclk > apb_release_edge + 4 && cycle > release_edge + 64)
       fail($sformatf("APB %s of 0x%03h took %0d wait states, at most %0d allowed",
                      write ? "write" : "read", address, waits, limit));
@@ -1937,16 +1974,16 @@ module gxb_tb;
     stop_engines();
     wait_engines();
 
-    $display("conflicts: two queued loads of one engine on one word");
+    $display("conflicts: two queued loads of one engine on one word, in every bank");
     same_word_rounds = 0;
-    for (int round = 0; round < 8; round++) begin
+    for (int round = 0; round < 16; round++) begin
       int engine;
       int slice;
-      engine = round;
+      engine = round % 8;
       slice = round % 4;
       bind_newest(8'hff);
       base = model.bound_base[engine];
-      word = ((slice + 4 * (round % 4) - 8 * (base & 1)) & 15) + 16 * random_range(0, 3);
+      word = ((slice + 4 * (round / 4) - 8 * (base & 1)) & 15) + 16 * random_range(0, 3);
       ordered_samples.delete();
       ordered_answers.delete();
       for (int k = 0; k < 3; k++) begin
@@ -1969,6 +2006,30 @@ module gxb_tb;
     $display("conflicts: %0d rounds queued two or more loads of one engine on one word", same_word_rounds);
     if (same_word_rounds == 0)
       fail("bench error: no round queued two loads of one engine on one word");
+
+    // A new load of another engine serves only the oldest of the stacked loads. Late responses of one
+    // engine that are ready together leave round robin by tag, so their order is not checked here.
+    $display("conflicts: new loads of another engine on a word with stacked queued loads, in every bank");
+    for (int round = 0; round < 16; round++) begin
+      int engine;
+      int partner;
+      int slice;
+      engine = (round + 5) % 8;
+      partner = (round + 2) % 8;
+      slice = round % 4;
+      bind_newest(8'hff);
+      base = model.bound_base[engine];
+      word = ((slice + 4 * (round / 4) - 8 * (base & 1)) & 15) + 16 * random_range(0, 3);
+      for (int k = 0; k < 3; k++) begin
+        push_word(engine, 8 * word + 2 * k, 1, NEED_BUSY);
+        eng_queue[engine].push_back(make_template(R_SLICE, 0, 0, NEED_ANY, 0, 0, (1 << slice) << 8));
+      end
+      push_word(engine, 8 * word + 7, 0, NEED_BUSY);
+      push_idle(partner, 4);
+      for (int k = 0; k < 16; k++)
+        push_word(partner, 8 * word + (k % 8), 0, NEED_ANY);
+      wait_engines();
+    end
 
     $display("conflicts: eight engines on different words of one bank");
     bind_newest(8'hff);
@@ -2198,6 +2259,22 @@ module gxb_tb;
   // ------------------------------------------------------------------
   // run 7: registers
 
+  // Bind one engine in every cycle of a partial release, to a descriptor in the table half that the
+  // writer's base read leaves free, so that every bind is held to the full-rate latency
+  task automatic binds_beside_release(input int engine, input int target);
+    int serial;
+    serial = (model.stored - 1) & 511;
+    if (((serial ^ target) & 1) == 0)
+      serial = (serial - 1) & 511;
+    protect_index = serial;
+    for (int k = 0; k < 120; k++)
+      push_bind(engine, serial & 255);
+    wait_cycles(6);
+    release_to(target);
+    wait_engines();
+    protect_index = -1;
+  endtask
+
   task automatic test_apb();
     bit [31:0] data;
     bit error;
@@ -2274,6 +2351,15 @@ module gxb_tb;
     release_to(model.stored);
     expect_read(A_RELEASE, model.stored);
     release_to(model.stored + 1, 1);
+
+    $display("apb: binds on the other table half while the writer reads a base");
+    for (int i = 0; i < 8; i++)
+      push_packet(1, 10);
+    wait_ingress();
+    wait_bindable((model.stored - 1) & 511);
+    binds_beside_release(0, (model.rel_index + 3) & 511);
+    binds_beside_release(1, (model.rel_index + 1) & 511);
+    release_to(model.stored);
 
     $display("apb: release index wraps past 256 descriptors");
     for (int i = 0; i < 300; i++)
@@ -2388,6 +2474,27 @@ module gxb_tb;
       if (data !== 32'h3 || error)
         fail("CTRL read in a burst failed");
     end
+
+    $display("apb: crossings back to back with clk slowed below pclk");
+    push_load(0, 0, 0);
+    push_load(1, 4, 3);
+    wait_engines();
+    stretch_request = 8;
+    clock_slowed = 1;
+    wait_cycles(2);
+    for (int i = 0; i < 3; i++) begin
+      expect_read(A_VIOLATIONS, 2);
+      expect_read(A_CONFLICTS, 0);
+    end
+    expect_write(A_VIOLATIONS, 0);
+    expect_read(A_VIOLATIONS, 0);
+    release_to(0);
+    expect_read(A_VIOLATIONS, 0);
+    model.violations = 0;
+    violations_answered = 0;
+    stretch_request = 1;
+    wait_cycles(2);
+    clock_slowed = 0;
   endtask
 
   // ------------------------------------------------------------------
@@ -2503,6 +2610,86 @@ module gxb_tb;
     expect_read(A_RELEASE, model.stored);
   endtask
 
+  // Core reset with engines that leave reset after the block, at the given rising edge after rst_n rises
+  task automatic late_engine_reset(input int wake_edges [ENGINES]);
+    for (int e = 0; e < ENGINES; e++)
+      engine_wake[e] = wake_edges[e];
+    core_reset_pulse(min_reset_ns());
+    while (core_in_reset)
+      @(negedge clk);
+    while (cycle < release_edge + CREDIT_LAST + 8)
+      @(negedge clk);
+  endtask
+
+  // Check that every engine that woke in time holds all four initial credits, and each late one what it saw
+  task automatic check_engine_credits(input string where);
+    for (int e = 0; e < ENGINES; e++) begin
+      if (pulses_since_reset[e] != FIFO_DEPTH)
+        fail($sformatf("%s: engine %0d was sent %0d credit pulses after the reset, expected %0d",
+                       where, e, pulses_since_reset[e], FIFO_DEPTH));
+      if (engine_wake[e] <= ENGINE_WAKE_LIMIT && (credits[e] != FIFO_DEPTH || missed_credits[e] != 0))
+        fail($sformatf("%s: engine %0d left reset at edge %0d and holds %0d credits, expected %0d",
+                       where, e, engine_wake[e], credits[e], FIFO_DEPTH));
+      if (credits[e] + missed_credits[e] != FIFO_DEPTH)
+        fail($sformatf("%s: engine %0d holds %0d credits and missed %0d", where, e, credits[e], missed_credits[e]));
+    end
+    $display("%s: first credit pulse at edge %0d after rst_n rose, credits held %0d %0d %0d %0d %0d %0d %0d %0d", where,
+             first_pulse[0], credits[0], credits[1], credits[2], credits[3], credits[4], credits[5], credits[6], credits[7]);
+  endtask
+
+  task automatic test_late_engines();
+    int wake [ENGINES];
+    int serial;
+    int held [ENGINES];
+    $display("resets: every engine leaves reset at edge %0d after rst_n rises", ENGINE_WAKE_LIMIT);
+    for (int e = 0; e < ENGINES; e++)
+      wake[e] = ENGINE_WAKE_LIMIT;
+    late_engine_reset(wake);
+    check_engine_credits("engines at the wake limit");
+    recovery_check("engines at the wake limit");
+
+    $display("resets: engines leave reset one by one up to edge %0d", ENGINE_WAKE_LIMIT);
+    for (int e = 0; e < ENGINES; e++)
+      wake[e] = 2 * e + 2;
+    late_engine_reset(wake);
+    check_engine_credits("engines staggered");
+    recovery_check("engines staggered");
+
+    // An engine that wakes inside the credit window keeps only the pulses that it saw, and one that
+    // wakes after it has none, which is the case that the wake limit rules out
+    $display("resets: engines 6 and 7 leave reset after the initial credits began");
+    for (int e = 0; e < ENGINES; e++)
+      wake[e] = e == 6 ? CREDIT_FIRST + 2 : (e == 7 ? CREDIT_LAST + 1 : 0);
+    late_engine_reset(wake);
+    check_engine_credits("engines 6 and 7 late");
+    if (missed_credits[6] == 0 || credits[6] == 0 || credits[7] != 0)
+      fail($sformatf("engines 6 and 7 late: engine 6 holds %0d credits and missed %0d, engine 7 holds %0d",
+                     credits[6], missed_credits[6], credits[7]));
+    for (int e = 0; e < ENGINES; e++)
+      held[e] = credits[e];
+    serial = model.desc_next;
+    push_packet(4, 0);
+    wait_bindable(serial);
+    bind_engines(8'h7f, serial);
+    for (int e = 0; e < 7; e++)
+      eng_auto[e] = AUTO_FREE;
+    wait_cycles(120);
+    stop_engines();
+    wait_engines();
+    wait_cycles(8);
+    for (int e = 0; e < ENGINES; e++)
+      if (credits[e] != held[e])
+        fail($sformatf("engines 6 and 7 late: engine %0d holds %0d credits after its loads, expected %0d", e, credits[e], held[e]));
+    if (pulses_since_reset[7] != FIFO_DEPTH)
+      fail($sformatf("engines 6 and 7 late: engine 7 was sent %0d credit pulses without a request", pulses_since_reset[7]));
+    $display("resets: engine 6 ran with %0d credits, engine 7 never sent a request", held[6]);
+
+    for (int e = 0; e < ENGINES; e++)
+      engine_wake[e] = 0;
+    core_reset_pulse(min_reset_ns());
+    recovery_check("engines back in step with the block");
+  endtask
+
   task automatic test_resets();
     bit [31:0] data;
     bit error;
@@ -2549,6 +2736,8 @@ module gxb_tb;
     expect_read(A_RELEASE, model.release_value);
     write_ctrl(32'h3);
     recovery_check("core reset with registers set");
+
+    test_late_engines();
 
     $display("resets: APB reset alone keeps the ring, the release index and the counters");
     bind_engines(8'hff, (model.desc_next + 100) & 255);
@@ -2917,6 +3106,27 @@ module gxb_tb;
         push_load(e, 8 * ((((k % 2) * 3 - 8 * (base & 1)) & 15) + 16 * (e % 8)) + 2, 1);
     wait_engines();
 
+    // Straddles of engine 1 put their upper halves in bank 15 while the other engines keep its credits short.
+    // The ring holds packet 0 for the whole run, so a fixed number of beats brings the writes.
+    $display("hotspot: straddles into a bank short of credits");
+    ing_auto = 0;
+    for (int i = 0; i < 4; i++)
+      push_packet(64, 0);
+    first = (14 - 8 * (base & 1)) & 15;
+    for (int k = 0; k < 80; k++) begin
+      push_load(1, 8 * (first + 16 * (k % 7)) + 7, 1 + k % 2);
+      if (k % 3 == 0)
+        push_idle(1, 1);
+    end
+    first = (15 - 8 * (base & 1)) & 15;
+    for (int e = 0; e < ENGINES; e++)
+      if (e != 1)
+        for (int k = 0; k < 30; k++) begin
+          push_load(e, 8 * (first + 16 * ((e + k) % 7)) + k % 5, k % 3);
+          push_idle(e, random_range(0, 4));
+        end
+    wait_engines();
+
     $display("hotspot: conflict-free loads afterwards");
     for (int e = 0; e < ENGINES; e++)
       eng_auto[e] = AUTO_FREE;
@@ -2936,6 +3146,7 @@ module gxb_tb;
     clear_engines();
     for (int e = 0; e < ENGINES; e++) begin
       eng_auto[e] = AUTO_OFF;
+      engine_wake[e] = 0;
       last_load_edge[e] = 0;
       sent_tag[e] = 0;
       sent_bind[e] = 0;

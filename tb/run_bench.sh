@@ -4,7 +4,8 @@ set -u
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root"
-out=build/tb
+# Build under build/tb unless BENCH_OUT names another folder
+out=${BENCH_OUT:-build/tb}
 mkdir -p "$out"
 
 # Take the file lists and runs from design.json when it names them

@@ -490,7 +490,7 @@ module gxb_slice_tb;
   endfunction
 
   // Let every waiting half return, then check that all credits are back
-  task automatic drain(input string phase);
+  task automatic settle(input string phase);
     integer limit;
     limit = step + WAIT_LIMIT + 100;
     while (waiting() != 0 && step < limit) begin
@@ -507,6 +507,10 @@ module gxb_slice_tb;
         fail($sformatf("%s: bank %0d holds %0d of %0d credits after draining", phase, bank, credits[bank], capacity[bank]));
       end
     end
+  endtask
+
+  task automatic drain(input string phase);
+    settle(phase);
     $display("step %0d: %s drained, %0d halves here, %0d late, replay statistic %0d", step, phase, halves_here, halves_late, stat_total);
   endtask
 
@@ -713,6 +717,194 @@ module gxb_slice_tb;
     end
   endtask
 
+  // Send one load beside a write to its bank pair, so that it enters the queue
+  task automatic queue_load(input integer engine, input logic [1:0] bank, input logic [8:0] row,
+                            input logic [2:0] byte_offset, input logic [1:0] size, output logic [3:0] tag);
+    plan_valid[engine] = 1'b1;
+    plan_address[engine] = address_in(bank, row, byte_offset);
+    plan_size[engine] = size;
+    plan_write = 1'b1;
+    plan_write_odd = bank[1];
+    plan_write_row = 9'd7;
+    advance();
+    if (!plan_issued[engine]) begin
+      fail($sformatf("bench error: engine %0d load to bank %0d row %0d was not issued", engine, bank, row));
+    end
+    tag = issued_tag[engine];
+  endtask
+
+  // Write the bank pair, which holds the queue, until the next step arbitrates in the engine's turn,
+  // and optionally until the bank has a credit for a new group
+  task automatic hold_until_turn(input integer engine, input logic [1:0] bank, input logic need_credit = 1'b0);
+    integer turn;
+    turn = (((cycle_count + 2) % 8) / 2 + engine) % 4;
+    while (turn != bank || (need_credit && credits[bank] == 0)) begin
+      plan_write = 1'b1;
+      plan_write_odd = bank[1];
+      plan_write_row = 9'd7;
+      advance();
+      turn = (((cycle_count + 2) % 8) / 2 + engine) % 4;
+    end
+  endtask
+
+  // Send a new load that wins the bank, and give the step at which it must return
+  task automatic new_load(input integer engine, input logic [1:0] bank, input logic [8:0] row,
+                          input logic [2:0] byte_offset, output integer due);
+    plan_valid[engine] = 1'b1;
+    plan_address[engine] = address_in(bank, row, byte_offset);
+    plan_size[engine] = byte_offset[1:0] % 3;
+    advance();
+    if (!plan_issued[engine]) begin
+      fail($sformatf("bench error: new load of engine %0d to bank %0d was not issued", engine, bank));
+    end
+    due = pending_step[engine][issued_tag[engine]] + LATENCY;
+  endtask
+
+  task automatic expect_at(input string what, input integer engine, input logic [3:0] tag, input integer due);
+    if (returned_step[engine][tag] != due) begin
+      fail($sformatf("%s: engine %0d tag %0d returned at step %0d, expected with the new load at step %0d",
+                     what, engine, tag, returned_step[engine][tag], due));
+    end
+  endtask
+
+  // Directed: five queued words of two engines that share a turn, each served with a new load of another engine
+  task automatic five_words_round(input integer queued, input integer newcomer, input logic [1:0] bank, input logic [8:0] row);
+    logic [3:0] tag_old [0:4];
+    integer     due [0:4];
+    integer     owner [0:4];
+    for (int g = 0; g < 5; g++) begin
+      owner[g] = (g % 2 == 0) ? queued : (queued + 4) % 8;
+      queue_load(owner[g], bank, row + g[8:0], g[2:0], 2'd0, tag_old[g]);
+    end
+    for (int g = 0; g < 5; g++) begin
+      hold_until_turn(queued, bank, 1'b1);
+      new_load(newcomer, bank, row + g[8:0], 3'd7 - g[2:0], due[g]);
+    end
+    settle("five words round");
+    for (int g = 0; g < 5; g++) begin
+      expect_at($sformatf("bank %0d new load on queued word %0d", bank, g), owner[g], tag_old[g], due[g]);
+    end
+  endtask
+
+  // Queue a few loads of random engines on other rows and let their turns serve them, which changes the
+  // order in which the bank hands out its queue entries
+  task automatic stir_entries(input logic [1:0] bank, input logic [8:0] row);
+    logic [3:0] tag;
+    integer     count;
+    count = 1 + below(6);
+    for (int g = 0; g < count; g++) begin
+      queue_load(below(8), bank, row + g[8:0], 3'd0, 2'd0, tag);
+    end
+    settle("stirred entries");
+  endtask
+
+  // Directed: queued loads of two engines that share a turn, stacked on one word, either five in turn or
+  // in random order behind fillers of other engines. A new load serves the oldest of each engine, and each
+  // queue read after it serves the next oldest of each engine. With no new engine (-1), six random loads
+  // fill every entry and queue reads serve them all.
+  task automatic stacked_word_round(input integer queued, input integer newcomer, input logic [1:0] bank, input logic [8:0] row,
+                                    input logic shuffle);
+    logic [3:0] tag_stack [0:5];
+    integer     owner [0:5];
+    integer     order [0:5];
+    integer     read_due [1:6];
+    integer     count [0:7];
+    integer     stacked;
+    integer     fillers;
+    integer     reads;
+    integer     filler_engine;
+    logic [3:0] tag;
+
+    if (shuffle) begin
+      stir_entries(bank, row + 9'd8);
+    end
+    if (newcomer < 0) begin
+      stacked = 6;
+      fillers = 0;
+    end
+    else begin
+      stacked = shuffle ? 2 + below(4) : 5;
+      fillers = shuffle ? below(6 - stacked) : 0;
+    end
+    for (int e = 0; e < 8; e++) begin
+      count[e] = 0;
+    end
+    reads = 0;
+    for (int g = 0; g < stacked; g++) begin
+      if (shuffle) begin
+        owner[g] = below(2) == 0 ? queued : (queued + 4) % 8;
+      end
+      else begin
+        owner[g] = (g % 2 == 0) ? queued : (queued + 4) % 8;
+      end
+      count[owner[g]] = count[owner[g]] + 1;
+      order[g] = count[owner[g]];
+      if (order[g] > reads) begin
+        reads = order[g];
+      end
+    end
+
+    // Fillers come from engines outside the turn, before or between the stacked loads
+    filler_engine = queued;
+    for (int g = 0; g < stacked; g++) begin
+      while (fillers > 0 && below(2) == 0) begin
+        filler_engine = (filler_engine + 1) % 8;
+        if (filler_engine % 4 == queued % 4) begin
+          filler_engine = (filler_engine + 1) % 8;
+        end
+        queue_load(filler_engine, bank, row + 9'd1 + fillers[8:0], 3'd2, 2'd0, tag);
+        fillers = fillers - 1;
+      end
+      queue_load(owner[g], bank, row, g[2:0] % 5, g[1:0] % 3, tag_stack[g]);
+    end
+
+    if (newcomer >= 0) begin
+      hold_until_turn(queued, bank, 1'b1);
+      new_load(newcomer, bank, row, 3'd0, read_due[1]);
+    end
+    else begin
+      hold_until_turn(queued, bank);
+      advance();
+      read_due[1] = step + LATENCY;
+    end
+    for (int r = 2; r <= reads; r++) begin
+      hold_until_turn(queued, bank);
+      advance();
+      read_due[r] = step + LATENCY;
+    end
+    settle("stacked word round");
+    for (int g = 0; g < stacked; g++) begin
+      expect_at($sformatf("bank %0d stacked load %0d of %0d, read %0d", bank, g, stacked, order[g]), owner[g], tag_stack[g], read_due[order[g]]);
+    end
+  endtask
+
+  // Run both rounds in every bank, for every new engine and every pair of queued engines that share a turn
+  task automatic test_queue_words();
+    integer round;
+    $display("step %0d: queued loads matched by new and queued reads in every bank", step);
+    round = 0;
+    for (int bank = 0; bank < 4; bank++) begin
+      for (int newcomer = 0; newcomer < 8; newcomer++) begin
+        for (int queued = 0; queued < 8; queued++) begin
+          if (queued % 4 != newcomer % 4) begin
+            five_words_round(queued, newcomer, bank[1:0], 9'd40 + round[8:0]);
+            stacked_word_round(queued, newcomer, bank[1:0], 9'd300 + round[8:0] % 200, 1'b0);
+            stacked_word_round(queued, newcomer, bank[1:0], 9'd300 + round[8:0] % 200, 1'b1);
+            round = round + 1;
+          end
+        end
+      end
+      for (int queued = 0; queued < 8; queued++) begin
+        for (int repeat_index = 0; repeat_index < 6; repeat_index++) begin
+          stacked_word_round(queued, -1, bank[1:0], 9'd300 + round[8:0] % 200, 1'b1);
+          round = round + 1;
+        end
+      end
+      $display("step %0d: bank %0d done after %0d rounds", step, bank, round);
+    end
+    drain("queued word rounds");
+  endtask
+
   // Directed: queue loads of every engine in one bank, then let the turns drain them
   task automatic test_turns();
     $display("step %0d: replay turns of every engine", step);
@@ -871,6 +1063,10 @@ module gxb_slice_tb;
       test_turns();
       test_queue_coalescing();
       check_statistic("directed");
+    end
+    if (test_name == "queue" || test_name == "all") begin
+      test_queue_words();
+      check_statistic("queue");
     end
     if (test_name == "ingress" || test_name == "all") begin
       random_traffic("ingress at full rate", 6000, 60, 40, 1'b1, 20);
