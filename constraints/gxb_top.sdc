@@ -38,6 +38,16 @@ set_false_path -hold -from $apb_registers -to $core_registers
 if {$sdc_mode eq "func"} {
   # Hold the scan enable low, so that only capture paths are timed
   set_case_analysis 0 [get_ports scan_en]
+} elseif {$sdc_mode eq "flow"} {
+  # Give the scan enable tree the six core cycles that a 10 ns shift cycle leaves it
+  # Only the flow's own mode times scan_en against the core clock. Scan enable changes only
+  # in test, where both clocks shift at 10 ns, and the scan_shift mode times its 10,500
+  # loads at that period. Without this, placement and repair size the tree for 1,176 ps.
+  set_multicycle_path -setup 6 -from [get_ports scan_en] -to [get_clocks clk]
+  set_multicycle_path -hold 5 -from [get_ports scan_en] -to [get_clocks clk]
+  # The pclk flops' enable crosses from the core clock only in this mode, and the scan_shift
+  # mode times it against its own 10 ns clock
+  set_false_path -from [get_ports scan_en] -to [get_clocks pclk]
 }
 
 # Drivers and loads

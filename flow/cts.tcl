@@ -15,9 +15,11 @@ set db [ord::get_db]
 set sram_pins {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq $sram_master} {
-    set clock_pin [$inst findITerm $sram_clock_pin]
-    lappend sram_pins $clock_pin
-    $clock_pin disconnect
+    foreach pin_name $sram_clock_pin {
+      set clock_pin [$inst findITerm $pin_name]
+      lappend sram_pins $clock_pin
+      $clock_pin disconnect
+    }
   }
 }
 
@@ -66,15 +68,22 @@ foreach clock_pin $sram_pins {
   $clock_pin connect $net
 
   # Place the buffer in the channel that the pin faces, and give it that channel's fence
+  # It stands 1.5 um clear of the SRAM edge and below the pin. Right at the pin, the router
+  # found no path into it (DRT-0255).
   set x [$pin_box xMin]
   set y [$pin_box yMin]
+  set clearance [expr {round(1.5 * [$block getDbUnitsPerMicron])}]
   foreach region [$block getRegions] {
     foreach box [$region getBoundaries] {
       if {[$pin_box xMax] >= [$box xMin] - 2000 && [$pin_box xMin] <= [$box xMax] + 2000 && \
           $y >= [$box yMin] && $y < [$box yMax]} {
         [lindex [$region getGroups] 0] addInst $buffer
-        set x [expr {max([$box xMin], min($x, [$box xMax] - [[$buffer getMaster] getWidth]))}]
-        set y [expr {min($y, [$box yMax] - 3000)}]
+        if {$x > ([$box xMin] + [$box xMax]) / 2} {
+          set x [expr {[$box xMax] - [[$buffer getMaster] getWidth] - $clearance}]
+        } else {
+          set x [expr {[$box xMin] + $clearance}]
+        }
+        set y [expr {min($y - $clearance, [$box yMax] - 3000)}]
       }
     }
   }

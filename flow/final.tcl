@@ -1,7 +1,7 @@
 # Fill, extraction and the final views
 set ::clock_tree_built 1
 source flow/load.tcl
-read_checkpoint routed
+read_checkpoint eco
 
 # Fill the empty sites, and tie the fill to the rails
 filler_placement $fill_cells

@@ -1,4 +1,4 @@
-# Global routing, with repair on the routed estimates
+# Global routing
 set ::clock_tree_built 1
 source flow/load.tcl
 read_checkpoint repaired
@@ -9,29 +9,25 @@ foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
-global_route -congestion_iterations 50 -congestion_report_file $build/reports/congestion.rpt -verbose
-estimate_parasitics -global_routing
-report_worst_slack -max
-report_worst_slack -min
+# Take the tree's double-spacing rule off the clock nets
+# With the rule, the router drops it net by net wherever it meets congestion, and runs all
+# its congestion iterations again after each one.
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+  }
+}
 
-# Repair what the routed estimates show, and route the changes
-global_route -start_incremental
-repair_design
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20
-source flow/fences.tcl
-join_fences global_route
-detailed_placement -max_displacement {50 50}
-global_route -end_incremental -congestion_report_file $build/reports/congestion_repaired.rpt
-check_placement -verbose
-
-# ASAP7's technology LEF has no antenna rules, so this finds nothing to repair
-repair_antennas
+# Allow the overflow that stays at the SRAM pin edges
+# The global cells that hold the SRAMs' M4 pins lie mostly over the SRAM's obstruction and
+# have no capacity, so every net to those pins counts as overflow however often it is
+# rerouted. Detailed routing reaches the pins from the channel side.
+global_route -congestion_iterations 5 -allow_congestion \
+  -congestion_report_file $build/reports/congestion.rpt -verbose
 
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
 report_tns
 report_tns -min
-
 write_db $build/global_route.odb

@@ -4,7 +4,25 @@
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 4.84 -offset 1.2
+# Line the spine's M5 pairs up with the slices' own M5 supply pins, so that the straps in
+# the rows between a slice and the die edge meet the slice's pins and not their spacing
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set slice_straps {}
+foreach box [[[[ord::get_db] findMaster gxb_slice] findMTerm VDD] getMPins] {
+  foreach shape [$box getGeometry] {
+    if {[[$shape getTechLayer] getName] eq "M5"} {
+      lappend slice_straps [$shape xMin]
+    }
+  }
+}
+set slice_straps [lsort -integer -unique $slice_straps]
+set strap_pitch [expr {([lindex $slice_straps 1] - [lindex $slice_straps 0]) / double($dbu)}]
+set slice_x [lindex [[$block findInst u_slice0] getLocation] 0]
+set strap_offset [expr {fmod(($slice_x + [lindex $slice_straps 0]) / double($dbu), $strap_pitch)}]
+puts "pdn: M5 pairs at a $strap_pitch um pitch from x = $strap_offset um"
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $strap_pitch \
+  -offset $strap_offset
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 25.0 -offset 4.0
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 25.0 -offset 4.0 \
   -extend_to_boundary

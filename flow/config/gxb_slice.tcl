@@ -22,16 +22,16 @@ set dont_use {
 
 # Floorplan
 # The width is the SRAM row: eight SRAMs of 16.72 um and four channels of 7.02 um. The first
-# routing attempt with 5.28 um channels overflowed at the channels' mouths, whose vertical
-# tracks carry every wire between a bank's channel and the logic above it. The height comes
-# from the first placement of the full RTL, 3965 um2 of cells with taps, held at 48% of the
-# core less the SRAMs (5618 um2), so that the tree, hold and scan growth can take the routed
-# slice to 56%: 3965 / 0.48 + 5618 = 13878 um2, or 332 rows.
+# routing attempt, 155 x 90.18 um with 5.28 um channels, overflowed at the channels' mouths
+# and across the middle of the logic above the SRAMs, mostly on the horizontal layers M2 and
+# M4, where the banks' broadcast and return buses cross. The channels were widened and the
+# logic band above the SRAMs made 20% taller, which leaves the routed slice below the
+# planned 56% utilization.
 set die_width 162.0
-set die_height 90.18
+set die_height 99.9
 # Keep one row height between the core and the north and south edges, so that the outer
 # rails and their vias lie inside the die
-set core_area {0 0.27 162.0 89.91}
+set core_area {0 0.27 162.0 99.63}
 set sram_channel 7.02
 set macro_halo 0.3
 set pin_layer M3

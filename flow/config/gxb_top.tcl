@@ -17,15 +17,17 @@ set dont_use {
 # Floorplan
 # The slices stand in two rows of two, 10 um apart, with the spine between the rows. The
 # first synthesis gave the top 7,640 um2 of its own cells, which placed with scan, taps and
-# buffers come to 8,680 um2. The spine (324 x 52 um, less 560 um2 of regfiles) and the two
-# channels hold them at about 48%. Margins of 2.16 um keep the outer rails and the pins
-# clear of the slices.
+# buffers come to 8,680 um2. The spine (338 x 52 um, less 560 um2 of regfiles) and the two
+# channels hold them at about 45%. Margins of 2.16 um keep the outer rails and the pins
+# clear of the slices. The die is two 162 x 99.9 um slices wide and high plus the gap, the
+# spine and the margins. The core stops at the upper slices' north edge, since rails in the
+# rows above them could reach no strap (PDN-0179).
 set slice_gap 10.0
 set spine_height 52.0
 set edge_margin 2.16
 set die_width 338.364
-set die_height 236.52
-set core_area {0 0.27 338.364 236.25}
+set die_height 256.23
+set core_area {0 0.27 338.364 254.07}
 set macro_halo 0.5
 set routing_layers M2-M7
 set tap_distance 25
@@ -42,7 +44,7 @@ set clock_wire_layer M5
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_root_buffer BUFx12f_ASAP7_75t_L
 set sram_master fakeregfile_128x64
-set sram_clock_pin clk
+set sram_clock_pin {rclk wclk}
 set sram_clock_buffer BUFx8_ASAP7_75t_L
 
 # Timing repair
