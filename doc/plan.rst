@@ -512,6 +512,13 @@ left to power straps and the spine's own cells, the wires need 1,100 / (0.62 x 3
 the planned top size (about 9,700 flops at 0.36 um² and 13,800 other cells at 0.11 um², about
 5,050 um²) the spine and channels, less the two regfiles, are about 30% full.
 
+As built, the slice is 162 x 99.9 um and the die 338.4 x 256.2 um. The slice's first global
+routes (runs R1 to R4 in the run records) overflowed at the SRAM channels and across the middle of
+the logic band on M2 and M4, so the channels were widened to 7.02 um and the logic band above the
+SRAMs made 20% taller. Each bank's write data register now stands in its own channel. The top's
+core ends at the upper slices' north edge, because the rails of rows above them could reach no
+strap.
+
 The spine holds the ingress writer and the descriptor table at its west end beside the ingress
 pins, with the two regfiles side by side and mirrored MY so that their pins face east. The front
 end, the merge, the APB slave and the reset logic sit at its center, where the two channels meet
@@ -643,6 +650,14 @@ Top scan port  Chain                       Flops                                
 
 The top's seven chains come out about twice as long as a slice chain, so their lengths are
 rebalanced when the chains are stitched after placement.
+
+As built, a slice has 4,373 scan flops in four chains of 1,093 or 1,094, and the top has 10,445
+``clk`` and 66 ``pclk`` scan flops. The stitching gives each of the top's ports 0 to 15 about 120
+of the top's own flops ahead of the slice chain, so that all 23 ``clk`` chains hold 1,207 to 1,217
+flops, and chain 23 holds 67. The 24 ports can't keep 27,900 flops under the planned 1,000 a
+chain, so loading the longest chain takes about 12 us. Each synchronizer's second stage follows
+its first stage on the chain. The eight reset synchronizer flops have no scan twin and stay off
+the chains.
 
 Clock tree
 ==========

@@ -22,11 +22,19 @@ foreach sram [get_cells -filter "ref_name == fakeram_256x64" *] {
     set x [expr {$x + $sram_width + $sram_channel}]
     set orientation R0
   }
+  # place_macro puts the pins on the routing tracks. Placed off the tracks, the router
+  # found no path into the east SRAM's pins (DRT-0255).
   set inst [sta::sta_to_db_inst $sram]
-  $inst setOrient $orientation
-  $inst setLocation [expr {round($x * $dbu)}] $sram_y
+  place_macro -macro_name [$inst getName] -location [list $x [expr {$sram_y / double($dbu)}]] \
+    -orientation $orientation
   $inst setPlacementStatus FIRM
-  set channel_x($bank) [expr {$row_margin + $bank * $pair_width + $sram_width}]
+  set box [$inst getBBox]
+  if {$half eq "low"} {
+    set channel_west($bank) [$box xMax]
+    set channel_x($bank) [expr {[$box xMax] / double($dbu)}]
+  } else {
+    set channel_east($bank) [$box xMin]
+  }
 }
 
 # Fence each bank's write data register, read mux and read register into its channel
@@ -34,8 +42,9 @@ foreach sram [get_cells -filter "ref_name == fakeram_256x64" *] {
 # tracks to the wires that run down it.
 foreach bank {0 1 2 3} {
   set site_width [expr {[[lindex [$block getRows] 0] getSpacing]}]
-  set x0 [expr {round(ceil(($channel_x($bank) + $macro_halo) * $dbu / $site_width) * $site_width)}]
-  set x1 [expr {round(floor(($channel_x($bank) + $sram_channel - $macro_halo) * $dbu / $site_width) * $site_width)}]
+  set halo [expr {$macro_halo * $dbu}]
+  set x0 [expr {round(ceil(($channel_west($bank) + $halo) / $site_width) * $site_width)}]
+  set x1 [expr {round(floor(($channel_east($bank) - $halo) / $site_width) * $site_width)}]
   set region [odb::dbRegion_create $block read_channel_$bank]
   $region setRegionType EXCLUSIVE
   odb::dbBox_create $region $x0 $sram_y $x1 [expr {$sram_y + round($sram_height * $dbu)}]

@@ -50,9 +50,10 @@ set regfile_y [expr {$spine_top - $macro_halo - 1.0 - $regfile_height}]
 foreach regfile [get_cells -filter "ref_name == fakeregfile_128x64" *] {
   regexp {u_regfile(\d)} [get_full_name $regfile] -> index
   set x [expr {$edge_margin + 6.0 + $index * ($regfile_width + 6.0)}]
+  # place_macro puts the M4 pins on the routing tracks, without which the router found no
+  # path into them (DRT-0255)
   set inst [sta::sta_to_db_inst $regfile]
-  $inst setOrient MY
-  $inst setLocation [snap $x $grid] [snap $regfile_y 0.27]
+  place_macro -macro_name [$inst getName] -location [list $x $regfile_y] -orientation MY
   $inst setPlacementStatus FIRM
 }
 

@@ -120,8 +120,39 @@ runs that decided something.
      -
      - passed
      -
+   * - R1
+     - gxb_slice, 155 x 90.18 um, 5.28 um channels
+     - global route, stopped
+     -
+     -
+     -
+     - 3,068 after 5 iterations
+     -
+     - 32,289 after repair
+     - 4,344 (52.5%)
+   * - R2
+     - gxb_slice, 162 x 90.18 um, 7.02 um channels, own write data registers
+     - global route, stopped at 18 min
+     -
+     -
+     -
+     - not converged
+     -
+     -
+     -
+   * - R3
+     - gxb_slice, 162 x 99.9 um
+     - global route (2 iterations)
+     -
+     -
+     -
+     - 3,014, 2,408 at SRAM pin edges
+     -
+     -
+     -
 
 .. include:: cell_counts.rst
 .. include:: slice_arbiter_timing.rst
 .. include:: top_first_placement.rst
 .. include:: mutant_build.rst
+.. include:: slice_first_route.rst

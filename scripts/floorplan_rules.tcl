@@ -196,7 +196,11 @@ proc check_slice {} {
     lappend rows $y
     incr index
   }
-  set row_bottom [expr {[lsort -unique $rows] eq [list [$core yMin]]}]
+  # The SRAMs stand in one row on the core's south edge, raised at most one M4 pitch to put
+  # their pins on the tracks
+  set bottoms [lsort -unique $rows]
+  set lift [expr {[llength $bottoms] == 1 ? [lindex $bottoms 0] - [$core yMin] : -1}]
+  set row_bottom [expr {$lift >= 0 && [um $lift] <= 0.048}]
   rule sram_row [expr {[llength $srams] == 8 && $row_bottom}] \
     "[llength $srams] SRAMs, bottoms at [lsort -unique [lmap y $rows {um $y}]] um, core bottom [um [$core yMin]] um"
   rule sram_orientation [expr {[llength $wrong] == 0}] \

@@ -54,9 +54,10 @@ set sram_clock_pin clk
 set sram_clock_buffer BUFx8_ASAP7_75t_L
 
 # Timing repair
-# Hold inside a block reads a few ps worse in flat timing than alone, so the slice keeps
-# 5 ps of hold margin.
-set setup_margin 10
+# Setup fell by up to 75 ps from placement to global routing, so the slice keeps 40 ps of
+# setup margin. Hold inside a block reads a few ps worse in flat timing than alone, so it
+# keeps 5 ps of hold margin.
+set setup_margin 40
 set hold_margin 5
 
 # Routing
