@@ -64,7 +64,7 @@ dict for {name net} $touched {
 puts "eco: [expr {[$block getInsts] eq {} ? 0 : [llength [$block getInsts]] - [dict size $before]}] cells added, [dict size $touched] nets to route again"
 
 global_route -end_incremental -allow_congestion
-detailed_route -output_drc $build/reports/eco_drc.rpt -droute_end_iter 64 -verbose 1
+detailed_route -output_drc $build/reports/eco_drc.rpt -droute_end_iter 10 -verbose 1
 check_placement -verbose
 
 write_db $build/eco.odb
