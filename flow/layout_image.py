@@ -1,9 +1,12 @@
 # Placement picture
-# Run as: klayout -zz -r flow/layout_image.py -rd def_file=X.def -rd lefs="A.lef B.lef" -rd image=X.png
+# Run as: klayout -zz -r flow/layout_image.py -rd def_file=X.def -rd lefs="A.lef B.lef" -rd image=X.png [-rd width=N]
 
 import os
 import re
 import pya
+
+# Draw 1800 pixels wide unless -rd width=N asks for another size
+image_width = int(globals().get("width", 1800))
 
 # Read the placed design, with every cell's outline from its LEF
 # KLayout looks up relative LEF paths from the DEF's folder, so give it absolute ones.
@@ -88,7 +91,6 @@ view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
 view.zoom_fit()
 box = top.bbox()
-width = 1800
-height = max(200, int(width * box.height() / box.width()))
-view.save_image(image, width, height)
+height = max(200, int(image_width * box.height() / box.width()))
+view.save_image(image, image_width, height)
 print("image: wrote " + image)

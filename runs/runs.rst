@@ -120,6 +120,46 @@ runs that decided something.
      -
      - passed
      -
+   * - B2
+     - gxb_slice, signoff ``--only design,bench`` after the write data registers
+     - RTL bench
+     -
+     -
+     -
+     -
+     -
+     - 15 of 15 runs pass, figures as B1
+     -
+   * - C1
+     - both levels, signoff ``--only coverage`` with the new tests
+     - coverage
+     -
+     -
+     -
+     -
+     -
+     - slice 100% lines, 100% branches; top 100% lines, 98.1% branches
+     -
+   * - M4
+     - both levels, signoff ``--only mutants`` with the new tests
+     - mutants
+     -
+     -
+     -
+     -
+     -
+     - slice 30 of 30 and 19 of 20; top 28 of 30 and 19 of 20
+     -
+   * - S1
+     - gxb_top, signoff ``--only size`` on the top's synthesis
+     - size
+     -
+     -
+     -
+     -
+     -
+     - passed, 53,490 cells
+     -
    * - R1
      - gxb_slice, 155 x 90.18 um, 5.28 um channels
      - global route, stopped
@@ -150,9 +190,30 @@ runs that decided something.
      -
      -
      -
+   * - R5
+     - gxb_slice, 162 x 99.9 um, pins on the tracks, 40 ps setup margin, 8 threads
+     - global route; detailed route to 10 passes
+     - -49.2 at global route
+     - -49.2
+     - -13.1 at FF
+     - 2,429
+     - 1,214 after 10 passes (first attempt)
+     - 26,716 placed
+     - 4,046 (38.6%) placed
+   * - T1
+     - gxb_top on slice views from R5's repaired database, 6 threads
+     - global route
+     - -39.5 at global route
+     - -1,163.5
+     - -36.3 at FF
+     - 236
+     - not reached
+     - 54,117 placed
+     - 8,716 (42.4%) placed
 
 .. include:: cell_counts.rst
 .. include:: slice_arbiter_timing.rst
 .. include:: top_first_placement.rst
 .. include:: mutant_build.rst
 .. include:: slice_first_route.rst
+.. include:: first_full_pass.rst

@@ -1,0 +1,56 @@
+R5 and T1: the first pass through the clock tree and routing
+------------------------------------------------------------
+
+R5 took the 162 x 99.9 um slice from synthesis through stitching, the clock tree, timing
+repair and global routing at 8 threads. T1 took the top through the same stages at 6
+threads, on slice views written from R5's repaired database with placement parasitics.
+Neither reached a finished detailed route in this pass, so neither has a GDS or a signoff
+run yet.
+
+The slice's tree has every SRAM clock pin on a leaf buffer of its own. With the SRAMs on the
+net, the tree builder had made a separate macro tree for the SRAMs and the clock gates,
+which clocked the gates about 150 ps before the registers that feed their enables
+(gating checks at -133 ps). The SRAM pins are therefore taken off the net for the tree and
+hung on their own buffers afterwards, fed from the nearest register leaf's input. Clock
+gates still sit about 150 ps earlier than the registers, since the tree balances the gated
+registers behind them, and repair closes their enable paths.
+
+Hold repair after the tree put in 3,129 buffers in the slice and 919 in the top, nearly all
+on the scan paths from one flop's QN to the next flop's SI, which the flow's mode times
+with the scan enable free. The slice's first repair lost up to 120 ps of setup when those
+buffers were legalized, so a second setup pass follows the hold pass.
+
+The top's placed slack was -741 ps until its flow mode gave the scan enable tree the six
+core cycles of a 10 ns shift cycle. This was the unexplained -731 ps of run P6: 10,500 SE
+pins timed against a 588 ps budget at the core clock.
+
+============================  ==================  ==================
+Figure                        R5 (gxb_slice)      T1 (gxb_top)
+============================  ==================  ==================
+Cells placed                  26,716              54,117
+Flip-flops                    4,373               10,523
+Standard-cell area placed     4,046 um2 (38.6%)   8,716 um2 (42.4%)
+Setup WNS placed (ideal)      +10.8 ps            +5.4 ps
+Hold buffers after the tree   3,129               919
+Setup WNS after repair        +33.6 ps            +10.2 ps
+Hold WNS after repair (FF)    +4.1 ps             +4.5 ps
+Setup WNS at global route     -49.2 ps            -39.5 ps
+Hold WNS at global route      -13.1 ps            -36.3 ps
+Global route overflow         2,429               236
+============================  ==================  ==================
+
+Slack after repair is on placement parasitics, and at global route on the router's
+estimates, at SS for setup and FF for hold. The slice kept 40 ps of setup margin in repair,
+and still lost 83 ps to the global route estimate on one endpoint (TNS -49.2 ps). The
+timing ECO on the extracted routed database (``flow/eco_timing.tcl``) is written for these
+misses and has not run yet.
+
+Detailed routing of the slice took its markers from 19,510 to 1,214 in ten passes, then by
+about 50 a pass at four minutes each, so the flow now stops after ten passes. The markers
+left lie at the SRAM pin columns. The first detailed routes stopped on pins off the M4
+tracks (``DRT-0255`` at the east SRAM's pins and the top's regfiles), which place_macro now
+puts on the tracks. T1's detailed route was stopped to give the slice the cores.
+
+Report excerpts: ``excerpts/gxb_slice_place_R5.rpt``, ``excerpts/gxb_slice_route_R5.rpt``,
+``excerpts/gxb_top_place_T1.rpt`` and ``excerpts/gxb_top_route_T1.rpt``. Pictures:
+``images/gxb_slice_placed_R5.png`` and ``images/gxb_top_placed_T1.png``.
