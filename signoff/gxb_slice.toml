@@ -44,6 +44,12 @@ name = "scan_shift"
 sdc = ["constraints/gxb_slice.sdc"]
 vars = { SDC_MODE = "scan_shift" }
 
+# Constant outputs
+[[allow]]
+what = "constant_output"
+names = ["crd_count[3]", "crd_count[7]", "crd_count[11]", "crd_count[15]"]
+reason = "a bank returns at most seven credits in a cycle (six replay entries and one new load), so the top bit of each four-bit count is always 0; the interface keeps four bits"
+
 # Scan is added by the flow
 [[inserted]]
 hold = { scan_en = 0 }

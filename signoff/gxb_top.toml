@@ -108,6 +108,13 @@ from = ["u_apb.xrdata[*]_reg", "u_apb.xerr_reg"]
 gated_by = ["u_apb.u_ack_sync.meta_q_reg"]
 reason = "core read data and error, held while the acknowledge is up, taken by the APB side after its synchronized acknowledge"
 
+# The top bit of each slice credit count is a constant 0, which the timing view gives no
+# clock
+[[crossing]]
+scheme = "static"
+from = ["u_slice*.crd_count"]
+reason = "the top bit of each bank's four-bit credit count is tied to 0 inside the slice, since a bank returns at most seven credits a cycle; the other bits leave slice registers on clk"
+
 # Scan is added by the flow
 [[inserted]]
 hold = { scan_en = 0 }
