@@ -2,10 +2,12 @@ R5 and T1: the first pass through the clock tree and routing
 ------------------------------------------------------------
 
 R5 took the 162 x 99.9 um slice from synthesis through stitching, the clock tree, timing
-repair and global routing at 8 threads. T1 took the top through the same stages at 6
-threads, on slice views written from R5's repaired database with placement parasitics.
-Neither reached a finished detailed route in this pass, so neither has a GDS or a signoff
-run yet.
+repair, global routing and ten passes of detailed routing at 8 threads. Its fill, final
+database, extraction, final report and GDS were then made by ``flow/final.tcl`` and the GDS
+commands of the Makefile, with ``final.tcl`` reading the routed database in place of the
+timing ECO's, outside make, so that the routed figures were known before the ECO. T1 took
+the top through global routing at 6 threads, on slice views written from R5's repaired
+database with placement parasitics. Neither level has had a signoff run yet.
 
 The slice's tree has every SRAM clock pin on a leaf buffer of its own. With the SRAMs on the
 net, the tree builder had made a separate macro tree for the SRAMs and the clock gates,
@@ -43,13 +45,25 @@ Slack after repair is on placement parasitics, and at global route on the router
 estimates, at SS for setup and FF for hold. The slice kept 40 ps of setup margin in repair,
 and still lost 83 ps to the global route estimate on one endpoint (TNS -49.2 ps). The
 timing ECO on the extracted routed database (``flow/eco_timing.tcl``) is written for these
-misses and has not run yet.
+misses and has not finished a run yet.
 
-Detailed routing of the slice took its markers from 19,510 to 1,214 in ten passes, then by
-about 50 a pass at four minutes each, so the flow now stops after ten passes. The markers
-left lie at the SRAM pin columns. The first detailed routes stopped on pins off the M4
+Detailed routing of the slice took its markers from 19,510 to 1,214 in ten passes (48
+minutes), then by about 50 a pass at four minutes each in an earlier attempt, so the flow now
+stops after ten passes. The 1,214 markers left are 529 shorts and 685 spacing and end-of-line
+markers, mostly on M2 to M4, and 1,059 of them lie in the band from y = 40 to 60 um, at the top edge
+of the SRAM row and the mouths of the channels (``excerpts/gxb_slice_routed_R5.rpt``).
+
+On the extracted routed slice, read at each corner as signoff does, setup misses by 73.5 ps
+at SS (TNS -87.1 ps) and hold by 10.9 ps at FF (TNS -320.4 ps). The worst setup path is the
+``rst_n`` input, with its 420 ps budget, into the enable of bank 0's read clock gate, which the
+tree clocks about 150 ps before the registers (``excerpts/gxb_slice_routed_R5_worst_path.rpt``).
+The routed slice holds 30,450 cells and 4,413.9 um2 of standard cells with taps, buffers and
+clock cells, fill aside, 42.1% of the core less the SRAMs' 5,617.9 um2. The timing ECO's own
+session read +125.7 ps of setup slack on the same extraction before its repair, which does
+not agree with the final report and was not looked into. The first detailed routes stopped on pins off the M4
 tracks (``DRT-0255`` at the east SRAM's pins and the top's regfiles), which place_macro now
 puts on the tracks. T1's detailed route was stopped to give the slice the cores.
+Picture of the routed slice's cells: ``images/gxb_slice_routed_R5.png``.
 
 Report excerpts: ``excerpts/gxb_slice_place_R5.rpt``, ``excerpts/gxb_slice_route_R5.rpt``,
 ``excerpts/gxb_top_place_T1.rpt`` and ``excerpts/gxb_top_route_T1.rpt``. Pictures:

@@ -192,14 +192,14 @@ runs that decided something.
      -
    * - R5
      - gxb_slice, 162 x 99.9 um, pins on the tracks, 40 ps setup margin, 8 threads
-     - global route; detailed route to 10 passes
-     - -49.2 at global route
-     - -49.2
-     - -13.1 at FF
+     - GDS, without the timing ECO
+     - -73.5 at SS, extracted
+     - -87.1
+     - -10.9 at FF
      - 2,429
-     - 1,214 after 10 passes (first attempt)
-     - 26,716 placed
-     - 4,046 (38.6%) placed
+     - 1,214 after 10 passes
+     - 30,450 routed
+     - 4,414 (42.1%) routed
    * - T1
      - gxb_top on slice views from R5's repaired database, 6 threads
      - global route

@@ -14,24 +14,25 @@ the upper row flipped, the two descriptor regfiles at the spine's west end.
 
 ## Targets and results
 
-Both levels go through scan stitching, the clock tree, timing repair and global routing.
-Neither has finished detailed routing, so neither has a GDS or a signoff run, and the design
-is not signed off. Figures name the run in `runs/runs.rst` that gave them.
+The slice has reached GDS once, routed but not yet through its timing ECO, and the top
+through global routing. No level has had a signoff run, so the design is not signed off.
+Figures name the run in `runs/runs.rst` that gave them.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 5% OCV | 1,176 ps | after repair: slice +33.6 ps, top +10.2 ps; at global route: slice -49.2 ps, top -39.5 ps | R5, T1 |
-| Hold at FF | 8 ps uncertainty | after repair: slice +4.1 ps, top +4.5 ps; at global route: slice -13.1 ps, top -36.3 ps | R5, T1 |
+| Core clock at SS, 5% OCV | 1,176 ps | slice -73.5 ps routed and extracted; top -39.5 ps at global route | R5, T1 |
+| Hold at FF | 8 ps uncertainty | slice -10.9 ps routed and extracted; top -36.3 ps at global route | R5, T1 |
+| Routing markers | none | slice 1,214 after ten passes of detailed routing | R5 |
 | Loads per cycle, workload | at least 8 | 8.000 | B2 |
 | Ingress beats per cycle, workload | at least 1 | 1.000 | B2 |
 | Load latency without conflicts | at most 10 cycles | 9 | B2 |
 | Coverage, lines and branches | 90% at each level | slice 100% and 100%, top 100% and 98.1% | C1 |
 | Mutants caught | 26 of 30, 14 of 20 in control | slice 30 and 19, top 28 and 19 | M4 |
 | Arbitration loop slack for the ECO | at least 100 ps | +373 ps register to register (before the outline change) | P2 |
-| Slice utilization, routed | 56% | 38.6% placed | R5 |
+| Slice utilization, routed | 56% | 42.1% (4,414 um2 of cells, fill aside) | R5 |
 | Channels between slices | at most 12 um | 10.04 um | T1 |
 | SLVT share | at most 35% of cells | 0% | R5, T1 |
-| Slice cells (planned 24,000) | | 26,716 placed | R5 |
+| Slice cells (planned 24,000) | | 30,450 routed | R5 |
 | Top cells of its own (planned 34,000 in the limits) | 1.5 x planned | 53,490 synthesized, signoff size check passed | S1 |
 | Scan chains | about 1,000 flops | slice 4 x 1,093, top 23 x 1,207 to 1,217 and 67 | R5, T1 |
 | Static IR drop | 0.5% slice, 1.5% top | not run yet | |
@@ -86,18 +87,21 @@ content of its inputs changes.
 ## Status
 
 Closed: the specification, the protocol models, the RTL of both levels, the top testbench
-with its workload figures, coverage and mutants at both levels (in CI), and the flow through
-global routing at both levels.
+with its workload figures, coverage and mutants at both levels (in CI), and the flow from
+synthesis to GDS, which the slice has been taken through once.
 
 Open:
-- Detailed routing: the slice's first route left 1,214 markers after ten passes at the SRAM
-  pin columns (run R5), and the top's was stopped (run T1). The timing ECO on the routed
-  database, fill, GDS and the final views have not run on either level.
-- Both levels miss setup and hold at the global route estimate (runs R5, T1), for the ECO.
+- The slice misses setup by 73.5 ps and hold by 10.9 ps routed (run R5). The worst path is
+  the `rst_n` input into a read clock gate's enable, which the tree clocks about 150 ps
+  early. The timing ECO on the routed database has not finished a run.
+- The slice's detailed route leaves 1,214 markers after ten passes, at the top edge of the
+  SRAM row and the channels' mouths (run R5).
+- The top's detailed route, ECO, fill and GDS, on views of the routed slice (run T1 stopped
+  at global route, -39.5 ps setup and -36.3 ps hold there).
 - The whole signoff runs, flat timing, the slice budgets from flat timing, the scan shift
   through the final netlists and the IR split have not run, so nothing is listed in
   `signoff/pending` yet.
-- The slice's placed utilization is 38.6% where the plan asks for 56% routed. The taller
+- The slice's routed utilization is 42.1% where the plan asks for 56%. The taller, wider
   outline was needed to route (runs R1 to R4).
 - The top's chains hold about 1,210 flops where the plan asks for about 1,000, since 24
   ports carry 27,900 flops.
