@@ -58,9 +58,21 @@ at SS (TNS -87.1 ps) and hold by 10.9 ps at FF (TNS -320.4 ps). The worst setup 
 ``rst_n`` input, with its 420 ps budget, into the enable of bank 0's read clock gate, which the
 tree clocks about 150 ps before the registers (``excerpts/gxb_slice_routed_R5_worst_path.rpt``).
 The routed slice holds 30,450 cells and 4,413.9 um2 of standard cells with taps, buffers and
-clock cells, fill aside, 42.1% of the core less the SRAMs' 5,617.9 um2. The timing ECO's own
-session read +125.7 ps of setup slack on the same extraction before its repair, which does
-not agree with the final report and was not looked into. The first detailed routes stopped on pins off the M4
+clock cells, fill aside, 42.1% of the core less the SRAMs' 5,617.9 um2. The first try of the
+timing ECO on R5's routed database was stopped in its detailed route. Its session read
++125.7 ps of setup slack and -30.5 ps of hold on its own extraction, which does not agree with
+the final report, found 728 hold endpoints, inserted only 2 hold buffers, counted 200 new
+cells, and then found no net to route again, so its step that drops the wires of touched
+nets misses them. The script needs those three faults found before it is run again::
+
+   eco: before repair
+   worst slack max 125.69
+   worst slack min -30.45
+   [INFO RSZ-0046] Found 728 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 2 hold buffers.
+   eco: 200 cells added, 0 nets to route again
+
+The first detailed routes stopped on pins off the M4
 tracks (``DRT-0255`` at the east SRAM's pins and the top's regfiles), which place_macro now
 puts on the tracks. T1's detailed route was stopped to give the slice the cores.
 Picture of the routed slice's cells: ``images/gxb_slice_routed_R5.png``.
