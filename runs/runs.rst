@@ -160,6 +160,26 @@ runs that decided something.
      -
      - passed, 53,490 cells
      -
+   * - X1
+     - gxb_top, signoff ``--only crossings`` on the synthesized top, slice views from R5
+     - crossings
+     -
+     -
+     -
+     -
+     -
+     - passed, 9 of 9 items; the static credit entry is taken on its reason
+     -
+   * - X2
+     - gxb_slice, signoff ``--only structure,crossings`` on R5's globally routed database
+     - structure, crossings
+     -
+     -
+     -
+     -
+     -
+     - passed, four constant credit bits listed
+     -
    * - R1
      - gxb_slice, 155 x 90.18 um, 5.28 um channels
      - global route, stopped
