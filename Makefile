@@ -170,8 +170,15 @@ $(BUILD)/%/stamps/eco_timing: flow/eco_timing.tcl flow/fences.tcl flow/config/%.
   constraints/%.sdc $(COMMON) $(BUILD)/%/routed.odb FORCE
 	@$(stamp)
 
-$(BUILD)/%/eco.odb: $(BUILD)/%/stamps/eco_timing
+$(BUILD)/%/eco_repaired.odb: $(BUILD)/%/stamps/eco_timing
 	$(call openroad_stage,eco_timing,,CORNERS="SS FF")
+
+$(BUILD)/%/stamps/eco_route: flow/eco_route.tcl flow/config/%.tcl constraints/%.sdc $(COMMON) \
+  $(BUILD)/%/eco_repaired.odb FORCE
+	@$(stamp)
+
+$(BUILD)/%/eco.odb: $(BUILD)/%/stamps/eco_route
+	$(call openroad_stage,eco_route)
 
 # Fill, final database, DEF, netlist and parasitics
 $(BUILD)/%/stamps/final: flow/final.tcl flow/config/%.tcl constraints/%.sdc $(COMMON) \
@@ -221,7 +228,7 @@ $(SLICE_VIEWS) &: $(BUILD)/gxb_slice/stamps/views
 # the top's chains pass the slice's
 $(BUILD)/gxb_top/stamps/floorplan: flow/engine_pins.tcl
 $(foreach stage,floorplan scan pdn global_place scan_stitch repair_design detail_place \
-  place_report cts repair_timing global_route detail_route eco_timing final final_report,\
+  place_report cts repair_timing global_route detail_route eco_timing eco_route final final_report,\
   $(BUILD)/gxb_top/stamps/$(stage)): $(SLICE_VIEWS)
 $(BUILD)/gxb_top/stamps/scan_stitch: $(BUILD)/gxb_slice/reports/scan_chains.tsv
 $(BUILD)/gxb_slice/reports/scan_chains.tsv: $(BUILD)/gxb_slice/stitched.odb

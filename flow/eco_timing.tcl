@@ -2,12 +2,20 @@
 set ::clock_tree_built 1
 source flow/load.tcl
 read_checkpoint routed
-set_dont_use $place_dont_use
+# Let the ECO swap cells to SLVT, which the specification allows up to 35% of cells
+set_dont_use [lsearch -all -inline -not -exact $place_dont_use *_ASAP7_75t_SL]
 set_routing_layers -signal $routing_layers -clock $clock_layers
 set_global_routing_layer_adjustment $routing_layers $routing_adjustment
 
 # Time the routed wires
+# The extraction goes to a SPEF that is read back for each corner. Extracted in this session
+# of two corners, only one corner had the routed parasitics, and the first try read +125.7 ps
+# of setup where the final report read -73.5 ps.
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build/routed.spef
+foreach view_corner $corners {
+  read_spef -corner $view_corner $build/routed.spef
+}
 puts "eco: before repair"
 report_worst_slack -max
 report_worst_slack -min
@@ -22,10 +30,24 @@ foreach inst [$block getInsts] {
 }
 
 # Repair on the extracted parasitics, and estimate the changed nets from their routes
-# The margins are small, since the parasitics are the extracted ones.
+# The margins are small, since the parasitics are the extracted ones. Hold keeps the few ps
+# that flat timing reads worse inside a block than the block alone.
 global_route -start_incremental -allow_congestion
-repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_pin_swap
-repair_timing -hold -hold_margin 2 -max_buffer_percent 5
+
+# Mend the slews that the routed wires broke first
+# Routed, run R5 had 306 pins over the 320 ps slew limit at SS, the worst of them 493 ps on
+# a buffered net of 80 loads.
+repair_design -slew_margin 5 -cap_margin 5
+
+# Buffering is left out of the setup repair, since rebuffering a routed net from its guides
+# stopped the first run with RSZ-0074 (a tree found to 2 of the net's 8 pins)
+repair_timing -setup -setup_margin 10 -repair_tns 100 -skip_pin_swap -skip_buffering -skip_gate_cloning
+repair_timing -hold -hold_margin 8 -max_buffer_percent 5
+puts "eco: after repair"
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_tns -min
 
 # Legalize the new and resized cells around the locked others
 set locked {}
@@ -45,6 +67,15 @@ foreach inst $locked {
 }
 
 # Drop the wires of every net whose pins were added, resized or moved
+# The incremental global route already drops the wires of the nets that repair split, so
+# this finds only the nets of cells that legalization moved or resizing changed in place.
+set unrouted 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    incr unrouted
+  }
+}
+puts "eco: $unrouted nets lost their wires in repair"
 set touched {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -61,10 +92,9 @@ foreach inst [$block getInsts] {
 dict for {name net} $touched {
   odb::dbWire_destroy [$net getWire]
 }
-puts "eco: [expr {[$block getInsts] eq {} ? 0 : [llength [$block getInsts]] - [dict size $before]}] cells added, [dict size $touched] nets to route again"
+puts "eco: [expr {[llength [$block getInsts]] - [dict size $before]}] cells added, [dict size $touched] more nets to route again"
 
 global_route -end_incremental -allow_congestion
-detailed_route -output_drc $build/reports/eco_drc.rpt -droute_end_iter 10 -verbose 1
 check_placement -verbose
 
-write_db $build/eco.odb
+write_db $build/eco_repaired.odb
