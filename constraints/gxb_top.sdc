@@ -93,11 +93,11 @@ set_max_delay 588 -ignore_clock_latency -from [get_ports {rst_n presetn}]
 set_false_path -hold -from [get_ports {rst_n presetn}]
 
 # Scan ports
-# Chains 0 to 22 shift on clk and chain 23 on pclk. In scan_shift the 10 ns shift cycle
+# Chains 0 to 26 shift on clk and chain 27 on pclk. In scan_shift the 10 ns shift cycle
 # leaves 3 ns outside the block at each end.
 set clk_scan_inputs {}
 set clk_scan_outputs {}
-for {set chain 0} {$chain < 23} {incr chain} {
+for {set chain 0} {$chain < 27} {incr chain} {
   lappend clk_scan_inputs [get_ports "scan_in\[$chain\]"]
   lappend clk_scan_outputs [get_ports "scan_out\[$chain\]"]
 }
@@ -113,10 +113,10 @@ set_input_delay {*}$core_outside -max $scan_budget $clk_scan_inputs
 set_input_delay {*}$core_outside -min 0 $clk_scan_inputs
 set_output_delay {*}$core_outside -max $scan_budget $clk_scan_outputs
 set_output_delay {*}$core_outside -min 0 $clk_scan_outputs
-set_input_delay {*}$apb_outside -max $scan_budget [get_ports {scan_in[23]}]
-set_input_delay {*}$apb_outside -min 0 [get_ports {scan_in[23]}]
-set_output_delay {*}$apb_outside -max $scan_budget [get_ports {scan_out[23]}]
-set_output_delay {*}$apb_outside -min 0 [get_ports {scan_out[23]}]
+set_input_delay {*}$apb_outside -max $scan_budget [get_ports {scan_in[27]}]
+set_input_delay {*}$apb_outside -min 0 [get_ports {scan_in[27]}]
+set_output_delay {*}$apb_outside -max $scan_budget [get_ports {scan_out[27]}]
+set_output_delay {*}$apb_outside -min 0 [get_ports {scan_out[27]}]
 
 # On-chip variation
 set_timing_derate -early -cell_delay 0.95

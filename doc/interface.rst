@@ -41,11 +41,11 @@ gxb_top
      - scan shift enable, 0 in functional use
    * - ``scan_in``
      - in
-     - 24
-     - scan chain inputs (chains 0 to 15 pass through slice i / 4, chain i mod 4)
+     - 28
+     - scan chain inputs (chains 0 to 15 pass through slice i / 4, chain i mod 4; chain 27 shifts on ``pclk``)
    * - ``scan_out``
      - out
-     - 24
+     - 28
      - scan chain outputs
    * - ``eng_req_valid``
      - in

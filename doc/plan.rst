@@ -638,26 +638,23 @@ Scan
 Scan flops are swapped in by a script after the floorplan and stitched by location after global
 placement. Chains follow clock domains, and no chain ends on a synchronizer's first stage. Clock
 gates are ICG cells behind ``gxb_clock_gate``, with ``scan_en`` on the test enable. Shift runs at
-10 ns a bit, so loading the longest chain takes about 14 us.
+10 ns a bit.
 
-=============  ==========================  =========================================  ==============
-Top scan port  Chain                       Flops                                      Planned length
-=============  ==========================  =========================================  ==============
-0 to 15        slice i / 4, chain i mod 4  that slice's ``clk`` flops, four chains    about 700
-16 to 22       top                         the top's own ``clk`` flops, seven chains  about 1,400
-23             top                         ``pclk`` flops                             about 150
-=============  ==========================  =========================================  ==============
+=============  ==========================  ==========================================  ==============
+Top scan port  Chain                       Flops                                       Planned length
+=============  ==========================  ==========================================  ==============
+0 to 15        slice i / 4, chain i mod 4  that slice's ``clk`` flops, four chains     about 1,100
+16 to 26       top                         the top's own ``clk`` flops, eleven chains  about 950
+27             top                         ``pclk`` flops                              about 70
+=============  ==========================  ==========================================  ==============
 
-The top's seven chains come out about twice as long as a slice chain, so their lengths are
-rebalanced when the chains are stitched after placement.
-
-As built, a slice has 4,373 scan flops in four chains of 1,093 or 1,094, and the top has 10,445
-``clk`` and 66 ``pclk`` scan flops. The stitching gives each of the top's ports 0 to 15 about 120
-of the top's own flops ahead of the slice chain, so that all 23 ``clk`` chains hold 1,207 to 1,217
-flops, and chain 23 holds 67. The 24 ports can't keep 27,900 flops under the planned 1,000 a
-chain, so loading the longest chain takes about 12 us. Each synchronizer's second stage follows
-its first stage on the chain. The eight reset synchronizer flops have no scan twin and stay off
-the chains.
+A slice has 4,373 scan flops in four chains of 1,093 or 1,094 (run R5), and the top has about
+10,450 ``clk`` and 66 ``pclk`` scan flops (run T1). The top's ports 0 to 15 feed the slice chains
+directly, since an even share of the 27 ``clk`` chains (about 1,040) is already less than a slice
+chain. The top's own ``clk`` flops are shared out evenly among ports 16 to 26 by location. The
+longest chain is therefore a slice chain, and loading it takes about 11 us. Each synchronizer's
+second stage follows its first stage on the chain. The eight reset synchronizer flops have no
+scan twin and stay off the chains.
 
 Clock tree
 ==========

@@ -114,7 +114,7 @@ place_pin_row $ingress_pins west [expr {($spine_bottom + $spine_top) / 2}] 0.09 
 # The core clock sits at the middle, so its tree enters the spine up the channel.
 set south_pins [concat pclk presetn apb_psel apb_penable apb_pwrite [bus_pins apb_paddr 11 0] \
   [bus_pins apb_pwdata 31 0] [bus_pins apb_prdata 31 0] apb_pready apb_pslverr]
-set south_east [concat rst_n scan_en [bus_pins scan_in 23 0] [bus_pins scan_out 23 0]]
+set south_east [concat rst_n scan_en [bus_pins scan_in 27 0] [bus_pins scan_out 27 0]]
 set south_pins [concat $south_pins clk $south_east]
 set clock_offset [expr {([llength $south_pins] - 1) / 2.0 - [llength $south_pins] + [llength $south_east] + 1}]
 set south_pitch 0.128

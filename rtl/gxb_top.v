@@ -4,11 +4,11 @@ module gxb_top (
   input          clk,
   input          rst_n,
   input          scan_en,
-  // Chains 16 to 23 are stitched after placement
+  // Chains 16 to 27 are stitched after placement
   /* verilator lint_off UNUSEDSIGNAL */
-  input  [23:0]  scan_in,
+  input  [27:0]  scan_in,
   /* verilator lint_on UNUSEDSIGNAL */
-  output [23:0]  scan_out,
+  output [27:0]  scan_out,
   input  [7:0]   eng_req_valid,
   input  [7:0]   eng_req_bind,
   input  [31:0]  eng_req_tag,
@@ -427,6 +427,6 @@ module gxb_top (
   );
 
   // Pass the slice chains through, and tie the top chains until stitching
-  assign scan_out = {8'd0, slice_scan_out3, slice_scan_out2, slice_scan_out1, slice_scan_out0};
+  assign scan_out = {12'd0, slice_scan_out3, slice_scan_out2, slice_scan_out1, slice_scan_out0};
 
 endmodule

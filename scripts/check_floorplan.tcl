@@ -36,6 +36,7 @@ if {$level eq "gxb_slice"} {
   check_routing_setting M5
   check_keepouts 0.3
   check_scan_flops
+  check_scan_chains [dict get $scan_chain_counts $level] $scan_chain_limit
   check_slice
 } else {
   check_pin_sides {eng_* north ing_* west apb_* south pclk south presetn south clk south \
@@ -43,6 +44,7 @@ if {$level eq "gxb_slice"} {
   check_routing_setting M7
   check_keepouts 0.3
   check_scan_flops
+  check_scan_chains [dict get $scan_chain_counts $level] $scan_chain_limit
   check_top
 }
 

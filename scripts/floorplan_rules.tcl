@@ -267,3 +267,361 @@ proc check_top {} {
     [lindex $east_edges 0] == [lindex $east_edges 1]}] "upper and lower channels line up"
   rule slice_rows [expr {$stacked}] "slices 2 and 3 stand above slices 0 and 1"
 }
+
+# Sort a master into scan flop, block, buffer (one input, one output) or other
+proc master_kind {master} {
+  global master_kinds
+  set name [$master getName]
+  if {[info exists master_kinds($name)]} {
+    return $master_kinds($name)
+  }
+  set inputs {}
+  set outputs {}
+  set clocks {}
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {[$mterm getSigType] eq "CLOCK"} {
+      lappend clocks [$mterm getName]
+    }
+    switch [$mterm getIoType] {
+      INPUT {lappend inputs [$mterm getName]}
+      OUTPUT {lappend outputs [$mterm getName]}
+    }
+  }
+  if {[$master isBlock]} {
+    set kind [list block [lindex $clocks 0]]
+  } elseif {[string match SDFH* $name]} {
+    set kind flop
+  } elseif {[llength $inputs] == 1 && [llength $outputs] == 1} {
+    set kind [list buffer [lindex $inputs 0] [lindex $outputs 0]]
+  } else {
+    set kind other
+  }
+  set master_kinds($name) $kind
+  return $kind
+}
+
+# List the scan inputs and scan output ports that a net reaches through buffers and inverters
+proc scan_loads {net} {
+  set found {}
+  set pending [list $net]
+  set seen [dict create]
+  while {[llength $pending] > 0} {
+    set pending [lassign $pending net]
+    if {$net eq "NULL" || [dict exists $seen $net]} {
+      continue
+    }
+    dict set seen $net 1
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "OUTPUT" && [string match scan_out* [$bterm getName]]} {
+        lappend found [list port [$bterm getName]]
+      }
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set kind [master_kind [$inst getMaster]]
+      set pin [[$iterm getMTerm] getName]
+      switch [lindex $kind 0] {
+        flop {
+          if {$pin eq "SI"} {
+            lappend found [list flop $inst]
+          }
+        }
+        block {
+          if {[regexp {^scan_in\[(\d+)\]$} $pin -> index]} {
+            lappend found [list block $inst $index]
+          }
+        }
+        buffer {
+          lappend pending [[$inst findITerm [lindex $kind 2]] getNet]
+        }
+      }
+    }
+  }
+  return $found
+}
+
+# Follow a clock net back through clock buffers and clock gates to its port
+proc clock_port {net} {
+  global clock_ports
+  set path {}
+  set root ""
+  for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+    if {[dict exists $clock_ports $net]} {
+      set root [dict get $clock_ports $net]
+      break
+    }
+    lappend path $net
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        set root [$bterm getName]
+      }
+    }
+    if {$root ne ""} {
+      break
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      break
+    }
+    set input [$driver findITerm CLK]
+    set kind [master_kind [$driver getMaster]]
+    if {$input eq "NULL" && [lindex $kind 0] eq "buffer"} {
+      set input [$driver findITerm [lindex $kind 1]]
+    }
+    if {$input eq "NULL"} {
+      break
+    }
+    set net [$input getNet]
+  }
+  if {$root eq ""} {
+    set root none
+  }
+  foreach step $path {
+    dict set clock_ports $step $root
+  }
+  return $root
+}
+
+# Count the flops of each chain of a hardened block from its stitching report
+proc block_chain_lengths {master file_pattern} {
+  global block_chains
+  if {[dict exists $block_chains $master]} {
+    return [dict get $block_chains $master]
+  }
+  set file [format $file_pattern $master]
+  set lengths [dict create]
+  if {[file exists $file]} {
+    set channel [open $file]
+    gets $channel
+    while {[gets $channel line] >= 0} {
+      lassign [split $line "\t"] chain position kind
+      if {$kind eq "flop"} {
+        dict incr lengths $chain
+      }
+    }
+    close $channel
+    puts "check_floorplan: read the chains of $master from $file"
+  } else {
+    puts "check_floorplan: $file does not exist, so the chains of $master have no length"
+  }
+  dict set block_chains $master $lengths
+  return $lengths
+}
+
+# Count the synchronizers that the level's RTL instantiates
+proc rtl_synchronizers {} {
+  global rtl_files
+  set count 0
+  foreach path $rtl_files {
+    set channel [open $path]
+    foreach line [split [read $channel] "\n"] {
+      if {[regexp {^\s*(gxb_sync|gxb_reset_sync)\s+\w+\s*\(} $line]} {
+        incr count
+      }
+    }
+    close $channel
+  }
+  return $count
+}
+
+# Planned scan chains of each level
+# Chains of about 1,000 flops are read as at most 1,100.
+set scan_chain_counts {gxb_slice 4 gxb_top 28}
+set scan_chain_limit 1100
+
+# Scan chains traced through the database from every scan_in port
+proc check_scan_chains {expected limit {block_file build/%s/reports/scan_chains.tsv}} {
+  global master_kinds clock_ports block_chains chain_flops
+  set block [ord::get_db_block]
+  array unset master_kinds
+  set clock_ports [dict create]
+  set block_chains [dict create]
+  set chain_flops [dict create]
+  set start [clock milliseconds]
+
+  # Count the scan ports
+  set inputs {}
+  set outputs {}
+  foreach bterm [$block getBTerms] {
+    if {[regexp {^scan_in\[(\d+)\]$} [$bterm getName] -> index]} {
+      lappend inputs $index
+    }
+    if {[regexp {^scan_out\[(\d+)\]$} [$bterm getName] -> index]} {
+      lappend outputs $index
+    }
+  }
+  set inputs [lsort -integer $inputs]
+  set outputs [lsort -integer $outputs]
+  set count [llength $inputs]
+  set numbered [expr {$count == 0 || [lindex $inputs end] == $count - 1}]
+  rule scan_chain_count [expr {$count == $expected && $outputs eq $inputs && $numbered}] \
+    "database has $count scan_in and [llength $outputs] scan_out ports, the level plans $expected chains"
+  puts "check_floorplan: tracing $count chains from the scan_in ports of the database"
+
+  # Collect the scan flops and the synchronizer first stages
+  # A gxb_sync instance flattens to <path>.meta_q_reg and <parent>.<q net>_reg, and a
+  # gxb_reset_sync instance to <path>.stage_q_reg and <parent>.<output net>_reg, so the
+  # first stages are found by their register names.
+  set scan_flops 0
+  set first_stages [dict create]
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[string match SDFH* $master]} {
+      incr scan_flops
+    }
+    if {([string match SDF* $master] || [string match DFF* $master]) && \
+        [regexp {(^|\.)(meta_q|stage_q)_reg$} [$inst getName]]} {
+      dict set first_stages [$inst getName] $master
+    }
+  }
+
+  # Trace each chain
+  set on_chain [dict create]
+  set problems {}
+  set lengths {}
+  set mixed {}
+  set domain_chains [dict create]
+  set synchronizer_ends {}
+  foreach chain $inputs {
+    set port [$block findBTerm "scan_in\[$chain\]"]
+    set net [$port getNet]
+    set where "scan_in\[$chain\]"
+    set own 0
+    set length 0
+    set segments {}
+    set domains {}
+    set last ""
+    set end ""
+    set problem ""
+    while {$problem eq ""} {
+      set loads [scan_loads $net]
+      if {[llength $loads] == 0} {
+        set problem "chain $chain stops after $where"
+        break
+      }
+      if {[llength $loads] > 1} {
+        set problem "chain $chain forks after $where into [llength $loads] scan inputs"
+        break
+      }
+      lassign [lindex $loads 0] kind object index
+      if {$kind eq "port"} {
+        set end $object
+        break
+      }
+      if {$kind eq "flop"} {
+        set name [$object getName]
+        if {[dict exists $on_chain $name]} {
+          set problem "chain $chain reaches $name again, already on chain [dict get $on_chain $name]"
+          break
+        }
+        dict set on_chain $name $chain
+        dict lappend chain_flops $chain $name
+        incr own
+        incr length
+        set domain [clock_port [[$object findITerm CLK] getNet]]
+        if {$domain ni $domains} {
+          lappend domains $domain
+        }
+        set last $name
+        set where $name
+        set net [[$object findITerm QN] getNet]
+        continue
+      }
+
+      # Pass a hardened block's chain by its length
+      set name "[$object getName] chain $index"
+      if {[dict exists $on_chain $name]} {
+        set problem "chain $chain reaches $name again, already on chain [dict get $on_chain $name]"
+        break
+      }
+      dict set on_chain $name $chain
+      set master [[$object getMaster] getName]
+      set block_lengths [block_chain_lengths $master $block_file]
+      if {![dict exists $block_lengths $index]} {
+        set problem "chain $chain enters $name, whose length is not known"
+        break
+      }
+      incr length [dict get $block_lengths $index]
+      lappend segments "$name [dict get $block_lengths $index]"
+      set clock_pin [lindex [master_kind [$object getMaster]] 1]
+      set domain none
+      if {$clock_pin ne ""} {
+        set domain [clock_port [[$object findITerm $clock_pin] getNet]]
+      }
+      if {$domain ni $domains} {
+        lappend domains $domain
+      }
+      set last ""
+      set where "[$object getName]/scan_out\[$index\]"
+      set net [[$object findITerm "scan_out\[$index\]"] getNet]
+    }
+    if {$problem eq "" && $end ne "scan_out\[$chain\]"} {
+      set problem "chain $chain ends on $end"
+    }
+    if {$problem ne ""} {
+      lappend problems $problem
+    }
+    lappend lengths [list $chain $length]
+    if {[llength $domains] == 0} {
+      set domains none
+    } elseif {[llength $domains] == 1 && $domains ne "none"} {
+      dict lappend domain_chains $domains $chain
+    } else {
+      lappend mixed "chain $chain on [join $domains +]"
+    }
+    if {$end ne "" && $last ne "" && [dict exists $first_stages $last]} {
+      lappend synchronizer_ends "chain $chain ends on $last"
+    }
+    set detail ""
+    if {[llength $segments] > 0} {
+      set detail " ($own at this level, [join $segments {, }])"
+    }
+    set status [expr {$problem eq "" ? "to $end" : "BROKEN: $problem"}]
+    puts "check_floorplan: chain $chain: $length flops$detail, clock [join $domains +], $status"
+  }
+  puts "check_floorplan: traced $count chains in [expr {[clock milliseconds] - $start}] ms"
+
+  # Judge the chains
+  rule scan_chain_trace [expr {$count > 0 && [llength $problems] == 0}] \
+    "[expr {$count - [llength $problems]}] of $count chains run from scan_in\[i\] to scan_out\[i\] [lrange $problems 0 2]"
+
+  set off {}
+  foreach inst [$block getInsts] {
+    if {[string match SDFH* [[$inst getMaster] getName]] && ![dict exists $on_chain [$inst getName]]} {
+      lappend off [$inst getName]
+    }
+  }
+  rule scan_chain_cover [expr {$scan_flops > 0 && [llength $off] == 0}] \
+    "[expr {$scan_flops - [llength $off]}] of $scan_flops scan flops on a chain, [llength $off] on none [lrange $off 0 3]"
+
+  set longest [lindex [lsort -integer -decreasing -index 1 $lengths] 0]
+  set over 0
+  foreach item $lengths {
+    if {[lindex $item 1] > $limit} {
+      incr over
+    }
+  }
+  rule scan_chain_length [expr {$count > 0 && $over == 0}] \
+    "longest chain [lindex $longest 1] flops (chain [lindex $longest 0]), $over of $count over $limit"
+
+  set per_clock [lmap {domain chains} $domain_chains {list $domain [llength $chains]}]
+  rule scan_chain_clock [expr {$count > 0 && [llength $mixed] == 0}] \
+    "chains per clock [join $per_clock {, }], [llength $mixed] with flops on more than one clock or none [lrange $mixed 0 2]"
+
+  set planned [rtl_synchronizers]
+  rule synchronizer_stages [expr {[dict size $first_stages] == $planned}] \
+    "[dict size $first_stages] synchronizer first stages in the database, $planned synchronizers in the RTL"
+  rule scan_chain_sync_end [expr {[llength $synchronizer_ends] == 0}] \
+    "[llength $synchronizer_ends] chains end on a synchronizer first stage [lrange $synchronizer_ends 0 2]"
+}

@@ -246,7 +246,7 @@ if {$level eq "gxb_top"} {
     fail "$slice_chain_file has [dict size $slice_chains] chains, not 4"
   }
 }
-set expected_chains [dict get {gxb_slice 4 gxb_top 24} $level]
+set expected_chains [dict get {gxb_slice 4 gxb_top 28} $level]
 if {[dict size $chains] != $expected_chains} {
   fail "$chain_file has [dict size $chains] chains, not $expected_chains"
 }

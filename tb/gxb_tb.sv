@@ -102,8 +102,8 @@ module gxb_tb;
 
   // design ports
   logic scan_en = 0;
-  logic [23:0] scan_in = 0;
-  wire [23:0] scan_out;
+  logic [27:0] scan_in = 0;
+  wire [27:0] scan_out;
   logic [7:0] eng_req_valid = 0;
   logic [7:0] eng_req_bind = 0;
   logic [31:0] eng_req_tag = 0;

@@ -30,7 +30,7 @@ module reset_xcheck_tb;
   reg  [11:0]  apb_paddr;
   reg  [31:0]  apb_pwdata;
 
-  wire [23:0]  scan_out;
+  wire [27:0]  scan_out;
   wire [7:0]   eng_req_credit;
   wire [7:0]   eng_rsp_valid;
   wire [31:0]  eng_rsp_tag;
@@ -51,7 +51,7 @@ module reset_xcheck_tb;
     .clk            (clk),
     .rst_n          (rst_n),
     .scan_en        (1'b0),
-    .scan_in        (24'bx),
+    .scan_in        (28'bx),
     .scan_out       (scan_out),
     .eng_req_valid  (eng_req_valid),
     .eng_req_bind   (eng_req_bind),
