@@ -17,7 +17,7 @@ foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq $sram_master} {
     foreach pin_name $sram_clock_pin {
       set clock_pin [$inst findITerm $pin_name]
-      lappend sram_pins $clock_pin
+      lappend sram_pins [list $clock_pin [$clock_pin getNet]]
       $clock_pin disconnect
     }
   }
@@ -29,7 +29,38 @@ repair_clock_nets
 
 # Give every SRAM clock pin a leaf driver of its own, beside the nearest leaf of the tree
 # A 25 fF SRAM pin on a shared leaf breaks the 60 ps clock slew limit. The new buffer takes
-# the leaf's input, so the SRAM is clocked at about the registers' latency.
+# the leaf's input, so the SRAM is clocked at about the registers' latency. Only leaves that
+# the pin's own net reaches through buffers are taken, since the nearest leaf may sit behind
+# a clock gate, which clocked five SRAMs of run R5 from gated clocks.
+proc tree_leaves {root} {
+  set leaves {}
+  set pending [list $root]
+  while {[llength $pending] > 0} {
+    set pending [lassign $pending net]
+    foreach term [$net getITerms] {
+      set inst [$term getInst]
+      if {![string match clkbuf* [$inst getName]] && ![string match delaybuf* [$inst getName]]} {
+        continue
+      }
+      if {[[$term getMTerm] getName] ne "A"} {
+        continue
+      }
+      set output [[$inst findITerm Y] getNet]
+      lappend pending $output
+      if {[string match clkbuf* [$inst getName]]} {
+        lappend leaves $inst
+      }
+    }
+  }
+  return $leaves
+}
+set tree_leaf_names [dict create]
+foreach entry $sram_pins {
+  set root [lindex $entry 1]
+  if {![dict exists $tree_leaf_names $root]} {
+    dict set tree_leaf_names $root [lmap inst [tree_leaves $root] {$inst getName}]
+  }
+}
 set leaves {}
 foreach inst [$block getInsts] {
   if {![string match clkbuf* [$inst getName]]} {
@@ -47,17 +78,25 @@ foreach inst [$block getInsts] {
   }
 }
 set added 0
-foreach clock_pin $sram_pins {
+foreach entry $sram_pins {
+  lassign $entry clock_pin root
   set pin_box [$clock_pin getBBox]
   set nearest ""
   set best 1e30
+  set own_leaves [dict get $tree_leaf_names $root]
   foreach leaf $leaves {
+    if {[$leaf getName] ni $own_leaves} {
+      continue
+    }
     lassign [$leaf getLocation] x y
     set distance [expr {abs($x - [$pin_box xMin]) + abs($y - [$pin_box yMin])}]
     if {$distance < $best} {
       set best $distance
       set nearest $leaf
     }
+  }
+  if {$nearest eq ""} {
+    error "cts: no leaf of [$root getName] for [[$clock_pin getInst] getName]"
   }
   set name "sram_clock_leaf_$added"
   set buffer [odb::dbInst_create $block [$db findMaster $sram_clock_buffer] $name]

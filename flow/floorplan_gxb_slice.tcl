@@ -69,6 +69,22 @@ foreach bank {0 1 2 3} {
     incr members
   }
   puts "floorplan: bank $bank read channel holds $members cells"
+
+  # Keep cells off the channel's mouth
+  # In run R5 most routing shorts lay within 2 um above the SRAM row at the channels' edges,
+  # where the SRAMs' control pins and about 140 channel wires turn into the logic above.
+  # It starts on the first whole row above the SRAMs' halo, since the endcaps of the rows cut
+  # by the halo stand below it.
+  set mouth [expr {round(2.0 * $dbu)}]
+  set keepout_y 1e30
+  foreach row [$block getRows] {
+    set row_y [lindex [$row getOrigin] 1]
+    if {$row_y >= $sram_y + round(($sram_height + $macro_halo) * $dbu) && $row_y < $keepout_y} {
+      set keepout_y $row_y
+    }
+  }
+  lappend placement_keepouts [list [expr {$channel_west($bank) - $mouth}] $keepout_y \
+    [expr {$channel_east($bank) + $mouth}] [expr {$keepout_y + round(2.16 * $dbu)}]]
 }
 
 # Place the pins along the north edge, grouped by engine and by written word

@@ -173,9 +173,21 @@ proc drive_port {bterm net} {
     $target_iterm disconnect
     $target_iterm connect $net
   } else {
+    # Put a buffer of its own ahead of the port, as buffer_ports does for the other ports
+    # The port was tied low until now, and buffer_ports leaves a tied port unbuffered.
     set old_net $port_net
+    set name "scan_out_buffer_[regsub -all {[^0-9]} [$bterm getName] {}]"
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] $name]
+    set buffered_net [odb::dbNet_create $block "${name}_net"]
     $bterm disconnect
-    $bterm connect $net
+    $bterm connect $buffered_net
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $buffered_net
+    set pin_box [$bterm getBBox]
+    set core [$block getCoreArea]
+    $buffer setLocation [expr {max([$core xMin], min([$pin_box xMin], [$core xMax] - [[$buffer getMaster] getWidth]))}] \
+      [expr {max([$core yMin], min([$pin_box yMin], [$core yMax] - [[$buffer getMaster] getHeight]))}]
+    $buffer setPlacementStatus PLACED
   }
   if {$old_net ne "NULL" && $old_net ne $net} {
     foreach term [$old_net getITerms] {
@@ -242,7 +254,10 @@ if {$design eq "gxb_slice"} {
     incr strip
   }
 } else {
-  # Balance the 23 clk chains, counting the slice chains that chains 0 to 15 pass
+  # Chains 0 to 15 pass a slice chain each, and the top's own clk flops fill chains 16 to 26
+  # About 28,000 flops in 27 clk chains come to about 1,040 a chain, less than a slice chain
+  # of 1,093, so the slice chains are passed straight from their ports and the top's own flops
+  # are shared out evenly among the eleven chains of their own.
   set slice_lengths [dict create]
   set slice_file [open build/gxb_slice/reports/scan_chains.tsv]
   gets $slice_file
@@ -255,24 +270,21 @@ if {$design eq "gxb_slice"} {
   close $slice_file
   set flops [dict get $domains clk]
   set total [expr {[llength $flops] + 4 * [tcl::mathop::+ {*}[dict values $slice_lengths]]}]
-  set length [expr {int(ceil($total / 23.0))}]
+  set length [expr {int(ceil($total / 27.0))}]
   set sizes [dict create]
   set left [llength $flops]
-  for {set chain 0} {$chain < 23} {incr chain} {
-    if {$chain < 16} {
-      set own [expr {max(0, $length - [dict get $slice_lengths [expr {$chain % 4}]])}]
-    } else {
-      set own [expr {min($left, $length)}]
-    }
-    if {$chain == 22} {
-      set own $left
-    }
+  for {set chain 0} {$chain < 16} {incr chain} {
+    set own [expr {min($left, max(0, $length - [dict get $slice_lengths [expr {$chain % 4}]]))}]
     dict set sizes $chain $own
     incr left -$own
   }
+  for {set chain 16} {$chain < 27} {incr chain} {
+    set own [expr {($left * ($chain - 15)) / 11 - ($left * ($chain - 16)) / 11}]
+    dict set sizes $chain $own
+  }
 
   # Chains in the order of their slices from west to east, the top's own chains between
-  set chain_order {0 1 2 3 8 9 10 11 16 17 18 19 20 21 22 4 5 6 7 12 13 14 15}
+  set chain_order {0 1 2 3 8 9 10 11 16 17 18 19 20 21 22 23 24 25 26 4 5 6 7 12 13 14 15}
   set groups [split_by_x $flops [lmap chain $chain_order {dict get $sizes $chain}]]
   foreach chain $chain_order group $groups {
     set in_port [$block findBTerm "scan_in\[$chain\]"]
@@ -298,14 +310,14 @@ if {$design eq "gxb_slice"} {
     puts "scan_stitch: chain $chain has $length_here flops"
   }
 
-  # The pclk flops form chain 23
-  set in_port [$block findBTerm "scan_in\[23\]"]
-  set out_port [$block findBTerm "scan_out\[23\]"]
-  puts $chain_file "23\t0\tport\tscan_in\[23\]\t"
-  lassign [link_chain 23 [port_input_net $in_port] [order_group [dict get $domains pclk]]] last position
+  # The pclk flops form chain 27
+  set in_port [$block findBTerm "scan_in\[27\]"]
+  set out_port [$block findBTerm "scan_out\[27\]"]
+  puts $chain_file "27\t0\tport\tscan_in\[27\]\t"
+  lassign [link_chain 27 [port_input_net $in_port] [order_group [dict get $domains pclk]]] last position
   drive_port $out_port $last
-  puts $chain_file "23\t$position\tport\tscan_out\[23\]\t"
-  puts "scan_stitch: chain 23 has [expr {$position - 1}] flops"
+  puts $chain_file "27\t$position\tport\tscan_out\[27\]\t"
+  puts "scan_stitch: chain 27 has [expr {$position - 1}] flops"
 }
 close $chain_file
 
@@ -317,4 +329,5 @@ foreach inst [$block getInsts] {
   }
 }
 
+global_connect
 write_db $build/stitched.odb
