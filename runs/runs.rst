@@ -230,6 +230,26 @@ runs that decided something.
      - not reached
      - 54,117 placed
      - 8,716 (42.4%) placed
+   * - S2
+     - gxb_slice, ``signoff run`` whole on R5's routed final database (no ECO), 4 cores
+     - signoff FAIL, 17 checks passed, 11 failed
+     - -73.4 at SS
+     - -86.9
+     - -10.9 at FF
+     -
+     - 406 router shorts, 26 DRC, 61 LVS shorts
+     - 30,450
+     - 4,346 (signoff)
+   * - T2
+     - gxb_top, 28 scan ports, on R5's slice views, 6 threads, outside make
+     - GDS, from the routed database (ECO repair run, its route stopped)
+     - -85.7 at SS, extracted
+     - -7,199.8
+     - -38.6 at SS, -31.0 at FF
+     - 195
+     - 0 after 6 passes
+     - 57,135 routed
+     - 9,112 (44.3%) routed
 
 .. include:: cell_counts.rst
 .. include:: slice_arbiter_timing.rst
@@ -237,3 +257,4 @@ runs that decided something.
 .. include:: mutant_build.rst
 .. include:: slice_first_route.rst
 .. include:: first_full_pass.rst
+.. include:: first_signoff.rst
