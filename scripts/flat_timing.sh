@@ -60,13 +60,16 @@ if [ ${#sessions[@]} -eq 0 ]; then
 fi
 mkdir -p "$out"
 
-# Pick the only SPEF of a sign-off run, since ASAP7 has one RC set
+# Pick a sign-off run's SPEF of one corner, or its only SPEF
+# Signoff 1.6d writes one SPEF a corner (SS.spef, TT.spef, FF.spef).
 signoff_spef() {
     local files=(build/signoff/$1/parasitics/*.spef)
-    if [ ${#files[@]} -eq 1 ] && [ -f "${files[0]}" ]; then
+    if [ -f "build/signoff/$1/parasitics/$2.spef" ]; then
+        echo "build/signoff/$1/parasitics/$2.spef"
+    elif [ ${#files[@]} -eq 1 ] && [ -f "${files[0]}" ]; then
         echo "${files[0]}"
     else
-        echo "build/signoff/$1/parasitics/ (not exactly one SPEF: ${files[*]})"
+        echo "build/signoff/$1/parasitics/ (no $2.spef and not exactly one SPEF: ${files[*]})"
     fi
 }
 
@@ -81,8 +84,8 @@ case $source_kind in
     signoff)
         top_netlist=build/signoff/gxb_top/layout/final.v
         slice_netlist=build/signoff/gxb_slice/layout/final.v
-        top_spef=$(signoff_spef gxb_top)
-        slice_spef=$(signoff_spef gxb_slice)
+        top_spef=corner
+        slice_spef=corner
         ;;
     database)
         # Write each level's netlist, and its estimated SPEF if asked
@@ -132,8 +135,8 @@ EOF
 esac
 export FLAT_TOP_NETLIST=${FLAT_TOP_NETLIST:-$top_netlist}
 export FLAT_SLICE_NETLIST=${FLAT_SLICE_NETLIST:-$slice_netlist}
-export FLAT_TOP_SPEF=${FLAT_TOP_SPEF:-$top_spef}
-export FLAT_SLICE_SPEF=${FLAT_SLICE_SPEF:-$slice_spef}
+given_top_spef=${FLAT_TOP_SPEF:-}
+given_slice_spef=${FLAT_SLICE_SPEF:-}
 export FLAT_OUT=$out
 export FLAT_DEVELOPMENT=$((development || ${FLAT_DEVELOPMENT:-0}))
 export FLAT_IDEAL_CLOCKS=$((ideal_clocks || ${FLAT_IDEAL_CLOCKS:-0}))
@@ -146,6 +149,14 @@ for session in "${sessions[@]}"; do
     log=$out/${mode}_$corner.log
     start=$SECONDS
     echo "flat_timing: session $mode $corner, log $log"
+    session_top_spef=$top_spef
+    session_slice_spef=$slice_spef
+    if [ "$source_kind" = signoff ]; then
+        session_top_spef=$(signoff_spef gxb_top "$corner")
+        session_slice_spef=$(signoff_spef gxb_slice "$corner")
+    fi
+    export FLAT_TOP_SPEF=${given_top_spef:-$session_top_spef}
+    export FLAT_SLICE_SPEF=${given_slice_spef:-$session_slice_spef}
     SDC_MODE=$mode FLAT_CORNER=$corner timeout 3600 \
         sta -no_splash -no_init -exit scripts/flat_timing.tcl > "$log" 2>&1
     status=$?

@@ -121,3 +121,14 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
+
+# Constant outputs and unread inputs of the interface
+[[allow]]
+what = "constant_output"
+names = ["eng_pkt_length[14]", "eng_pkt_length[15]"]
+reason = "a stored packet is at most 9,216 bytes long, so the two top bits of the 16-bit length are always 0; the interface keeps 16 bits"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_pwdata[9]", "apb_pwdata[10]", "apb_pwdata[11]", "apb_pwdata[12]", "apb_pwdata[13]", "apb_pwdata[14]", "apb_pwdata[15]", "apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "the widest register that the APB side writes is the 9-bit descriptor index, so write data bits 31 to 9 are not read"
