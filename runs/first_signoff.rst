@@ -85,3 +85,62 @@ routed database, and reads -85.7 ps of setup at SS (TNS -7,200 ps), -38.6 ps of 
 (``excerpts/gxb_top_routed_T2.rpt``, picture ``images/gxb_top_routed_T2.png``). Its GDS was
 merged again with R6's slice GDS before the signoff run, which read R6's slice views.
 
+
+S3: the slice's signoff run on R6
+---------------------------------
+
+S3 ran ``signoff run signoff/gxb_slice.toml -j 6 --record`` on R6's final database (routed,
+without the ECO) and took 16 minutes. With the SRAMs on the ungated tree, gate simulation,
+equivalence, the RTL check, the activity run and power now pass, and 21 checks pass in all.
+Six fail (``excerpts/gxb_slice_signoff_S3.rpt``):
+
+============  ==============================================================================
+Check         What failed
+============  ==============================================================================
+slack         setup -112.3 ps at SS, 70 endpoints (``req_byte[3]`` into ``new_leader``);
+              hold -12.7 ps at FF, 97 endpoints, and -5.8 ps at TT
+electrical    513 pins over the 320 ps slew limit at SS, the worst 530 ps on the scan enable
+              of ``grant_queue`` registers
+routing       612 router shorts, most in the north-east corner (x = 152 to 159 um,
+              y = 90 to 99 um) and at the SRAM row's top edge
+lvs           65 shorted nets, VDD to VSS among them
+drc           141 errors on M4, M5 and V4, in the same north-east corner
+ir            VDD drop 0.561% against 0.5%, at an input buffer under the north pins
+============  ==============================================================================
+
+The ECO's repair session mended misses of these two kinds in its own estimate (above), but
+its route did not finish, so none of its repairs are in S3.
+The IR miss is in the band under the north pins, where the slice grid has only its M1 and M2
+rails between the M5 straps, since its M4 straps are left out.
+
+S4: the top's signoff runs on T2
+--------------------------------
+
+``signoff run signoff/gxb_top.toml --record`` on T2's final database, with R6's slice views
+and a GDS merged again with R6's slice GDS, did not finish. Signoff's own process grew to
+39 GB at 8 cores and to 46 GB at 3 cores, and the kernel killed it each time while the
+routing, drc and lvs checks ran, so neither run wrote a verdict. A run of ``--only
+ir,mutants`` alone stayed near 2 GB and finished. The first try also found the structure
+misses on ``eng_pkt_length[15:14]`` and ``apb_pwdata[31:9]``, which are now listed under
+``[[allow]]`` with their reasons (``--only structure`` then passes). What ran
+(``excerpts/gxb_top_signoff_S4.rpt``):
+
+=============================================  ==============================================
+Result                                         Checks
+=============================================  ==============================================
+pass                                           lock, size, structure, placement, design,
+                                               crossings, equiv, grid, parasitics, corners,
+                                               bench, power, mutants, and in the first try
+                                               coverage, macros, gatesim and rtl
+fail: setup -104.9 ps at SS (291 endpoints)    slack
+fail: hold -38.7 ps at SS, -31.0 ps at FF      slack
+fail: 145 pins over the slew limit at SS       electrical
+fail: 11.9% VDD and 24.1% VSS drop             ir
+not finished, for memory                       routing, drc, lvs
+=============================================  ==============================================
+
+The worst setup path runs from the top's ``req_byte[4]`` register into slice 0, which flat
+timing (F1, func at SS) also shows into the slice's ``new_leader`` registers at -156.7 ps.
+The IR drop's cause has not been looked for. The memory fault is listed in
+``signoff/pending`` with reasons that start with 'tool:'. The router's own report of no
+markers stands in for routing and drc, and nothing stands in for lvs.

@@ -250,6 +250,46 @@ runs that decided something.
      - 0 after 6 passes
      - 57,135 routed
      - 9,112 (44.3%) routed
+   * - R6
+     - gxb_slice, SRAMs on the ungated tree, buffered scan outputs, mouth keep-outs, 8 threads
+     - GDS from the routed database (ECO repair run, its route stopped)
+     - -112.3 at SS, extracted
+     - -4,544.2
+     - -12.7 at FF
+     - 3,111
+     - 2,030 after 10 passes
+     - 30,862 routed
+     - 4,454 (42.5%) routed
+   * - S3
+     - gxb_slice, ``signoff run`` whole on R6, 6 cores, recorded
+     - signoff FAIL, 21 checks passed, 6 failed
+     - -112.3 at SS
+     - -4,544
+     - -12.7 at FF
+     -
+     - 612 router shorts, 141 DRC, 65 LVS shorts
+     - 30,862
+     - 4,454
+   * - F1
+     - both levels flat in ``sta`` (S3's and S4's first try's netlists and SS SPEF), func at SS
+     - flat timing, one session of four
+     - -156.7
+     - -18,768.8
+     - -52.1 at SS
+     -
+     -
+     - 180,617 leaf cells
+     -
+   * - S4
+     - gxb_top, ``signoff run`` whole on T2 with R6's slice views, 3 cores, then ``--only ir,mutants``
+     - signoff process killed for memory while routing, drc and lvs ran
+     - -104.9 at SS
+     - -7,586
+     - -38.7 at SS, -31.0 at FF
+     -
+     - not finished
+     - 57,135
+     - 9,112
 
 .. include:: cell_counts.rst
 .. include:: slice_arbiter_timing.rst

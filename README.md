@@ -7,35 +7,40 @@ byte offsets within a packet. The design has one top level, `gxb_top`, and four 
 one hardened partition, `gxb_slice`, each holding four banks with their arbiters, replay
 queues and a byte-sliced return crossbar.
 
-![gxb_top after detailed placement (run T1)](doc/gxb_top_placed_small.png)
+![gxb_top routed (run T2)](doc/gxb_top_routed_small.png)
 
-The top after detailed placement: four 162 x 99.9 um slices in two rows around the spine,
-the upper row flipped, the two descriptor regfiles at the spine's west end.
+The routed top of run T2, drawn by `flow/layout_image.py` from its final DEF: four
+162 x 99.9 um slices in two rows around the spine, the upper row flipped, the two descriptor
+regfiles at the spine's west end.
 
 ## Targets and results
 
-The slice has reached GDS once, routed but not yet through its timing ECO, and the top
-through global routing. No level has had a signoff run, so the design is not signed off.
-Figures name the run in `runs/runs.rst` that gave them.
+Both levels have reached GDS and have had a whole `signoff run`: the slice from run R6 and
+the top from run T2, both routed but without their timing ECO. The top's run did not finish
+(see `signoff/pending`). Neither level is signed off. The
+failing checks are listed in `signoff/pending`. Figures name the run in `runs/runs.rst` that
+gave them.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 5% OCV | 1,176 ps | slice -73.5 ps routed and extracted; top -39.5 ps at global route | R5, T1 |
-| Hold at FF | 8 ps uncertainty | slice -10.9 ps routed and extracted; top -36.3 ps at global route | R5, T1 |
-| Routing markers | none | slice 1,214 after ten passes of detailed routing | R5 |
+| Core clock at SS, 5% OCV | 1,176 ps | slice -112.3 ps, top -85.7 ps, routed and extracted; flat -156.7 ps | R6, T2, F1 |
+| Hold at SS and FF | 8 ps uncertainty | slice -12.7 ps at FF; top -38.6 ps at SS and -31.0 ps at FF; flat -52.1 ps at SS | R6, T2, F1 |
+| Routing markers | none | slice 2,030 after ten passes; top none after six | R6, T2 |
+| Signoff, slice | `SIGNOFF PASS` | FAIL: 21 checks pass; routing, drc, lvs, slack, electrical and ir fail | S3 |
+| Signoff, top | `SIGNOFF PASS` | not finished: signoff's own process was killed for memory twice; of the checks that ran, slack, electrical and ir fail and the rest pass | S4 |
 | Loads per cycle, workload | at least 8 | 8.000 | B2 |
 | Ingress beats per cycle, workload | at least 1 | 1.000 | B2 |
 | Load latency without conflicts | at most 10 cycles | 9 | B2 |
 | Coverage, lines and branches | 90% at each level | slice 100% and 100%, top 100% and 98.1% | C1 |
 | Mutants caught | 26 of 30, 14 of 20 in control | slice 30 and 19, top 28 and 19 | M4 |
 | Arbitration loop slack for the ECO | at least 100 ps | +373 ps register to register (before the outline change) | P2 |
-| Slice utilization, routed | 56% | 42.1% (4,414 um2 of cells, fill aside) | R5 |
-| Channels between slices | at most 12 um | 10.04 um | T1 |
-| SLVT share | at most 35% of cells | 0% | R5, T1 |
-| Slice cells (planned 24,000) | | 30,450 routed | R5 |
+| Slice utilization, routed | 56% | 42.5% (4,454 um2 of cells, fill aside), so `scripts/check_layout.tcl` fails | R6 |
+| Channels between slices | at most 12 um | 10.04 um | T2 |
+| SLVT share | at most 35% of cells | 0% | R6, T2 |
+| Slice cells (planned 24,000) | | 30,862 routed | R6 |
 | Top cells of its own (planned 34,000 in the limits) | 1.5 x planned | 53,490 synthesized, signoff size check passed | S1 |
-| Scan chains | about 1,000 flops | slice 4 x 1,093, top 23 x 1,207 to 1,217 and 67 | R5, T1 |
-| Static IR drop | 0.5% slice, 1.5% top | not run yet | |
+| Scan chains | about 1,000 flops | slice 4 x 1,093 or 1,094; top 16 x 1,093 or 1,094 through the slices, 11 x 949 to 951, and 67 on `pclk`; scan shift passed on both final netlists | R6, T2 |
+| Static IR drop | 0.5% slice, 1.5% top | slice 0.561%; top 11.9% on VDD and 24.1% on VSS | S3, S4 |
 
 ## Using the repository
 
@@ -87,24 +92,29 @@ content of its inputs changes.
 ## Status
 
 Closed: the specification, the protocol models, the RTL of both levels, the top testbench
-with its workload figures, coverage and mutants at both levels (in CI), and the flow from
-synthesis to GDS, which the slice has been taken through once.
+with its workload figures, coverage and mutants at both levels (in CI), the flow from
+synthesis to GDS at both levels, and a whole signoff run at each level.
 
-Open:
-- The slice misses setup by 73.5 ps and hold by 10.9 ps routed (run R5). The worst path is
-  the `rst_n` input into a read clock gate's enable, which the tree clocks about 150 ps
-  early. The timing ECO on the routed database has not finished a run.
-- The slice's detailed route leaves 1,214 markers after ten passes, at the top edge of the
-  SRAM row and the channels' mouths (run R5).
-- The top's detailed route, ECO, fill and GDS, on views of the routed slice (run T1 stopped
-  at global route, -39.5 ps setup and -36.3 ps hold there).
-- The whole signoff runs, flat timing, the slice budgets from flat timing, the scan shift
-  through the final netlists and the IR split have not run, so nothing is listed in
-  `signoff/pending` yet.
-- The slice's routed utilization is 42.1% where the plan asks for 56%. The taller, wider
-  outline was needed to route (runs R1 to R4).
-- The top's chains hold about 1,210 flops where the plan asks for about 1,000, since 24
-  ports carry 27,900 flops.
-- The slice's M4 straps are left out of its power grid (pdngen stopped on them), so the
-  slice grid is M1 and M2 rails with M5 straps.
-- RTL freeze is not declared.
+Open (each failing signoff check has its row in `signoff/pending`):
+- Timing at both levels. The timing ECO's repair session closes the routed slice in its own
+  estimate (+7.7 ps setup, +8.0 ps hold, run R6), but its detailed route segfaulted with the
+  routed wires kept, and with every wire destroyed it was stopped after five passes. The
+  final databases are therefore the routed ones without the ECO. Flat timing across both
+  levels reads -156.7 ps of setup from the top's `req_byte` registers into the slices'
+  `new_leader` registers (run F1), so the slice budgets need to be derived again.
+- The slice's routing markers (2,030 in R6, with shorts, DRC errors and LVS shorts), most in
+  the band under its north pins and at the top edge of the SRAM row. R6's keep-outs over the
+  channel mouths took the markers there from 1,059 to 493, but the north band rose.
+- The slice's slew misses, most on the scan enable tree, and its IR drop of 0.561% against
+  0.5%, under the north pins, where its grid has no M4 straps (pdngen stopped on them).
+- The slice's routed utilization is 42.5% where the plan asks for 56%. The taller, wider
+  outline was needed to route (runs R1 to R4). RTL freeze, which fixes the outline, is not
+  declared.
+- The top's IR drop (11.9% VDD, 24.1% VSS), whose cause is not found yet.
+- The top's routing, drc and lvs checks have not finished: signoff's own process grew to
+  46 GB and was killed by the kernel in both whole runs (rows starting with 'tool:').
+- The top was built on slice views from R5 and signed off with those from R6, outside make
+  at 6 threads (T2). `make signoff` rebuilds both levels in order at 8 threads, which has not
+  been run in one piece.
+- `scripts/flat_timing.sh` now picks each corner's SPEF of a signoff run; its bad-input test
+  was not run again after that change.
