@@ -5,7 +5,10 @@ SHELL := /bin/bash
 LEVEL ?= gxb_slice
 NUM_THREADS ?= 8
 BUILD := build
-export NUM_THREADS
+# The final stage starts from the timing ECO's database, or with FINAL_FROM=routed from the
+# routed database when the ECO is left out
+FINAL_FROM ?= eco
+export NUM_THREADS FINAL_FROM
 
 ifeq ($(FLOW_HOME),)
 $(error FLOW_HOME must point at the flow folder that holds platforms/asap7)
@@ -182,7 +185,7 @@ $(BUILD)/%/eco.odb: $(BUILD)/%/stamps/eco_route
 
 # Fill, final database, DEF, netlist and parasitics
 $(BUILD)/%/stamps/final: flow/final.tcl flow/config/%.tcl constraints/%.sdc $(COMMON) \
-  $(BUILD)/%/eco.odb FORCE
+  $(BUILD)/%/$(FINAL_FROM).odb FORCE
 	@$(stamp)
 
 $(BUILD)/%/final.odb: $(BUILD)/%/stamps/final

@@ -1,7 +1,16 @@
 # Fill, extraction and the final views
 set ::clock_tree_built 1
 source flow/load.tcl
-read_checkpoint eco
+# From the timing ECO's database, or from the routed one when make's FINAL_FROM says so
+set final_from eco
+if {[info exists ::env(FINAL_FROM)] && $::env(FINAL_FROM) ne ""} {
+  set final_from $::env(FINAL_FROM)
+}
+if {$final_from ni {eco routed}} {
+  error "final: FINAL_FROM is $final_from, not eco or routed"
+}
+puts "final: from the $final_from database"
+read_checkpoint $final_from
 
 # Fill the empty sites, and tie the fill to the rails
 filler_placement $fill_cells

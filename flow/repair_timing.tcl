@@ -9,7 +9,11 @@ estimate_parasitics -placement
 
 repair_design
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+# Let hold repair use the kit's delay cells, which the platform's *xp* pattern bars
+# Run R6 took 3,676 hold buffers, all BUFx2, most of them on the scan inputs.
+unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_L]
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20
+set_dont_use [get_lib_cells HB*xp67_ASAP7_75t_L]
 source flow/fences.tcl
 join_fences repair_timing
 detailed_placement -max_displacement {50 50}

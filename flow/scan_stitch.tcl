@@ -88,7 +88,9 @@ foreach inst [$block getInsts] {
     error "scan_stitch: no clock port found behind $name"
   }
   lassign [$inst getLocation] x y
-  dict lappend domains $root [list $inst [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+  # The net at the clock pin tells the flops behind each clock gate from the ungated ones
+  set clock_net [[[$inst findITerm CLK] getNet] getName]
+  dict lappend domains $root [list $inst [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] $clock_net]
 }
 puts "scan_stitch: [dict size $second_stage] synchronizers keep their two stages together"
 dict for {root flops} $domains {
@@ -128,6 +130,61 @@ proc order_group {flops} {
   return $ordered
 }
 
+# Order a chain's flops clock branch by clock branch
+# Ordered by location alone, a chain passed between the ungated tree and the trees behind
+# the clock gates about a thousand times in the slice, and the gated trees' leaves arrive
+# later than the ungated ones (a bank's gated leaf at 145 to 170 ps at FF in run R6). In R6 hold repair then put 2,422 buffers on the
+# scan inputs, 1,147 of them in the band under the north pins. Each branch's flops now stand
+# together, ordered as a U, the gated branches first from west to east and the ungated flops
+# last, so that a chain enters a later tree only where it changes branch and leaves the
+# gated trees for the earlier ungated one.
+proc behind_gate {net} {
+  for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
+    set driver ""
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} {
+        set driver [$term getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return 0
+    }
+    if {[string match ICG* [[$driver getMaster] getName]]} {
+      return 1
+    }
+    set input [$driver findITerm A]
+    if {$input eq "NULL"} {
+      return 0
+    }
+    set net [$input getNet]
+  }
+  return 0
+}
+
+proc order_by_clock {flops} {
+  set branches [dict create]
+  foreach flop $flops {
+    dict lappend branches [lindex $flop 3] $flop
+  }
+  set ungated {}
+  set gated {}
+  dict for {clock_net members} $branches {
+    set xs [lmap flop $members {lindex $flop 1}]
+    set centre [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+    if {![behind_gate [[ord::get_db_block] findNet $clock_net]]} {
+      lappend ungated {*}$members
+    } else {
+      lappend gated [list $centre $members]
+    }
+  }
+  set ordered {}
+  foreach branch [lsort -real -index 0 $gated] {
+    lappend ordered {*}[order_group [lindex $branch 1]]
+  }
+  lappend ordered {*}[order_group $ungated]
+  return $ordered
+}
+
 # Split flops into groups of the given sizes by x, west to east
 proc split_by_x {flops sizes} {
   set sorted [lsort -real -index 1 $flops]
@@ -141,7 +198,11 @@ proc split_by_x {flops sizes} {
 }
 
 # Find the net that a scan input port drives, past its port buffer
+# The scan inputs are unread until the chains are stitched, so buffer_ports left them
+# without a buffer. Run R7's signoff (S6) failed port_buffers on scan_in[0] and scan_in[2];
+# in R6 hold buffers had stood there by chance. A port without one gets a buffer here.
 proc port_input_net {bterm} {
+  global block
   set net [$bterm getNet]
   set loads [$net getITerms]
   if {[llength $loads] == 1} {
@@ -150,7 +211,21 @@ proc port_input_net {bterm} {
       return [[$inst findITerm Y] getNet]
     }
   }
-  return $net
+  set name "scan_in_buffer_[regsub -all {[^0-9]} [$bterm getName] {}]"
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] $name]
+  set buffered_net [odb::dbNet_create $block "${name}_net"]
+  foreach term $loads {
+    $term disconnect
+    $term connect $buffered_net
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $buffered_net
+  set pin_box [$bterm getBBox]
+  set core [$block getCoreArea]
+  $buffer setLocation [expr {max([$core xMin], min([$pin_box xMin], [$core xMax] - [[$buffer getMaster] getWidth]))}] \
+    [expr {max([$core yMin], min([$pin_box yMin], [$core yMax] - [[$buffer getMaster] getHeight]))}]
+  $buffer setPlacementStatus PLACED
+  return $buffered_net
 }
 
 # Drive a scan output port from a net, replacing the tie that held it low
@@ -247,7 +322,7 @@ if {$design eq "gxb_slice"} {
     set in_port [$block findBTerm "scan_in\[$chain\]"]
     set out_port [$block findBTerm "scan_out\[$chain\]"]
     puts $chain_file "$chain\t0\tport\tscan_in\[$chain\]\t"
-    lassign [link_chain $chain [port_input_net $in_port] [order_group [lindex $groups $strip]]] last position
+    lassign [link_chain $chain [port_input_net $in_port] [order_by_clock [lindex $groups $strip]]] last position
     drive_port $out_port $last
     puts $chain_file "$chain\t$position\tport\tscan_out\[$chain\]\t"
     puts "scan_stitch: chain $chain has [expr {$position - 1}] flops"
@@ -296,13 +371,13 @@ if {$design eq "gxb_slice"} {
       set slice [$block findInst "u_slice[expr {$chain / 4}]"]
       set slice_input [$slice findITerm "scan_in\[[expr {$chain % 4}]\]"]
       $slice_input disconnect
-      lassign [link_chain $chain $start [order_group $group]] last position
+      lassign [link_chain $chain $start [order_by_clock $group]] last position
       $slice_input connect $last
       puts $chain_file "$chain\t$position\tblock\t[$slice getName]\t[expr {$chain % 4}]"
       incr position
       set length_here [expr {$position - 2 + [dict get $slice_lengths [expr {$chain % 4}]]}]
     } else {
-      lassign [link_chain $chain $start [order_group $group]] last position
+      lassign [link_chain $chain $start [order_by_clock $group]] last position
       drive_port $out_port $last
       set length_here [expr {$position - 1}]
     }
@@ -314,7 +389,7 @@ if {$design eq "gxb_slice"} {
   set in_port [$block findBTerm "scan_in\[27\]"]
   set out_port [$block findBTerm "scan_out\[27\]"]
   puts $chain_file "27\t0\tport\tscan_in\[27\]\t"
-  lassign [link_chain 27 [port_input_net $in_port] [order_group [dict get $domains pclk]]] last position
+  lassign [link_chain 27 [port_input_net $in_port] [order_by_clock [dict get $domains pclk]]] last position
   drive_port $out_port $last
   puts $chain_file "27\t$position\tport\tscan_out\[27\]\t"
   puts "scan_stitch: chain 27 has [expr {$position - 1}] flops"
