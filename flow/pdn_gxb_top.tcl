@@ -33,11 +33,15 @@ add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # Join the slices' M5 supply straps to the M8 mesh above them
-define_pdn_grid -name slice -macro -cells gxb_slice -voltage_domains CORE \
-  -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+# The macro grids keep no halo, so that the spine's M5 straps run up to the slices' and the
+# regfiles' edges. With the placement halo here, they stopped 0.5 um short of the upper
+# slices and the regfiles, the two rails of the spine's top row met no strap and were fed
+# along M1 and M2 from the die's edges and the channel, and the top's ir run S5 read
+# 150 mV of VSS drop on those rows (y = 153.6 um).
+define_pdn_grid -name slice -macro -cells gxb_slice -voltage_domains CORE -halo {0 0 0 0}
 add_pdn_connect -grid slice -layers {M5 M8} -cut_pitch 0.078
 
 # Join the regfiles' M4 supply bars to the M5 straps above them
 define_pdn_grid -name regfile -macro -cells fakeregfile_128x64 -voltage_domains CORE \
-  -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+  -halo {0 0 0 0}
 add_pdn_connect -grid regfile -layers {M4 M5}

@@ -4,14 +4,25 @@
 
 import sys
 
-# Bump sites, 50 um apart, VDD and VSS in a checkerboard
-columns = [35.0 + 50.0 * column for column in range(6)]
-rows = [27.5 + 50.0 * row for row in range(4)]
+# Bump sites, 50 um apart, VDD and VSS in a checkerboard, over the whole die
+# The first array had six columns and four rows, for the planned 320 x 205 um outline. On
+# the built 338.4 x 256.2 um die it left the north 80 um and the east 50 um without a bump,
+# and the top's signoff run S4 read 11.9% VDD and 24.1% VSS drop.
+die_width = 338.364
+die_height = 256.23
+bump_pitch = 50.0
+pad_half = 8.0
+# The first column stands where a pad over it covers a strap of either net (see below)
+first_column = 10.0
+columns = [first_column + bump_pitch * column
+           for column in range(int((die_width - pad_half - first_column) // bump_pitch) + 1)]
+row_count = int((die_height - 2 * pad_half) // bump_pitch) + 1
+first_row = (die_height - bump_pitch * (row_count - 1)) / 2
+rows = [first_row + bump_pitch * row for row in range(row_count)]
 
 # M9 strap centres from flow/pdn_gxb_top.tcl: 1.6 um wide, 1.6 um apart, 25 um pitch
 strap_pitch = 25.0
 strap_centre = {"VSS": 4.0, "VDD": 7.2}
-pad_half = 8.0
 points_along = [-6.0, 0.0, 6.0]
 
 
