@@ -290,6 +290,46 @@ runs that decided something.
      - not finished
      - 57,135
      - 9,112
+   * - S5
+     - gxb_top, ``signoff run --only ir`` on T2 with the bump array over the whole die
+     - ir only: 10.14% VDD, 21.36% VSS drop
+     -
+     -
+     -
+     -
+     -
+     - 57,135
+     - 9,112
+   * - R7
+     - gxb_slice, chains ordered by clock branch, HB cells for hold, 8 threads, own folder
+     - GDS from the routed database (``FINAL_FROM=routed``), views
+     - -69.7 at SS, extracted
+     - -2,678.8
+     - -5.4 at SS, -9.9 at FF
+     - 2,513
+     - 181 after 10 passes
+     - 27,673 routed
+     - 4,233 (40.4%) routed
+   * - S6
+     - gxb_slice, ``signoff run`` whole on R7, 7 cores, recorded
+     - signoff FAIL, 21 checks passed; drc passes but its stale pending row fails it
+     - -69.5 at SS
+     - -2,666
+     - -9.9 at FF
+     -
+     - 181 router markers, no DRC error, 10 LVS shorts
+     - 27,673
+     - 4,166 (signoff)
+   * - T3
+     - gxb_top, same chain order, grid to the macro edges, on R6's slice views, 6 threads
+     - global route (detailed routing stopped after its first pass, 30,945 markers)
+     - -47.5 at global route
+     - -3,661.6
+     - -28.0 at global route
+     - 272
+     - not reached
+     - 62,890 at global route
+     - 9,073 at global route
 
 .. include:: cell_counts.rst
 .. include:: slice_arbiter_timing.rst
@@ -298,3 +338,4 @@ runs that decided something.
 .. include:: slice_first_route.rst
 .. include:: first_full_pass.rst
 .. include:: first_signoff.rst
+.. include:: scan_order_and_grid.rst

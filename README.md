@@ -15,18 +15,18 @@ regfiles at the spine's west end.
 
 ## Targets and results
 
-Both levels have reached GDS and have had a whole `signoff run`: the slice from run R6 and
-the top from run T2, both routed but without their timing ECO. The top's run did not finish
-(see `signoff/pending`). Neither level is signed off. The
+Both levels have reached GDS and have had a whole `signoff run`: the slice from runs R6 and
+R7 (signoff runs S3 and S6) and the top from run T2 (S4), all routed but without their timing
+ECO. The top's run did not finish (see `signoff/pending`). Neither level is signed off. The
 failing checks are listed in `signoff/pending`. Figures name the run in `runs/runs.rst` that
 gave them.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 5% OCV | 1,176 ps | slice -112.3 ps, top -85.7 ps, routed and extracted; flat -156.7 ps | R6, T2, F1 |
-| Hold at SS and FF | 8 ps uncertainty | slice -12.7 ps at FF; top -38.6 ps at SS and -31.0 ps at FF; flat -52.1 ps at SS | R6, T2, F1 |
-| Routing markers | none | slice 2,030 after ten passes; top none after six | R6, T2 |
-| Signoff, slice | `SIGNOFF PASS` | FAIL: 21 checks pass; routing, drc, lvs, slack, electrical and ir fail | S3 |
+| Core clock at SS, 5% OCV | 1,176 ps | slice -69.7 ps, top -85.7 ps, routed and extracted; flat -156.7 ps (on R6's slice) | R7, T2, F1 |
+| Hold at SS and FF | 8 ps uncertainty | slice -5.4 ps at SS and -9.9 ps at FF; top -38.6 ps at SS and -31.0 ps at FF; flat -52.1 ps at SS (on R6's slice) | R7, T2, F1 |
+| Routing markers | none | slice 181 after ten passes; top none after six | R7, T2 |
+| Signoff, slice | `SIGNOFF PASS` | FAIL: 21 checks pass; routing, lvs, slack, electrical and ir fail; drc passes, and failed only on its pending row, since removed | S6 |
 | Signoff, top | `SIGNOFF PASS` | not finished: signoff's own process was killed for memory twice; of the checks that ran, slack, electrical and ir fail and the rest pass | S4 |
 | Loads per cycle, workload | at least 8 | 8.000 | B2 |
 | Ingress beats per cycle, workload | at least 1 | 1.000 | B2 |
@@ -34,13 +34,13 @@ gave them.
 | Coverage, lines and branches | 90% at each level | slice 100% and 100%, top 100% and 98.1% | C1 |
 | Mutants caught | 26 of 30, 14 of 20 in control | slice 30 and 19, top 28 and 19 | M4 |
 | Arbitration loop slack for the ECO | at least 100 ps | +373 ps register to register (before the outline change) | P2 |
-| Slice utilization, routed | 56% | 42.5% (4,454 um2 of cells, fill aside), so `scripts/check_layout.tcl` fails | R6 |
+| Slice utilization, routed | 56% | 40.4% (4,233 um2 of cells, fill aside), so `scripts/check_layout.tcl` fails | R7 |
 | Channels between slices | at most 12 um | 10.04 um | T2 |
-| SLVT share | at most 35% of cells | 0% | R6, T2 |
-| Slice cells (planned 24,000) | | 30,862 routed | R6 |
+| SLVT share | at most 35% of cells | 0% | R7, T2 |
+| Slice cells (planned 24,000) | | 27,673 routed | R7 |
 | Top cells of its own (planned 34,000 in the limits) | 1.5 x planned | 53,490 synthesized, signoff size check passed | S1 |
-| Scan chains | about 1,000 flops | slice 4 x 1,093 or 1,094; top 16 x 1,093 or 1,094 through the slices, 11 x 949 to 951, and 67 on `pclk`; scan shift passed on both final netlists | R6, T2 |
-| Static IR drop | 0.5% slice, 1.5% top | slice 0.561%; top 11.9% on VDD and 24.1% on VSS | S3, S4 |
+| Scan chains | about 1,000 flops | slice 4 x 1,093 or 1,094; top 16 x 1,093 or 1,094 through the slices, 11 x 949 to 951, and 67 on `pclk`; scan shift passed on the final netlists of R7 and T2 | R7, T2 |
+| Static IR drop | 0.5% slice, 1.5% top | slice 0.531%; top 10.1% on VDD and 21.4% on VSS, with bumps over the whole die | S6, S5 |
 
 ## Using the repository
 
@@ -59,6 +59,7 @@ Only a `SIGNOFF PASS` of `signoff run` is signed off. `make model` also needs De
 | `make all-gds` | both levels to GDS, slice first, with the slice views |
 | `make gds LEVEL=gxb_slice` | one level to GDS and its final picture |
 | `make place LEVEL=gxb_slice` | one level through scan stitching and detailed placement |
+| `make gds LEVEL=gxb_slice FINAL_FROM=routed` | the same, with the final database made from the routed one and the timing ECO left out (as run R7 was made) |
 
 The project's own scripts, which `make signoff` runs, each have a test in `tests/` that shows
 it failing on a bad input:
@@ -96,21 +97,25 @@ with its workload figures, coverage and mutants at both levels (in CI), the flow
 synthesis to GDS at both levels, and a whole signoff run at each level.
 
 Open (each failing signoff check has its row in `signoff/pending`):
-- Timing at both levels. The timing ECO's repair session closes the routed slice in its own
-  estimate (+7.7 ps setup, +8.0 ps hold, run R6), but its detailed route segfaulted with the
-  routed wires kept, and with every wire destroyed it was stopped after five passes. The
-  final databases are therefore the routed ones without the ECO. Flat timing across both
-  levels reads -156.7 ps of setup from the top's `req_byte` registers into the slices'
-  `new_leader` registers (run F1), so the slice budgets need to be derived again.
-- The slice's routing markers (2,030 in R6, with shorts, DRC errors and LVS shorts), most in
-  the band under its north pins and at the top edge of the SRAM row. R6's keep-outs over the
-  channel mouths took the markers there from 1,059 to 493, but the north band rose.
-- The slice's slew misses, most on the scan enable tree, and its IR drop of 0.561% against
-  0.5%, under the north pins, where its grid has no M4 straps (pdngen stopped on them).
-- The slice's routed utilization is 42.5% where the plan asks for 56%. The taller, wider
+- Timing at both levels. The final databases are the routed ones without the timing ECO
+  (R7's by `make FINAL_FROM=routed`): the ECO's detailed route segfaulted with the routed
+  wires kept, and with every wire destroyed it was stopped after five passes (run R6). The
+  slice reads -69.7 ps of setup at SS on its `req_*` inputs into the banks' `new_leader`
+  registers and -9.9 ps of hold at FF on the SRAM write data (R7, S6). Flat timing across
+  both levels read -156.7 ps on the same paths (F1, on R6), so the slice budgets need to be
+  derived again.
+- The slice's 181 routing markers (R7), 133 of them M4 shorts on the SRAM row, where signal
+  wires run inside SRAM outlines; they short 10 nets in LVS (S6). Ordering the scan chains by
+  clock branch took R6's 2,030 markers, 1,407 of them in the north-east corner, to these.
+- The slice's slew misses (558 pins at SS, most on the scan enable tree), its missing port
+  buffers on two scan inputs (mended in the flow, not yet in a routed run), and its IR drop
+  of 0.531% against 0.5% under the north pins, where its grid has no M4 straps.
+- The slice's routed utilization is 40.4% where the plan asks for 56%. The taller, wider
   outline was needed to route (runs R1 to R4). RTL freeze, which fixes the outline, is not
   declared.
-- The top's IR drop (11.9% VDD, 24.1% VSS), whose cause is not found yet.
+- The top's IR drop (10.1% VDD, 21.4% VSS in S5). Its worst rows met no M5 strap, which the
+  flow mends from run T3 on; T3 has not yet been routed and measured. The 1.6 um M8 and M9
+  straps, at signoff's 0.4 ohm per square, are by estimate a second cause, not yet mended.
 - The top's routing, drc and lvs checks have not finished: signoff's own process grew to
   46 GB and was killed by the kernel in both whole runs (rows starting with 'tool:').
 - The top was built on slice views from R5 and signed off with those from R6, outside make
