@@ -144,3 +144,16 @@ The drop away from that line (about 35 mV on average on both nets in S4) has a s
 cause that is not yet mended: signoff's rules give M8 and M9 0.401 ohm per square, so the
 1.6 um M9 straps have 0.25 ohm/um, and each bump of the 50 um checkerboard feeds about
 20 mA (S4's EM report: 19.5 mA at most) into one such strap.
+
+R7's timing ECO, and a route that kept the routed wires
+--------------------------------------------------------
+
+``flow/eco_timing.tcl`` on R7's routed database, run outside make at 4 threads beside CI,
+read -53.6 ps of setup and -13.8 ps of hold on the extracted slice in the flow mode, and
+estimated +9.2 ps and +8.0 ps after 64 buffers on 52 nets with slew misses, 94 resized
+cells (88 of them to another threshold flavour) and 174 hold buffers: 238 cells in all, and
+505 nets to route again. A trial route of that database that kept every routed wire (not
+in the flow) passed track assignment this time, where R6's had segfaulted, but its first
+pass stood at 780,665 markers at 30 to 50% with 15 GB, and it was stopped after 7 minutes.
+``flow/eco_route.tcl``, which destroys every wire first, has not been run on R7; R7's
+detailed routing from scratch took 40 minutes at 8 threads.

@@ -101,7 +101,10 @@ Open (each failing signoff check has its row in `signoff/pending`):
   (R7's by `make FINAL_FROM=routed`): the ECO's detailed route segfaulted with the routed
   wires kept, and with every wire destroyed it was stopped after five passes (run R6). The
   slice reads -69.7 ps of setup at SS on its `req_*` inputs into the banks' `new_leader`
-  registers and -9.9 ps of hold at FF on the SRAM write data (R7, S6). Flat timing across
+  registers and -9.9 ps of hold at FF on the SRAM write data (R7, S6). The ECO's repair on
+  R7 estimates +9.2 ps and +8.0 ps with 238 new cells; its route (every wire destroyed) has
+  not been run on R7, and a trial that kept the wires was stopped at 780,665 markers in its
+  first pass. Flat timing across
   both levels read -156.7 ps on the same paths (F1, on R6), so the slice budgets need to be
   derived again.
 - The slice's 181 routing markers (R7), 133 of them M4 shorts on the SRAM row, where signal
