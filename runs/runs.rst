@@ -320,6 +320,16 @@ runs that decided something.
      - 181 router markers, no DRC error, 10 LVS shorts
      - 27,673
      - 4,166 (signoff)
+   * - R7E
+     - gxb_slice, R7 with its timing ECO, outside make (repair at 4 threads, route at 8)
+     - GDS from the ECO's database; S7: ``--only slack,electrical``
+     - -22.3 at SS, extracted
+     - -225.9
+     - +23.7 at SS, +4.0 at FF
+     -
+     - 260 after 10 passes
+     - 27,911 routed
+     - 4,256 (40.6%) routed
    * - T3
      - gxb_top, same chain order, grid to the macro edges, on R6's slice views, 6 threads
      - global route (detailed routing stopped after its first pass, 30,945 markers)

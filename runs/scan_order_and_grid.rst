@@ -155,5 +155,16 @@ cells (88 of them to another threshold flavour) and 174 hold buffers: 238 cells 
 505 nets to route again. A trial route of that database that kept every routed wire (not
 in the flow) passed track assignment this time, where R6's had segfaulted, but its first
 pass stood at 780,665 markers at 30 to 50% with 15 GB, and it was stopped after 7 minutes.
-``flow/eco_route.tcl``, which destroys every wire first, has not been run on R7; R7's
-detailed routing from scratch took 40 minutes at 8 threads.
+``flow/eco_route.tcl``, which destroys every wire first, then routed R7's ECO at 8 threads
+outside make in 41 minutes: 18,375 markers after the first pass and 260 after the tenth.
+Filling it stopped with DPL-0050 (no fillers for SLVTN), since the fill list held LVT fill
+only; the levels' fill lists now hold the fill of every flavour. The final database
+(``excerpts/gxb_slice_eco_R7.rpt``, picture ``images/gxb_slice_eco_R7.png``) reads -22.3 ps
+of setup at SS (TNS -225.9 ps), +23.7 ps of hold at SS and +4.0 ps at FF, with 27,911 cells,
+129 of them SLVT (0.5%), 4,255.7 um2 and 40.6% utilization. ``signoff run --only
+slack,electrical`` on it (S7) passes 35 of 36 slack items: setup at SS misses by 22.3 ps on
+32 endpoints (a bank's ``new_leader`` register into an entry's clock gate enable), and every
+hold item passes. Electrical still fails: 71 pins over the slew limit at SS, the worst
+1.177 ns at ``gen_bank[1].u_bank.u_sram_high.wdata[38]_reg/D``, not yet looked into. The
+other checks were not run on this database, and the ECO's stages are not yet in make's
+record for it.

@@ -65,7 +65,11 @@ set routing_adjustment 0.25
 set layer_adjustments {}
 
 # Fill
-set fill_cells {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L}
+# Fill of each threshold flavour, since the timing ECO may swap cells to SLVT: with LVT fill
+# alone, filler_placement stopped on R7's ECO with DPL-0050 (no fillers for SLVTN)
+set fill_cells [lmap cell {FILLERxp5 FILLER FILLERxp5 FILLER FILLERxp5 FILLER} vt {L L R R SL SL} {
+  set cell ${cell}_ASAP7_75t_$vt
+}]
 
 # Layouts merged into the GDS
 set gds_files [lmap vt {L R SL} {

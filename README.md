@@ -23,8 +23,8 @@ gave them.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 5% OCV | 1,176 ps | slice -69.7 ps, top -85.7 ps, routed and extracted; flat -156.7 ps (on R6's slice) | R7, T2, F1 |
-| Hold at SS and FF | 8 ps uncertainty | slice -5.4 ps at SS and -9.9 ps at FF; top -38.6 ps at SS and -31.0 ps at FF; flat -52.1 ps at SS (on R6's slice) | R7, T2, F1 |
+| Core clock at SS, 5% OCV | 1,176 ps | slice -22.3 ps after its timing ECO (-69.7 ps without), top -85.7 ps, routed and extracted; flat -156.7 ps (on R6's slice) | R7E, R7, T2, F1 |
+| Hold at SS and FF | 8 ps uncertainty | slice +23.7 ps at SS and +4.0 ps at FF after its ECO (-5.4 and -9.9 ps without); top -38.6 ps at SS and -31.0 ps at FF; flat -52.1 ps at SS (on R6's slice) | R7E, R7, T2, F1 |
 | Routing markers | none | slice 181 after ten passes; top none after six | R7, T2 |
 | Signoff, slice | `SIGNOFF PASS` | FAIL: 21 checks pass; routing, lvs, slack, electrical and ir fail; drc passes, and failed only on its pending row, since removed | S6 |
 | Signoff, top | `SIGNOFF PASS` | not finished: signoff's own process was killed for memory twice; of the checks that ran, slack, electrical and ir fail and the rest pass | S4 |
@@ -97,16 +97,14 @@ with its workload figures, coverage and mutants at both levels (in CI), the flow
 synthesis to GDS at both levels, and a whole signoff run at each level.
 
 Open (each failing signoff check has its row in `signoff/pending`):
-- Timing at both levels. The final databases are the routed ones without the timing ECO
-  (R7's by `make FINAL_FROM=routed`): the ECO's detailed route segfaulted with the routed
-  wires kept, and with every wire destroyed it was stopped after five passes (run R6). The
-  slice reads -69.7 ps of setup at SS on its `req_*` inputs into the banks' `new_leader`
-  registers and -9.9 ps of hold at FF on the SRAM write data (R7, S6). The ECO's repair on
-  R7 estimates +9.2 ps and +8.0 ps with 238 new cells; its route (every wire destroyed) has
-  not been run on R7, and a trial that kept the wires was stopped at 780,665 markers in its
-  first pass. Flat timing across
-  both levels read -156.7 ps on the same paths (F1, on R6), so the slice budgets need to be
-  derived again.
+- Timing at both levels. The databases of the whole signoff runs are the routed ones without
+  the timing ECO (R7's by `make FINAL_FROM=routed`, S6): the slice there reads -69.7 ps of
+  setup at SS on its `req_*` inputs into the banks' `new_leader` registers and -9.9 ps of
+  hold at FF. R7's ECO, routed outside make with every wire destroyed (260 markers), reads
+  -22.3 ps of setup at SS with every hold item passing, and 71 slew pins at SS (R7E, S7,
+  slack and electrical only). The top's ECO has not been routed (T2). Flat timing across
+  both levels read -156.7 ps on the `req_*` paths (F1, on R6), so the slice budgets need to
+  be derived again.
 - The slice's 181 routing markers (R7), 133 of them M4 shorts on the SRAM row, where signal
   wires run inside SRAM outlines; they short 10 nets in LVS (S6). Ordering the scan chains by
   clock branch took R6's 2,030 markers, 1,407 of them in the north-east corner, to these.
