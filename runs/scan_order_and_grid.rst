@@ -119,7 +119,7 @@ buffers had stood on all of them by chance. ``flow/scan_stitch.tcl`` now puts a 
 each scan input that has none; no routed run has it yet.
 
 S5: the top's supply sources over the whole die, and the cause of its drop
--------------------------------------------------------------------------
+--------------------------------------------------------------------------
 
 ``scripts/write_power_sources.py`` held a bump array of six columns and four rows, drawn
 for the planned 320 x 205 um outline. On the built 338.4 x 256.2 um die it left the north
