@@ -93,8 +93,8 @@ $(BUILD)/%/pdn.odb: $(BUILD)/%/stamps/pdn
 	$(call openroad_stage,pdn)
 
 # Global placement, timing driven
-$(BUILD)/%/stamps/global_place: flow/global_place.tcl flow/config/%.tcl constraints/%.sdc \
-  $(COMMON) $(BUILD)/%/pdn.odb FORCE
+$(BUILD)/%/stamps/global_place: flow/global_place.tcl flow/padding.tcl flow/config/%.tcl \
+  constraints/%.sdc $(COMMON) $(BUILD)/%/pdn.odb FORCE
 	@$(stamp)
 
 $(BUILD)/%/global_place.odb: $(BUILD)/%/stamps/global_place
@@ -117,8 +117,8 @@ $(BUILD)/%/repair_design.odb: $(BUILD)/%/stamps/repair_design
 	$(call openroad_stage,repair_design)
 
 # Detailed placement
-$(BUILD)/%/stamps/detail_place: flow/detail_place.tcl flow/fences.tcl flow/config/%.tcl constraints/%.sdc \
-  $(COMMON) $(BUILD)/%/repair_design.odb FORCE
+$(BUILD)/%/stamps/detail_place: flow/detail_place.tcl flow/fences.tcl flow/padding.tcl \
+  flow/config/%.tcl constraints/%.sdc $(COMMON) $(BUILD)/%/repair_design.odb FORCE
 	@$(stamp)
 
 $(BUILD)/%/placed.odb: $(BUILD)/%/stamps/detail_place

@@ -4,6 +4,8 @@ read_checkpoint repair_design
 
 source flow/fences.tcl
 join_fences detail_place
+source flow/padding.tcl
+pad_input_buffers detail_place
 set block [ord::get_db_block]
 
 # Allow the long moves of repair buffers that were dropped onto an SRAM

@@ -11,6 +11,27 @@ proc fence_member_net {net} {
   return 0
 }
 
+# Map each macro that a fence's region touches to that fence's group
+proc macro_fences {block} {
+  set fences {}
+  set reach [expr {[$block getDbUnitsPerMicron]}]
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set macro [$inst getBBox]
+    foreach region [$block getRegions] {
+      foreach box [$region getBoundaries] {
+        if {[$box xMin] <= [$macro xMax] + $reach && [$box xMax] >= [$macro xMin] - $reach && \
+            [$box yMin] < [$macro yMax] && [$box yMax] > [$macro yMin]} {
+          dict set fences [$inst getName] [lindex [$region getGroups] 0]
+        }
+      }
+    }
+  }
+  return $fences
+}
+
 proc join_fences {stage} {
   set block [ord::get_db_block]
   set added 0
@@ -40,24 +61,39 @@ proc join_fences {stage} {
   }
 
   # A buffer whose loads all stand in one fence joins it too, wherever it was dropped
-  foreach inst [$block getInsts] {
-    if {[$inst getGroup] ne "NULL" || ![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
-      continue
-    }
-    set output [$inst findITerm Y]
-    if {$output eq "NULL" || [$output getNet] eq "NULL"} {
-      continue
-    }
-    set groups {}
-    foreach term [[$output getNet] getITerms] {
-      if {$term ne $output} {
-        lappend groups [[$term getInst] getGroup]
+  # A load on a macro counts as standing in the fence beside the macro's pin edge, so that the
+  # buffers that drive the SRAM pins join the channel. Repeat until none joins, so that a
+  # chain of buffers joins whole.
+  set macro_fence [macro_fences $block]
+  set joined 1
+  while {$joined} {
+    set joined 0
+    foreach inst [$block getInsts] {
+      if {[$inst getGroup] ne "NULL" || ![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+        continue
       }
-    }
-    set groups [lsort -unique $groups]
-    if {[llength $groups] == 1 && [lindex $groups 0] ne "NULL"} {
-      [lindex $groups 0] addInst $inst
-      incr added
+      set output [$inst findITerm Y]
+      if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+        continue
+      }
+      set groups {}
+      foreach term [[$output getNet] getITerms] {
+        if {$term eq $output} {
+          continue
+        }
+        set load [$term getInst]
+        if {[dict exists $macro_fence [$load getName]]} {
+          lappend groups [dict get $macro_fence [$load getName]]
+        } else {
+          lappend groups [$load getGroup]
+        }
+      }
+      set groups [lsort -unique $groups]
+      if {[llength $groups] == 1 && [lindex $groups 0] ne "NULL"} {
+        [lindex $groups 0] addInst $inst
+        incr added
+        set joined 1
+      }
     }
   }
   puts "$stage: $added cells joined the fences"

@@ -59,8 +59,29 @@ foreach bank {0 1 2 3} {
   set write_gates [get_fanin -to [get_pins -of_objects $write_registers -filter "name == CLK"] \
     -only_cells -flat -levels 1]
   set write_registers [concat $write_registers [get_cells -quiet $write_gates -filter "ref_name =~ ICG*"]]
+  # The buffers and inverters between the write data registers and the SRAM pins join too.
+  # Synthesis drives the pins from the registers' QN through an inverter. Outside the fence,
+  # in run R7, each bank's 64 inverters stood about 20 um north of the channel, so every
+  # write data net left the channel through its mouth and came back to the SRAM pins.
+  set write_path {}
+  foreach pin [get_pins $prefix.u_sram_high.u_macro/wd_in*] {
+    set net [get_nets -quiet -of_objects $pin]
+    while {$net ne ""} {
+      set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+      if {[llength $driver] != 1} {
+        break
+      }
+      set cell [get_cells -of_objects $driver]
+      if {![regexp {^(BUF|INV)} [get_property $cell ref_name]]} {
+        break
+      }
+      lappend write_path $cell
+      set net [get_nets -quiet -of_objects [get_pins -of_objects $cell -filter "direction == input"]]
+    }
+  }
+  puts "floorplan: bank $bank has [llength [lsort -unique $write_path]] cells on its write data paths"
   set members 0
-  foreach cell [lsort -unique [concat $registers $cone $write_registers]] {
+  foreach cell [lsort -unique [concat $registers $cone $write_registers $write_path]] {
     set inst [sta::sta_to_db_inst $cell]
     if {[get_property $cell ref_name] eq "fakeram_256x64" || [$inst getGroup] ne "NULL"} {
       continue

@@ -9,6 +9,8 @@ remove_buffers
 
 # Buffer every port, so that each one sees a single driver or load
 buffer_ports
+source flow/padding.tcl
+pad_input_buffers global_place
 
 global_placement -timing_driven -routability_driven -density $place_density
 estimate_parasitics -placement

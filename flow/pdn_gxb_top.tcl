@@ -23,8 +23,13 @@ set strap_offset [expr {fmod(($slice_x + [lindex $slice_straps 0]) / double($dbu
 puts "pdn: M5 pairs at a $strap_pitch um pitch from x = $strap_offset um"
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $strap_pitch \
   -offset $strap_offset
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 25.0 -offset 4.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 25.0 -offset 4.0 \
+# The M8 and M9 straps stand as close as the kit allows. At 1.6 um wide on a 25 um pitch,
+# each net covered 6% of either layer, and at signoff's 0.4 ohm per square the straps alone
+# dropped about 35 mV by estimate between the bumps (the top's ir run S5 read 10.1% VDD).
+# 1.8 um stays below the width at which the kit asks for two cuts from below (1.805 um), and
+# wires of 1 um or more on a long parallel run keep 1 um apart, so each net now covers 32%.
+add_pdn_stripe -grid core -layer M8 -width 1.8 -spacing 1.0 -pitch 5.6 -offset 4.0
+add_pdn_stripe -grid core -layer M9 -width 1.8 -spacing 1.0 -pitch 5.6 -offset 4.0 \
   -extend_to_boundary
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
