@@ -34,7 +34,11 @@ add_pdn_stripe -grid core -layer M9 -width 1.8 -spacing 1.0 -pitch 5.6 -offset 4
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 # Space the cuts of the stacks above M6 as the kit's rules need
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078
+# Each stack from M5 to M8 keeps to three rows of cuts, so that its M6 and M7 landings block a
+# few tracks and not the strap's width. With whole-width stacks at every crossing of the
+# close M8 straps, run T4 at global route read 1,730 overflows on M6 (T3 with 25 um M8: 272
+# in all), in the upper channel and the spine's middle, where the engine and slice buses run.
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078 -max_rows 3
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # Join the slices' M5 supply straps to the M8 mesh above them
@@ -44,7 +48,7 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # along M1 and M2 from the die's edges and the channel, and the top's ir run S5 read
 # 150 mV of VSS drop on those rows (y = 153.6 um).
 define_pdn_grid -name slice -macro -cells gxb_slice -voltage_domains CORE -halo {0 0 0 0}
-add_pdn_connect -grid slice -layers {M5 M8} -cut_pitch 0.078
+add_pdn_connect -grid slice -layers {M5 M8} -cut_pitch 0.078 -max_rows 3
 
 # Join the regfiles' M4 supply bars to the M5 straps above them
 define_pdn_grid -name regfile -macro -cells fakeregfile_128x64 -voltage_domains CORE \
