@@ -30,18 +30,21 @@ foreach inst [$block getInsts] {
 }
 
 # Repair on the extracted parasitics, and estimate the changed nets from their routes
-# The margins are small, since the parasitics are the extracted ones. Hold keeps the few ps
-# that flat timing reads worse inside a block than the block alone.
+# The ECO's route draws every wire again, so the margins cover the difference between the
+# estimate and the final wires. In R7 the estimate read +9.2 ps of setup and the final
+# database -22.3 ps, in R8 +10.8 and -7.9 ps; R8's signoff run S8 found 26 pins up to 3.5 ps
+# over the 320 ps slew limit at SS after a repair with 5% of slew margin. Hold keeps the
+# few ps that flat timing reads worse inside a block than the block alone.
 global_route -start_incremental -allow_congestion
 
 # Mend the slews that the routed wires broke first
 # Routed, run R5 had 306 pins over the 320 ps slew limit at SS, the worst of them 493 ps on
 # a buffered net of 80 loads.
-repair_design -slew_margin 5 -cap_margin 5
+repair_design -slew_margin 10 -cap_margin 10
 
 # Buffering is left out of the setup repair, since rebuffering a routed net from its guides
 # stopped the first run with RSZ-0074 (a tree found to 2 of the net's 8 pins)
-repair_timing -setup -setup_margin 10 -repair_tns 100 -skip_pin_swap -skip_buffering -skip_gate_cloning
+repair_timing -setup -setup_margin 30 -repair_tns 100 -skip_pin_swap -skip_buffering -skip_gate_cloning
 repair_timing -hold -hold_margin 8 -max_buffer_percent 5
 puts "eco: after repair"
 report_worst_slack -max
@@ -61,7 +64,11 @@ foreach inst [$block getInsts] {
 }
 source flow/fences.tcl
 join_fences eco
-detailed_placement -max_displacement {20 20}
+# Repair drops buffers along the routed wires, some of them down a channel, where only its
+# fence's cells stand, or over an SRAM, and the nearest free row can lie 42 um north. With
+# 20 um, R8's first ECO failed on five such buffers, none of them a fence's (DPL-0036); with
+# 50 um they stand just above the SRAM row at the mouths of channels 2 and 3.
+detailed_placement -max_displacement {50 50}
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
