@@ -1,12 +1,18 @@
 #!/usr/bin/env tclsh
 # Slice port budget table from flat timing
-# Run as: tclsh scripts/write_slice_budgets.tcl [--development] [FLAT_DIR [OUTPUT]]
+# Run as: tclsh scripts/write_slice_budgets.tcl [--development] [--run NAME] [FLAT_DIR [OUTPUT]]
+# --run names the flat timing run in runs/runs.rst that the table comes from.
 
 set development 0
+set run_name ""
 set arguments {}
-foreach argument $argv {
+for {set index 0} {$index < [llength $argv]} {incr index} {
+  set argument [lindex $argv $index]
   if {$argument eq "--development"} {
     set development 1
+  } elseif {$argument eq "--run"} {
+    incr index
+    set run_name [lindex $argv $index]
   } else {
     lappend arguments $argument
   }
@@ -167,6 +173,10 @@ lappend lines ""
 if {$development} {
   lappend lines "The run read development inputs (netlists without a clock tree or extracted parasitics), so"
   lappend lines "these figures must not be used to set the budgets."
+  lappend lines ""
+}
+if {$run_name ne ""} {
+  lappend lines "The flat timing is run $run_name of the run table."
   lappend lines ""
 }
 lappend lines "The SS session's verdict was ``$setup_verdict``, and the FF session's ``$fast_verdict``."
