@@ -340,7 +340,107 @@ runs that decided something.
      - not reached
      - 62,890 at global route
      - 9,073 at global route
+   * - R8
+     - gxb_slice, write data paths in the channels, input buffers padded, 8 threads, in make
+     - GDS through the timing ECO; S8 whole signoff
+     - -7.9 at SS, extracted (-23.3 at global route)
+     - -44.2
+     - +17.1 at SS, +6.0 at FF
+     - 44
+     - 0 after eight passes; 0 after the ECO's route
+     - 28,090 routed
+     - 4,268.3 (40.7%) routed
+   * - S8
+     - gxb_slice, ``signoff run`` whole on R8, 7 cores
+     - signoff FAIL, 22 checks passed; routing, lvs and ir pass but their stale pending rows fail them; record not renewed
+     - -10.6 at SS
+     - -84.0
+     - +6.0 at FF
+     -
+     - no router marker, no DRC error, LVS clean
+     - 28,090
+     - 4,200.7 (signoff)
+   * - R8b
+     - gxb_slice, R8 with the ECO's slew margin at 10% and setup margin at 30 ps, 8 threads, in make
+     - GDS through the timing ECO, views
+     - +7.5 at SS, extracted
+     - 0
+     - +14.4 at SS, +5.4 at FF
+     - 44
+     - 0 after the ECO's route (32 min)
+     - 28,116 routed
+     - 4,272.3 (40.8%) routed
+   * - S13
+     - gxb_slice, ``signoff run`` whole on R8b, 6 cores, recorded
+     - ``SIGNOFF PASS``, 27 checks passed
+     - +7.7 at SS
+     - 0
+     - +15.3 at SS, +5.4 at FF
+     -
+     - no router marker, no DRC error, LVS clean; ir 0.374%
+     - 28,116
+     - 4,204.7 (signoff)
+   * - R9
+     - gxb_slice, R8's flow at a 162 x 82.08 um outline (the 56% target), 6 threads
+     - global route, stopped there
+     - -121.5 at global route
+     - -2,750.2
+     - -10.8 at global route
+     - 12,518
+     - not reached
+     - 29,526 at global route
+     - 4,207.2 (55.4%) at global route
+   * - T4
+     - gxb_top, M8 and M9 at 1.8 um on a 5.6 um pitch, on R7E's slice views, 6 threads
+     - global route, stopped there
+     - -97.5 at global route
+     - -5,655.5
+     - -23.1 at global route
+     - 2,393
+     - not reached
+     -
+     -
+   * - T4b
+     - gxb_top, as T4 with three rows of cuts in the M5-to-M8 stacks
+     - GDS from the routed database, no timing ECO; S9: ``--only ir,slack,electrical``
+     - -60.4 at SS, extracted (-67.2 at global route)
+     - -3,184.6
+     - -32.7 at SS, -37.8 at FF
+     - 136
+     - 0 after six passes
+     - 56,338 routed
+     - 9,086.7 routed
 
+   * - S9
+     - gxb_top, ``signoff run --only ir,slack,electrical`` on T4b, 6 cores
+     - slack, electrical and ir fail: 2.88% VDD, 3.84% VSS
+     - -60.4 at SS
+     - -3,181
+     - -32.7 at SS, -36.9 at FF
+     -
+     - 112 slew pins at SS
+     - 56,338
+     - 9,087
+   * - S10, S11, S12
+     - gxb_top, ``signoff run --only routing``, ``--only lvs`` and ``--only drc`` on T4b, one at a time, 4 cores
+     - routing passes (402 s), lvs passes (421 s); drc stopped for the landing after 52 of 177 windows
+     -
+     -
+     -
+     -
+     - no router marker; LVS clean
+     - 56,338
+     - 9,087
+   * - F2
+     - flat timing, ``scripts/flat_timing.sh`` on R8's slice and T4b's top, each with its final SPEF
+     - all four sessions fail
+     - -60.4 at SS (top into slices -13.9)
+     - -3,178.4
+     - -47.1 at SS, -39.0 at FF
+     -
+     -
+     -
+     -
 .. include:: cell_counts.rst
 .. include:: slice_arbiter_timing.rst
 .. include:: top_first_placement.rst
@@ -349,3 +449,4 @@ runs that decided something.
 .. include:: first_full_pass.rst
 .. include:: first_signoff.rst
 .. include:: scan_order_and_grid.rst
+.. include:: channel_paths_and_mesh.rst

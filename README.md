@@ -7,40 +7,43 @@ byte offsets within a packet. The design has one top level, `gxb_top`, and four 
 one hardened partition, `gxb_slice`, each holding four banks with their arbiters, replay
 queues and a byte-sliced return crossbar.
 
-![gxb_top routed (run T2)](doc/gxb_top_routed_small.png)
+![gxb_top routed (run T4b)](doc/gxb_top_routed_small.png)
 
-The routed top of run T2, drawn by `flow/layout_image.py` from its final DEF: four
+The routed top of run T4b, drawn by `flow/layout_image.py` from its final DEF: four
 162 x 99.9 um slices in two rows around the spine, the upper row flipped, the two descriptor
 regfiles at the spine's west end.
 
 ## Targets and results
 
-Both levels have reached GDS and have had a whole `signoff run`: the slice from runs R6 and
-R7 (signoff runs S3 and S6) and the top from run T2 (S4), all routed but without their timing
-ECO. The top's run did not finish (see `signoff/pending`). Neither level is signed off. The
-failing checks are listed in `signoff/pending`. Figures name the run in `runs/runs.rst` that
-gave them.
+The slice gives `SIGNOFF PASS` in a whole `signoff run` on run R8b, built by `make` through
+its timing ECO (signoff run S13), but misses the routed utilization target of the
+requirements, which the project's own `scripts/check_layout.tcl` checks, so it is not signed
+off as a whole. The top has reached GDS in run T4b (on R7E's slice views, outside make,
+without its timing ECO): its slack, electrical and ir checks fail (S9), and its routing and
+lvs checks pass when run alone (S10, S11). No whole signoff run of the top has finished, and
+the top is not signed off. The failing checks are listed in `signoff/pending`. Figures name
+the run in `runs/runs.rst` that gave them.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 5% OCV | 1,176 ps | slice -22.3 ps after its timing ECO (-69.7 ps without), top -85.7 ps, routed and extracted; flat -156.7 ps (on R6's slice) | R7E, R7, T2, F1 |
-| Hold at SS and FF | 8 ps uncertainty | slice +23.7 ps at SS and +4.0 ps at FF after its ECO (-5.4 and -9.9 ps without); top -38.6 ps at SS and -31.0 ps at FF; flat -52.1 ps at SS (on R6's slice) | R7E, R7, T2, F1 |
-| Routing markers | none | slice 181 after ten passes; top none after six | R7, T2 |
-| Signoff, slice | `SIGNOFF PASS` | FAIL: 21 checks pass; routing, lvs, slack, electrical and ir fail; drc passes, and failed only on its pending row, since removed | S6 |
-| Signoff, top | `SIGNOFF PASS` | not finished: signoff's own process was killed for memory twice; of the checks that ran, slack, electrical and ir fail and the rest pass | S4 |
+| Core clock at SS, 5% OCV | 1,176 ps | slice +7.7 ps after its timing ECO; top -60.4 ps without its ECO, routed and extracted; flat -60.4 ps, -13.9 ps on the paths from the top into the slices | S13, S9, F2 |
+| Hold at SS and FF | 8 ps uncertainty | slice +15.3 ps at SS and +5.4 ps at FF; top -32.7 ps at SS and -36.9 ps at FF; flat -47.1 ps at SS and -39.0 ps at FF, on slice return data into the merge tables | S13, S9, F2 |
+| Routing markers | none | slice none after the ECO's route; top none after six passes | R8b, T4b |
+| Signoff, slice | `SIGNOFF PASS` | `SIGNOFF PASS`, 27 checks pass | S13 |
+| Signoff, top | `SIGNOFF PASS` | not run whole on T4b; slack, electrical and ir fail (S9), routing passes (S10), lvs passes (S11), drc stopped unfinished with markers on the supply stacks above M5 (S12) | S9 to S12 |
 | Loads per cycle, workload | at least 8 | 8.000 | B2 |
 | Ingress beats per cycle, workload | at least 1 | 1.000 | B2 |
 | Load latency without conflicts | at most 10 cycles | 9 | B2 |
 | Coverage, lines and branches | 90% at each level | slice 100% and 100%, top 100% and 98.1% | C1 |
 | Mutants caught | 26 of 30, 14 of 20 in control | slice 30 and 19, top 28 and 19 | M4 |
 | Arbitration loop slack for the ECO | at least 100 ps | +373 ps register to register (before the outline change) | P2 |
-| Slice utilization, routed | 56% | 40.4% (4,233 um2 of cells, fill aside), so `scripts/check_layout.tcl` fails | R7 |
+| Slice utilization, routed | 56% | 40.8% (4,272 um2 of cells, fill aside), so `scripts/check_layout.tcl` fails; at the 56% outline global route overflowed (55.4%, 12,518 overflows) | R8b, R9 |
 | Channels between slices | at most 12 um | 10.04 um | T2 |
-| SLVT share | at most 35% of cells | 0% | R7, T2 |
-| Slice cells (planned 24,000) | | 27,673 routed | R7 |
+| SLVT share | at most 35% of cells | slice 0.4%, top 0% | R8b, T4b |
+| Slice cells (planned 24,000) | | 28,116 routed | R8b |
 | Top cells of its own (planned 34,000 in the limits) | 1.5 x planned | 53,490 synthesized, signoff size check passed | S1 |
-| Scan chains | about 1,000 flops | slice 4 x 1,093 or 1,094; top 16 x 1,093 or 1,094 through the slices, 11 x 949 to 951, and 67 on `pclk`; scan shift passed on the final netlists of R7 and T2 | R7, T2 |
-| Static IR drop | 0.5% slice, 1.5% top | slice 0.531%; top 10.1% on VDD and 21.4% on VSS, with bumps over the whole die | S6, S5 |
+| Scan chains | about 1,000 flops | slice 4 x 1,093 or 1,094; top 16 x 1,093 or 1,094 through the slices, 11 x 949 to 951, and 67 on `pclk`; scan shift passed on the final netlists of R8b and T2 | R8b, T2 |
+| Static IR drop | 0.5% slice, 1.5% top | slice 0.374%; top 2.88% on VDD and 3.84% on VSS, 20 to 27 mV at the descriptor regfiles and 3 to 6 mV over most of the spine | S13, S9 |
 
 ## Using the repository
 
@@ -87,40 +90,34 @@ content of its inputs changes.
 | `flow/` | one Tcl script per stage and the settings of each level |
 | `signoff/` | the sign-off configurations and the locked limits |
 | `scripts/`, `tests/` | the project's own checks and their bad-input tests, the landing checks and the full sign-off driver |
-| `doc/` | the plan, the interface specification, the review table and the engine pin order |
+| `doc/` | the plan, the interface specification, the review table, the engine pin order and the slice port budgets from flat timing |
 | `runs/` | the run table, run records, report excerpts and layout pictures |
 
 ## Status
 
 Closed: the specification, the protocol models, the RTL of both levels, the top testbench
 with its workload figures, coverage and mutants at both levels (in CI), the flow from
-synthesis to GDS at both levels, and a whole signoff run at each level.
+synthesis to GDS at both levels, and a whole signoff run of the slice that passes (S13).
 
 Open (each failing signoff check has its row in `signoff/pending`):
-- Timing at both levels. The databases of the whole signoff runs are the routed ones without
-  the timing ECO (R7's by `make FINAL_FROM=routed`, S6): the slice there reads -69.7 ps of
-  setup at SS on its `req_*` inputs into the banks' `new_leader` registers and -9.9 ps of
-  hold at FF. R7's ECO, routed outside make with every wire destroyed (260 markers), reads
-  -22.3 ps of setup at SS with every hold item passing, and 71 slew pins at SS (R7E, S7,
-  slack and electrical only). The top's ECO has not been routed (T2). Flat timing across
-  both levels read -156.7 ps on the `req_*` paths (F1, on R6), so the slice budgets need to
-  be derived again.
-- The slice's 181 routing markers (R7), 133 of them M4 shorts on the SRAM row, where signal
-  wires run inside SRAM outlines; they short 10 nets in LVS (S6). Ordering the scan chains by
-  clock branch took R6's 2,030 markers, 1,407 of them in the north-east corner, to these.
-- The slice's slew misses (558 pins at SS, most on the scan enable tree), its missing port
-  buffers on two scan inputs (mended in the flow, not yet in a routed run), and its IR drop
-  of 0.531% against 0.5% under the north pins, where its grid has no M4 straps.
-- The slice's routed utilization is 40.4% where the plan asks for 56%. The taller, wider
-  outline was needed to route (runs R1 to R4). RTL freeze, which fixes the outline, is not
-  declared.
-- The top's IR drop (10.1% VDD, 21.4% VSS in S5). Its worst rows met no M5 strap, which the
-  flow mends from run T3 on; T3 has not yet been routed and measured. The 1.6 um M8 and M9
-  straps, at signoff's 0.4 ohm per square, are by estimate a second cause, not yet mended.
-- The top's routing, drc and lvs checks have not finished: signoff's own process grew to
-  46 GB and was killed by the kernel in both whole runs (rows starting with 'tool:').
-- The top was built on slice views from R5 and signed off with those from R6, outside make
-  at 6 threads (T2). `make signoff` rebuilds both levels in order at 8 threads, which has not
-  been run in one piece.
-- `scripts/flat_timing.sh` now picks each corner's SPEF of a signoff run; its bad-input test
-  was not run again after that change.
+- The slice's routed utilization is 40.8% (R8b) where the requirements ask for 56%. At the
+  56% outline, 162 x 82.08 um, global route overflowed 12,518 times on M2 and M4 (R9), in
+  the middle third of the slice, where the two write words' buses and the return
+  crossbar's wires cross on the two horizontal layers. It is the second outline to miss;
+  RTL freeze, which fixes the outline, is not declared.
+- The top's timing ECO has not run on T4b: -60.4 ps of setup at SS, -36.9 ps of hold at FF
+  and 112 slew pins at SS (S9). Flat timing on R8 and T4b (F2) reads -13.9 ps on the paths
+  from the top into the slices (F1 read -156.7 ps on R6) and -47.1 ps of hold on slice return
+  data into the merge tables; `doc/slice_budgets.rst` holds the port budgets it gives, and
+  the slice's constraints have not yet been changed to them.
+- The top's IR drop, 2.88% VDD and 3.84% VSS against 1.5% (S9): 3 to 6 mV over most of the
+  spine, 20 to 27 mV at the descriptor regfiles, which the spine's M5 pitch crosses with
+  one strap of VDD each.
+- The top was built outside make at 6 threads on R7E's slice views (T4b); R8b's views, which
+  `make` now gives, have not been through the top. The top's routing and lvs checks pass
+  when run alone (S10, S11); no whole signoff run of the top has finished, since both whole
+  runs (S4) were killed for memory (rows starting with 'tool:'). `make signoff` has not been
+  run in one piece.
+- The top's drc check, run alone on T4b (S12), was stopped unfinished for the landing; its
+  first 52 of 177 windows hold V5.M6.AUX.2, V7.M8.AUX.2 (on the M5-to-M8 supply stacks) and
+  M5.S.5 markers, classes that the slice's run does not show.
