@@ -149,9 +149,9 @@ of setup at SS (TNS -3,184.6), -32.7 ps of hold at SS and -37.8 ps at FF, 56,338
 - S10 and S11, ``--only routing`` and ``--only lvs``, each alone at 4 jobs: both pass (402
   and 421 s), where both whole runs of the top (S4) had been killed for memory. The
   available memory stayed at 21 GB or more during S10.
-- S12, ``--only drc``, alone at 4 jobs: stopped for the landing after 25 minutes, with 52
-  of its 177 windows checked and 42 GB of memory free. Counting the markers in those
-  windows' reports found three classes that the slice's drc run (S13) has not:
+- S12, ``--only drc``, alone at 4 jobs: stopped for the landing after 26 minutes and 60 of its
+  177 windows, with 42 GB of memory free. Counting the markers in the reports of the first
+  52 windows found three classes that the slice's drc run (S13) has not:
   V5.M6.AUX.2 (9,234; the deck asks a V5 cut to be as wide as its M6 wire across the wire's
   length; the three markers read lie off the supply straps, in the spine), V7.M8.AUX.2 (1,412;
   the same rule at V7 and M8, on the M5-to-M8 supply stacks, at the M5 straps' x positions

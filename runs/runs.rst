@@ -423,7 +423,7 @@ runs that decided something.
      - 9,087
    * - S10, S11, S12
      - gxb_top, ``signoff run --only routing``, ``--only lvs`` and ``--only drc`` on T4b, one at a time, 4 cores
-     - routing passes (402 s), lvs passes (421 s); drc stopped for the landing after 52 of 177 windows
+     - routing passes (402 s), lvs passes (421 s); drc stopped for the landing after 60 of 177 windows (26 minutes)
      -
      -
      -
