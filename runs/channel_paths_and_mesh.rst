@@ -158,6 +158,12 @@ of setup at SS (TNS -3,184.6), -32.7 ps of hold at SS and -37.8 ps at FF, 56,338
   and on the cut rows of the M8 straps) and M5.S.5 (504). Whether the command counts them
   among the classes that stock blocks break is not known, since the check did not finish.
 
+The top's timing ECO stage (``flow/eco_timing.tcl``, outside make at 4 threads) ran once
+on T4b's routed database for a look: its repair read -86.2 ps of setup and -32.7 ps of
+hold on the extracted wires and estimated -2.7 and +8.0 ps after adding 632 cells. Its
+route, which draws every wire again (83 minutes for T4b's own routing at 6 threads), was
+not run, so T4b's final database has none of this.
+
 F2: flat timing on R8's slice and T4b's top
 -------------------------------------------
 
