@@ -164,6 +164,12 @@ hold on the extracted wires and estimated -2.7 and +8.0 ps after adding 632 cell
 route, which draws every wire again (83 minutes for T4b's own routing at 6 threads), was
 not run, so T4b's final database has none of this.
 
+A grid of the regfiles' own, with M5 pairs on a 1.68 um pitch over each regfile joined to
+its M4 bars and to M8, was tried in the pdn stage alone on T4b's floorplan: pdngen stopped
+with PDN-0179, since the regfile grid took the spine's M5 straps off the regfiles and the
+rows between the regfiles and the upper slices (y = 152.76 to 154.03 um) then reached no VSS
+strap. The change was not kept.
+
 F2: flat timing on R8's slice and T4b's top
 -------------------------------------------
 
