@@ -170,6 +170,10 @@ with PDN-0179, since the regfile grid took the spine's M5 straps off the regfile
 rows between the regfiles and the upper slices (y = 152.76 to 154.03 um) then reached no VSS
 strap. The change was not kept.
 
+T5, the top by make at 8 threads on R8b's slice views, reached global route before the
+landing: 119 overflows (M6 102), -83.5 ps of setup and -9.7 ps of hold on route estimates,
+100 hold buffers by the repair's own count. It was not routed further.
+
 F2: flat timing on R8's slice and T4b's top
 -------------------------------------------
 

@@ -441,6 +441,16 @@ runs that decided something.
      -
      -
      -
+   * - T5
+     - gxb_top, by make at 8 threads on R8b's slice views, the tree as landed
+     - global route, stopped there for the landing
+     - -83.5 at global route
+     - -2,861.4
+     - -9.7 at global route
+     - 119
+     - not reached
+     -
+     -
 .. include:: cell_counts.rst
 .. include:: slice_arbiter_timing.rst
 .. include:: top_first_placement.rst
