@@ -43,13 +43,21 @@ set spine_top [expr {[snap $upper_y 0.27] / double($dbu)}]
 # Both face east toward the writer and the front end, with room for the west one's pins.
 # They stand against the upper row, which leaves the lower part of the spine free for
 # the ingress bus.
+# Each regfile draws about 11 mA. The spine's row of bumps holds VDD at x = 10 um and VSS
+# at x = 60 um (the 50 um array of scripts/write_power_sources.py), and the pair stands
+# centred between them. From x = 8.2 and 22.5 um, on the VDD bump, the top's ir run S9 read
+# 26.9 mV of VSS drop at u_regfile0; an estimate with the grid below read 9.4 mV with the
+# pair at 24 and 38 um against 11.3 mV at the old place (see the run records).
 set regfile_master [[ord::get_db] findMaster fakeregfile_128x64]
 set regfile_width [expr {[$regfile_master getWidth] / double($dbu)}]
 set regfile_height [expr {[$regfile_master getHeight] / double($dbu)}]
 set regfile_y [expr {$spine_top - $macro_halo - 1.0 - $regfile_height}]
+set regfile_gap 6.0
+set regfile_centre 35.0
 foreach regfile [get_cells -filter "ref_name == fakeregfile_128x64" *] {
   regexp {u_regfile(\d)} [get_full_name $regfile] -> index
-  set x [expr {$edge_margin + 6.0 + $index * ($regfile_width + 6.0)}]
+  set x [expr {$regfile_centre - $regfile_width - $regfile_gap / 2 \
+    + $index * ($regfile_width + $regfile_gap)}]
   # place_macro puts the M4 pins on the routing tracks, without which the router found no
   # path into them (DRT-0255)
   set inst [sta::sta_to_db_inst $regfile]

@@ -23,6 +23,28 @@ set strap_offset [expr {fmod(($slice_x + [lindex $slice_straps 0]) / double($dbu
 puts "pdn: M5 pairs at a $strap_pitch um pitch from x = $strap_offset um"
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $strap_pitch \
   -offset $strap_offset
+# Three more M5 pairs between each two of the spine's over the descriptor regfiles
+# Each regfile draws about 11 mA through its M4 bars. With one pair of the spine's crossing
+# it, joined to M8 by seven stacks of three cuts, the top's ir run S9 read 26.9 mV of VSS
+# drop at u_regfile0.
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "fakeregfile_128x64"} {
+    continue
+  }
+  set box [$inst getBBox]
+  set x0 [expr {[$box xMin] / double($dbu)}]
+  set x1 [expr {[$box xMax] / double($dbu)}]
+  set first [expr {int(ceil(($x0 - $strap_offset) / $strap_pitch)) - 1}]
+  for {set k $first} {$strap_offset + $k * $strap_pitch < $x1} {incr k} {
+    foreach quarter {1 2 3} {
+      set x [expr {$strap_offset + ($k + $quarter / 4.0) * $strap_pitch}]
+      if {$x >= $x0 && $x + 0.312 <= $x1} {
+        add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $strap_pitch \
+          -offset [format %.3f $x] -number_of_straps 1
+      }
+    }
+  }
+}
 # The M8 and M9 straps stand as close as the kit allows. At 1.6 um wide on a 25 um pitch,
 # each net covered 6% of either layer, and at signoff's 0.4 ohm per square the straps alone
 # dropped about 35 mV by estimate between the bumps (the top's ir run S5 read 10.1% VDD).
@@ -54,3 +76,5 @@ add_pdn_connect -grid slice -layers {M5 M8} -cut_pitch 0.078 -max_rows 3
 define_pdn_grid -name regfile -macro -cells fakeregfile_128x64 -voltage_domains CORE \
   -halo {0 0 0 0}
 add_pdn_connect -grid regfile -layers {M4 M5}
+# Over the regfiles the stacks from M5 to M8 take the whole crossing, not three rows
+add_pdn_connect -grid regfile -layers {M5 M8} -cut_pitch 0.078
