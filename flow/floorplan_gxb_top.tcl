@@ -46,8 +46,9 @@ set spine_top [expr {[snap $upper_y 0.27] / double($dbu)}]
 # Each regfile draws about 11 mA. The spine's row of bumps holds VDD at x = 10 um and VSS
 # at x = 60 um (the 50 um array of scripts/write_power_sources.py), and the pair stands
 # centred between them. From x = 8.2 and 22.5 um, on the VDD bump, the top's ir run S9 read
-# 26.9 mV of VSS drop at u_regfile0; an estimate with the grid below read 9.4 mV with the
-# pair at 24 and 38 um against 11.3 mV at the old place (see the run records).
+# 26.9 mV of VSS drop at u_regfile0. With the pdn stage's added M5 pairs over the regfiles,
+# an estimate on T4b's placement read 9.5 mV VSS and 10.0 mV VDD with the pair here, against
+# 11.3 mV VSS at the old place.
 set regfile_master [[ord::get_db] findMaster fakeregfile_128x64]
 set regfile_width [expr {[$regfile_master getWidth] / double($dbu)}]
 set regfile_height [expr {[$regfile_master getHeight] / double($dbu)}]

@@ -76,5 +76,7 @@ add_pdn_connect -grid slice -layers {M5 M8} -cut_pitch 0.078 -max_rows 3
 define_pdn_grid -name regfile -macro -cells fakeregfile_128x64 -voltage_domains CORE \
   -halo {0 0 0 0}
 add_pdn_connect -grid regfile -layers {M4 M5}
-# Over the regfiles the stacks from M5 to M8 take the whole crossing, not three rows
-add_pdn_connect -grid regfile -layers {M5 M8} -cut_pitch 0.078
+# Over the regfiles the stacks from M5 to M8 keep six rows of cuts
+# Whole-width stacks there cut M6 over the regfiles into short gaps, and the top's global
+# route then read 1,832 overflows on M6 around them, against 102 with three rows.
+add_pdn_connect -grid regfile -layers {M5 M8} -cut_pitch 0.078 -max_rows 6

@@ -15,10 +15,6 @@ module gxb_bank_credits (
   output reg [7:0]   grant
 );
 
-  integer i;
-  integer j;
-  integer b;
-
   reg [63:0]  credit_count;
   reg [63:0]  reserved;
   reg [63:0]  credit_free;
@@ -84,7 +80,9 @@ module gxb_bank_credits (
   endfunction
 
   // Decode the banks of both halves
-  always @* begin
+  always @* begin : set_low_hot
+    integer i;
+    integer b;
     for (i = 0; i < 8; i = i + 1) begin
       for (b = 0; b < 16; b = b + 1) begin
         low_hot[i*16+b] = slot_valid[i] & (slot_word[i*13 +: 4] == b[3:0]);
@@ -93,14 +91,17 @@ module gxb_bank_credits (
     end
   end
 
-  always @* begin
+  always @* begin : set_high_hot
+    integer i;
     for (i = 0; i < 8; i = i + 1) begin
       high_hot[i*16 +: 16] = {low_hot[i*16 +: 15], low_hot[i*16 + 15]} & {16{slot_straddle[i]}};
     end
   end
 
   // Compare the words of every engine pair
-  always @* begin
+  always @* begin : set_same_word
+    integer i;
+    integer j;
     for (i = 0; i < 8; i = i + 1) begin
       for (j = i + 1; j < 8; j = j + 1) begin
         same_word[pair(i, j)] = slot_valid[i] & slot_valid[j] & (slot_word[i*13 +: 13] == slot_word[j*13 +: 13]);
@@ -108,7 +109,9 @@ module gxb_bank_credits (
     end
   end
 
-  always @* begin
+  always @* begin : set_cross_word
+    integer i;
+    integer j;
     cross_word = 64'd0;
     for (i = 0; i < 8; i = i + 1) begin
       for (j = 0; j < 8; j = j + 1) begin
@@ -118,7 +121,9 @@ module gxb_bank_credits (
   end
 
   // Compare the banks of every engine pair
-  always @* begin
+  always @* begin : set_same_bank
+    integer i;
+    integer j;
     for (i = 0; i < 8; i = i + 1) begin
       for (j = i + 1; j < 8; j = j + 1) begin
         same_bank[pair(i, j)] = slot_valid[i] & slot_valid[j] & (slot_word[i*13 +: 4] == slot_word[j*13 +: 4]);
@@ -126,7 +131,9 @@ module gxb_bank_credits (
     end
   end
 
-  always @* begin
+  always @* begin : set_next_bank
+    integer i;
+    integer j;
     next_bank = 64'd0;
     for (i = 0; i < 8; i = i + 1) begin
       for (j = 0; j < 8; j = j + 1) begin
@@ -136,7 +143,9 @@ module gxb_bank_credits (
   end
 
   // Mark the first half of each group in engine order
-  always @* begin
+  always @* begin : set_first_low
+    integer i;
+    integer j;
     for (i = 0; i < 8; i = i + 1) begin
       first_low[i] = slot_valid[i];
       first_high[i] = slot_valid[i] & slot_straddle[i];
@@ -148,14 +157,17 @@ module gxb_bank_credits (
   end
 
   // Free credits left after the last reservation
-  always @* begin
+  always @* begin : set_credit_free
+    integer b;
     for (b = 0; b < 16; b = b + 1) begin
       credit_free[b*4 +: 4] = credit_count[b*4 +: 4] - reserved[b*4 +: 4];
     end
   end
 
   // Count members and groups of each bank
-  always @* begin
+  always @* begin : set_bank_members
+    integer i;
+    integer b;
     for (b = 0; b < 16; b = b + 1) begin
       for (i = 0; i < 8; i = i + 1) begin
         bank_members[i] = low_hot[i*16+b] | high_hot[i*16+b];
@@ -169,7 +181,9 @@ module gxb_bank_credits (
   end
 
   // Engine j comes before engine i in the rotating order
-  always @* begin
+  always @* begin : set_precedes
+    integer i;
+    integer j;
     for (i = 0; i < 8; i = i + 1) begin
       for (j = 0; j < 8; j = j + 1) begin
         precedes[j*8+i] = (j[2:0] - priority_pointer) < (i[2:0] - priority_pointer);
@@ -178,7 +192,9 @@ module gxb_bank_credits (
   end
 
   // A half is blocked when a member of another group in its bank comes first
-  always @* begin
+  always @* begin : set_blocked_low
+    integer i;
+    integer j;
     for (i = 0; i < 8; i = i + 1) begin
       blocked_low[i] = 1'b0;
       blocked_high[i] = 1'b0;
@@ -193,7 +209,8 @@ module gxb_bank_credits (
 
   // Grant a bank that fits all its members, else only the group that comes
   // first. A member may still lose on its other half.
-  always @* begin
+  always @* begin : set_allowed_low
+    integer i;
     for (i = 0; i < 8; i = i + 1) begin
       allowed_low[i] = (|(low_hot[i*16 +: 16] & fits)) | ((|(low_hot[i*16 +: 16] & some)) & ~blocked_low[i]);
       allowed_high[i] = (|(high_hot[i*16 +: 16] & fits)) | ((|(high_hot[i*16 +: 16] & some)) & ~blocked_high[i]);
@@ -202,7 +219,8 @@ module gxb_bank_credits (
   end
 
   // Reserve one credit per granted group
-  always @* begin
+  always @* begin : set_reserve_next
+    integer b;
     for (b = 0; b < 16; b = b + 1) begin
       reserve_next[b*4 +: 4] = fits[b] ? groups[b*4 +: 4] : {3'd0, some[b]};
     end
@@ -219,7 +237,9 @@ module gxb_bank_credits (
     end
   end
 
-  always @* begin
+  always @* begin : set_low_hot_q
+    integer i;
+    integer b;
     for (i = 0; i < 8; i = i + 1) begin
       for (b = 0; b < 16; b = b + 1) begin
         low_hot_q[i*16+b] = granted_q[i] & (bank_q[i*4 +: 4] == b[3:0]);
@@ -227,14 +247,17 @@ module gxb_bank_credits (
     end
   end
 
-  always @* begin
+  always @* begin : set_high_hot_q
+    integer i;
     for (i = 0; i < 8; i = i + 1) begin
       high_hot_q[i*16 +: 16] = {low_hot_q[i*16 +: 15], low_hot_q[i*16 + 15]} & {16{straddle_q[i]}};
     end
   end
 
   // Count the groups that were issued
-  always @* begin
+  always @* begin : set_issued_low
+    integer i;
+    integer j;
     for (i = 0; i < 8; i = i + 1) begin
       issued_low[i] = granted_q[i];
       issued_high[i] = granted_q[i] & straddle_q[i];
@@ -245,7 +268,9 @@ module gxb_bank_credits (
     end
   end
 
-  always @* begin
+  always @* begin : set_bank_issued
+    integer i;
+    integer b;
     for (b = 0; b < 16; b = b + 1) begin
       for (i = 0; i < 8; i = i + 1) begin
         bank_issued[i] = (issued_low[i] & low_hot_q[i*16+b]) | (issued_high[i] & high_hot_q[i*16+b]);

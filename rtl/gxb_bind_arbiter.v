@@ -12,8 +12,6 @@ module gxb_bind_arbiter (
   output reg [6:0]  bind_rd_row1
 );
 
-  integer engine;
-
   reg [7:0] request0;
   reg [7:0] request1;
 
@@ -31,7 +29,8 @@ module gxb_bind_arbiter (
   endfunction
 
   // Sort bind heads by regfile
-  always @* begin
+  always @* begin : set_request0
+    integer engine;
     for (engine = 0; engine < 8; engine = engine + 1) begin
       request0[engine] = head_valid[engine] & head_bind[engine] & ~head_index[engine*8] & ~base_rd_busy[0];
       request1[engine] = head_valid[engine] & head_bind[engine] & head_index[engine*8] & ~base_rd_busy[1];
@@ -42,7 +41,8 @@ module gxb_bind_arbiter (
   wire [7:0] grant1 = rotate_pick(request1, priority_pointer);
 
   // Select the winning row
-  always @* begin
+  always @* begin : set_bind_rd_row0
+    integer engine;
     bind_rd_row0 = 7'd0;
     bind_rd_row1 = 7'd0;
     for (engine = 0; engine < 8; engine = engine + 1) begin

@@ -24,22 +24,22 @@ module gxb_issue_register (
   output reg [3:0]   viol_count
 );
 
-  integer engine;
-
   reg [127:0] issue_length;
   reg [7:0]   slice_load;
   reg [7:0]   violation;
   reg [3:0]   violation_count;
 
   // Sort the issued requests
-  always @* begin
+  always @* begin : set_slice_load
+    integer engine;
     for (engine = 0; engine < 8; engine = engine + 1) begin
       slice_load[engine] = issue[engine] & ~f1_bind[engine] & ~f1_error[engine];
       violation[engine] = issue[engine] & ~f1_bind[engine] & f1_error[engine];
     end
   end
 
-  always @* begin
+  always @* begin : set_violation_count
+    integer engine;
     violation_count = 4'd0;
     for (engine = 0; engine < 8; engine = engine + 1) begin
       violation_count = violation_count + {3'd0, violation[engine]};

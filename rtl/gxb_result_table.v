@@ -18,9 +18,6 @@ module gxb_result_table (
   output             hold
 );
 
-  integer t;
-  integer s;
-
   reg [15:0]  entry_pending;
   reg [31:0]  entry_need;
   reg [511:0] entry_data;
@@ -52,7 +49,9 @@ module gxb_result_table (
   endfunction
 
   // Match the slice lanes to entries
-  always @* begin
+  always @* begin : set_lane_hit
+    integer t;
+    integer s;
     for (s = 0; s < 4; s = s + 1) begin
       for (t = 0; t < 16; t = t + 1) begin
         lane_hit[s*16+t] = lane_valid[s] & (lane_tag[s*4 +: 4] == t[3:0]);
@@ -60,7 +59,9 @@ module gxb_result_table (
     end
   end
 
-  always @* begin
+  always @* begin : set_hit_data
+    integer t;
+    integer s;
     for (t = 0; t < 16; t = t + 1) begin
       hit_data[t*32 +: 32] = 32'd0;
       hit_count[t*2 +: 2] = 2'd0;
@@ -73,7 +74,8 @@ module gxb_result_table (
 
   // Halves never arrive before the due cycle, so a due response is formed
   // from the lanes of this cycle and the due pipe alone.
-  always @* begin
+  always @* begin : set_due_lane_data
+    integer s;
     due_lane_data = 32'd0;
     due_lane_count = 2'd0;
     for (s = 0; s < 4; s = s + 1) begin
@@ -87,14 +89,16 @@ module gxb_result_table (
   wire [31:0] due_data = {16'd0, due_length} | due_lane_data;
 
   // Open an entry for a load that misses its due cycle
-  always @* begin
+  always @* begin : set_late_open
+    integer t;
     for (t = 0; t < 16; t = t + 1) begin
       late_open[t] = due_valid & ~due_complete & (due_tag == t[3:0]);
     end
   end
 
   // Late entries that are complete wait for a free cycle
-  always @* begin
+  always @* begin : set_ready
+    integer t;
     for (t = 0; t < 16; t = t + 1) begin
       ready[t] = entry_pending[t] & (entry_need[t*2 +: 2] == 2'd0);
     end
@@ -104,7 +108,8 @@ module gxb_result_table (
   wire        late_any = |ready;
   wire        late_return = late_any & ~due_complete;
 
-  always @* begin
+  always @* begin : set_late_data
+    integer t;
     late_data = 32'd0;
     late_tag = 4'd0;
     for (t = 0; t < 16; t = t + 1) begin
