@@ -45,7 +45,22 @@ repair_design -slew_margin 10 -cap_margin 10
 # Buffering is left out of the setup repair, since rebuffering a routed net from its guides
 # stopped the first run with RSZ-0074 (a tree found to 2 of the net's 8 pins)
 repair_timing -setup -setup_margin 30 -repair_tns 100 -skip_pin_swap -skip_buffering -skip_gate_cloning
+# Keep the hold buffers off the port nets of a level with hardened blocks
+# The top's engine and ingress port nets run over the slices, where no row lies, so
+# legalization moved the ECO's hold buffers on them up to 50 um into the channel between the
+# slices. Run T7's final database read -607.9 ps of setup on eng_req_tag[5] through two such
+# buffers, where the repair's estimate had read +30.0 ps. Hold on those paths is mended
+# after the input buffer instead.
+if {[llength $blocks] > 0} {
+  set port_names [lmap port [concat [all_inputs -no_clocks] [all_outputs]] {get_full_name $port}]
+  set port_nets [get_nets -quiet $port_names]
+  puts "eco: [llength $port_nets] port nets kept from hold buffering"
+  set_dont_touch $port_nets
+}
 repair_timing -hold -hold_margin 8 -max_buffer_percent 5
+if {[info exists port_nets]} {
+  unset_dont_touch $port_nets
+}
 puts "eco: after repair"
 report_worst_slack -max
 report_worst_slack -min
