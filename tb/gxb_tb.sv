@@ -220,6 +220,10 @@ module gxb_tb;
   longint ordered_answers [$];
   int template_wait [ENGINES];
   longint last_load_edge [ENGINES];
+  longint answer_edge [ENGINES];
+  int answer_latency [ENGINES];
+  int turn_checked = 0;
+  int stack_checked = 0;
 
   // conflict-free bookkeeping; CALM_DELAY covers a FIFO backlog of 4 and the 9-cycle pipeline
   localparam int CALM_DELAY = 20;
@@ -719,6 +723,8 @@ module gxb_tb;
         continue;
       end
       latency = int'(edge_index - entry.sample_edge);
+      answer_edge[e] = edge_index;
+      answer_latency[e] = latency;
       if (trace)
         $display("trace %0d: engine %0d tag %0d answered after %0d cycles%s", edge_index, e, tag, latency,
                  entry.conflicted ? " (conflict)" : "");
@@ -2691,6 +2697,7 @@ module gxb_tb;
   endtask
 
   task automatic test_resets();
+    int word;
     bit [31:0] data;
     bit error;
     bit aborted;
@@ -2706,6 +2713,35 @@ module gxb_tb;
       reset_in_traffic(phase, 1);
     for (int phase = 0; phase <= 3; phase++)
       reset_in_traffic(phase, 2);
+
+    $display("resets: core reset while every bank holds queued loads");
+    ing_auto = 1;
+    ing_auto_min = 8;
+    ing_auto_max = 8;
+    auto_keep = 4;
+    auto_step = 64;
+    auto_release = 1;
+    bind_newest(8'hff);
+    for (int e = 0; e < ENGINES; e++)
+      for (int i = 0; i < BANKS; i++) begin
+        word = word_in_bank(e, (i + 2 * e) % BANKS);
+        if (word >= 0)
+          push_word(e, 8 * word + (i + e) % 8, 0, NEED_BUSY);
+      end
+    wait_cycles(random_range(14, 22));
+    rst_n = 0;
+    stop_traffic_now();
+    #(min_reset_ns());
+    rst_n = 1;
+    recovery_check("core reset with queued loads");
+
+    // Refill every queue after the reset, where no entry may keep a load from before it
+    $display("resets: replays in every bank after the reset");
+    start_traffic(1);
+    wait_cycles(300);
+    drain();
+    protect_index = -1;
+    check_counters("replays after reset");
 
     $display("resets: core reset while a start of packet waits for ING_EN");
     write_ctrl(32'h2);
@@ -2880,6 +2916,215 @@ module gxb_tb;
   endtask
 
   // ------------------------------------------------------------------
+  // replay turns and stacked queue entries
+
+  // Pick a word of an engine's bound packet in a bank, or -1 when the packet does not reach the bank
+  function automatic int word_in_bank(int e, int bank);
+    int first;
+    int count;
+    first = (bank - 8 * (model.bound_base[e] & 1)) & 15;
+    if (first * 8 + 8 > model.bound_length[e])
+      return -1;
+    count = (model.bound_length[e] - 8 - first * 8) / 128 + 1;
+    return first + 16 * random_range(0, count - 1);
+  endfunction
+
+  // Bind every engine to a new packet of 16 full beats and protect it, as the beats fed since fill the ring
+  task automatic bind_long_packet();
+    int serial;
+    serial = model.desc_next;
+    push_packet(16, 0);
+    wait_bindable(serial);
+    protect_index = serial;
+    bind_engines(8'hff, serial);
+  endtask
+
+  // Wait until the engines of the mask have sent their programs, feeding beats when asked so that a
+  // busy bank comes up. It returns at the negedge after the edge that sampled the last request.
+  task automatic wait_sent(input bit [7:0] mask, input bit feed, input int limit = 600);
+    int waited;
+    bit busy;
+    waited = 0;
+    forever begin
+      busy = 0;
+      for (int e = 0; e < ENGINES; e++)
+        if (mask[e] && eng_queue[e].size() != 0)
+          busy = 1;
+      if (!busy)
+        break;
+      if (feed && ing_queue.size() == 0)
+        push_packet(3, 0);
+      @(negedge clk);
+      waited++;
+      if (waited == limit) begin
+        fail("bench error: engine programs were not sent");
+        break;
+      end
+    end
+  endtask
+
+  // Six engines load one word at one edge while a beat writes the bank, so the group enters the queue.
+  // Engines e and e + 4 share every replay turn, so their loads must be answered at one edge. With a
+  // partner streaming new loads to the word, every queued load is served beside one of them.
+  task automatic turn_round(input int bank, input int partner, input int shuffle);
+    int word;
+    int excluded;
+    int spare;
+    int size;
+    bit [7:0] group;
+    longint sent_edge;
+    bit queued;
+    word = word_in_bank(0, bank);
+    if (word < 0)
+      return;
+    excluded = (partner >= 0 ? partner : bank) % 4;
+
+    // Move the group to other queue entries by first queueing loads of a spare engine, which drain
+    spare = partner >= 0 ? partner ^ 4 : excluded;
+    for (int k = 0; k < shuffle; k++)
+      push_word(spare, 8 * word_in_bank(0, bank) + k % 8, 0, NEED_BUSY);
+    if (shuffle > 0) begin
+      wait_sent(8'(1 << spare), 1);
+      wait_engines();
+    end
+
+    group = 0;
+    for (int e = 0; e < ENGINES; e++) begin
+      answer_edge[e] = 0;
+      answer_latency[e] = 0;
+      if (e % 4 == excluded)
+        continue;
+      group[e] = 1;
+      size = random_range(0, 2);
+      push_word(e, 8 * word + random_range(0, 8 - (1 << size)), size, NEED_BUSY);
+    end
+    wait_sent(group, 1);
+    sent_edge = cycle;
+    if (partner >= 0)
+      for (int k = 0; k < 24; k++)
+        push_word(partner, 8 * word + (3 * k) % 8, 0, NEED_ANY);
+    wait_engines();
+    wait_credits();
+
+    // check only rounds in which the whole group met the write at one edge
+    queued = 1;
+    for (int e = 0; e < ENGINES; e++)
+      if (group[e] && (last_load_edge[e] != sent_edge || answer_latency[e] <= LATENCY))
+        queued = 0;
+    if (!queued)
+      return;
+    turn_checked++;
+    for (int e = 0; e < 4; e++)
+      if (group[e] && group[e + 4] && answer_edge[e] != answer_edge[e + 4])
+        fail($sformatf("bank %0d: queued loads of engines %0d and %0d to one word sampled at %0d were answered at %0d and %0d, though the engines share every replay turn",
+                       bank, e, e + 4, sent_edge, answer_edge[e], answer_edge[e + 4]));
+    if (partner >= 0)
+      for (int e = 0; e < ENGINES; e++)
+        if (group[e] && answer_edge[e] > answer_edge[partner])
+          fail($sformatf("bank %0d: queued load of engine %0d sampled at %0d was answered at %0d, after the last of engine %0d's new loads to its word (%0d)",
+                         bank, e, sent_edge, answer_edge[e], partner, answer_edge[partner]));
+  endtask
+
+  // One engine stacks loads to one word in separate entries, kept ineligible by loads to another bank
+  // of the slice in between. They drain by the replay turns, or beside a partner's new loads while
+  // the ingress streams, one per read and oldest first. Alone they take at most one turn each, as a
+  // beat writes the bank in only one cycle of each turn.
+  task automatic stack_round(input int engine, input int bank, input int depth, input int partner);
+    int word;
+    int filler;
+    longint last;
+    word = word_in_bank(engine, bank);
+    filler = word_in_bank(engine, bank ^ 4);
+    if (word < 0 || filler < 0)
+      return;
+    ordered_samples.delete();
+    ordered_answers.delete();
+    for (int k = 0; k < depth; k++) begin
+      push_word(engine, 8 * word + (k + bank) % 8, 0, NEED_BUSY, OPT_ORDER);
+      if (k < depth - 1)
+        push_word(engine, 8 * filler + k % 8, 0, NEED_FREE);
+    end
+    wait_sent(8'(1 << engine), 0);
+    if (partner >= 0)
+      for (int k = 0; k < 24; k++)
+        push_word(partner, 8 * word + (5 * k) % 8, 0, NEED_ANY);
+    wait_engines();
+
+    last = 0;
+    foreach (ordered_answers[i])
+      if (ordered_answers[i] > last)
+        last = ordered_answers[i];
+    if (partner < 0 && last > last_load_edge[engine] + 8 * depth + 24)
+      fail($sformatf("bank %0d: %0d stacked loads of engine %0d were answered up to edge %0d, more than one replay turn each after its last load at %0d",
+                     bank, depth, engine, last, last_load_edge[engine]));
+    for (int i = 0; i < ordered_samples.size(); i++)
+      for (int j = 0; j < ordered_samples.size(); j++)
+        if (ordered_samples[i] < ordered_samples[j] && ordered_answers[i] >= ordered_answers[j])
+          fail($sformatf("bank %0d: stacked load of engine %0d sampled at %0d answered at %0d, not before the one sampled at %0d (answered at %0d)",
+                         bank, engine, ordered_samples[i], ordered_answers[i], ordered_samples[j], ordered_answers[j]));
+    if (ordered_samples.size() >= 3)
+      stack_checked++;
+  endtask
+
+  // A small stack as above, then the ingress stops and a partner streams new loads to the word. Each
+  // stacked load is served beside one of them in its engine's turns, so all are answered before the
+  // partner's last load.
+  task automatic stack_partner_round(input int engine, input int bank, input int depth, input int partner);
+    int word;
+    int filler;
+    int waited;
+    longint last;
+    word = word_in_bank(engine, bank);
+    filler = word_in_bank(engine, bank ^ 4);
+    if (word < 0 || filler < 0)
+      return;
+    ordered_samples.delete();
+    ordered_answers.delete();
+    for (int k = 0; k < depth; k++) begin
+      push_word(engine, 8 * word + (k + bank) % 8, 0, NEED_BUSY, OPT_ORDER);
+      push_word(engine, 8 * filler + k % 8, 0, NEED_FREE);
+    end
+    for (int k = 0; k < 24; k++)
+      push_word(engine, 8 * filler + k % 8, 0, NEED_FREE);
+
+    // stop the ingress once the stack is sent, while the engine keeps loading elsewhere in the slice
+    waited = 0;
+    while (eng_queue[engine].size() > 24 && waited < 600) begin
+      @(negedge clk);
+      waited++;
+    end
+    ing_auto = 0;
+    while (ing_queue.size() > 0 && waited < 1200) begin
+      @(negedge clk);
+      waited++;
+    end
+    wait_cycles(4);
+    if (eng_queue[engine].size() == 0)
+      fail("bench error: stacking engine ran out of loads before the partner started");
+    eng_queue[engine].delete();
+    for (int k = 0; k < 32; k++)
+      push_word(partner, 8 * word + (5 * k) % 8, 0, NEED_ANY);
+    wait_engines();
+    ing_auto = 1;
+
+    last = 0;
+    foreach (ordered_answers[i])
+      if (ordered_answers[i] > last)
+        last = ordered_answers[i];
+    if (ordered_samples.size() >= 2) begin
+      stack_checked++;
+      if (last > answer_edge[partner])
+        fail($sformatf("bank %0d: stacked loads of engine %0d were answered up to edge %0d, after the last of engine %0d's new loads to their word (%0d)",
+                       bank, engine, last, partner, answer_edge[partner]));
+    end
+    for (int i = 0; i < ordered_samples.size(); i++)
+      for (int j = 0; j < ordered_samples.size(); j++)
+        if (ordered_samples[i] < ordered_samples[j] && ordered_answers[i] >= ordered_answers[j])
+          fail($sformatf("bank %0d: stacked load of engine %0d sampled at %0d answered at %0d, not before the one sampled at %0d (answered at %0d)",
+                         bank, engine, ordered_samples[i], ordered_answers[i], ordered_samples[j], ordered_answers[j]));
+  endtask
+
+  // ------------------------------------------------------------------
   // run 9: a late load held while due completions stream
 
   task automatic late_round(input int engine, input int slice);
@@ -2907,6 +3152,7 @@ module gxb_tb;
   endtask
 
   task automatic test_late();
+    int late_cycles;
     init_bench();
     ing_auto = 1;
     ing_auto_min = 8;
@@ -2930,9 +3176,48 @@ module gxb_tb;
     wait_engines();
     if (!probe_done || probe_latency > LATE_BOUND)
       fail($sformatf("late load with eight engines streaming took %0d cycles", probe_latency));
+    late_cycles = phase_max_latency;
+
+    $display("late: stacked loads of one engine on one word");
+    for (int round = 0; round < 32; round++) begin
+      int engine;
+      engine = (3 * round + 1) % ENGINES;
+      bind_newest(8'hff);
+      stack_round(engine, round < 24 ? 4 * (round % 4) : random_range(0, BANKS - 1), round % 2 == 1 ? 4 : 5,
+                  round % 2 == 1 ? (engine + 1 + round % 7) % ENGINES : -1);
+    end
+
+    $display("late: stacked loads beside a partner's new loads, every partner in every bank of slice 0");
+    for (int slice_bank = 0; slice_bank < 4; slice_bank++)
+      for (int partner = 0; partner < ENGINES; partner++) begin
+        bind_newest(8'hff);
+        stack_partner_round((partner + 1 + slice_bank) % ENGINES, 4 * slice_bank, 2 + (partner + slice_bank) % 2, partner);
+      end
+    drain();
+
+    $display("late: queued groups served by the replay turns, alone and beside new loads");
+    auto_keep = 4;
+    auto_release = 1;
+    for (int pass = 0; pass < 2; pass++)
+      for (int slice_bank = 0; slice_bank < 4; slice_bank++) begin
+        bind_long_packet();
+        for (int partner = -1; partner < ENGINES; partner++)
+          turn_round(4 * slice_bank, partner, random_range(2 * pass, 2 * pass + 2));
+      end
+    bind_long_packet();
+    for (int bank = 0; bank < BANKS; bank++)
+      if (bank % 4 != 0) begin
+        turn_round(bank, -1, random_range(0, 2));
+        turn_round(bank, random_range(0, ENGINES - 1), random_range(0, 2));
+      end
+    $display("late: %0d queued groups and %0d stacks checked", turn_checked, stack_checked);
+    if (turn_checked == 0)
+      fail("bench error: no queued group was checked for its replay turns");
+    if (stack_checked == 0)
+      fail("bench error: no stack of three queued loads was checked");
     drain();
     protect_index = -1;
-    $display("FIGURE late_load_cycles %0d", phase_max_latency);
+    $display("FIGURE late_load_cycles %0d", late_cycles);
     check_counters("late");
   endtask
 
@@ -3148,6 +3433,8 @@ module gxb_tb;
       eng_auto[e] = AUTO_OFF;
       engine_wake[e] = 0;
       last_load_edge[e] = 0;
+      answer_edge[e] = 0;
+      answer_latency[e] = 0;
       sent_tag[e] = 0;
       sent_bind[e] = 0;
       sent_offset[e] = 0;
