@@ -83,9 +83,9 @@ runs that decided something.
    * - B1
      - gxb_top, signoff ``--only lock,design,bench``
      - RTL bench
-     - 
-     - 
-     - 
+     -
+     -
+     -
      -
      -
      - 12 of 12 runs pass
@@ -451,6 +451,86 @@ runs that decided something.
      - not reached
      -
      -
+   * - E1
+     - gxb_top, IR estimates on T4b's final database with the grid rebuilt, outside the repository
+     - static IR only
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - R10
+     - gxb_slice, 162 x 82.08 um, SRAM pairs in the order 0, 2, 1, 3, make at 6 threads in a tree of its own
+     - global route, stopped there
+     - -143.1 at global route
+     - -3,856.6
+     - -20.8 at global route
+     - 12,423
+     - not reached
+     -
+     -
+   * - T6
+     - gxb_top, regfiles at x = 24 and 38 um with added M5 pairs and whole-width stacks, make at 8 threads
+     - global route, stopped when detailed routing began
+     - -48.4 at global route
+     - -4,118.3
+     - -20.3 at global route
+     - 2,377
+     - not reached
+     -
+     -
+   * - J3
+     - gxb_top, u_regfile1 on the VSS bump (x = 55.8 um), added M5 pairs with three cut rows, make at 8 threads in a tree of its own
+     - global route, stopped there
+     - -54.2 at global route
+     - -4,597.9
+     - -23.8 at global route
+     - 771
+     - not reached
+     -
+     -
+   * - J4
+     - gxb_top, both regfiles at their old place (x = 8.2 and 22.5 um), added M5 pairs with three cut rows, make at 8 threads in a tree of its own
+     - global route, stopped there
+     - -62.8 at global route
+     - -3,880.0
+     - -21.2 at global route
+     - 241
+     - not reached
+     -
+     -
+   * - M5
+     - gxb_slice, ``--only bench,mutants`` at 4 jobs with the top testbench's new replay, stack and reset phases
+     - bench and mutants pass; 83.3% of all and 90.0% of control mutants caught by the own bench alone (S13: 76.7% and 80.0%)
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - T7
+     - gxb_top, regfiles at x = 23.6 and 38.0 um with added M5 pairs and six cut rows, make at 8 threads
+     - GDS, through its timing ECO
+     - -607.9 final (-45.0 at global route, -52.7 routed)
+     - -59,860.7
+     - +16.5 at SS, -4.6 at FF
+     - 1,572
+     - 3 after detailed routing, 0 after the ECO's route
+     - 57,423
+     - 9,159.8
+   * - S14
+     - signoff ``--only ir,slack,electrical`` on T7, 4 jobs
+     - ir, slack and electrical fail
+     - -607.5 at SS
+     -
+     - -4.6 at FF
+     -
+     -
+     -
+     -
 .. include:: cell_counts.rst
 .. include:: slice_arbiter_timing.rst
 .. include:: top_first_placement.rst
@@ -460,3 +540,4 @@ runs that decided something.
 .. include:: first_signoff.rst
 .. include:: scan_order_and_grid.rst
 .. include:: channel_paths_and_mesh.rst
+.. include:: regfile_supply_and_third_outline.rst

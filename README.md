@@ -7,43 +7,43 @@ byte offsets within a packet. The design has one top level, `gxb_top`, and four 
 one hardened partition, `gxb_slice`, each holding four banks with their arbiters, replay
 queues and a byte-sliced return crossbar.
 
-![gxb_top routed (run T4b)](doc/gxb_top_routed_small.png)
+![gxb_top routed (run T7)](doc/gxb_top_routed_small.png)
 
-The routed top of run T4b, drawn by `flow/layout_image.py` from its final DEF: four
+The routed top of run T7, drawn by `flow/layout_image.py` from its final DEF: four
 162 x 99.9 um slices in two rows around the spine, the upper row flipped, the two descriptor
-regfiles at the spine's west end.
+regfiles near the spine's west end.
 
 ## Targets and results
 
 The slice gives `SIGNOFF PASS` in a whole `signoff run` on run R8b, built by `make` through
 its timing ECO (signoff run S13), but misses the routed utilization target of the
 requirements, which the project's own `scripts/check_layout.tcl` checks, so it is not signed
-off as a whole. The top has reached GDS in run T4b (on R7E's slice views, outside make,
-without its timing ECO): its slack, electrical and ir checks fail (S9), and its routing and
-lvs checks pass when run alone (S10, S11). No whole signoff run of the top has finished, and
-the top is not signed off. The failing checks are listed in `signoff/pending`. Figures name
+off as a whole. The top has reached GDS through make and its timing ECO on R8b's slice
+views in run T7: its slack, electrical and ir checks fail (S14). Its routing and lvs checks
+passed when run alone on the earlier T4b (S10, S11). No whole signoff run of the top has
+finished, and the top is not signed off. The failing checks are listed in `signoff/pending`. Figures name
 the run in `runs/runs.rst` that gave them.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 5% OCV | 1,176 ps | slice +7.7 ps after its timing ECO; top -60.4 ps without its ECO, routed and extracted; flat -60.4 ps, -13.9 ps on the paths from the top into the slices | S13, S9, F2 |
-| Hold at SS and FF | 8 ps uncertainty | slice +15.3 ps at SS and +5.4 ps at FF; top -32.7 ps at SS and -36.9 ps at FF; flat -47.1 ps at SS and -39.0 ps at FF, on slice return data into the merge tables | S13, S9, F2 |
-| Routing markers | none | slice none after the ECO's route; top none after six passes | R8b, T4b |
+| Core clock at SS, 5% OCV | 1,176 ps | slice +7.7 ps after its timing ECO; top -607.5 ps after its ECO, on port nets through ECO hold buffers in the channel (-52.7 ps routed, before the ECO); flat on T4b -60.4 ps, -13.9 ps on the paths from the top into the slices | S13, S14, T7, F2 |
+| Hold at SS and FF | 8 ps uncertainty | slice +15.3 ps at SS and +5.4 ps at FF; top +16.5 ps at SS and -4.6 ps at FF after its ECO; flat on T4b -47.1 ps at SS and -39.0 ps at FF, on slice return data into the merge tables | S13, S14, F2 |
+| Routing markers | none | slice none after the ECO's route; top 3 after detailed routing, none after the ECO's route | R8b, T7 |
 | Signoff, slice | `SIGNOFF PASS` | `SIGNOFF PASS`, 27 checks pass | S13 |
-| Signoff, top | `SIGNOFF PASS` | not run whole on T4b; slack, electrical and ir fail (S9), routing passes (S10), lvs passes (S11), drc stopped unfinished with markers on the supply stacks above M5 (S12) | S9 to S12 |
+| Signoff, top | `SIGNOFF PASS` | not run whole; on T7 slack, electrical and ir fail (S14); on T4b routing passed (S10), lvs passed (S11), drc stopped unfinished with only stock-class markers in its first 52 windows (S12) | S10 to S12, S14 |
 | Loads per cycle, workload | at least 8 | 8.000 | B2 |
 | Ingress beats per cycle, workload | at least 1 | 1.000 | B2 |
 | Load latency without conflicts | at most 10 cycles | 9 | B2 |
 | Coverage, lines and branches | 90% at each level | slice 100% and 100%, top 100% and 98.1% | C1 |
-| Mutants caught | 26 of 30, 14 of 20 in control | slice 30 and 19, top 28 and 19 | M4 |
+| Mutants caught | 26 of 30, 14 of 20 in control | slice 30 and 19, top 28 and 19; by the slice's own bench alone, which binds at a release, 83.3% and 90.0% | M4, M5 |
 | Arbitration loop slack for the ECO | at least 100 ps | +373 ps register to register (before the outline change) | P2 |
-| Slice utilization, routed | 56% | 40.8% (4,272 um2 of cells, fill aside), so `scripts/check_layout.tcl` fails; at the 56% outline global route overflowed (55.4%, 12,518 overflows) | R8b, R9 |
+| Slice utilization, routed | 56% | 40.8% (4,272 um2 of cells, fill aside), so `scripts/check_layout.tcl` fails; at the 56% outline global route overflowed in two attempts (12,518 and 12,423 overflows) | R8b, R9, R10 |
 | Channels between slices | at most 12 um | 10.04 um | T2 |
-| SLVT share | at most 35% of cells | slice 0.4%, top 0% | R8b, T4b |
+| SLVT share | at most 35% of cells | slice 0.4%, top 0.5% | R8b, T7 |
 | Slice cells (planned 24,000) | | 28,116 routed | R8b |
 | Top cells of its own (planned 34,000 in the limits) | 1.5 x planned | 53,490 synthesized, signoff size check passed | S1 |
 | Scan chains | about 1,000 flops | slice 4 x 1,093 or 1,094; top 16 x 1,093 or 1,094 through the slices, 11 x 949 to 951, and 67 on `pclk`; scan shift passed on the final netlists of R8b and T2 | R8b, T2 |
-| Static IR drop | 0.5% slice, 1.5% top | slice 0.374%; top 2.88% on VDD and 3.84% on VSS, 20 to 27 mV at the descriptor regfiles and 3 to 6 mV over most of the spine | S13, S9 |
+| Static IR drop | 0.5% slice, 1.5% top | slice 0.374%; top 2.45% on VDD and VSS with the slices' own power counted, 13 to 16 mV at the slices' supply terminals, 9.5 to 12.4 mV at the descriptor regfiles (26.9 mV in S9) | S13, S14 |
 
 ## Using the repository
 
@@ -100,24 +100,24 @@ with its workload figures, coverage and mutants at both levels (in CI), the flow
 synthesis to GDS at both levels, and a whole signoff run of the slice that passes (S13).
 
 Open (each failing signoff check has its row in `signoff/pending`):
-- The slice's routed utilization is 40.8% (R8b) where the requirements ask for 56%. At the
-  56% outline, 162 x 82.08 um, global route overflowed 12,518 times on M2 and M4 (R9), in
-  the middle third of the slice, where the two write words' buses and the return
-  crossbar's wires cross on the two horizontal layers. It is the second outline to miss;
-  RTL freeze, which fixes the outline, is not declared.
-- The top's timing ECO has not run on T4b: -60.4 ps of setup at SS, -36.9 ps of hold at FF
-  and 112 slew pins at SS (S9). Flat timing on R8 and T4b (F2) reads -13.9 ps on the paths
-  from the top into the slices (F1 read -156.7 ps on R6) and -47.1 ps of hold on slice return
-  data into the merge tables; `doc/slice_budgets.rst` holds the port budgets it gives, and
-  the slice's constraints have not yet been changed to them.
-- The top's IR drop, 2.88% VDD and 3.84% VSS against 1.5% (S9): 3 to 6 mV over most of the
-  spine, 20 to 27 mV at the descriptor regfiles, which the spine's M5 pitch crosses with
-  one strap of VDD each.
-- The top was built outside make at 6 threads on R7E's slice views (T4b); R8b's views, which
-  `make` now gives, have not been through the top. The top's routing and lvs checks pass
-  when run alone (S10, S11); no whole signoff run of the top has finished, since both whole
-  runs (S4) were killed for memory (rows starting with 'tool:'). `make signoff` has not been
-  run in one piece.
-- The top's drc check, run alone on T4b (S12), was stopped unfinished for the landing; its
-  first 52 of 177 windows hold V5.M6.AUX.2, V7.M8.AUX.2 (on the M5-to-M8 supply stacks) and
-  M5.S.5 markers, classes that the slice's run does not show.
+- The slice's routed utilization is 40.8% (R8b) where the requirements ask for 56%. Three
+  attempts at the 56% target missed: 155 x 90.18 um with narrow channels, and 162 x 82.08 um
+  with the banks in order (R9, 12,518 overflows) and with the banks placed 0, 2, 1, 3 (R10,
+  12,423). In both of the last, M2 and M4 stand at 82% to 83% of their tracks over the whole
+  outline, so the slice's two horizontal layers are short of its demand at that height.
+- The top's timing: T7's final database reads -607.9 ps of setup at SS (S14: -607.5 ps),
+  from the engine port nets over the slices through hold buffers of the timing ECO that
+  legalization put in the channel between the upper slices. `flow/eco_timing.tcl` now keeps
+  hold buffers off the top's port nets; that ECO was rerunning at the landing (see
+  `runs/runs.rst`). Hold reads +16.5 ps at SS and -4.6 ps at FF (T7).
+- The top's IR drop, 2.45% against 1.5% (S14). Sign-off now counts each slice's 50.6 mW (from
+  S13) at the top, and the slices' supply terminals read 13 to 16 mV. The descriptor
+  regfiles, moved between the spine's VDD and VSS bumps with three more M5 pairs over them,
+  read 9.5 to 12.4 mV (26.9 mV in S9 on T4b).
+- The top's routing and lvs checks passed when run alone on T4b (S10, S11), and its drc
+  check has not finished on any top. No whole signoff run of the top has finished, since
+  both whole runs (S4) were killed for memory (rows starting with 'tool:'), and `make
+  signoff` has not been run in one piece.
+- Flat timing (F2, on R8 and T4b) and the slice port budgets in `doc/slice_budgets.rst` have
+  not been redone on T7, and the slice's constraints have not been changed to those budgets.
+- RTL freeze, which fixes the outline, is not declared.
