@@ -132,6 +132,16 @@ legalization, had read +30.0 ps. ``flow/eco_timing.tcl`` now keeps the hold repa
 port nets of a level with hardened blocks (1,243 nets on the top), so that those paths get
 their hold buffers after the input buffer, in the spine; the slice's ECO is unchanged.
 
+T7b ran T7 again from its timing ECO with that change, through make at 8 threads: the ECO
+read -52.7 ps and -10.6 ps before repair and +29.2 ps and +8.0 ps after it, its route took
+73 minutes to no marker, and the final database reads -11.7 ps of setup at SS on one
+endpoint (``ing_sop`` into ``u_ingress.beats_q[7]_reg``), +10.9 ps of hold at SS and +6.3 ps
+at FF, and 22 pins over the slew limit at SS, the worst 495 ps at the output port buffer
+``output1161`` (``excerpts/gxb_top_routed_T7b.rpt``). Note that the ECO's log prints
+EST-0027 (no estimated parasitics, wire load models used) right after the port nets are
+made dont-touch, so the hold repair of T7b may have timed the changed nets by wire load;
+the final database's hold passes at both corners.
+
 S14 (``--only ir,slack,electrical`` on T7's final database, 4 jobs):
 
 - slack: setup -607.5 ps at SS on the path above (185 endpoints), output setup -120.8 ps at

@@ -531,6 +531,16 @@ runs that decided something.
      -
      -
      -
+   * - T7b
+     - gxb_top, T7 again from its timing ECO with the hold repair kept off the port nets, make at 8 threads
+     - GDS
+     - -11.7 final (one endpoint, ``ing_sop`` into the ingress)
+     - -11.7
+     - +10.9 at SS, +6.3 at FF
+     -
+     - 0 after the ECO's route
+     - 57,277
+     - 9,149.1
 .. include:: cell_counts.rst
 .. include:: slice_arbiter_timing.rst
 .. include:: top_first_placement.rst

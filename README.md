@@ -7,9 +7,9 @@ byte offsets within a packet. The design has one top level, `gxb_top`, and four 
 one hardened partition, `gxb_slice`, each holding four banks with their arbiters, replay
 queues and a byte-sliced return crossbar.
 
-![gxb_top routed (run T7)](doc/gxb_top_routed_small.png)
+![gxb_top routed (run T7b)](doc/gxb_top_routed_small.png)
 
-The routed top of run T7, drawn by `flow/layout_image.py` from its final DEF: four
+The routed top of run T7b, drawn by `flow/layout_image.py` from its final DEF: four
 162 x 99.9 um slices in two rows around the spine, the upper row flipped, the two descriptor
 regfiles near the spine's west end.
 
@@ -19,16 +19,17 @@ The slice gives `SIGNOFF PASS` in a whole `signoff run` on run R8b, built by `ma
 its timing ECO (signoff run S13), but misses the routed utilization target of the
 requirements, which the project's own `scripts/check_layout.tcl` checks, so it is not signed
 off as a whole. The top has reached GDS through make and its timing ECO on R8b's slice
-views in run T7: its slack, electrical and ir checks fail (S14). Its routing and lvs checks
+views in runs T7 and T7b (T7's ECO done again with a fix): on T7 its slack, electrical and
+ir checks fail (S14), and T7b's final report reads -11.7 ps of setup on one endpoint. Its routing and lvs checks
 passed when run alone on the earlier T4b (S10, S11). No whole signoff run of the top has
 finished, and the top is not signed off. The failing checks are listed in `signoff/pending`. Figures name
 the run in `runs/runs.rst` that gave them.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 5% OCV | 1,176 ps | slice +7.7 ps after its timing ECO; top -607.5 ps after its ECO, on port nets through ECO hold buffers in the channel (-52.7 ps routed, before the ECO); flat on T4b -60.4 ps, -13.9 ps on the paths from the top into the slices | S13, S14, T7, F2 |
-| Hold at SS and FF | 8 ps uncertainty | slice +15.3 ps at SS and +5.4 ps at FF; top +16.5 ps at SS and -4.6 ps at FF after its ECO; flat on T4b -47.1 ps at SS and -39.0 ps at FF, on slice return data into the merge tables | S13, S14, F2 |
-| Routing markers | none | slice none after the ECO's route; top 3 after detailed routing, none after the ECO's route | R8b, T7 |
+| Core clock at SS, 5% OCV | 1,176 ps | slice +7.7 ps after its timing ECO; top -11.7 ps on one endpoint after its ECO (T7b; T7's ECO read -607.5 ps in S14, through ECO hold buffers in the channel); flat on T4b -60.4 ps, -13.9 ps on the paths from the top into the slices | S13, T7b, S14, F2 |
+| Hold at SS and FF | 8 ps uncertainty | slice +15.3 ps at SS and +5.4 ps at FF; top +10.9 ps at SS and +6.3 ps at FF after its ECO (T7b); flat on T4b -47.1 ps at SS and -39.0 ps at FF, on slice return data into the merge tables | S13, T7b, F2 |
+| Routing markers | none | slice none after the ECO's route; top 3 after detailed routing, none after the ECO's route | R8b, T7, T7b |
 | Signoff, slice | `SIGNOFF PASS` | `SIGNOFF PASS`, 27 checks pass | S13 |
 | Signoff, top | `SIGNOFF PASS` | not run whole; on T7 slack, electrical and ir fail (S14); on T4b routing passed (S10), lvs passed (S11), drc stopped unfinished with only stock-class markers in its first 52 windows (S12) | S10 to S12, S14 |
 | Loads per cycle, workload | at least 8 | 8.000 | B2 |
@@ -105,11 +106,12 @@ Open (each failing signoff check has its row in `signoff/pending`):
   with the banks in order (R9, 12,518 overflows) and with the banks placed 0, 2, 1, 3 (R10,
   12,423). In both of the last, M2 and M4 stand at 82% to 83% of their tracks over the whole
   outline, so the slice's two horizontal layers are short of its demand at that height.
-- The top's timing: T7's final database reads -607.9 ps of setup at SS (S14: -607.5 ps),
-  from the engine port nets over the slices through hold buffers of the timing ECO that
-  legalization put in the channel between the upper slices. `flow/eco_timing.tcl` now keeps
-  hold buffers off the top's port nets; that ECO was rerunning at the landing (see
-  `runs/runs.rst`). Hold reads +16.5 ps at SS and -4.6 ps at FF (T7).
+- The top's timing: T7's final database read -607.9 ps of setup at SS (S14), from the engine
+  port nets over the slices through hold buffers of the timing ECO that legalization put in
+  the channel between the upper slices. With `flow/eco_timing.tcl` keeping hold buffers off
+  the top's port nets, T7b's final report reads -11.7 ps on one endpoint (`ing_sop`), hold
+  +10.9 ps at SS and +6.3 ps at FF, and 22 slew pins over the limit at the output port
+  buffers.
 - The top's IR drop, 2.45% against 1.5% (S14). Sign-off now counts each slice's 50.6 mW (from
   S13) at the top, and the slices' supply terminals read 13 to 16 mV. The descriptor
   regfiles, moved between the spine's VDD and VSS bumps with three more M5 pairs over them,
