@@ -181,3 +181,11 @@ and 90.0% by the own bench alone (``excerpts/gxb_slice_mutants_M5.rpt``); mutant
   read that serves it, which is slightly tighter than the specification's "at the earliest".
 - Survivor 107 of S13 (an entry's clock-gate enable during reset) was proved equivalent in
   M5.
+
+S15 (``--only ir,slack,electrical`` on T7b's final database, 8 jobs,
+``excerpts/gxb_top_signoff_S15.rpt``): setup -11.3 ps at SS on the one endpoint above, hold
+passing at every corner (worst +6.4 ps), 22 slew pins at SS on output port buffers whose
+port nets run over the slices, and ir 2.25% on VDD and 2.14% on VSS, the worst 15.7 mV at
+the supply terminals of the slices and 9.5 to 12.4 mV at the regfiles. The top's ir miss is
+now the slices' current through the top's M8 and M9 mesh, which neither E1 nor S9 counted.
+

@@ -541,6 +541,16 @@ runs that decided something.
      - 0 after the ECO's route
      - 57,277
      - 9,149.1
+   * - S15
+     - signoff ``--only ir,slack,electrical`` on T7b, 8 jobs
+     - ir, slack and electrical fail; hold passes
+     - -11.3 at SS
+     - -11.3
+     - +6.4 (worst corner)
+     -
+     -
+     -
+     -
 .. include:: cell_counts.rst
 .. include:: slice_arbiter_timing.rst
 .. include:: top_first_placement.rst

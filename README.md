@@ -19,8 +19,8 @@ The slice gives `SIGNOFF PASS` in a whole `signoff run` on run R8b, built by `ma
 its timing ECO (signoff run S13), but misses the routed utilization target of the
 requirements, which the project's own `scripts/check_layout.tcl` checks, so it is not signed
 off as a whole. The top has reached GDS through make and its timing ECO on R8b's slice
-views in runs T7 and T7b (T7's ECO done again with a fix): on T7 its slack, electrical and
-ir checks fail (S14), and T7b's final report reads -11.7 ps of setup on one endpoint. Its routing and lvs checks
+views in runs T7 and T7b (T7's ECO done again with a fix): on T7b its slack (-11.3 ps on one
+endpoint), electrical and ir checks fail and hold passes (S15). Its routing and lvs checks
 passed when run alone on the earlier T4b (S10, S11). No whole signoff run of the top has
 finished, and the top is not signed off. The failing checks are listed in `signoff/pending`. Figures name
 the run in `runs/runs.rst` that gave them.
@@ -31,7 +31,7 @@ the run in `runs/runs.rst` that gave them.
 | Hold at SS and FF | 8 ps uncertainty | slice +15.3 ps at SS and +5.4 ps at FF; top +10.9 ps at SS and +6.3 ps at FF after its ECO (T7b); flat on T4b -47.1 ps at SS and -39.0 ps at FF, on slice return data into the merge tables | S13, T7b, F2 |
 | Routing markers | none | slice none after the ECO's route; top 3 after detailed routing, none after the ECO's route | R8b, T7, T7b |
 | Signoff, slice | `SIGNOFF PASS` | `SIGNOFF PASS`, 27 checks pass | S13 |
-| Signoff, top | `SIGNOFF PASS` | not run whole; on T7 slack, electrical and ir fail (S14); on T4b routing passed (S10), lvs passed (S11), drc stopped unfinished with only stock-class markers in its first 52 windows (S12) | S10 to S12, S14 |
+| Signoff, top | `SIGNOFF PASS` | not run whole; on T7b slack, electrical and ir fail, hold passes (S15); on T4b routing passed (S10), lvs passed (S11), drc stopped unfinished with only stock-class markers in its first 52 windows (S12) | S10 to S12, S15 |
 | Loads per cycle, workload | at least 8 | 8.000 | B2 |
 | Ingress beats per cycle, workload | at least 1 | 1.000 | B2 |
 | Load latency without conflicts | at most 10 cycles | 9 | B2 |
@@ -44,7 +44,7 @@ the run in `runs/runs.rst` that gave them.
 | Slice cells (planned 24,000) | | 28,116 routed | R8b |
 | Top cells of its own (planned 34,000 in the limits) | 1.5 x planned | 53,490 synthesized, signoff size check passed | S1 |
 | Scan chains | about 1,000 flops | slice 4 x 1,093 or 1,094; top 16 x 1,093 or 1,094 through the slices, 11 x 949 to 951, and 67 on `pclk`; scan shift passed on the final netlists of R8b and T2 | R8b, T2 |
-| Static IR drop | 0.5% slice, 1.5% top | slice 0.374%; top 2.45% on VDD and VSS with the slices' own power counted, 13 to 16 mV at the slices' supply terminals, 9.5 to 12.4 mV at the descriptor regfiles (26.9 mV in S9) | S13, S14 |
+| Static IR drop | 0.5% slice, 1.5% top | slice 0.374%; top 2.25% on VDD and 2.14% on VSS with the slices' own power counted, 15.7 mV at the slices' supply terminals, 9.5 to 12.4 mV at the descriptor regfiles (26.9 mV in S9) | S13, S15 |
 
 ## Using the repository
 
@@ -109,13 +109,13 @@ Open (each failing signoff check has its row in `signoff/pending`):
 - The top's timing: T7's final database read -607.9 ps of setup at SS (S14), from the engine
   port nets over the slices through hold buffers of the timing ECO that legalization put in
   the channel between the upper slices. With `flow/eco_timing.tcl` keeping hold buffers off
-  the top's port nets, T7b's final report reads -11.7 ps on one endpoint (`ing_sop`), hold
-  +10.9 ps at SS and +6.3 ps at FF, and 22 slew pins over the limit at the output port
-  buffers.
-- The top's IR drop, 2.45% against 1.5% (S14). Sign-off now counts each slice's 50.6 mW (from
-  S13) at the top, and the slices' supply terminals read 13 to 16 mV. The descriptor
-  regfiles, moved between the spine's VDD and VSS bumps with three more M5 pairs over them,
-  read 9.5 to 12.4 mV (26.9 mV in S9 on T4b).
+  the top's port nets, T7b reads -11.3 ps on one endpoint (`ing_sop`) in S15, and hold passes.
+- The top's IR drop, 2.25% VDD and 2.14% VSS against 1.5% (S15). Sign-off now counts each
+  slice's 50.6 mW (from S13) at the top, and the slices' supply terminals read up to
+  15.7 mV. The descriptor regfiles, moved between the spine's VDD and VSS bumps with three
+  more M5 pairs over them, read 9.5 to 12.4 mV (26.9 mV in S9 on T4b).
+- The top's output port buffers: 22 pins over the slew limit at SS (S15), on port nets that
+  run over the slices.
 - The top's routing and lvs checks passed when run alone on T4b (S10, S11), and its drc
   check has not finished on any top. No whole signoff run of the top has finished, since
   both whole runs (S4) were killed for memory (rows starting with 'tool:'), and `make
