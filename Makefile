@@ -6,9 +6,11 @@ LEVEL ?= gxb_slice
 NUM_THREADS ?= 8
 BUILD := build
 # The final stage starts from the timing ECO's database, or with FINAL_FROM=routed from the
-# routed database when the ECO is left out
-FINAL_FROM ?= eco
-export NUM_THREADS FINAL_FROM
+# routed database when the ECO is left out. The top's ECO takes a second round on its first
+# round's routed database (eco2), the slice's one round (eco).
+FINAL_FROM ?=
+export NUM_THREADS
+final_from = $(or $(FINAL_FROM),$(if $(filter gxb_top,$(1)),eco2,eco))
 
 ifeq ($(FLOW_HOME),)
 $(error FLOW_HOME must point at the flow folder that holds platforms/asap7)
@@ -183,13 +185,29 @@ $(BUILD)/%/stamps/eco_route: flow/eco_route.tcl flow/config/%.tcl constraints/%.
 $(BUILD)/%/eco.odb: $(BUILD)/%/stamps/eco_route
 	$(call openroad_stage,eco_route)
 
+# A second round of the timing ECO on the first round's routed database
+$(BUILD)/%/stamps/eco_timing2: flow/eco_timing.tcl flow/fences.tcl flow/config/%.tcl \
+  constraints/%.sdc $(COMMON) $(BUILD)/%/eco.odb FORCE
+	@$(stamp)
+
+$(BUILD)/%/eco2_repaired.odb: $(BUILD)/%/stamps/eco_timing2
+	$(call openroad_stage,eco_timing,2,CORNERS="SS FF" ECO_ROUND=2)
+
+$(BUILD)/%/stamps/eco_route2: flow/eco_route.tcl flow/config/%.tcl constraints/%.sdc $(COMMON) \
+  $(BUILD)/%/eco2_repaired.odb FORCE
+	@$(stamp)
+
+$(BUILD)/%/eco2.odb: $(BUILD)/%/stamps/eco_route2
+	$(call openroad_stage,eco_route,2,ECO_ROUND=2)
+
 # Fill, final database, DEF, netlist and parasitics
+.SECONDEXPANSION:
 $(BUILD)/%/stamps/final: flow/final.tcl flow/config/%.tcl constraints/%.sdc $(COMMON) \
-  $(BUILD)/%/$(FINAL_FROM).odb FORCE
+  $(BUILD)/%/$$(call final_from,$$*).odb FORCE
 	@$(stamp)
 
 $(BUILD)/%/final.odb: $(BUILD)/%/stamps/final
-	$(call openroad_stage,final)
+	$(call openroad_stage,final,,FINAL_FROM=$(call final_from,$*))
 
 # Final timing and area report at SS and FF
 $(BUILD)/%/stamps/final_report: flow/final_report.tcl flow/config/%.tcl constraints/%.sdc \

@@ -1,7 +1,17 @@
 # Detailed routing of the timing ECO
 # This runs in a session of its own, apart from the repair session.
 source flow/load.tcl
-read_checkpoint eco_repaired
+# The first round routes eco_repaired.odb into eco.odb, a second round (ECO_ROUND=2)
+# eco2_repaired.odb into eco2.odb
+set eco_round 1
+if {[info exists ::env(ECO_ROUND)]} {
+  set eco_round $::env(ECO_ROUND)
+}
+if {$eco_round ni {1 2}} {
+  error "eco: ECO_ROUND is $eco_round, not 1 or 2"
+}
+set eco_name [expr {$eco_round == 1 ? "eco" : "eco2"}]
+read_checkpoint ${eco_name}_repaired
 set_routing_layers -signal $routing_layers -clock $clock_layers
 
 # Route every net again from the ECO's global routes
@@ -12,7 +22,7 @@ foreach net [[ord::get_db_block] getNets] {
     odb::dbWire_destroy [$net getWire]
   }
 }
-detailed_route -output_drc $build/reports/eco_drc.rpt -droute_end_iter 10 -verbose 1
+detailed_route -output_drc $build/reports/${eco_name}_drc.rpt -droute_end_iter 10 -verbose 1
 check_placement -verbose
 
-write_db $build/eco.odb
+write_db $build/$eco_name.odb

@@ -1,7 +1,20 @@
 # Timing ECO on the routed database
+# The first round starts from the routed database. A second round (ECO_ROUND=2, which the
+# Makefile runs on the top) starts from the first round's routed ECO database and mends what
+# its final wires show.
 set ::clock_tree_built 1
 source flow/load.tcl
-read_checkpoint routed
+set eco_round 1
+if {[info exists ::env(ECO_ROUND)]} {
+  set eco_round $::env(ECO_ROUND)
+}
+if {$eco_round ni {1 2}} {
+  error "eco: ECO_ROUND is $eco_round, not 1 or 2"
+}
+set eco_from [expr {$eco_round == 1 ? "routed" : "eco"}]
+set eco_out [expr {$eco_round == 1 ? "eco_repaired" : "eco2_repaired"}]
+puts "eco: round $eco_round from the $eco_from database"
+read_checkpoint $eco_from
 # Let the ECO swap cells to SLVT, which the specification allows up to 35% of cells
 set_dont_use [lsearch -all -inline -not -exact $place_dont_use *_ASAP7_75t_SL]
 set_routing_layers -signal $routing_layers -clock $clock_layers
@@ -12,9 +25,20 @@ set_global_routing_layer_adjustment $routing_layers $routing_adjustment
 # of two corners, only one corner had the routed parasitics, and the first try read +125.7 ps
 # of setup where the final report read -73.5 ps.
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build/routed.spef
+write_spef $build/$eco_from.spef
+# In the second round, every net is first estimated from its placement, and the extracted
+# wires are read over that, so that a net that repair splits or adds is estimated from its
+# pins' places. Without an estimate the resizer times such a net by wire load models
+# (EST-0027). The first round of T7b did so: its estimate read +29.2 ps of setup where its
+# final database read -11.7 ps, on a path through two of its hold buffers, and signoff run S15
+# found 22 pins over the 320 ps slew limit at SS behind buffers that its slew repair had
+# added (495 ps at output1161/A). The first round is left as it was, so that the databases of
+# runs R8b and T7b are made again as they were.
+if {$eco_round == 2} {
+  estimate_parasitics -placement
+}
 foreach view_corner $corners {
-  read_spef -corner $view_corner $build/routed.spef
+  read_spef -corner $view_corner $build/$eco_from.spef
 }
 puts "eco: before repair"
 report_worst_slack -max
@@ -119,4 +143,4 @@ puts "eco: [expr {[llength [$block getInsts]] - [dict size $before]}] cells adde
 global_route -end_incremental -allow_congestion
 check_placement -verbose
 
-write_db $build/eco_repaired.odb
+write_db $build/$eco_out.odb
