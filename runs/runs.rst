@@ -551,6 +551,37 @@ runs that decided something.
      -
      -
      -
+   * - S16
+     - gxb_top, ``signoff run`` whole on T7b, 8 jobs, ``--record``
+     - finished in 50 minutes; routing and lvs pass, drc finds no judged marker in 177 of 884 windows; slack, electrical and ir fail; levels fails on the slice's report being older than an RTL change
+     - -11.3 at SS
+     - -11.3
+     - +6.4 (worst corner)
+     -
+     - no router marker
+     - 57,277
+     - 8,958.3 (cells, signoff)
+   * - F3
+     - flat timing, ``scripts/flat_timing.sh`` on R8b's slice and T7b's top, each with its final SPEF
+     - func and scan_shift at FF pass; both SS sessions fail
+     - -26.8 at SS (``scan_in[15]`` into a slice SI pin)
+     - -37.6
+     - -0.1 at SS, +0.0 at FF
+     -
+     -
+     -
+     -
+   * - E2
+     - IR drop of S15's layout with chosen layers' resistance near 0, scratch script
+     - estimates only
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+
 .. include:: cell_counts.rst
 .. include:: slice_arbiter_timing.rst
 .. include:: top_first_placement.rst
@@ -561,3 +592,4 @@ runs that decided something.
 .. include:: scan_order_and_grid.rst
 .. include:: channel_paths_and_mesh.rst
 .. include:: regfile_supply_and_third_outline.rst
+.. include:: whole_top_signoff.rst

@@ -1,0 +1,109 @@
+The top's whole signoff run, flat timing on T7b, and the IR drop at the slices
+==============================================================================
+
+A whole signoff run of the top (S16)
+------------------------------------
+
+``signoff run signoff/gxb_top.toml -j 8 --record --out build/signoff_s16`` ran on T7b's final
+database and GDS with R8b's slice views and GDS, and finished in 50 minutes. Both earlier
+whole runs of the top (S4, on T2 at 3 and 8 cores) had been killed by the kernel when
+signoff's own process reached 39 and 46 GB. A 40 GB swap file was added to the machine for
+this run (outside the repository); the machine's memory in use peaked at 30.5 GB, with
+signoff's own process at 9.0 GB, and the swap file was not used.
+
+Its verdict: ``SIGNOFF FAIL gxb_top (not signed off): 24 passed; failed: drc, levels; open:
+ir, slack, electrical``. The report excerpt is ``runs/excerpts/gxb_top_signoff_S16.rpt``.
+
+- routing and lvs passed, and signoff noted that nothing failed under their pending rows,
+  which started with 'tool:' for the memory fault. Both rows are removed.
+- drc failed only on its pending row: the deck found no judged marker in the 177 windows
+  that it ran of the die's 884, and 87,332 markers in 19 rules that stock blocks break too,
+  which it does not judge. The row is removed.
+- levels failed because the slice's report (S13) is older than the change to four RTL
+  files of commit 5e92e3a (loop integers made local to their always blocks, netlist
+  unchanged). The slice's whole run S17 was made again on the same database.
+- slack (-11.3 ps on one endpoint), electrical (22 slew pins at SS) and ir (2.25% VDD,
+  2.14% VSS) failed as in S15, each under its pending row.
+
+Flat timing on T7b (F3)
+-----------------------
+
+``scripts/flat_timing.sh --out build/checks/flat_timing_F3`` timed T7b's top and four copies
+of R8b's slice flat, each with its final SPEF (excerpt ``runs/excerpts/flat_timing_F3.rpt``).
+F2 on T4b had read -60.4 ps of setup and -47.1 ps of hold at SS.
+
+- func at SS: setup -26.8 ps on two endpoints, hold -0.1 ps on one. The worst setup path
+  runs from ``scan_in[15]`` through the ECO's repeater ``wire15274`` (BUFx2, 49.5 fF, 214 ps
+  of slew) to a hold buffer inside ``u_slice3`` that takes 352 ps, and on to an SI pin; the
+  second is T7b's ``ing_sop`` endpoint (-10.9 ps). The hold miss is slice return data
+  ``u_slice1/rsp_data[105]`` into ``u_merge.g_engine[3].u_table.lane_data[41]``.
+- scan_shift at SS: setup passes, the same hold miss of -0.1 ps.
+- func and scan_shift at FF: pass; hold +0.0 ps flat, +19.7 ps from the top into the
+  slices, +7.4 ps from the slices into the top.
+
+``doc/slice_budgets.rst`` was written again from F3 by ``scripts/write_slice_budgets.tcl
+--run F3``: 9 of the 19 port groups have budgets that do not fit. The slice's constraints
+were not changed to them, since that rebuilds the slice and then the whole top.
+
+Where the top's drop at the slices lies (E2)
+--------------------------------------------
+
+S15 and S16 read the top's worst drop, 15.0 mV of VSS and 15.7 mV of VDD, at the slices'
+supply terminals. OpenROAD's ``analyze_power_grid`` was run from a scratch script outside
+the repository on S15's layout database, with S15's ir script's layer resistances, instance
+powers (each slice 50.56 mW) and VSS sources, and with the resistance of some layers set to
+0.001 ohm. With nothing changed it read S15's 15.0 mV.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layers set to 0.001 ohm
+     - worst (mV)
+     - slices (mV)
+     - u_regfile0, u_regfile1 (mV)
+   * - none (S15's figures)
+     - 15.0
+     - 13.8 to 15.0
+     - 11.1, 9.5
+   * - M8, M9 and V8 (the mesh)
+     - 9.5
+     - 9.0 to 9.5
+     - 2.7, 2.9
+   * - M9
+     - 10.2
+     - 9.6 to 10.2
+     - 4.0, 4.1
+   * - M6, M7 and V5 to V7 (the stacks above M5)
+     - 11.3
+     - 9.7 to 11.3
+     - 9.9, 8.1
+   * - M5 and V4
+     - 8.5
+     - 4.1 to 4.6
+     - 8.2, 6.9
+   * - M5 to M7 and V4 to V7
+     - 4.3
+     - 0.9 to 1.1
+     - 3.2, 2.8
+
+Ten of the slices' 15 mV lie on M5: on the slices' own 0.12 um supply straps, which the top
+knows only as the slice's LEF pins, between the places where the analysis feeds each
+slice's 72 mA and the top's stacks down to them. The analysis takes a slice as one instance.
+In its current map (``ir/VSS.current.csv``) the nodes on u_slice0's straps through which its
+current enters lie in rows near its lower edge, in y = 27 to 52 um and in y = 77 to 102 um,
+and not along the whole strap, where the slice's cells draw it through their rails. That
+drop on the slice's straps is also the slice's own ir check's (0.374% in S13). With M5 taken
+as ideal the top's share at the slices is 4.1 to 4.6 mV (0.66%).
+
+The descriptor regfiles read 11.1 mV (u_regfile0) and 9.5 mV (u_regfile1) of VSS drop and
+up to 12.4 mV of VDD drop on the real grid, and 8.2 mV with M5 ideal; the top's limit,
+1.5% of 0.7 V, is 10.5 mV. So the top misses its IR limit at the regfiles whatever the
+slices read, and the ir row stays a plain miss, not a fault of the command. The script's
+core, for each variant (``OVERRIDE`` holds layer and ohm pairs):
+
+.. code-block:: tcl
+
+   read_db build/signoff_s15/layout/final.odb
+   dict for {layer o} $ohms { [$tech findLayer $layer] setResistance $o }
+   # S15's instance powers and VSS sources, set as signoff's ir script sets them
+   analyze_power_grid -net VSS -voltage_file $tag.VSS.voltage.csv
