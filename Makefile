@@ -6,11 +6,11 @@ LEVEL ?= gxb_slice
 NUM_THREADS ?= 8
 BUILD := build
 # The final stage starts from the timing ECO's database, or with FINAL_FROM=routed from the
-# routed database when the ECO is left out. The top's ECO takes a second round on its first
-# round's routed database (eco2), the slice's one round (eco).
+# routed database when the ECO is left out. The top's ECO takes a second and a third round,
+# each on the round before's routed database (eco3), the slice's one round (eco).
 FINAL_FROM ?=
 export NUM_THREADS
-final_from = $(or $(FINAL_FROM),$(if $(filter gxb_top,$(1)),eco2,eco))
+final_from = $(or $(FINAL_FROM),$(if $(filter gxb_top,$(1)),eco3,eco))
 
 ifeq ($(FLOW_HOME),)
 $(error FLOW_HOME must point at the flow folder that holds platforms/asap7)
@@ -199,6 +199,21 @@ $(BUILD)/%/stamps/eco_route2: flow/eco_route.tcl flow/config/%.tcl constraints/%
 
 $(BUILD)/%/eco2.odb: $(BUILD)/%/stamps/eco_route2
 	$(call openroad_stage,eco_route,2,ECO_ROUND=2)
+
+# A third round on the second round's routed database
+$(BUILD)/%/stamps/eco_timing3: flow/eco_timing.tcl flow/fences.tcl flow/config/%.tcl \
+  constraints/%.sdc $(COMMON) $(BUILD)/%/eco2.odb FORCE
+	@$(stamp)
+
+$(BUILD)/%/eco3_repaired.odb: $(BUILD)/%/stamps/eco_timing3
+	$(call openroad_stage,eco_timing,3,CORNERS="SS FF" ECO_ROUND=3)
+
+$(BUILD)/%/stamps/eco_route3: flow/eco_route.tcl flow/config/%.tcl constraints/%.sdc $(COMMON) \
+  $(BUILD)/%/eco3_repaired.odb FORCE
+	@$(stamp)
+
+$(BUILD)/%/eco3.odb: $(BUILD)/%/stamps/eco_route3
+	$(call openroad_stage,eco_route,3,ECO_ROUND=3)
 
 # Fill, final database, DEF, netlist and parasitics
 .SECONDEXPANSION:

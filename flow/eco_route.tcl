@@ -2,15 +2,15 @@
 # This runs in a session of its own, apart from the repair session.
 source flow/load.tcl
 # The first round routes eco_repaired.odb into eco.odb, a second round (ECO_ROUND=2)
-# eco2_repaired.odb into eco2.odb
+# eco2_repaired.odb into eco2.odb, and a third eco3_repaired.odb into eco3.odb
 set eco_round 1
 if {[info exists ::env(ECO_ROUND)]} {
   set eco_round $::env(ECO_ROUND)
 }
-if {$eco_round ni {1 2}} {
-  error "eco: ECO_ROUND is $eco_round, not 1 or 2"
+if {$eco_round ni {1 2 3}} {
+  error "eco: ECO_ROUND is $eco_round, not 1, 2 or 3"
 }
-set eco_name [expr {$eco_round == 1 ? "eco" : "eco2"}]
+set eco_name [lindex {eco eco2 eco3} [expr {$eco_round - 1}]]
 read_checkpoint ${eco_name}_repaired
 set_routing_layers -signal $routing_layers -clock $clock_layers
 

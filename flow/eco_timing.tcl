@@ -1,18 +1,18 @@
 # Timing ECO on the routed database
-# The first round starts from the routed database. A second round (ECO_ROUND=2, which the
-# Makefile runs on the top) starts from the first round's routed ECO database and mends what
-# its final wires show.
+# The first round starts from the routed database. A second and a third round (ECO_ROUND=2
+# and 3, which the Makefile runs on the top) start from the round before's routed ECO
+# database and mend what its final wires show.
 set ::clock_tree_built 1
 source flow/load.tcl
 set eco_round 1
 if {[info exists ::env(ECO_ROUND)]} {
   set eco_round $::env(ECO_ROUND)
 }
-if {$eco_round ni {1 2}} {
-  error "eco: ECO_ROUND is $eco_round, not 1 or 2"
+if {$eco_round ni {1 2 3}} {
+  error "eco: ECO_ROUND is $eco_round, not 1, 2 or 3"
 }
-set eco_from [expr {$eco_round == 1 ? "routed" : "eco"}]
-set eco_out [expr {$eco_round == 1 ? "eco_repaired" : "eco2_repaired"}]
+set eco_from [lindex {routed eco eco2} [expr {$eco_round - 1}]]
+set eco_out [lindex {eco_repaired eco2_repaired eco3_repaired} [expr {$eco_round - 1}]]
 puts "eco: round $eco_round from the $eco_from database"
 read_checkpoint $eco_from
 # Let the ECO swap cells to SLVT, which the specification allows up to 35% of cells
@@ -34,7 +34,7 @@ write_spef $build/$eco_from.spef
 # found 22 pins over the 320 ps slew limit at SS behind buffers that its slew repair had
 # added (495 ps at output1161/A). The first round is left as it was, so that the databases of
 # runs R8b and T7b are made again as they were.
-if {$eco_round == 2} {
+if {$eco_round >= 2} {
   estimate_parasitics -placement
 }
 foreach view_corner $corners {
@@ -60,6 +60,89 @@ foreach inst [$block getInsts] {
 # over the 320 ps slew limit at SS after a repair with 5% of slew margin. Hold keeps the
 # few ps that flat timing reads worse inside a block than the block alone.
 global_route -start_incremental -allow_congestion
+
+# From the third round on, split each two-pin net behind a buffer that the extracted wires
+# show over the slew limit, with a new buffer halfway along an L-shaped path between its two
+# pins that keeps off the hardened blocks and macros
+# The slew repair places its buffers along the net's Steiner tree, and legalization moves
+# those over a slice to the nearest row. After T7c's second round, output1214/A read 420 ps
+# behind a BUFx12f driver at the spine's upper row, through 138 ps of wire up the channel
+# between the upper slices to its port buffer.
+if {$eco_round >= 3} {
+  set dbu [$block getDbUnitsPerMicron]
+  set macro_boxes {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      lappend macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  proc eco_on_macro {x y boxes} {
+    foreach box $boxes {
+      lassign $box x0 y0 x1 y1
+      if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+        return 1
+      }
+    }
+    return 0
+  }
+  with_output_to_variable slew_report { report_check_types -max_slew -violators }
+  set split 0
+  foreach line [split $slew_report \n] {
+    if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin_name]} {
+      continue
+    }
+    set pin [get_pins -quiet $pin_name]
+    if {$pin eq "" || [get_property $pin direction] ne "input"} {
+      continue
+    }
+    set net [get_nets -of_objects $pin]
+    set pins [get_pins -of_objects $net]
+    set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
+    if {[llength $pins] != 2 || [llength $driver] != 1 || [get_ports -quiet -of_objects $net] ne ""} {
+      puts "eco: $pin_name left to the slew repair"
+      continue
+    }
+    set driver_cell [get_cells -of_objects $driver]
+    if {![get_property [lindex [get_lib_cells -of_objects $driver_cell] 0] is_buffer]} {
+      puts "eco: $pin_name left to the slew repair, its driver is no buffer"
+      continue
+    }
+    set ends {}
+    foreach term [list $driver $pin] {
+      set box [[sta::sta_to_db_inst [get_cells -of_objects $term]] getBBox]
+      lappend ends [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    lassign $ends dx dy lx ly
+    set half [expr {(abs($lx - $dx) + abs($ly - $dy)) / 2}]
+    set place {}
+    # Across first, then along; and along first, then across
+    foreach first {x y} {
+      if {$first eq "x"} {
+        set run [expr {min($half, abs($lx - $dx))}]
+        set x [expr {$dx + ($lx > $dx ? $run : -$run)}]
+        set y [expr {$dy + ($ly > $dy ? 1 : -1) * ($half - $run)}]
+      } else {
+        set run [expr {min($half, abs($ly - $dy))}]
+        set y [expr {$dy + ($ly > $dy ? $run : -$run)}]
+        set x [expr {$dx + ($lx > $dx ? 1 : -1) * ($half - $run)}]
+      }
+      if {![eco_on_macro $x $y $macro_boxes]} {
+        set place [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+        break
+      }
+    }
+    if {$place eq ""} {
+      puts "eco: $pin_name left to the slew repair, both halfway points lie on a macro"
+      continue
+    }
+    incr split
+    insert_buffer -net [get_full_name $net] -buffer_cell BUFx6f_ASAP7_75t_L -location $place \
+      -buffer_name eco_split_$split
+    puts "eco: $pin_name split at $place"
+  }
+  puts "eco: $split nets split halfway"
+}
 
 # Mend the slews that the routed wires broke first
 # Routed, run R5 had 306 pins over the 320 ps slew limit at SS, the worst of them 493 ps on
