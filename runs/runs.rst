@@ -571,6 +571,56 @@ runs that decided something.
      -
      -
      -
+   * - S17
+     - gxb_slice, ``signoff run`` whole on R8b again (RTL of 5e92e3a), 6 jobs, ``--record``
+     - ``SIGNOFF PASS``, 27 checks pass, 16 minutes
+     - +7.7 at SS
+     -
+     - +5.4 (worst corner)
+     -
+     - no router marker
+     -
+     - 4,204.7 (cells, signoff)
+   * - T7c
+     - gxb_top, T7b's databases and a second round of the timing ECO (``eco_timing2``, ``eco_route2``) with the nets it changes estimated from placement, make at 8 threads
+     - GDS
+     - +13.8 final (ECO estimate +31.0)
+     - 0
+     - +11.8 at SS, +7.2 at FF
+     -
+     - 0 after the second ECO route (63 minutes)
+     - 57,336
+     - 9,158.6
+   * - S18
+     - gxb_top, ``signoff run`` whole on T7c, 8 jobs, ``--record``
+     - 26 checks pass; electrical (3 slew pins) and ir open; slack fails only on its pending row, which nothing fails under
+     - +15.0 at SS
+     - 0
+     - +7.2 (worst corner)
+     -
+     - no router marker; drc no judged marker
+     - 57,336
+     -
+   * - F4
+     - flat timing on R8b's slice and T7c's top (own scripts run O1)
+     - three sessions pass; func at SS fails
+     - -21.9 at SS (``scan_in[15]`` into a slice SI pin)
+     - -21.9
+     - +0.8 at SS, +0.1 at FF
+     -
+     -
+     -
+     -
+   * - O1
+     - the own scripts of ``scripts/signoff.sh`` on R8b and T7c: scan shift, four-state reset, flat timing (F4), layout checks, IR split
+     - scan shift (both levels), reset checks and the top's layout check pass; the slice's utilization, flat timing at SS and the IR split (2.62% against 2%) fail
+     -
+     -
+     -
+     -
+     -
+     -
+     -
    * - E2
      - IR drop of S15's layout with chosen layers' resistance near 0, scratch script
      - estimates only

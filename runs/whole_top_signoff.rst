@@ -21,7 +21,9 @@ ir, slack, electrical``. The report excerpt is ``runs/excerpts/gxb_top_signoff_S
   which it does not judge. The row is removed.
 - levels failed because the slice's report (S13) is older than the change to four RTL
   files of commit 5e92e3a (loop integers made local to their always blocks, netlist
-  unchanged). The slice's whole run S17 was made again on the same database.
+  unchanged). The slice's whole run was made again on the same database (S17, 16
+  minutes, ``SIGNOFF PASS`` with 27 checks passed; excerpt
+  ``runs/excerpts/gxb_slice_signoff_S17.rpt``).
 - slack (-11.3 ps on one endpoint), electrical (22 slew pins at SS) and ir (2.25% VDD,
   2.14% VSS) failed as in S15, each under its pending row.
 
@@ -107,3 +109,64 @@ core, for each variant (``OVERRIDE`` holds layer and ohm pairs):
    dict for {layer o} $ohms { [$tech findLayer $layer] setResistance $o }
    # S15's instance powers and VSS sources, set as signoff's ir script sets them
    analyze_power_grid -net VSS -voltage_file $tag.VSS.voltage.csv
+
+A second round of the top's timing ECO (T7c)
+--------------------------------------------
+
+T7b's ECO log printed ``EST-0027`` (no estimated parasitics, wire load models) before its
+slew and hold repairs: the extracted SPEF timed every routed net, but each net that the
+repair split or added was timed by wire load models. Its estimate read +29.2 ps of setup,
+and the final database -11.7 ps, on ``ing_sop`` through two of its hold buffers (79 ps). 20
+of S15's 22 slew pins lay behind buffers that its slew repair had added, ``wireNNNNN``:
+``output1161/A`` read 495 ps behind ``wire15237`` (BUFx2, at x = 112.9 um in the spine's
+upper row) through 157 ps of wire, 52 um along the spine and 88 um up the 10 um channel
+between the upper slices to the port buffer at the die's north edge. Legalization had
+moved such buffers up to 43 um, off the slices where no row lies.
+
+A scratch session on T7b's routed database showed that ``estimate_parasitics -placement``
+before ``read_spef`` keeps the extracted figures of the routed nets (-52.70 ps, as the
+ECO's log) and stops EST-0027. Estimates from placement alone do not see the channel nets'
+detours on M2 to M4: after legalization they showed none of the slew pins that the final
+wires showed.
+
+``flow/eco_timing.tcl`` and ``flow/eco_route.tcl`` were given a second round (make's
+``eco_timing2`` and ``eco_route2`` for the top, ``FINAL_FROM`` eco2): it starts from the
+first round's routed database, extracts it, estimates every net from placement, reads the
+extracted wires over that, and repairs as the first round does. The first round and the
+slice are unchanged, so their stamps were rewritten by hand.
+
+T7c, make at 8 threads (excerpt ``runs/excerpts/gxb_top_routed_T7c.rpt``, picture
+``runs/images/gxb_top_final_T7c.png``): before repair -7.8 ps; 49 slew nets mended with 30
+buffers, 22 cells swapped to a faster Vt, 29 hold buffers; estimate +31.0 ps of setup and
++8.0 ps of hold; 81 cells legalized, at most 42.9 um. The ECO route took 63 minutes to no
+marker. Final: +13.8 ps of setup and +11.8 ps of hold at SS, +7.2 ps of hold at FF,
+57,336 cells, 9,158.6 um2, 3 slew pins (``output1214/A`` 421 ps behind its driver, now a
+BUFx12f, through 138 ps of wire up the same channel).
+
+The whole signoff run on T7c (S18)
+----------------------------------
+
+``signoff run signoff/gxb_top.toml -j 8 --record`` (default folder) on T7c, 47 minutes:
+``SIGNOFF FAIL gxb_top (not signed off): 26 passed; failed: slack; open: ir, electrical``
+(excerpt ``runs/excerpts/gxb_top_signoff_S18.rpt``). Setup passes at +15.0 ps and hold at
++7.2 ps at every corner, so slack failed only on its pending row, which is removed. drc
+found no judged marker, levels passed on S17, electrical has 3 slew pins at SS, and ir
+reads what S16 read (2.25% VDD, 2.14% VSS).
+
+The own scripts (O1) and flat timing on T7c (F4)
+------------------------------------------------
+
+The steps of ``scripts/signoff.sh`` after its signoff runs, on R8b and T7c (excerpt
+``runs/excerpts/own_scripts_O1.rpt``):
+
+- ``scripts/scan_shift.sh``: every chain of the slice (4, 4,373 flops) and of the top
+  (28, through the slices) shifts with every flop in place.
+- ``scripts/reset_xcheck.sh rtl`` and ``netlist``: pass, no control output unknown after
+  either reset.
+- ``scripts/flat_timing.sh`` (F4): func at SS fails at -21.9 ps, ``scan_in[15]`` through
+  the first round's repeater ``wire15274`` into a hold buffer inside ``u_slice3`` (the
+  path of F3, which the slice's timing view at the top passes); hold passes flat at every
+  session (+0.8 ps at SS, +0.1 ps at FF); scan_shift at SS and both FF sessions pass.
+- ``scripts/check_layout.tcl``: the slice fails only utilization_routed (40.8%); the top
+  passes all nine rules (channels 10.04 um, SLVT 0.5%).
+- ``scripts/ir_split.tcl``: 0.374% + 2.247% = 2.62% against 2%, fails.
