@@ -621,6 +621,46 @@ runs that decided something.
      -
      -
      -
+   * - T7d
+     - gxb_top, T7c's databases and a third round of the timing ECO (``eco_timing3``, ``eco_route3``) that splits long buffered nets over the slew limit halfway, make at 8 threads
+     - GDS
+     - +23.7 final (ECO estimate +31.4)
+     - 0
+     - +10.5 at SS, +7.1 at FF
+     -
+     - 0 after the third ECO route (56 minutes)
+     - 57,347
+     - 9,160.4
+   * - S19
+     - gxb_top, ``signoff run`` whole on T7d, 8 jobs, ``--record``
+     - ``SIGNOFF OPEN``: 27 checks pass; electrical (1 slew pin, 4.3 ps over) and ir open
+     - +23.6 at SS
+     - 0
+     - +7.1 (worst corner)
+     -
+     - no router marker; drc no judged marker
+     - 57,347
+     -
+   * - F5
+     - flat timing on R8b's slice and T7d's top (own scripts run O2)
+     - FF sessions pass; both SS sessions fail
+     - -26.0 at SS (``scan_in[15]`` into a slice SI pin)
+     - -26.0
+     - -0.7 at SS, +0.1 at FF
+     -
+     -
+     -
+     -
+   * - O2
+     - the own scripts of ``scripts/signoff.sh`` on R8b and T7d
+     - as O1: scan shift, reset checks and the top's layout check pass; the slice's utilization, flat timing at SS and the IR split (2.62%) fail
+     -
+     -
+     -
+     -
+     -
+     -
+     -
    * - E2
      - IR drop of S15's layout with chosen layers' resistance near 0, scratch script
      - estimates only

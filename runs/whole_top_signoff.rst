@@ -170,3 +170,40 @@ The steps of ``scripts/signoff.sh`` after its signoff runs, on R8b and T7c (exce
 - ``scripts/check_layout.tcl``: the slice fails only utilization_routed (40.8%); the top
   passes all nine rules (channels 10.04 um, SLVT 0.5%).
 - ``scripts/ir_split.tcl``: 0.374% + 2.247% = 2.62% against 2%, fails.
+
+A third round for the long channel nets (T7d)
+---------------------------------------------
+
+The third round (make's ``eco_timing3`` and ``eco_route3``, ``FINAL_FROM`` eco3 for the
+top) starts from T7c's routed ECO database and, before its slew repair, splits each
+two-pin net behind a buffer that the extracted wires show over the slew limit with a
+BUFx6f halfway along whichever L-shaped path between the two pins keeps off the slices and
+macros. A scratch session on T7c's database placed the three splits where the round then
+placed them: ``output1214/A`` at (172.9, 168.1) um and ``output1349/A`` at (173.2, 170.7) um,
+in the channel between the upper slices, and ``u_ingress.wr_data2[84]_reg/D`` at (60.1,
+141.1) um in the spine.
+
+T7d, make at 8 threads (excerpt ``runs/excerpts/gxb_top_routed_T7d.rpt``, picture
+``runs/images/gxb_top_final_T7d.png``): before repair +18.7 ps; the 3 splits, then 20 slew
+nets mended with 4 buffers, one cell upsized for setup and 4 hold buffers; estimate +31.4
+ps and +8.0 ps; 11 cells added, legalized at most 36.0 um. The ECO route took 56 minutes
+to no marker. Final: +23.7 ps of setup and +10.5 ps of hold at SS, +7.1 ps of hold at FF,
+57,347 cells, 9,160.4 um2, and one slew pin, ``wire15240/A`` at 324.3 ps, 4.3 ps over the
+limit, behind a repeater of the first round.
+
+The whole signoff run on T7d (S19) and the own scripts (O2, F5)
+---------------------------------------------------------------
+
+``signoff run signoff/gxb_top.toml -j 8 --record`` on T7d, 44 minutes: ``SIGNOFF OPEN
+gxb_top (not signed off): 27 passed; open: ir, electrical`` (excerpt
+``runs/excerpts/gxb_top_signoff_S19.rpt``). Setup +23.6 ps at SS, hold +7.1 ps at the
+worst corner; electrical has the one slew pin ``wire15240/A`` (324.3 ps at SS); ir reads
+2.25% VDD and 2.14% VSS as before, since the ECO rounds leave the grid alone.
+
+The own scripts again on T7d (excerpt ``runs/excerpts/own_scripts_O2.rpt``): scan shift
+through every chain of both levels, both reset checks and the top's layout check pass; the
+slice's utilization check and the IR split (2.62%) fail as in O1. Flat timing F5 fails at
+SS: setup -26.0 ps on the ``scan_in[15]`` path of F3 and F4, and hold -0.7 ps on
+``u_slice1/rsp_data[105]`` into ``u_merge.g_engine[3].u_table.lane_data[41]`` (F4: +0.8 ps),
+in func and scan_shift; both FF sessions pass (+0.1 ps). The slice's timing view at the
+top passes both paths (S19), so these are differences between the view and flat timing.
