@@ -317,6 +317,79 @@ Queue entries are ordered by the edge at which they entered. The order among gro
 queue at the same edge is free. The top keeps the groups in flight to a bank and in its queue
 within Q, and a slice that is sent more has no defined outcome.
 
+Replay age at the ECO level
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ECO level of the slice, ``gxb_slice_eco``, has the ports, parameter and timing of
+``gxb_slice``. It gives every queue entry an age, so that a queued load no longer waits without
+bound. Rules 1 to 4 still hold, with the changes of this section.
+
+An entry that enters a queue at edge E is *aged* at every arbitration from edge E + 17 on, that is
+once it has waited over 16 cycles. The age counts every edge until the entry empties, whether a
+beat writes the bank, new loads win it, the entry's engines are outside their turns or some of its
+loads are served. A load never moves to another entry. An edge that samples ``rst_n`` low empties
+every queue, so no entry is aged and nothing is picked at the first arbitration after a reset.
+
+For each edge A the slice picks at most one aged entry. The pick is made in the cycle before A,
+from the queue contents left by the arbitration at edge A - 2:
+
+* A bank's candidate is its oldest aged entry, leaving out the entry picked for edge A - 1.
+* A bank that a beat writes at edge A is passed over, so a write still wins its bank.
+* Of the other banks with a candidate, the pick takes the first in the order c[2:1],
+  c[2:1] + 1 and so on (mod 4), with c the counter value that the arbitration at A uses.
+
+Let P be the picked entry, in bank k, and M the engines that P held after edge A - 2. The
+arbitration at edge A then follows these rules as well:
+
+5. Bank k serves the loads that P still holds, whatever the turns, and nothing else. No new half
+   is served with P's word, not even one to the same word, and the other queued loads to that
+   word wait.
+6. A queued load of an engine in M is not eligible in any other bank.
+7. A bank *holds* its new halves when it is bank k, when it has a candidate for the pick at A
+   (picked or not), or when it has a new half of an engine in M. It serves none of them, so each
+   of its new groups loses and enters the queue by rule 4. Unless it is bank k or a beat writes
+   it, the bank serves queued loads by rule 3, as in a cycle without new halves.
+
+A group therefore wins or loses as a whole, and the slice still returns at most one half per
+engine in a cycle. Because the pick is made a cycle ahead, the arbitration at A - 1 can serve
+loads of P or empty it. Bank k then serves only what P still holds, possibly nothing, and M can
+name an engine that no longer has a load in P. A bank whose aged entries all emptied at A - 1
+still holds its new halves at A in the same way.
+
+Credits and ``stat_replay`` follow the rules above. An entry that the pick empties at A returns
+its credit from A + 1, a held group returns its credit when its entry empties, and held new
+halves count as halves that entered a queue.
+
+Wait bound
+..........
+
+The bound holds with the ingress writing at any rate. Let a load half enter a queue at edge E,
+which is edge Z + 1 for a request that the slice samples at edge Z and that loses on arrival.
+
+=================================================  ==========================================
+Case                                               Latest edge from which the half is on
+                                                   ``rsp_*``
+=================================================  ==========================================
+No other entry of its slice that entered a queue   E + 20, which is Z + 21
+at edge E + 1 or earlier is still queued after
+edge E + 15
+p entries of its bank are older than its own       E + 27 + 9p, at most E + 18 + 9Q
+=================================================  ==========================================
+
+The first case is the starvation bound. The entry is aged at E + 17 and is then the only
+candidate, and a beat writes its bank at no more than one of the edges E + 17 and E + 18, because
+consecutive beats write alternate bank pairs, so the pick serves it at one of them. In the second
+case the pick order puts the bank first for two cycles in every eight, and no beat writes it in
+one of the two, so the bank is picked at least once in every 9 cycles while it holds aged
+entries, oldest first. At Q = 6 the half is on ``rsp_*`` from E + 72 at the latest. An entry
+that rules 1 to 4 serve earlier returns earlier.
+
+At ``gxb_top`` a load whose request is sampled at edge Y, issued at edge Y + 2 (conditions 1 and
+2 of section Response timing) and not straddling, and whose word loses at edge Y + 4, is then
+served at edge Y + 22 at the latest in the first case. Its late response is ready to be sampled at
+edge Y + 28 and is sampled then unless a due response or another late response of its engine takes
+that cycle (sections Due and late responses and Credit hold).
+
 Engine link
 ===========
 
@@ -491,7 +564,7 @@ response, and it always takes its cycle.
 
 A load whose halves are not all served on arrival is late. A half that loses its bank waits in the
 bank's replay queue, and while new loads of other engines keep taking that bank, the wait has no
-bound. A late response can be sampled at the earliest six edges after the arbitration that serves
+bound. At the ECO level the wait is bounded (section Replay age at the ECO level). A late response can be sampled at the earliest six edges after the arbitration that serves
 its last half, one edge later than a half served on arrival. In every cycle in which an engine has
 no due response and at least one late response is ready, one late response is sent. When several
 are ready they are taken round robin by tag, starting after the tag last sent late (after a core
@@ -735,6 +808,9 @@ Requests that meet
      - Each enters the queue, and the order of age among them is free.
    * - Two queued loads of one engine to one word
      - Served by separate reads, the older first.
+   * - A queued load that has waited over 16 cycles, at the ECO level
+     - It wins its bank ahead of new loads and outside its engine's turn, one such entry per
+       slice and cycle (section Replay age at the ECO level).
    * - A tag reused before its response
      - Forbidden. The outcome is undefined.
    * - A beat and a load on one bank (load sampled at Y, beat at Y + 1)

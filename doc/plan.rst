@@ -674,21 +674,54 @@ reset.
 ECO readiness
 =============
 
-In the frozen design a queued load can wait without bound while new loads keep taking its bank.
-The planned ECO bounds that wait. It gives each replay entry an age, and an entry that has waited
-over 16 cycles wins its bank ahead of new loads. It lands in the arbitration loop of the slice and must keep the
-slice outline, pins and the top unchanged. The ECO follows these rules:
+In the frozen design a queued load can wait without bound, while new loads keep taking its bank
+or while its own engine keeps loading the slice and so is never eligible. The replay-age ECO bounds
+that wait. Every replay entry carries an age, and an entry that has waited over 16 cycles wins its
+bank ahead of new loads. The rules and the wait bound that a test checks are in the interface
+specification, section Replay age at the ECO level. The ECO is signed off as the level
+``gxb_slice_eco`` with the same limits, the slice outline, ports and pins and the top unchanged.
+Its RTL is a patch in ``eco/`` that make applies to a copy of the frozen RTL, which stays as it is.
 
-* An aged entry is exempt from the turn rule of the return lanes.
-* A registered pick, made one cycle ahead, serves one aged entry per slice per cycle. An ingress
-  write still wins its bank, and the pick passes over a bank that a beat writes in that cycle.
-* The new loads of the picked entry's engines in that slice lose and are queued, so no lane
-  carries two halves.
-* The other banks of the slice that hold aged entries queue their new loads in that cycle.
+Age and pick
+------------
 
-The displaced new loads need queue room, which the group credits already guarantee. The age needs
-5 bits an entry, so the frozen slice leaves room beside each bank's arbiter for 5Q flops and about
-25Q gates, about 109 um² a slice at Q = 6, which would raise the utilization by about 1.7 points.
-The frozen slice also keeps at least 100 ps of setup slack on the arbitration loop at SS. The ECO
-level ``gxb_slice_eco`` is signed off with the same limits and a directed starvation test that
-fails on the frozen RTL and passes with the patch.
+Each entry has a 5-bit age register. It is written with 1 when the entry is allocated and counts
+up at every edge until bit 4 is set, where it stops. The register runs one count ahead of the age
+at the next arbitration, so bit 4 alone tells the pick, made one cycle ahead, that the entry is
+aged at the arbitration it is made for. No wider count is needed, because the order of the
+entries comes from the pair matrix and not from the ages.
+
+The pick uses only registers and the write ports. In the cycle before arbitration A each bank
+takes its oldest aged entry through the pair matrix, leaving out the entry that it serves for the
+pick at A - 1, and registers it one-hot. The slice passes over the banks that the beat on
+``wr_*`` will write at A, takes the first of the rest in the order of the turn counter's bits
+[2:1] at A, and registers the picked bank, the picked entry's engines (M) and each bank's hold
+flag. In S1 the pick enters the loop through these registers: the hold flag stands beside the
+write term, M removes engines from the eligible mask, and the picked entry is one more source of
+the SRAM address and of the served queue loads. This adds a gate or two to the loop, against
+the frozen slice's 373 ps of register-to-register slack in placement.
+
+The rules keep the frozen design's invariants without a new compare in S1:
+
+* A bank with a new half of an engine in M holds all its new groups, because a group's credit
+  returns either at arrival or when its entry empties, so a group must win or lose whole.
+* The held groups take the entries that the pool gave them, so the group credits still keep
+  every queue from overflowing.
+* The pick order dwells two cycles on each bank, and consecutive beats write alternate bank
+  pairs, so each bank comes first in a cycle without a write once in every 8 cycles, whatever
+  the ingress does. That is the argument of the return-lane turn, applied to the pick.
+* The pick serves only its own entry, and that entry is the bank's oldest, so no older entry holds
+  a load of the same engine and word, and one read still serves at most one queued load per
+  engine.
+
+Cost and checks
+---------------
+
+The patch adds 5Q age flops and Q candidate flops to each bank, and 16 pick flops to each slice
+(the picked bank, M and the hold flags), 160 flops a slice at Q = 6. The frozen slice left room
+beside each bank's arbiter for 5Q flops and about 25Q gates, so the candidate flops take part of
+the margin of the 56% utilization.
+
+The aged rule is checked in the bank model (section Protocol models) with a scaled-down threshold,
+by the slice testbench on the patched copy, and by a directed starvation test that fails on the
+frozen RTL and passes with the patch.
