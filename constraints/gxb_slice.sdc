@@ -35,13 +35,52 @@ set_load 5 [all_outputs]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
-# Request broadcast and ingress writes
-# The top launches these from its issue and writer registers, so its side holds a register
-# and the wire. The slice keeps about 730 ps, after uncertainty, for the ownership decode
-# and the upper-half row increment ahead of its S0 registers.
-set request_ports [get_ports {req_* wr_* rst_n slice_id*}]
-set_input_delay {*}$outside -max 420 $request_ports
-set_input_delay {*}$outside -min 0 $request_ports
+# Port budgets by group, in ps: the largest input or output delay, and the least
+# They were set once from flat timing of both levels with extracted parasitics (run F5),
+# halfway between what the top produces and what the slice meets. Where the top's side did
+# not fit (req_valid, scan_in), the slice keeps 10 ps under what it met and the top's side
+# must shorten. Returns keep 10 ps of hold for the top, since flat timing read the merge's
+# hold on slice return data 0.7 ps short.
+set slice_budgets {
+  req_byte    {input  370 0}
+  req_size    {input  375 0}
+  req_tag     {input  645 0}
+  req_valid   {input  395 0}
+  req_word    {input  405 0}
+  rst_n       {input  370 0}
+  slice_id    {input  420 0}
+  wr_data     {input  560 0}
+  wr_odd      {input  485 0}
+  wr_row      {input  630 0}
+  wr_valid    {input  650 0}
+  scan_in     {input  820 0}
+  scan_en     {input  420 0}
+  crd_count   {output 755 0}
+  rsp_data    {output 550 -10}
+  rsp_tag     {output 560 -10}
+  rsp_valid   {output 590 -10}
+  stat_replay {output 730 0}
+  scan_out    {output 800 0}
+}
+
+# Request broadcast, ingress writes and returns
+# The top launches requests and writes from its issue and writer registers, and its M0
+# registers and bank credit counters take the returns. The slice's side is its ownership
+# decode ahead of S0, and clock to output from S3 and the credit registers.
+foreach {group budget} $slice_budgets {
+  lassign $budget direction latest least
+  if {$group in {scan_in scan_en}} {
+    continue
+  }
+  set ports [get_ports $group*]
+  if {$direction eq "input"} {
+    set_input_delay {*}$outside -max $latest $ports
+    set_input_delay {*}$outside -min $least $ports
+  } else {
+    set_output_delay {*}$outside -max $latest $ports
+    set_output_delay {*}$outside -min $least $ports
+  }
+}
 
 # Slice number
 # The top ties slice_id to a constant for each copy, so it never changes while the clock
@@ -50,27 +89,14 @@ set_input_delay {*}$outside -min 0 $request_ports
 set_multicycle_path -setup 2 -from [get_ports slice_id*]
 set_multicycle_path -hold 1 -from [get_ports slice_id*]
 
-# Returns and statistics
-# These leave the slice from its S3 output registers. The top's M0 registers take rsp_* and
-# stat_replay after the wire (650 ps), and the front end adds crd_count into its bank credit
-# counters in the same cycle (700 ps). The slice's side is clock to output and the port wire.
-set return_ports [get_ports {rsp_* stat_replay*}]
-set_output_delay {*}$outside -max 650 $return_ports
-set_output_delay {*}$outside -min 0 $return_ports
-set credit_ports [get_ports crd_count*]
-set_output_delay {*}$outside -max 700 $credit_ports
-set_output_delay {*}$outside -min 0 $credit_ports
-
 # Scan ports
-if {$sdc_mode eq "func"} {
-  set scan_inputs [get_ports scan_in*]
-} else {
-  set scan_inputs [get_ports {scan_in* scan_en}]
+# In func the scan enable is held by case analysis, so only the scan inputs take a delay.
+set scan_groups [expr {$sdc_mode eq "func" ? {scan_in} : {scan_in scan_en}}]
+foreach group $scan_groups {
+  set ports [get_ports $group*]
+  set_input_delay {*}$outside -max [lindex [dict get $slice_budgets $group] 1] $ports
+  set_input_delay {*}$outside -min 0 $ports
 }
-set_input_delay {*}$outside -max 420 $scan_inputs
-set_input_delay {*}$outside -min 0 $scan_inputs
-set_output_delay {*}$outside -max 650 [get_ports scan_out*]
-set_output_delay {*}$outside -min 0 [get_ports scan_out*]
 
 # On-chip variation
 set_timing_derate -early -cell_delay 0.95

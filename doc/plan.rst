@@ -441,29 +441,35 @@ design:
 Units
 =====
 
-==================  =====  ===========================================================  ============
-Unit                Level  Function                                                     Cells
-                                                                                        (planned)
-==================  =====  ===========================================================  ============
-Ingress writer      top    ring pointer, beat writes, descriptor write, packet notice,  2,000
-                           release
-Descriptor table    top    two ``gxb_regfile_128x64``, bind and base reads              500
-Request front end   top    FIFOs, binds, bounds, base add, straddle split, bank         4,500
-                           credits, broadcast
-Return merge        top    result tables, due pipe, straddle join, zero extension,      15,000
-                           errors, response select, credit hold
-APB slave           top    registers, counters, crossing                                1,500
-Slice input         slice  input registers, ownership decode                            2,000
-Bank (x4)           slice  arbiter, replay queue of Q group entries, SRAM control,      3,000 each
-                           two ``gxb_sram_256x64``
-Return crossbar     slice  32-to-1 byte select for each engine byte lane, output        10,000
-                           registers
-==================  =====  ===========================================================  ============
+==================  =====  ===================================================  ========  ========
+Unit                Level  Function                                             Planned   Mapped
+==================  =====  ===================================================  ========  ========
+Ingress writer      top    ring pointer, beat writes, descriptor write, packet  2,000     2,373
+                           notice, release
+Descriptor table    top    two ``gxb_regfile_128x64``, bind and base reads      500       241
+Request front end   top    FIFOs, binds, bounds, base add, straddle split,      4,500     13,995
+                           bank credits, broadcast
+Return merge        top    result tables, due pipe, straddle join, zero         15,000    31,598
+                           extension, errors, response select, credit hold
+APB slave           top    registers, counters, crossing                        1,500     819
+Slice input         slice  input registers, ownership decode                    2,000     2,537
+Bank (x4)           slice  arbiter, replay queue of Q group entries, SRAM       3,000     4,841
+                           control, two ``gxb_sram_256x64``                     each      each
+Return crossbar     slice  32-to-1 byte select for each engine byte lane,       10,000    6,238
+                           output registers
+==================  =====  ===================================================  ========  ========
 
-A slice is planned at 24,000 cells, about 2,800 of them scan flops. The top's own logic is
-planned at 23,500 cells rather than the first estimate of 17,000, because the result tables hold
-8 x 16 x 36 flops with a next-state gate each and a 16-to-1 select. The whole design is then about
-120,000 cells. SLVT cells may be at most 35% of the cells at every level.
+The mapped counts are each unit synthesized alone by the flow's own synthesis (Yosys with ABC
+at SS on the LVT cells), before buffering, the clock tree and scan, at ``REPLAY_DEPTH`` = 6:
+the top's units in run P5 and the slice's in run U1 of the run records. Synthesized whole, with
+logic shared across the units, a slice maps to 26,482 cells and the top's own logic to 53,500
+(run U1), so the top is planned at 53,500 cells, not at the first estimate of 17,000. The
+return merge is most of the difference. Each engine's result table holds 16 entries of about
+36 flops, and every flop has its own write select from the four slice lanes and the front end's
+open, while each engine's response reads the table through a 16-to-1 select of every field. The
+front end's per-engine request FIFOs and bind table add most of the rest. The slice maps near its
+planned 24,000 cells, with the banks larger and the crossbar smaller than planned. The whole
+design is then about 160,000 cells. SLVT cells may be at most 35% of the cells at every level.
 
 Q moves the slice count most, at about 100 flops per entry per bank. The slice was mapped by Yosys
 to the ASAP7 LVT cells at SS at three depths, before buffering, the clock tree and scan, with its

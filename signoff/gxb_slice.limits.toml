@@ -27,3 +27,8 @@ top_supply_layer = "M5"
 
 [power]
 macro_mw.fakeram_256x64 = 3.0
+
+# Outline fixed at RTL freeze: 56% utilization of the core less the SRAMs (162 x 82.35 um)
+[[goal]]
+figure = "die_area_um2"
+max = 13341

@@ -19,19 +19,82 @@ name = "fakeregfile_128x64"
 model = ["tb/models/fakeregfile_128x64.v"]
 
 # Port budgets of the slice boundary
-# The top launches requests and writes from registers, so the slice keeps the rest of the
-# cycle for its ownership decode ahead of S0. Outputs leave S3 and credit registers.
+# The budgets of constraints/gxb_slice.sdc, by port group. The default takes the least of
+# each direction, and every group's entry tightens it to that group's budget.
 [[timing.port]]
 name = "*"
-input_ns = [0.0, 0.42]
-output_ns = [0.0, 0.65]
+input_ns = [0.0, 0.370]
+output_ns = [0.0, 0.550]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
 
-# The front end adds the returned credits into its bank counters in the same cycle
+[[timing.port]]
+name = "req_size*"
+input_ns = [0.0, 0.375]
+
+[[timing.port]]
+name = "req_tag*"
+input_ns = [0.0, 0.645]
+
+[[timing.port]]
+name = "req_valid*"
+input_ns = [0.0, 0.395]
+
+[[timing.port]]
+name = "req_word*"
+input_ns = [0.0, 0.405]
+
+[[timing.port]]
+name = "slice_id*"
+input_ns = [0.0, 0.420]
+
+[[timing.port]]
+name = "wr_data*"
+input_ns = [0.0, 0.560]
+
+[[timing.port]]
+name = "wr_odd*"
+input_ns = [0.0, 0.485]
+
+[[timing.port]]
+name = "wr_row*"
+input_ns = [0.0, 0.630]
+
+[[timing.port]]
+name = "wr_valid*"
+input_ns = [0.0, 0.650]
+
+[[timing.port]]
+name = "scan_in*"
+input_ns = [0.0, 0.820]
+
+[[timing.port]]
+name = "scan_en*"
+input_ns = [0.0, 0.420]
+
 [[timing.port]]
 name = "crd_count*"
-output_ns = [0.0, 0.70]
+output_ns = [0.0, 0.755]
+
+[[timing.port]]
+name = "rsp_data*"
+output_ns = [0.0, 0.550]
+
+[[timing.port]]
+name = "rsp_tag*"
+output_ns = [0.0, 0.560]
+
+[[timing.port]]
+name = "rsp_valid*"
+output_ns = [0.0, 0.590]
+
+[[timing.port]]
+name = "stat_replay*"
+output_ns = [0.0, 0.730]
+
+[[timing.port]]
+name = "scan_out*"
+output_ns = [0.0, 0.800]
 
 # Modes
 [[mode]]
