@@ -2,9 +2,12 @@
 
 # Give each fence the cells that placement, the tree or repair left inside it to drive its
 # members. A cell inside a fence that drives only cells outside is moved out by the legalizer.
-proc fence_member_net {net} {
+# Only the fence's own members count. In run R11 repair buffers dropped in bank 2's channel
+# drove bank 1's write data registers, joined bank 2's fence, and their nets crossed the SRAM
+# row, where no horizontal layer is free.
+proc fence_member_net {net group} {
   foreach term [$net getITerms] {
-    if {[[$term getInst] getGroup] ne "NULL"} {
+    if {[[$term getInst] getGroup] eq $group} {
       return 1
     }
   }
@@ -48,7 +51,7 @@ proc join_fences {stage} {
         }
         set connected 0
         foreach term [$inst getITerms] {
-          if {[$term isOutputSignal] && [$term getNet] ne "NULL" && [fence_member_net [$term getNet]]} {
+          if {[$term isOutputSignal] && [$term getNet] ne "NULL" && [fence_member_net [$term getNet] $group]} {
             set connected 1
           }
         }

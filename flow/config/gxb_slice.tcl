@@ -21,17 +21,17 @@ set dont_use {
 }
 
 # Floorplan
-# The width is the SRAM row: eight SRAMs of 16.72 um and four channels of 7.02 um. The first
-# routing attempt, 155 x 90.18 um with 5.28 um channels, overflowed at the channels' mouths
-# and across the middle of the logic above the SRAMs, mostly on the horizontal layers M2 and
-# M4, where the banks' broadcast and return buses cross. The channels were widened and the
-# logic band above the SRAMs made 20% taller, which leaves the routed slice below the
-# planned 56% utilization.
+# The width is the SRAM row: eight SRAMs of 16.72 um and four channels of 7.02 um. The
+# height comes from the horizontal routing supply. The banks' own logic, the return crossbar
+# and the clock take about 280,000 um of M2 and M4 above the SRAM row whatever the height, and
+# the supply grows with the height of the logic band above the SRAMs. At 82.08 um (the 56%
+# target) global routing overflowed 12,518 times, at 99.9 um 44 times, and at 94.5 um 82
+# times once the channel fences kept out the buffers of other banks (runs R9, R8b, R12).
 set die_width 162.0
-set die_height 99.9
+set die_height 94.5
 # Keep one row height between the core and the north and south edges, so that the outer
 # rails and their vias lie inside the die
-set core_area {0 0.27 162.0 99.63}
+set core_area {0 0.27 162.0 94.23}
 set sram_channel 7.02
 set macro_halo 0.3
 set pin_layer M3
