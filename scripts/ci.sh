@@ -1,7 +1,8 @@
 #!/usr/bin/env bash
 # Landing checks
-# Runs the function checks of both levels in one lane, and the slice flow to placement with
-# the early constraint checks and the floorplan check in another, and prints a count.
+# Runs the function checks of both levels and the starvation test in one lane, and the slice
+# flow to placement with the early constraint checks and the floorplan check in another, and
+# prints a count.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -34,8 +35,10 @@ signoff_step() {
     step "$name" bash -c 'signoff run "$@" | tee /dev/stderr | tail -1 | grep -Eq "^SIGNOFF (PASS|PARTIAL|OPEN)"' _ "$@"
 }
 
-# Function checks: design rules, bench, coverage and mutants
+# Function checks: design rules, bench, coverage and mutants, and the starvation test, which
+# the frozen slice must fail on the wait bound
 function_lane() {
+    step starvation_frozen env STARVATION_OUT="$out/starvation" scripts/starvation.sh frozen
     signoff_step slice_function signoff/gxb_slice.toml --only lock,design,bench,coverage,mutants \
         -j "$jobs" --out "$out/gxb_slice_function"
     signoff_step top_function signoff/gxb_top.toml --only lock,design,bench,coverage,mutants \
@@ -65,7 +68,7 @@ wait $function_pid $flow_pid
 
 passed=$(grep -lx passed "$out"/results/* 2>/dev/null | wc -l)
 failed=$(grep -Lx passed "$out"/results/* 2>/dev/null | wc -l)
-expected=8
+expected=9
 if [ $((passed + failed)) -ne $expected ]; then
     echo "ci: only $((passed + failed)) of $expected steps recorded a verdict"
     failed=$((failed + expected - passed - failed))

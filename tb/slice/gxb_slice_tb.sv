@@ -10,6 +10,16 @@ module gxb_slice_tb;
   localparam integer STEP_LIMIT = 400000;
   localparam integer RESET_STEPS = 32;
 
+  // Replay age of the ECO level, counted in edges from the edge E at which an entry enters its
+  // queue, and the wait bounds as the latest edge after E from which a half is on rsp_*
+  localparam integer AGED_AFTER = 17;
+  localparam integer ALONE_BOUND = 20;
+  localparam integer QUEUE_BOUND = 27;
+  localparam integer PICK_PERIOD = 9;
+  localparam integer QUEUE_LIMIT = 18;
+  localparam integer RECORDS = 4096;
+  localparam integer RECORD_KEEP = 100;
+
   // Clock and reset
   real    period_ns;
   integer half_period_ps;
@@ -70,6 +80,7 @@ module gxb_slice_tb;
   logic [12:0] pending_word [0:7][0:15];
   logic [31:0] pending_data [0:7][0:15];
   logic        pending_on_arrival [0:7][0:15];
+  logic        pending_free [0:7][0:15];
   integer      returned_step [0:7][0:15];
   logic [3:0]  issued_tag [0:7];
   logic        tag_busy [0:7][0:15];
@@ -111,6 +122,68 @@ module gxb_slice_tb;
   logic [63:0] random_state;
   string       test_name;
 
+  // Rules of the ECO level (+level=eco, and in every starvation case), and the case file
+  logic        age_rules;
+  logic        finished = 1'b0;
+  string       case_title;
+  integer      case_cycles;
+  integer      hold_count;
+  integer      hold_engine [0:15];
+  integer      hold_bank [0:15];
+  integer      hold_row [0:15];
+  integer      hold_byte [0:15];
+  integer      hold_size [0:15];
+  integer      hold_at [0:15];
+  logic [3:0]  hold_tag [0:15];
+  integer      hold_step [0:15];
+  logic        hold_issued [0:15];
+  integer      stream_count;
+  integer      stream_bank [0:7];
+  integer      stream_row [0:7];
+  integer      stream_rows [0:7];
+  integer      stream_byte [0:7];
+  integer      stream_from [0:7];
+  integer      stream_to [0:7];
+  integer      stream_width [0:7];
+  integer      stream_turn [0:7];
+  logic        stream_free [0:7];
+  logic [7:0]  stream_engines [0:7];
+  integer      stream_pointer [0:7];
+  integer      stream_index [0:7];
+  integer      ingress_count;
+  string       ingress_beats [0:7];
+  integer      ingress_from [0:7];
+  integer      ingress_to [0:7];
+  logic        ingress_odd_next;
+  integer      last_beat_cycle;
+  logic        last_beat_odd;
+  integer      reset_count;
+  integer      reset_at [0:7];
+
+  // Groups that arrived in the slice, kept to judge each arbitration by the rules of the ECO level
+  integer      record_total;
+  integer      record_oldest;
+  integer      record_bank [0:RECORDS-1];
+  logic [12:0] record_word [0:RECORDS-1];
+  integer      record_edge [0:RECORDS-1];
+  logic [7:0]  record_engines [0:RECORDS-1];
+  logic        record_predicted [0:RECORDS-1];
+  logic        record_free [0:RECORDS-1];
+  integer      record_state [0:RECORDS-1];
+  integer      record_served [0:RECORDS-1][0:7];
+  integer      pending_record [0:7][0:15];
+  integer      write_history [0:31];
+  integer      picked_record [0:31];
+  integer      longest_wait;
+  integer      bound_breaks;
+  integer      rule_errors;
+
+  // Situations that a case must show, by name: seen so far and the least that the case expects
+  localparam integer SITUATIONS = 8;
+  string       situation_name [0:SITUATIONS-1];
+  integer      situation_seen [0:SITUATIONS-1];
+  integer      situation_expected [0:SITUATIONS-1];
+
   // Draw a pseudo-random number with xorshift, the same in every simulator
   function automatic logic [31:0] draw();
     random_state = random_state ^ (random_state << 13);
@@ -139,13 +212,25 @@ module gxb_slice_tb;
   // Report an error, and stop after a few
   task automatic fail(input string message);
     errors = errors + 1;
+    if (finished) begin
+      return;
+    end
     $display("ERROR step %0d: %s", step, message);
     if (errors >= 20) begin
       finish_bench();
     end
   endtask
 
+  // Print the verdict once, because a task that calls this runs on to its end
   task automatic finish_bench();
+    if (finished) begin
+      return;
+    end
+    finished = 1'b1;
+    if (age_rules) begin
+      $display("ECO rules: longest wait %0d cycles from queue to rsp_*, %0d halves over their bound, %0d pick rule errors",
+               longest_wait, bound_breaks, rule_errors);
+    end
     $display("SUMMARY test=%s loads=%0d halves=%0d returned=%0d late=%0d replay_stat=%0d fresh_writes=%0d writes=%0d errors=%0d",
              test_name, loads_issued, halves_here, halves_returned, halves_late, stat_total, writes_fresh, writes_total, errors);
     if (errors == 0) begin
@@ -265,7 +350,7 @@ module gxb_slice_tb;
             fail($sformatf("engine %0d tag %0d returned after %0d steps", engine, tag, latency));
           end
           else if (latency == LATENCY) begin
-            if (!pending_on_arrival[engine][tag]) begin
+            if (!pending_on_arrival[engine][tag] && !pending_free[engine][tag]) begin
               fail($sformatf("engine %0d tag %0d served on arrival although its word lost", engine, tag));
             end
           end
@@ -273,17 +358,24 @@ module gxb_slice_tb;
             turn_count = count_history[(step - 3) % 16];
             turn_bank = turn_count[2:1] + engine[1:0];
             halves_late = halves_late + 1;
-            if (turn_bank != pending_bank[engine][tag]) begin
-              fail($sformatf("engine %0d tag %0d replayed in bank %0d outside its turn", engine, tag, pending_bank[engine][tag]));
-            end
-            if (owned_history[(step - 4) % 16][engine]) begin
-              fail($sformatf("engine %0d tag %0d replayed beside a new load of the engine", engine, tag));
+
+            // Aged halves are judged by the pick model instead
+            if (!(age_rules && latency - LATENCY >= AGED_AFTER)) begin
+              if (turn_bank != pending_bank[engine][tag]) begin
+                fail($sformatf("engine %0d tag %0d replayed in bank %0d outside its turn", engine, tag, pending_bank[engine][tag]));
+              end
+              if (owned_history[(step - 4) % 16][engine]) begin
+                fail($sformatf("engine %0d tag %0d replayed beside a new load of the engine", engine, tag));
+              end
             end
           end
           pending[engine][tag] = 1'b0;
           tag_busy[engine][tag] = 1'b0;
           readers[pending_word[engine][tag]] = readers[pending_word[engine][tag]] - 1;
           returned_step[engine][tag] = step;
+          if (age_rules) begin
+            record_served[pending_record[engine][tag] % RECORDS][engine] = step - 3;
+          end
           halves_returned = halves_returned + 1;
         end
       end
@@ -294,7 +386,7 @@ module gxb_slice_tb;
       for (tag = 0; tag < 16; tag++) begin
         if (pending[engine][tag]) begin
           latency = step - pending_step[engine][tag];
-          if (pending_on_arrival[engine][tag] && latency >= LATENCY) begin
+          if (pending_on_arrival[engine][tag] && !pending_free[engine][tag] && latency >= LATENCY) begin
             fail($sformatf("engine %0d tag %0d won its bank but was not served on arrival", engine, tag));
             pending_on_arrival[engine][tag] = 1'b0;
           end
@@ -324,6 +416,7 @@ module gxb_slice_tb;
     integer      next_count;
     integer      winner [0:3];
     integer      engine;
+    logic        unpredicted;
 
     req_valid = 8'd0;
     req_word = 104'd0;
@@ -335,6 +428,14 @@ module gxb_slice_tb;
     wr_row = 9'd0;
     wr_data = 128'd0;
     owned_now = 8'd0;
+    unpredicted = 1'b0;
+    for (int e = 0; e < 8; e++) begin
+      for (int t = 0; t < 16; t++) begin
+        if (age_rules && pending[e][t] && step - pending_step[e][t] >= AGED_AFTER) begin
+          unpredicted = 1'b1;
+        end
+      end
+    end
     for (int bank_index = 0; bank_index < 4; bank_index++) begin
       groups[bank_index] = 0;
       winner[bank_index] = -1;
@@ -399,6 +500,7 @@ module gxb_slice_tb;
             pending_word[engine][tag] = word;
             pending_data[engine][tag] = placed_bytes(plan_address[engine], plan_size[engine], word);
             pending_on_arrival[engine][tag] = 1'b0;
+            pending_free[engine][tag] = unpredicted;
             readers[word] = readers[word] + 1;
             halves_here = halves_here + 1;
           end
@@ -446,6 +548,49 @@ module gxb_slice_tb;
     end
 
     owned_history[step % 16] = owned_now;
+    write_history[step % 32] = (wr_valid != 2'b00) ? (wr_odd ? 1 : 0) : -1;
+
+    // Record the groups that arrive, one per word of each bank, for the pick model
+    if (age_rules) begin
+      integer first;
+      integer found_record;
+      integer index;
+      logic [3:0] tag_now;
+      first = record_total;
+      for (engine = 0; engine < 8; engine++) begin
+        if (here[engine]) begin
+          tag_now = req_tag[4*engine +: 4];
+          found_record = -1;
+          for (int r = first; r < record_total; r++) begin
+            if (record_bank[r % RECORDS] == here_bank[engine] && record_word[r % RECORDS] == here_word[engine]) begin
+              found_record = r;
+            end
+          end
+          if (found_record < 0) begin
+            if (record_total - record_oldest >= RECORDS) begin
+              fail("bench error: group records full");
+              finish_bench();
+            end
+            found_record = record_total;
+            index = found_record % RECORDS;
+            record_total = record_total + 1;
+            record_bank[index] = here_bank[engine];
+            record_word[index] = here_word[engine];
+            record_edge[index] = step + 1;
+            record_engines[index] = 8'd0;
+            record_predicted[index] = pending_on_arrival[engine][tag_now];
+            record_free[index] = unpredicted;
+            record_state[index] = 0;
+            for (int e = 0; e < 8; e++) begin
+              record_served[index][e] = -1;
+            end
+          end
+          index = found_record % RECORDS;
+          record_engines[index][engine] = 1'b1;
+          pending_record[engine][tag_now] = found_record;
+        end
+      end
+    end
   endtask
 
   // Observe the last edge and drive the next one, at every falling edge
@@ -459,6 +604,9 @@ module gxb_slice_tb;
     end
     count_history[step % 16] = cycle_count;
     observe();
+    if (age_rules) begin
+      judge_edge();
+    end
     drive();
     for (int e = 0; e < 8; e++) begin
       plan_valid[e] = 1'b0;
@@ -522,8 +670,20 @@ module gxb_slice_tb;
           readers[pending_word[e][t]] = readers[pending_word[e][t]] - 1;
         end
         pending[e][t] = 1'b0;
+        pending_free[e][t] = 1'b0;
         tag_busy[e][t] = 1'b0;
       end
+    end
+    for (int r = record_oldest; r < record_total; r++) begin
+      if (record_state[r % RECORDS] == 2 && step - record_edge[r % RECORDS] >= AGED_AFTER && holds_after(r % RECORDS, step - 3)) begin
+        situation_seen[7] = situation_seen[7] + 1;
+      end
+      if (record_state[r % RECORDS] != 1) begin
+        record_state[r % RECORDS] = 3;
+      end
+    end
+    for (int i = 0; i < 32; i++) begin
+      picked_record[i] = -1;
     end
     for (int bank = 0; bank < 4; bank++) begin
       credits[bank] = 0;
@@ -976,6 +1136,676 @@ module gxb_slice_tb;
     end
   endtask
 
+  // Report a breach of the pick rules, printing only the first few so that the bound breaches show
+  task automatic rule_fail(input string message);
+    rule_errors = rule_errors + 1;
+    if (rule_errors <= 5) begin
+      fail(message);
+    end
+  endtask
+
+  // Tell whether a group still holds a load after the arbitration at an edge
+  function automatic logic holds_after(input integer index, input integer edge_number);
+    logic found;
+    found = 1'b0;
+    for (int e = 0; e < 8; e++) begin
+      if (record_engines[index][e] && (record_served[index][e] < 0 || record_served[index][e] > edge_number)) begin
+        found = 1'b1;
+      end
+    end
+    return found;
+  endfunction
+
+  // Hold a queued half to the wait bound of its case, given the edge that served it or the
+  // present edge for a half never served
+  task automatic check_bound(input integer record, input integer engine, input integer served_edge, input logic served);
+    integer index;
+    integer entered;
+    integer rsp_wait;
+    integer bound;
+    integer older;
+    logic   alone;
+    integer other;
+    string  amount;
+    string  limit;
+    index = record % RECORDS;
+    entered = record_edge[index];
+    rsp_wait = served_edge + 2 - entered;
+    if (rsp_wait > longest_wait) begin
+      longest_wait = rsp_wait;
+    end
+
+    // Report the holds of the case as they come back
+    for (int h = 0; h < hold_count; h++) begin
+      if (served && hold_issued[h] && hold_engine[h] == engine && hold_step[h] + 1 == entered) begin
+        $display("step %0d: hold %0d of engine %0d in bank %0d on rsp_* %0d edges after entering its queue", step, h, engine,
+                 hold_bank[h], rsp_wait);
+      end
+    end
+    if (rsp_wait <= ALONE_BOUND) begin
+      return;
+    end
+
+    // Find the case: alone when no other entry from E + 1 or earlier is queued after E + 15
+    alone = 1'b1;
+    older = 0;
+    for (int r = record_oldest; r < record_total; r++) begin
+      other = r % RECORDS;
+      if (r != record && record_state[other] == 2) begin
+        if (record_edge[other] <= entered + 1 && holds_after(other, entered + 15)) begin
+          alone = 1'b0;
+        end
+        if (record_bank[other] == record_bank[index] && record_edge[other] <= entered && holds_after(other, entered - 1)) begin
+          older = older + 1;
+        end
+      end
+    end
+    if (alone) begin
+      bound = ALONE_BOUND;
+    end
+    else begin
+      bound = QUEUE_BOUND + PICK_PERIOD * older;
+      if (bound > QUEUE_LIMIT + PICK_PERIOD * capacity[record_bank[index]]) begin
+        bound = QUEUE_LIMIT + PICK_PERIOD * capacity[record_bank[index]];
+      end
+    end
+    if (rsp_wait > bound) begin
+      amount = served ? $sformatf("%0d", rsp_wait) : $sformatf("at least %0d", rsp_wait);
+      limit = alone ? $sformatf("%0d", bound) : $sformatf("%0d with %0d older entries", bound, older);
+      bound_breaks = bound_breaks + 1;
+      fail($sformatf("starvation: entry of engine %0d, bank %0d waited %s cycles from its queue to rsp_*, bound %s",
+                     engine, record_bank[index], amount, limit));
+    end
+  endtask
+
+  // Judge the arbitration at edge A = step - 3, whose outcome is now seen on rsp_*, against the
+  // pick of the ECO level: the pick for A is made from the queues after A - 2
+  task automatic judge_edge();
+    integer     edge_now;
+    integer     counter;
+    integer     written;
+    integer     index;
+    integer     served_count;
+    integer     total;
+    integer     candidate [0:3][0:7];
+    integer     candidate_count [0:3];
+    integer     candidate_edge [0:3];
+    integer     picked_bank;
+    integer     picked;
+    logic       picked_loaded;
+    logic       all_served;
+    logic       loaded;
+    logic [7:0] picked_engines;
+    logic       held [0:3];
+    integer     bank;
+    logic [1:0] turn;
+    string      outcome;
+
+    edge_now = step - 3;
+    if (edge_now < 2) begin
+      return;
+    end
+    counter = count_history[edge_now % 16];
+    written = write_history[(edge_now - 1) % 32];
+
+    // Let go of old groups that are done
+    while (record_oldest < record_total && record_state[record_oldest % RECORDS] != 0 &&
+           record_edge[record_oldest % RECORDS] < edge_now - RECORD_KEEP &&
+           !(record_state[record_oldest % RECORDS] == 2 && holds_after(record_oldest % RECORDS, edge_now - RECORD_KEEP))) begin
+      record_oldest = record_oldest + 1;
+    end
+
+    // Sort the groups that arrived at A into winners and queue entries
+    for (int r = record_oldest; r < record_total; r++) begin
+      index = r % RECORDS;
+      if (record_state[index] == 0 && record_edge[index] == edge_now) begin
+        served_count = 0;
+        total = 0;
+        for (int e = 0; e < 8; e++) begin
+          if (record_engines[index][e]) begin
+            total = total + 1;
+            if (record_served[index][e] == edge_now) begin
+              served_count = served_count + 1;
+            end
+          end
+        end
+        record_state[index] = (served_count == total) ? 1 : 2;
+        if (served_count != 0 && served_count != total) begin
+          rule_fail($sformatf("bank %0d split a new group at edge %0d", record_bank[index], edge_now));
+        end
+      end
+    end
+
+    // Find each bank's oldest aged entry after A - 2, leaving out the pick for A - 1
+    for (int b = 0; b < 4; b++) begin
+      candidate_count[b] = 0;
+      candidate_edge[b] = edge_now;
+    end
+    for (int r = record_oldest; r < record_total; r++) begin
+      index = r % RECORDS;
+      if (record_state[index] == 2 && edge_now - record_edge[index] >= AGED_AFTER && r != picked_record[(edge_now - 1) % 32] &&
+          holds_after(index, edge_now - 2)) begin
+        bank = record_bank[index];
+        if (record_edge[index] < candidate_edge[bank]) begin
+          candidate_edge[bank] = record_edge[index];
+          candidate_count[bank] = 0;
+        end
+        if (record_edge[index] == candidate_edge[bank] && candidate_count[bank] < 8) begin
+          candidate[bank][candidate_count[bank]] = r;
+          candidate_count[bank] = candidate_count[bank] + 1;
+        end
+      end
+    end
+
+    // Pass over the written bank pair and take the first bank in the turn counter's order
+    picked_bank = -1;
+    for (int d = 0; d < 4; d++) begin
+      bank = (counter / 2 + d) % 4;
+      if (picked_bank < 0 && candidate_count[bank] > 0 && !(written >= 0 && bank / 2 == written)) begin
+        picked_bank = bank;
+      end
+    end
+    total = 0;
+    for (int b = 0; b < 4; b++) begin
+      if (candidate_count[b] > 0) begin
+        total = total + candidate_count[b];
+        if (written >= 0 && b / 2 == written) begin
+          situation_seen[1] = situation_seen[1] + 1;
+        end
+      end
+    end
+    if (total > 1) begin
+      situation_seen[2] = situation_seen[2] + 1;
+    end
+
+    // Match the pick with a candidate whose remaining loads were all served at A, which the
+    // bench must do when entries of equal age leave the order free
+    picked = -1;
+    picked_loaded = 1'b0;
+    if (picked_bank >= 0) begin
+      for (int i = 0; i < candidate_count[picked_bank]; i++) begin
+        index = candidate[picked_bank][i] % RECORDS;
+        all_served = 1'b1;
+        loaded = 1'b0;
+        for (int e = 0; e < 8; e++) begin
+          if (record_engines[index][e] && (record_served[index][e] < 0 || record_served[index][e] >= edge_now)) begin
+            loaded = 1'b1;
+            if (record_served[index][e] != edge_now) begin
+              all_served = 1'b0;
+            end
+          end
+        end
+        if (all_served && (picked < 0 || (loaded && !picked_loaded))) begin
+          picked = candidate[picked_bank][i];
+          picked_loaded = loaded;
+        end
+      end
+      if (picked < 0) begin
+        picked = candidate[picked_bank][0];
+        rule_fail($sformatf("aged entry of bank %0d from edge %0d was picked for edge %0d but its loads were not served",
+                            picked_bank, record_edge[picked % RECORDS], edge_now));
+      end
+    end
+    picked_record[edge_now % 32] = picked;
+
+    // Take the picked entry's engines after A - 2 and find the banks that hold their new groups
+    picked_engines = 8'd0;
+    if (picked >= 0) begin
+      index = picked % RECORDS;
+      for (int e = 0; e < 8; e++) begin
+        if (record_engines[index][e] && (record_served[index][e] < 0 || record_served[index][e] >= edge_now - 1)) begin
+          picked_engines[e] = 1'b1;
+        end
+      end
+    end
+    for (int b = 0; b < 4; b++) begin
+      held[b] = b == picked_bank || candidate_count[b] > 0;
+    end
+    for (int r = record_oldest; r < record_total; r++) begin
+      index = r % RECORDS;
+      if (record_edge[index] == edge_now && record_state[index] != 3 && (record_engines[index] & picked_engines) != 8'd0) begin
+        if (!held[record_bank[index]]) begin
+          situation_seen[6] = situation_seen[6] + 1;
+        end
+        held[record_bank[index]] = 1'b1;
+      end
+    end
+
+    // Note a pick that serves loads, and new or queued groups on its word
+    if (picked >= 0 && picked_loaded) begin
+      situation_seen[0] = situation_seen[0] + 1;
+      for (int r = record_oldest; r < record_total; r++) begin
+        index = r % RECORDS;
+        if (r != picked && record_bank[index] == picked_bank && record_word[index] == record_word[picked % RECORDS]) begin
+          if (record_edge[index] == edge_now && record_state[index] != 3) begin
+            situation_seen[3] = situation_seen[3] + 1;
+          end
+          else if (record_state[index] == 2 && record_edge[index] < edge_now && holds_after(index, edge_now - 1)) begin
+            situation_seen[4] = situation_seen[4] + 1;
+          end
+        end
+      end
+    end
+
+    // Check the new groups of A and every queued load that A served
+    for (int r = record_oldest; r < record_total; r++) begin
+      index = r % RECORDS;
+      bank = record_bank[index];
+      if (record_edge[index] == edge_now && record_state[index] != 3) begin
+        if (held[bank] && record_state[index] == 1) begin
+          rule_fail($sformatf("bank %0d served a new group at edge %0d although it held its new groups", bank, edge_now));
+        end
+        else if (!held[bank] && record_free[index] && (record_state[index] == 1) != record_predicted[index]) begin
+          outcome = record_predicted[index] ? "lost" : "won";
+          rule_fail($sformatf("bank %0d new group at edge %0d %s, unlike rules 1 and 2", bank, edge_now, outcome));
+        end
+      end
+      else if (record_state[index] == 2) begin
+        for (int e = 0; e < 8; e++) begin
+          if (record_engines[index][e] && record_served[index][e] == edge_now) begin
+            turn = counter[2:1] + e[1:0];
+            if (r == picked && (turn != bank || owned_history[(edge_now - 1) % 16][e])) begin
+              situation_seen[5] = situation_seen[5] + 1;
+            end
+            if (r != picked && bank == picked_bank) begin
+              rule_fail($sformatf("bank %0d served a queued load of engine %0d beside the picked entry at edge %0d", bank, e, edge_now));
+            end
+            else if (r != picked && picked_engines[e]) begin
+              rule_fail($sformatf("bank %0d served a queued load of engine %0d of the picked entry at edge %0d", bank, e, edge_now));
+            end
+            else if (r != picked && edge_now - record_edge[index] >= AGED_AFTER && (turn != bank || owned_history[(edge_now - 1) % 16][e])) begin
+              rule_fail($sformatf("bank %0d served an aged load of engine %0d at edge %0d without the pick and outside its turn",
+                                  bank, e, edge_now));
+            end
+            check_bound(r, e, edge_now, 1'b1);
+          end
+        end
+      end
+    end
+  endtask
+
+  // Case file words of the current line, and which of them a directive took
+  string       case_words [0:31];
+  logic        case_taken [0:31];
+  integer      case_word_count;
+  integer      case_line;
+  string       case_path;
+
+  task automatic case_error(input string message);
+    if (case_line > 0) begin
+      fail($sformatf("case file %s line %0d: %s", case_path, case_line, message));
+    end
+    else begin
+      fail($sformatf("case file %s: %s", case_path, message));
+    end
+    finish_bench();
+  endtask
+
+  // Split a line into words, dropping a comment after #
+  task automatic split_line(input string line);
+    string current;
+    byte   character;
+    case_word_count = 0;
+    current = "";
+    for (int i = 0; i < line.len(); i++) begin
+      character = line.getc(i);
+      if (character == "#") begin
+        break;
+      end
+      if (character == " " || character == "\t" || character == "\n" || character == "\r") begin
+        if (current.len() > 0 && case_word_count < 32) begin
+          case_words[case_word_count] = current;
+          case_taken[case_word_count] = 1'b0;
+          case_word_count = case_word_count + 1;
+        end
+        current = "";
+      end
+      else begin
+        current = {current, string'(character)};
+      end
+    end
+    if (current.len() > 0 && case_word_count < 32) begin
+      case_words[case_word_count] = current;
+      case_taken[case_word_count] = 1'b0;
+      case_word_count = case_word_count + 1;
+    end
+  endtask
+
+  // Find the text of a key=value field, or the fallback when it is absent
+  function automatic string field_text(input string key, input string fallback);
+    string word;
+    for (int w = 1; w < case_word_count; w++) begin
+      word = case_words[w];
+      if (word.len() > key.len() && word.substr(0, key.len() - 1) == key && word.getc(key.len()) == "=") begin
+        case_taken[w] = 1'b1;
+        return word.substr(key.len() + 1, word.len() - 1);
+      end
+    end
+    return fallback;
+  endfunction
+
+  // Read a decimal field, which must be present when it has no fallback (-1)
+  task automatic field_number(input string key, input integer fallback, output integer value);
+    string text;
+    text = field_text(key, "");
+    if (text.len() == 0) begin
+      if (fallback < 0) begin
+        case_error($sformatf("%s needs %s=", case_words[0], key));
+      end
+      value = fallback;
+      return;
+    end
+    for (int i = 0; i < text.len(); i++) begin
+      if (text.getc(i) < "0" || text.getc(i) > "9") begin
+        case_error($sformatf("%s=%s is not a number", key, text));
+      end
+    end
+    value = text.atoi();
+  endtask
+
+  // Read an engine list such as 0,1,2,4
+  task automatic field_engines(input string key, output logic [7:0] mask);
+    string text;
+    text = field_text(key, "");
+    mask = 8'd0;
+    if (text.len() == 0) begin
+      case_error($sformatf("%s needs %s=", case_words[0], key));
+    end
+    for (int i = 0; i < text.len(); i++) begin
+      if (text.getc(i) >= "0" && text.getc(i) <= "7") begin
+        mask[text.getc(i) - "0"] = 1'b1;
+      end
+      else if (text.getc(i) != ",") begin
+        case_error($sformatf("%s=%s is not a list of engines", key, text));
+      end
+    end
+  endtask
+
+  // Check that every field of the line was taken
+  task automatic fields_done();
+    for (int w = 1; w < case_word_count; w++) begin
+      if (!case_taken[w]) begin
+        case_error($sformatf("unknown field %s", case_words[w]));
+      end
+    end
+  endtask
+
+  // Read the case file named by +case
+  task automatic read_case(output integer slice_number);
+    integer     file;
+    string      line;
+    string      text;
+    integer     value;
+    slice_number = -1;
+    case_title = "";
+    case_cycles = -1;
+    hold_count = 0;
+    stream_count = 0;
+    ingress_count = 0;
+    reset_count = 0;
+    case_line = 0;
+    if (!$value$plusargs("case=%s", case_path)) begin
+      fail("starvation needs +case=FILE");
+      finish_bench();
+    end
+    file = $fopen(case_path, "r");
+    if (file == 0) begin
+      fail($sformatf("cannot read case file %s", case_path));
+      finish_bench();
+    end
+    while ($fgets(line, file) > 0) begin
+      case_line = case_line + 1;
+
+      // Take the title from the first line
+      if (case_line == 1) begin
+        if (line.len() < 7 || line.substr(0, 5) != "title ") begin
+          case_error("the first line must be the title");
+        end
+        case_title = line.substr(6, line.len() - 1);
+        while (case_title.len() > 0 && (case_title.getc(case_title.len() - 1) == "\n" || case_title.getc(case_title.len() - 1) == "\r")) begin
+          case_title = case_title.substr(0, case_title.len() - 2);
+        end
+        continue;
+      end
+      split_line(line);
+      if (case_word_count == 0) begin
+        continue;
+      end
+
+      if (case_words[0] == "slice") begin
+        field_number("id", -1, slice_number);
+      end
+      else if (case_words[0] == "cycles") begin
+        field_number("count", -1, case_cycles);
+      end
+      else if (case_words[0] == "hold") begin
+        if (hold_count == 16) begin
+          case_error("more than 16 holds");
+        end
+        field_number("engine", -1, hold_engine[hold_count]);
+        field_number("bank", -1, hold_bank[hold_count]);
+        field_number("row", -1, hold_row[hold_count]);
+        field_number("byte", 0, hold_byte[hold_count]);
+        field_number("size", 0, hold_size[hold_count]);
+        field_number("at", -1, hold_at[hold_count]);
+        if (hold_engine[hold_count] > 7 || hold_bank[hold_count] > 3 || hold_row[hold_count] > 511 ||
+            hold_byte[hold_count] > 7 || hold_size[hold_count] > 2) begin
+          case_error("hold out of range");
+        end
+        hold_issued[hold_count] = 1'b0;
+        hold_count = hold_count + 1;
+      end
+      else if (case_words[0] == "stream") begin
+        if (stream_count == 8) begin
+          case_error("more than 8 streams");
+        end
+        field_number("bank", -1, stream_bank[stream_count]);
+        field_number("row", -1, stream_row[stream_count]);
+        field_number("rows", 1, stream_rows[stream_count]);
+        field_number("byte", 0, stream_byte[stream_count]);
+        field_number("from", -1, stream_from[stream_count]);
+        field_number("to", -1, stream_to[stream_count]);
+        field_number("width", 1, stream_width[stream_count]);
+        field_engines("engines", stream_engines[stream_count]);
+        text = field_text("turn", "any");
+        if (text == "any") begin
+          stream_turn[stream_count] = -1;
+        end
+        else if (text.len() == 1 && text.getc(0) >= "0" && text.getc(0) <= "7") begin
+          stream_turn[stream_count] = text.atoi();
+        end
+        else begin
+          case_error($sformatf("turn=%s is neither an engine nor any", text));
+        end
+        text = field_text("cycles", "all");
+        if (text != "all" && text != "free") begin
+          case_error($sformatf("cycles=%s is neither all nor free", text));
+        end
+        stream_free[stream_count] = text == "free";
+        if (stream_bank[stream_count] > 3 || stream_rows[stream_count] < 1 || stream_byte[stream_count] > 7 ||
+            stream_width[stream_count] < 1 || stream_width[stream_count] > 8) begin
+          case_error("stream out of range");
+        end
+        stream_pointer[stream_count] = 0;
+        stream_index[stream_count] = 0;
+        stream_count = stream_count + 1;
+      end
+      else if (case_words[0] == "ingress") begin
+        if (ingress_count == 8) begin
+          case_error("more than 8 ingress windows");
+        end
+        text = field_text("beats", "1");
+        for (int i = 0; i < text.len(); i++) begin
+          if (text.getc(i) != "0" && text.getc(i) != "1") begin
+            case_error($sformatf("beats=%s is not a pattern of 0 and 1", text));
+          end
+        end
+        ingress_beats[ingress_count] = text;
+        text = field_text("first", "even");
+        if (text != "even" && text != "odd") begin
+          case_error($sformatf("first=%s is neither even nor odd", text));
+        end
+        ingress_odd_next = text == "odd";
+        field_number("from", -1, ingress_from[ingress_count]);
+        field_number("to", -1, ingress_to[ingress_count]);
+        ingress_count = ingress_count + 1;
+      end
+      else if (case_words[0] == "expect") begin
+        for (int i = 0; i < SITUATIONS; i++) begin
+          field_number(situation_name[i], 0, value);
+          if (value > situation_expected[i]) begin
+            situation_expected[i] = value;
+          end
+        end
+      end
+      else if (case_words[0] == "reset") begin
+        if (reset_count == 8) begin
+          case_error("more than 8 resets");
+        end
+        field_number("at", -1, reset_at[reset_count]);
+        reset_count = reset_count + 1;
+      end
+      else begin
+        case_error($sformatf("unknown directive %s", case_words[0]));
+      end
+      fields_done();
+    end
+    $fclose(file);
+    if (case_line == 0) begin
+      case_error("empty file");
+    end
+    case_line = 0;
+    if (slice_number < 0 || slice_number > 3 || case_cycles < 1 || hold_count == 0) begin
+      case_error("a case needs a slice, a cycle count and at least one hold");
+    end
+  endtask
+
+  // Plan one cycle of the case: beats first, then the holds and their beats, then the streams
+  task automatic plan_case_cycle(input integer cycle);
+    integer engine;
+    integer bank;
+    integer placed;
+    integer tries;
+    integer turn;
+
+    // Write alternate bank pairs, one slot after the other as the ring does
+    for (int i = 0; i < ingress_count; i++) begin
+      if (cycle >= ingress_from[i] && cycle < ingress_to[i] &&
+          ingress_beats[i].getc((cycle - ingress_from[i]) % ingress_beats[i].len()) == "1") begin
+        plan_write = 1'b1;
+        plan_write_row = 9'd7;
+        plan_write_odd = ingress_odd_next;
+      end
+    end
+
+    // Send each hold beside a beat on its bank pair, so that it loses and enters the queue
+    for (int h = 0; h < hold_count; h++) begin
+      if (hold_at[h] == cycle) begin
+        engine = hold_engine[h];
+        plan_valid[engine] = 1'b1;
+        plan_address[engine] = address_in(hold_bank[h][1:0], hold_row[h][8:0], hold_byte[h][2:0]);
+        plan_size[engine] = hold_size[h][1:0];
+        plan_write = 1'b1;
+        plan_write_odd = hold_bank[h][1];
+        plan_write_row = 9'd7;
+      end
+    end
+
+    // Keep the beats of consecutive cycles on alternate pairs, which the wait bound assumes
+    if (plan_write) begin
+      if (last_beat_cycle == cycle - 1 && last_beat_odd == plan_write_odd) begin
+        case_error($sformatf("cycles %0d and %0d write one bank pair", cycle - 1, cycle));
+      end
+      last_beat_cycle = cycle;
+      last_beat_odd = plan_write_odd;
+      ingress_odd_next = !plan_write_odd;
+    end
+
+    for (int s = 0; s < stream_count; s++) begin
+      bank = stream_bank[s];
+      turn = (((cycle_count + 2) % 8) / 2 + stream_turn[s]) % 4;
+      if (cycle >= stream_from[s] && cycle < stream_to[s] &&
+          !(stream_free[s] && plan_write && plan_write_odd == bank[1]) &&
+          !(stream_turn[s] >= 0 && turn != bank)) begin
+        placed = 0;
+        tries = 0;
+        while (placed < stream_width[s] && tries < 8) begin
+          engine = stream_pointer[s];
+          stream_pointer[s] = (stream_pointer[s] + 1) % 8;
+          tries = tries + 1;
+          if (stream_engines[s][engine] && !plan_valid[engine]) begin
+            plan_valid[engine] = 1'b1;
+            plan_address[engine] = address_in(bank[1:0], stream_row[s][8:0] + stream_index[s][8:0] % stream_rows[s][8:0],
+                                              stream_byte[s][2:0]);
+            plan_size[engine] = 2'd0;
+            stream_index[s] = stream_index[s] + 1;
+            placed = placed + 1;
+          end
+        end
+      end
+    end
+  endtask
+
+  // Directed: run a starvation case and hold every queued half to the wait bound
+  task automatic test_starvation();
+    string text;
+    $display("step %0d: starvation case %s: %s", step, case_path, case_title);
+    last_beat_cycle = -2;
+    last_beat_odd = 1'b0;
+    for (int cycle = 0; cycle < case_cycles; cycle++) begin
+      for (int r = 0; r < reset_count; r++) begin
+        if (reset_at[r] == cycle) begin
+          $display("step %0d: core reset at cycle %0d", step, cycle);
+          reset_slice();
+          halves_late = 0;
+          stat_total = 0;
+          last_beat_cycle = -2;
+        end
+      end
+      plan_case_cycle(cycle);
+      advance();
+
+      // Note each hold that issued, which must lose to its beat
+      for (int h = 0; h < hold_count; h++) begin
+        if (hold_at[h] == cycle) begin
+          if (!plan_issued[hold_engine[h]]) begin
+            fail($sformatf("bench error: hold %0d of engine %0d found no credit or tag", h, hold_engine[h]));
+          end
+          else begin
+            hold_issued[h] = 1'b1;
+            hold_tag[h] = issued_tag[hold_engine[h]];
+            hold_step[h] = step;
+          end
+        end
+      end
+    end
+
+    // Drain, and hold the halves that never came back to the bound too
+    drain("starvation case");
+    for (int e = 0; e < 8; e++) begin
+      for (int t = 0; t < 16; t++) begin
+        if (pending[e][t]) begin
+          check_bound(pending_record[e][t], e, step - 3, 1'b0);
+        end
+      end
+    end
+    check_statistic("starvation");
+
+    // Check that the case showed what it is for
+    text = "starvation: seen";
+    for (int i = 0; i < SITUATIONS; i++) begin
+      text = {text, $sformatf(" %s=%0d", situation_name[i], situation_seen[i])};
+    end
+    $display("%s", text);
+    for (int i = 0; i < SITUATIONS; i++) begin
+      if (situation_seen[i] < situation_expected[i]) begin
+        fail($sformatf("case %s showed %s %0d times, expected at least %0d", case_path, situation_name[i], situation_seen[i],
+                       situation_expected[i]));
+      end
+    end
+    $display("starvation: case %s done", case_path);
+  endtask
+
   // Clock
   initial begin
     if (!$value$plusargs("period_ns=%f", period_ns)) begin
@@ -992,6 +1822,7 @@ module gxb_slice_tb;
   initial begin
     integer seed;
     integer slice_number;
+    string  level_name;
 
     if (!$value$plusargs("test=%s", test_name)) begin
       test_name = "all";
@@ -1001,6 +1832,26 @@ module gxb_slice_tb;
     end
     if (!$value$plusargs("slice=%d", slice_number)) begin
       slice_number = seed % 4;
+    end
+    age_rules = test_name == "starvation" || $test$plusargs("level=eco");
+    hold_count = 0;
+    record_total = 0;
+    record_oldest = 0;
+    rule_errors = 0;
+    longest_wait = 0;
+    bound_breaks = 0;
+    for (int i = 0; i < 32; i++) begin
+      write_history[i] = -1;
+      picked_record[i] = -1;
+    end
+    situation_name = '{"picks", "passed_over", "ties", "same_word", "queued_same_word", "outside_turn", "engine_held", "reset_aged"};
+    for (int i = 0; i < SITUATIONS; i++) begin
+      situation_seen[i] = 0;
+      situation_expected[i] = 0;
+    end
+    if (test_name == "starvation") begin
+      read_case(slice_number);
+      wait (!finished);
     end
     random_state = 64'h2545_F491_4F6C_DD1D ^ {32'd0, seed};
     for (int i = 0; i < 8; i++) begin
@@ -1052,7 +1903,9 @@ module gxb_slice_tb;
     plan_write_row = 9'd0;
     plan_write_fresh = 1'b0;
     forget_slice_state();
-    $display("slice bench: test %s, seed %0d, slice %0d, period %0.3f ns", test_name, seed, slice_number, period_ns);
+    level_name = age_rules ? "ECO" : "frozen";
+    $display("slice bench: test %s, seed %0d, slice %0d, period %0.3f ns, rules of the %s level", test_name, seed, slice_number,
+             period_ns, level_name);
 
     reset_slice();
     fill_buffer();
@@ -1082,6 +1935,9 @@ module gxb_slice_tb;
       random_traffic("sparse loads", 3000, 10, 30, 1'b0, 10);
       credit_delay = 2;
       check_statistic("random");
+    end
+    if (test_name == "starvation") begin
+      test_starvation();
     end
     if (test_name == "reset" || test_name == "all") begin
       $display("step %0d: reset in mid traffic", step);
