@@ -172,10 +172,13 @@ module gxb_slice_tb;
   integer      record_state [0:RECORDS-1];
   integer      record_served [0:RECORDS-1][0:7];
   integer      pending_record [0:7][0:15];
-  integer      write_history [0:31];
+  integer      write_history [0:255];
   integer      picked_record [0:31];
+  logic        aged_edge [0:STEP_LIMIT];
   integer      longest_wait;
   integer      bound_breaks;
+  integer      bound_exempt;
+  integer      expectations_left;
   integer      rule_errors;
 
   // Situations that a case must show, by name: seen so far and the least that the case expects
@@ -228,8 +231,8 @@ module gxb_slice_tb;
     end
     finished = 1'b1;
     if (age_rules) begin
-      $display("ECO rules: longest wait %0d cycles from queue to rsp_*, %0d halves over their bound, %0d pick rule errors",
-               longest_wait, bound_breaks, rule_errors);
+      $display("ECO rules: longest wait %0d cycles from queue to rsp_*, %0d halves over their bound, %0d left out, %0d pick rule errors, %0d%s",
+               longest_wait, bound_breaks, bound_exempt, rule_errors, expectations_left, " directed expectations left to the pick model");
     end
     $display("SUMMARY test=%s loads=%0d halves=%0d returned=%0d late=%0d replay_stat=%0d fresh_writes=%0d writes=%0d errors=%0d",
              test_name, loads_issued, halves_here, halves_returned, halves_late, stat_total, writes_fresh, writes_total, errors);
@@ -548,7 +551,7 @@ module gxb_slice_tb;
     end
 
     owned_history[step % 16] = owned_now;
-    write_history[step % 32] = (wr_valid != 2'b00) ? (wr_odd ? 1 : 0) : -1;
+    write_history[step % 256] = (wr_valid != 2'b00) ? (wr_odd ? 1 : 0) : -1;
 
     // Record the groups that arrive, one per word of each bank, for the pick model
     if (age_rules) begin
@@ -920,7 +923,12 @@ module gxb_slice_tb;
     due = pending_step[engine][issued_tag[engine]] + LATENCY;
   endtask
 
+  // At the ECO level an aged entry in the slice can hold the new load, which the pick model judges
   task automatic expect_at(input string what, input integer engine, input logic [3:0] tag, input integer due);
+    if (age_rules && aged_edge[due - 3]) begin
+      expectations_left = expectations_left + 1;
+      return;
+    end
     if (returned_step[engine][tag] != due) begin
       fail($sformatf("%s: engine %0d tag %0d returned at step %0d, expected with the new load at step %0d",
                      what, engine, tag, returned_step[engine][tag], due));
@@ -1186,6 +1194,15 @@ module gxb_slice_tb;
       return;
     end
 
+    // Leave out a wait in which one bank pair was written at two consecutive edges, which the top
+    // never does and the bound does not cover; only the slice's own random and queue tests do it
+    for (int edge_index = (entered + 1 > step - 250) ? entered + 1 : step - 250; edge_index <= served_edge; edge_index++) begin
+      if (write_history[(edge_index - 1) % 256] >= 0 && write_history[(edge_index - 1) % 256] == write_history[(edge_index - 2) % 256]) begin
+        bound_exempt = bound_exempt + 1;
+        return;
+      end
+    end
+
     // Find the case: alone when no other entry from E + 1 or earlier is queued after E + 15
     alone = 1'b1;
     older = 0;
@@ -1246,7 +1263,7 @@ module gxb_slice_tb;
       return;
     end
     counter = count_history[edge_now % 16];
-    written = write_history[(edge_now - 1) % 32];
+    written = write_history[(edge_now - 1) % 256];
 
     // Let go of old groups that are done
     while (record_oldest < record_total && record_state[record_oldest % RECORDS] != 0 &&
@@ -1347,6 +1364,11 @@ module gxb_slice_tb;
       end
     end
     picked_record[edge_now % 32] = picked;
+    for (int b = 0; b < 4; b++) begin
+      if (candidate_count[b] > 0) begin
+        aged_edge[edge_now] = 1'b1;
+      end
+    end
 
     // Take the picked entry's engines after A - 2 and find the banks that hold their new groups
     picked_engines = 8'd0;
@@ -1840,9 +1862,16 @@ module gxb_slice_tb;
     rule_errors = 0;
     longest_wait = 0;
     bound_breaks = 0;
-    for (int i = 0; i < 32; i++) begin
+    bound_exempt = 0;
+    expectations_left = 0;
+    for (int i = 0; i < 256; i++) begin
       write_history[i] = -1;
+    end
+    for (int i = 0; i < 32; i++) begin
       picked_record[i] = -1;
+    end
+    for (int i = 0; i <= STEP_LIMIT; i++) begin
+      aged_edge[i] = 1'b0;
     end
     situation_name = '{"picks", "passed_over", "ties", "same_word", "queued_same_word", "outside_turn", "engine_held", "reset_aged"};
     for (int i = 0; i < SITUATIONS; i++) begin
