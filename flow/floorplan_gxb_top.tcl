@@ -39,26 +39,27 @@ set channel_center [expr {($channel_west + $channel_east) / 2}]
 set spine_bottom [expr {[snap $lower_y 0.27] / double($dbu) + $slice_height}]
 set spine_top [expr {[snap $upper_y 0.27] / double($dbu)}]
 
-# Place the descriptor regfiles at the west end of the spine, beside the ingress pins
-# Both face east toward the writer and the front end, with room for the west one's pins.
-# They stand against the upper row, which leaves the lower part of the spine free for
-# the ingress bus.
-# Each regfile draws about 11 mA. The spine's row of bumps holds VDD at x = 10 um and VSS
-# at x = 60 um (the 50 um array of scripts/write_power_sources.py), and the pair stands
-# centred between them. From x = 8.2 and 22.5 um, on the VDD bump, the top's ir run S9 read
-# 26.9 mV of VSS drop at u_regfile0. With the pdn stage's added M5 pairs over the regfiles,
-# an estimate on T4b's placement read 9.5 mV VSS and 10.0 mV VDD with the pair here, against
-# 11.3 mV VSS at the old place.
+# Place the descriptor regfiles in the spine's row of bumps, each between a VDD and a VSS bump
+# Both face east toward the writer and the front end. They stand against the upper row,
+# which leaves the lower part of the spine free for the ingress bus.
+# Each regfile draws about 11 mA, and most of its drop lies in the M8 and M9 mesh between it
+# and the bumps. The spine's row of the 50 um bump array (scripts/write_power_sources.py,
+# five rows for any slice of 90 to 100 um) holds VDD at x = 10 and 110 um and VSS at
+# x = 60 um. Side by side between the first two bumps, as in T7d, both regfiles drew on the
+# same two bumps and u_regfile1 read 11.6 mV of VDD drop by estimate (G2); with one regfile
+# in each of the first two gaps the worst read 9.7 mV (G4). Each stands 20 um from its VDD
+# bump, which feeds two M9 straps of its net where the VSS bump feeds three.
 set regfile_master [[ord::get_db] findMaster fakeregfile_128x64]
 set regfile_width [expr {[$regfile_master getWidth] / double($dbu)}]
 set regfile_height [expr {[$regfile_master getHeight] / double($dbu)}]
 set regfile_y [expr {$spine_top - $macro_halo - 1.0 - $regfile_height}]
-set regfile_gap 6.0
-set regfile_centre 35.0
+set bump_pitch 50.0
+set first_bump 10.0
+set regfile_centres [list [expr {$first_bump + 20.0}] \
+  [expr {$first_bump + 2 * $bump_pitch - 20.0}]]
 foreach regfile [get_cells -filter "ref_name == fakeregfile_128x64" *] {
   regexp {u_regfile(\d)} [get_full_name $regfile] -> index
-  set x [expr {$regfile_centre - $regfile_width - $regfile_gap / 2 \
-    + $index * ($regfile_width + $regfile_gap)}]
+  set x [expr {[lindex $regfile_centres $index] - $regfile_width / 2}]
   # place_macro puts the M4 pins on the routing tracks, without which the router found no
   # path into them (DRT-0255)
   set inst [sta::sta_to_db_inst $regfile]

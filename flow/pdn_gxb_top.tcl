@@ -70,7 +70,74 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # along M1 and M2 from the die's edges and the channel, and the top's ir run S5 read
 # 150 mV of VSS drop on those rows (y = 153.6 um).
 define_pdn_grid -name slice -macro -cells gxb_slice -voltage_domains CORE -halo {0 0 0 0}
-add_pdn_connect -grid slice -layers {M5 M8} -cut_pitch 0.078 -max_rows 3
+
+# Find the slice's M5 supply straps, which stand in pairs of both nets
+set slice_master [[ord::get_db] findMaster gxb_slice]
+foreach net {VDD VSS} {
+  set strap_edges($net) {}
+  foreach pin [[$slice_master findMTerm $net] getMPins] {
+    foreach shape [$pin getGeometry] {
+      if {[[$shape getTechLayer] getName] eq "M5" && [$shape getDY] > 10 * [$shape getDX]} {
+        lappend strap_edges($net) [list [$shape xMin] [$shape xMax]]
+        set strap_bottom [$shape yMin]
+        set strap_top [$shape yMax]
+      }
+    }
+  }
+  set strap_edges($net) [lsort -integer -index 0 $strap_edges($net)]
+}
+lassign {VDD VSS} left_net right_net
+if {[lindex $strap_edges(VSS) 0 0] < [lindex $strap_edges(VDD) 0 0]} {
+  lassign {VSS VDD} left_net right_net
+}
+set left_strap [lindex $strap_edges($left_net) 0]
+set right_strap [lindex $strap_edges($right_net) 0]
+set pair_gap [expr {([lindex $right_strap 0] - [lindex $left_strap 1]) / double($dbu)}]
+set slice_pitch [expr {([lindex $strap_edges($left_net) 1 0] - [lindex $left_strap 0]) \
+  / double($dbu)}]
+set strap_length [expr {($strap_top - $strap_bottom) / double($dbu)}]
+puts "pdn: slice straps $left_net and $right_net [format %.3f $pair_gap] um apart, pitch \
+[format %.3f $slice_pitch] um, [format %.2f $strap_length] um long"
+
+# Draw M7 straps over each slice strap pair and join them to the M8 mesh
+# Signoff's IR analysis feeds a slice's current into each of its supply straps at three
+# points: both ends and the middle. With stacks of three cuts only at the M8 crossings,
+# 5.6 um apart, that current ran up to 2.8 um along the 0.12 um M5 strap and then up one
+# stack, which took about 9 of the top's 15 mV at the slices (estimate G0). Each M7 strap
+# covers the slice strap of its net and grows away from the pair, since the kit wants
+# 0.072 um between M7 wires this wide, which the pair's own gap gives.
+set overlay_width 0.544
+set overlay_offset [expr {[lindex $left_strap 1] / double($dbu) - $overlay_width / 2}]
+add_pdn_stripe -grid slice -layer M7 -width $overlay_width -spacing $pair_gap \
+  -pitch $slice_pitch -offset $overlay_offset -nets [list $left_net $right_net]
+add_pdn_connect -grid slice -layers {M7 M8} -cut_pitch 0.078
+
+# Join the slice straps to the M7 straps by M6 pairs at both ends and every eighth between
+# With M7 straps in this grid pdngen draws no stacks from M5 straight to M8, so these rows
+# are the slice straps' only joints to the top. They fall on the analysis' three feed
+# points. Rows every sixteenth, about as far apart as the M8 straps, read 0.1 mV less and
+# 284 more global routing overflows on T7d's placement (G5).
+# A macro grid's -offset places a strap's centre, while pdngen checks the offset plus the
+# pair's width against the grid's height, so the upper pair ends 0.146 um below the slice's
+# edge. The lower pair keeps the same distance, which also keeps both clear of the slice's
+# M3 pins on its spine edge.
+set connector_width 0.288
+set connector_pair [expr {2 * $connector_width + 0.072}]
+set edge_gap [expr {$connector_width / 2 + 0.002}]
+set connector_count 8
+set connector_rows [list [expr {$edge_gap + $connector_width / 2}]]
+for {set row 1} {$row < $connector_count} {incr row} {
+  lappend connector_rows \
+    [expr {$row * $strap_length / $connector_count - 0.036 - $connector_width / 2}]
+}
+lappend connector_rows [expr {$strap_length - $connector_pair - 0.002}]
+foreach row $connector_rows {
+  add_pdn_stripe -grid slice -layer M6 -width $connector_width -spacing 0.072 \
+    -pitch [expr {2 * $connector_pair}] -offset [format %.3f $row] -number_of_straps 1 \
+    -nets {VSS VDD}
+}
+add_pdn_connect -grid slice -layers {M5 M6} -cut_pitch 0.078
+add_pdn_connect -grid slice -layers {M6 M7} -cut_pitch 0.078
 
 # Join the regfiles' M4 supply bars to the M5 straps above them
 define_pdn_grid -name regfile -macro -cells fakeregfile_128x64 -voltage_domains CORE \
