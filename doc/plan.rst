@@ -317,7 +317,9 @@ bank and the merge, and stops on any message that its receiver does not expect. 
 (``gxb_bank.m``) is one slice cycle by cycle, with the issue register, the S0 registers, the S1
 arbitration of all four banks and their queues, ``crd_count`` and the front end's counters, and
 an ingress beat in every cycle. Both check ownership, data, order, credit conservation and
-progress. The model's README (``model/README.rst``) lists every invariant and cover.
+progress. The bank model also holds the replay-age rule of the ECO (section ECO readiness),
+selected by a constant, so ``make model`` checks the frozen rules and the aged rule. The model's
+README (``model/README.rst``) lists every invariant and cover.
 
 .. list-table::
    :header-rows: 1
@@ -333,31 +335,50 @@ progress. The model's README (``model/README.rst``) lists every invariant and co
      - 2 engines, 2 tags, 2 banks (one per slice), 2 rows, Q = 2, request FIFO of 2
      - 405,581
      - 1,441,412
-     - 41 s
+     - 39 s
      - no error
    * - ``hold``
      - message model with 1 engine, 5 tags and single-word loads, hold threshold 2
      - 688,500
      - 2,268,834
-     - 50 s
+     - 47 s
      - no error
    * - ``bank``
      - 1 slice of 4 banks, 2 engines, 2 loads in flight per engine, Q = 2
      - 1,488,700
      - 5,349,822
-     - 75 s
+     - 85 s
+     - no error
+   * - ``bank_aged``
+     - ``bank`` with the aged rule, entries aged after waiting over 1 cycle instead of 16
+     - 1,453,594
+     - 8,240,582
+     - 159 s
+     - no error
+   * - ``bank_pause``
+     - ``bank_aged`` with an ingress that may skip any beat, and one row in every bank
+     - 1,477,036
+     - 16,901,584
+     - 261 s
      - no error
 
-No run found a counterexample on the rules as specified, and every cover was reached. The models
-give three bounds, each the smallest that passes, because one cycle less fails:
+No run found a counterexample on the rules as specified, and every cover was reached. The first
+aged runs did stop on two halves of one engine in one cycle, which was a fault of the model (it
+replaced the pick registers before the arbitration that used them) and not of the rule. The
+models give four bounds, each the smallest that passes, because one cycle less fails:
 
 * With the engines and the ingress idle, some load in flight moves within 7 cycles (``messages``).
 * A complete late entry is returned within 7 cycles at a hold threshold of 2 (``hold``).
 * With the ingress streaming, a queued load of an engine is served within 8 cycles in which that
   engine has no new load in the slice (``bank``).
+* With the aged rule, an entry that no other aged entry of the slice meets at its picks is served
+  within the threshold plus 2 cycles after it entered, whether the ingress streams or pauses at
+  will (``bank_aged`` and ``bank_pause``). At the design's threshold of 16 that is the starvation
+  bound of the interface specification, served by E + 18.
 
-The 13 fault runs (``make -C model faults``) each break one rule and must stop on their expected
-message, and each of them does. They show that the checks can fail. They are not faults of the
+The 17 fault runs (``make -C model faults``) each break one rule and must stop on their expected
+message, and each of them does. They search with one thread, because with two the error that
+a fault run reports first could change from run to run. They show that the checks can fail. They are not faults of the
 design, so the design review has no rows for them.
 
 .. list-table::
@@ -406,6 +427,18 @@ design, so the design review has no rows for them.
    * - ``bank FAULT=5``
      - served load left in its queue entry
      - load in flight not in exactly one place
+   * - ``bank_pause FAULT=6``
+     - no pick, so the frozen arbitration with the ages counted
+     - aged entry alone in its slice not served within two cycles
+   * - ``bank_pause FAULT=7``
+     - new loads of the picked entry's engines not held
+     - two halves of one engine returned in one cycle
+   * - ``bank_pause FAULT=8``
+     - only the picked engines' new halves lose, which splits their groups
+     - credits not conserved
+   * - ``bank_pause FAULT=9``
+     - pick blind to the next beat
+     - aged entry alone in its slice not served within two cycles
 
 The overflow checks of the replay queue and the request FIFO were not seen to fail, because every
 fault that could reach them breaks a conservation invariant one step earlier. The testbench
@@ -421,6 +454,15 @@ Writing the models settled these rules, which the interface specification states
   earliest in the cycle after it completes.
 * A bank returns at most Q credits in one cycle.
 * The merge hold counts from the late entry's completion.
+* A bank that holds its new groups queues each of them whole. Splitting a group returns its
+  credit twice (``bank_pause FAULT=8``), so a bank with a new load of a picked engine holds all
+  of its new groups.
+* The pick passes over a bank that the next beat writes. A pick spent on a written bank, with the
+  rule that leaves out the entry picked a cycle earlier, delays a lone aged entry by two cycles
+  (``bank_pause FAULT=9``).
+* The pick is made from the queues of two arbitrations back, so it can name an entry that the
+  arbitration in between emptied, and the pick is then spent. With the ingress streaming this
+  cannot happen, because a beat writes the picked bank in the cycle before the pick.
 
 The models leave out the following, so their bounds are figures of the models and not of the
 design:
@@ -435,8 +477,13 @@ design:
   covered. Banks 1 and 3 have one row each, loads are counted per engine and not by tag, a served
   load leaves at S1, and S2, S3 and the merge are not modelled. The ingress never pauses.
   Several groups that lose in one cycle enter the queue in row order, where the design uses
-  ascending lowest engine, and the interface specification leaves that order free. The aged rule
-  of the ECO is not modelled.
+  ascending lowest engine, and the interface specification leaves that order free.
+* The aged runs scale the threshold down to 1 cycle, the smallest at which a pick made one cycle
+  ahead sees an entry, and stop the ages at the threshold plus 2. They check the bound of a lone
+  aged entry only. The bound with several aged entries (E + 25 + 9p in the interface
+  specification) rests on the argument in section ECO readiness and on the slice testbench.
+  ``bank_pause`` gives every bank one row, so new groups never meet on different words and loads
+  lose only to beats and holds, because with two rows it runs past five minutes.
 
 Units
 =====

@@ -8,12 +8,20 @@ const
   LOADS : 2;
   DEPTH : 2;
   QUIET_LIMIT : 8;
+  AGED : 0;
+  AGE_LIMIT : 1;
+  PAUSE : 0;
   FAULT : 0;
+
+-- AGED 1 adds the replay-age rule, with entries aged after waiting over AGE_LIMIT
+-- cycles (16 in the design). PAUSE 1 lets the ingress skip any beat.
 
 -- Faults of the failing runs, 0 for none:
 -- 1 turn (cycle + e) mod 4, 2 every queued load of an engine served by one read,
 -- 3 credit per served load instead of per emptied entry, 4 queued load served beside
--- a new load of its engine, 5 served load left queued
+-- a new load of its engine, 5 served load left queued, 6 no pick, 7 new loads of
+-- the picked engines not held, 8 only the picked engines' new halves lose, 9 pick
+-- blind to the write
 
 type
   engine_t : 0..ENGINES-1;
@@ -31,9 +39,15 @@ type
     row : row_t;
   end;
 
+  age_t : 0..AGE_LIMIT+2;
+
   entry_t : record
     row : row_t;
     member : array [engine_t] of boolean;
+    age : age_t;
+    picked : boolean;
+    chosen : boolean;
+    contested : boolean;
   end;
 
   queue_t : record
@@ -48,7 +62,11 @@ type
 
 var
   cycle : cycle_t;
-  phase : 0..1;
+  write_pair : 0..2;
+  last_pair : 0..1;
+  pick_bank : 0..BANKS;
+  pick_engines : flags_t;
+  hold : array [bank_t] of boolean;
   in_flight : array [engine_t] of load_count_t;
   issue : requests_t;
   stage0 : requests_t;
@@ -57,10 +75,15 @@ var
   credit_return : array [bank_t] of count_t;
   waiting : array [engine_t] of 0..QUIET_LIMIT;
 
--- Ingress beat in S1: banks 0 and 1 on one parity, 2 and 3 on the other
+-- Ingress beat in S1: pair 0 is banks 0 and 1, pair 1 banks 2 and 3, 2 no beat
 function written(k : bank_t) : boolean;
 begin
-  return k / 2 = (cycle + phase) % 2;
+  return write_pair != 2 & k / 2 = write_pair;
+end;
+
+function picking() : boolean;
+begin
+  return AGED = 1 & pick_bank != BANKS;
 end;
 
 -- Return turn of engine e in bank k
@@ -74,12 +97,21 @@ end;
 
 function eligible(e : engine_t; k : bank_t) : boolean;
 begin
+  if picking() then
+    if pick_engines[e] then
+      return false;
+    end;
+  end;
   return (!stage0[e].valid | FAULT = 4) & turn(e, k);
 end;
 
--- Decode a load target: banks 0 and 2 hold two rows, banks 1 and 3 one row
+-- Decode a load target: banks 0 and 2 hold two rows, banks 1 and 3 one row, or
+-- every bank one row when TARGETS is 4
 function choice_bank(c : choice_t) : bank_t;
 begin
+  if TARGETS = BANKS then
+    return c - 1;
+  end;
   if (c - 1) % 3 = 2 then
     return (c - 1) / 3 * 2 + 1;
   end;
@@ -88,8 +120,8 @@ end;
 
 function choice_row(c : choice_t) : row_t;
 begin
-  if (c - 1) % 3 = 1 then
-    return 1;
+  if TARGETS != BANKS & (c - 1) % 3 = 1 then
+    return ROWS - 1;
   end;
   return 0;
 end;
@@ -201,8 +233,13 @@ begin
   return freed;
 end;
 
--- Put one losing group into the queue
-procedure enqueue(k : bank_t; row : row_t);
+function has_new(k : bank_t; row : row_t) : boolean;
+begin
+  return exists e : engine_t do stage0[e].valid & stage0[e].bank = k & stage0[e].row = row end;
+end;
+
+-- Put one losing group into the queue, or only its members in the mask
+procedure enqueue_members(k : bank_t; row : row_t; mask : flags_t);
 var
   n : count_t;
 begin
@@ -212,14 +249,33 @@ begin
   n := queue[k].count;
   queue[k].entry[n].row := row;
   for e : engine_t do
-    queue[k].entry[n].member[e] := stage0[e].valid & stage0[e].bank = k & stage0[e].row = row;
+    queue[k].entry[n].member[e] := mask[e] & stage0[e].valid & stage0[e].bank = k & stage0[e].row = row;
   end;
+  queue[k].entry[n].age := 0;
+  queue[k].entry[n].picked := false;
+  queue[k].entry[n].chosen := false;
+  queue[k].entry[n].contested := false;
   queue[k].count := n + 1;
 end;
 
-function has_new(k : bank_t; row : row_t) : boolean;
+procedure enqueue(k : bank_t; row : row_t);
+var
+  all : flags_t;
 begin
-  return exists e : engine_t do stage0[e].valid & stage0[e].bank = k & stage0[e].row = row end;
+  for e : engine_t do
+    all[e] := true;
+  end;
+  enqueue_members(k, row, all);
+end;
+
+-- Queue every new group of a bank that serves none of them
+procedure hold_new(k : bank_t);
+begin
+  for r : row_t do
+    if has_new(k, r) then
+      enqueue(k, r);
+    end;
+  end;
 end;
 
 -- One bank in S1: write, new groups, then queued entries
@@ -231,28 +287,63 @@ var
   win : row_t;
   found : boolean;
   fresh : boolean;
+  held : boolean;
   e : engine_t;
 begin
   returned := 0;
+  held := false;
   served := 0;
   found := false;
 
   -- let the ingress write take the bank
   if written(k) then
-    for r : row_t do
-      if has_new(k, r) then
-        enqueue(k, r);
-      end;
-    end;
+    hold_new(k);
     return 0;
   end;
 
+  -- serve the picked entry alone, whatever the turns
+  if picking() & k = pick_bank then
+    for i : slot_t do
+      if i < queue[k].count then
+        if queue[k].entry[i].picked then
+          for x : engine_t do
+            if queue[k].entry[i].member[x] then
+              in_flight[x] := in_flight[x] - 1;
+              queue[k].entry[i].member[x] := FAULT = 5;
+              lanes[x] := lanes[x] + 1;
+              queued[x] := true;
+              served := served + 1;
+            end;
+          end;
+        end;
+      end;
+    end;
+    freed := compact(k);
+    hold_new(k);
+    return freed;
+  end;
+
+  -- hold the new loads of a bank with an aged entry or a load of a picked engine
+  held := false;
+  if picking() then
+    held := hold[k];
+    if FAULT != 7 & FAULT != 8 then
+      held := held | exists x : engine_t do pick_engines[x] & stage0[x].valid & stage0[x].bank = k end;
+    end;
+  end;
+  cover "bank held beside the pick" AGED = 0 | held & !hold[k];
+  cover "bank held by its own aged entry" AGED = 0 | held & hold[k];
+
   -- pick the new group by rotating engine priority
-  for i := 0 to ENGINES - 1 do
-    e := (cycle + i) % ENGINES;
-    if !found & stage0[e].valid & stage0[e].bank = k then
-      found := true;
-      win := stage0[e].row;
+  if !held then
+    for i := 0 to ENGINES - 1 do
+      e := (cycle + i) % ENGINES;
+      if !found & stage0[e].valid & stage0[e].bank = k then
+        if FAULT != 8 | !picking() | !pick_engines[e] then
+          found := true;
+          win := stage0[e].row;
+        end;
+      end;
     end;
   end;
   fresh := found;
@@ -268,13 +359,16 @@ begin
   end;
 
   if !found then
+    if held then
+      hold_new(k);
+    end;
     return 0;
   end;
 
   -- serve the winning row, new loads and queued ones together
   if fresh then
     for x : engine_t do
-      if stage0[x].valid & stage0[x].bank = k & stage0[x].row = win then
+      if stage0[x].valid & stage0[x].bank = k & stage0[x].row = win & !(FAULT = 8 & picking() & pick_engines[x]) then
         in_flight[x] := in_flight[x] - 1;
         lanes[x] := lanes[x] + 1;
       end;
@@ -297,6 +391,13 @@ begin
         enqueue(k, r);
       end;
     end;
+    if FAULT = 8 & picking() then
+      if exists x : engine_t do pick_engines[x] & stage0[x].valid & stage0[x].bank = k & stage0[x].row = win end then
+        enqueue_members(k, win, pick_engines);
+      end;
+    end;
+  elsif held then
+    hold_new(k);
   end;
   return returned;
 end;
@@ -328,29 +429,109 @@ begin
   return n;
 end;
 
+-- Pick for the next arbitration, from the queues as they stand before this one
+procedure choose(next_pair : 0..2; var next_bank : 0..BANKS; var next_engines : flags_t;
+                 var next_hold : array [bank_t] of boolean);
+var
+  candidate : array [bank_t] of boolean;
+  aged_total : 0..BANKS*DEPTH;
+  first : 0..BANKS;
+  k : bank_t;
+begin
+  aged_total := 0;
+  for b : bank_t do
+    candidate[b] := false;
+    for i : slot_t do
+      if i < queue[b].count then
+        if queue[b].entry[i].age + 1 > AGE_LIMIT then
+          aged_total := aged_total + 1;
+          if !candidate[b] & !queue[b].entry[i].picked then
+            candidate[b] := true;
+            queue[b].entry[i].chosen := true;
+          end;
+        end;
+      end;
+    end;
+  end;
+
+  -- mark the aged entries that share the pick with another
+  for b : bank_t do
+    for i : slot_t do
+      if i < queue[b].count then
+        if queue[b].entry[i].age + 1 > AGE_LIMIT & aged_total > 1 then
+          queue[b].entry[i].contested := true;
+        end;
+      end;
+    end;
+  end;
+
+  -- take the first bank in turn order that no beat writes
+  first := BANKS;
+  for j := 0 to BANKS - 1 do
+    k := ((cycle + 1) % 8 / 2 + j) % BANKS;
+    if first = BANKS & candidate[k] & (next_pair = 2 | k / 2 != next_pair | FAULT = 9) then
+      first := k;
+    end;
+  end;
+  if FAULT = 6 then
+    first := BANKS;
+  end;
+
+  -- keep only the chosen entry of the picked bank
+  for b : bank_t do
+    next_hold[b] := candidate[b];
+    for i : slot_t do
+      if i < queue[b].count then
+        if queue[b].entry[i].chosen & b != first then
+          queue[b].entry[i].chosen := false;
+        end;
+      end;
+    end;
+  end;
+  next_bank := first;
+  for e : engine_t do
+    next_engines[e] := false;
+  end;
+  if first != BANKS then
+    for i : slot_t do
+      if i < queue[first].count then
+        if queue[first].entry[i].chosen then
+          for e : engine_t do
+            next_engines[e] := queue[first].entry[i].member[e];
+          end;
+        end;
+      end;
+    end;
+  end;
+end;
+
 ruleset p : 0..1 do
   startstate "reset"
   begin
     cycle := 0;
-    phase := p;
+    write_pair := p;
+    last_pair := p;
+    pick_bank := BANKS;
     for e : engine_t do
       in_flight[e] := 0;
       clear_request(issue[e]);
       clear_request(stage0[e]);
       waiting[e] := 0;
+      pick_engines[e] := false;
     end;
     for k : bank_t do
       queue[k].count := 0;
       undefine queue[k].entry;
       credit[k] := 0;
       credit_return[k] := DEPTH;
+      hold[k] := false;
     end;
   end;
 end;
 
-ruleset a0 : choice_t; a1 : choice_t do
+ruleset a0 : choice_t; a1 : choice_t; w : 0..1 do
   rule "cycle"
-    allowed(a0, a1)
+    allowed(a0, a1) & (w = 1 | PAUSE = 1 & AGED = 1)
   ==>
   var
     a : choices_t;
@@ -359,6 +540,11 @@ ruleset a0 : choice_t; a1 : choice_t do
     had_queued : flags_t;
     returned : array [bank_t] of 0..DEPTH+ENGINES;
     quiet : boolean;
+    next_pair : 0..2;
+    next_bank : 0..BANKS;
+    next_engines : flags_t;
+    next_hold : array [bank_t] of boolean;
+    picked_left : boolean;
   begin
     a[0] := a0;
     a[1] := a1;
@@ -369,13 +555,53 @@ ruleset a0 : choice_t; a1 : choice_t do
     end;
     quiet := forall e : engine_t do !stage0[e].valid end;
 
+    -- choose the next beat, which alternates bank pairs
+    if write_pair != 2 then
+      last_pair := write_pair;
+    end;
+    if w = 1 then
+      next_pair := 1 - last_pair;
+    else
+      next_pair := 2;
+    end;
+
+    -- pick one cycle ahead, from the queues before this arbitration
+    if AGED = 1 then
+      choose(next_pair, next_bank, next_engines, next_hold);
+    end;
+
     -- S1 in every bank
+    picked_left := false;
+    if picking() then
+      picked_left := exists i : slot_t do
+        i < queue[pick_bank].count & queue[pick_bank].entry[i].picked end;
+    end;
+    cover "picked entry served" AGED = 0 | picked_left;
+    cover "picked entry emptied a cycle earlier" AGED = 0 | PAUSE = 0 | picking() & !picked_left;
     for k : bank_t do
       returned[k] := arbitrate(k, lanes, queued);
     end;
     for e : engine_t do
       if lanes[e] > 1 then
         error "two load halves of one engine returned by the slice in one cycle";
+      end;
+    end;
+
+    -- age the entries, and check the wait of each
+    if AGED = 1 then
+      for k : bank_t do
+        for i : slot_t do
+          if i < queue[k].count then
+            if queue[k].entry[i].age = AGE_LIMIT + 2 & !queue[k].entry[i].contested then
+              error "aged entry alone in its slice not served within two cycles";
+            end;
+            if queue[k].entry[i].age < AGE_LIMIT + 2 then
+              queue[k].entry[i].age := queue[k].entry[i].age + 1;
+            end;
+            queue[k].entry[i].picked := queue[k].entry[i].chosen;
+            queue[k].entry[i].chosen := false;
+          end;
+        end;
       end;
     end;
 
@@ -421,6 +647,14 @@ ruleset a0 : choice_t; a1 : choice_t do
       credit_return[k] := returned[k];
     end;
 
+    -- register the pick
+    if AGED = 1 then
+      pick_bank := next_bank;
+      pick_engines := next_engines;
+      hold := next_hold;
+    end;
+
+    write_pair := next_pair;
     cycle := (cycle + 1) % 8;
   end;
 end;

@@ -37,6 +37,12 @@ if [ "$fault" != 0 ] && [ -z "$expect" ]; then
   exit 1
 fi
 
+# Search a fault run with one thread, because with two the error reported first can differ
+# from run to run when a fault breaks two checks
+if [ "$fault" != 0 ]; then
+  threads=1
+fi
+
 # generate and compile the verifier
 rumur --threads "$threads" --deadlock-detection stuck --pack-state off \
   --output "$base.c" "$base.m" || exit 1
