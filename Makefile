@@ -298,3 +298,6 @@ ci:
 .PHONY: signoff
 signoff:
 	scripts/signoff.sh
+
+# Replay-age ECO
+include eco/eco.mk

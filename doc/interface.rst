@@ -363,8 +363,10 @@ halves count as halves that entered a queue.
 Wait bound
 ..........
 
-The bound holds with the ingress writing at any rate. Let a load half enter a queue at edge E,
-which is edge Z + 1 for a request that the slice samples at edge Z and that loses on arrival.
+The bound holds with the ingress writing at any rate, as long as consecutive beats on ``wr_*``
+alternate ``wr_odd``, which the top always does because consecutive beats take consecutive ring
+slots. Let a load half enter a queue at edge E, which is edge Z + 1 for a request that the slice
+samples at edge Z and that loses on arrival.
 
 =================================================  ==========================================
 Case                                               Latest edge from which the half is on

@@ -770,11 +770,61 @@ The rules keep the frozen design's invariants without a new compare in S1:
 Cost and checks
 ---------------
 
-The patch adds 5Q age flops and Q candidate flops to each bank, and 16 pick flops to each slice
-(the picked bank, M and the hold flags), 160 flops a slice at Q = 6. The frozen slice left room
-beside each bank's arbiter for 5Q flops and about 25Q gates, so the candidate flops take part of
-the margin of the 56% utilization.
+The patch (``eco/age.patch``, applied by ``make eco-rtl``) changes ``gxb_bank``, ``gxb_slice``
+and ``gxb_slice_input``, whose one new port carries the turn counter's next value to the pick.
+It adds 5Q age flops and Q candidate flops to each bank, and 16 pick flops to each slice (the
+picked bank, M and the hold flags), 160 flops a slice at Q = 6. The flow's synthesis script,
+run on the frozen and the patched copy, gives these counts at Q = 6 before buffering, the clock
+tree and scan:
 
-The aged rule is checked in the bank model (section Protocol models) with a scaled-down threshold,
-by the slice testbench on the patched copy, and by a directed starvation test that fails on the
-frozen RTL and passes with the patch.
+==========================  ==========  ==========  =========
+Synthesis                   Frozen      Patched     Change
+==========================  ==========  ==========  =========
+Bank alone, cells           4,275       4,388       +113
+Bank alone, flops           823         859         +36
+Slice, cells                26,482      28,216      +1,734
+Slice, flops                4,373       4,533       +160
+Slice, cell area (um²)      3,619       3,820       +200
+==========================  ==========  ==========  =========
+
+A bank alone grows by little more than the room kept for it (5Q flops and about 25Q gates). The
+flattened slice grows by much more, because the mapper, which works to the clock period,
+restructures logic throughout the slice, mostly with inverters, buffers and comparator gates. The
+slice's 200 um² of cell area are about 2 points of utilization on the 9,604 um² that the
+162 x 94.5 um outline leaves beside its SRAMs, which the ECO level's placement measures.
+
+Static timing of the two synthesized netlists at SS, without wires, compares the paths:
+
+===============================================  =========  =========
+Worst setup slack (ps)                           Frozen     Patched
+===============================================  =========  =========
+Arbitration loop, into a queue entry's mask      +488.0     +470.5
+Arbitration loop, into an SRAM address pin       +512.3     +495.5
+``wr_*`` ports into the pick registers           none       +246.9
+``req_*`` ports into the group leaders           +153.1     +131.4
+===============================================  =========  =========
+
+The loop loses about 17 ps against the frozen slice's 373 ps of register-to-register slack in
+placement. The request ports' path has no new logic, and it moved with the mapping alone, but it
+was the slice's worst path in placement (+34.9 ps in run P4), so it needs watching at the ECO
+level.
+
+The aged rule is checked in the bank model (section Protocol models) with a scaled-down
+threshold, and on the patched copy by these runs:
+
+=====================================================  ============================================
+Run                                                    Result
+=====================================================  ============================================
+Starvation test (``scripts/starvation.sh``), 8 cases   every case passes on the patch and breaks
+                                                       the bound on the frozen RTL
+Slice testbench, its five sign-off runs with           pass, and fail on the frozen RTL
+``+level=eco``
+Slice testbench, the same runs with the frozen rules   fail on the patch, as they must, on queued
+                                                       loads served outside their turn or beside a
+                                                       new load, and on held new loads
+Top-level testbench, 12 runs, on the patched slice     pass, with the frozen design's figures (8
+                                                       loads per cycle, latency 9, slowest late
+                                                       load 60 cycles)
+Four-state reset simulation of the top                 pass, no control output unknown
+``verilator --lint-only -Wall`` of the slice           the frozen slice's two warnings and no more
+=====================================================  ============================================
