@@ -36,9 +36,10 @@ signoff_step() {
 }
 
 # Function checks: design rules, bench, coverage and mutants, and the starvation test, which
-# the frozen slice must fail on the wait bound
+# the frozen slice must fail on the wait bound and the patched copy must pass
 function_lane() {
     step starvation_frozen env STARVATION_OUT="$out/starvation" scripts/starvation.sh frozen
+    step starvation_eco env STARVATION_OUT="$out/starvation" scripts/starvation.sh eco
     signoff_step slice_function signoff/gxb_slice.toml --only lock,design,bench,coverage,mutants \
         -j "$jobs" --out "$out/gxb_slice_function"
     signoff_step top_function signoff/gxb_top.toml --only lock,design,bench,coverage,mutants \
@@ -68,7 +69,7 @@ wait $function_pid $flow_pid
 
 passed=$(grep -lx passed "$out"/results/* 2>/dev/null | wc -l)
 failed=$(grep -Lx passed "$out"/results/* 2>/dev/null | wc -l)
-expected=9
+expected=10
 if [ $((passed + failed)) -ne $expected ]; then
     echo "ci: only $((passed + failed)) of $expected steps recorded a verdict"
     failed=$((failed + expected - passed - failed))

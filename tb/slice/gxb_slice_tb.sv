@@ -1733,10 +1733,10 @@ module gxb_slice_tb;
       end
     end
 
-    // Keep the beats of consecutive cycles on alternate pairs, which the wait bound assumes
+    // Keep consecutive beats on alternate pairs as the ring does, which the wait bound assumes
     if (plan_write) begin
-      if (last_beat_cycle == cycle - 1 && last_beat_odd == plan_write_odd) begin
-        case_error($sformatf("cycles %0d and %0d write one bank pair", cycle - 1, cycle));
+      if (last_beat_cycle >= 0 && last_beat_odd == plan_write_odd) begin
+        case_error($sformatf("the beats of cycles %0d and %0d write one bank pair", last_beat_cycle, cycle));
       end
       last_beat_cycle = cycle;
       last_beat_odd = plan_write_odd;
