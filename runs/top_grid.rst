@@ -161,21 +161,51 @@ for T7d's straps, not counting via landings. T7d's signal wires used about 3.5% 
 and 1.3% of the M6 track length over the slices. Nothing is added in the channels or the
 spine. The regfile grid moves with ``u_regfile1``.
 
+Global placement with the new floorplan
+---------------------------------------
+
+The flow's floorplan, scan, pdn and global placement stages were run from T7d's netlist and
+R8b's slice views in two scratch trees, one with the committed scripts and one with the
+scripts before this change, and each placement was routed globally as above (a single
+thread, no repair). Both read 96 and 92 overflows over the slices. In the spine, the old
+floorplan read 813 at the regfile pair's east side (x = 30 to 50 um), and the new one 155 at
+``u_regfile0`` and 891 around ``u_regfile1`` (x = 80 to 100 um): 1,132 in all against 898,
+with 1.7% more wire (800,892 um against 787,586 um).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Floorplan and grid
+     - M2
+     - M4
+     - M6
+     - Total
+   * - before
+     - 84
+     - 247
+     - 563
+     - 898
+   * - committed
+     - 112
+     - 290
+     - 712
+     - 1,132
+
 Not checked
 -----------
 
-- Routability: a static estimate does not route. The global route above is the only check,
-  on T7d's placement with the regfiles at their old place; ``u_regfile1``'s new place was
-  neither placed nor routed, and its timing was not looked at.
+- Routability: a static estimate does not route. The global routes above are the only
+  check, and no detailed route was run. ``u_regfile1``'s new place moves the regfiles'
+  congestion east and adds to it, and its timing was not looked at.
 - DRC of the new via arrays (V5 under the M6 rows, V6 and V7 under the M7 straps) and the
   landings of the M6 rows; all use a cut pitch of 0.078 um as the stacks before them.
 - signoff's own ir check, which needs a whole top run. The flow's floorplan, scan and pdn
   stages ran on T7d's netlist with R8b's slice views and with an abstract of the 94.5 um
   slice's pdn stage (die 245.43 um high for that run only), without errors; neither was
   estimated.
-- The figures follow the analysis' three feed points on each slice strap, which two of the
-  nine M6 rows serve. A slice's current drawn along its straps runs up to 6.2 um of M5 to
-  a joint, against 2.8 um before.
+- The figures follow the analysis' three feed points on each slice strap, which three of
+  the nine M6 rows serve. A slice's current drawn along its straps runs up to 6.2 um of M5
+  to a joint, against 2.8 um before, which neither level's analysis sees.
 - The spine's M5 pairs do not line up with the slices' straps as the script's comment
   intends: the core grid's offset also places a strap's centre, and VSS comes first, so
   each spine VSS strap stands 0.06 um over a slice VDD strap's line. They end 0.5 to 0.8 um
