@@ -6,10 +6,11 @@ The plan was reviewed before design work by working concrete cases through it st
 area and pin counts against the floorplan, timing budgets across the boundary and the corners,
 the clock and power plans, and the design's own hazards. Only faults that a failing case shows
 are listed. Rows R1 to R16 come from the review of the first plan, and rows R17 to R20 are
-further cases found on the revised plan. The fixes are in the Quartzite-GXB design plan and the
-Quartzite-GXB interface specification. A case is serious when it loses data, deadlocks, breaks a
-target or does not fit the floorplan, and minor when it is a budget or margin that would have
-failed later.
+further cases found on the revised plan. Rows R21 on come from the review of the ECO's plan,
+whose reviewers had only the requirements and the plan. The fixes are in the Quartzite-GXB
+design plan and the Quartzite-GXB interface specification. A case is serious when it loses
+data, deadlocks, breaks a target or does not fit the floorplan, and minor when it is a budget or
+margin that would have failed later.
 
 The last column names the runs that cover each row. ``test=NAME`` is a run of the top-level
 testbench, with the part of the run that holds the case in parentheses, and
@@ -193,3 +194,57 @@ check that has not been built.
        then leave reset at the 16th edge after ``rst_n`` rises, and one by one up to it, and each
        holds its four credits. An engine that leaves reset inside the window keeps only the pulses
        that it saw, and one that leaves after it never sends a request.)
+   * - R21
+     - At the ECO level as first specified, a load with no conflict was answered late. With no
+       ingress and c = 2 at edge E, engines 2 and 1 load two words of bank 0 of slice 0, and
+       engine 1's group becomes entry X. Engine 3's new loads to a third word take bank 0 in
+       each of engine 1's turns, so X is aged and picked at E + 17 with M = {1}. Engine 1's load
+       sampled at Y = E + 13, alone in bank 1 with free credits and no beat, met the four
+       conditions of section Response timing, which promise Y + 9, but bank 1 held it, and its
+       response came at Y + 15 or later. A group held in a candidate bank, or beside a half of an
+       engine in M, is delayed in the same way.
+     - serious
+     - Condition 5 of section Response timing makes a load in a bank that holds its new halves a
+       conflict, unless the bank reads the load's word and the load's group holds no engine in M
+       (R22), and section Requests that meet lists the case. The hold of an engine in M stays,
+       because its picked load and its new half would need one lane in one cycle. New groups
+       still do not win a candidate bank whose rule 3 finds nothing eligible.
+     - ``scripts/starvation.sh`` with ``tests/cases/starvation_held.txt`` (loads of an engine in
+       M, of an engine beside it and in a candidate bank are held at the pick edge and answered
+       late, and a load in a free bank is served on arrival)
+   * - R22
+     - The picked entry's read did not coalesce, against the requirement that each bank's arbiter
+       coalesces same-word loads, including those in its replay queue. In the case of R21, engine
+       5's load N to X's word, sampled at E + 13, was held by rule 5 while the pick read that word
+       at E + 17. N became an entry of its own and was answered at Y + 13, where the frozen slice
+       serves it on arrival at Y + 9. Queued loads of other entries to that word waited too, and a
+       held bank did not serve new halves to the word that its rule 3 read.
+     - serious
+     - The picked bank reads P's word and serves with it every new group to that word that holds
+       no engine in M, and the eligible queued loads to it, oldest first for each engine. A held
+       bank serves the new group to the word of rule 3 on the same terms. The patch ANDs the new
+       rows' compare with the picked or selected entry one-hot, and takes the picked entry's row
+       matches from the pair matrix. The pick and the aged flags stay registered, and the ports
+       are unchanged.
+     - ``scripts/starvation.sh`` with ``tests/cases/starvation_pick_word.txt`` (N and X are
+       served by one read, with a queued load of another entry and a new load in a held bank
+       served beside them); the slice testbench's ECO judge on every run; ``make model``
+       (``bank_aged`` and ``bank_pause`` covers, and ``bank_pause FAULT=10``)
+   * - R23
+     - The wait bound for p older entries left out entries that entered the queue at the same edge.
+       Two entries of engines 0 and 4 tied at edge E in bank 0, whose turns fall on bank 0's
+       pick dwell, gave the later one on ``rsp_*`` at E + 35 against E + 27 for p = 0.
+     - minor
+     - p counts the other entries of the bank that entered at edge E or earlier and are still
+       queued at E, as the slice testbench already did.
+     - ``scripts/starvation.sh`` with ``tests/cases/starvation_tied.txt`` (a tied entry waits past
+       E + 27 and within E + 36)
+   * - R24
+     - The ECO rules gave an entry that the pick empties at A its credit from A + 1, and section
+       Bank credits gave it at the issue three edges after A, as if they were two different times.
+     - minor
+     - One statement in section Replay age at the ECO level: on ``crd_count`` from A + 1, and at
+       the issue three edges after A, as for any entry that empties. The patch keeps the frozen
+       slice's credit register and timing.
+     - ``scripts/starvation.sh`` with ``tests/cases/starvation_credit.txt``; the slice
+       testbench's ECO judge checks every bank's ``crd_count`` at every edge

@@ -341,24 +341,31 @@ from the queue contents left by the arbitration at edge A - 2:
 Let P be the picked entry, in bank k, and M the engines that P held after edge A - 2. The
 arbitration at edge A then follows these rules as well:
 
-5. Bank k serves the loads that P still holds, whatever the turns, and nothing else. No new half
-   is served with P's word, not even one to the same word, and the other queued loads to that
-   word wait.
+5. Bank k reads P's word. It serves the loads that P still holds, whatever the turns, and with
+   them every new group to that word that holds no engine in M, and the eligible queued loads to
+   that word of engines outside M, at most one for each engine, its oldest. It serves nothing
+   else.
 6. A queued load of an engine in M is not eligible in any other bank.
 7. A bank *holds* its new halves when it is bank k, when it has a candidate for the pick at A
-   (picked or not), or when it has a new half of an engine in M. It serves none of them, so each
-   of its new groups loses and enters the queue by rule 4. Unless it is bank k or a beat writes
-   it, the bank serves queued loads by rule 3, as in a cycle without new halves.
+   (picked or not), or when it has a new half of an engine in M. Unless it is bank k or a beat
+   writes it, the bank serves queued loads by rule 3, as in a cycle without new halves, and with
+   them the new group to the word that rule 3 reads if that group holds no engine in M. Every
+   other new group of the bank loses and enters the queue by rule 4.
 
-A group therefore wins or loses as a whole, and the slice still returns at most one half per
-engine in a cycle. Because the pick is made a cycle ahead, the arbitration at A - 1 can serve
-loads of P or empty it. Bank k then serves only what P still holds, possibly nothing, and M can
-name an engine that no longer has a load in P. A bank whose aged entries all emptied at A - 1
-still holds its new halves at A in the same way.
+A held bank therefore serves a new group only with a word that it reads for queued loads anyway,
+and never one that holds an engine in M, whose lane may carry a load of P. A group still wins or
+loses as a whole, and the slice still returns at most one half per engine in a cycle. Because
+the pick is made a cycle ahead, the arbitration at A - 1 can serve loads of P or empty it. Bank k
+then still reads P's word and serves what P still holds, possibly nothing, with the loads of
+rule 5, and M can name an engine that no longer has a load in P. A bank whose aged entries all
+emptied at A - 1 still holds its new halves at A in the same way.
 
-Credits and ``stat_replay`` follow the rules above. An entry that the pick empties at A returns
-its credit from A + 1, a held group returns its credit when its entry empties, and held new
-halves count as halves that entered a queue.
+Credits and ``stat_replay`` follow the rules above and the timing of section Slice timing. A
+group served with a held bank's read is served on arrival and returns its credit on
+``crd_count`` from A. An entry that the arbitration at A empties, whether by the pick or by any
+other read, returns its credit on ``crd_count`` from A + 1, which reaches the issue three edges
+after A (section Bank credits), with the frozen slice's timing. A held group returns its credit
+when its entry empties, and held new halves count as halves that entered a queue.
 
 Wait bound
 ..........
@@ -375,7 +382,8 @@ Case                                               Latest edge from which the ha
 No other entry of its slice that entered a queue   E + 20, which is Z + 21
 at edge E + 1 or earlier is still queued after
 edge E + 15
-p entries of its bank are older than its own       E + 27 + 9p, at most E + 18 + 9Q
+p other entries of its bank that entered at edge   E + 27 + 9p, at most E + 18 + 9Q
+E or earlier are still queued at edge E
 =================================================  ==========================================
 
 The first case is the starvation bound. The entry is aged at E + 17 and is then the only
@@ -383,8 +391,9 @@ candidate, and a beat writes its bank at no more than one of the edges E + 17 an
 consecutive beats write alternate bank pairs, so the pick serves it at one of them. In the second
 case the pick order puts the bank first for two cycles in every eight, and no beat writes it in
 one of the two, so the bank is picked at least once in every 9 cycles while it holds aged
-entries, oldest first. At Q = 6 the half is on ``rsp_*`` from E + 72 at the latest. An entry
-that rules 1 to 4 serve earlier returns earlier.
+entries, oldest first. Entries that entered at edge E beside the half's own count in p, because
+the order among them is free and any of them can be picked first. At Q = 6 the half is on
+``rsp_*`` from E + 72 at the latest. An entry that rules 1 to 4 serve earlier returns earlier.
 
 At ``gxb_top`` a load whose request is sampled at edge Y, issued at edge Y + 2 (conditions 1 and
 2 of section Response timing) and not straddling, and whose word loses at edge Y + 4, is then
@@ -553,6 +562,9 @@ edge Y + 9, a latency of 9 cycles. A load meets no conflict when all of these ho
    the one written then, in banks 0 to 7 if its slot is even and in banks 8 to 15 if it is odd.
 #. No load of another engine sampled at edge Y has a half on a different word of the same bank
    and wins. Which of two such loads wins is free.
+#. At the ECO level, each bank that it reads either does not hold its new halves at edge Y + 4
+   (rule 7 of section Replay age at the ECO level), or reads the load's word at that edge for
+   the picked entry or for rule 3, and the load's group holds no engine of the picked entry.
 
 A bind, and a request that fails, has the same latency when condition 1 holds and, for a bind, its
 descriptor table half is not taken by another bind or by the writer (section Requests that meet).
@@ -813,6 +825,13 @@ Requests that meet
    * - A queued load that has waited over 16 cycles, at the ECO level
      - It wins its bank ahead of new loads and outside its engine's turn, one such entry per
        slice and cycle (section Replay age at the ECO level).
+   * - A load and an aged entry in its slice, at the ECO level
+     - A conflict when the load's bank holds its new halves (condition 5 of section Response
+       timing). The load waits in the replay queue, even alone in its bank with free credits
+       and no beat, and is answered late.
+   * - A load to the word that a held bank reads, at the ECO level
+     - Served by that read when the load's group holds no engine of the picked entry, so it is
+       not a conflict. The eligible queued loads to that word are served by the same read.
    * - A tag reused before its response
      - Forbidden. The outcome is undefined.
    * - A beat and a load on one bank (load sampled at Y, beat at Y + 1)

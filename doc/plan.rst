@@ -480,7 +480,7 @@ design:
   ascending lowest engine, and the interface specification leaves that order free.
 * The aged runs scale the threshold down to 1 cycle, the smallest at which a pick made one cycle
   ahead sees an entry, and stop the ages at the threshold plus 2. They check the bound of a lone
-  aged entry only. The bound with several aged entries (E + 25 + 9p in the interface
+  aged entry only. The bound with several aged entries (E + 27 + 9p in the interface
   specification) rests on the argument in section ECO readiness and on the slice testbench.
   ``bank_pause`` gives every bank one row, so new groups never meet on different words and loads
   lose only to beats and holds, because with two rows it runs past five minutes.
@@ -751,8 +751,12 @@ pick at A - 1, and registers it one-hot. The slice passes over the banks that th
 [2:1] at A, and registers the picked bank, the picked entry's engines (M) and each bank's hold
 flag. In S1 the pick enters the loop through these registers: the hold flag stands beside the
 write term, M removes engines from the eligible mask, and the picked entry is one more source of
-the SRAM address and of the served queue loads. This adds a gate or two to the loop, against
-the frozen slice's 373 ps of register-to-register slack in placement.
+the SRAM address and of the served queue loads. A held bank coalesces with the word that it
+reads. The new rows' compare with every entry, which the frozen loop already makes, is ANDed with
+the picked entry's one-hot, or with the one-hot of the entry that rule 3 selects, to serve the new
+group to that word. The queued loads to the picked word are found from the pair matrix's row
+matches with the picked entry. This adds a few gates to the loop, against the frozen slice's
+373 ps of register-to-register slack in placement.
 
 The rules keep the frozen design's invariants without a new compare in S1:
 
@@ -763,9 +767,11 @@ The rules keep the frozen design's invariants without a new compare in S1:
 * The pick order dwells two cycles on each bank, and consecutive beats write alternate bank
   pairs, so each bank comes first in a cycle without a write once in every 8 cycles, whatever
   the ingress does. That is the argument of the return-lane turn, applied to the pick.
-* The pick serves only its own entry, and that entry is the bank's oldest, so no older entry holds
-  a load of the same engine and word, and one read still serves at most one queued load per
-  engine.
+* The picked entry is the bank's oldest, and the other queued loads that its read serves are of
+  engines outside M, each its engine's oldest to the word, so one read still serves at most one
+  queued load per engine.
+* A new group served with a held bank's read holds no engine in M, and an engine with a new half
+  has no eligible queued load in the slice, so no lane carries two halves.
 
 Cost and checks
 ---------------
