@@ -351,15 +351,15 @@ README (``model/README.rst``) lists every invariant and cover.
      - no error
    * - ``bank_aged``
      - ``bank`` with the aged rule, entries aged after waiting over 1 cycle instead of 16
-     - 1,453,594
-     - 8,240,582
-     - 159 s
+     - 1,349,350
+     - 7,910,296
+     - 149 s
      - no error
    * - ``bank_pause``
      - ``bank_aged`` with an ingress that may skip any beat, and one row in every bank
-     - 1,477,036
-     - 16,901,584
-     - 261 s
+     - 1,339,264
+     - 15,962,156
+     - 248 s
      - no error
 
 No run found a counterexample on the rules as specified, and every cover was reached. The first
@@ -376,7 +376,7 @@ models give four bounds, each the smallest that passes, because one cycle less f
   will (``bank_aged`` and ``bank_pause``). At the design's threshold of 16 that is the starvation
   bound of the interface specification, served by E + 18.
 
-The 17 fault runs (``make -C model faults``) each break one rule and must stop on their expected
+The 18 fault runs (``make -C model faults``) each break one rule and must stop on their expected
 message, and each of them does. They search with one thread, because with two the error that
 a fault run reports first could change from run to run. They show that the checks can fail. They are not faults of the
 design, so the design review has no rows for them.
@@ -439,6 +439,9 @@ design, so the design review has no rows for them.
    * - ``bank_pause FAULT=9``
      - pick blind to the next beat
      - aged entry alone in its slice not served within two cycles
+   * - ``bank_pause FAULT=10``
+     - new group to the picked word served whatever its engines
+     - two halves of one engine returned in one cycle
 
 The overflow checks of the replay queue and the request FIFO were not seen to fail, because every
 fault that could reach them breaks a conservation invariant one step earlier. The testbench
@@ -457,6 +460,9 @@ Writing the models settled these rules, which the interface specification states
 * A bank that holds its new groups queues each of them whole. Splitting a group returns its
   credit twice (``bank_pause FAULT=8``), so a bank with a new load of a picked engine holds all
   of its new groups.
+* A held bank serves the new group to the word that it reads, for the pick or for rule 3, only
+  when the group holds no picked engine. Otherwise that engine's lane carries two halves
+  (``bank_pause FAULT=10``).
 * The pick passes over a bank that the next beat writes. A pick spent on a written bank, with the
   rule that leaves out the entry picked a cycle earlier, delays a lone aged entry by two cycles
   (``bank_pause FAULT=9``).
@@ -484,6 +490,8 @@ design:
   specification) rests on the argument in section ECO readiness and on the slice testbench.
   ``bank_pause`` gives every bank one row, so new groups never meet on different words and loads
   lose only to beats and holds, because with two rows it runs past five minutes.
+* With two engines the picked entry holds one of them, so a held bank that is not picked never
+  serves a new group with its rule 3 read. That part of the rule rests on the slice testbench.
 
 Units
 =====
@@ -781,39 +789,44 @@ and ``gxb_slice_input``, whose one new port carries the turn counter's next valu
 It adds 5Q age flops and Q candidate flops to each bank, and 16 pick flops to each slice (the
 picked bank, M and the hold flags), 160 flops a slice at Q = 6. The flow's synthesis script,
 run on the frozen and the patched copy, gives these counts at Q = 6 before buffering, the clock
-tree and scan:
+tree and scan. The bank alone was synthesized with its parameter default set to 6 in a scratch
+copy, which maps it differently from the slice's banks, so its counts compare only with each
+other:
 
 ==========================  ==========  ==========  =========
 Synthesis                   Frozen      Patched     Change
 ==========================  ==========  ==========  =========
-Bank alone, cells           4,275       4,388       +113
+Bank alone, cells           4,841       5,011       +170
 Bank alone, flops           823         859         +36
-Slice, cells                26,482      28,216      +1,734
+Slice, cells                26,482      28,430      +1,948
 Slice, flops                4,373       4,533       +160
-Slice, cell area (um²)      3,619       3,820       +200
+Slice, cell area (um²)      3,619       3,837       +217
 ==========================  ==========  ==========  =========
 
 A bank alone grows by little more than the room kept for it (5Q flops and about 25Q gates). The
 flattened slice grows by much more, because the mapper, which works to the clock period,
-restructures logic throughout the slice, mostly with inverters, buffers and comparator gates. The
-slice's 200 um² of cell area are about 2 points of utilization on the 9,604 um² that the
-162 x 94.5 um outline leaves beside its SRAMs, which the ECO level's placement measures.
+restructures logic throughout the slice, mostly with inverters, buffers and comparator gates.
+The coalescing of held banks added 214 cells and 17 um² of it. The slice's 217 um² of cell area
+are about 2.3 points of utilization on the 9,604 um² that the 162 x 94.5 um outline leaves beside
+its SRAMs, which the ECO level's placement measures.
 
 Static timing of the two synthesized netlists at SS, without wires, compares the paths:
 
 ===============================================  =========  =========
 Worst setup slack (ps)                           Frozen     Patched
 ===============================================  =========  =========
-Arbitration loop, into a queue entry's mask      +488.0     +470.5
-Arbitration loop, into an SRAM address pin       +512.3     +495.5
-``wr_*`` ports into the pick registers           none       +246.9
-``req_*`` ports into the group leaders           +153.1     +131.4
+Arbitration loop, into a queue entry's mask      +488.0     +414.1
+Arbitration loop, into an SRAM address pin       +512.3     +534.5
+``wr_*`` ports into the pick registers           none       +248.3
+``req_*`` ports into the group leaders           +153.1     +107.3
 ===============================================  =========  =========
 
-The loop loses about 17 ps against the frozen slice's 373 ps of register-to-register slack in
-placement. The request ports' path has no new logic, and it moved with the mapping alone, but it
-was the slice's worst path in placement (+34.9 ps in run P4), so it needs watching at the ECO
-level.
+The loop loses about 74 ps against the frozen slice's 373 ps of register-to-register slack in
+placement, where the first patch, without the held banks' coalescing, lost 17 ps. Its worst path
+runs from the group leaders through the entry allocation into a mask, which the patch does not
+change, so most of the loss is the mapper's. The request ports' path has no new logic either,
+and it lost 46 ps with the mapping alone, but it was the slice's worst path in placement
+(+34.9 ps in run P4), so it needs watching at the ECO level.
 
 The aged rule is checked in the bank model (section Protocol models) with a scaled-down
 threshold, and on the patched copy by these runs:

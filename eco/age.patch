@@ -23,7 +23,7 @@ diff -ruN a/rtl/gxb_bank.v b/rtl/gxb_bank.v
    reg  [7:0]          winner;
    reg  [7:0]          served_new;
    reg  [7:0]          lost_next;
-@@ -75,6 +83,13 @@
+@@ -75,6 +83,16 @@
    reg  [8*DEPTH-1:0]  mask_next;
    reg  [9*DEPTH-1:0]  assigned_row;
  
@@ -33,11 +33,14 @@ diff -ruN a/rtl/gxb_bank.v b/rtl/gxb_bank.v
 +  reg  [DEPTH-1:0]    aged_next;
 +  reg  [DEPTH-1:0]    picked_entry;
 +  reg  [8:0]          picked_row;
++  reg  [DEPTH-1:0]    match_pick;
++  reg  [7:0]          read_word_new;
++  reg  [7:0]          group_picked;
 +
    // SRAM access
    reg  [8:0]          winner_row;
    reg  [8:0]          selected_row;
-@@ -121,8 +136,13 @@
+@@ -121,8 +139,13 @@
      end
    end
  
@@ -51,16 +54,43 @@ diff -ruN a/rtl/gxb_bank.v b/rtl/gxb_bank.v
  
    always @* begin : new_word
      integer engine;
-@@ -131,7 +151,7 @@
+@@ -131,7 +154,16 @@
        winner[engine] = new_valid[engine] & ~|(new_valid & ahead[8*engine +: 8]);
      end
      for (engine = 0; engine < 8; engine = engine + 1) begin
 -      served_new[engine] = ~write_valid & new_valid[engine] & (winner[engine] | |(winner & same_word[8*engine +: 8]));
-+      served_new[engine] = ~write_valid & ~held & new_valid[engine] & (winner[engine] | |(winner & same_word[8*engine +: 8]));
++      group_picked[engine] = pick_engines[engine] | |(same_word[8*engine +: 8] & pick_engines);
++
++      // A held bank serves only the new groups to the word that it reads anyway, and none with a
++      // picked engine, whose lane may carry a picked load in the same cycle
++      if (held) begin
++        served_new[engine] = ~write_valid & new_valid[engine] & read_word_new[engine] & ~group_picked[engine];
++      end
++      else begin
++        served_new[engine] = ~write_valid & new_valid[engine] & (winner[engine] | |(winner & same_word[8*engine +: 8]));
++      end
        lost_next[engine] = new_valid[engine] & ~served_new[engine];
      end
    end
-@@ -154,7 +174,7 @@
+@@ -149,24 +181,38 @@
+     end
+   end
+ 
++  // Find the new halves to the word that a held bank reads for the pick or for its queue
++  always @* begin : read_word_compare
++    integer engine;
++    integer entry;
++
++    for (engine = 0; engine < 8; engine = engine + 1) begin
++      read_word_new[engine] = 1'b0;
++      for (entry = 0; entry < DEPTH; entry = entry + 1) begin
++        read_word_new[engine] = read_word_new[engine] | (row_hit[8*entry + engine] & (pick ? picked_entry[entry] : selected[entry]));
++      end
++    end
++  end
++
+   // Pick the oldest entry with an eligible load, and every entry of its word
+   always @* begin : queue_word
      integer entry;
  
      for (entry = 0; entry < DEPTH; entry = entry + 1) begin
@@ -69,7 +99,11 @@ diff -ruN a/rtl/gxb_bank.v b/rtl/gxb_bank.v
      end
      for (entry = 0; entry < DEPTH; entry = entry + 1) begin
        selected[entry] = candidate[entry] & ~|(candidate & older[DEPTH*entry +: DEPTH]);
-@@ -165,8 +185,8 @@
+     end
+     for (entry = 0; entry < DEPTH; entry = entry + 1) begin
+       match_queue[entry] = selected[entry] | |(selected & same_row[DEPTH*entry +: DEPTH]);
++      match_pick[entry] = |(picked_entry & same_row[DEPTH*entry +: DEPTH]);
+     end
    end
  
    assign any_candidate = |candidate;
@@ -80,12 +114,12 @@ diff -ruN a/rtl/gxb_bank.v b/rtl/gxb_bank.v
  
    // Serve each engine's oldest queued load to the chosen word
    always @* begin : queue_service
-@@ -175,13 +195,13 @@
+@@ -175,13 +221,13 @@
      integer older_entry;
  
      for (entry = 0; entry < DEPTH; entry = entry + 1) begin
 -      match[entry] = ~write_valid & (any_new ? match_new[entry] : match_queue[entry]);
-+      match[entry] = ~write_valid & ~pick & (compete ? match_new[entry] : match_queue[entry]);
++      match[entry] = ~write_valid & (pick ? match_pick[entry] : (compete ? match_new[entry] : match_queue[entry]));
        for (engine = 0; engine < 8; engine = engine + 1) begin
          blocked[8*entry + engine] = 1'b0;
          for (older_entry = 0; older_entry < DEPTH; older_entry = older_entry + 1) begin
@@ -96,7 +130,7 @@ diff -ruN a/rtl/gxb_bank.v b/rtl/gxb_bank.v
        end
        remaining[8*entry +: 8] = entry_mask[8*entry +: 8] & ~served_queue[8*entry +: 8];
        emptied[entry] = entry_valid[entry] & ~|remaining[8*entry +: 8];
-@@ -322,6 +342,52 @@
+@@ -322,6 +368,52 @@
      end
    endgenerate
  
@@ -149,7 +183,7 @@ diff -ruN a/rtl/gxb_bank.v b/rtl/gxb_bank.v
    // Order the entries by arrival, lower index first within one cycle, and record equal rows
    generate
      for (j = 1; j < DEPTH; j = j + 1) begin : gen_pair_high
-@@ -364,13 +430,15 @@
+@@ -364,13 +456,15 @@
        winner_row = winner_row | ({9{winner[engine]}} & new_row[9*engine +: 9]);
      end
      selected_row = 9'd0;
@@ -167,7 +201,7 @@ diff -ruN a/rtl/gxb_bank.v b/rtl/gxb_bank.v
  
    gxb_sram_256x64 u_sram_low (
      .clk   (clk),
-@@ -400,7 +468,7 @@
+@@ -400,7 +494,7 @@
        emptied_last <= {DEPTH{1'b0}};
      end
      else begin
@@ -176,6 +210,15 @@ diff -ruN a/rtl/gxb_bank.v b/rtl/gxb_bank.v
        grant_new <= served_new;
        grant_queue <= served_queue;
        lost <= lost_next;
+@@ -430,7 +524,7 @@
+       credit <= CREDITS[3:0];
+     end
+     else begin
+-      credit <= emptied_count + {3'b000, read_new};
++      credit <= emptied_count + {3'b000, |served_new};
+     end
+   end
+ 
 diff -ruN a/rtl/gxb_slice.v b/rtl/gxb_slice.v
 --- a/rtl/gxb_slice.v
 +++ b/rtl/gxb_slice.v

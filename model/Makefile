@@ -32,6 +32,7 @@ expect_bank_pause_6 = aged entry alone in its slice not served within two cycles
 expect_bank_pause_7 = two load halves of one engine returned by the slice in one cycle
 expect_bank_pause_8 = invariant "credits conserved" failed
 expect_bank_pause_9 = aged entry alone in its slice not served within two cycles
+expect_bank_pause_10 = two load halves of one engine returned by the slice in one cycle
 
 .PHONY: all messages hold bank bank_aged bank_pause faults
 
@@ -56,4 +57,4 @@ faults:
 	for fault in 2 3 4 5 6 7 8; do $(MAKE) messages FAULT=$$fault || exit 1; done
 	$(MAKE) hold FAULT=1
 	for fault in 1 2 3 4 5; do $(MAKE) bank FAULT=$$fault || exit 1; done
-	for fault in 6 7 8 9; do $(MAKE) bank_pause FAULT=$$fault || exit 1; done
+	for fault in 6 7 8 9 10; do $(MAKE) bank_pause FAULT=$$fault || exit 1; done

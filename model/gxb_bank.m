@@ -21,7 +21,7 @@ const
 -- 3 credit per served load instead of per emptied entry, 4 queued load served beside
 -- a new load of its engine, 5 served load left queued, 6 no pick, 7 new loads of
 -- the picked engines not held, 8 only the picked engines' new halves lose, 9 pick
--- blind to the write
+-- blind to the write, 10 new group served with the picked word whatever its engines
 
 type
   engine_t : 0..ENGINES-1;
@@ -65,6 +65,7 @@ var
   write_pair : 0..2;
   last_pair : 0..1;
   pick_bank : 0..BANKS;
+  pick_row : row_t;
   pick_engines : flags_t;
   hold : array [bank_t] of boolean;
   in_flight : array [engine_t] of load_count_t;
@@ -238,6 +239,27 @@ begin
   return exists e : engine_t do stage0[e].valid & stage0[e].bank = k & stage0[e].row = row end;
 end;
 
+-- Tell whether a held bank may serve its new group to a row with the queued loads that it
+-- reads, which it may not when the group holds a picked engine
+function joins_read(k : bank_t; row : row_t) : boolean;
+begin
+  if !has_new(k, row) then
+    return false;
+  end;
+  return FAULT = 10 | !exists x : engine_t do
+    pick_engines[x] & stage0[x].valid & stage0[x].bank = k & stage0[x].row = row end;
+end;
+
+procedure serve_new(k : bank_t; row : row_t; var lanes : lanes_t);
+begin
+  for x : engine_t do
+    if stage0[x].valid & stage0[x].bank = k & stage0[x].row = row then
+      in_flight[x] := in_flight[x] - 1;
+      lanes[x] := lanes[x] + 1;
+    end;
+  end;
+end;
+
 -- Put one losing group into the queue, or only its members in the mask
 procedure enqueue_members(k : bank_t; row : row_t; mask : flags_t);
 var
@@ -268,11 +290,11 @@ begin
   enqueue_members(k, row, all);
 end;
 
--- Queue every new group of a bank that serves none of them
-procedure hold_new(k : bank_t);
+-- Queue every new group of a held bank but the one served with its read
+procedure hold_new(k : bank_t; joined : boolean; row : row_t);
 begin
   for r : row_t do
-    if has_new(k, r) then
+    if has_new(k, r) & !(joined & r = row) then
       enqueue(k, r);
     end;
   end;
@@ -288,6 +310,7 @@ var
   found : boolean;
   fresh : boolean;
   held : boolean;
+  joined : boolean;
   e : engine_t;
 begin
   returned := 0;
@@ -297,11 +320,16 @@ begin
 
   -- let the ingress write take the bank
   if written(k) then
-    hold_new(k);
+    for r : row_t do
+      if has_new(k, r) then
+        enqueue(k, r);
+      end;
+    end;
     return 0;
   end;
 
-  -- serve the picked entry alone, whatever the turns
+  -- serve the picked entry whatever the turns, and with its word the new group that holds no
+  -- picked engine and the eligible queued loads
   if picking() & k = pick_bank then
     for i : slot_t do
       if i < queue[k].count then
@@ -318,9 +346,17 @@ begin
         end;
       end;
     end;
+    joined := joins_read(k, pick_row);
+    if joined then
+      serve_new(k, pick_row, lanes);
+      returned := 1;
+    end;
+    cover "new group served with the picked entry" AGED = 0 | joined;
+    served := serve_queued(k, pick_row, lanes, queued);
+    cover "queued load served with the picked entry" AGED = 0 | PAUSE = 1 | served > 0;
     freed := compact(k);
-    hold_new(k);
-    return freed;
+    hold_new(k, joined, pick_row);
+    return returned + freed;
   end;
 
   -- hold the new loads of a bank with an aged entry or a load of a picked engine
@@ -360,12 +396,21 @@ begin
 
   if !found then
     if held then
-      hold_new(k);
+      hold_new(k, false, 0);
     end;
     return 0;
   end;
 
-  -- serve the winning row, new loads and queued ones together
+  -- serve the winning row, new loads and queued ones together, and in a held bank the new
+  -- group to the row of its queued loads unless it holds a picked engine
+  joined := false;
+  if held then
+    joined := joins_read(k, win);
+    if joined then
+      serve_new(k, win, lanes);
+      returned := 1;
+    end;
+  end;
   if fresh then
     for x : engine_t do
       if stage0[x].valid & stage0[x].bank = k & stage0[x].row = win & !(FAULT = 8 & picking() & pick_engines[x]) then
@@ -397,7 +442,7 @@ begin
       end;
     end;
   elsif held then
-    hold_new(k);
+    hold_new(k, joined, win);
   end;
   return returned;
 end;
@@ -430,8 +475,8 @@ begin
 end;
 
 -- Pick for the next arbitration, from the queues as they stand before this one
-procedure choose(next_pair : 0..2; var next_bank : 0..BANKS; var next_engines : flags_t;
-                 var next_hold : array [bank_t] of boolean);
+procedure choose(next_pair : 0..2; var next_bank : 0..BANKS; var next_row : row_t;
+                 var next_engines : flags_t; var next_hold : array [bank_t] of boolean);
 var
   candidate : array [bank_t] of boolean;
   aged_total : 0..BANKS*DEPTH;
@@ -489,6 +534,7 @@ begin
     end;
   end;
   next_bank := first;
+  undefine next_row;
   for e : engine_t do
     next_engines[e] := false;
   end;
@@ -496,6 +542,7 @@ begin
     for i : slot_t do
       if i < queue[first].count then
         if queue[first].entry[i].chosen then
+          next_row := queue[first].entry[i].row;
           for e : engine_t do
             next_engines[e] := queue[first].entry[i].member[e];
           end;
@@ -512,6 +559,7 @@ ruleset p : 0..1 do
     write_pair := p;
     last_pair := p;
     pick_bank := BANKS;
+    undefine pick_row;
     for e : engine_t do
       in_flight[e] := 0;
       clear_request(issue[e]);
@@ -542,6 +590,7 @@ ruleset a0 : choice_t; a1 : choice_t; w : 0..1 do
     quiet : boolean;
     next_pair : 0..2;
     next_bank : 0..BANKS;
+    next_row : row_t;
     next_engines : flags_t;
     next_hold : array [bank_t] of boolean;
     picked_left : boolean;
@@ -567,7 +616,7 @@ ruleset a0 : choice_t; a1 : choice_t; w : 0..1 do
 
     -- pick one cycle ahead, from the queues before this arbitration
     if AGED = 1 then
-      choose(next_pair, next_bank, next_engines, next_hold);
+      choose(next_pair, next_bank, next_row, next_engines, next_hold);
     end;
 
     -- S1 in every bank
@@ -650,6 +699,11 @@ ruleset a0 : choice_t; a1 : choice_t; w : 0..1 do
     -- register the pick
     if AGED = 1 then
       pick_bank := next_bank;
+      if next_bank != BANKS then
+        pick_row := next_row;
+      else
+        undefine pick_row;
+      end;
       pick_engines := next_engines;
       hold := next_hold;
     end;

@@ -89,6 +89,8 @@ module gxb_slice_tb;
   integer      credits [0:3];
   integer      capacity [0:3];
   integer      credit_delay;
+  logic [15:0] credit_history [0:15];
+  integer      credit_check_from;
   integer      credit_line [0:3][0:3];
   logic        issued_since_reset;
 
@@ -159,6 +161,18 @@ module gxb_slice_tb;
   logic        last_beat_odd;
   integer      reset_count;
   integer      reset_at [0:7];
+  integer      probe_count;
+  integer      probe_engine [0:7];
+  integer      probe_bank [0:7];
+  integer      probe_row [0:7];
+  integer      probe_byte [0:7];
+  integer      probe_size [0:7];
+  integer      probe_at [0:7];
+  string       probe_outcome [0:7];
+  logic [3:0]  probe_tag [0:7];
+  integer      probe_step [0:7];
+  logic        probe_issued [0:7];
+  logic        probe_judged [0:7];
 
   // Groups that arrived in the slice, kept to judge each arbitration by the rules of the ECO level
   integer      record_total;
@@ -182,7 +196,7 @@ module gxb_slice_tb;
   integer      rule_errors;
 
   // Situations that a case must show, by name: seen so far and the least that the case expects
-  localparam integer SITUATIONS = 8;
+  localparam integer SITUATIONS = 13;
   string       situation_name [0:SITUATIONS-1];
   integer      situation_seen [0:SITUATIONS-1];
   integer      situation_expected [0:SITUATIONS-1];
@@ -327,6 +341,8 @@ module gxb_slice_tb;
         fail($sformatf("bank %0d returned more credits than it holds", bank));
       end
     end
+
+    credit_history[step % 16] = crd_count;
 
     // Check that the control outputs are known once reset has acted
     if (step > 2 && (^{rsp_valid, crd_count, stat_replay, scan_out} === 1'bx)) begin
@@ -696,6 +712,7 @@ module gxb_slice_tb;
       end
     end
     issued_since_reset = 1'b0;
+    credit_check_from = step + RESET_STEPS + 8;
   endtask
 
   // Hold the slice in reset, then check its credits after release
@@ -1172,6 +1189,7 @@ module gxb_slice_tb;
     integer rsp_wait;
     integer bound;
     integer older;
+    integer tied;
     logic   alone;
     integer other;
     string  amount;
@@ -1206,6 +1224,7 @@ module gxb_slice_tb;
     // Find the case: alone when no other entry from E + 1 or earlier is queued after E + 15
     alone = 1'b1;
     older = 0;
+    tied = 0;
     for (int r = record_oldest; r < record_total; r++) begin
       other = r % RECORDS;
       if (r != record && record_state[other] == 2) begin
@@ -1214,6 +1233,9 @@ module gxb_slice_tb;
         end
         if (record_bank[other] == record_bank[index] && record_edge[other] <= entered && holds_after(other, entered - 1)) begin
           older = older + 1;
+          if (record_edge[other] == entered) begin
+            tied = tied + 1;
+          end
         end
       end
     end
@@ -1225,6 +1247,11 @@ module gxb_slice_tb;
       if (bound > QUEUE_LIMIT + PICK_PERIOD * capacity[record_bank[index]]) begin
         bound = QUEUE_LIMIT + PICK_PERIOD * capacity[record_bank[index]];
       end
+    end
+    if (!alone && tied > 0 && rsp_wait > QUEUE_BOUND + PICK_PERIOD * (older - tied) && rsp_wait <= bound) begin
+      situation_seen[11] = situation_seen[11] + 1;
+      $display("step %0d: entry of engine %0d, bank %0d on rsp_* %0d edges after entering its queue, within the bound only with its %0d tied entries",
+               step, engine, record_bank[index], rsp_wait, tied);
     end
     if (rsp_wait > bound) begin
       amount = served ? $sformatf("%0d", rsp_wait) : $sformatf("at least %0d", rsp_wait);
@@ -1254,9 +1281,15 @@ module gxb_slice_tb;
     logic       loaded;
     logic [7:0] picked_engines;
     logic       held [0:3];
+    logic       read_known [0:3];
+    logic [12:0] read_word [0:3];
+    logic       read_served;
     integer     bank;
     logic [1:0] turn;
     string      outcome;
+    integer     expected_credit [0:3];
+    logic       pick_emptied [0:3];
+    integer     previous_pick;
 
     edge_now = step - 3;
     if (edge_now < 2) begin
@@ -1289,6 +1322,37 @@ module gxb_slice_tb;
         record_state[index] = (served_count == total) ? 1 : 2;
         if (served_count != 0 && served_count != total) begin
           rule_fail($sformatf("bank %0d split a new group at edge %0d", record_bank[index], edge_now));
+        end
+      end
+    end
+
+    // Check the credits returned from A: one for each group served on arrival at A, and one for
+    // each entry emptied at A - 1, the picked entry too
+    if (edge_now >= credit_check_from) begin
+      previous_pick = picked_record[(edge_now - 1) % 32];
+      for (int b = 0; b < 4; b++) begin
+        expected_credit[b] = 0;
+        pick_emptied[b] = 1'b0;
+      end
+      for (int r = record_oldest; r < record_total; r++) begin
+        index = r % RECORDS;
+        if (record_edge[index] == edge_now && record_state[index] == 1) begin
+          expected_credit[record_bank[index]] = expected_credit[record_bank[index]] + 1;
+        end
+        else if (record_state[index] == 2 && holds_after(index, edge_now - 2) && !holds_after(index, edge_now - 1)) begin
+          expected_credit[record_bank[index]] = expected_credit[record_bank[index]] + 1;
+          if (r == previous_pick) begin
+            pick_emptied[record_bank[index]] = 1'b1;
+          end
+        end
+      end
+      for (int b = 0; b < 4; b++) begin
+        if (credit_history[(edge_now + 1) % 16][4*b +: 4] != expected_credit[b]) begin
+          rule_fail($sformatf("bank %0d returned %0d credits from edge %0d, expected %0d", b,
+                              credit_history[(edge_now + 1) % 16][4*b +: 4], edge_now, expected_credit[b]));
+        end
+        else if (pick_emptied[b]) begin
+          situation_seen[12] = situation_seen[12] + 1;
         end
       end
     end
@@ -1393,6 +1457,29 @@ module gxb_slice_tb;
       end
     end
 
+    // Find the word that each held bank reads: the picked entry's, or that of the queued loads
+    // that rule 3 serves in a held bank that no beat writes
+    for (int b = 0; b < 4; b++) begin
+      read_known[b] = 1'b0;
+      read_word[b] = 13'd0;
+    end
+    if (picked >= 0 && (picked_loaded || candidate_count[picked_bank] == 1)) begin
+      read_known[picked_bank] = 1'b1;
+      read_word[picked_bank] = record_word[picked % RECORDS];
+    end
+    for (int r = record_oldest; r < record_total; r++) begin
+      index = r % RECORDS;
+      bank = record_bank[index];
+      if (record_state[index] == 2 && record_edge[index] < edge_now && held[bank] && (bank != picked_bank || !read_known[bank])) begin
+        for (int e = 0; e < 8; e++) begin
+          if (record_engines[index][e] && record_served[index][e] == edge_now) begin
+            read_known[bank] = 1'b1;
+            read_word[bank] = record_word[index];
+          end
+        end
+      end
+    end
+
     // Note a pick that serves loads, and new or queued groups on its word
     if (picked >= 0 && picked_loaded) begin
       situation_seen[0] = situation_seen[0] + 1;
@@ -1414,8 +1501,16 @@ module gxb_slice_tb;
       index = r % RECORDS;
       bank = record_bank[index];
       if (record_edge[index] == edge_now && record_state[index] != 3) begin
-        if (held[bank] && record_state[index] == 1) begin
+        read_served = held[bank] && read_known[bank] && record_word[index] == read_word[bank] &&
+                      (record_engines[index] & picked_engines) == 8'd0 && !(written >= 0 && bank / 2 == written);
+        if (held[bank] && record_state[index] == 1 && !read_served) begin
           rule_fail($sformatf("bank %0d served a new group at edge %0d although it held its new groups", bank, edge_now));
+        end
+        else if (held[bank] && record_state[index] == 2 && read_served) begin
+          rule_fail($sformatf("bank %0d queued a new group at edge %0d on the word that it read", bank, edge_now));
+        end
+        else if (held[bank] && record_state[index] == 1) begin
+          situation_seen[bank == picked_bank ? 8 : 9] = situation_seen[bank == picked_bank ? 8 : 9] + 1;
         end
         else if (!held[bank] && record_free[index] && (record_state[index] == 1) != record_predicted[index]) begin
           outcome = record_predicted[index] ? "lost" : "won";
@@ -1429,8 +1524,12 @@ module gxb_slice_tb;
             if (r == picked && (turn != bank || owned_history[(edge_now - 1) % 16][e])) begin
               situation_seen[5] = situation_seen[5] + 1;
             end
-            if (r != picked && bank == picked_bank) begin
+            if (r != picked && bank == picked_bank && !(read_known[bank] && record_word[index] == read_word[bank] &&
+                                                        turn == bank && !owned_history[(edge_now - 1) % 16][e])) begin
               rule_fail($sformatf("bank %0d served a queued load of engine %0d beside the picked entry at edge %0d", bank, e, edge_now));
+            end
+            else if (r != picked && bank == picked_bank && !picked_engines[e]) begin
+              situation_seen[10] = situation_seen[10] + 1;
             end
             else if (r != picked && picked_engines[e]) begin
               rule_fail($sformatf("bank %0d served a queued load of engine %0d of the picked entry at edge %0d", bank, e, edge_now));
@@ -1441,6 +1540,27 @@ module gxb_slice_tb;
             end
             check_bound(r, e, edge_now, 1'b1);
           end
+        end
+      end
+    end
+
+    // Judge each probe load of the case at the edge at which it arbitrates
+    for (int p = 0; p < probe_count; p++) begin
+      if (probe_issued[p] && !probe_judged[p] && record_edge[pending_record[probe_engine[p]][probe_tag[p]] % RECORDS] == edge_now) begin
+        index = pending_record[probe_engine[p]][probe_tag[p]] % RECORDS;
+        probe_judged[p] = 1'b1;
+        outcome = record_state[index] == 1 ? "served on arrival" : "queued";
+        $display("step %0d: probe %0d of engine %0d in bank %0d %s at edge %0d, %s, picked bank %0d", step, p, probe_engine[p],
+                 probe_bank[p], outcome, edge_now, held[probe_bank[p]] ? "bank held" : "bank not held", picked_bank);
+        if (probe_outcome[p] == "held" && !(record_state[index] == 2 && held[probe_bank[p]])) begin
+          fail($sformatf("probe %0d of engine %0d was not held at edge %0d", p, probe_engine[p], edge_now));
+        end
+        if (probe_outcome[p] == "arrival" && record_state[index] != 1) begin
+          fail($sformatf("probe %0d of engine %0d was not served on arrival at edge %0d", p, probe_engine[p], edge_now));
+        end
+        if (probe_outcome[p] == "pick" && !(record_state[index] == 1 && picked_bank == probe_bank[p] && picked_loaded)) begin
+          fail($sformatf("probe %0d of engine %0d was not served by the read of a picked entry at edge %0d", p, probe_engine[p],
+                         edge_now));
         end
       end
     end
@@ -1565,6 +1685,7 @@ module gxb_slice_tb;
     stream_count = 0;
     ingress_count = 0;
     reset_count = 0;
+    probe_count = 0;
     case_line = 0;
     if (!$value$plusargs("case=%s", case_path)) begin
       fail("starvation needs +case=FILE");
@@ -1616,6 +1737,28 @@ module gxb_slice_tb;
         end
         hold_issued[hold_count] = 1'b0;
         hold_count = hold_count + 1;
+      end
+      else if (case_words[0] == "probe") begin
+        if (probe_count == 8) begin
+          case_error("more than 8 probes");
+        end
+        field_number("engine", -1, probe_engine[probe_count]);
+        field_number("bank", -1, probe_bank[probe_count]);
+        field_number("row", -1, probe_row[probe_count]);
+        field_number("byte", 0, probe_byte[probe_count]);
+        field_number("size", 0, probe_size[probe_count]);
+        field_number("at", -1, probe_at[probe_count]);
+        probe_outcome[probe_count] = field_text("outcome", "");
+        if (probe_engine[probe_count] > 7 || probe_bank[probe_count] > 3 || probe_row[probe_count] > 511 ||
+            probe_byte[probe_count] > 7 || probe_size[probe_count] > 2) begin
+          case_error("probe out of range");
+        end
+        if (probe_outcome[probe_count] != "held" && probe_outcome[probe_count] != "arrival" && probe_outcome[probe_count] != "pick") begin
+          case_error($sformatf("outcome=%s is none of held, arrival and pick", probe_outcome[probe_count]));
+        end
+        probe_issued[probe_count] = 1'b0;
+        probe_judged[probe_count] = 1'b0;
+        probe_count = probe_count + 1;
       end
       else if (case_words[0] == "stream") begin
         if (stream_count == 8) begin
@@ -1733,6 +1876,19 @@ module gxb_slice_tb;
       end
     end
 
+    // Send each probe alone, with no beat of its own
+    for (int p = 0; p < probe_count; p++) begin
+      if (probe_at[p] == cycle) begin
+        engine = probe_engine[p];
+        if (plan_valid[engine]) begin
+          case_error($sformatf("probe %0d meets a hold of engine %0d in cycle %0d", p, engine, cycle));
+        end
+        plan_valid[engine] = 1'b1;
+        plan_address[engine] = address_in(probe_bank[p][1:0], probe_row[p][8:0], probe_byte[p][2:0]);
+        plan_size[engine] = probe_size[p][1:0];
+      end
+    end
+
     // Keep consecutive beats on alternate pairs as the ring does, which the wait bound assumes
     if (plan_write) begin
       if (last_beat_cycle >= 0 && last_beat_odd == plan_write_odd) begin
@@ -1800,6 +1956,18 @@ module gxb_slice_tb;
           end
         end
       end
+      for (int p = 0; p < probe_count; p++) begin
+        if (probe_at[p] == cycle) begin
+          if (!plan_issued[probe_engine[p]]) begin
+            fail($sformatf("bench error: probe %0d of engine %0d found no credit or tag", p, probe_engine[p]));
+          end
+          else begin
+            probe_issued[p] = 1'b1;
+            probe_tag[p] = issued_tag[probe_engine[p]];
+            probe_step[p] = step;
+          end
+        end
+      end
     end
 
     // Drain, and hold the halves that never came back to the bound too
@@ -1812,6 +1980,15 @@ module gxb_slice_tb;
       end
     end
     check_statistic("starvation");
+    for (int p = 0; p < probe_count; p++) begin
+      if (probe_issued[p] && !probe_judged[p]) begin
+        fail($sformatf("probe %0d of engine %0d was never judged", p, probe_engine[p]));
+      end
+      else if (probe_issued[p]) begin
+        $display("starvation: probe %0d of engine %0d on rsp_* %0d steps after it was driven, %0d when served on arrival", p,
+                 probe_engine[p], returned_step[probe_engine[p]][probe_tag[p]] - probe_step[p], LATENCY);
+      end
+    end
 
     // Check that the case showed what it is for
     text = "starvation: seen";
@@ -1873,7 +2050,8 @@ module gxb_slice_tb;
     for (int i = 0; i <= STEP_LIMIT; i++) begin
       aged_edge[i] = 1'b0;
     end
-    situation_name = '{"picks", "passed_over", "ties", "same_word", "queued_same_word", "outside_turn", "engine_held", "reset_aged"};
+    situation_name = '{"picks", "passed_over", "ties", "same_word", "queued_same_word", "outside_turn", "engine_held", "reset_aged",
+                       "pick_new", "held_new", "pick_queued", "tie_wait", "pick_credit"};
     for (int i = 0; i < SITUATIONS; i++) begin
       situation_seen[i] = 0;
       situation_expected[i] = 0;
