@@ -347,19 +347,19 @@ README (``model/README.rst``) lists every invariant and cover.
      - 1 slice of 4 banks, 2 engines, 2 loads in flight per engine, Q = 2
      - 1,488,700
      - 5,349,822
-     - 85 s
+     - 82 s
      - no error
    * - ``bank_aged``
      - ``bank`` with the aged rule, entries aged after waiting over 1 cycle instead of 16
      - 1,349,350
      - 7,910,296
-     - 149 s
+     - 142 s
      - no error
    * - ``bank_pause``
      - ``bank_aged`` with an ingress that may skip any beat, and one row in every bank
      - 1,339,264
      - 15,962,156
-     - 248 s
+     - 240 s
      - no error
 
 No run found a counterexample on the rules as specified, and every cover was reached. The first

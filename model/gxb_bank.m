@@ -301,7 +301,8 @@ begin
 end;
 
 -- One bank in S1: write, new groups, then queued entries
-function arbitrate(k : bank_t; var lanes : lanes_t; var queued : flags_t) : 0..DEPTH+ENGINES;
+function arbitrate(k : bank_t; var lanes : lanes_t; var queued : flags_t;
+                   var pick_joined : boolean; var pick_queued : boolean) : 0..DEPTH+ENGINES;
 var
   returned : 0..DEPTH+ENGINES;
   served : 0..ENGINES*DEPTH;
@@ -351,9 +352,9 @@ begin
       serve_new(k, pick_row, lanes);
       returned := 1;
     end;
-    cover "new group served with the picked entry" AGED = 0 | joined;
+    pick_joined := joined;
     served := serve_queued(k, pick_row, lanes, queued);
-    cover "queued load served with the picked entry" AGED = 0 | PAUSE = 1 | served > 0;
+    pick_queued := served > 0;
     freed := compact(k);
     hold_new(k, joined, pick_row);
     return returned + freed;
@@ -594,6 +595,8 @@ ruleset a0 : choice_t; a1 : choice_t; w : 0..1 do
     next_engines : flags_t;
     next_hold : array [bank_t] of boolean;
     picked_left : boolean;
+    pick_joined : boolean;
+    pick_queued : boolean;
   begin
     a[0] := a0;
     a[1] := a1;
@@ -627,9 +630,13 @@ ruleset a0 : choice_t; a1 : choice_t; w : 0..1 do
     end;
     cover "picked entry served" AGED = 0 | picked_left;
     cover "picked entry emptied a cycle earlier" AGED = 0 | PAUSE = 0 | picking() & !picked_left;
+    pick_joined := false;
+    pick_queued := false;
     for k : bank_t do
-      returned[k] := arbitrate(k, lanes, queued);
+      returned[k] := arbitrate(k, lanes, queued, pick_joined, pick_queued);
     end;
+    cover "new group served with the picked entry" AGED = 0 | pick_joined;
+    cover "queued load served with the picked entry" AGED = 0 | pick_queued;
     for e : engine_t do
       if lanes[e] > 1 then
         error "two load halves of one engine returned by the slice in one cycle";
