@@ -237,8 +237,9 @@ check that has not been built.
      - minor
      - p counts the other entries of the bank that entered at edge E or earlier and are still
        queued at E, as the slice testbench already did.
-     - ``scripts/starvation.sh`` with ``tests/cases/starvation_tied.txt`` (a tied entry waits past
-       E + 27 and within E + 36)
+     - ``scripts/starvation.sh`` with ``tests/cases/starvation_tied.txt`` (six entries tied in
+       bank 1, the last two on ``rsp_*`` at E + 29 and E + 31, within the bound only with the
+       ties counted)
    * - R24
      - The ECO rules gave an entry that the pick empties at A its credit from A + 1, and section
        Bank credits gave it at the issue three edges after A, as if they were two different times.

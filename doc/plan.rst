@@ -829,21 +829,29 @@ and it lost 46 ps with the mapping alone, but it was the slice's worst path in p
 (+34.9 ps in run P4), so it needs watching at the ECO level.
 
 The aged rule is checked in the bank model (section Protocol models) with a scaled-down
-threshold, and on the patched copy by these runs:
+threshold, and on the patched copy by these runs. The top-level row was run on the first patch,
+before the held banks coalesced, and has not been run again since:
 
 =====================================================  ============================================
 Run                                                    Result
 =====================================================  ============================================
-Starvation test (``scripts/starvation.sh``), 8 cases   every case passes on the patch and breaks
+Starvation test (``scripts/starvation.sh``), 12 cases  every case passes on the patch and breaks
                                                        the bound on the frozen RTL
 Slice testbench, its five sign-off runs with           pass, and fail on the frozen RTL
 ``+level=eco``
 Slice testbench, the same runs with the frozen rules   fail on the patch, as they must, on queued
                                                        loads served outside their turn or beside a
                                                        new load, and on held new loads
-Top-level testbench, 12 runs, on the patched slice     pass, with the frozen design's figures (8
-                                                       loads per cycle, latency 9, slowest late
-                                                       load 60 cycles)
+Top-level testbench, 12 runs, on the patched slice     pass on the first patch, with the frozen
+                                                       design's figures (8 loads per cycle,
+                                                       latency 9, slowest late load 60 cycles)
 Four-state reset simulation of the top                 pass, no control output unknown
 ``verilator --lint-only -Wall`` of the slice           the frozen slice's two warnings and no more
 =====================================================  ============================================
+
+Four of the starvation cases come from the review of the ECO's plan (design review, rows R21 to
+R24). ``starvation_pick_word`` fails on the first patch, whose picked read served no other load,
+and the other three pass on it, because their faults were in the specification. The testbench
+checks a case's probe loads (``probe`` lines, with the outcome ``held``, ``arrival`` or ``pick``)
+at the edge at which they arbitrate, and checks every bank's ``crd_count`` at every edge of an
+ECO-level run.
