@@ -86,7 +86,9 @@ check that has not been built.
      - serious
      - When an aged entry is served, its engines' new loads in that slice lose and are queued,
        which the group credits leave room for. Completed by R19.
-     - the ECO's directed starvation test, not run yet. The bank model leaves out the aged rule.
+     - ``gxb_slice_tb +test=starvation +level=eco`` with ``tests/cases/starvation_engine.txt``
+       (the slice bench judges every lane at every edge); ``make model`` (``bank_aged``, and its
+       fault runs 7 and 8)
    * - R7
      - With synchronous resets behind a two-stage synchronizer, ``ing_ready`` stayed high for
        one to three edges after ``rst_n`` fell, so the parser completed a transfer into logic
@@ -179,11 +181,13 @@ check that has not been built.
      - After the ECO as first planned, new loads could still win a bank ahead of an entry that
        had waited over 16 cycles, because the aged entry waited for its engines' turns.
      - serious
-     - None in the frozen design, which has no ECO yet. The ECO rule is in the design plan, section
-       ECO readiness. An aged entry is exempt from the turn rule, a registered pick serves one aged
-       entry per slice per cycle, its engines' new loads in that slice lose and are queued, and
-       the other banks of the slice that hold aged entries queue their new loads in that cycle.
-     - the ECO's directed starvation test, not run yet. The bank model leaves out the aged rule.
+     - The ECO's rule in the interface specification, section Replay age at the ECO level. An
+       aged entry is exempt from the turn rule, a registered pick serves one aged entry per slice
+       per cycle, and every bank that is picked, holds an aged entry or has a new load of a
+       picked engine queues all its new groups in that cycle.
+     - ``scripts/starvation.sh``: every ``tests/cases/starvation_*.txt`` case fails on the
+       frozen RTL on the wait bound and pass on the ECO's RTL; ``make model`` (``bank_aged``,
+       ``bank_pause``, and fault run 6 without the pick)
    * - R20
      - An engine that left reset one cycle after the block missed its initial credits and never
        sent a request.

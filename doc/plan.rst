@@ -670,14 +670,17 @@ Power
 
 A slice's grid has rails on M1 and M2 and straps on M4 and M5, with M5 straps over the SRAMs that
 land on the SRAMs' M4 supply stripes. Its supply pins are its M5 straps. The top adds an M8 and
-M9 mesh over the whole die, joined to the slices' M5 pins and to the spine's own grid by stacked
-vias.
+M9 mesh over the whole die, joined to the spine's own grid by stacked vias. Over each slice, an
+M7 strap 0.544 um wide lies on every slice strap and is joined to every M8 crossing, and M6 pairs
+run across the slice at both ends of the straps and at every eighth of their length, joined to
+the slice straps and the M7 straps below them. A slice strap is therefore fed at nine points,
+12.5 um apart, and its current does not run far along it.
 
 The static IR limit is 2% of the supply on each rail, 14 mV at the typical corner's 0.7 V. A cell
 in a slice sees the drop of the top's mesh down to the slice's M5 pins plus the drop in the
 slice's own straps and rails, so the two shares add. The top's mesh carries the current of all
 four slices and of the spine sideways between bumps 50 um apart, while a slice's straps are fed
-from above at every M8 crossing and carry current only down to its rails. The split is therefore:
+from above at nine points and carry current mostly down to its rails. The split is therefore:
 
 =======  =====  =======
 Level    Share  At 0.7 V
@@ -689,9 +692,11 @@ Sum      2%     14 mV
 
 Each SRAM and regfile is taken at 3 mW at full read rate (an estimate), 24 mW for a slice and
 102 mW for the 34 macros. Logic power comes from the workload's activity. The top is fed from a
-bump array on M9 at a 50 um pitch, 24 sites at x = 35 to 285 um and y = 27.5 to 177.5 um, with
-VDD and VSS in a checkerboard. A VDD and a VSS M9 strap pass under every column of sites, and each
-site is given to sign-off as a supply source on the strap of its net.
+bump array on M9 at a 50 um pitch over the whole die, seven columns from x = 10 um and five rows
+centred on the die (``scripts/write_power_sources.py``), with VDD and VSS in a checkerboard. The
+spine's row holds VDD bumps at x = 10 and 110 um and a VSS bump at x = 60 um, and each descriptor
+regfile stands in one gap of that row, 20 um from its VDD bump. Each bump feeds every M9 strap
+of its net under its 16 um pad, and those points are given to sign-off as supply sources.
 
 Scan
 ====
