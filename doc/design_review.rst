@@ -184,7 +184,8 @@ check that has not been built.
      - The ECO's rule in the interface specification, section Replay age at the ECO level. An
        aged entry is exempt from the turn rule, a registered pick serves one aged entry per slice
        per cycle, and every bank that is picked, holds an aged entry or has a new load of a
-       picked engine queues all its new groups in that cycle.
+       picked engine queues its new groups in that cycle, except groups without a picked
+       engine to the word that it reads (R22).
      - ``scripts/starvation.sh``: every ``tests/cases/starvation_*.txt`` case fails on the
        frozen RTL on the wait bound and pass on the ECO's RTL; ``make model`` (``bank_aged``,
        ``bank_pause``, and fault run 6 without the pick)
