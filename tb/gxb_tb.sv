@@ -224,6 +224,7 @@ module gxb_tb;
   int answer_latency [ENGINES];
   int turn_checked = 0;
   int stack_checked = 0;
+  int pair_checked = 0;
 
   // conflict-free bookkeeping; CALM_DELAY covers a FIFO backlog of 4 and the 9-cycle pipeline
   localparam int CALM_DELAY = 20;
@@ -1126,6 +1127,8 @@ module gxb_tb;
               continue;
             if (t.kind == R_SLICE && ((t.option >> 8) & (1 << (bank & 3))) == 0)
               continue;
+            if (t.kind == R_SLICE && ((t.option >> 16) & (1 << bank)) != 0)
+              continue;
           end
           candidate = offset_for_bank(e, bank, size, straddle, random_range(0, 1000));
           if (candidate < 0)
@@ -1887,6 +1890,92 @@ module gxb_tb;
   // ------------------------------------------------------------------
   // run 3: all engines on one word in consecutive cycles
 
+  function automatic int requests_open(int engine);
+    int count;
+    count = 0;
+    for (int t = 0; t < TAGS; t++)
+      if (pending[engine][t].busy)
+        count++;
+    return count;
+  endfunction
+
+  // Queue two loads of one engine to one word at two writes of the bank, with groups of other engines
+  // to other words of the bank beside the first. The others drain by their replay turns while the
+  // engine keeps loading in two other banks of the slice, so that its own pair is never eligible. A
+  // partner then streams new loads to the word, and the pair must be served beside them one per read,
+  // the older first, before the partner's last load is answered.
+  task automatic queued_pair_round(input int bank, input int avoid_bank, input int engine,
+                                   input bit [7:0] others, input int partner);
+    int first;
+    int word;
+    int pick;
+    int fill;
+    int waited;
+    bit busy;
+    first = (bank - 8 * (model.bound_base[engine] & 1)) & 15;
+    pick = random_range(0, 7);
+    word = first + 16 * pick;
+    fill = (1 << (bank & 3)) << 8 | (1 << (bank + 16)) | (1 << (avoid_bank + 16));
+    ordered_samples.delete();
+    ordered_answers.delete();
+
+    // set up the pair and the other groups on two writes of the bank
+    push_packet(6, 0);
+    push_word(engine, 8 * word, 0, NEED_BUSY, OPT_ORDER);
+    eng_queue[engine].push_back(make_template(R_SLICE, 0, -1, NEED_ANY, 0, 0, fill));
+    push_word(engine, 8 * word + 4, 2, NEED_BUSY, OPT_ORDER);
+    for (int k = 0; k < 80; k++)
+      eng_queue[engine].push_back(make_template(R_SLICE, 0, -1, NEED_ANY, 0, 0, fill));
+    for (int e = 0; e < ENGINES; e++)
+      if (others[e]) begin
+        pick = (pick + 1) % 8;
+        push_word(e, 8 * (first + 16 * pick) + e % 4, e % 3, NEED_BUSY);
+      end
+
+    // wait for the other groups to be answered
+    waited = 0;
+    forever begin
+      busy = eng_queue[engine].size() > 80;
+      for (int e = 0; e < ENGINES; e++)
+        if (others[e] && (eng_queue[e].size() != 0 || requests_open(e) != 0))
+          busy = 1;
+      if (!busy || waited == 300)
+        break;
+      @(negedge clk);
+      waited++;
+    end
+    if (busy || eng_queue[engine].size() == 0)
+      fail($sformatf("bench error: bank %0d: the other groups were not answered while engine %0d kept loading", bank, engine));
+
+    // stop the engine and stream the partner's loads to the word from the next edge
+    eng_queue[engine].delete();
+    for (int k = 0; k < 24; k++)
+      push_load(partner, 8 * word + (3 * k) % 4, k % 3);
+
+    // check the pair answered by the partner's last load, and drop what is still missing
+    waited = 0;
+    while ((eng_queue[partner].size() != 0 || requests_open(partner) != 0) && waited < 400) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (requests_open(engine) != 0) begin
+      fail($sformatf("bank %0d: engine %0d still had queued loads to the word open (%0d) after the last of engine %0d's new loads to it (%0d)",
+                     bank, engine, requests_open(engine), partner, answer_edge[partner]));
+      wait_cycles(64);
+      for (int t = 0; t < TAGS; t++)
+        pending[engine][t] = '0;
+    end
+    wait_engines();
+
+    if (ordered_samples.size() == 2)
+      pair_checked++;
+    for (int i = 0; i < ordered_samples.size(); i++)
+      for (int j = 0; j < ordered_samples.size(); j++)
+        if (ordered_samples[i] < ordered_samples[j] && ordered_answers[i] >= ordered_answers[j])
+          fail($sformatf("bank %0d: queued load of engine %0d sampled at %0d answered at %0d, not before the one sampled at %0d (answered at %0d)",
+                         bank, engine, ordered_samples[i], ordered_answers[i], ordered_samples[j], ordered_answers[j]));
+  endtask
+
   task automatic test_coalesce();
     longint start;
     int word_offset;
@@ -1896,6 +1985,21 @@ module gxb_tb;
     wait_bindable(1);
     protect_index = 0;
     bind_engines(8'hff, 0);
+
+    // Each slice takes two rounds, on banks of both halves, while its queues are still as the reset
+    // left them. The engine loads in the slice's other two banks meanwhile.
+    $display("coalesce: queued pairs of one engine served beside a partner's new loads, in every slice");
+    queued_pair_round(0, 8, 0, 8'b0010_1110, 4);
+    queued_pair_round(8, 0, 3, 8'b0100_0011, 7);
+    queued_pair_round(5, 13, 1, 8'b0101_1100, 5);
+    queued_pair_round(13, 5, 5, 8'b0100_0101, 1);
+    queued_pair_round(10, 2, 2, 8'b1011_1000, 6);
+    queued_pair_round(2, 10, 6, 8'b1000_1010, 0);
+    queued_pair_round(15, 7, 3, 8'b1111_0000, 2);
+    queued_pair_round(7, 15, 5, 8'b1000_0011, 4);
+    $display("coalesce: %0d queued pairs checked", pair_checked);
+    if (pair_checked != 8)
+      fail($sformatf("bench error: %0d of 8 rounds queued both loads of the pair", pair_checked));
 
     $display("coalesce: eight engines on one word per cycle, no ingress");
     phase_max_latency = 0;
