@@ -9,7 +9,7 @@ import sys
 # the built 338.4 x 256.2 um die it left the north 80 um and the east 50 um without a bump,
 # and the top's signoff run S4 read 11.9% VDD and 24.1% VSS drop.
 die_width = 338.364
-die_height = 245.43
+die_height = 256.23
 bump_pitch = 50.0
 pad_half = 8.0
 # The first column stands where a pad over it covers a strap of either net (see below)

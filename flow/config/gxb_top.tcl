@@ -19,15 +19,15 @@ set dont_use {
 # first synthesis gave the top 7,640 um2 of its own cells, which placed with scan, taps and
 # buffers come to 8,680 um2. The spine (338 x 52 um, less 560 um2 of regfiles) and the two
 # channels hold them at about 45%. Margins of 2.16 um keep the outer rails and the pins
-# clear of the slices. The die is two 162 x 94.5 um slices wide and high plus the gap, the
+# clear of the slices. The die is two 162 x 99.9 um slices wide and high plus the gap, the
 # spine and the margins. The core stops at the upper slices' north edge, since rails in the
 # rows above them could reach no strap (PDN-0179).
 set slice_gap 10.0
 set spine_height 52.0
 set edge_margin 2.16
 set die_width 338.364
-set die_height 245.43
-set core_area {0 0.27 338.364 243.27}
+set die_height 256.23
+set core_area {0 0.27 338.364 254.07}
 set macro_halo 0.5
 set routing_layers M2-M7
 set tap_distance 25
