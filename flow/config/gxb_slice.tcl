@@ -25,13 +25,14 @@ set dont_use {
 # height comes from the horizontal routing supply. The banks' own logic, the return crossbar
 # and the clock take about 280,000 um of M2 and M4 above the SRAM row whatever the height, and
 # the supply grows with the height of the logic band above the SRAMs. At 82.08 um (the 56%
-# target) global routing overflowed 12,518 times, at 99.9 um 44 times, and at 94.5 um 82
-# times once the channel fences kept out the buffers of other banks (runs R9, R8b, R12).
+# target) global routing overflowed 12,518 times (R9). At 94.5 um it overflowed 82 times once
+# the channel fences kept out the buffers of other banks, but routed nets detoured so far that
+# 134 pins broke the slew limit after two timing ECO rounds (R12), so the slice keeps 99.9 um.
 set die_width 162.0
-set die_height 94.5
+set die_height 99.9
 # Keep one row height between the core and the north and south edges, so that the outer
 # rails and their vias lie inside the die
-set core_area {0 0.27 162.0 94.23}
+set core_area {0 0.27 162.0 99.63}
 set sram_channel 7.02
 set macro_halo 0.3
 set pin_layer M3
