@@ -301,3 +301,4 @@ signoff:
 
 # Replay-age ECO
 include eco/eco.mk
+include eco/flow.mk

@@ -1,0 +1,113 @@
+# Replay-age ECO on the slice's routed database
+
+ECO_LEVEL := gxb_slice_eco
+ECO_DIR := $(BUILD)/$(ECO_LEVEL)
+ECO_FROZEN := $(BUILD)/gxb_slice
+ECO_RTL ?= $(BUILD)/eco/rtl
+ECO_RTL_TARGET ?= $(ECO_RTL)/gxb_bank.v
+
+.PHONY: eco-slice eco-synth
+
+eco-synth: $(ECO_DIR)/synth.v
+eco-slice: $(ECO_DIR)/final.gds $(ECO_DIR)/reports/final.rpt $(ECO_DIR)/reports/compare_def.txt
+
+# Run tree
+# The slice's own scripts name their files from the project's root, with the level's folder
+# at build/gxb_slice. The ECO runs them unchanged in a tree of links whose rtl is the patched
+# copy and whose build/gxb_slice is the ECO's folder. The tree stands beside that folder and
+# not inside it, so that no link leads back into itself.
+ECO_TREE := $(BUILD)/$(ECO_LEVEL).tree
+eco_tree = mkdir -p $(ECO_TREE)/build $(ECO_DIR)/logs $(ECO_DIR)/reports && \
+  ln -sfn $(CURDIR)/flow $(ECO_TREE)/flow && \
+  ln -sfn $(CURDIR)/constraints $(ECO_TREE)/constraints && \
+  ln -sfn $(abspath $(ECO_RTL)) $(ECO_TREE)/rtl && \
+  ln -sfn $(abspath $(ECO_DIR)) $(ECO_TREE)/build/gxb_slice
+
+# Tool commands in the run tree, each printing its log's last lines when it fails
+eco_yosys = @echo "flow: $(ECO_LEVEL) $(1)" && $(eco_tree) && start=$$SECONDS && \
+  { (cd $(ECO_TREE) && LEVEL=gxb_slice $(2) yosys -q -c flow/$(1).tcl \
+  -l $(abspath $(ECO_DIR))/logs/$(1).log > /dev/null) || \
+  { tail -20 $(ECO_DIR)/logs/$(1).log; exit 1; }; } && \
+  echo "flow: $(ECO_LEVEL) $(1) took $$((SECONDS - start)) s"
+eco_openroad = @echo "flow: $(ECO_LEVEL) $(1)$(2)" && $(eco_tree) && start=$$SECONDS && \
+  { (cd $(ECO_TREE) && LEVEL=gxb_slice $(3) openroad -exit -no_init -no_splash -threads $(NUM_THREADS) \
+  -log $(abspath $(ECO_DIR))/logs/$(1)$(2).log flow/$(1).tcl > /dev/null) || \
+  { tail -20 $(ECO_DIR)/logs/$(1)$(2).log; exit 1; }; \
+  ! grep -E '^\[WARNING STA-(0[0-9]+|[2-9][0-9]+)\] .* not found' $(ECO_DIR)/logs/$(1)$(2).log || \
+  { echo "flow: a constraint of $(ECO_LEVEL) $(1) matches nothing"; exit 1; }; } && \
+  echo "flow: $(ECO_LEVEL) $(1)$(2) took $$((SECONDS - start)) s"
+
+# Final database and netlist of the frozen slice
+# The slice's own stages write to build/ whatever BUILD says, so in another build folder the
+# frozen slice's files are taken as they are and only hashed into the stamp.
+ECO_FROZEN_BUILT := $(if $(filter build,$(BUILD)),$(ECO_FROZEN)/final.odb)
+ECO_FROZEN_HASHED := $(ECO_FROZEN)/synth.v $(if $(ECO_FROZEN_BUILT),,$(ECO_FROZEN)/final.odb)
+
+# Synthesis of the patched RTL with the slice's script and settings
+$(ECO_DIR)/stamps/synth: flow/synth.tcl flow/platform.tcl flow/config/gxb_slice.tcl \
+  $(ECO_RTL_TARGET) FORCE
+	@$(stamp) $(ECO_RTL)/*.v
+
+$(ECO_DIR)/synth.v: $(ECO_DIR)/stamps/synth
+	$(call eco_yosys,synth)
+
+# Both netlists as BLIF, and the patch applied to the routed database
+$(ECO_DIR)/stamps/eco_age: flow/eco_age.tcl flow/eco_age_blif.tcl flow/eco_age_netlist.tcl \
+  flow/fences.tcl flow/config/gxb_slice.tcl constraints/gxb_slice.sdc $(COMMON) \
+  $(ECO_DIR)/synth.v $(ECO_FROZEN_BUILT) FORCE
+	@$(stamp) $(ECO_FROZEN_HASHED)
+
+$(ECO_DIR)/eco_placed.odb: $(ECO_DIR)/stamps/eco_age
+	$(call eco_yosys,eco_age_blif,ECO_NETLISTS="$(abspath $(ECO_FROZEN))/synth.v build/gxb_slice/frozen.blif build/gxb_slice/synth.v build/gxb_slice/synth.blif")
+	$(call eco_openroad,eco_age,,ECO_FROZEN=$(abspath $(ECO_FROZEN)))
+
+# Detailed routing of the changed nets
+$(ECO_DIR)/stamps/eco_age_route: flow/eco_age_route.tcl flow/config/gxb_slice.tcl \
+  constraints/gxb_slice.sdc $(COMMON) $(ECO_DIR)/eco_placed.odb FORCE
+	@$(stamp)
+
+$(ECO_DIR)/eco.odb: $(ECO_DIR)/stamps/eco_age_route
+	$(call eco_openroad,eco_age_route)
+
+# Fill, final database, DEF, netlist and parasitics, by the slice's final stage
+$(ECO_DIR)/stamps/final: flow/final.tcl flow/config/gxb_slice.tcl constraints/gxb_slice.sdc \
+  $(COMMON) $(ECO_DIR)/eco.odb FORCE
+	@$(stamp)
+
+$(ECO_DIR)/final.odb: $(ECO_DIR)/stamps/final
+	$(call eco_openroad,final,,FINAL_FROM=eco)
+
+$(ECO_DIR)/final.def $(ECO_DIR)/final.v $(ECO_DIR)/final.spef: $(ECO_DIR)/final.odb
+	@test -f $@
+
+# Final timing and area report at SS and FF
+$(ECO_DIR)/stamps/final_report: flow/final_report.tcl flow/config/gxb_slice.tcl \
+  constraints/gxb_slice.sdc $(COMMON) $(ECO_DIR)/final.odb FORCE
+	@$(stamp)
+
+$(ECO_DIR)/reports/final.rpt: $(ECO_DIR)/stamps/final_report
+	$(call eco_openroad,final_report)
+
+# GDS, merged from the DEF and the cell layouts
+$(ECO_DIR)/final.gds: $(ECO_DIR)/reports/final.rpt
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
+	  --template $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt --output $(ECO_DIR)/klayout.lyt \
+	  --lef-files $$(cat $(ECO_DIR)/final.lefs) --reference-dir $(ECO_DIR)
+	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=gxb_slice -rd in_def=$(ECO_DIR)/final.def \
+	  -rd in_files="$(call setting,gxb_slice,gds_files)" -rd seal_file="" -rd out_file=$@ \
+	  -rd tech_file=$(ECO_DIR)/klayout.lyt -rd layer_map="" \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(ECO_DIR)/logs/gds.log 2>&1 || \
+	  { tail -20 $(ECO_DIR)/logs/gds.log; rm -f $@; exit 1; }
+
+# Outline and pins against the frozen slice
+$(ECO_DIR)/reports/compare_def.txt: scripts/compare_def.py $(ECO_DIR)/final.def
+	$(or $(PYTHON_EXE),python3) scripts/compare_def.py $(ECO_FROZEN)/final.def $(ECO_DIR)/final.def > $@.tmp || \
+	  { cat $@.tmp; rm -f $@.tmp; exit 1; }
+	@mv $@.tmp $@ && tail -1 $@
+
+# Swept cells and added registers as the ECO level's frozen-table exceptions
+# The list follows the frozen database, so it is written again after each run of the ECO on a
+# rebuilt slice and committed with the configuration.
+.PHONY: eco-frozen-except
+eco-frozen-except: $(ECO_DIR)/eco_placed.odb
+	tclsh flow/eco_age_except.tcl $(ECO_DIR)/reports/eco_age_frozen.toml signoff/gxb_slice_eco.toml

@@ -1,0 +1,871 @@
+# Replay-age ECO on the slice's final database
+# The run tree's build/gxb_slice is the ECO's folder, and ECO_FROZEN names the signed-off
+# slice's folder, whose final database and synthesized netlist are read and never written.
+set ::clock_tree_built 1
+source flow/load.tcl
+source flow/eco_age_netlist.tcl
+set frozen $::env(ECO_FROZEN)
+set db [ord::get_db]
+
+# Open the signed-off slice's final database
+read_db $frozen/final.odb
+read_sdc $sdc_file
+source $rc_script
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set_routing_layers -signal $routing_layers -clock $clock_layers
+set_global_routing_layer_adjustment $routing_layers $routing_adjustment
+
+# Drop the fill, which final.tcl places again
+remove_fillers
+
+# Drop every signal wire, so that detailed routing rebuilds them all from the guides
+# With the wires kept, the global router took them for obstructions and saw less than half of
+# the slice's routing resource (532,473 against 1,162,453), and the detailed route of the
+# changed nets beside the kept wires still had 111,003 markers after its first pass of an
+# hour. The slice's own timing ECO rebuilds every wire from its guides too.
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+
+# Record every cell's master and place, so that only new cells move
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+puts "eco: [dict size $before] cells in the frozen database"
+
+# Route the changed nets globally around the frozen guides
+global_route -start_incremental -congestion_iterations 5 -allow_congestion
+
+# Read both netlists and number their nets
+read_blif frozen $build/frozen.blif
+read_blif patched $build/synth.blif
+
+# Collect the endpoints of a netlist: register, clock gate and macro inputs, and outputs
+proc endpoints {side} {
+  global netlist
+  set found {}
+  foreach cell $netlist($side,cells) {
+    set master $netlist($side,master,$cell)
+    if {[cell_kind $master] ne "seq"} {
+      continue
+    }
+    foreach pin $netlist($side,pins,$cell) {
+      if {[pin_direction $master $pin] eq "INPUT"} {
+        lappend found [list $cell $pin]
+      }
+    }
+  }
+  foreach output $netlist($side,outputs) {
+    lappend found [list port $output]
+  }
+  return $found
+}
+
+# Find the endpoints whose function differs from the frozen netlist's
+# Synthesis restructures logic far beyond the change, so equal structure proves an endpoint
+# unchanged, and an endpoint whose simulation is equal counts as unchanged once yosys proves it.
+set changed {}
+set candidates {}
+set exact 0
+foreach endpoint [endpoints patched] {
+  lassign $endpoint cell pin
+  set frozen_net ""
+  if {$cell eq "port"} {
+    set patched_net $pin
+    set frozen_net $pin
+  } else {
+    set patched_net $netlist(patched,net,$cell,$pin)
+    if {[info exists netlist(frozen,net,$cell,$pin)]} {
+      set frozen_net $netlist(frozen,net,$cell,$pin)
+    }
+  }
+  set patched_id [net_id patched $patched_net]
+  if {$frozen_net ne ""} {
+    if {[net_id frozen $frozen_net] == $patched_id} {
+      incr exact
+      continue
+    }
+    if {[net_value frozen $frozen_net] == [net_value patched $patched_net]} {
+      lappend candidates [list $frozen_net $patched_net [list $cell $pin $patched_id]]
+      continue
+    }
+  }
+  lappend changed [list $cell $pin $patched_id]
+}
+puts "eco: $exact endpoints of equal structure, [llength $candidates] of equal simulation, [llength $changed] changed"
+set proven [prove_pairs [lmap candidate $candidates {lrange $candidate 0 1}] $build/reports/eco_age_endpoints]
+set proven_pairs [dict create]
+foreach pair $proven {
+  dict set proven_pairs $pair 1
+}
+foreach candidate $candidates {
+  if {![dict exists $proven_pairs [lrange $candidate 0 1]]} {
+    lappend changed [lindex $candidate 2]
+  }
+}
+puts "eco: [llength $changed] endpoints changed"
+
+# Find the database net of a frozen function, from a gate of the frozen netlist that the
+# database still holds
+proc frozen_db_net {id} {
+  global frozen_nets netlist block
+  if {![info exists frozen_nets($id)]} {
+    return ""
+  }
+  foreach driver $frozen_nets($id) {
+    lassign $driver cell pin
+    set inst [$block findInst [db_name $cell]]
+    if {$inst ne "NULL" && [cell_function [[$inst getMaster] getName]] eq \
+        [cell_function $netlist(frozen,master,$cell)]} {
+      set net [[$inst findITerm $pin] getNet]
+      if {$net ne "NULL"} {
+        return $net
+      }
+    }
+  }
+  return ""
+}
+
+# Index the frozen nets by structure, gates that are no buffers first, and by simulation
+set frozen_logic {}
+foreach name [array names netlist frozen,driver,*] {
+  set net [string range $name 14 end]
+  lassign $netlist(frozen,driver,$net) cell pin
+  if {$cell in {port const}} {
+    continue
+  }
+  set kind [cell_kind $netlist(frozen,master,$cell)]
+  if {$kind in {logic inv}} {
+    lappend frozen_nets([net_id frozen $net]) [list $cell $pin]
+    lappend frozen_logic $net
+  }
+}
+foreach net $frozen_logic {
+  set value [net_value frozen $net]
+  if {[frozen_db_net [net_id frozen $net]] eq ""} {
+    continue
+  }
+  if {![info exists frozen_by_value($value)] || \
+      [net_depth frozen $net] < [net_depth frozen $frozen_by_value($value)]} {
+    set frozen_by_value($value) $net
+  }
+}
+foreach name [array names net_ids patched,*] {
+  set net [string range $name 8 end]
+  if {![info exists netlist(patched,driver,$net)]} {
+    continue
+  }
+  lassign $netlist(patched,driver,$net) cell pin
+  if {$cell ni {port const} && [cell_kind $netlist(patched,master,$cell)] in {logic inv} && \
+      ![info exists patched_driver($net_ids($name))]} {
+    set patched_driver($net_ids($name)) [list $cell $pin]
+  }
+}
+
+# Match the changed endpoints' cones with frozen nets, from each endpoint towards the registers
+# A net of equal structure is taken as it is. A net whose simulation equals a frozen net's
+# is a candidate, and a candidate that fails its proof is copied, and its inputs are matched
+# in the next round. A frozen net that lies more gates deep than the patched one is not
+# taken: the frozen logic was mapped for other endpoints, and a deep net of it with the new
+# gates behind read -627 ps of setup on placement estimates, where the patched netlist keeps
+# the arbitration loop's margin.
+set matched [dict create]
+set refused [dict create]
+set visited [dict create]
+set frontier {}
+foreach endpoint $changed {
+  lassign $endpoint cell pin id
+  lappend frontier [expr {$cell eq "port" ? $pin : $netlist(patched,net,$cell,$pin)}]
+}
+for {set round 1} {[llength $frontier] > 0} {incr round} {
+  set candidates {}
+  set stack $frontier
+  set frontier {}
+  while {[llength $stack] > 0} {
+    set net [lindex $stack end]
+    set stack [lrange $stack 0 end-1]
+    set id [net_id patched $net]
+    if {[dict exists $visited $id]} {
+      continue
+    }
+    dict set visited $id 1
+    if {[lindex $id_keys($id) 0] in {port seq const} || [frozen_db_net $id] ne ""} {
+      continue
+    }
+    set value [net_value patched $net]
+    if {![dict exists $refused $id] && [info exists frozen_by_value($value)] && \
+        [net_depth frozen $frozen_by_value($value)] <= [net_depth patched $net]} {
+      lappend candidates [list $frozen_by_value($value) $net]
+      continue
+    }
+    lassign $patched_driver($id) cell output
+    foreach pin $netlist(patched,pins,$cell) {
+      if {[pin_direction $netlist(patched,master,$cell) $pin] eq "INPUT"} {
+        lappend stack $netlist(patched,net,$cell,$pin)
+      }
+    }
+  }
+  if {[llength $candidates] == 0} {
+    break
+  }
+  set proven [prove_pairs $candidates $build/reports/eco_age_cones_$round]
+  set proven_pairs [dict create]
+  foreach pair $proven {
+    dict set proven_pairs $pair 1
+    dict set matched [net_id patched [lindex $pair 1]] [lindex $pair 0]
+  }
+  foreach pair $candidates {
+    if {![dict exists $proven_pairs $pair]} {
+      set id [net_id patched [lindex $pair 1]]
+      dict set refused $id 1
+      dict unset visited $id
+      lappend frontier [lindex $pair 1]
+    }
+  }
+  puts "eco: cone round $round matched [llength $proven] of [llength $candidates] nets"
+}
+
+# Name new cells and nets apart from the flow's own
+set added_cells {}
+set added_count 0
+proc new_name {kind} {
+  global added_count
+  incr added_count
+  return eco_age_${kind}_$added_count
+}
+
+proc new_net {} {
+  global block
+  return [odb::dbNet_create $block [new_name net]]
+}
+
+proc new_cell {master_name name} {
+  global db block added_cells
+  set inst [odb::dbInst_create $block [$db findMaster $master_name] $name]
+  if {$inst eq "NULL"} {
+    error "eco: could not create $name ($master_name)"
+  }
+  lappend added_cells $name
+  return $inst
+}
+
+# Nets whose pins change lose their wires before routing
+set touched [dict create]
+proc touch {net} {
+  global touched
+  if {$net ne "NULL" && ![$net isSpecial]} {
+    dict set touched [$net getName] 1
+  }
+}
+
+# Create the registers, clock gates and macros that the frozen netlist lacks
+set new_registers {}
+foreach cell $netlist(patched,cells) {
+  set master $netlist(patched,master,$cell)
+  if {[cell_kind $master] ne "seq" || [$block findInst [db_name $cell]] ne "NULL"} {
+    continue
+  }
+  set inst [new_cell $master [db_name $cell]]
+  lappend new_registers $cell
+  foreach pin $netlist(patched,pins,$cell) {
+    if {[pin_direction $master $pin] eq "OUTPUT"} {
+      [$inst findITerm $pin] connect [new_net]
+    }
+  }
+}
+puts "eco: [llength $new_registers] registers added"
+
+# Find or build the database net of a numbered function
+# A net of the frozen netlist with the same number is taken where its driver is still in the
+# database; otherwise the patched netlist's gate is copied and its inputs are found alike.
+proc realize {id} {
+  global realized id_keys matched netlist block
+  if {[info exists realized($id)]} {
+    return $realized($id)
+  }
+  set key $id_keys($id)
+  set net ""
+  switch -- [lindex $key 0] {
+    port {
+      set bterm [$block findBTerm [lindex $key 1]]
+      if {$bterm eq "NULL"} {
+        error "eco: port [lindex $key 1] is not in the database"
+      }
+      set net [$bterm getNet]
+    }
+    seq {
+      lassign $key kind cell pin
+      set inst [$block findInst [db_name $cell]]
+      if {$inst eq "NULL"} {
+        error "eco: register $cell is not in the database"
+      }
+      set term [$inst findITerm $pin]
+      set net [$term getNet]
+      if {$net eq "NULL"} {
+        set net [new_net]
+        $term connect $net
+      }
+    }
+    const {
+      set net "const[lindex $key 1]"
+    }
+    default {
+      if {[dict exists $matched $id]} {
+        set net [realize [net_id frozen [dict get $matched $id]]]
+      } else {
+        set net [frozen_db_net $id]
+      }
+      if {$net eq ""} {
+        set net [copy_gate $id]
+      }
+    }
+  }
+  set realized($id) $net
+  return $net
+}
+
+# Copy the patched netlist's gate of a numbered function into the database
+proc copy_gate {id} {
+  global patched_driver netlist db
+  if {![info exists patched_driver($id)]} {
+    error "eco: no gate of the patched netlist drives function $id"
+  }
+  lassign $patched_driver($id) cell output
+  set master $netlist(patched,master,$cell)
+  set inst [new_cell $master [new_name cell]]
+  foreach mterm [[$db findMaster $master] getMTerms] {
+    if {[$mterm getIoType] ne "INPUT" || [$mterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set pin [$mterm getName]
+    connect_input $inst $pin [realize [net_id patched $netlist(patched,net,$cell,$pin)]]
+  }
+  set net [new_net]
+  [$inst findITerm $output] connect $net
+  return $net
+}
+
+# Connect an input to a net, or to a tie cell of its own
+set connections {}
+proc connect_input {inst pin net} {
+  global tie_low tie_high connections
+  if {$net in {const0 const1}} {
+    lassign [expr {$net eq "const0" ? $tie_low : $tie_high}] master tie_pin
+    set tie [new_cell $master [new_name tie]]
+    set net [new_net]
+    [$tie findITerm $tie_pin] connect $net
+  } else {
+    lappend connections [list [$inst getName] $pin]
+  }
+  [$inst findITerm $pin] connect $net
+  touch $net
+}
+
+# Rewire each changed endpoint to its new cone
+# Clock pins wait for the new cells' places, since they take the nearest clock leaf.
+set sweep {}
+set clock_pins {}
+foreach endpoint $changed {
+  lassign $endpoint cell pin id
+  if {$cell eq "port"} {
+    set bterm [$block findBTerm $pin]
+    set port_net [$bterm getNet]
+    set driver [$port_net getFirstOutput]
+    set net [realize $id]
+    # Drive the port from its port buffer, or from a new buffer
+    if {$driver ne "NULL" && [cell_kind [[[$driver getInst] getMaster] getName]] eq "buf" && \
+        [lsearch -exact $netlist(frozen,cells) [[$driver getInst] getName]] < 0} {
+      set term [[$driver getInst] findITerm A]
+      lappend sweep [[$term getNet] getName]
+      touch [$term getNet]
+      $term disconnect
+      connect_input [$driver getInst] A $net
+    } else {
+      if {$driver ne "NULL"} {
+        $driver disconnect
+        lappend sweep [$port_net getName]
+      }
+      set buffer [new_cell [lindex $buffer_cell 0] [new_name port]]
+      connect_input $buffer A $net
+      [$buffer findITerm Y] connect $port_net
+    }
+    touch $port_net
+    continue
+  }
+  set inst [$block findInst [db_name $cell]]
+  set term [$inst findITerm $pin]
+  if {[string match -nocase *clk $pin]} {
+    lappend clock_pins [list $inst $pin $id]
+    continue
+  }
+  set old_net [$term getNet]
+  set net [realize $id]
+  if {$old_net eq $net} {
+    continue
+  }
+  if {$old_net ne "NULL"} {
+    lappend sweep [$old_net getName]
+    touch $old_net
+    $term disconnect
+  }
+  connect_input $inst $pin $net
+}
+
+# Take registers that the patched netlist dropped out of their scan chains
+set removed {}
+foreach cell $netlist(frozen,cells) {
+  if {[info exists netlist(patched,master,$cell)] || [cell_kind $netlist(frozen,master,$cell)] ne "seq"} {
+    continue
+  }
+  set inst [$block findInst [db_name $cell]]
+  if {$inst eq "NULL"} {
+    continue
+  }
+  set scan_in [$inst findITerm SI]
+  foreach output [$inst getITerms] {
+    if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
+      continue
+    }
+    foreach load [[$output getNet] getITerms] {
+      if {$scan_in ne "NULL" && [[$load getMTerm] getName] eq "SI" && [$load getInst] ne $inst} {
+        touch [$load getNet]
+        $load disconnect
+        $load connect [$scan_in getNet]
+        touch [$scan_in getNet]
+      }
+    }
+  }
+  lappend removed [$inst getName]
+  foreach term [$inst getITerms] {
+    if {[$term getNet] ne "NULL" && ![[$term getNet] isSpecial]} {
+      lappend sweep [[$term getNet] getName]
+      touch [$term getNet]
+    }
+  }
+  odb::dbInst_destroy $inst
+}
+
+# Sweep the gates that drive nothing, and their nets
+# A gate is dead when none of its outputs has a load or a port. Registers, macros and
+# physical cells stay. The queue holds names, since a destroyed object must not be touched.
+proc has_load {net} {
+  if {[llength [$net getBTerms]] > 0} {
+    return 1
+  }
+  foreach term [$net getITerms] {
+    if {[$term isInputSignal] || [$term getIoType] eq "INOUT"} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set pending $sweep
+set swept 0
+while {[llength $pending] > 0} {
+  set net [$block findNet [lindex $pending end]]
+  set pending [lrange $pending 0 end-1]
+  if {$net eq "NULL" || [$net isSpecial] || [has_load $net]} {
+    continue
+  }
+  set drivers {}
+  foreach term [$net getITerms] {
+    lappend drivers [[$term getInst] getName]
+  }
+  foreach name [lsort -unique $drivers] {
+    set inst [$block findInst $name]
+    if {[cell_kind [[$inst getMaster] getName]] in {seq physical}} {
+      continue
+    }
+    set dead 1
+    set inputs {}
+    foreach term [$inst getITerms] {
+      set term_net [$term getNet]
+      if {$term_net eq "NULL" || [$term_net isSpecial]} {
+        continue
+      }
+      if {[$term isOutputSignal] && [has_load $term_net]} {
+        set dead 0
+      }
+      if {[$term isInputSignal]} {
+        lappend inputs [$term_net getName]
+      }
+    }
+    if {!$dead} {
+      continue
+    }
+    lappend removed $name
+    odb::dbInst_destroy $inst
+    incr swept
+    foreach input $inputs {
+      touch [$block findNet $input]
+      lappend pending $input
+    }
+  }
+  if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+    dict unset touched [$net getName]
+    odb::dbNet_destroy $net
+  }
+}
+puts "eco: [llength $added_cells] cells added, $swept gates swept, [expr {[llength $removed] - $swept}] registers removed"
+
+# Place each new cell at the mean of the placed cells that it connects to
+# Clock and scan-enable nets reach the whole slice, so nets of more than 32 pins don't count.
+# A cell next to new cells only takes its place once they have one.
+set unplaced $added_cells
+set located [dict create]
+for {set pass 0} {$pass < 50 && [llength $unplaced] > 0} {incr pass} {
+  set waiting {}
+  foreach name $unplaced {
+    set inst [$block findInst $name]
+    set sum_x 0
+    set sum_y 0
+    set count 0
+    foreach term [$inst getITerms] {
+      set net [$term getNet]
+      if {$net eq "NULL" || [$net isSpecial] || [llength [$net getITerms]] > 32} {
+        continue
+      }
+      foreach other [$net getITerms] {
+        set other_inst [$other getInst]
+        set other_name [$other_inst getName]
+        if {$other_inst eq $inst} {
+          continue
+        }
+        if {[dict exists $located $other_name]} {
+          lassign [dict get $located $other_name] x y
+        } elseif {[dict exists $before $other_name]} {
+          set box [$other_inst getBBox]
+          set x [expr {([$box xMin] + [$box xMax]) / 2}]
+          set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        } else {
+          continue
+        }
+        incr sum_x $x
+        incr sum_y $y
+        incr count
+      }
+      foreach bterm [$net getBTerms] {
+        set box [$bterm getBBox]
+        incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
+        incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
+        incr count
+      }
+    }
+    if {$count == 0} {
+      lappend waiting $name
+      continue
+    }
+    dict set located $name [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+  }
+  if {[llength $waiting] == [llength $unplaced]} {
+    break
+  }
+  set unplaced $waiting
+}
+set core [$block getCoreArea]
+foreach name $unplaced {
+  puts "eco: $name connects to no placed cell, and starts at the core's centre"
+  dict set located $name [list [expr {([$core xMin] + [$core xMax]) / 2}] [expr {([$core yMin] + [$core yMax]) / 2}]]
+}
+dict for {name place} $located {
+  set inst [$block findInst $name]
+  lassign $place x y
+  set master [$inst getMaster]
+  $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+  $inst setPlacementStatus PLACED
+}
+
+# Tap each frozen signal at the nearest net of its buffer tree
+# A frozen register, port or gate may drive its loads through a tree of buffers. Each new load
+# takes the tree's net whose driver is nearest, and never a port's own net, which keeps its
+# port buffer as its only load.
+proc buffer_tree {net} {
+  global before
+  set tree [list $net]
+  for {set index 0} {$index < [llength $tree]} {incr index} {
+    foreach term [[lindex $tree $index] getITerms] {
+      set inst [$term getInst]
+      if {[$term isInputSignal] && [dict exists $before [$inst getName]] && \
+          [cell_kind [[$inst getMaster] getName]] eq "buf"} {
+        set output [[$inst findITerm Y] getNet]
+        if {$output ne "NULL" && [lsearch -exact $tree $output] < 0} {
+          lappend tree $output
+        }
+      }
+    }
+  }
+  return $tree
+}
+
+set trees [dict create]
+set tapped 0
+foreach connection $connections {
+  lassign $connection name pin
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    continue
+  }
+  set term [$inst findITerm $pin]
+  set net [$term getNet]
+  if {$net eq "NULL" || [string match eco_age_* [$net getName]]} {
+    continue
+  }
+  if {![dict exists $trees [$net getName]]} {
+    dict set trees [$net getName] [buffer_tree $net]
+  }
+  set box [$inst getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set best ""
+  foreach member [dict get $trees [$net getName]] {
+    set driver [$member getFirstOutput]
+    if {[llength [$member getBTerms]] > 0 || $driver eq "NULL"} {
+      continue
+    }
+    set driver_box [[$driver getInst] getBBox]
+    set distance [expr {abs(([$driver_box xMin] + [$driver_box xMax]) / 2 - $x) + \
+      abs(([$driver_box yMin] + [$driver_box yMax]) / 2 - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $member
+      set best_distance $distance
+    }
+  }
+  if {$best ne "" && $best ne $net} {
+    $term disconnect
+    $term connect $best
+    touch $net
+    touch $best
+    incr tapped
+  }
+}
+puts "eco: $tapped loads tapped further down their buffer trees"
+
+# Clock each new register from the nearest leaf net that clocks a frozen register alike
+set sinks [dict create]
+foreach cell $netlist(frozen,cells) {
+  set master $netlist(frozen,master,$cell)
+  if {[cell_kind $master] ne "seq" || ![info exists netlist(frozen,net,$cell,CLK)]} {
+    continue
+  }
+  set inst [$block findInst [db_name $cell]]
+  if {$inst eq "NULL" || [[$inst findITerm CLK] getNet] eq "NULL"} {
+    continue
+  }
+  set box [$inst getBBox]
+  dict lappend sinks [net_id frozen $netlist(frozen,net,$cell,CLK)] \
+    [list [$box xMin] [$box yMin] [[[$inst findITerm CLK] getNet] getName]]
+}
+foreach clock_pin $clock_pins {
+  lassign $clock_pin inst pin id
+  set net ""
+  if {[dict exists $sinks $id]} {
+    lassign [$inst getLocation] x y
+    set best ""
+    foreach sink [dict get $sinks $id] {
+      lassign $sink sink_x sink_y sink_net
+      set distance [expr {abs($sink_x - $x) + abs($sink_y - $y)}]
+      if {$best eq "" || $distance < $best} {
+        set best $distance
+        set net [$block findNet $sink_net]
+      }
+    }
+  } else {
+    set net [realize $id]
+  }
+  set term [$inst findITerm $pin]
+  if {[$term getNet] ne "NULL"} {
+    touch [$term getNet]
+    $term disconnect
+  }
+  connect_input $inst $pin $net
+  puts "eco: [$inst getName]/$pin clocked from [$net getName]"
+}
+
+# Legalize the new cells around the locked frozen ones
+# join_fences also takes frozen buffers whose loads stand in one fence, so the frozen cells
+# get their own groups back and only new cells join.
+source flow/fences.tcl
+proc legalize {} {
+  global block before
+  set groups [dict create]
+  foreach inst [$block getInsts] {
+    dict set groups [$inst getName] [$inst getGroup]
+  }
+  join_fences eco
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name]} {
+      continue
+    }
+    if {[$inst getGroup] ne [dict get $groups $name]} {
+      [$inst getGroup] removeInst $inst
+    }
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement -max_displacement {50 50}
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+}
+legalize
+
+# Repair the new logic on placement estimates, with the untouched frozen nets and the frozen
+# cells away from the change held
+# Frozen cells on a changed net stay free, since a buffer in front of a held load stops the
+# repair (RSZ-3006). Of their resizes, only those that keep the footprint (a threshold swap)
+# are kept. The repair may swap cells to SLVT, as the slice's timing ECO does.
+set held {}
+foreach net [$block getNets] {
+  if {![$net isSpecial] && ![dict exists $touched [$net getName]] && ![$net isDoNotTouch]} {
+    $net setDoNotTouch 1
+    lappend held $net
+  }
+}
+foreach inst [$block getInsts] {
+  if {![dict exists $before [$inst getName]] || [$inst isDoNotTouch]} {
+    continue
+  }
+  set free 0
+  foreach term [$inst getITerms] {
+    if {[$term getNet] ne "NULL" && [dict exists $touched [[$term getNet] getName]]} {
+      set free 1
+    }
+  }
+  if {!$free} {
+    $inst setDoNotTouch 1
+    lappend held $inst
+  }
+}
+set_dont_use [lsearch -all -inline -not -exact $place_dont_use *_ASAP7_75t_SL]
+estimate_parasitics -placement
+puts "eco: before repair"
+report_worst_slack -max
+report_worst_slack -min
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_buffering -skip_gate_cloning \
+  -skip_buffer_removal
+repair_timing -hold -hold_margin $hold_margin
+puts "eco: after repair"
+report_worst_slack -max
+report_worst_slack -min
+foreach object $held {
+  $object setDoNotTouch 0
+}
+set swapped 0
+set reverted 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name]} {
+    continue
+  }
+  set master [[$inst getMaster] getName]
+  set frozen_master [$db findMaster [lindex [dict get $before $name] 0]]
+  if {$master eq [$frozen_master getName]} {
+    continue
+  }
+  if {[[$inst getMaster] getWidth] == [$frozen_master getWidth]} {
+    incr swapped
+  } else {
+    $inst swapMaster $frozen_master
+    incr reverted
+  }
+}
+puts "eco: $swapped frozen cells swapped threshold, $reverted resizes of frozen cells undone"
+set lost 0
+set swept_names [dict create]
+foreach name $removed {
+  dict set swept_names $name 1
+}
+dict for {name record} $before {
+  if {[$block findInst $name] eq "NULL" && ![dict exists $swept_names $name]} {
+    puts "eco: the repair removed frozen cell $name"
+    incr lost
+  }
+}
+if {$lost > 0} {
+  error "eco: the repair removed $lost frozen cells"
+}
+
+# Count the repair's cells as new, and legalize them too
+set known [dict create]
+foreach name $added_cells {
+  dict set known $name 1
+}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name] && ![dict exists $known $name]} {
+    lappend added_cells $name
+    puts "eco: repair added $name"
+  }
+}
+legalize
+check_placement -verbose
+
+# Check that no frozen cell moved
+set moved 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [lindex [dict get $before $name] 1] ne [$inst getLocation]} {
+    puts "eco: frozen cell $name moved"
+    incr moved
+  }
+}
+if {$moved > 0} {
+  error "eco: $moved frozen cells moved"
+}
+
+# Finish the global route of the changed nets
+foreach name $added_cells {
+  foreach term [[$block findInst $name] getITerms] {
+    touch [$term getNet]
+  }
+}
+puts "eco: [dict size $touched] nets changed"
+global_route -end_incremental -congestion_iterations 5 -allow_congestion -verbose
+global_connect
+
+# Record the change
+set report [open $build/reports/eco_age.rpt w]
+puts $report "endpoints changed [llength $changed]"
+foreach endpoint $changed {
+  puts $report "  changed [lindex $endpoint 0]/[lindex $endpoint 1]"
+}
+set added_masters [dict create]
+foreach name $added_cells {
+  dict incr added_masters [[[$block findInst $name] getMaster] getName]
+}
+puts $report "cells added [llength $added_cells]"
+dict for {master count} $added_masters {
+  puts $report "  added $count $master"
+}
+puts $report "registers added [llength $new_registers]"
+foreach cell $new_registers {
+  puts $report "  register $cell"
+}
+puts $report "cells removed [llength $removed]"
+foreach name $removed {
+  puts $report "  removed $name"
+}
+puts $report "nets changed [dict size $touched]"
+close $report
+
+# Write the exceptions of the ECO level's [frozen] table: the swept cells, and the added
+# registers, which the clock tree check counts
+set fragment [open $build/reports/eco_age_frozen.toml w]
+puts $fragment "except = \["
+foreach name [lsort [concat $removed [lmap cell $new_registers {db_name $cell}]]] {
+  puts $fragment "  \"[string map {\\ \\\\} $name]\","
+}
+puts $fragment "\]"
+close $fragment
+
+write_db $build/eco_placed.odb
