@@ -49,10 +49,9 @@ foreach {part from to} [list \
     exit 1
   }
   set path [lindex $paths 0]
-  set slack [expr {[$path slack] * 1e12}]
-  set pins [[$path path] pins]
-  set start [get_full_name [lindex $pins end]]
-  set end [get_full_name [$path pin]]
+  set slack [expr {[get_property $path slack] * 1.0}]
+  set start [get_full_name [get_property $path startpoint]]
+  set end [get_full_name [get_property $path endpoint]]
   puts [format "arbitration_loop: %s %+.1f ps, from %s to %s" $part $slack $start $end]
   report_checks -from $from -to $to -path_delay max -format full_clock_expanded -digits 1
   lappend results $slack
