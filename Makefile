@@ -6,11 +6,11 @@ LEVEL ?= gxb_slice
 NUM_THREADS ?= 8
 BUILD := build
 # The final stage starts from the timing ECO's database, or with FINAL_FROM=routed from the
-# routed database when the ECO is left out. The top's ECO takes a second and a third round,
-# each on the round before's routed database (eco3), the slice's one round (eco).
+# routed database when the ECO is left out. At both levels the ECO takes a second and a third
+# round, each on the round before's routed database (eco3).
 FINAL_FROM ?=
 export NUM_THREADS
-final_from = $(or $(FINAL_FROM),$(if $(filter gxb_top,$(1)),eco3,eco))
+final_from = $(or $(FINAL_FROM),eco3)
 
 ifeq ($(FLOW_HOME),)
 $(error FLOW_HOME must point at the flow folder that holds platforms/asap7)
@@ -302,3 +302,4 @@ signoff:
 # Replay-age ECO
 include eco/eco.mk
 include eco/flow.mk
+include flow/handoff.mk

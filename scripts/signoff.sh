@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
 # Full sign-off of every level
-# Builds both levels to GDS, runs signoff whole on the slice and then the top, and runs the
-# project's own scripts. Every step runs even after a failure, and the summary lists each.
+# Builds both levels to GDS, runs signoff whole on the slice and then the top, applies and
+# signs off the replay-age ECO, and runs the project's own scripts. Every step runs even after a failure, and the summary lists each.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -34,6 +34,12 @@ step build make all-gds NUM_THREADS="$jobs"
 # Sign off the slice, then the top, which reads the slice's run
 step gxb_slice signoff run signoff/gxb_slice.toml -j "$jobs"
 step gxb_top signoff run signoff/gxb_top.toml -j "$jobs"
+
+# Apply the replay-age ECO to the signed-off slice, sign it off, and compare its outline and
+# pins with the frozen slice's
+step eco_build make eco-slice NUM_THREADS="$jobs"
+step gxb_slice_eco signoff run signoff/gxb_slice_eco.toml -j "$jobs"
+step compare_def python3 scripts/compare_def.py build/gxb_slice/final.def build/gxb_slice_eco/final.def
 
 # Own scripts: scan shift through every chain, four-state reset, flat timing across both
 # levels, layout targets and the IR split
