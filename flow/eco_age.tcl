@@ -37,7 +37,12 @@ foreach inst [$block getInsts] {
 }
 puts "eco: [dict size $before] cells in the frozen database"
 
-# Route the changed nets globally around the frozen guides
+# Route the frozen nets globally, and start an incremental route of the changed nets
+# The incremental route counts only what the router holds in memory, so a global route of the
+# frozen placement goes first. Started on the database's guides alone, it routed the changed
+# nets over an empty grid, and detailed routing then ended its first pass with 143,106
+# markers, against 18,318 on the frozen slice's own route.
+global_route -congestion_iterations 5 -allow_congestion
 global_route -start_incremental -congestion_iterations 5 -allow_congestion
 
 # Read both netlists and number their nets
@@ -516,56 +521,77 @@ puts "eco: [llength $added_cells] cells added, $swept gates swept, [expr {[lleng
 # Place each new cell at the mean of the placed cells that it connects to
 # Clock and scan-enable nets reach the whole slice, so nets of more than 32 pins don't count.
 # A cell next to new cells only takes its place once they have one.
+proc neighbour_mean {inst located} {
+  global before
+  set sum_x 0
+  set sum_y 0
+  set count 0
+  foreach term [$inst getITerms] {
+    set net [$term getNet]
+    if {$net eq "NULL" || [$net isSpecial] || [llength [$net getITerms]] > 32} {
+      continue
+    }
+    foreach other [$net getITerms] {
+      set other_inst [$other getInst]
+      set other_name [$other_inst getName]
+      if {$other_inst eq $inst} {
+        continue
+      }
+      if {[dict exists $located $other_name]} {
+        lassign [dict get $located $other_name] x y
+      } elseif {[dict exists $before $other_name]} {
+        set box [$other_inst getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      } else {
+        continue
+      }
+      incr sum_x $x
+      incr sum_y $y
+      incr count
+    }
+    foreach bterm [$net getBTerms] {
+      set box [$bterm getBBox]
+      incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
+      incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
+      incr count
+    }
+  }
+  if {$count == 0} {
+    return {}
+  }
+  return [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+}
+
 set unplaced $added_cells
 set located [dict create]
 for {set pass 0} {$pass < 50 && [llength $unplaced] > 0} {incr pass} {
   set waiting {}
   foreach name $unplaced {
-    set inst [$block findInst $name]
-    set sum_x 0
-    set sum_y 0
-    set count 0
-    foreach term [$inst getITerms] {
-      set net [$term getNet]
-      if {$net eq "NULL" || [$net isSpecial] || [llength [$net getITerms]] > 32} {
-        continue
-      }
-      foreach other [$net getITerms] {
-        set other_inst [$other getInst]
-        set other_name [$other_inst getName]
-        if {$other_inst eq $inst} {
-          continue
-        }
-        if {[dict exists $located $other_name]} {
-          lassign [dict get $located $other_name] x y
-        } elseif {[dict exists $before $other_name]} {
-          set box [$other_inst getBBox]
-          set x [expr {([$box xMin] + [$box xMax]) / 2}]
-          set y [expr {([$box yMin] + [$box yMax]) / 2}]
-        } else {
-          continue
-        }
-        incr sum_x $x
-        incr sum_y $y
-        incr count
-      }
-      foreach bterm [$net getBTerms] {
-        set box [$bterm getBBox]
-        incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
-        incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
-        incr count
-      }
-    }
-    if {$count == 0} {
+    set place [neighbour_mean [$block findInst $name] $located]
+    if {$place eq ""} {
       lappend waiting $name
-      continue
+    } else {
+      dict set located $name $place
     }
-    dict set located $name [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
   }
   if {[llength $waiting] == [llength $unplaced]} {
     break
   }
   set unplaced $waiting
+}
+
+# Pull each new cell to the mean of all its neighbours, the new ones at their latest places
+# A cell placed first by its frozen neighbours alone can stand far from the new cells that it
+# drives: the first placement of the patch left 455 new nets over 40 um, up to 133 um for
+# two pins.
+for {set pass 0} {$pass < 20} {incr pass} {
+  set relaxed [dict create]
+  dict for {name place} $located {
+    set mean [neighbour_mean [$block findInst $name] $located]
+    dict set relaxed $name [expr {$mean eq "" ? $place : $mean}]
+  }
+  set located $relaxed
 }
 set core [$block getCoreArea]
 foreach name $unplaced {

@@ -672,6 +672,120 @@ runs that decided something.
      -
      -
 
+   * - U1
+     - gxb_slice units and both levels whole, mapped by ``flow/synth.tcl`` from the frozen RTL
+     - synthesis only
+     -
+     -
+     -
+     -
+     -
+     - slice 26,482, top 53,500
+     -
+   * - R11
+     - gxb_slice at 162 x 94.5 um with the port budgets of F5, 8 threads, in a tree of its own
+     - global route, stopped there
+     - -73.2 at global route
+     - -795.0
+     - -16.3 at global route
+     - 447
+     - not reached
+     -
+     -
+   * - R12
+     - gxb_slice, R11 with fences that take only their own members' drivers, 8 threads, in make
+     - GDS through two timing ECO rounds, views; 134 pins over the slew limit
+     - +15.2 at SS, extracted (-63.1 at global route)
+     - 0
+     - +26.2 at SS, +7.0 at FF
+     - 82 at global route
+     - 0 after each ECO route
+     - 28,036 routed
+     - 4,260.5 (44.4%) routed
+   * - R13
+     - gxb_slice, R12 with a flow-only slew limit of 200 ps and fanout of 24, and repair on the global routes
+     - global route, stopped by its incremental route (GRT-0232)
+     - -22.8 at global route
+     -
+     -
+     - 519
+     - not reached
+     -
+     -
+   * - G0 to G6
+     - gxb_top supply grid estimates on T7d's placement, scratch scripts (``top_grid.rst``)
+     - static IR only; G6 committed: 9.56 mV VDD (1.37%), 8.80 mV VSS (1.26%)
+     -
+     -
+     -
+     - 1,573 at global route (G6)
+     -
+     -
+     -
+
+   * - M6
+     - mutants of both draws with the top bench's new pairs in ``test=coalesce``, 3 jobs, copies of the tree
+     - slice draw by the top bench alone 90.0% (control 100%), with the slice bench 100%; top draw 93.3% (control 95.0%)
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - ST1
+     - ``scripts/starvation.sh`` on the frozen RTL and on the ECO's patched copy
+     - twelve cases: each breaks the wait bound on the frozen RTL, each passes with the patch
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - R14
+     - gxb_slice at 162 x 99.9 um with the port budgets of F5 and the fence fix, 8 threads, in make
+     - GDS through three timing ECO rounds, views
+     - +18.8 at SS, extracted (-59.9 at global route; -39.9 after one round, -6.6 after two)
+     - 0
+     - +20.7 at SS, +6.5 at FF
+     - 55 at global route
+     - 0 after each ECO route
+     - 28,030 routed
+     - 4,262.8 (40.7%) routed
+
+   * - F6
+     - flat timing on R14's slice and T7d's top (built on R8b's slice views)
+     - func SS, func FF and scan_shift FF fail; scan_shift SS passes
+     - -34.8 at SS (``scan_in[14]`` into a slice SI pin, in func)
+     - -60.1
+     - +20.6 at SS; -1.5 at FF (inside a slice, a write data register into its SRAM)
+     -
+     -
+     -
+     -
+   * - O3
+     - ``scripts/check_layout.tcl`` and ``scripts/scan_shift.sh`` on R14
+     - scan shift of the four chains passes; the layout check fails only utilization_routed (40.7%)
+     -
+     -
+     -
+     -
+     -
+     - 28,030
+     - 4,262.8 (40.7%)
+
+   * - S20
+     - gxb_slice, ``signoff run`` whole on R14, 6 jobs, ``--record``
+     - ``SIGNOFF OPEN``, 27 checks passed, goals open (die area)
+     - +18.7 at SS
+     - 0
+     - +6.5 at FF
+     -
+     - no router marker, no judged DRC marker, LVS clean; ir 0.367%
+     - 28,030
+     - 4,195.2 (signoff)
+
 .. include:: cell_counts.rst
 .. include:: slice_arbiter_timing.rst
 .. include:: top_first_placement.rst
@@ -683,3 +797,7 @@ runs that decided something.
 .. include:: channel_paths_and_mesh.rst
 .. include:: regfile_supply_and_third_outline.rst
 .. include:: whole_top_signoff.rst
+.. include:: slice_outline.rst
+.. include:: top_grid.rst
+.. include:: mutant_survivors.rst
+.. include:: eco_starvation.rst

@@ -148,7 +148,27 @@ slice's constraints and repair on the global routes. The extra buffers raised th
      - not reached
 
 Neither try gave a slice that can be signed off, so the slice keeps 162 x 99.9 um, built again
-with the port budgets and the fence fix as R14. Its die area of 16,183.8 um2 and its
+with the port budgets and the fence fix as R14 (``excerpts/gxb_slice_routed_R14.rpt``, picture
+``images/gxb_slice_final_R14.png``). Its DEF has the same outline and pins as R8b's
+(``scripts/compare_def.py``), so the top's floorplan stands. One timing ECO round left -39.9 ps
+on the reset into the entry clock gates, whose clock arrives 160 ps before the registers'
+mean, and a second round -6.6 ps with 42 scan enable pins up to 27 ps over the slew limit, made
+by the second round's reroute. The slice's ECO therefore runs three rounds, as the top's does,
+and the third ended at +18.8 ps of setup, +6.5 ps of hold at FF and no pin over a limit. The
+arbitration loop keeps +130.4 ps from register to register and +235.8 ps into the SRAM inputs
+(``scripts/arbitration_loop.tcl``, ``excerpts/gxb_slice_arbitration_loop_R14.rpt``), against
+the 100 ps that the ECO needs. Its die area of 16,183.8 um2 and its
 utilization miss the goal of 13,341 um2 and 56%, and both misses stay in ``signoff/pending``.
 Not tried: a narrower SRAM row (the width is the eight SRAMs and their channels), routing the
 banks' logic on M1, and any change of the RTL, which is frozen.
+
+S20, the whole signoff run on R14, gives ``SIGNOFF OPEN``: 27 checks pass (setup +18.7 ps, hold
++6.5 ps at FF, static IR 0.367%, routing, DRC and LVS), and only the outline goal is open
+(``excerpts/gxb_slice_signoff_S20.rpt``). Flat timing of R14 with the top of T7d, which was
+built on R8b's slice views (F6), passes the merge's hold on slice return data that F5 read
+0.7 ps short (+23.9 ps now, with the return outputs' hold budget). It still fails setup by
+34.8 ps from ``scan_in[14]`` into a slice's scan input in func, which the new budget leaves to
+the top's side, and hold at FF by 1.5 ps inside a slice, from a write data register into its
+SRAM, where the slice alone reads +6.5 ps: the flat view needs 2 ps more hold margin than the
+slice's 5 ps. The own scripts on R14 (O3) pass the scan shift of all four chains and fail only
+the routed utilization, 40.7%.

@@ -1,0 +1,143 @@
+===============================
+Quartzite-GXB integration notes
+===============================
+
+Quartzite-GXB is delivered as one hardened top level, ``gxb_top``, that holds four copies of
+the hardened bank slice ``gxb_slice``. You place ``gxb_top`` as one macro. The slice's views
+are listed here because the top is built from them and because the late arbiter change is
+delivered as a slice of its own, ``gxb_slice_eco``, with the same outline and pins. Every
+figure names the run in the run records that gave it.
+
+Views
+=====
+
+``make handoff`` writes the views of each level into ``build/LEVEL/handoff/``. None of them
+is kept in the repository.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Contents
+   * - ``DESIGN.gds``
+     - layout, merged with the standard cells' layouts (the SRAM and regfile macros are empty
+       cells in the kit)
+   * - ``DESIGN.lef``
+     - abstract, with the pins, the supply straps and the routing obstructions
+   * - ``DESIGN_SS.lib``, ``DESIGN_FF.lib``
+     - timing views at SS and FF, each written in a session of its own, from constraints
+       without a driving cell
+   * - ``DESIGN.v``
+     - final netlist
+   * - ``DESIGN_SS.spef``, ``DESIGN_FF.spef``
+     - extracted parasitics for each corner
+   * - ``DESIGN_func.sdc``, ``DESIGN_scan_shift.sdc``
+     - the constraints of each mode
+
+``DESIGN`` is ``gxb_top`` or ``gxb_slice``, the ECO slice keeping its design name.
+The SRAM and regfile views have typical timing only and carry a 10% derate, so every timing
+figure that passes through a macro is an estimate.
+
+The slice in the top
+====================
+
+The slices stand in two rows of two around the spine. Slices 0 (west) and 1 (east) are placed
+R0 with their pins on their north edge, and slices 2 and 3 are placed MX, with their pins on
+their south edge, so that every slice's pins face the spine. The two slices of a row stand
+10 um apart. The slice's outline is 162 x 94.5 um, and every one of its 653 pins lies on M3
+on the edge that faces the spine. The slice routes on M1 to M5, and the top routes over it on
+M6 and M7.
+
+A slice's supply pins are its M5 straps. The top joins them from its M8 and M9 mesh through an
+M7 strap over each slice strap and M6 pairs across the slice at both ends of the straps and at
+every eighth of their length. The static IR limit of 2% is shared, 0.5% to the slice and 1.5%
+to the top. The slice read 0.374% of its own in run S17, and the top 2.25% in run S19 as built;
+with the top's new grid the top reads 1.37% by estimate (run G6), not yet by sign-off.
+
+Engine edge
+===========
+
+The engine ports stand on the top's north edge, on M7 at a 0.256 um pitch, grouped by engine
+from engine 0 in the west. The order is in the engine edge pin order document, which is
+generated from the same list that the top's floorplan reads. Ingress pins are on the west
+edge, and the APB, scan, clock and reset pins on the south edge.
+
+Clocks, resets and modes
+========================
+
+``clk`` runs at 1,176 ps (850 MHz) and ``pclk`` at 10 ns. The two are asynchronous. In
+``func`` ``scan_en`` must be held at 0, and in ``scan_shift`` at 1 with both clocks at 10 ns.
+Setup is signed off at SS (0.63 V, 100 C) and hold at SS and FF, with 5% OCV, 28 ps of setup
+and 8 ps of hold uncertainty.
+
+``rst_n`` and ``presetn`` are asynchronous and active low. Each must be held low for at least
+32 ``clk`` cycles and at least 4 ``pclk`` cycles, and they may be released in any order. No
+port accepts a transfer while the logic behind it is in reset. The engines must be reset with
+``rst_n`` and be out of reset within 16 cycles after it rises, since the initial credits are
+sent then.
+
+Port budgets
+============
+
+The top's port budgets are the specification's: 470 ps on the engine ports, 588 ps on the
+ingress and 5 ns on the APB, counted from the mean clock arrival at the port registers. The
+slice's own budgets, by port group, are in the slice port budgets document, derived from flat
+timing of both levels.
+
+Scan
+====
+
+The top has 28 chains. Ports 0 to 15 pass through the slices' chains (slice i / 4, chain
+i mod 4, 1,093 or 1,094 flops each), ports 16 to 26 hold the top's own ``clk`` flops (about
+950 each), and port 27 holds the 67 ``pclk`` flops. Chains invert, since the ASAP7 scan flop
+has only an inverted output. Shift at 10 ns with ``rst_n`` and ``presetn`` high, and raise
+``scan_en`` while both clocks are high before the first rising edge, so that every clock gate
+latches it and passes that edge. ``scripts/scan_shift.sh`` shifts through every chain of the
+final netlists in this way.
+
+The replay-age ECO
+==================
+
+``gxb_slice_eco`` gives each replay queue entry an age. An entry that has waited over 16
+cycles wins its bank ahead of new loads, as the interface specification states in section
+Replay age at the ECO level. It changes only the slice's arbiter, and keeps the slice's
+outline, pins, pin order and layers, so the top and its views do not change. Its RTL is the
+patch ``eco/age.patch``, which adds a five-bit age to each of the six entries of each bank's
+queue, a registered pick of one aged entry per slice, and the banks that hold their new loads
+while an aged entry is served. It adds 160 flops to a slice and, in synthesis alone, 1,948
+cells (28,430 against 26,482). The frozen slice keeps +130.4 ps of setup on the arbitration
+loop at SS (run R14), and the patch took 74 ps of it in synthesis without wires. A load whose
+bank holds its new loads for an aged entry is a conflict and can return later than 9 cycles,
+as the interface specification states. The ECO's routed database and its sign-off run are not
+built yet.
+
+What is not met
+===============
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure
+     - Run
+   * - Slice utilization, routed (56%)
+     - 40.7%
+     - R14
+   * - Slice outline goal (13,341 um2)
+     - 16,183.8 um2, 162 x 99.9 um
+     - R14
+   * - Top static IR (1.5% a rail)
+     - 2.25% VDD, 2.14% VSS as built
+     - S19
+   * - Top slew
+     - one pin 4.3 ps over, at SS
+     - S19
+   * - ECO slice sign-off
+     - not run, the ECO database is not built
+     -
+   * - Top on the new slice and grid
+     - not built
+     -
+
+The top in these figures was built on the slice views of run R8b. The slice of run R14 has
+the same outline and pins, and its budgets were set from flat timing of R8b with the top.

@@ -15,35 +15,40 @@ regfiles near the spine's west end.
 
 ## Targets and results
 
-The slice gives `SIGNOFF PASS` in a whole `signoff run` on run R8b, built by `make` through
-its timing ECO (S17, on the RTL of the freeze below), but misses the routed utilization
-target of the requirements, which the project's own `scripts/check_layout.tcl` checks, so it
-is not signed off as a whole. The top has reached GDS through make and three rounds of its
-timing ECO on R8b's slice views (T7d). Its whole signoff run S19 on T7d gives `SIGNOFF
-OPEN`: 27 checks pass, setup and hold among them, and two are open, electrical (one slew
-pin, 4.3 ps over at SS) and ir (2.25% against 1.5%), so the top is not signed off. The failing checks are listed in
-`signoff/pending`. Figures name the run in `runs/runs.rst` that gave them.
+Neither level is signed off. The slice was built again with the port budgets from flat timing
+(R14) and its whole signoff run S20 gives `SIGNOFF OPEN`, with 27 checks passing and only the outline goal open, but it misses the
+routed utilization of the requirements (`scripts/check_layout.tcl`) and the outline goal of
+the locked limits. The top's figures are still those of T7d and its whole signoff run S19, built
+on the earlier slice views of R8b, whose outline and pins the new slice keeps: `SIGNOFF OPEN`,
+with electrical (one slew pin) and ir (2.25% against 1.5%) open. The top's new supply grid is
+committed but the top has not been built with it. The replay-age ECO has its specification,
+model, RTL patch and starvation test, but its database has not been built. Each miss is listed
+in `signoff/pending` or below, and every figure names its run in `runs/runs.rst`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 5% OCV | 1,176 ps | slice +7.7 ps after its timing ECO; top +23.6 ps after its third ECO round (T7b after one round: -11.3 ps on one endpoint; T7c after two: +15.0 ps); flat -26.0 ps on one path, from `scan_in[15]` into a slice's scan input in func, every other path +10.9 ps or more | S17, S19, S16, S18, F5 |
-| Hold at SS and FF | 8 ps uncertainty | slice +15.3 ps at SS and +5.4 ps at FF; top +7.1 ps at the worst corner; flat -0.7 ps at SS on one path (slice return data into a merge table) and +0.1 ps at FF | S17, S19, F5 |
-| Routing markers | none | slice none after the ECO's route; top none after each ECO route, routing check passes | R8b, T7d, S19 |
-| Signoff, slice | `SIGNOFF PASS` | `SIGNOFF PASS`, 27 checks pass | S17 |
-| Signoff, top | `SIGNOFF PASS` | `SIGNOFF OPEN`: 27 checks pass (slack, routing, lvs and drc among them), electrical and ir open | S19 |
+| Core clock at SS, 5% OCV | 1,176 ps | slice +18.7 ps after its third ECO round; top +23.6 ps (on R8b's slice views); flat -34.8 ps on two paths from `scan_in` into a slice scan input in func (the top's side, built before the budgets), every other path passes | S20, S19, F6 |
+| Hold at SS and FF | 8 ps uncertainty | slice +20.7 ps at SS and +6.5 ps at FF; top +7.1 ps; flat +20.6 ps at SS, -1.5 ps at FF inside a slice (a write data register into its SRAM); slice return data into the merge now +23.9 ps | S20, S19, F6 |
+| Routing markers | none | slice none after its ECO routes; top none (T7d) | R14, S19 |
+| Static IR, slice | 0.5% | 0.367% | S20 |
+| Signoff, slice | `SIGNOFF PASS` | `SIGNOFF OPEN`: 27 checks pass, the outline goal is open (die area 16,183.8 against 13,341 um2) | S20 |
+| Signoff, top | `SIGNOFF PASS` | `SIGNOFF OPEN`: 27 checks pass, electrical and ir open (T7d, on R8b's slice) | S19 |
+| Signoff, ECO slice | `SIGNOFF PASS` | not run: the ECO database is not built | |
 | Loads per cycle, workload | at least 8 | 8.000 | B2, S19 |
 | Ingress beats per cycle, workload | at least 1 | 1.000 | B2, S19 |
 | Load latency without conflicts | at most 10 cycles | 9 | B2, S19 |
 | Coverage, lines and branches | 90% at each level | slice 100% and 100%, top 100% and 98.1% | C1 |
-| Mutants caught | 26 of 30, 14 of 20 in control | slice 30 and 19, top 28 and 19; by the slice's own bench alone, which binds at a release, 83.3% and 90.0% | M4, M5 |
-| Arbitration loop slack for the ECO | at least 100 ps | +373 ps register to register (before the outline change) | P2 |
-| Slice utilization, routed | 56% | 40.8% (4,272.3 um2 of cells, fill aside), so `scripts/check_layout.tcl` fails; at the 56% outline global route overflowed in two attempts (12,518 and 12,423 overflows) | R8b, R9, R10, O2 |
+| Mutants caught | 26 of 30, 14 of 20 in control | slice draw by the top bench alone 90.0% and 100% (M5: 83.3% and 90.0%), with the slice bench 100%; top draw 93.3% and 95.0% | M6 |
+| Arbitration loop slack for the ECO | at least 100 ps | +130.4 ps register to register, +235.8 ps into the SRAM inputs | R14 |
+| Starvation bound of the ECO | an entry aged over 16 cycles wins its bank | twelve directed cases: each breaks the bound on the frozen RTL and meets it with the patch (longest wait 28 cycles against the bound of its case) | ST1 |
+| Slice utilization, routed | 56% | 40.7% (4,262.8 um2 of cells), so `scripts/check_layout.tcl` fails; at 162 x 94.5 um (44.4%) 134 pins broke the slew limit after routing, at 162 x 82.08 um global routing overflowed | R14, R12, R9 |
+| Slice die area, locked goal | at most 13,341 um2 | 16,183.8 um2 (162 x 99.9 um) | R14 |
 | Channels between slices | at most 12 um | 10.04 um | O2 |
-| SLVT share | at most 35% of cells | slice 0.4%, top 0.5% | O2 |
-| Slice cells (planned 24,000) | | 28,116 routed | R8b |
-| Top cells of its own (requirements: 17,000; the locked limits plan 34,000) | 1.5 x planned | 53,490 synthesized, signoff size check passed against the locked limit | S1, S19 |
-| Scan chains | about 1,000 flops | slice 4 x 1,093 or 1,094; top 16 x 1,093 or 1,094 through the slices, 11 x 949 to 951, and 67 on `pclk`; scan shift passes on the final netlists of R8b and T7d | R8b, O2 |
-| Static IR drop | 0.5% slice, 1.5% top, 2% in all | slice 0.374%; top 2.25% on VDD and 2.14% on VSS, 15.7 mV at the slices' supply terminals (ten of their 15 mV on the slices' own straps, E2), 11.1 and 12.4 mV at the descriptor regfiles; sum 2.62% | S17, S19, E2, O2 |
+| SLVT share | at most 35% of cells | slice 0.4%, top 0.5% | R14, O2 |
+| Slice cells (planned 24,000, mapped 26,482) | | 28,030 routed | R14 |
+| Top cells of its own (planned 53,500 after synthesis) | 34,000 locked, 1.5 times allowed | 53,490 synthesized, signoff size check passed | S1, S19 |
+| Scan chains | about 1,000 flops | slice 4 x 1,093 or 1,094; top 16 x 1,093 or 1,094 through the slices, 11 x 949 to 951, and 67 on `pclk`; scan shift passes on R8b and T7d | O2 |
+| Static IR drop | 0.5% slice, 1.5% top, 2% in all | slice 0.374%; top 2.25% VDD and 2.14% VSS as built (S19); with the committed grid, 1.37% and 1.26% by estimate (G6), 1.74% with the slice's share | S17, S19, G6 |
 
 ## RTL freeze
 
@@ -68,7 +73,7 @@ Only a `SIGNOFF PASS` of `signoff run` is signed off. `make model` also needs De
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: function checks of both levels with coverage and mutants, the slice flow through scan stitching and placement, top synthesis, the early checks of both levels and the floorplan check |
+| `make ci` | the test command: function checks of both levels with coverage and mutants, the ECO's starvation cases on the frozen and the patched RTL, the slice flow through scan stitching and placement, top synthesis, the early checks of both levels and the floorplan check |
 | `make bench` | the twelve runs of the top testbench on the RTL |
 | `make model` | the Murphi models of the protocol (outside CI) |
 | `make signoff` | both levels to GDS, `signoff run` whole on the slice and then the top, and the project's own scripts (outside CI, hours) |
@@ -76,10 +81,13 @@ Only a `SIGNOFF PASS` of `signoff run` is signed off. `make model` also needs De
 | `make gds LEVEL=gxb_slice` | one level to GDS and its final picture |
 | `make place LEVEL=gxb_slice` | one level through scan stitching and detailed placement |
 | `make gds LEVEL=gxb_slice FINAL_FROM=routed` | the same, with the final database made from the routed one and the timing ECO left out (as run R7 was made) |
+| `make eco-rtl` | a copy of `rtl/` with the replay-age patch `eco/age.patch` applied, in `build/eco/rtl` |
+| `make eco-slice` | the replay-age ECO on the slice's final routed database, into `build/gxb_slice_eco` (its routing does not yet finish, see Status) |
+| `make handoff` | GDS, abstract, Liberty at SS and FF, netlist, SPEF per corner and SDC per mode of each level, into `build/LEVEL/handoff` (not run yet on the final databases) |
 
-The top's timing ECO runs in three rounds, each in `flow/eco_timing.tcl` and `flow/eco_route.tcl`
-(make's `eco_timing`, `eco_timing2` and `eco_timing3` with their routes), each on the routed
-database of the round before; the slice's in one.
+The timing ECO of each level runs in three rounds, each in `flow/eco_timing.tcl` and
+`flow/eco_route.tcl` (make's `eco_timing`, `eco_timing2` and `eco_timing3` with their routes),
+each on the routed database of the round before.
 
 The project's own scripts, which `make signoff` runs, each have a test in `tests/` that shows
 it failing on a bad input:
@@ -92,6 +100,12 @@ it failing on a bad input:
 | `scripts/write_slice_budgets.tcl` | writes those port times as `doc/slice_budgets.rst` |
 | `scripts/check_layout.tcl` | utilization, channels, SLVT share, pin sides and macro orientation on a final database |
 | `scripts/ir_split.tcl` | the sum of both levels' static drop from their signoff reports, at most 2% |
+| `scripts/starvation.sh frozen\|eco` | the ECO's starvation cases in `tests/cases/`: each must break the wait bound on the frozen RTL and pass on the patched copy (in CI) |
+| `scripts/compare_def.py FROZEN ECO` | the outline and every pin of the frozen and the ECO slice's DEF, identical or it fails |
+
+Two analysis scripts give figures to the run records without judging them:
+`scripts/route_demand.tcl` splits a global-routed slice's routing demand by net class, and
+`scripts/arbitration_loop.tcl` reports the slack of the banks' arbitration loop.
 
 `build/` holds every output. Each flow stage writes its database there and reruns when the
 content of its inputs changes.
@@ -107,40 +121,40 @@ content of its inputs changes.
 | `flow/` | one Tcl script per stage and the settings of each level |
 | `signoff/` | the sign-off configurations and the locked limits |
 | `scripts/`, `tests/` | the project's own checks and their bad-input tests, the landing checks and the full sign-off driver |
-| `doc/` | the plan, the interface specification, the review table, the engine pin order and the slice port budgets from flat timing |
+| `doc/` | the plan, the interface specification, the review table, the engine pin order, the slice port budgets from flat timing and the integration notes |
+| `eco/` | the replay-age ECO: its RTL patch and its make fragments |
 | `runs/` | the run table, run records, report excerpts and layout pictures |
 
 ## Status
 
 Closed: the specification, the protocol models, the RTL of both levels (frozen, above), the
 top testbench with its workload figures, coverage and mutants at both levels (in CI), the
-flow from synthesis to GDS at both levels with the top's ECO in three rounds, a whole
-signoff run of each level (S17 passes the slice; S19 on the top), flat timing and the slice
-port budgets in `doc/slice_budgets.rst` from it (F5), and the own scripts on the final
-databases (O2).
+flow from synthesis to GDS at both levels with three timing ECO rounds at each, the slice's
+port budgets set once from flat timing (F5, `doc/slice_budgets.rst`), the slice rebuilt with
+them (R14), the unit sizes in the plan (U1), the replay-age ECO's specification after its
+review (rows R21 to R24 of the review table), its model runs, RTL patch and starvation cases
+(ST1, in CI), and the integration notes (`doc/integration.rst`).
 
-Open (each failing signoff check has its row in `signoff/pending`):
-- The slice's routed utilization is 40.8% (R8b) where the requirements ask for 56%. Three
-  attempts at the 56% target missed: 155 x 90.18 um with narrow channels, and 162 x 82.08 um
-  with the banks in order (R9, 12,518 overflows) and with the banks placed 0, 2, 1, 3 (R10,
-  12,423). In both of the last, M2 and M4 stand at 82% to 83% of their tracks over the whole
-  outline, so the slice's two horizontal layers are short of its demand at that height.
-- The top's IR drop, 2.25% VDD and 2.14% VSS against 1.5% (S19), and 2.62% in all against
-  2% (`scripts/ir_split.tcl`, O2). Ten of the 15 mV at the slices lie on the slices' own M5
-  straps, where the analysis feeds each slice's 72 mA (E2), but the descriptor regfiles read
-  11.1 to 12.4 mV, over the top's 10.5 mV, whatever the slices read. Mending it needs a
-  denser top mesh or the regfiles moved (run J3's place), that is a new top floorplan.
-- The top's slew: one pin over the limit at SS in S19, `wire15240/A` at 324.3 ps (4.3 ps
-  over), behind a repeater of the first ECO round. The third round splits only nets that
-  stood over the limit on the second round's wires (T7c: 3 pins, up to 421 ps).
-- Flat timing at SS (F5): setup -26.0 ps from `scan_in[15]` into a slice's scan input in
-  func, through a repeater of the first ECO round, and hold -0.7 ps on slice return data
-  into a merge table; the slice's timing view at the top passes both (S19).
-- The slice's constraints have not been changed to the budgets of `doc/slice_budgets.rst`
-  (9 of 19 port groups do not fit), since that rebuilds the slice and the whole top.
-- `make signoff` has not been run in one piece; its parts were run one by one (T7d, S17,
-  S19, O2).
-- The locked cells limits plan 48,000 slice cells and 34,000 top cells, twice the
-  requirements' estimates (24,000 and 17,000 of its own). The top's 53,490 synthesized cells
-  pass the size check against 34,000 but would not against 17,000. Listed here as pending:
-  a row in `signoff/pending` under a check that passes fails that check.
+Open:
+- The slice's routed utilization, 40.7% (R14) against 56%, and the locked outline goal,
+  16,183.8 um2 against 13,341 um2. At 162 x 94.5 um the slice routed but 134 pins stayed over
+  the slew limit (R12), and at 162 x 82.08 um global routing overflowed (R9, R10); the demand
+  analysis is in `runs/slice_outline.rst`. Rows in `signoff/pending`.
+- The top has not been built on the new slice (R14) or with its new supply grid (G6). Its
+  figures are T7d's and S19's on R8b's slice views, whose outline and pins R14 keeps: IR 2.25%
+  VDD and 2.14% VSS against 1.5% as built, and one slew pin 4.3 ps over (rows in
+  `signoff/pending`). The new grid reads 1.37% and 1.26% by estimate on T7d's placement (G6),
+  not yet by sign-off. The repeater room for the port nets over the upper slices, and the cause
+  of the ECO buffers that legalization moved 36 to 43 um, are not yet worked on.
+- Flat timing: on R14 and T7d (F6), setup -34.8 ps from `scan_in[14]` into a slice scan input in func, which the slice budget now leaves to the top (it asks for 820 ps, the top as built gives about 940), and hold -1.5 ps at FF inside a slice, from a write data register into its SRAM, where the slice alone reads +6.5 ps; the slice keeps 5 ps of hold margin, which the flat view needs 2 ps more of. The merge's hold on slice return data (F5: -0.7 ps) now passes with the return outputs' hold budget (+23.9 ps).
+- The replay-age ECO's database: `make eco-slice` brings the patched cones into the routed
+  slice and places them, but its routing has not yet finished clean, so the ECO level has no
+  signoff run, no DEF comparison on a routed ECO slice and no figures of its cell and wire
+  change or of its arbitration loop after the change. Synthesis alone gives +160 flops and
+  28,430 mapped cells against 26,482 (+7%), about twice the room the plan kept.
+- `make handoff` has not been run on the final databases, and `make signoff` has not been run
+  in one piece.
+- Weaknesses: the ECO's wait bound assumes beats on alternate bank pairs, which the top always
+  gives; the general bound of 27 + 9p cycles rests on the bench and the written argument, the
+  model checking only the lone entry; mutants 19, 22 and 27 of the slice draw and 15, 27 and 92
+  of the top draw cannot show at the top's ports (M6).
