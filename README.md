@@ -16,9 +16,9 @@ regfiles near the spine's west end.
 ## Targets and results
 
 Neither level is signed off. The slice was built again with the port budgets from flat timing
-(R14) and its whole signoff run S20 gives `SIGNOFF OPEN`, with 27 checks passing and only the outline goal open, but it misses the
-routed utilization of the requirements (`scripts/check_layout.tcl`) and the outline goal of
-the locked limits. The top's figures are still those of T7d and its whole signoff run S19, built
+(R14), and its whole signoff run S20 gives `SIGNOFF OPEN`: 27 checks pass and only the outline
+goal of the locked limits is open. It also misses the routed utilization of the requirements
+(`scripts/check_layout.tcl`). The top's figures are still those of T7d and its whole signoff run S19, built
 on the earlier slice views of R8b, whose outline and pins the new slice keeps: `SIGNOFF OPEN`,
 with electrical (one slew pin) and ir (2.25% against 1.5%) open. The top's new supply grid is
 committed but the top has not been built with it. The replay-age ECO has its specification,
@@ -40,14 +40,14 @@ in `signoff/pending` or below, and every figure names its run in `runs/runs.rst`
 | Coverage, lines and branches | 90% at each level | slice 100% and 100%, top 100% and 98.1% | C1 |
 | Mutants caught | 26 of 30, 14 of 20 in control | slice draw by the top bench alone 90.0% and 100% (M5: 83.3% and 90.0%), with the slice bench 100%; top draw 93.3% and 95.0% | M6 |
 | Arbitration loop slack for the ECO | at least 100 ps | +130.4 ps register to register, +235.8 ps into the SRAM inputs | R14 |
-| Starvation bound of the ECO | an entry aged over 16 cycles wins its bank | twelve directed cases: each breaks the bound on the frozen RTL and meets it with the patch (longest wait 28 cycles against the bound of its case) | ST1 |
+| Starvation bound of the ECO | an entry aged over 16 cycles wins its bank | twelve directed cases: each breaks the bound on the frozen RTL and meets it with the patch (with the patch the longest wait is 31 cycles, in a case whose bound is 72) | ST1 |
 | Slice utilization, routed | 56% | 40.7% (4,262.8 um2 of cells), so `scripts/check_layout.tcl` fails; at 162 x 94.5 um (44.4%) 134 pins broke the slew limit after routing, at 162 x 82.08 um global routing overflowed | R14, R12, R9 |
 | Slice die area, locked goal | at most 13,341 um2 | 16,183.8 um2 (162 x 99.9 um) | R14 |
 | Channels between slices | at most 12 um | 10.04 um | O2 |
 | SLVT share | at most 35% of cells | slice 0.4%, top 0.5% | R14, O2 |
 | Slice cells (planned 24,000, mapped 26,482) | | 28,030 routed | R14 |
 | Top cells of its own (planned 53,500 after synthesis) | 34,000 locked, 1.5 times allowed | 53,490 synthesized, signoff size check passed | S1, S19 |
-| Scan chains | about 1,000 flops | slice 4 x 1,093 or 1,094; top 16 x 1,093 or 1,094 through the slices, 11 x 949 to 951, and 67 on `pclk`; scan shift passes on R8b and T7d | O2 |
+| Scan chains | about 1,000 flops | slice 4 x 1,093 or 1,094; top 16 x 1,093 or 1,094 through the slices, 11 x 949 to 951, and 67 on `pclk`; scan shift passes on R14 and T7d | O3, O2 |
 | Static IR drop | 0.5% slice, 1.5% top, 2% in all | slice 0.374%; top 2.25% VDD and 2.14% VSS as built (S19); with the committed grid, 1.37% and 1.26% by estimate (G6), 1.74% with the slice's share | S17, S19, G6 |
 
 ## RTL freeze
