@@ -606,6 +606,61 @@ dict for {name place} $located {
   $inst setPlacementStatus PLACED
 }
 
+# Let new cells join the fences that they stand in, and legalize them around the locked
+# frozen cells
+# join_fences also takes frozen buffers whose loads stand in one fence, so the frozen cells
+# get their own groups back and only new cells join.
+source flow/fences.tcl
+proc join_new_cells {} {
+  global block before
+  set groups [dict create]
+  foreach inst [$block getInsts] {
+    dict set groups [$inst getName] [$inst getGroup]
+  }
+  join_fences eco
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [$inst getGroup] ne [dict get $groups $name]} {
+      [$inst getGroup] removeInst $inst
+    }
+  }
+}
+
+proc lock_frozen {} {
+  global block before
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  return $locked
+}
+
+proc legalize {} {
+  join_new_cells
+  set locked [lock_frozen]
+  detailed_placement -max_displacement {50 50}
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+# Spread the new cells by global placement from there, around the locked frozen cells
+# At their neighbours' means alone, the patch's new nets came to 66,444 um of half-perimeter
+# wire, and detailed routing still had 107,463 markers after two passes. The global placer
+# took the new nets to 38,827 um. It stops (GPL-0304) on a fence with no movable cell, and the
+# cells then keep their means.
+join_new_cells
+set locked [lock_frozen]
+if {[catch {global_placement -skip_initial_place -density $place_density} message]} {
+  puts "eco: global placement of the new cells failed, and they keep their means: $message"
+}
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+
 # Tap each frozen signal at the nearest net of its buffer tree
 # A frozen register, port or gate may drive its loads through a tree of buffers. Each new load
 # takes the tree's net whose driver is nearest, and never a port's own net, which keeps its
@@ -713,35 +768,6 @@ foreach clock_pin $clock_pins {
 }
 
 # Legalize the new cells around the locked frozen ones
-# join_fences also takes frozen buffers whose loads stand in one fence, so the frozen cells
-# get their own groups back and only new cells join.
-source flow/fences.tcl
-proc legalize {} {
-  global block before
-  set groups [dict create]
-  foreach inst [$block getInsts] {
-    dict set groups [$inst getName] [$inst getGroup]
-  }
-  join_fences eco
-  set locked {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $before $name]} {
-      continue
-    }
-    if {[$inst getGroup] ne [dict get $groups $name]} {
-      [$inst getGroup] removeInst $inst
-    }
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  detailed_placement -max_displacement {50 50}
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-}
 legalize
 
 # Repair the new logic on placement estimates, with the untouched frozen nets and the frozen
