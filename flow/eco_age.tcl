@@ -19,17 +19,6 @@ set_global_routing_layer_adjustment $routing_layers $routing_adjustment
 # Drop the fill, which final.tcl places again
 remove_fillers
 
-# Drop every signal wire, so that detailed routing rebuilds them all from the guides
-# With the wires kept, the global router took them for obstructions and saw less than half of
-# the slice's routing resource (532,473 against 1,162,453), and the detailed route of the
-# changed nets beside the kept wires still had 111,003 markers after its first pass of an
-# hour. The slice's own timing ECO rebuilds every wire from its guides too.
-foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-
 # Record every cell's master and place, so that only new cells move
 set before [dict create]
 foreach inst [$block getInsts] {
@@ -37,13 +26,23 @@ foreach inst [$block getInsts] {
 }
 puts "eco: [dict size $before] cells in the frozen database"
 
-# Route the frozen nets globally, and start an incremental route of the changed nets
-# The incremental route counts only what the router holds in memory, so a global route of the
-# frozen placement goes first. Started on the database's guides alone, it routed the changed
-# nets over an empty grid, and detailed routing then ended its first pass with 143,106
-# markers, against 18,318 on the frozen slice's own route.
-global_route -congestion_iterations 5 -allow_congestion
-global_route -start_incremental -congestion_iterations 5 -allow_congestion
+# Record every net's pins, so that a net whose pins end as they were keeps its wires
+proc net_pins {net} {
+  set pins {}
+  foreach term [$net getITerms] {
+    lappend pins [[$term getInst] getName]/[[$term getMTerm] getName]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+set frozen_pins [dict create]
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    dict set frozen_pins [$net getName] [net_pins $net]
+  }
+}
 
 # Read both netlists and number their nets
 read_blif frozen $build/frozen.blif
@@ -647,24 +646,30 @@ proc legalize {} {
   }
 }
 
-# Spread the new cells by global placement from there, around the locked frozen cells
-# At their neighbours' means alone, the patch's new nets came to 66,444 um of half-perimeter
-# wire, and detailed routing still had 107,463 markers after two passes. The global placer
-# took the new nets to 38,827 um. It stops (GPL-0304) on a fence with no movable cell, and the
-# cells then keep their means.
-join_new_cells
-set locked [lock_frozen]
-if {[catch {global_placement -skip_initial_place -density $place_density} message]} {
-  puts "eco: global placement of the new cells failed, and they keep their means: $message"
-}
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-
 # Tap each frozen signal at the nearest net of its buffer tree
 # A frozen register, port or gate may drive its loads through a tree of buffers. Each new load
 # takes the tree's net whose driver is nearest, and never a port's own net, which keeps its
-# port buffer as its only load.
+# port buffer as its only load. The tree is walked from its root, so that a load tapped before
+# global placement can move to another branch after it.
+proc tree_root {net} {
+  global before
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return $net
+    }
+    set inst [$driver getInst]
+    if {![dict exists $before [$inst getName]] || [cell_kind [[$inst getMaster] getName]] ne "buf"} {
+      return $net
+    }
+    set input [[$inst findITerm A] getNet]
+    if {$input eq "NULL"} {
+      return $net
+    }
+    set net $input
+  }
+}
+
 proc buffer_tree {net} {
   global before
   set tree [list $net]
@@ -683,48 +688,105 @@ proc buffer_tree {net} {
   return $tree
 }
 
-set trees [dict create]
-set tapped 0
-foreach connection $connections {
-  lassign $connection name pin
-  set inst [$block findInst $name]
-  if {$inst eq "NULL"} {
-    continue
-  }
-  set term [$inst findITerm $pin]
-  set net [$term getNet]
-  if {$net eq "NULL" || [string match eco_age_* [$net getName]]} {
-    continue
-  }
-  if {![dict exists $trees [$net getName]]} {
-    dict set trees [$net getName] [buffer_tree $net]
-  }
-  set box [$inst getBBox]
-  set x [expr {([$box xMin] + [$box xMax]) / 2}]
-  set y [expr {([$box yMin] + [$box yMax]) / 2}]
-  set best ""
-  foreach member [dict get $trees [$net getName]] {
-    set driver [$member getFirstOutput]
-    if {[llength [$member getBTerms]] > 0 || $driver eq "NULL"} {
+proc tap_trees {} {
+  global block connections
+  set trees [dict create]
+  set tapped 0
+  foreach connection $connections {
+    lassign $connection name pin
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
       continue
     }
-    set driver_box [[$driver getInst] getBBox]
-    set distance [expr {abs(([$driver_box xMin] + [$driver_box xMax]) / 2 - $x) + \
-      abs(([$driver_box yMin] + [$driver_box yMax]) / 2 - $y)}]
-    if {$best eq "" || $distance < $best_distance} {
-      set best $member
-      set best_distance $distance
+    set term [$inst findITerm $pin]
+    set net [$term getNet]
+    if {$net eq "NULL" || [string match eco_age_* [$net getName]]} {
+      continue
+    }
+    set root [tree_root $net]
+    if {![dict exists $trees [$root getName]]} {
+      dict set trees [$root getName] [buffer_tree $root]
+    }
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set best ""
+    foreach member [dict get $trees [$root getName]] {
+      set driver [$member getFirstOutput]
+      if {[llength [$member getBTerms]] > 0 || $driver eq "NULL"} {
+        continue
+      }
+      set driver_box [[$driver getInst] getBBox]
+      set distance [expr {abs(([$driver_box xMin] + [$driver_box xMax]) / 2 - $x) + \
+        abs(([$driver_box yMin] + [$driver_box yMax]) / 2 - $y)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $member
+        set best_distance $distance
+      }
+    }
+    if {$best ne "" && $best ne $net} {
+      $term disconnect
+      $term connect $best
+      touch $net
+      touch $best
+      incr tapped
     }
   }
-  if {$best ne "" && $best ne $net} {
-    $term disconnect
-    $term connect $best
-    touch $net
-    touch $best
-    incr tapped
-  }
+  puts "eco: $tapped loads tapped further down their buffer trees"
 }
-puts "eco: $tapped loads tapped further down their buffer trees"
+
+# Report the half-perimeter wire of the new cells' nets, the clock and reset trees aside
+proc report_spread {stage} {
+  global added_cells block dbu
+  set nets [dict create]
+  foreach name $added_cells {
+    foreach term [[$block findInst $name] getITerms] {
+      set net [$term getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [llength [$net getITerms]] <= 32} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  set total 0.0
+  set long 0
+  set worst 0.0
+  dict for {name net} $nets {
+    set xs {}
+    set ys {}
+    foreach term [$net getITerms] {
+      set box [[$term getInst] getBBox]
+      lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+      lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    set length [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + \
+      [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
+    set total [expr {$total + $length}]
+    set worst [expr {max($worst, $length)}]
+    if {$length > 40} {
+      incr long
+    }
+  }
+  puts [format "eco: %s, %d nets of new cells have %.0f um of half-perimeter wire, %d over 40 um, the longest %.1f um" \
+    $stage [dict size $nets] $total $long $worst]
+}
+
+# Spread the new cells by global placement from there, around the locked frozen cells
+# At their neighbours' means alone, the patch's new nets came to 66,444 um of half-perimeter
+# wire, and detailed routing still had 107,463 markers after two passes. The global placer
+# took the new nets to 38,827 um. It stops (GPL-0304) on a fence with no movable cell, and the
+# cells then keep their means.
+tap_trees
+report_spread "at their neighbours' means"
+join_new_cells
+set locked [lock_frozen]
+if {[catch {global_placement -skip_initial_place -density $place_density} message]} {
+  puts "eco: global placement of the new cells failed, and they keep their means: $message"
+}
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+tap_trees
+report_spread "after global placement"
 
 # Clock each new register from the nearest leaf net that clocks a frozen register alike
 set sinks [dict create]
@@ -875,14 +937,46 @@ if {$moved > 0} {
   error "eco: $moved frozen cells moved"
 }
 
-# Finish the global route of the changed nets
+report_spread "after legalization"
+
+# Collect the changed nets: those whose pins changed, and every net of a new cell
 foreach name $added_cells {
   foreach term [[$block findInst $name] getITerms] {
     touch [$term getNet]
   }
 }
-puts "eco: [dict size $touched] nets changed"
-global_route -end_incremental -congestion_iterations 5 -allow_congestion -verbose
+set unchanged 0
+dict for {name flag} $touched {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [dict exists $frozen_pins $name] && [net_pins $net] eq [dict get $frozen_pins $name]} {
+    dict unset touched $name
+    incr unchanged
+  }
+}
+puts "eco: $unchanged touched nets end with their frozen pins and keep their wires"
+set frozen_changed 0
+dict for {name flag} $touched {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr frozen_changed
+  }
+}
+set kept 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    incr kept
+  }
+}
+puts "eco: [dict size $touched] nets changed, $frozen_changed of them routed frozen nets, $kept nets keep their wires"
+
+# Route the changed nets globally in the room that the kept wires leave
+# The global router routes only the nets without wires, and takes the kept wires for
+# obstructions. An incremental route started on the frozen database kept the changed nets'
+# guides of the frozen route, since their pins lay in the same global cells, and routed none.
+# With 5 congestion iterations, 120 global cells were left over capacity; 50 cleared them all.
+global_route -congestion_iterations 50 -allow_congestion -verbose \
+  -congestion_report_file $build/reports/eco_age_congestion.rpt
 global_connect
 
 # Record the change
