@@ -59,15 +59,28 @@ $(ECO_DIR)/stamps/eco_age: flow/eco_age.tcl flow/eco_age_blif.tcl flow/eco_age_n
 
 $(ECO_DIR)/eco_placed.odb: $(ECO_DIR)/stamps/eco_age
 	$(call eco_yosys,eco_age_blif,ECO_NETLISTS="$(abspath $(ECO_FROZEN))/synth.v build/gxb_slice/frozen.blif build/gxb_slice/synth.v build/gxb_slice/synth.blif")
-	$(call eco_openroad,eco_age,,ECO_FROZEN=$(abspath $(ECO_FROZEN)))
+	$(call eco_openroad,eco_age,,CORNERS="SS FF" ECO_FROZEN=$(abspath $(ECO_FROZEN)))
 
-# Detailed routing of the changed nets
-$(ECO_DIR)/stamps/eco_age_route: flow/eco_age_route.tcl flow/config/gxb_slice.tcl \
+# Detailed routing of the changed nets, and repair rounds on the routed wires
+$(ECO_DIR)/stamps/eco_age_route: flow/eco_age_route.tcl flow/fences.tcl flow/config/gxb_slice.tcl \
   constraints/gxb_slice.sdc $(COMMON) $(ECO_DIR)/eco_placed.odb FORCE
 	@$(stamp)
 
+# A pin that the router finds without an access point stops it (DRT-1231), on nets that the
+# ECO kept too. Each such pin is listed, and the stage runs again with its net's wires dropped.
+ECO_NO_ACCESS := $(ECO_DIR)/reports/eco_age_no_access.txt
 $(ECO_DIR)/eco.odb: $(ECO_DIR)/stamps/eco_age_route
-	$(call eco_openroad,eco_age_route)
+	@rm -f $(ECO_NO_ACCESS)
+	@for attempt in 1 2 3 4 5; do \
+	  $(MAKE) --no-print-directory eco-age-route-try && exit 0; \
+	  grep -o 'DRT-1231\] Pin [^ ]*' $(ECO_DIR)/logs/eco_age_route.log | cut -d' ' -f3 >> $(ECO_NO_ACCESS) || exit 1; \
+	  cp $(ECO_DIR)/logs/eco_age_route.log $(ECO_DIR)/logs/eco_age_route_try$$attempt.log; \
+	  echo "flow: $(ECO_LEVEL) eco_age_route stopped on DRT-1231, $$(sort -u $(ECO_NO_ACCESS) | wc -l) pins so far"; \
+	done; exit 1
+
+.PHONY: eco-age-route-try
+eco-age-route-try:
+	$(call eco_openroad,eco_age_route,,CORNERS="SS FF")
 
 # Fill, final database, DEF, netlist and parasitics, by the slice's final stage
 $(ECO_DIR)/stamps/final: flow/final.tcl flow/config/gxb_slice.tcl constraints/gxb_slice.sdc \

@@ -1,10 +1,133 @@
 # Detailed routing of the replay-age ECO
+set ::clock_tree_built 1
 source flow/load.tcl
 read_checkpoint eco_placed
+set block [ord::get_db_block]
 set_routing_layers -signal $routing_layers -clock $clock_layers
+set_global_routing_layer_adjustment $routing_layers $routing_adjustment
 
-# Route every net from its guide, the changed nets' from the ECO's incremental global route
-detailed_route -output_drc $build/reports/eco_age_drc.rpt -droute_end_iter 10 -verbose 1
+# Drop the wires of the nets whose pins an earlier try found without an access point
+# A pin that the router finds without an access point stops it (DRT-1231), on kept nets too.
+# The make rule lists each such pin and runs this stage again.
+set no_access $build/reports/eco_age_no_access.txt
+if {[file exists $no_access]} {
+  set file [open $no_access]
+  set pins [lsort -unique [split [string trim [read $file]] \n]]
+  close $file
+  foreach pin $pins {
+    set split [string last / $pin]
+    set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
+    set term NULL
+    if {$inst ne "NULL"} {
+      set term [$inst findITerm [string range $pin [expr {$split + 1}] end]]
+    }
+    if {$term eq "NULL"} {
+      error "eco: $pin of $no_access is not in the database"
+    }
+    set net [$term getNet]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      puts "eco: [$net getName] loses its wires, since $pin had no access point"
+    }
+  }
+}
+
+# Route the nets without wires beside the kept ones
+proc route_changed {name} {
+  global build
+  set start [clock seconds]
+  detailed_route -output_drc $build/reports/${name}_drc.rpt -droute_end_iter 30 -verbose 1
+  puts "eco: $name routed in [expr {[clock seconds] - $start}] s"
+}
+
+# Time the routed wires at each corner
+proc time_wires {name} {
+  global build corners platform_dir
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $build/$name.spef
+  foreach view_corner $corners {
+    read_spef -corner $view_corner $build/$name.spef
+  }
+  set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+  set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+  set slew [sta::max_slew_violation_count]
+  set capacitance [sta::max_capacitance_violation_count]
+  puts [format "eco: %s setup %.1f ps, hold %.1f ps, %d slew and %d capacitance violations" \
+    $name $setup $hold $slew $capacitance]
+  return [expr {$setup < 0 || $hold < 0 || $slew > 0 || $capacitance > 0}]
+}
+
+route_changed eco_age
+set failing [time_wires eco_age]
+
+# Mend what the routed wires break, in at most two rounds
+# Cells that stand before a round keep their places and footprints, and only a threshold swap
+# of one of them is kept, so that the frozen placement holds. Only the round's buffers move.
+set_dont_use [lsearch -all -inline -not -exact $place_dont_use *_ASAP7_75t_SL]
+source flow/fences.tcl
+for {set round 1} {$failing && $round <= 2} {incr round} {
+  set before [dict create]
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [$inst getMaster] [$inst getLocation]]
+  }
+  global_route -start_incremental -allow_congestion
+  repair_design -slew_margin 10 -cap_margin 10
+  repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_buffering -skip_gate_cloning \
+    -skip_buffer_removal
+  repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent 5
+
+  # Undo resizes that change a footprint, and lock the standing cells
+  set swapped 0
+  set reverted 0
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name]} {
+      continue
+    }
+    lassign [dict get $before $name] master location
+    if {[$inst getMaster] ne $master} {
+      if {[[$inst getMaster] getWidth] == [$master getWidth]} {
+        incr swapped
+      } else {
+        $inst swapMaster $master
+        incr reverted
+      }
+    }
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  set added [expr {[llength [$block getInsts]] - [dict size $before]}]
+  puts "eco: repair round $round added $added cells, swapped $swapped thresholds, undid $reverted resizes"
+  join_fences eco
+  detailed_placement -max_displacement {50 50}
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+
+  # Drop the wires of the nets of every new cell
+  foreach inst [$block getInsts] {
+    if {[dict exists $before [$inst getName]]} {
+      continue
+    }
+    foreach term [$inst getITerms] {
+      set net [$term getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+  }
+  global_route -end_incremental -congestion_iterations 5 -allow_congestion -verbose
+  global_connect
+
+  route_changed eco_age_repair$round
+  set failing [time_wires eco_age_repair$round]
+}
+if {$failing} {
+  puts "eco: timing or electrical violations remain after the repair rounds"
+}
+
 check_placement -verbose
-
 write_db $build/eco.odb
