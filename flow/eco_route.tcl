@@ -14,6 +14,22 @@ set eco_name [lindex {eco eco2 eco3} [expr {$eco_round - 1}]]
 read_checkpoint ${eco_name}_repaired
 set_routing_layers -signal $routing_layers -clock $clock_layers
 
+# Keep the round before's wires when the repair changed nothing
+# A detailed route of the whole top takes about an hour however few nets changed.
+set unrouted 0
+foreach net [[ord::get_db_block] getNets] {
+  if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    incr unrouted
+  }
+}
+puts "eco: $unrouted nets without wires"
+if {$unrouted == 0} {
+  puts "eco: nothing to route, the round before's wires stand"
+  check_placement -verbose
+  write_db $build/$eco_name.odb
+  return
+}
+
 # Route every net again from the ECO's global routes
 # With the routed wires kept, detailed routing segfaulted right after track assignment, in
 # the repair session and in a session of its own alike.

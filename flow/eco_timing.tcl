@@ -160,11 +160,17 @@ repair_timing -setup -setup_margin 30 -repair_tns 100 -skip_pin_swap -skip_buffe
 # after the input buffer instead.
 if {[llength $blocks] > 0} {
   set port_names [lmap port [concat [all_inputs -no_clocks] [all_outputs]] {get_full_name $port}]
-  set port_nets [get_nets -quiet $port_names]
+  # Leave alone the nets that the flow keeps untouched throughout
+  set port_nets {}
+  foreach net [get_nets -quiet $port_names] {
+    if {![[sta::sta_to_db_net $net] isDoNotTouch]} {
+      lappend port_nets $net
+    }
+  }
   puts "eco: [llength $port_nets] port nets kept from hold buffering"
   set_dont_touch $port_nets
 }
-repair_timing -hold -hold_margin 8 -max_buffer_percent 5
+repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent 5
 if {[info exists port_nets]} {
   unset_dont_touch $port_nets
 }

@@ -30,4 +30,27 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 report_tns -min
+
+# Repair on the global routes, and route the changed nets again
+if {[info exists global_route_repair] && $global_route_repair} {
+  global_route -start_incremental -allow_congestion
+  repair_design
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+  unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_L]
+  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 5
+  set_dont_use [get_lib_cells HB*xp67_ASAP7_75t_L]
+  source flow/fences.tcl
+  join_fences global_route
+  detailed_placement -max_displacement {50 50}
+  check_placement -verbose
+  global_route -end_incremental -allow_congestion \
+    -congestion_report_file $build/reports/congestion_repaired.rpt
+  estimate_parasitics -global_routing
+  puts "global_route: after repair"
+  report_worst_slack -max
+  report_worst_slack -min
+  report_tns
+  report_tns -min
+  report_check_types -max_slew -max_capacitance -violators
+}
 write_db $build/global_route.odb

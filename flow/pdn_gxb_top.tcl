@@ -137,7 +137,9 @@ foreach row $connector_rows {
     -nets {VSS VDD}
 }
 add_pdn_connect -grid slice -layers {M5 M6} -cut_pitch 0.078
-add_pdn_connect -grid slice -layers {M6 M7} -cut_pitch 0.078
+# Space the V6 arrays apart in x, since pdngen's arrays between M6 and M7 straps break the
+# deck's via spacing (V6.S.1-2-3), which only the sign-off DRC reads
+add_pdn_connect -grid slice -layers {M6 M7} -cut_pitch {0.34 0.08}
 
 # Join the regfiles' M4 supply bars to the M5 straps above them
 define_pdn_grid -name regfile -macro -cells fakeregfile_128x64 -voltage_domains CORE \

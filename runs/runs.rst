@@ -786,6 +786,37 @@ runs that decided something.
      - 28,030
      - 4,195.2 (signoff)
 
+   * - R15
+     - gxb_slice as R14 with 12 ps of hold margin after the tree and 15 ps in the timing ECO rounds, 8 threads, in make
+     - GDS through three timing ECO rounds, views
+     - -29.9 at SS, extracted (-75.4 at global route; -62.5 after one round, -51.3 after two), on ``rst_n`` into an entry clock gate's enable
+     - -102.9
+     - +34.7 at SS, +14.1 at FF
+     - 65 at global route
+     - 0 after each ECO route
+     - 28,674 routed
+     - 4,316.5 (41.2%) routed
+   * - T8a
+     - gxb_top in a scratch tree on R14's views at 4 threads: the committed supply grid, repair to a wire length of 120 um, and a repair on the global routes
+     - global routing with repair
+     - -38.3 before and -168.7 after the repair on the global routes (hold buffers on the port nets over the upper slices, legalized into the channel)
+     - -9,261.7
+     - -24.8 before, -7.5 after
+     - 2,024
+     -
+     -
+     -
+   * - T8b
+     - gxb_top as T8a, with the buffers of the ports over the upper slices moved below their pins into the spine's top row and their nets left to the outside driver
+     - global routing with repair
+     - -49.1 before and +6.6 after the repair on the global routes, at SS; 2 pins over the slew limit
+     - 0
+     - -24.8 before, -7.0 after
+     - 2,094
+     -
+     - 54,425 placed
+     - 8,814.6 (42.8%) placed
+
 .. include:: cell_counts.rst
 .. include:: slice_arbiter_timing.rst
 .. include:: top_first_placement.rst
@@ -801,3 +832,4 @@ runs that decided something.
 .. include:: top_grid.rst
 .. include:: mutant_survivors.rst
 .. include:: eco_starvation.rst
+.. include:: top_port_buffers.rst

@@ -56,10 +56,14 @@ set sram_clock_buffer BUFx8_ASAP7_75t_L
 
 # Timing repair
 # Setup fell by up to 75 ps from placement to global routing, so the slice keeps 40 ps of
-# setup margin. Hold inside a block reads a few ps worse in flat timing than alone, so it
-# keeps 5 ps of hold margin.
+# setup margin. Hold inside a block reads worse in flat timing than alone: flat run F6 read
+# -1.5 ps at FF from a write data register into its SRAM where the slice alone read +6.5 ps
+# (signoff run S20), 8 ps worse, so the timing ECO rounds keep 15 ps of hold margin. With
+# 12 ps after the tree as well, run R15 missed setup by 29.9 ps on the reset's paths into
+# the entry clock gates, so the repair after the tree keeps 5 ps.
 set setup_margin 40
 set hold_margin 5
+set eco_hold_margin 15
 
 # Routing
 set routing_adjustment 0.25

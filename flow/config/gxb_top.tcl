@@ -34,6 +34,7 @@ set tap_distance 25
 
 # Placement
 set place_density 0.60
+set north_port_buffer BUFx6f_ASAP7_75t_L
 set place_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFF* *_ASAP7_75t_R *_ASAP7_75t_SL}
 
 # Clock tree
@@ -47,11 +48,21 @@ set sram_master fakeregfile_128x64
 set sram_clock_pin {rclk wclk}
 set sram_clock_buffer BUFx8_ASAP7_75t_L
 
+# Electrical repair
+# A net from the south edge's scan pins to an upper slice runs about 240 um. T7d left
+# scan_in[14] behind one BUFx3 there, 341 ps from the pin to the slice, which flat run F6
+# read as a 34.8 ps setup miss in func.
+set max_wire_length 120
+
 # Timing repair
 set setup_margin 10
 set hold_margin 5
+set eco_hold_margin 8
 
 # Routing
+# Routed T7d read -52.7 ps of setup where its repair after the tree had left +8.8 ps, so
+# the top repairs again on its global routes.
+set global_route_repair 1
 set routing_adjustment 0.25
 set layer_adjustments {}
 
