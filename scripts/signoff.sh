@@ -34,10 +34,11 @@ step() {
 step main build_slice make LEVEL=gxb_slice gds views NUM_THREADS="$jobs"
 
 # Build the top while the slice is signed off and the replay-age ECO is applied to it
-# The side branch runs on its own cores, so the ECO level is built at its own thread count.
+# The ECO's make reads the slice's stages too, whose records hold the thread count, so it
+# runs at the same count.
 (
     step side gxb_slice signoff run signoff/gxb_slice.toml -j "$side_jobs"
-    step side eco_build make eco-slice NUM_THREADS="$side_jobs"
+    step side eco_build make eco-slice NUM_THREADS="$jobs"
     step side gxb_slice_eco signoff run signoff/gxb_slice_eco.toml -j "$side_jobs"
     step side compare_def python3 scripts/compare_def.py build/gxb_slice/final.def build/gxb_slice_eco/final.def
 ) &
