@@ -1003,6 +1003,9 @@ foreach name $removed {
 }
 puts $report "nets changed [dict size $touched]"
 close $report
+set cell_list [open $build/reports/eco_age_cells.txt w]
+puts $cell_list [join $added_cells \n]
+close $cell_list
 
 # Write the exceptions of the ECO level's [frozen] table: the swept cells, and the added
 # registers, which the clock tree check counts

@@ -45,6 +45,9 @@ proc time_wires {name} {
   global build corners platform_dir
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
   write_spef $build/$name.spef
+  # Estimate every net from its placement under the extracted wires, so that the nets that
+  # repair adds are not timed by wire load models (EST-0027)
+  estimate_parasitics -placement
   foreach view_corner $corners {
     read_spef -corner $view_corner $build/$name.spef
   }
@@ -58,11 +61,20 @@ proc time_wires {name} {
 }
 
 route_changed eco_age
+write_db $build/eco_age_routed.odb
 set failing [time_wires eco_age]
 
+# Read the cells that the ECO added, which repair may resize and move
+set file [open $build/reports/eco_age_cells.txt]
+set eco_cells [dict create]
+foreach name [split [string trim [read $file]] \n] {
+  dict set eco_cells $name 1
+}
+close $file
+
 # Mend what the routed wires break, in at most two rounds
-# Cells that stand before a round keep their places and footprints, and only a threshold swap
-# of one of them is kept, so that the frozen placement holds. Only the round's buffers move.
+# A frozen cell keeps its place and footprint, and only its threshold swaps are kept. Cells of
+# the ECO keep their places unless a resize widens them.
 set_dont_use [lsearch -all -inline -not -exact $place_dont_use *_ASAP7_75t_SL]
 source flow/fences.tcl
 for {set round 1} {$failing && $round <= 2} {incr round} {
@@ -76,50 +88,56 @@ for {set round 1} {$failing && $round <= 2} {incr round} {
     -skip_buffer_removal
   repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent 5
 
-  # Undo resizes that change a footprint, and lock the standing cells
+  # Undo the frozen cells' resizes that change a footprint, and lock the cells of unchanged width
   set swapped 0
   set reverted 0
   set locked {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if {![dict exists $before $name]} {
+      dict set eco_cells $name 1
       continue
     }
     lassign [dict get $before $name] master location
     if {[$inst getMaster] ne $master} {
       if {[[$inst getMaster] getWidth] == [$master getWidth]} {
         incr swapped
-      } else {
+      } elseif {![dict exists $eco_cells $name]} {
         $inst swapMaster $master
         incr reverted
       }
     }
-    if {[$inst getPlacementStatus] eq "PLACED"} {
+    if {[[$inst getMaster] getWidth] == [$master getWidth] && [$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
     }
   }
   set added [expr {[llength [$block getInsts]] - [dict size $before]}]
-  puts "eco: repair round $round added $added cells, swapped $swapped thresholds, undid $reverted resizes"
+  puts "eco: repair round $round added $added cells, swapped $swapped thresholds, undid $reverted resizes of frozen cells"
   join_fences eco
   detailed_placement -max_displacement {50 50}
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }
 
-  # Drop the wires of the nets of every new cell
+  # Drop the wires of the nets of every new, widened or moved cell
+  set dropped 0
   foreach inst [$block getInsts] {
-    if {[dict exists $before [$inst getName]]} {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [lindex [dict get $before $name] 1] eq [$inst getLocation] && \
+        [[$inst getMaster] getWidth] == [[lindex [dict get $before $name] 0] getWidth]} {
       continue
     }
     foreach term [$inst getITerms] {
       set net [$term getNet]
       if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
+        incr dropped
       }
     }
   }
-  global_route -end_incremental -congestion_iterations 5 -allow_congestion -verbose
+  puts "eco: repair round $round drops the wires of $dropped nets"
+  global_route -end_incremental -congestion_iterations 50 -allow_congestion -verbose
   global_connect
 
   route_changed eco_age_repair$round
