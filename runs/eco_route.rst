@@ -62,7 +62,8 @@ pins over the 320 ps slew limit and one over its capacitance limit
 (``excerpts/eco_timing_E1.rpt``). The worst pins are the D inputs of ``grant_queue``
 registers, driven by new AND3x1 gates that stand on the other side of the slice, about 105 um
 away (749 ps of slew at ``gen_bank[1].u_bank.grant_queue[5]_reg/D``). The repair on placement
-estimates had seen only 39 slew pins. The arbitration loop (``scripts/arbitration_loop.tcl`` on
+estimates had seen only 39 slew pins. That net read 19.8 fF of wire and 215 ps of slew on the
+placement estimate, and 44.1 fF and 749 ps once routed and extracted. The arbitration loop (``scripts/arbitration_loop.tcl`` on
 the same netlist and parasitics) reads -173.6 ps register to register and +119.5 ps into the
 SRAM inputs, against +130.4 ps and +235.8 ps on R14.
 
