@@ -33,11 +33,34 @@ if {[file exists $no_access]} {
 }
 
 # Route the nets without wires beside the kept ones
+# Markers that 30 passes leave lose the wires of the nets that they name, and those nets are
+# routed again. E1's route on R14 left one short between two new nets after 30 passes.
 proc route_changed {name} {
-  global build
-  set start [clock seconds]
-  detailed_route -output_drc $build/reports/${name}_drc.rpt -droute_end_iter 30 -verbose 1
-  puts "eco: $name routed in [expr {[clock seconds] - $start}] s"
+  global block build
+  for {set try 1} {$try <= 3} {incr try} {
+    set start [clock seconds]
+    detailed_route -output_drc $build/reports/${name}_drc.rpt -droute_end_iter 30 -verbose 1
+    set file [open $build/reports/${name}_drc.rpt]
+    set text [read $file]
+    close $file
+    set markers [regexp -all {violation type} $text]
+    puts "eco: $name route $try took [expr {[clock seconds] - $start}] s and left $markers markers"
+    if {$markers == 0} {
+      return
+    }
+    set dropped 0
+    foreach source [lsort -unique [regexp -all -inline {net:\S+} $text]] {
+      set net [$block findNet [string range $source 4 end]]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr dropped
+      }
+    }
+    if {$dropped == 0} {
+      return
+    }
+    puts "eco: $dropped nets named by the markers lose their wires"
+  }
 }
 
 # Time the routed wires at each corner

@@ -104,8 +104,9 @@ The first repair round on the routed wires added 223 buffers on 174 nets for sle
 setup to +37.4 ps by resizing (287 threshold swaps and 98 larger cells), and added 591 hold
 buffers for the 15 ps margin of the timing ECO. It then undid 74 of those resizes, since it
 held every cell that stood before the round to its footprint, the ECO's own cells too. That
-was a fault, and cells of the ECO now keep their resizes. The fixed rounds were run through
-only with the detailed route stubbed.
+was a fault, and cells of the ECO now keep their resizes. Each detailed route now also drops
+the wires of the nets that its remaining markers name and routes them again. Both changes were
+run through only with the detailed route stubbed.
 
 E1 was stopped before the round's detailed route, at the time limit. It has no ECO database,
 no fill, GDS or final report, no DEF comparison, no frozen-table exceptions and no signoff
