@@ -1,7 +1,7 @@
-E1: the replay-age ECO routed on R14
+A1: the replay-age ECO routed on R14
 ------------------------------------
 
-E1 ran ``make eco-slice`` as far as the ECO's routing, on a copy of R14's final database in a
+A1 ran ``make eco-slice`` as far as the ECO's routing, on a copy of R14's final database in a
 build folder of its own, at 4 threads. The stage synthesized the patched RTL, found 884
 endpoints whose function changed, copied their cones into the routed slice with 5,218 cells
 (the 160 age, candidate and pick registers among them), swept the 3,013 frozen gates that
@@ -36,7 +36,7 @@ The first detailed route stopped after 9 minutes on a pin of an untouched scan e
 
 The make rule now lists each such pin and runs the stage again, and the stage drops that net's
 wires before it routes. The second try ran all 30 passes in 1 h 42 min and left one short on
-M2 between two new nets (``excerpts/eco_route_E1.rpt``). Keeping the wires did not make the
+M2 between two new nets (``excerpts/eco_route_A1.rpt``). Keeping the wires did not make the
 passes cheaper, since each pass still covered the whole die. Its first pass found 30,688
 markers, more than the frozen slice's own route from its guides (17,689). The new cells went
 mostly into bins that the frozen cells had left nearly empty, and a 5.4 um bin then held up to
@@ -44,7 +44,7 @@ mostly into bins that the frozen cells had left nearly empty, and a 5.4 um bin t
 site at each side lowered that peak to 986, and was not routed.
 
 ==========================  ===========================  ============================
-Figure                      R8b, every wire rebuilt      E1 on R14, changed nets only
+Figure                      R8b, every wire rebuilt      A1 on R14, changed nets only
 ==========================  ===========================  ============================
 Nets routed again           31,257                       7,600 (one after DRT-1231)
 Global route overflow       74                           0
@@ -59,7 +59,7 @@ Timing
 
 The routed wires, extracted in the flow's mode, read -197.2 ps of setup, +6.1 ps of hold, 524
 pins over the 320 ps slew limit and one over its capacitance limit
-(``excerpts/eco_timing_E1.rpt``). The worst pins are the D inputs of ``grant_queue``
+(``excerpts/eco_timing_A1.rpt``). The worst pins are the D inputs of ``grant_queue``
 registers, driven by new AND3x1 gates that stand on the other side of the slice, about 105 um
 away (749 ps of slew at ``gen_bank[1].u_bank.grant_queue[5]_reg/D``). The repair on placement
 estimates had seen only 39 slew pins. That net read 19.8 fF of wire and 215 ps of slew on the
@@ -72,7 +72,7 @@ parasitics in an OpenSTA session of their own, and on R14 alike. Every group but
 and ``wr_row`` is worse than R14 in setup or hold, and ``rst_n`` and ``wr_valid`` fail:
 
 =================  ===============  ===============  ==============  ==============
-Port group         R14 setup (ps)   E1 setup (ps)    R14 hold (ps)   E1 hold (ps)
+Port group         R14 setup (ps)   A1 setup (ps)    R14 hold (ps)   A1 hold (ps)
 =================  ===============  ===============  ==============  ==============
 ``rst_n``          +18.7            -142.3           +37.3           +21.6
 ``wr_valid``       +43.8            -64.8            +15.2           +22.8
@@ -108,7 +108,7 @@ was a fault, and cells of the ECO now keep their resizes. Each detailed route no
 the wires of the nets that its remaining markers name and routes them again. Both changes were
 run through only with the detailed route stubbed.
 
-E1 was stopped before the round's detailed route, at the time limit. It has no ECO database,
+A1 was stopped before the round's detailed route, at the time limit. It has no ECO database,
 no fill, GDS or final report, no DEF comparison, no frozen-table exceptions and no signoff
 run. The arbitration loop and port figures above are those of the first route, before any
 repair.

@@ -817,6 +817,17 @@ runs that decided something.
      - 54,425 placed
      - 8,814.6 (42.8%) placed
 
+   * - A1
+     - gxb_slice_eco, the replay-age ECO on a copy of R14's final database, make at 4 threads in a tree of its own
+     - first ECO route, stopped in its first repair round
+     - -197.2 (flow mode, extracted); the arbitration loop -173.6 register to register
+     - -4,287.9
+     - +6.1
+     - 0
+     - 1 after 30 passes
+     - 30,356 before route
+     - 4,557.9 (43.5%)
+
 .. include:: cell_counts.rst
 .. include:: slice_arbiter_timing.rst
 .. include:: top_first_placement.rst
@@ -833,3 +844,4 @@ runs that decided something.
 .. include:: mutant_survivors.rst
 .. include:: eco_starvation.rst
 .. include:: top_port_buffers.rst
+.. include:: eco_route.rst
