@@ -796,6 +796,16 @@ runs that decided something.
      - 0 after each ECO route
      - 28,674 routed
      - 4,316.5 (41.2%) routed
+   * - R16
+     - gxb_slice as R14, with 15 ps of hold margin in the timing ECO rounds only (5 ps after the tree), 8 threads, in make from R14's routed database
+     - GDS through three timing ECO rounds, views
+     - +13.1 at SS, extracted (-65.4 routed; -46.6 after one round, -5.9 after two)
+     - 0
+     - +25.6 at SS, +14.1 at FF
+     - 55 at global route (R14's)
+     - 0 after each ECO route
+     - 28,693 routed
+     - 4,311.2 (41.1%) routed
    * - T8a
      - gxb_top in a scratch tree on R14's views at 4 threads: the committed supply grid, repair to a wire length of 120 um, and a repair on the global routes
      - global routing with repair
@@ -843,5 +853,6 @@ runs that decided something.
 .. include:: top_grid.rst
 .. include:: mutant_survivors.rst
 .. include:: eco_starvation.rst
+.. include:: slice_hold_margin.rst
 .. include:: top_port_buffers.rst
 .. include:: eco_route.rst
