@@ -806,6 +806,16 @@ runs that decided something.
      - 0 after each ECO route
      - 28,693 routed
      - 4,311.2 (41.1%) routed
+   * - S21
+     - gxb_slice, ``signoff run`` whole on R16, 3 jobs, ``--record``
+     - ``SIGNOFF OPEN``, 27 checks passed, goals open (die area)
+     - +12.9 at SS
+     - 0
+     - +14.1 at FF
+     -
+     - no router marker, no judged DRC marker, LVS clean; ir 0.34% VDD, 0.37% VSS
+     - 28,693
+     - 4,243.7 (signoff)
    * - T8a
      - gxb_top in a scratch tree on R14's views at 4 threads: the committed supply grid, repair to a wire length of 120 um, and a repair on the global routes
      - global routing with repair

@@ -5,19 +5,19 @@ gxb_slice,bench_ingress_beats_per_cycle,1
 gxb_slice,bench_late_load_cycles,60
 gxb_slice,bench_load_latency_cycles,9
 gxb_slice,bench_loads_per_cycle,8
-gxb_slice,cell_area_um2,4195.19
+gxb_slice,cell_area_um2,4243.67
 gxb_slice,core_area_um2,16096.3
 gxb_slice,die_area_um2,16183.8
 gxb_slice,excepted_endpoints,896
 gxb_slice,exceptions,3
-gxb_slice,hold_slack_ns,0.006499
+gxb_slice,hold_slack_ns,0.014072
 gxb_slice,multicycles,3
 gxb_slice,period_ns,1.176
-gxb_slice,power_mw,50.521
-gxb_slice,setup_slack_ns,0.018748
+gxb_slice,power_mw,50.5632
+gxb_slice,setup_slack_ns,0.012924
 gxb_slice,synth_cells,26474
 gxb_slice,timed_endpoints,23777
-gxb_slice,wire_length_um,336900
+gxb_slice,wire_length_um,338936
 gxb_top,bench_coalesce_latency_cycles,9
 gxb_top,bench_cycles,1640
 gxb_top,bench_ingress_beats_per_cycle,1
