@@ -816,6 +816,26 @@ runs that decided something.
      - no router marker, no judged DRC marker, LVS clean; ir 0.34% VDD, 0.37% VSS
      - 28,693
      - 4,243.7 (signoff)
+   * - F7
+     - flat timing on R16's slice and T7d's top (built on R8b's slice views)
+     - func SS fails; func FF, scan_shift SS and scan_shift FF pass
+     - -49.6 at SS (``scan_in[14]`` into a slice SI pin, in func, behind T7d's unbuffered 240 um net)
+     - -71.7
+     - +21.4 at SS; +6.2 at FF
+     -
+     -
+     -
+     -
+   * - O4
+     - ``scripts/check_layout.tcl`` and ``scripts/scan_shift.sh`` on R16
+     - scan shift of the four chains passes (4,373 flops); the layout check fails only utilization_routed (41.1%)
+     -
+     -
+     -
+     -
+     -
+     - 28,693
+     - 4,311.2 (41.1%)
    * - T8a
      - gxb_top in a scratch tree on R14's views at 4 threads: the committed supply grid, repair to a wire length of 120 um, and a repair on the global routes
      - global routing with repair
