@@ -44,14 +44,14 @@ The slice in the top
 The slices stand in two rows of two around the spine. Slices 0 (west) and 1 (east) are placed
 R0 with their pins on their north edge, and slices 2 and 3 are placed MX, with their pins on
 their south edge, so that every slice's pins face the spine. The two slices of a row stand
-10 um apart. The slice's outline is 162 x 94.5 um, and every one of its 653 pins lies on M3
+10 um apart. The slice's outline is 162 x 99.9 um, and every one of its 653 pins lies on M3
 on the edge that faces the spine. The slice routes on M1 to M5, and the top routes over it on
 M6 and M7.
 
 A slice's supply pins are its M5 straps. The top joins them from its M8 and M9 mesh through an
 M7 strap over each slice strap and M6 pairs across the slice at both ends of the straps and at
 every eighth of their length. The static IR limit of 2% is shared, 0.5% to the slice and 1.5%
-to the top. The slice read 0.374% of its own in run S17, and the top 2.25% in run S19 as built;
+to the top. The slice read 0.37% of its own in run S21, and the top 2.25% in run S19 as built;
 with the top's new grid the top reads 1.37% by estimate (run G6), not yet by sign-off.
 
 Engine edge
@@ -105,11 +105,13 @@ outline, pins, pin order and layers, so the top and its views do not change. Its
 patch ``eco/age.patch``, which adds a five-bit age to each of the six entries of each bank's
 queue, a registered pick of one aged entry per slice, and the banks that hold their new loads
 while an aged entry is served. It adds 160 flops to a slice and, in synthesis alone, 1,948
-cells (28,430 against 26,482). The frozen slice keeps +130.4 ps of setup on the arbitration
-loop at SS (run R14), and the patch took 74 ps of it in synthesis without wires. A load whose
+cells (28,430 against 26,482). The frozen slice keeps +119.7 ps of setup on the arbitration
+loop at SS (run R16), and the patch took 74 ps of it in synthesis without wires. A load whose
 bank holds its new loads for an aged entry is a conflict and can return later than 9 cycles,
-as the interface specification states. The ECO's routed database and its sign-off run are not
-built yet.
+as the interface specification states. The ECO has been routed once, on the earlier slice of
+run R14 (run A1), and its routed wires missed timing there, -197.2 ps of setup and -173.6 ps on
+the arbitration loop, so the ECO slice is not signed off and its boundary is not yet checked
+against the slice budgets.
 
 What is not met
 ===============
@@ -121,11 +123,11 @@ What is not met
      - Figure
      - Run
    * - Slice utilization, routed (56%)
-     - 40.7%
-     - R14
+     - 41.1%
+     - R16
    * - Slice outline goal (13,341 um2)
      - 16,183.8 um2, 162 x 99.9 um
-     - R14
+     - S21
    * - Top static IR (1.5% a rail)
      - 2.25% VDD, 2.14% VSS as built
      - S19
@@ -133,11 +135,14 @@ What is not met
      - one pin 4.3 ps over, at SS
      - S19
    * - ECO slice sign-off
-     - not run, the ECO database is not built
-     -
+     - not run, the routed ECO misses timing (-197.2 ps)
+     - A1
+   * - Flat setup in func, ``scan_in[14]`` into a slice scan input
+     - -49.6 ps, behind the top's unbuffered net
+     - F7
    * - Top on the new slice and grid
      - not built
      -
 
-The top in these figures was built on the slice views of run R8b. The slice of run R14 has
+The top in these figures was built on the slice views of run R8b. The slice of run R16 has
 the same outline and pins, and its budgets were set from flat timing of R8b with the top.

@@ -15,40 +15,42 @@ regfiles near the spine's west end.
 
 ## Targets and results
 
-Neither level is signed off. The slice was built again with the port budgets from flat timing
-(R14), and its whole signoff run S20 gives `SIGNOFF OPEN`: 27 checks pass and only the outline
-goal of the locked limits is open. It also misses the routed utilization of the requirements
-(`scripts/check_layout.tcl`). The top's figures are still those of T7d and its whole signoff run S19, built
-on the earlier slice views of R8b, whose outline and pins the new slice keeps: `SIGNOFF OPEN`,
-with electrical (one slew pin) and ir (2.25% against 1.5%) open. The top's new supply grid is
-committed but the top has not been built with it. The replay-age ECO has its specification,
-model, RTL patch and starvation test, but its database has not been built. Each miss is listed
-in `signoff/pending` or below, and every figure names its run in `runs/runs.rst`.
+Neither level is signed off. The slice's current build is R16: the port budgets from flat
+timing, and 15 ps of hold margin in its timing ECO rounds so that hold inside it passes in
+flat timing too. Its whole signoff run S21 gives `SIGNOFF OPEN`: 27 checks pass and only the
+outline goal of the locked limits is open. It also misses the routed utilization of the
+requirements (`scripts/check_layout.tcl`). The top's figures are still those of T7d and its
+whole signoff run S19, built on the earlier slice views of R8b, whose outline and pins the new
+slice keeps: `SIGNOFF OPEN`, with electrical (one slew pin) and ir (2.25% against 1.5%) open.
+The top's new supply grid, its port buffers below their pins and its repair on the global
+routes are committed and read +6.6 ps of setup at global route (T8b), but no top has been
+routed with them. The replay-age ECO routes on R14 (A1) but misses timing there. Each miss is
+listed in `signoff/pending` or below, and every figure names its run in `runs/runs.rst`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 5% OCV | 1,176 ps | slice +18.7 ps after its third ECO round; top +23.6 ps (on R8b's slice views); flat -34.8 ps on two paths from `scan_in` into a slice scan input in func (the top's side, built before the budgets), every other path passes | S20, S19, F6 |
-| Hold at SS and FF | 8 ps uncertainty | slice +20.7 ps at SS and +6.5 ps at FF; top +7.1 ps; flat +20.6 ps at SS, -1.5 ps at FF inside a slice (a write data register into its SRAM); slice return data into the merge now +23.9 ps | S20, S19, F6 |
-| Routing markers | none | slice none after its ECO routes; top none (T7d) | R14, S19 |
-| Static IR, slice | 0.5% | 0.367% | S20 |
-| Signoff, slice | `SIGNOFF PASS` | `SIGNOFF OPEN`: 27 checks pass, the outline goal is open (die area 16,183.8 against 13,341 um2) | S20 |
+| Core clock at SS, 5% OCV | 1,176 ps | slice +12.9 ps after its third ECO round; top +23.6 ps (on R8b's slice views), +6.6 ps at global route with the new flow; flat -49.6 ps on two paths from `scan_in` into a slice scan input in func (T7d's unbuffered 240 um net, which the new flow buffers), every other path passes | S21, S19, T8b, F7 |
+| Hold at SS and FF | 8 ps uncertainty | slice +25.6 ps at SS and +14.1 ps at FF; top +7.1 ps; flat +21.4 ps at SS and +6.2 ps at FF in both modes (F6: -1.5 ps at FF inside a slice) | R16, S21, S19, F7 |
+| Routing markers | none | slice none after its ECO routes; top none (T7d) | R16, S21, S19 |
+| Static IR, slice | 0.5% | 0.34% VDD, 0.37% VSS | S21 |
+| Signoff, slice | `SIGNOFF PASS` | `SIGNOFF OPEN`: 27 checks pass, the outline goal is open (die area 16,183.8 against 13,341 um2) | S21 |
 | Signoff, top | `SIGNOFF PASS` | `SIGNOFF OPEN`: 27 checks pass, electrical and ir open (T7d, on R8b's slice) | S19 |
-| Signoff, ECO slice | `SIGNOFF PASS` | not run: the ECO database is not built | |
+| Signoff, ECO slice | `SIGNOFF PASS` | not run: the ECO routes on R14 with one marker left, but its routed wires read -197.2 ps of setup and 524 slew pins | A1 |
 | Loads per cycle, workload | at least 8 | 8.000 | B2, S19 |
 | Ingress beats per cycle, workload | at least 1 | 1.000 | B2, S19 |
 | Load latency without conflicts | at most 10 cycles | 9 | B2, S19 |
 | Coverage, lines and branches | 90% at each level | slice 100% and 100%, top 100% and 98.1% | C1 |
 | Mutants caught | 26 of 30, 14 of 20 in control | slice draw by the top bench alone 90.0% and 100% (M5: 83.3% and 90.0%), with the slice bench 100%; top draw 93.3% and 95.0% | M6 |
-| Arbitration loop slack for the ECO | at least 100 ps | +130.4 ps register to register, +235.8 ps into the SRAM inputs | R14 |
+| Arbitration loop slack for the ECO | at least 100 ps | frozen slice +119.7 ps register to register, +243.3 ps into the SRAM inputs (R14: +130.4 ps); after the ECO's first route -173.6 ps | R16, A1 |
 | Starvation bound of the ECO | an entry aged over 16 cycles wins its bank | twelve directed cases: each breaks the bound on the frozen RTL and meets it with the patch (with the patch the longest wait is 31 cycles, in a case whose bound is 72) | ST1 |
-| Slice utilization, routed | 56% | 40.7% (4,262.8 um2 of cells), so `scripts/check_layout.tcl` fails; at 162 x 94.5 um (44.4%) 134 pins broke the slew limit after routing, at 162 x 82.08 um global routing overflowed | R14, R12, R9 |
-| Slice die area, locked goal | at most 13,341 um2 | 16,183.8 um2 (162 x 99.9 um) | R14 |
+| Slice utilization, routed | 56% | 41.1% (4,311.2 um2 of cells), so `scripts/check_layout.tcl` fails; at 162 x 94.5 um (44.4%) 134 pins broke the slew limit after routing, at 162 x 82.08 um global routing overflowed | R16, O4, R12, R9 |
+| Slice die area, locked goal | at most 13,341 um2 | 16,183.8 um2 (162 x 99.9 um) | R16, S21 |
 | Channels between slices | at most 12 um | 10.04 um | O2 |
-| SLVT share | at most 35% of cells | slice 0.4%, top 0.5% | R14, O2 |
-| Slice cells (planned 24,000, mapped 26,482) | | 28,030 routed | R14 |
+| SLVT share | at most 35% of cells | slice 0.4%, top 0.5% | R16, O2 |
+| Slice cells (planned 24,000, mapped 26,482) | | 28,693 routed | R16 |
 | Top cells of its own (planned 53,500 after synthesis) | 34,000 locked, 1.5 times allowed | 53,490 synthesized, signoff size check passed | S1, S19 |
-| Scan chains | about 1,000 flops | slice 4 x 1,093 or 1,094; top 16 x 1,093 or 1,094 through the slices, 11 x 949 to 951, and 67 on `pclk`; scan shift passes on R14 and T7d | O3, O2 |
-| Static IR drop | 0.5% slice, 1.5% top, 2% in all | slice 0.374%; top 2.25% VDD and 2.14% VSS as built (S19); with the committed grid, 1.37% and 1.26% by estimate (G6), 1.74% with the slice's share | S17, S19, G6 |
+| Scan chains | about 1,000 flops | slice 4 x 1,093 or 1,094; top 16 x 1,093 or 1,094 through the slices, 11 x 949 to 951, and 67 on `pclk`; scan shift passes on R16 and T7d | O4, O2 |
+| Static IR drop | 0.5% slice, 1.5% top, 2% in all | slice 0.37%; top 2.25% VDD and 2.14% VSS as built (S19); with the committed grid, 1.37% and 1.26% by estimate (G6), 1.74% with the slice's share | S21, S19, G6 |
 
 ## RTL freeze
 
@@ -76,13 +78,13 @@ Only a `SIGNOFF PASS` of `signoff run` is signed off. `make model` also needs De
 | `make ci` | the test command: function checks of both levels with coverage and mutants, the ECO's starvation cases on the frozen and the patched RTL, the slice flow through scan stitching and placement, top synthesis, the early checks of both levels and the floorplan check |
 | `make bench` | the twelve runs of the top testbench on the RTL |
 | `make model` | the Murphi models of the protocol (outside CI) |
-| `make signoff` | both levels to GDS, `signoff run` whole on the slice and then the top, and the project's own scripts (outside CI, hours) |
+| `make signoff` | the slice to GDS; then the top to GDS while the slice is signed off and the replay-age ECO is built and signed off; then `signoff run` whole on the top and the project's own scripts (outside CI, hours) |
 | `make all-gds` | both levels to GDS, slice first, with the slice views |
 | `make gds LEVEL=gxb_slice` | one level to GDS and its final picture |
 | `make place LEVEL=gxb_slice` | one level through scan stitching and detailed placement |
 | `make gds LEVEL=gxb_slice FINAL_FROM=routed` | the same, with the final database made from the routed one and the timing ECO left out (as run R7 was made) |
 | `make eco-rtl` | a copy of `rtl/` with the replay-age patch `eco/age.patch` applied, in `build/eco/rtl` |
-| `make eco-slice` | the replay-age ECO on the slice's final routed database, into `build/gxb_slice_eco` (its routing does not yet finish, see Status) |
+| `make eco-slice` | the replay-age ECO on the slice's final routed database, into `build/gxb_slice_eco` (its routed wires do not yet meet timing, see Status) |
 | `make handoff` | GDS, abstract, Liberty at SS and FF, netlist, SPEF per corner and SDC per mode of each level, into `build/LEVEL/handoff` (not run yet on the final databases) |
 
 The timing ECO of each level runs in three rounds, each in `flow/eco_timing.tcl` and
@@ -131,29 +133,40 @@ Closed: the specification, the protocol models, the RTL of both levels (frozen, 
 top testbench with its workload figures, coverage and mutants at both levels (in CI), the
 flow from synthesis to GDS at both levels with three timing ECO rounds at each, the slice's
 port budgets set once from flat timing (F5, `doc/slice_budgets.rst`), the slice rebuilt with
-them (R14), the unit sizes in the plan (U1), the replay-age ECO's specification after its
-review (rows R21 to R24 of the review table), its model runs, RTL patch and starvation cases
-(ST1, in CI), and the integration notes (`doc/integration.rst`).
+them and with the hold margin that flat timing needs (R16, S21, F7), the unit sizes in the plan
+(U1), the replay-age ECO's specification after its review (rows R21 to R24 of the review
+table), its model runs, RTL patch and starvation cases (ST1, in CI), and the integration
+notes (`doc/integration.rst`).
 
 Open:
-- The slice's routed utilization, 40.7% (R14) against 56%, and the locked outline goal,
+- The slice's routed utilization, 41.1% (R16) against 56%, and the locked outline goal,
   16,183.8 um2 against 13,341 um2. At 162 x 94.5 um the slice routed but 134 pins stayed over
   the slew limit (R12), and at 162 x 82.08 um global routing overflowed (R9, R10); the demand
   analysis is in `runs/slice_outline.rst`. Rows in `signoff/pending`.
-- The top has not been built on the new slice (R14) or with its new supply grid (G6). Its
-  figures are T7d's and S19's on R8b's slice views, whose outline and pins R14 keeps: IR 2.25%
-  VDD and 2.14% VSS against 1.5% as built, and one slew pin 4.3 ps over (rows in
-  `signoff/pending`). The new grid reads 1.37% and 1.26% by estimate on T7d's placement (G6),
-  not yet by sign-off. The repeater room for the port nets over the upper slices, and the cause
-  of the ECO buffers that legalization moved 36 to 43 um, are not yet worked on.
-- Flat timing: on R14 and T7d (F6), setup -34.8 ps from `scan_in[14]` into a slice scan input in func, which the slice budget now leaves to the top (it asks for 820 ps, the top as built gives about 940), and hold -1.5 ps at FF inside a slice, from a write data register into its SRAM, where the slice alone reads +6.5 ps; the slice keeps 5 ps of hold margin, which the flat view needs 2 ps more of. The merge's hold on slice return data (F5: -0.7 ps) now passes with the return outputs' hold budget (+23.9 ps).
-- The replay-age ECO's database: `make eco-slice` brings the patched cones into the routed
-  slice and places them, but its routing has not yet finished clean, so the ECO level has no
-  signoff run, no DEF comparison on a routed ECO slice and no figures of its cell and wire
-  change or of its arbitration loop after the change. Synthesis alone gives +160 flops and
-  28,430 mapped cells against 26,482 (+7%), about twice the room the plan kept.
+- The top has not been routed on the new slice or with its new supply grid. Its figures are
+  T7d's and S19's on R8b's slice views, whose outline and pins R16 keeps: IR 2.25% VDD and
+  2.14% VSS against 1.5% as built, and one slew pin 4.3 ps over (rows in `signoff/pending`).
+  The new grid reads 1.37% and 1.26% by estimate on T7d's placement (G6), not yet by sign-off.
+  The new flow (`runs/top_port_buffers.rst`) puts the buffers of the ports over the upper slices
+  below their pins and leaves those nets to the outside driver, buffers nets over 120 um, and
+  repairs on the global routes: T8b, on R14's views in a scratch tree, read +6.6 ps of setup and
+  -7.0 ps of hold there, with two pins over the slew limit, one of them a port net that detours
+  round the new M7 straps (`eng_req_valid[3]`, 415 ps). Its detailed route was stopped twice by
+  the machine's memory limit beside other runs, so no routed figure exists.
+- Flat timing (F7, R16 with T7d): func setup -49.6 ps from `scan_in[14]` into a slice scan
+  input, behind T7d's unbuffered 240 um net from the south edge; the new flow's wire-length
+  repair buffers that net, but no top built with it has been timed flat. Hold passes in both
+  modes at both corners (+6.2 ps at FF).
+- The replay-age ECO's database (A1, on R14): only the 7,599 changed nets are routed again, and
+  the route ends with one marker after 30 passes, but the routed wires read -197.2 ps of setup,
+  524 slew pins and -173.6 ps on the arbitration loop, since new gates stand up to 105 um from
+  their loads. The ECO level has no signoff run, no DEF comparison on a routed ECO slice and no
+  final figure of its cell and wire change (before routing +5,218 and -3,013 cells, +6.9% of
+  standard-cell area).
 - `make handoff` has not been run on the final databases, and `make signoff` has not been run
-  in one piece.
+  in one piece. A timing ECO round routes every wire again, about 30 minutes on the slice and
+  an hour on the top, so three rounds at each level make the whole run longer than a working
+  session; a round whose repair changes nothing now keeps its wires.
 - Weaknesses: the ECO's wait bound assumes beats on alternate bank pairs, which the top always
   gives; the general bound of 27 + 9p cycles rests on the bench and the written argument, the
   model checking only the lone entry; mutants 19, 22 and 27 of the slice draw and 15, 27 and 92
