@@ -72,8 +72,13 @@ What is left
 ------------
 
 Two pins were over the limit after T8b's repair. ``input388/A`` (``eng_req_valid[3]``) read
-415 ps on its 108 um port net, which the outside driver of the constraints (BUFx4) drives and
-repair may not buffer. The other, ``_77614_/Y`` at 324 ps, is an ordinary net that the timing
+415 ps on its port net, which the outside driver of the constraints (BUFx4) drives and repair
+may not buffer. Its global route does not run straight down on M7 as its neighbours' do
+(``eng_req_valid[2]`` takes 12 guides, M7 from the pin to the spine): it leaves the pin on M3,
+runs 23 um along the die edge on M2 to the channel, and down the channel on M2 and M3, 64
+guides in all. The grid's new M7 straps over the slice straps take M7 tracks over the slices
+(the global router's total resource fell from 4,899,197 on T7d to 4,587,694), and this pin's
+column is likely one of them, which was not checked. The other, ``_77614_/Y`` at 324 ps, is an ordinary net that the timing
 ECO's slew repair can mend. T8b's detailed route was stopped by the kernel's memory limit after
 49 minutes, when it ran beside two slice routes (about 24 GB beside 13 and 12 GB), so no
 routed figure of this flow exists yet. The grid's V6 arrays between the M6 joints and the M7
