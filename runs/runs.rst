@@ -836,6 +836,16 @@ runs that decided something.
      -
      - 28,693
      - 4,311.2 (41.1%)
+   * - H1
+     - ``make`` of the slice's hand-off files on R16 (``build/gxb_slice/handoff``), 8 threads
+     - GDS, abstract, Liberty at SS and FF, netlist, SPEF per corner, SDC for func and scan_shift, all written
+     -
+     -
+     -
+     -
+     -
+     - 28,693
+     -
    * - T8a
      - gxb_top in a scratch tree on R14's views at 4 threads: the committed supply grid, repair to a wire length of 120 um, and a repair on the global routes
      - global routing with repair

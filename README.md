@@ -163,8 +163,8 @@ Open:
   their loads. The ECO level has no signoff run, no DEF comparison on a routed ECO slice and no
   final figure of its cell and wire change (before routing +5,218 and -3,013 cells, +6.9% of
   standard-cell area).
-- `make handoff` has not been run on the final databases, and `make signoff` has not been run
-  in one piece. A timing ECO round routes every wire again, about 30 minutes on the slice and
+- `make handoff` has built the slice's files from R16 (H1), not yet the ECO slice's or the
+  top's, and `make signoff` has not been run in one piece. A timing ECO round routes every wire again, about 30 minutes on the slice and
   an hour on the top, so three rounds at each level make the whole run longer than a working
   session; a round whose repair changes nothing now keeps its wires.
 - Weaknesses: the ECO's wait bound assumes beats on alternate bank pairs, which the top always
