@@ -750,6 +750,7 @@ proc report_spread {stage} {
   set total 0.0
   set long 0
   set worst 0.0
+  set lengths {}
   dict for {name net} $nets {
     set xs {}
     set ys {}
@@ -765,9 +766,13 @@ proc report_spread {stage} {
     if {$length > 40} {
       incr long
     }
+    lappend lengths [list $name $length]
   }
   puts [format "eco: %s, %d nets of new cells have %.0f um of half-perimeter wire, %d over 40 um, the longest %.1f um" \
     $stage [dict size $nets] $total $long $worst]
+  foreach entry [lrange [lsort -real -decreasing -index 1 $lengths] 0 4] {
+    puts [format "eco: %s, %s spans %.1f um" $stage {*}$entry]
+  }
 }
 
 # Spread the new cells by global placement from there, around the locked frozen cells
@@ -832,110 +837,139 @@ foreach clock_pin $clock_pins {
 # Legalize the new cells around the locked frozen ones
 legalize
 
-# Repair the new logic on placement estimates, with the untouched frozen nets and the frozen
-# cells away from the change held
+# Repair the new logic, with the untouched frozen nets and the frozen cells away from the
+# change held
 # Frozen cells on a changed net stay free, since a buffer in front of a held load stops the
 # repair (RSZ-3006). Of their resizes, only those that keep the footprint (a threshold swap)
-# are kept. The repair may swap cells to SLVT, as the slice's timing ECO does.
-set held {}
-foreach net [$block getNets] {
-  if {![$net isSpecial] && ![dict exists $touched [$net getName]] && ![$net isDoNotTouch]} {
-    $net setDoNotTouch 1
-    lappend held $net
-  }
-}
-foreach inst [$block getInsts] {
-  if {![dict exists $before [$inst getName]] || [$inst isDoNotTouch]} {
-    continue
-  }
-  set free 0
-  foreach term [$inst getITerms] {
-    if {[$term getNet] ne "NULL" && [dict exists $touched [[$term getNet] getName]]} {
-      set free 1
+# are kept. The repair may swap cells to SLVT, as the slice's timing ECO does. A frozen cell
+# whose resize was undone is held in later rounds, so that the repair buffers its new loads
+# instead: in A3 each round's slack fell by 60 to 90 ps once 21 to 30 such resizes were undone.
+set fixed_size [dict create]
+proc repair_new_logic {stage hold} {
+  global block before touched db place_dont_use setup_margin added_cells removed fixed_size
+  set held {}
+  dict for {name flag} $fixed_size {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL" && ![$inst isDoNotTouch]} {
+      $inst setDoNotTouch 1
+      lappend held $inst
     }
   }
-  if {!$free} {
-    $inst setDoNotTouch 1
-    lappend held $inst
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && ![dict exists $touched [$net getName]] && ![$net isDoNotTouch]} {
+      $net setDoNotTouch 1
+      lappend held $net
+    }
   }
-}
-set_dont_use [lsearch -all -inline -not -exact $place_dont_use *_ASAP7_75t_SL]
-estimate_parasitics -placement
-puts "eco: before repair"
-report_worst_slack -max
-report_worst_slack -min
-repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_buffering -skip_gate_cloning \
-  -skip_buffer_removal
-repair_timing -hold -hold_margin $hold_margin
-puts "eco: after repair"
-report_worst_slack -max
-report_worst_slack -min
-foreach object $held {
-  $object setDoNotTouch 0
-}
-set swapped 0
-set reverted 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $before $name]} {
-    continue
+  foreach inst [$block getInsts] {
+    if {![dict exists $before [$inst getName]] || [$inst isDoNotTouch]} {
+      continue
+    }
+    set free 0
+    foreach term [$inst getITerms] {
+      if {[$term getNet] ne "NULL" && [dict exists $touched [[$term getNet] getName]]} {
+        set free 1
+      }
+    }
+    if {!$free} {
+      $inst setDoNotTouch 1
+      lappend held $inst
+    }
   }
-  set master [[$inst getMaster] getName]
-  set frozen_master [$db findMaster [lindex [dict get $before $name] 0]]
-  if {$master eq [$frozen_master getName]} {
-    continue
+  set_dont_use [lsearch -all -inline -not -exact $place_dont_use *_ASAP7_75t_SL]
+  puts "eco: $stage, before repair"
+  report_worst_slack -max
+  report_worst_slack -min
+  repair_design -slew_margin 20 -cap_margin 20
+  if {[catch {repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_gate_cloning \
+      -skip_buffer_removal} message]} {
+    puts "eco: $stage, setup repair stopped: $message"
   }
-  if {[[$inst getMaster] getWidth] == [$frozen_master getWidth]} {
-    incr swapped
-  } else {
-    $inst swapMaster $frozen_master
-    incr reverted
+  repair_timing -hold -hold_margin $hold -max_buffer_percent 5
+  puts "eco: $stage, after repair"
+  report_worst_slack -max
+  report_worst_slack -min
+  foreach object $held {
+    $object setDoNotTouch 0
   }
-}
-puts "eco: $swapped frozen cells swapped threshold, $reverted resizes of frozen cells undone"
-set lost 0
-set swept_names [dict create]
-foreach name $removed {
-  dict set swept_names $name 1
-}
-dict for {name record} $before {
-  if {[$block findInst $name] eq "NULL" && ![dict exists $swept_names $name]} {
-    puts "eco: the repair removed frozen cell $name"
-    incr lost
+
+  # Undo the frozen cells' resizes that change a footprint
+  set swapped 0
+  set reverted 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name]} {
+      continue
+    }
+    set master [[$inst getMaster] getName]
+    set frozen_master [$db findMaster [lindex [dict get $before $name] 0]]
+    if {$master eq [$frozen_master getName]} {
+      continue
+    }
+    if {[[$inst getMaster] getWidth] == [$frozen_master getWidth]} {
+      incr swapped
+    } else {
+      $inst swapMaster $frozen_master
+      dict set fixed_size $name 1
+      incr reverted
+    }
   }
-}
-if {$lost > 0} {
-  error "eco: the repair removed $lost frozen cells"
+  puts "eco: $stage, $swapped frozen cells swapped threshold, $reverted resizes of frozen cells undone"
+  set lost 0
+  set swept_names [dict create]
+  foreach name $removed {
+    dict set swept_names $name 1
+  }
+  dict for {name record} $before {
+    if {[$block findInst $name] eq "NULL" && ![dict exists $swept_names $name]} {
+      puts "eco: the repair removed frozen cell $name"
+      incr lost
+    }
+  }
+  if {$lost > 0} {
+    error "eco: the repair removed $lost frozen cells"
+  }
+
+  # Count the repair's cells as new, touch their nets, and legalize them
+  set known [dict create]
+  foreach name $added_cells {
+    dict set known $name 1
+  }
+  set count 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name] && ![dict exists $known $name]} {
+      lappend added_cells $name
+      incr count
+      foreach term [$inst getITerms] {
+        touch [$term getNet]
+      }
+    }
+  }
+  puts "eco: $stage, repair added $count cells"
+  legalize
+  check_placement -verbose
 }
 
-# Count the repair's cells as new, and legalize them too
-set known [dict create]
-foreach name $added_cells {
-  dict set known $name 1
-}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $before $name] && ![dict exists $known $name]} {
-    lappend added_cells $name
-    puts "eco: repair added $name"
-  }
-}
-legalize
-check_placement -verbose
+estimate_parasitics -placement
+repair_new_logic "on placement estimates" $hold_margin
 
 # Check that no frozen cell moved
-set moved 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [lindex [dict get $before $name] 1] ne [$inst getLocation]} {
-    puts "eco: frozen cell $name moved"
-    incr moved
+proc check_frozen_places {} {
+  global block before
+  set moved 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [lindex [dict get $before $name] 1] ne [$inst getLocation]} {
+      puts "eco: frozen cell $name moved"
+      incr moved
+    }
+  }
+  if {$moved > 0} {
+    error "eco: $moved frozen cells moved"
   }
 }
-if {$moved > 0} {
-  error "eco: $moved frozen cells moved"
-}
+check_frozen_places
 
 report_spread "after legalization"
 
@@ -977,7 +1011,91 @@ puts "eco: [dict size $touched] nets changed, $frozen_changed of them routed fro
 # With 5 congestion iterations, 120 global cells were left over capacity; 50 cleared them all.
 global_route -congestion_iterations 50 -allow_congestion -verbose \
   -congestion_report_file $build/reports/eco_age_congestion.rpt
+
+# Time the changed nets on their global routes and the kept nets on their extracted wires
+# Extraction writes no parasitics for a net without wires, and the global routes cover only
+# those nets, so the two files hold every net once. They are merged into one file a corner,
+# because a second read_spef for a corner drops the nets of the first: A2 was timed with no
+# wire on any kept net, clock nets included. The estimate writes fF and kOhm, the extraction
+# pF and Ohm.
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build/eco_age_kept.spef
+proc merge_parasitics {kept global merged} {
+  set out [open $merged w]
+  set in [open $kept]
+  fcopy $in $out
+  close $in
+  set in [open $global]
+  set section ""
+  while {[gets $in line] >= 0} {
+    if {[string match {\*D_NET *} $line]} {
+      set section net
+      set scale 1e-3
+    } elseif {$line in {*CONN *CAP *RES *END}} {
+      set section $line
+      set scale [dict get {*CONN 0 *CAP 1e-3 *RES 1e3 *END 0} $line]
+    }
+    if {$section eq ""} {
+      continue
+    }
+    if {$scale != 0 && [regexp {^(.*\s)(\S+)\s*$} $line -> head value] && [string is double -strict $value]} {
+      set line "$head[expr {$value * $scale}]"
+    }
+    if {$section eq "net"} {
+      set scale 0
+    }
+    puts $out $line
+  }
+  close $in
+  close $out
+}
+proc estimate_global {stage} {
+  global build corners
+  estimate_parasitics -global_routing -spef_file $build/eco_age_global.spef
+  foreach view_corner $corners {
+    merge_parasitics $build/eco_age_kept.spef $build/eco_age_global_$view_corner.spef \
+      $build/eco_age_$view_corner.spef
+    read_spef -corner $view_corner $build/eco_age_$view_corner.spef
+  }
+  set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+  set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+  puts [format "eco: %s, setup %.1f ps, hold %.1f ps, %d slew and %d capacitance violations" \
+    $stage $setup $hold [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+}
+estimate_global "on global routes"
+
+# Hold the arbitration loop to its own slack in the repair
+# Paths between the banks' registers must keep 100 ps of setup slack, so for the repair alone
+# they get a maximum delay of the clock period less that slack and the setup margin.
+set bank_registers {}
+foreach cell [all_registers -cells] {
+  if {[string match gen_bank* [get_full_name $cell]]} {
+    lappend bank_registers $cell
+  }
+}
+set bank_data_pins [get_pins -quiet -filter "direction == input && is_clock == 0" -of_objects $bank_registers]
+set_max_delay [expr {$clock_period - 100 + $setup_margin}] -from $bank_registers -to $bank_data_pins
+
+# Repair the changed nets three times on their global routes, and route them again after each
+# A1's worst net read 45.0 fF on its global route and 44.1 fF routed, where the placement
+# estimate read 19.8 fF, so slew is repaired here. A round does not see what its undone
+# resizes cost, so the next round starts from the new routes. In A4 the third changed nothing.
+for {set round 1} {$round <= 3} {incr round} {
+  global_route -start_incremental -allow_congestion
+  repair_new_logic "on global routes, round $round" $hold_margin
+  check_frozen_places
+  global_route -end_incremental -congestion_iterations 50 -allow_congestion -verbose \
+    -congestion_report_file $build/reports/eco_age_congestion_repaired.rpt
+  estimate_global "after repair on global routes, round $round"
+}
+
+# Give the loop the clock period back as its maximum delay, which times it as the clock does
+# unset_path_exceptions on these lists did not end within ten minutes.
+set_max_delay $clock_period -from $bank_registers -to $bank_data_pins
 global_connect
+report_spread "after repair on global routes"
+estimate_global "on global routes, final"
+report_check_types -max_slew -max_capacitance -violators
 
 # Record the change
 set report [open $build/reports/eco_age.rpt w]
