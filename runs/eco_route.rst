@@ -112,3 +112,97 @@ A1 was stopped before the round's detailed route, at the time limit. It has no E
 no fill, GDS or final report, no DEF comparison, no frozen-table exceptions and no signoff
 run. The arbitration loop and port figures above are those of the first route, before any
 repair.
+
+A2 to A4: the ECO's new cells timed and repaired on global routes
+-------------------------------------------------------------------
+
+A2 to A4 ran the ECO stage alone (``make`` of ``eco_placed.odb``, at 3 threads) on the same
+copy of R14, and were judged before any detailed route. From A3 on, the stage ends with the
+changed nets on their global routes and the kept nets on their extracted wires, in one SPEF a
+corner (``eco_age_SS.spef``, ``eco_age_FF.spef``). A session of its own read
+``eco_placed.odb`` with those files and timed it in the flow's mode at SS and FF, and
+``scripts/arbitration_loop.tcl`` read the same database with ``eco_age_SS.spef``. A2 wrote the
+two parts apart, and they were merged in that session. A1's stage wrote neither, so its
+``eco_placed.odb`` was routed globally again there with the stage's own command, and its kept
+wires were extracted. None of these runs went on to a detailed route.
+
+Cause
+~~~~~
+
+Global placement put the gates that close the worst cones among their inputs, so each drives
+its grant register alone, across the slice. In A1 the AND3x1 ``eco_age_cell_6623`` stands at
+(31.7, 69.3) um, within 1 um of the gates that drive two of its inputs, and its load
+``gen_bank[1].u_bank.grant_queue[5]_reg/D`` at (137.1, 78.7) um. The worst paths of A2 and
+A3 end alike. A copy of the stage that stops after global placement gave the places of these
+gates before and after it:
+
+=========================  ===================================  ============  ===============
+Last gate, run             Load                                 At the means  After placement
+=========================  ===================================  ============  ===============
+``eco_age_cell_6623``, A1  ``gen_bank[1]`` ``grant_queue[5]``   82.6 um in x  105.4 um in x
+``eco_age_cell_9879``, A2  ``gen_bank[3]`` ``grant_queue[16]``  70.4 um in x  95.5 um in x
+``eco_age_cell_6515``, A3  ``gen_bank[1]`` ``grant_queue[15]``  84.9 um in x  96.5 um in x
+=========================  ===================================  ============  ===============
+
+The placement estimate reads A1's net at 19.8 fF, so the repair left it as it was. Its global
+route reads 45.0 fF, close to the 44.1 fF extracted after A1's detailed route. The stage
+repaired nothing after its global route (``excerpts/eco_gr_A1_A3.rpt``). The distance itself
+is set by the frozen registers, since the cones' inputs lie on one side of the slice and the
+grant registers on the other. The wire must be driven wherever the gate stands.
+
+Two further faults showed once the stage repaired on global routes. The repair upsizes frozen
+cells on changed nets, and the stage then undoes every resize that changes a footprint, because
+frozen cells keep their places. In A3, 30 such resizes were undone after the first round, and
+setup with the loop's tighter limit fell from +33.5 ps, as the repair saw it, to -57.2 ps.
+Also, after a second ``read_spef`` for a corner the nets of the first read no wire, so A2's
+own timing had none on any kept net. Its clock nets were then ideal, which read -27.8 ps of
+hold at FF where the merged file reads +4.6 ps.
+
+Fix
+~~~
+
+After its global route the stage now extracts the kept wires, merges them with the estimate of
+the global routes into one file a corner, and repairs the changed nets on those parasitics in
+three rounds, each followed by legalization and an incremental global route. A frozen cell
+whose resize was undone is held in later rounds, so that the repair buffers or isolates its
+new loads instead. During these rounds the paths between the banks' registers get a maximum
+delay of 1,116 ps, the period less the loop's 100 ps and the 40 ps setup margin, and the
+period is given back afterwards. The repair on placement estimates stays. Both repairs may now
+buffer, and both keep 20 ps of slew and capacitance margin. A2 also gave every net over 40 um
+a repeater, which strung up to eight repeaters on one path (230 ps). The resizer warns that
+lengths under 151 um add delay (RSZ-0065), so the limit was taken out again in A3.
+
+==========================  ===========  ===========  ===========  ===========
+At global route             A1           A2           A3           A4
+==========================  ===========  ===========  ===========  ===========
+Setup at SS (flow mode)     -175.5 ps    -32.2 ps     -30.9 ps     +33.5 ps
+Hold at FF                  +4.8 ps      +4.6 ps      +4.8 ps      +4.8 ps
+Slew and capacitance pins   198 and 0    0 and 0      0 and 0      0 and 0
+Loop, register to register  -139.5 ps    -20.8 ps     +28.4 ps     +106.1 ps
+Loop, into the SRAM inputs  +188.7 ps    +231.3 ps    +210.8 ps    +211.7 ps
+Cells added                 5,339        7,208        5,692        5,746
+==========================  ===========  ===========  ===========  ===========
+
+A1's routed wires read -197.2 ps of setup, +6.1 ps of hold, 524 slew pins and -173.6 ps on the
+loop, so its global routes read 22 ps and 34 ps better than the route on its two worst figures.
+A2 repaired once on global routes with the 40 um repeaters. A3 repaired twice without them,
+and A4 three times with the undone resizes held. In A4 the third round changed nothing. The
+worst setup path is now the port ``req_size[13]`` into ``gen_bank[1].u_bank.new_leader[6]_reg``
+(+33.5 ps), and the worst loop path runs from ``gen_bank[0].u_bank.pick_engines[3]_reg`` to
+``gen_bank[0].u_bank.emptied_last[1]_reg`` (``excerpts/eco_gr_A4.rpt``). A4 holds 30,763 cells
+and 4,607.6 um2 of standard cells (278 SLVT), against A1's 30,356 and 4,557.9 um2.
+
+What was not changed or checked
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Placement is as in A1. Global placement brought the new nets from 118,216 um of half-perimeter
+wire at their neighbours' means to 83,703 um, 584 of them over 40 um, and none of the tries
+changed its density, padding or timing weights. The busiest 5.4 um bin still holds 1,044 pins
+in A4 (1,041 in A1). No try was routed in detail, so markers, the routed timing and the ECO
+database are not known. Timing was read in the flow's mode, and the loop in func mode, so the
+signoff modes were not run. The 160 added registers are DFFHQNx1 cells without scan, as in A1,
+and stand in no scan chain.
+
+The next detailed route should lose some of A4's margin, as A1's route lost 22 to 34 ps. Setup
+should then stay above zero, but the loop may fall below +100 ps, because the repair rounds on
+the routed wires hold every path only to the 40 ps setup margin.
