@@ -1066,7 +1066,8 @@ estimate_global "on global routes"
 
 # Hold the arbitration loop to its own slack in the repair
 # Paths between the banks' registers must keep 100 ps of setup slack, so for the repair alone
-# they get a maximum delay of the clock period less that slack and the setup margin.
+# they get a maximum delay of the clock period less that slack. With the setup margin on top,
+# the repair aims at 140 ps, since A1 lost 34 ps on the loop from global to detailed routes.
 set bank_registers {}
 foreach cell [all_registers -cells] {
   if {[string match gen_bank* [get_full_name $cell]]} {
@@ -1074,7 +1075,7 @@ foreach cell [all_registers -cells] {
   }
 }
 set bank_data_pins [get_pins -quiet -filter "direction == input && is_clock == 0" -of_objects $bank_registers]
-set_max_delay [expr {$clock_period - 100 + $setup_margin}] -from $bank_registers -to $bank_data_pins
+set_max_delay [expr {$clock_period - 100}] -from $bank_registers -to $bank_data_pins
 
 # Repair the changed nets three times on their global routes, and route them again after each
 # A1's worst net read 45.0 fF on its global route and 44.1 fF routed, where the placement
