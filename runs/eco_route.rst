@@ -113,10 +113,10 @@ no fill, GDS or final report, no DEF comparison, no frozen-table exceptions and 
 run. The arbitration loop and port figures above are those of the first route, before any
 repair.
 
-A2 to A4: the ECO's new cells timed and repaired on global routes
+A2 to A5: the ECO's new cells timed and repaired on global routes
 -------------------------------------------------------------------
 
-A2 to A4 ran the ECO stage alone (``make`` of ``eco_placed.odb``, at 3 threads) on the same
+A2 to A5 ran the ECO stage alone (``make`` of ``eco_placed.odb``, at 3 threads) on the same
 copy of R14, and were judged before any detailed route. From A3 on, the stage ends with the
 changed nets on their global routes and the kept nets on their extracted wires, in one SPEF a
 corner (``eco_age_SS.spef``, ``eco_age_FF.spef``). A session of its own read
@@ -166,31 +166,36 @@ the global routes into one file a corner, and repairs the changed nets on those 
 three rounds, each followed by legalization and an incremental global route. A frozen cell
 whose resize was undone is held in later rounds, so that the repair buffers or isolates its
 new loads instead. During these rounds the paths between the banks' registers get a maximum
-delay of 1,116 ps, the period less the loop's 100 ps and the 40 ps setup margin, and the
-period is given back afterwards. The repair on placement estimates stays. Both repairs may now
+delay of 1,076 ps, the period less the loop's 100 ps, and the period is given back
+afterwards. With the 40 ps setup margin the repair then aims at 140 ps on the loop, since A1's
+loop lost 34 ps from its global routes to its detailed route. A3 and A4 used 1,116 ps, which
+aims at 100 ps. The repair on placement estimates stays. Both repairs may now
 buffer, and both keep 20 ps of slew and capacitance margin. A2 also gave every net over 40 um
 a repeater, which strung up to eight repeaters on one path (230 ps). The resizer warns that
 lengths under 151 um add delay (RSZ-0065), so the limit was taken out again in A3.
 
-==========================  ===========  ===========  ===========  ===========
-At global route             A1           A2           A3           A4
-==========================  ===========  ===========  ===========  ===========
-Setup at SS (flow mode)     -175.5 ps    -32.2 ps     -30.9 ps     +33.5 ps
-Hold at FF                  +4.8 ps      +4.6 ps      +4.8 ps      +4.8 ps
-Slew and capacitance pins   198 and 0    0 and 0      0 and 0      0 and 0
-Loop, register to register  -139.5 ps    -20.8 ps     +28.4 ps     +106.1 ps
-Loop, into the SRAM inputs  +188.7 ps    +231.3 ps    +210.8 ps    +211.7 ps
-Cells added                 5,339        7,208        5,692        5,746
-==========================  ===========  ===========  ===========  ===========
+==========================  ===========  ===========  ===========  ===========  ===========
+At global route             A1           A2           A3           A4           A5
+==========================  ===========  ===========  ===========  ===========  ===========
+Setup at SS (flow mode)     -175.5 ps    -32.2 ps     -30.9 ps     +33.5 ps     +33.5 ps
+Hold at FF                  +4.8 ps      +4.6 ps      +4.8 ps      +4.8 ps      +4.8 ps
+Slew and capacitance pins   198 and 0    0 and 0      0 and 0      0 and 0      0 and 0
+Loop, register to register  -139.5 ps    -20.8 ps     +28.4 ps     +106.1 ps    +143.3 ps
+Loop, into the SRAM inputs  +188.7 ps    +231.3 ps    +210.8 ps    +211.7 ps    +261.3 ps
+Cells added                 5,339        7,208        5,692        5,746        5,749
+==========================  ===========  ===========  ===========  ===========  ===========
 
 A1's routed wires read -197.2 ps of setup, +6.1 ps of hold, 524 slew pins and -173.6 ps on the
 loop, so its global routes read 22 ps and 34 ps better than the route on its two worst figures.
 A2 repaired once on global routes with the 40 um repeaters. A3 repaired twice without them,
-and A4 three times with the undone resizes held. In A4 the third round changed nothing. The
-worst setup path is now the port ``req_size[13]`` into ``gen_bank[1].u_bank.new_leader[6]_reg``
-(+33.5 ps), and the worst loop path runs from ``gen_bank[0].u_bank.pick_engines[3]_reg`` to
-``gen_bank[0].u_bank.emptied_last[1]_reg`` (``excerpts/eco_gr_A4.rpt``). A4 holds 30,763 cells
-and 4,607.6 um2 of standard cells (278 SLVT), against A1's 30,356 and 4,557.9 um2.
+and A4 and A5 three times with the undone resizes held. In both the third round changed
+nothing. A5 differs from A4 only in the loop's limit, and gains 37 ps on the loop for three
+more cells. Its worst setup path is the port ``req_size[13]`` into
+``gen_bank[1].u_bank.new_leader[6]_reg`` (+33.5 ps), which the repair could not improve in
+either run, and its worst loop path runs from ``gen_bank[0].u_bank.new_row[32]_reg`` to
+``gen_bank[1].u_bank.grant_queue[7]_reg`` (``excerpts/eco_gr_A4.rpt``, ``eco_gr_A5.rpt``).
+A5 holds 30,766 cells and 4,607.7 um2 of standard cells (310 SLVT), against A1's 30,356 and
+4,557.9 um2.
 
 What was not changed or checked
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -203,6 +208,7 @@ database are not known. Timing was read in the flow's mode, and the loop in func
 signoff modes were not run. The 160 added registers are DFFHQNx1 cells without scan, as in A1,
 and stand in no scan chain.
 
-The next detailed route should lose some of A4's margin, as A1's route lost 22 to 34 ps. Setup
-should then stay above zero, but the loop may fall below +100 ps, because the repair rounds on
-the routed wires hold every path only to the 40 ps setup margin.
+The next detailed route should lose some of A5's margin, as A1's route lost 22 to 34 ps. Setup
+should then stay above zero, with about 0 to 10 ps on the ``req_size`` port paths, and the loop
+above +100 ps. The repair rounds on the routed wires hold every path only to the 40 ps setup
+margin and do not yet keep the loop's own limit.
