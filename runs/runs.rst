@@ -878,6 +878,17 @@ runs that decided something.
      - 30,356 before route
      - 4,557.9 (43.5%)
 
+   * - A5
+     - gxb_slice_eco on R14 as A1, with the changed nets repaired on their global routes in three rounds and the bank loop aimed at 140 ps (A2 to A4 on the way, in the record)
+     - global routing with repair, judged before detailed routing
+     - +33.5 at SS on global routes; the arbitration loop +143.3 register to register, +261.3 into the SRAM inputs
+     - 0
+     - +4.8 at FF
+     - 0
+     -
+     - 30,766
+     - 4,607.7
+
 .. include:: cell_counts.rst
 .. include:: slice_arbiter_timing.rst
 .. include:: top_first_placement.rst

@@ -159,8 +159,11 @@ Open:
   modes at both corners (+6.2 ps at FF).
 - The replay-age ECO's database (A1, on R14): only the 7,599 changed nets are routed again, and
   the route ends with one marker after 30 passes, but the routed wires read -197.2 ps of setup,
-  524 slew pins and -173.6 ps on the arbitration loop, since new gates stand up to 105 um from
-  their loads. The ECO level has no signoff run, no DEF comparison on a routed ECO slice and no
+  524 slew pins and -173.6 ps on the arbitration loop, since the last gates of the copied cones
+  drive their grant registers up to 105 um away unbuffered. The stage now repairs the changed
+  nets on their global routes (A5, on R14): +33.5 ps of setup, +4.8 ps of hold, no slew pin and
+  the loop at +143.3 ps before detailed routing, which has not been run since. The 160 added
+  registers are not scan flops and join no chain. The ECO level has no signoff run, no DEF comparison on a routed ECO slice and no
   final figure of its cell and wire change (before routing +5,218 and -3,013 cells, +6.9% of
   standard-cell area).
 - `make handoff` has built the slice's files from R16 (H1), not yet the ECO slice's or the
