@@ -858,8 +858,8 @@ runs that decided something.
      -
    * - T8b
      - gxb_top as T8a, with the buffers of the ports over the upper slices moved below their pins into the spine's top row and their nets left to the outside driver
-     - global routing with repair
-     - -49.1 before and +6.6 after the repair on the global routes, at SS; 2 pins over the slew limit
+     - detailed routing, no timing ECO
+     - -49.1 before and +6.6 after the repair on the global routes, at SS, 2 pins over the slew limit; routed -23.1, 44 slew pins, 65 markers after ten passes
      - 0
      - -24.8 before, -7.0 after
      - 2,094

@@ -79,7 +79,32 @@ runs 23 um along the die edge on M2 to the channel, and down the channel on M2 a
 guides in all. The grid's new M7 straps over the slice straps take M7 tracks over the slices
 (the global router's total resource fell from 4,899,197 on T7d to 4,587,694), and this pin's
 column is likely one of them, which was not checked. The other, ``_77614_/Y`` at 324 ps, is an ordinary net that the timing
-ECO's slew repair can mend. T8b's detailed route was stopped by the kernel's memory limit after
-49 minutes, when it ran beside two slice routes (about 24 GB beside 13 and 12 GB), so no
-routed figure of this flow exists yet. The grid's V6 arrays between the M6 joints and the M7
+ECO's slew repair can mend. T8b's detailed route was stopped twice by the kernel's memory limit
+beside other runs (about 24 GB beside 13 and 12 GB, then beside a 30 GB session), and ran
+through on its third start, at 8 threads, in 68 minutes (``runs/excerpts/gxb_top_routed_T8b.rpt``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Routed, before any timing ECO
+     - T7d
+     - T8b
+   * - Markers after ten passes
+     - 3
+     - 65
+   * - Setup at SS (ps)
+     - -52.7
+     - -23.1
+   * - Hold at FF (ps)
+     - -10.6
+     - -10.1
+   * - Pins over the slew limit
+     - not read before the ECO
+     - 44, the worst ``input388/A`` at 453 ps
+
+The repair on the global routes halved the setup miss that the timing ECO must mend. Most slew
+pins lie between 320 and 355 ps on ordinary nets, which the ECO's slew repair reaches, but
+``input388/A`` stays out of its reach on its untouchable port net. The 65 markers, against
+T7d's 3, were not read; the grid's new M6 joints and M7 straps are the first suspect. No timing
+ECO round has run on T8b. The grid's V6 arrays between the M6 joints and the M7
 straps now use a cut pitch of 0.34 by 0.08 um, which no run has yet judged.

@@ -151,8 +151,9 @@ Open:
   below their pins and leaves those nets to the outside driver, buffers nets over 120 um, and
   repairs on the global routes: T8b, on R14's views in a scratch tree, read +6.6 ps of setup and
   -7.0 ps of hold there, with two pins over the slew limit, one of them a port net that detours
-  round the new M7 straps (`eng_req_valid[3]`, 415 ps). Its detailed route was stopped twice by
-  the machine's memory limit beside other runs, so no routed figure exists.
+  round the new M7 straps (`eng_req_valid[3]`, 415 ps). Routed, before any timing ECO, T8b
+  reads -23.1 ps of setup (T7d -52.7 ps), -10.1 ps of hold at FF, 44 slew pins (the port net
+  at 453 ps) and 65 markers after ten passes (T7d 3).
 - Flat timing (F7, R16 with T7d): func setup -49.6 ps from `scan_in[14]` into a slice scan
   input, behind T7d's unbuffered 240 um net from the south edge; the new flow's wire-length
   repair buffers that net, but no top built with it has been timed flat. Hold passes in both
