@@ -46,6 +46,24 @@ report_worst_slack -min
 report_tns
 report_tns -min
 
+# A level that asks for it leaves a round alone whose routed input already meets setup, hold
+# and the electrical limits, so that its route keeps the wires
+# A repair up to the margins still changes a few nets, and the top's route then draws every
+# wire again, about an hour.
+if {[info exists eco_stop_when_met] && $eco_stop_when_met} {
+  set met_setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+  set met_hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+  set met_slew [sta::max_slew_violation_count]
+  set met_capacitance [sta::max_capacitance_violation_count]
+  puts [format "eco: routed input reads setup %.1f ps, hold %.1f ps, %d slew and %d capacitance violations" \
+    $met_setup $met_hold $met_slew $met_capacitance]
+  if {$met_setup >= 0 && $met_hold >= 0 && $met_slew == 0 && $met_capacitance == 0} {
+    puts "eco: round $eco_round changes nothing, since its input meets timing"
+    write_db $build/$eco_out.odb
+    return
+  }
+}
+
 # Record every cell's master and place, so that only new and resized cells move
 set block [ord::get_db_block]
 set before [dict create]

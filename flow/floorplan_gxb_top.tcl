@@ -65,6 +65,28 @@ foreach regfile [get_cells -filter "ref_name == fakeregfile_128x64" *] {
   set inst [sta::sta_to_db_inst $regfile]
   place_macro -macro_name [$inst getName] -location [list $x $regfile_y] -orientation MY
   $inst setPlacementStatus FIRM
+
+  # Keep placement off a strip beside the regfile's pin edge
+  # About 150 M4 pins stand on one 33.6 um edge. With the spine's cells packed up to the
+  # halo there, T8b's global route overflowed 1,058 times in the 20 um around u_regfile1
+  # (x = 80 to 100 um), and its detailed route left 64 of its 65 markers over that edge, on
+  # M6 and M2 to M4.
+  set box [$inst getBBox]
+  set pin_x 0
+  set pin_count 0
+  foreach term [$inst getITerms] {
+    if {[$term isInputSignal] || [$term isOutputSignal]} {
+      set pin_x [expr {$pin_x + [lindex [$term getAvgXY] 1]}]
+      incr pin_count
+    }
+  }
+  set strip [expr {round($regfile_pin_strip * $dbu)}]
+  if {$pin_x / $pin_count > ([$box xMin] + [$box xMax]) / 2} {
+    set strip_x [list [$box xMax] [expr {[$box xMax] + $strip}]]
+  } else {
+    set strip_x [list [expr {[$box xMin] - $strip}] [$box xMin]]
+  }
+  lappend placement_keepouts [list [lindex $strip_x 0] [$box yMin] [lindex $strip_x 1] [$box yMax]]
 }
 
 # Place a row of pins along one edge, centered on a coordinate, alternating layers

@@ -29,6 +29,8 @@ set die_width 338.364
 set die_height 256.23
 set core_area {0 0.27 338.364 254.07}
 set macro_halo 0.5
+# Placement keeps off a strip this wide beside each descriptor regfile's pin edge
+set regfile_pin_strip 3.0
 set routing_layers M2-M7
 set tap_distance 25
 
@@ -58,13 +60,21 @@ set max_wire_length 120
 set setup_margin 10
 set hold_margin 5
 set eco_hold_margin 8
+# A timing ECO round whose routed input meets timing and the electrical limits changes nothing
+set eco_stop_when_met 1
 
 # Routing
 # Routed T7d read -52.7 ps of setup where its repair after the tree had left +8.8 ps, so
 # the top repairs again on its global routes.
 set global_route_repair 1
 set routing_adjustment 0.25
-set layer_adjustments {}
+# M7 carries the engine ports' straight columns over the upper slices and little else (8.6%
+# of its tracks in T8b's global route), while the M7 straps over the slice straps take about
+# a quarter of its columns there. At 0.25 the columns between the straps were full, and T8b
+# routed eng_req_valid[3] along the die edge and down the channel (64 guides, 453 ps of slew
+# once routed). Global routes of T8b's repaired placement at 0.1 took it straight down on M7
+# (9 guides), and the overflow fell from 2,094 to 1,573.
+set layer_adjustments {M7 0.1}
 
 # Fill
 # Fill of each threshold flavour, since the timing ECO may swap cells to SLVT: with LVT fill
