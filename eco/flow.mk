@@ -68,12 +68,14 @@ $(ECO_DIR)/stamps/eco_age_route: flow/eco_age_route.tcl flow/fences.tcl flow/con
 
 # A pin that the router finds without an access point stops it (DRT-1231), on nets that the
 # ECO kept too. Each such pin is listed, and the stage runs again with its net's wires dropped.
+# Any other failure stops the rule at once.
 ECO_NO_ACCESS := $(ECO_DIR)/reports/eco_age_no_access.txt
 $(ECO_DIR)/eco.odb: $(ECO_DIR)/stamps/eco_age_route
 	@rm -f $(ECO_NO_ACCESS)
 	@for attempt in 1 2 3 4 5; do \
 	  $(MAKE) --no-print-directory eco-age-route-try && exit 0; \
-	  grep -o 'DRT-1231\] Pin [^ ]*' $(ECO_DIR)/logs/eco_age_route.log | cut -d' ' -f3 >> $(ECO_NO_ACCESS) || exit 1; \
+	  grep -q 'DRT-1231\] Pin ' $(ECO_DIR)/logs/eco_age_route.log || exit 1; \
+	  grep -o 'DRT-1231\] Pin [^ ]*' $(ECO_DIR)/logs/eco_age_route.log | cut -d' ' -f3 >> $(ECO_NO_ACCESS); \
 	  cp $(ECO_DIR)/logs/eco_age_route.log $(ECO_DIR)/logs/eco_age_route_try$$attempt.log; \
 	  echo "flow: $(ECO_LEVEL) eco_age_route stopped on DRT-1231, $$(sort -u $(ECO_NO_ACCESS) | wc -l) pins so far"; \
 	done; exit 1

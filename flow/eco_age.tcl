@@ -880,7 +880,23 @@ proc repair_new_logic {stage hold} {
   puts "eco: $stage, before repair"
   report_worst_slack -max
   report_worst_slack -min
-  repair_design -slew_margin 20 -cap_margin 20
+  # Repair may buffer a held net's loads too, and then stops on a held load (RSZ-3006), as on
+  # R16's net4858 in A6. The error names no net to the script, so the frozen cells are freed
+  # and the repair runs again; the footprint changes of frozen cells are undone below.
+  if {[catch {repair_design -slew_margin 20 -cap_margin 20} message]} {
+    if {$message ne "RSZ-3006"} {
+      error $message
+    }
+    set freed 0
+    foreach object $held {
+      if {[string match *dbInst* $object]} {
+        $object setDoNotTouch 0
+        incr freed
+      }
+    }
+    puts "eco: $stage, repair stopped on a held load, and runs again with $freed frozen cells freed"
+    repair_design -slew_margin 20 -cap_margin 20
+  }
   if {[catch {repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_gate_cloning \
       -skip_buffer_removal} message]} {
     puts "eco: $stage, setup repair stopped: $message"

@@ -32,35 +32,26 @@ if {[file exists $no_access]} {
   }
 }
 
-# Route the nets without wires beside the kept ones
-# Markers that 30 passes leave lose the wires of the nets that they name, and those nets are
-# routed again. E1's route on R14 left one short between two new nets after 30 passes.
-proc route_changed {name} {
+# Route every signal net again from its guides, with the placement kept
+# With the frozen nets' wires kept, the router segfaulted 14 to 17 minutes in on R16, in five
+# tries from the .odb and one from its DEF (A6); on R14 the same route ran through (A1). The
+# slice's timing ECO rounds route every net again for the same reason. The frozen table's
+# layers, M6 and above, hold no signal wire of the slice, whose routing ends at M5. Markers
+# that 30 passes leave are reported and stay, since routing their nets again beside the others'
+# wires is the route that segfaulted.
+proc route_all {name} {
   global block build
-  for {set try 1} {$try <= 3} {incr try} {
-    set start [clock seconds]
-    detailed_route -output_drc $build/reports/${name}_drc.rpt -droute_end_iter 30 -verbose 1
-    set file [open $build/reports/${name}_drc.rpt]
-    set text [read $file]
-    close $file
-    set markers [regexp -all {violation type} $text]
-    puts "eco: $name route $try took [expr {[clock seconds] - $start}] s and left $markers markers"
-    if {$markers == 0} {
-      return
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
     }
-    set dropped 0
-    foreach source [lsort -unique [regexp -all -inline {net:\S+} $text]] {
-      set net [$block findNet [string range $source 4 end]]
-      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        incr dropped
-      }
-    }
-    if {$dropped == 0} {
-      return
-    }
-    puts "eco: $dropped nets named by the markers lose their wires"
   }
+  set start [clock seconds]
+  detailed_route -output_drc $build/reports/${name}_drc.rpt -droute_end_iter 30 -verbose 1
+  set file [open $build/reports/${name}_drc.rpt]
+  set markers [regexp -all {violation type} [read $file]]
+  close $file
+  puts "eco: $name route took [expr {[clock seconds] - $start}] s and left $markers markers"
 }
 
 # Time the routed wires at each corner
@@ -83,7 +74,15 @@ proc time_wires {name} {
   return [expr {$setup < 0 || $hold < 0 || $slew > 0 || $capacitance > 0}]
 }
 
-route_changed eco_age
+# Route every net globally, in place of the guides of the ECO's session
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+global_route -congestion_iterations 50 -allow_congestion -verbose \
+  -congestion_report_file $build/reports/eco_age_route_congestion.rpt
+route_all eco_age
 write_db $build/eco_age_routed.odb
 set failing [time_wires eco_age]
 
@@ -143,7 +142,8 @@ for {set round 1} {$failing && $round <= 2} {incr round} {
     $inst setPlacementStatus PLACED
   }
 
-  # Drop the wires of the nets of every new, widened or moved cell
+  # Drop the wires of the nets of every new, widened or moved cell, so that the incremental
+  # global route gives them new guides; every wire is then routed again
   set dropped 0
   foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -163,7 +163,7 @@ for {set round 1} {$failing && $round <= 2} {incr round} {
   global_route -end_incremental -congestion_iterations 50 -allow_congestion -verbose
   global_connect
 
-  route_changed eco_age_repair$round
+  route_all eco_age_repair$round
   set failing [time_wires eco_age_repair$round]
 }
 if {$failing} {
