@@ -51,8 +51,9 @@ M6 and M7.
 A slice's supply pins are its M5 straps. The top joins them from its M8 and M9 mesh through an
 M7 strap over each slice strap and M6 pairs across the slice at both ends of the straps and at
 every eighth of their length. The static IR limit of 2% is shared, 0.5% to the slice and 1.5%
-to the top. The slice read 0.37% of its own in run S21, and the top 2.25% in run S19 as built;
-with the top's new grid the top reads 1.37% by estimate (run G6), not yet by sign-off.
+to the top. The slice read 0.34% on VDD and 0.37% on VSS of its own in run S21, and the top
+1.40% and 1.53% in run S22 (T9), 1.74% and 1.90% in all. The slices' supply terminals read
+8.9 mV of VDD drop and 7.4 mV of VSS drop from the top in S22.
 
 Engine edge
 ===========
@@ -108,10 +109,11 @@ while an aged entry is served. It adds 160 flops to a slice and, in synthesis al
 cells (28,430 against 26,482). The frozen slice keeps +119.7 ps of setup on the arbitration
 loop at SS (run R16), and the patch took 74 ps of it in synthesis without wires. A load whose
 bank holds its new loads for an aged entry is a conflict and can return later than 9 cycles,
-as the interface specification states. The ECO has been routed once, on the earlier slice of
-run R14 (run A1), and its routed wires missed timing there, -197.2 ps of setup and -173.6 ps on
-the arbitration loop, so the ECO slice is not signed off and its boundary is not yet checked
-against the slice budgets.
+as the interface specification states. On the final slice R16 (run A6) the ECO keeps every
+cell's place and routes every signal wire of the slice again, since the router crashed
+beside the kept frozen wires; its routed wires read -34.5 ps of setup after one repair round,
+so the ECO slice is not signed off and its boundary is not yet checked against the slice
+budgets.
 
 What is not met
 ===============
@@ -129,20 +131,18 @@ What is not met
      - 16,183.8 um2, 162 x 99.9 um
      - S21
    * - Top static IR (1.5% a rail)
-     - 2.25% VDD, 2.14% VSS as built
-     - S19
+     - VSS 1.53% at one row end beside a regfile; VDD 1.40% passes
+     - S22
    * - Top slew
-     - one pin 4.3 ps over, at SS
-     - S19
+     - 52 pins over at SS, after one of three timing ECO rounds
+     - S22
+   * - Top routing
+     - 23 markers, 5 of them shorts, at the regfiles' pin edges
+     - S22
    * - ECO slice sign-off
-     - not run, the routed ECO misses timing (-197.2 ps)
-     - A1
-   * - Flat setup in func, ``scan_in[14]`` into a slice scan input
-     - -49.6 ps, behind the top's unbuffered net
-     - F7
-   * - Top on the new slice and grid
-     - not built
-     -
+     - not run, the routed ECO misses setup (-34.5 ps after one repair round)
+     - A6
 
-The top in these figures was built on the slice views of run R8b. The slice of run R16 has
-the same outline and pins, and its budgets were set from flat timing of R8b with the top.
+The top in these figures (run T9) was built on the slice views of run R16. Flat timing of R16
+with T9 passes in both modes at both corners (run F8): setup +24.9 ps in func, hold +3.4 ps at
+FF. The slice's budgets were set from flat timing of R8b with the top of that time.

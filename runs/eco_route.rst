@@ -212,3 +212,66 @@ The next detailed route should lose some of A5's margin, as A1's route lost 22 t
 should then stay above zero, with about 0 to 10 ps on the ``req_size`` port paths, and the loop
 above +100 ps. The repair rounds on the routed wires hold every path only to the 40 ps setup
 margin and do not yet keep the loop's own limit.
+
+A6: the ECO on R16 in the main flow
+-----------------------------------
+
+A6 ran ``make eco-slice`` at 8 threads in the main build folder on R16's final database, the
+slice of the closure, whose outline and pins are final.
+
+Two stops
+~~~~~~~~~
+
+The repair on global routes stopped in its first round::
+
+   [WARNING ODB-1211] InsertBufferBeforeLoads: Load pin 'place4858/A' is dont_touch. Cannot insert a buffer.
+   [ERROR RSZ-3006] Failed to insert buffer before loads for net net4858
+
+The round holds the frozen nets that the change leaves alone and the frozen cells on them,
+and ``repair_design`` still buffered the loads of such a net. The error reaches the script as
+its code alone, without the net, so the stage now frees every held frozen cell when it sees
+it, runs the repair again, and undoes the footprint changes of frozen cells afterwards as
+before. In A6 this freed 20,581 cells in the first round, and the three rounds undid 28, 3
+and 0 resizes. The repair on global routes then read setup +40.0 ps, hold +8.0 ps and no slew
+or capacitance pin in flow mode.
+
+The detailed route beside the kept frozen wires then segfaulted 14 to 17 minutes in, five
+times from the placed database and once from its DEF written in a session of its own; the same
+route ran through on R14 (A1). The make rule had also tried again on every failure, not only on
+DRT-1231, which it now does alone. The stage now drops every signal wire and routes the whole
+slice again from new global routes, with the placement kept, as the slice's timing ECO rounds
+do: the route is no longer incremental. The frozen table's layers, M6 and above, carry no
+signal wire of the slice, whose routing ends at M5. Markers left after 30 passes are reported
+and stay, since routing their nets again beside the others' wires is the route that crashed.
+
+Routed
+~~~~~~
+
+The whole route ran 30 passes in 59 minutes at 8 threads and left 2 markers. Its wires read
+-38.4 ps of setup at SS and -3.8 ps of hold at FF in flow mode, with 37 pins over the slew
+limit, where the repair on global routes had read +40.0 ps, +8.0 ps and none. The first repair
+round on the routed wires added 160 cells, swapped 59 thresholds and undid 9 resizes of frozen
+cells; routed again (52 minutes, 4 markers), it read -34.5 ps of setup, +13.2 ps of hold and 4
+slew pins. A second round added 27 cells and undid 11 resizes; routed again (52 minutes,
+6 markers), it read -26.9 ps, +14.8 ps and 4 slew pins (``excerpts/eco_route_A6.rpt``). The
+setup repair of these rounds only resizes and swaps thresholds, and did not recover the
+75 ps that the route took from the repair's estimate.
+
+The final stage, its report, the GDS and the DEF comparison then ran as make's rules:
+
+* ``scripts/compare_def.py`` on R16's and A6's final DEF: the outline and all 655 pins are
+  identical.
+* Final report, func mode with extracted parasitics: setup -29.2 ps at SS (total -98.0 ps),
+  hold +31.8 ps at SS and +14.9 ps at FF. The worst setup paths run from the port ``rst_n``
+  into the entry clock gates' enables (``gen_entry[*].u_entry_gate``), the paths on which R15
+  also missed.
+* The arbitration loop (``scripts/arbitration_loop.tcl`` on the final database): +87.0 ps
+  register to register, from ``gen_bank[0].u_bank.new_row[35]_reg`` to
+  ``gen_bank[2].u_bank.emptied_last[2]_reg``, and +234.9 ps into the SRAM inputs, against
+  R16's +119.7 ps and +243.3 ps. The loop still closes in one cycle at SS.
+* 31,676 cells and 4,685.2 um2 of standard cells, against R16's 28,693 and 4,311.2 um2:
+  +2,983 cells and +374.0 um2 (+8.7%), 437 of them SLVT (1.4%), 44.7% routed utilization.
+  The change in wire length was not read.
+
+``make eco-frozen-except`` wrote the frozen table's 3,175 exceptions from A6 into
+``signoff/gxb_slice_eco.toml``. No signoff run of the ECO level has been made on A6.

@@ -888,6 +888,56 @@ runs that decided something.
      -
      - 30,766
      - 4,607.7
+   * - T9
+     - gxb_top on R16's views in the main flow, make at 8 threads: M7 adjustment 0.1 and a 3 um keep-out at each regfile's pin edge; final from the first timing ECO round's database, by hand with the make's commands
+     - GDS after one of three timing ECO rounds (the second stopped before its route)
+     - -58.2 before and -23.1 after the repair on the global routes; routed -21.4; after the first ECO round +27.3 at SS in flow mode, 52 slew pins
+     - 0 after the first ECO round
+     - +7.2 at FF after the first ECO round (routed +2.5)
+     - 1,633
+     - 24 after the route, 23 after the first ECO round's route
+     - 57,071
+     - 9,209.7 (44.8%)
+   * - S22
+     - gxb_top, ``signoff run`` whole on T9, 4 jobs, ``--record``
+     - signoff
+     - slack passes in every mode and corner
+     -
+     -
+     -
+     - routing: 5 shorts and 18 other markers at the regfiles' pin edges; lvs: the same shorts
+     -
+     -
+   * - F8
+     - flat timing, ``scripts/flat_timing.sh`` on R16's slice and T9's top, each with its final SPEF
+     - flat timing, four sessions
+     - func SS +24.9, scan_shift SS +569.6
+     - 0
+     - +4.2 at SS, +3.4 at FF, both modes
+     -
+     -
+     -
+     -
+   * - O5
+     - ``scripts/scan_shift.sh gxb_top`` and ``scripts/check_layout.tcl`` on T9
+     - own scripts
+     - scan shift passes, 28 chains, 28,007 flops; layout checks 9 of 9 pass
+     -
+     -
+     -
+     -
+     -
+     -
+   * - A6
+     - gxb_slice_eco on R16 in the main build, make at 8 threads: repair on global routes, then every signal wire routed again with the placement kept, and repair rounds on the routed wires
+     - GDS and DEF comparison, after two repair rounds on the routed wires
+     - +40.0 on global routes; routed -38.4, after the repair rounds -34.5 and -26.9 (flow mode); final -29.2 (rst_n into the entry clock gates); the loop +87.0 register to register
+     - -98.0 final
+     - +8.0 on global routes; routed -3.8, after the repair rounds +13.2 and +14.8; final +14.9 at FF
+     - 0
+     - 2 after the route, 4 and 6 after the repair rounds' routes; DEF outline and pins identical to R16's
+     - 31,676
+     - 4,685.2 (44.7%)
 
 .. include:: cell_counts.rst
 .. include:: slice_arbiter_timing.rst
@@ -907,3 +957,4 @@ runs that decided something.
 .. include:: slice_hold_margin.rst
 .. include:: top_port_buffers.rst
 .. include:: eco_route.rst
+.. include:: top_regfile_strip.rst

@@ -1,5 +1,5 @@
 The slice's hold margin for flat timing (R15, R16)
-=================================================
+==================================================
 
 Flat run F6 read -1.5 ps of hold at FF inside ``u_slice2``, from
 ``gen_bank[3].u_bank.u_sram_high.wdata[25]_reg`` into the low SRAM's ``wd_in[25]``, where

@@ -7,11 +7,11 @@ byte offsets within a packet. The design has one top level, `gxb_top`, and four 
 one hardened partition, `gxb_slice`, each holding four banks with their arbiters, replay
 queues and a byte-sliced return crossbar.
 
-![gxb_top routed (run T7d)](doc/gxb_top_routed_small.png)
+![gxb_top routed (run T9)](doc/gxb_top_routed_small.png)
 
-The routed top of run T7d, drawn by `flow/layout_image.py` from its final DEF: four
-162 x 99.9 um slices in two rows around the spine, the upper row flipped, the two descriptor
-regfiles near the spine's west end.
+The routed top of run T9, drawn by `flow/layout_image.py` from its final DEF: four
+162 x 99.9 um slices in two rows around the spine, the upper row flipped, and the two
+descriptor regfiles in the spine's first two gaps between supply bumps.
 
 ## Targets and results
 
@@ -19,38 +19,41 @@ Neither level is signed off. The slice's current build is R16: the port budgets 
 timing, and 15 ps of hold margin in its timing ECO rounds so that hold inside it passes in
 flat timing too. Its whole signoff run S21 gives `SIGNOFF OPEN`: 27 checks pass and only the
 outline goal of the locked limits is open. It also misses the routed utilization of the
-requirements (`scripts/check_layout.tcl`). The top's figures are still those of T7d and its
-whole signoff run S19, built on the earlier slice views of R8b, whose outline and pins the new
-slice keeps: `SIGNOFF OPEN`, with electrical (one slew pin) and ir (2.25% against 1.5%) open.
-The top's new supply grid, its port buffers below their pins and its repair on the global
-routes are committed and read +6.6 ps of setup at global route (T8b), but no top has been
-routed with them. The replay-age ECO routes on R14 (A1) but misses timing there. Each miss is
-listed in `signoff/pending` or below, and every figure names its run in `runs/runs.rst`.
+requirements (`scripts/check_layout.tcl`). The top's current build is T9, on R16's views with
+the new supply grid, port buffers, repair on the global routes, M7 routing adjustment and
+regfile keep-outs, made final after the first of its three timing ECO rounds. Its whole
+signoff run S22 gives `SIGNOFF FAIL`: timing passes in every mode and corner, and flat timing
+across both levels passes (F8), but 52 pins stay over the slew limit, VSS drops 1.53% against
+1.5% at one row end, and the route left 23 markers, 5 of them shorts, at the regfiles' pin
+edges (routing and lvs). The replay-age ECO on R16 (A6) reaches GDS with its outline and every pin
+identical to R16's and the arbitration loop at +87.0 ps, but misses setup by 29.2 ps on the
+`rst_n` paths into its entry clock gates, and is not signed off. Each miss is listed in
+`signoff/pending` or below, and every figure names its run in `runs/runs.rst`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 5% OCV | 1,176 ps | slice +12.9 ps after its third ECO round; top +23.6 ps (on R8b's slice views), +6.6 ps at global route with the new flow; flat -49.6 ps on two paths from `scan_in` into a slice scan input in func (T7d's unbuffered 240 um net, which the new flow buffers), every other path passes | S21, S19, T8b, F7 |
-| Hold at SS and FF | 8 ps uncertainty | slice +25.6 ps at SS and +14.1 ps at FF; top +7.1 ps; flat +21.4 ps at SS and +6.2 ps at FF in both modes (F6: -1.5 ps at FF inside a slice) | R16, S21, S19, F7 |
-| Routing markers | none | slice none after its ECO routes; top none (T7d) | R16, S21, S19 |
+| Core clock at SS, 5% OCV | 1,176 ps | slice +12.9 ps after its third ECO round; top passes in every mode and corner after its first ECO round (+27.3 ps in flow mode); flat +24.9 ps in func | S21, S22, T9, F8 |
+| Hold at SS and FF | 8 ps uncertainty | slice +25.6 ps at SS and +14.1 ps at FF; top +7.2 ps at FF in flow mode, passes at signoff; flat +4.2 ps at SS and +3.4 ps at FF in both modes | R16, S21, T9, S22, F8 |
+| Routing markers | none | slice none after its ECO routes; top 23 after its first ECO round's route, 5 of them shorts, at the regfiles' pin edges (T7d: none) | R16, S21, S22 |
 | Static IR, slice | 0.5% | 0.34% VDD, 0.37% VSS | S21 |
 | Signoff, slice | `SIGNOFF PASS` | `SIGNOFF OPEN`: 27 checks pass, the outline goal is open (die area 16,183.8 against 13,341 um2) | S21 |
-| Signoff, top | `SIGNOFF PASS` | `SIGNOFF OPEN`: 27 checks pass, electrical and ir open (T7d, on R8b's slice) | S19 |
-| Signoff, ECO slice | `SIGNOFF PASS` | not run: the ECO routes on R14 with one marker left, but its routed wires read -197.2 ps of setup and 524 slew pins | A1 |
+| Signoff, top | `SIGNOFF PASS` | `SIGNOFF FAIL` on T9 after one ECO round: routing and lvs fail on the markers, electrical (52 slew pins) and ir (VSS 1.53%) open, the other checks pass | S22 |
+| Signoff, ECO slice | `SIGNOFF PASS` | not run: the ECO on R16 reaches GDS with 6 markers, -29.2 ps of setup (`rst_n` into the entry clock gates) and 4 slew pins; outline and pins identical to R16's | A6 |
 | Loads per cycle, workload | at least 8 | 8.000 | B2, S19 |
 | Ingress beats per cycle, workload | at least 1 | 1.000 | B2, S19 |
 | Load latency without conflicts | at most 10 cycles | 9 | B2, S19 |
 | Coverage, lines and branches | 90% at each level | slice 100% and 100%, top 100% and 98.1% | C1 |
 | Mutants caught | 26 of 30, 14 of 20 in control | slice draw by the top bench alone 90.0% and 100% (M5: 83.3% and 90.0%), with the slice bench 100%; top draw 93.3% and 95.0% | M6 |
-| Arbitration loop slack for the ECO | at least 100 ps | frozen slice +119.7 ps register to register, +243.3 ps into the SRAM inputs (R14: +130.4 ps); after the ECO's first route -173.6 ps | R16, A1 |
+| Arbitration loop slack for the ECO | at least 100 ps | frozen slice +119.7 ps register to register, +243.3 ps into the SRAM inputs (R14: +130.4 ps); after the ECO +87.0 ps and +234.9 ps (A1 on R14: -173.6 ps) | R16, A6 |
 | Starvation bound of the ECO | an entry aged over 16 cycles wins its bank | twelve directed cases: each breaks the bound on the frozen RTL and meets it with the patch (with the patch the longest wait is 31 cycles, in a case whose bound is 72) | ST1 |
 | Slice utilization, routed | 56% | 41.1% (4,311.2 um2 of cells), so `scripts/check_layout.tcl` fails; at 162 x 94.5 um (44.4%) 134 pins broke the slew limit after routing, at 162 x 82.08 um global routing overflowed | R16, O4, R12, R9 |
 | Slice die area, locked goal | at most 13,341 um2 | 16,183.8 um2 (162 x 99.9 um) | R16, S21 |
 | Channels between slices | at most 12 um | 10.04 um | O2 |
-| SLVT share | at most 35% of cells | slice 0.4%, top 0.5% | R16, O2 |
+| SLVT share | at most 35% of cells | slice 0.4%, top 0.3% | R16, O5 |
 | Slice cells (planned 24,000, mapped 26,482) | | 28,693 routed | R16 |
 | Top cells of its own (planned 53,500 after synthesis) | 34,000 locked, 1.5 times allowed | 53,490 synthesized, signoff size check passed | S1, S19 |
-| Scan chains | about 1,000 flops | slice 4 x 1,093 or 1,094; top 16 x 1,093 or 1,094 through the slices, 11 x 949 to 951, and 67 on `pclk`; scan shift passes on R16 and T7d | O4, O2 |
-| Static IR drop | 0.5% slice, 1.5% top, 2% in all | slice 0.37%; top 2.25% VDD and 2.14% VSS as built (S19); with the committed grid, 1.37% and 1.26% by estimate (G6), 1.74% with the slice's share | S21, S19, G6 |
+| Scan chains | about 1,000 flops | slice 4 x 1,093 or 1,094; top 16 x 1,093 or 1,094 through the slices, 11 x 949 to 951, and 67 on `pclk`; scan shift passes on R16 and T9 | O4, O5 |
+| Static IR drop | 0.5% slice, 1.5% top, 2% in all | slice 0.34% VDD, 0.37% VSS; top 1.40% VDD and 1.53% VSS (T7d: 2.25% and 2.14%); in all 1.74% and 1.90% | S21, S22 |
 
 ## RTL freeze
 
@@ -143,34 +146,32 @@ Open:
   16,183.8 um2 against 13,341 um2. At 162 x 94.5 um the slice routed but 134 pins stayed over
   the slew limit (R12), and at 162 x 82.08 um global routing overflowed (R9, R10); the demand
   analysis is in `runs/slice_outline.rst`. Rows in `signoff/pending`.
-- The top has not been routed on the new slice or with its new supply grid. Its figures are
-  T7d's and S19's on R8b's slice views, whose outline and pins R16 keeps: IR 2.25% VDD and
-  2.14% VSS against 1.5% as built, and one slew pin 4.3 ps over (rows in `signoff/pending`).
-  The new grid reads 1.37% and 1.26% by estimate on T7d's placement (G6), not yet by sign-off.
-  The new flow (`runs/top_port_buffers.rst`) puts the buffers of the ports over the upper slices
-  below their pins and leaves those nets to the outside driver, buffers nets over 120 um, and
-  repairs on the global routes: T8b, on R14's views in a scratch tree, read +6.6 ps of setup and
-  -7.0 ps of hold there, with two pins over the slew limit, one of them a port net that detours
-  round the new M7 straps (`eng_req_valid[3]`, 415 ps). Routed, before any timing ECO, T8b
-  reads -23.1 ps of setup (T7d -52.7 ps), -10.1 ps of hold at FF, 44 slew pins (the port net
-  at 453 ps) and 65 markers after ten passes (T7d 3).
-- Flat timing (F7, R16 with T7d): func setup -49.6 ps from `scan_in[14]` into a slice scan
-  input, behind T7d's unbuffered 240 um net from the south edge; the new flow's wire-length
-  repair buffers that net, but no top built with it has been timed flat. Hold passes in both
-  modes at both corners (+6.2 ps at FF).
-- The replay-age ECO's database (A1, on R14): only the 7,599 changed nets are routed again, and
-  the route ends with one marker after 30 passes, but the routed wires read -197.2 ps of setup,
-  524 slew pins and -173.6 ps on the arbitration loop, since the last gates of the copied cones
-  drive their grant registers up to 105 um away unbuffered. The stage now repairs the changed
-  nets on their global routes (A5, on R14): +33.5 ps of setup, +4.8 ps of hold, no slew pin and
-  the loop at +143.3 ps before detailed routing, which has not been run since. The 160 added
-  registers are not scan flops and join no chain. The ECO level has no signoff run, no DEF comparison on a routed ECO slice and no
-  final figure of its cell and wire change (before routing +5,218 and -3,013 cells, +6.9% of
-  standard-cell area).
+- The top (T9, on R16's views, `runs/top_regfile_strip.rst`) is final after one of its three
+  timing ECO rounds, and its signoff run S22 fails: the route leaves 23 markers, 5 of them
+  shorts, at the regfiles' pin edges (24 before the ECO round, T8b 65 before the keep-out
+  strips); 52 pins stay over the slew limit, which the second round's repair found on its
+  estimate before it was stopped; and VSS drops 1.53% against 1.5% at the west ends of the
+  spine's top rows beside `u_regfile1`, 4 um from the nearest M5 strap. Timing, the regfiles'
+  and slices' drop, VDD (1.40%) and the sum with the slice pass, and flat timing passes in
+  both modes at both corners (F8). Rows in `signoff/pending`.
+- The top's first timing ECO route ended once with status 1 after the router's post
+  processing, with no database and nothing in its log, and passed when started again by hand
+  with the same command.
+- The replay-age ECO on R16 (A6, `runs/eco_route.rst`): the route beside the kept frozen wires
+  segfaulted six times, so the stage now routes every signal wire again with the placement
+  kept, and is no longer incremental. Routed, it reads -38.4 ps of setup, -3.8 ps of hold and
+  37 slew pins with 2 markers; after its two repair rounds on the routed wires -26.9 ps,
+  +14.8 ps, 4 slew pins and 6 markers, as those rounds only resize; the repair on global
+  routes had read +40.0 ps. The final database misses setup by 29.2 ps from `rst_n` into the
+  entry clock gates; the loop reads +87.0 ps. The DEF comparison passes: outline and all 655
+  pins identical. The change: +2,983 cells and +374.0 um2 of standard cells (+8.7%); the wire
+  change was not read. The 160 added registers are not scan flops and join no chain. The ECO
+  level has no signoff run.
 - `make handoff` has built the slice's files from R16 (H1), not yet the ECO slice's or the
   top's, and `make signoff` has not been run in one piece. A timing ECO round routes every wire again, about 30 minutes on the slice and
   an hour on the top, so three rounds at each level make the whole run longer than a working
-  session; a round whose repair changes nothing now keeps its wires.
+  session; a round whose repair changes nothing now keeps its wires, and at the top a round
+  whose routed input meets timing and the electrical limits changes nothing.
 - Weaknesses: the ECO's wait bound assumes beats on alternate bank pairs, which the top always
   gives; the general bound of 27 + 9p cycles rests on the bench and the written argument, the
   model checking only the lone entry; mutants 19, 22 and 27 of the slice draw and 15, 27 and 92
