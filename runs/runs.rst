@@ -905,7 +905,7 @@ runs that decided something.
      -
      -
      -
-     - routing: 5 shorts and 18 other markers at the regfiles' pin edges; lvs: the same shorts
+     - SIGNOFF FAIL, 22 passed; routing, drc and lvs fail on the markers at the regfiles' pin edges (5 shorts), clocks on 3 clock pins at TT (78.2 ps); electrical, ir and levels open
      -
      -
    * - F8
@@ -921,7 +921,7 @@ runs that decided something.
    * - O5
      - ``scripts/scan_shift.sh gxb_top`` and ``scripts/check_layout.tcl`` on T9
      - own scripts
-     - scan shift passes, 28 chains, 28,007 flops; layout checks 9 of 9 pass
+     - scan shift passes, 28 chains, 28,007 flops; layout checks 9 of 9 pass; IR split passes, 1.897% in all (S21 and S22)
      -
      -
      -

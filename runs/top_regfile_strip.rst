@@ -99,10 +99,14 @@ before it was stopped; the slice's final stage was then run again from R16's thi
 which wrote a final database identical to R16's, byte for byte). The picture is
 ``images/gxb_top_final_T9.png``.
 
-``signoff run`` whole on that database (S22, 4 jobs) gives ``SIGNOFF FAIL``: slack passes in
-every mode and corner, ir is open on VSS alone, electrical is open on 52 slew pins, and routing
-and lvs fail on the markers that the route left at the regfiles' pin edges, which are now rows
-in ``signoff/pending`` too (``excerpts/gxb_top_signoff_S22.rpt``).
+``signoff run`` whole on that database (S22, 4 jobs, 68 minutes) gives ``SIGNOFF FAIL``, with
+22 checks passed: slack passes in every mode and corner (setup +27.3 ps, hold +7.2 ps); ir is
+open on VSS alone and electrical on 52 slew pins; routing, drc and lvs fail on the markers that
+the route left at the regfiles' pin edges (drc reads 2 bends and 2 spacing misses on M6 at
+u_regfile1's supply stacks, in the 177 of 884 windows that it drew); clocks fails on 3 of 10,523
+clock pins over the 60 ps clock slew limit at TT, the worst ``issue_data[14]_reg/CLK`` at
+78.2 ps; and levels is open, since the slice's own run S21 is ``SIGNOFF OPEN``. The misses are
+now rows in ``signoff/pending`` too (``excerpts/gxb_top_signoff_S22.rpt``).
 
 .. list-table::
    :header-rows: 1
@@ -128,6 +132,9 @@ in ``signoff/pending`` too (``excerpts/gxb_top_signoff_S22.rpt``).
    * - Routing markers at signoff
      - none
      - 23, 5 of them shorts
+   * - Clock pins over 60 ps of slew at TT
+     - none
+     - 3, up to 78.2 ps
 
 The slices and the regfiles now meet the top's share of the drop; what misses is a row end.
 The rails of the spine's top rows start at x = 94.7 um, east of u_regfile1, and the nearest
@@ -136,7 +143,7 @@ the rows' west ends feed along M1 and M2 from there. The keep-out strip beside t
 regfiles' clock buffers (``sram_clock_leaf_2`` and ``_3``) were legalized into it, at the
 worst point. An M5 pair inside the strip, where no cell stands, would feed those row ends;
 it was not tried. The sum with the slice's share (S21: 0.34% VDD, 0.37% VSS) is 1.74% and
-1.90%, under the 2% in all.
+1.90%, under the 2% in all; ``scripts/ir_split.tcl`` on S21 and S22 reads 1.897% and passes.
 
 Flat timing on R16 and T9 (F8, ``excerpts/flat_timing_F8.rpt``) passes in all four sessions:
 func setup +24.9 ps at SS, hold +4.2 ps at SS and +3.4 ps at FF in both modes, scan_shift setup

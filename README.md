@@ -24,8 +24,8 @@ the new supply grid, port buffers, repair on the global routes, M7 routing adjus
 regfile keep-outs, made final after the first of its three timing ECO rounds. Its whole
 signoff run S22 gives `SIGNOFF FAIL`: timing passes in every mode and corner, and flat timing
 across both levels passes (F8), but 52 pins stay over the slew limit, VSS drops 1.53% against
-1.5% at one row end, and the route left 23 markers, 5 of them shorts, at the regfiles' pin
-edges (routing and lvs). The replay-age ECO on R16 (A6) reaches GDS with its outline and every pin
+1.5% at one row end, the route left 23 markers, 5 of them shorts, at the regfiles' pin edges
+(routing, drc and lvs), and 3 clock pins exceed the 60 ps clock slew limit at TT (78.2 ps). The replay-age ECO on R16 (A6) reaches GDS with its outline and every pin
 identical to R16's and the arbitration loop at +87.0 ps, but misses setup by 29.2 ps on the
 `rst_n` paths into its entry clock gates, and is not signed off. Each miss is listed in
 `signoff/pending` or below, and every figure names its run in `runs/runs.rst`.
@@ -37,7 +37,7 @@ identical to R16's and the arbitration loop at +87.0 ps, but misses setup by 29.
 | Routing markers | none | slice none after its ECO routes; top 23 after its first ECO round's route, 5 of them shorts, at the regfiles' pin edges (T7d: none) | R16, S21, S22 |
 | Static IR, slice | 0.5% | 0.34% VDD, 0.37% VSS | S21 |
 | Signoff, slice | `SIGNOFF PASS` | `SIGNOFF OPEN`: 27 checks pass, the outline goal is open (die area 16,183.8 against 13,341 um2) | S21 |
-| Signoff, top | `SIGNOFF PASS` | `SIGNOFF FAIL` on T9 after one ECO round: routing and lvs fail on the markers, electrical (52 slew pins) and ir (VSS 1.53%) open, the other checks pass | S22 |
+| Signoff, top | `SIGNOFF PASS` | `SIGNOFF FAIL` on T9 after one ECO round: 22 checks pass; routing, drc and lvs fail on the markers at the regfiles, clocks on 3 clock pins at TT (78.2 ps against 60 ps); electrical (52 slew pins), ir (VSS 1.53%) and levels (the slice's OPEN) are open | S22 |
 | Signoff, ECO slice | `SIGNOFF PASS` | not run: the ECO on R16 reaches GDS with 6 markers, -29.2 ps of setup (`rst_n` into the entry clock gates) and 4 slew pins; outline and pins identical to R16's | A6 |
 | Loads per cycle, workload | at least 8 | 8.000 | B2, S19 |
 | Ingress beats per cycle, workload | at least 1 | 1.000 | B2, S19 |
