@@ -137,7 +137,10 @@ What is not met
      - 52 pins over at SS, after one of three timing ECO rounds
      - S22
    * - Top routing
-     - 23 markers, 5 of them shorts, at the regfiles' pin edges
+     - 23 markers, 5 of them shorts, at the regfiles' pin edges, which drc and lvs also read
+     - S22
+   * - Top clock slew at TT (60 ps)
+     - 3 of 10,523 clock pins over, up to 78.2 ps
      - S22
    * - ECO slice sign-off
      - not run, the routed ECO misses setup (-34.5 ps after one repair round)
