@@ -40,7 +40,8 @@ set spine_bottom [expr {[snap $lower_y 0.27] / double($dbu) + $slice_height}]
 set spine_top [expr {[snap $upper_y 0.27] / double($dbu)}]
 
 # Place the descriptor regfiles in the spine's row of bumps, each between a VDD and a VSS bump
-# Both face east toward the writer and the front end. They stand against the upper row,
+# Each faces the spine's middle, where the writer and the front end stand. They stand against
+# the upper row,
 # which leaves the lower part of the spine free for the ingress bus.
 # Each regfile draws about 11 mA, and most of its drop lies in the M8 and M9 mesh between it
 # and the bumps. The spine's row of the 50 um bump array (scripts/write_power_sources.py,
@@ -49,6 +50,15 @@ set spine_top [expr {[snap $upper_y 0.27] / double($dbu)}]
 # same two bumps and u_regfile1 read 11.6 mV of VDD drop by estimate (G2); with one regfile
 # in each of the first two gaps the worst read 9.7 mV (G4). Each stands 20 um from its VDD
 # bump, which feeds two M9 straps of its net where the VSS bump feeds three.
+# u_regfile1 stands in the spine's last gap, west of the VDD bump at x = 310 um, and faces
+# west toward the spine's middle, as u_regfile0 faces east from the first gap. Between the
+# ends the spine carries the slices' request, return and write buses lengthwise, and a
+# regfile leaves them only M6 over two thirds of the spine's height: in the second gap, right
+# under the upper slice's 128 write data pins (x = 57 to 109 um), the top's global routes of
+# T9 and T10a overflowed 1,284 and 1,441 times within x = 80 to 100 um, where T9's route left
+# 22 of its 23 markers, and in the third gap T10b's overflowed 2,239 times within x = 120 to
+# 140 um. At u_regfile0, at the west end, they overflowed 170 to 300 times, and none east of
+# x = 200 um.
 set regfile_master [[ord::get_db] findMaster fakeregfile_128x64]
 set regfile_width [expr {[$regfile_master getWidth] / double($dbu)}]
 set regfile_height [expr {[$regfile_master getHeight] / double($dbu)}]
@@ -56,14 +66,16 @@ set regfile_y [expr {$spine_top - $macro_halo - 1.0 - $regfile_height}]
 set bump_pitch 50.0
 set first_bump 10.0
 set regfile_centres [list [expr {$first_bump + 20.0}] \
-  [expr {$first_bump + 2 * $bump_pitch - 20.0}]]
+  [expr {$first_bump + 6 * $bump_pitch - 20.0}]]
+set regfile_orients {MY R0}
 foreach regfile [get_cells -filter "ref_name == fakeregfile_128x64" *] {
   regexp {u_regfile(\d)} [get_full_name $regfile] -> index
   set x [expr {[lindex $regfile_centres $index] - $regfile_width / 2}]
   # place_macro puts the M4 pins on the routing tracks, without which the router found no
   # path into them (DRT-0255)
   set inst [sta::sta_to_db_inst $regfile]
-  place_macro -macro_name [$inst getName] -location [list $x $regfile_y] -orientation MY
+  place_macro -macro_name [$inst getName] -location [list $x $regfile_y] \
+    -orientation [lindex $regfile_orients $index]
   $inst setPlacementStatus FIRM
 
   # Keep placement off a strip beside the regfile's pin edge

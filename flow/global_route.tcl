@@ -34,8 +34,23 @@ report_tns -min
 # Repair on the global routes, and route the changed nets again
 if {[info exists global_route_repair] && $global_route_repair} {
   global_route -start_incremental -allow_congestion
-  repair_design
+  # A level may repair slews with a margin, and setup with SLVT cells as well
+  # T9's top left 4 pins over the slew limit here and 64 once routed, and its setup repair
+  # stopped at -25.3 ps on LVT cells alone, where its first timing ECO round, with SLVT,
+  # reached +30.3 ps.
+  if {[info exists global_route_slew_margin]} {
+    repair_design -slew_margin $global_route_slew_margin -cap_margin $global_route_slew_margin
+  } else {
+    repair_design
+  }
+  if {[info exists global_route_slvt] && $global_route_slvt} {
+    unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
+    set_dont_use [lsearch -all -inline -not -exact $place_dont_use *_ASAP7_75t_SL]
+  }
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+  if {[info exists global_route_slvt] && $global_route_slvt} {
+    set_dont_use $place_dont_use
+  }
   unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_L]
   repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 5
   set_dont_use [get_lib_cells HB*xp67_ASAP7_75t_L]

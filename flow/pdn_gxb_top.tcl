@@ -23,10 +23,13 @@ set strap_offset [expr {fmod(($slice_x + [lindex $slice_straps 0]) / double($dbu
 puts "pdn: M5 pairs at a $strap_pitch um pitch from x = $strap_offset um"
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $strap_pitch \
   -offset $strap_offset
-# Three more M5 pairs between each two of the spine's over the descriptor regfiles
+# Seven more M5 pairs between each two of the spine's over the descriptor regfiles
 # Each regfile draws about 11 mA through its M4 bars. With one pair of the spine's crossing
 # it, joined to M8 by seven stacks of three cuts, the top's ir run S9 read 26.9 mV of VSS
-# drop at u_regfile0.
+# drop at u_regfile0. Three more pairs with stacks of six rows of cuts read 8.9 mV (S22), but
+# the six-row landings on M6 took the tracks over the regfile in bands, and T9's route left
+# its M6 markers beside them; seven more pairs with stacks of three rows keep the number of
+# cuts and halve the bands.
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "fakeregfile_128x64"} {
     continue
@@ -36,8 +39,8 @@ foreach inst [$block getInsts] {
   set x1 [expr {[$box xMax] / double($dbu)}]
   set first [expr {int(ceil(($x0 - $strap_offset) / $strap_pitch)) - 1}]
   for {set k $first} {$strap_offset + $k * $strap_pitch < $x1} {incr k} {
-    foreach quarter {1 2 3} {
-      set x [expr {$strap_offset + ($k + $quarter / 4.0) * $strap_pitch}]
+    foreach eighth {1 2 3 4 5 6 7} {
+      set x [expr {$strap_offset + ($k + $eighth / 8.0) * $strap_pitch}]
       if {$x >= $x0 && $x + 0.312 <= $x1} {
         add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $strap_pitch \
           -offset [format %.3f $x] -number_of_straps 1
@@ -145,7 +148,7 @@ add_pdn_connect -grid slice -layers {M6 M7} -cut_pitch {0.34 0.08}
 define_pdn_grid -name regfile -macro -cells fakeregfile_128x64 -voltage_domains CORE \
   -halo {0 0 0 0}
 add_pdn_connect -grid regfile -layers {M4 M5}
-# Over the regfiles the stacks from M5 to M8 keep six rows of cuts
+# Over the regfiles the stacks from M5 to M8 keep three rows of cuts, as elsewhere
 # Whole-width stacks there cut M6 over the regfiles into short gaps, and the top's global
 # route then read 1,832 overflows on M6 around them, against 102 with three rows.
-add_pdn_connect -grid regfile -layers {M5 M8} -cut_pitch 0.078 -max_rows 6
+add_pdn_connect -grid regfile -layers {M5 M8} -cut_pitch 0.078 -max_rows 3

@@ -70,20 +70,25 @@ proc check_slvt_share {limit} {
     [format "%d of %d cells SLVT, %.1f%%, limit %.0f%%" $slvt $cells $share $limit]
 }
 
-# Regfiles face east toward the writer and the front end
+# Regfiles face the spine's middle, where the writer and the front end stand: one in the
+# west half faces east (MY), one in the east half west (R0)
 proc check_regfile_orientation {} {
+  set block [ord::get_db_block]
+  set middle [expr {([[$block getDieArea] xMin] + [[$block getDieArea] xMax]) / 2}]
   set found 0
   set wrong {}
-  foreach inst [[ord::get_db_block] getInsts] {
+  foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] eq "fakeregfile_128x64"} {
       incr found
-      if {[$inst getOrient] ne "MY"} {
-        lappend wrong "[$inst getName] [$inst getOrient]"
+      set box [$inst getBBox]
+      set facing [expr {([$box xMin] + [$box xMax]) / 2 < $middle ? "MY" : "R0"}]
+      if {[$inst getOrient] ne $facing} {
+        lappend wrong "[$inst getName] [$inst getOrient] not $facing"
       }
     }
   }
   rule regfile_orientation [expr {$found == 2 && [llength $wrong] == 0}] \
-    "$found regfiles, [llength $wrong] not MY $wrong"
+    "$found regfiles, [llength $wrong] not facing the middle $wrong"
 }
 
 # A database is routed when a signal net has wires

@@ -28,8 +28,9 @@ puts "check_layout_damage: swapped $wanted of [llength $candidates] slice cells 
 foreach inst [$block getInsts] {
   if {[string match *u_sram_low* [$inst getName]]} {
     $inst setPlacementStatus PLACED
-    $inst setOrient R0
-    puts "check_layout_damage: turned [$inst getName] to R0"
+    set turned [expr {[$inst getOrient] eq "R0" ? "MY" : "R0"}]
+    $inst setOrient $turned
+    puts "check_layout_damage: turned [$inst getName] to $turned"
     break
   }
 }
@@ -63,8 +64,9 @@ puts "check_layout_damage: turned u_slice2 to R0"
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "fakeregfile_128x64"} {
     $inst setPlacementStatus PLACED
-    $inst setOrient R0
-    puts "check_layout_damage: turned [$inst getName] to R0"
+    set turned [expr {[$inst getOrient] eq "R0" ? "MY" : "R0"}]
+    $inst setOrient $turned
+    puts "check_layout_damage: turned [$inst getName] to $turned"
     break
   }
 }

@@ -49,6 +49,10 @@ set clock_root_buffer BUFx12f_ASAP7_75t_L
 set sram_master fakeregfile_128x64
 set sram_clock_pin {rclk wclk}
 set sram_clock_buffer BUFx8_ASAP7_75t_L
+# The regfiles' clock buffers stand beyond the keep-out strip at their pin edges, and a leaf
+# whose sinks stand on both sides of a regfile gets a second buffer for the far side
+set sram_clock_clearance [expr {$regfile_pin_strip + 0.5}]
+set clock_split_masters {fakeregfile_128x64}
 
 # Electrical repair
 # A net from the south edge's scan pins to an upper slice runs about 240 um. T7d left
@@ -67,6 +71,12 @@ set eco_stop_when_met 1
 # Routed T7d read -52.7 ps of setup where its repair after the tree had left +8.8 ps, so
 # the top repairs again on its global routes.
 set global_route_repair 1
+# The repair on global routes keeps 15% of the slew and capacitance limits in hand, and may
+# use SLVT cells for setup. T9's routed wires read 64 pins over the slew limit at SS, 52
+# after its first timing ECO round, most of them 5 to 13% over on select nets of the merge
+# tables that span about 40 um.
+set global_route_slew_margin 15
+set global_route_slvt 1
 set routing_adjustment 0.25
 # M7 carries the engine ports' straight columns over the upper slices and little else (8.6%
 # of its tracks in T8b's global route), while the M7 straps over the slice straps take about
