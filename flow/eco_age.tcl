@@ -834,6 +834,66 @@ foreach clock_pin $clock_pins {
   puts "eco: [$inst getName]/$pin clocked from [$net getName]"
 }
 
+# Give the new loads of a frozen buffer tree's net a buffer of their own where there are
+# more than four
+# Tapped at the nearest net of a frozen tree, the new registers' resets came to 54 new loads on
+# one net of rst_n's tree in A6 (17 loads in R16). That net's slew rose from 74 to 123 ps, and
+# the frozen path from rst_n into the entry clock gates, which R16 met by 13.1 ps, missed by
+# 29.2 ps. The buffer leaves one new load on the frozen net, and the repair then buffers the
+# new net as it needs. Nets that a register or a gate drives keep their new loads: with a
+# buffer on every frozen net of more than four new loads (707 in A7's first start), the
+# arbitration loop read 14 ps less than its 100 ps on global routes after two rounds.
+proc isolate_new_loads {limit master} {
+  global block connections
+  set loads [dict create]
+  foreach connection $connections {
+    lassign $connection name pin
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      continue
+    }
+    set term [$inst findITerm $pin]
+    set net [$term getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [string match eco_age_* [$net getName]]} {
+      continue
+    }
+    # Only the nets of frozen buffer trees, where the taps gather new loads
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [cell_kind [[[$driver getInst] getMaster] getName]] ne "buf"} {
+      continue
+    }
+    dict lappend loads [$net getName] $term
+  }
+  set buffered 0
+  dict for {name terms} $loads {
+    if {[llength $terms] <= $limit} {
+      continue
+    }
+    set net [$block findNet $name]
+    set buffer [new_cell $master [new_name buf]]
+    set output [new_net]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $output
+    set sum_x 0
+    set sum_y 0
+    foreach term $terms {
+      lassign [[$term getInst] getLocation] x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+      $term disconnect
+      $term connect $output
+    }
+    $buffer setLocation [expr {$sum_x / [llength $terms]}] [expr {$sum_y / [llength $terms]}]
+    $buffer setPlacementStatus PLACED
+    touch $net
+    touch $output
+    puts "eco: [llength $terms] new loads of $name behind [$buffer getName]"
+    incr buffered
+  }
+  puts "eco: $buffered frozen nets give their new loads a buffer"
+}
+isolate_new_loads 4 BUFx4_ASAP7_75t_L
+
 # Legalize the new cells around the locked frozen ones
 legalize
 
@@ -967,6 +1027,82 @@ proc repair_new_logic {stage hold} {
   check_placement -verbose
 }
 
+# Tap a new data load that misses setup at the buffer tree's net that reaches it soonest
+# Clock pins keep the leaf that clocks their frozen peers. The nearest net of a deep tree can be its latest: in A6 the new entry clock gates' enables
+# took rst_n from a leaf of its tree, seven buffers and 460 ps after the port buffer, and the
+# final database missed setup by 29.2 ps on them. Each new load under the margin takes the
+# tree's net with the least arrival plus 1 ps for each um from its driver, and the repair
+# then buffers what that adds.
+proc retap_critical {margin} {
+  global block connections
+  set trees [dict create]
+  set checked 0
+  set retapped 0
+  foreach connection $connections {
+    lassign $connection name pin
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      continue
+    }
+    set term [$inst findITerm $pin]
+    set net [$term getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [string match eco_age_* [$net getName]]} {
+      continue
+    }
+    set sta_pin [get_pins -quiet "[$inst getName]/$pin"]
+    if {[llength $sta_pin] != 1} {
+      error "eco: no single timing pin for [$inst getName]/$pin"
+    }
+    incr checked
+    set slack [get_property $sta_pin slack_max]
+    if {$slack eq "" || $slack >= $margin} {
+      continue
+    }
+    set root [tree_root $net]
+    if {![dict exists $trees [$root getName]]} {
+      dict set trees [$root getName] [buffer_tree $root]
+    }
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set dbu [$block getDbUnitsPerMicron]
+    set best ""
+    foreach member [dict get $trees [$root getName]] {
+      set driver [$member getFirstOutput]
+      if {[llength [$member getBTerms]] > 0 || $driver eq "NULL"} {
+        continue
+      }
+      set driver_pin [get_pins -quiet "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]
+      if {[llength $driver_pin] != 1} {
+        error "eco: no single timing pin for the driver of [$member getName]"
+      }
+      set arrival [expr {max([get_property $driver_pin arrival_max_rise], \
+        [get_property $driver_pin arrival_max_fall])}]
+      set driver_box [[$driver getInst] getBBox]
+      set distance [expr {(abs(([$driver_box xMin] + [$driver_box xMax]) / 2 - $x) + \
+        abs(([$driver_box yMin] + [$driver_box yMax]) / 2 - $y)) / double($dbu)}]
+      set cost [expr {$arrival + $distance}]
+      if {$best eq "" || $cost < $best_cost} {
+        set best $member
+        set best_cost $cost
+      }
+    }
+    if {$best ne "" && $best ne $net} {
+      puts [format "eco: %s/%s at %.1f ps of setup moves from %s to %s" [$inst getName] $pin \
+        $slack [$net getName] [$best getName]]
+      $term disconnect
+      $term connect $best
+      touch $net
+      touch $best
+      incr retapped
+    }
+  }
+  puts "eco: $retapped of $checked new loads on frozen trees tapped where their signal comes soonest"
+}
+
+estimate_parasitics -placement
+report_worst_slack -max
+retap_critical $setup_margin
 estimate_parasitics -placement
 repair_new_logic "on placement estimates" $hold_margin
 
@@ -1101,8 +1237,9 @@ for {set round 1} {$round <= 3} {incr round} {
   global_route -start_incremental -allow_congestion
   repair_new_logic "on global routes, round $round" $hold_margin
   check_frozen_places
-  global_route -end_incremental -congestion_iterations 50 -allow_congestion -verbose \
-    -congestion_report_file $build/reports/eco_age_congestion_repaired.rpt
+  # The rounds write no congestion report: in A7 the third round's write stopped the stage
+  # with ODB-0269, naming an unreadable file in place of the report's
+  global_route -end_incremental -congestion_iterations 50 -allow_congestion -verbose
   estimate_global "after repair on global routes, round $round"
 }
 
