@@ -1,8 +1,9 @@
 #!/usr/bin/env bash
 # Full sign-off of every level
 # Builds the slice, then the top while the slice is signed off and the replay-age ECO is
-# applied and signed off, then signs off the top and runs the project's own scripts. Every
-# step runs even after a failure, and the summary lists each.
+# applied and signed off, then signs off the top while the project's own scripts and the
+# hand-off views run beside it. Every step runs even after a failure, and the summary lists
+# each.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -46,23 +47,34 @@ side=$!
 step main build_top make LEVEL=gxb_top gds NUM_THREADS="$jobs"
 wait "$side"
 
-# Sign off the top, which reads the slice's run
+# Sign off the top, which reads the slice's run, while the project's own scripts and the
+# hand-off views run beside it: scan shift through every chain, four-state reset, flat timing
+# across both levels with the frozen and with the ECO slice, and layout targets. The IR
+# split reads both levels' runs and comes last.
+(
+    step own scan_shift_slice scripts/scan_shift.sh gxb_slice
+    step own scan_shift_top scripts/scan_shift.sh gxb_top
+    step own reset_xcheck_rtl scripts/reset_xcheck.sh rtl
+    step own reset_xcheck_netlist scripts/reset_xcheck.sh netlist
+    step own flat_timing scripts/flat_timing.sh
+    # The top's timing with the ECO slice in each slice's place, so that the top's sign-off
+    # is seen to hold with the ECO slice's boundary
+    step own flat_timing_eco env FLAT_SLICE_NETLIST=build/gxb_slice_eco/final.v \
+        FLAT_SLICE_SPEF=build/gxb_slice_eco/final.spef \
+        scripts/flat_timing.sh --out build/checks/flat_timing_eco
+    step own slice_budgets tclsh scripts/write_slice_budgets.tcl build/checks/flat_timing
+    step own layout_slice env LEVEL=gxb_slice DATABASE=build/gxb_slice/final.odb \
+        openroad -exit -no_init -no_splash scripts/check_layout.tcl
+    step own layout_top env LEVEL=gxb_top DATABASE=build/gxb_top/final.odb \
+        openroad -exit -no_init -no_splash scripts/check_layout.tcl
+    # The hand-off views read the levels' stages, whose records hold the thread count
+    step own handoff make handoff NUM_THREADS="$jobs"
+) &
+own=$!
 step main gxb_top signoff run signoff/gxb_top.toml -j "$jobs"
-
-# Own scripts: scan shift through every chain, four-state reset, flat timing across both
-# levels, layout targets and the IR split
-step main scan_shift_slice scripts/scan_shift.sh gxb_slice
-step main scan_shift_top scripts/scan_shift.sh gxb_top
-step main reset_xcheck_rtl scripts/reset_xcheck.sh rtl
-step main reset_xcheck_netlist scripts/reset_xcheck.sh netlist
-step main flat_timing scripts/flat_timing.sh
-step main slice_budgets tclsh scripts/write_slice_budgets.tcl build/checks/flat_timing
-step main layout_slice env LEVEL=gxb_slice DATABASE=build/gxb_slice/final.odb \
-    openroad -exit -no_init -no_splash scripts/check_layout.tcl
-step main layout_top env LEVEL=gxb_top DATABASE=build/gxb_top/final.odb \
-    openroad -exit -no_init -no_splash scripts/check_layout.tcl
+wait "$own"
 step main ir_split tclsh scripts/ir_split.tcl
 
 echo "signoff: summary"
-cat "$out"/results.main "$out"/results.side 2>/dev/null | sed 's/^/  /'
+cat "$out"/results.main "$out"/results.side "$out"/results.own 2>/dev/null | sed 's/^/  /'
 [ ! -s "$out/results.failed" ]
