@@ -585,6 +585,15 @@ pins, with the two regfiles side by side and mirrored MY so that their pins face
 end, the merge, the APB slave and the reset logic sit at its center, where the two channels meet
 it.
 
+As built since run T10, the regfiles stand at the spine's two ends, each against the upper row
+between a VDD and a VSS bump and facing the spine's middle: ``u_regfile0`` in the first gap
+(x = 25.8 to 34.2 um, mirrored MY) and ``u_regfile1`` in the last (x = 285.8 to 294.2 um,
+unmirrored R0). Between the ends the spine carries the slices' request, return and write buses
+lengthwise, and a regfile there leaves them only M6 over two thirds of the spine's height: the
+top's global routes overflowed 1,441 and 2,239 times at a regfile in the second and the third
+gap (T10a, T10b), against 811 in all with the regfile at the east end (T10c), whose route left
+no marker.
+
 Slice
 -----
 

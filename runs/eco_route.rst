@@ -275,3 +275,84 @@ The final stage, its report, the GDS and the DEF comparison then ran as make's r
 
 ``make eco-frozen-except`` wrote the frozen table's 3,175 exceptions from A6 into
 ``signoff/gxb_slice_eco.toml``. No signoff run of the ECO level has been made on A6.
+
+The ECO again on R16 (A7 to A9)
+-------------------------------
+
+A6's setup miss lies on a frozen path. R16 meets the path from ``rst_n`` into the entry
+clock gates by 13.1 ps, through the same seven buffers of ``rst_n``'s tree and the same
+``NAND2x2`` ahead of each gate. In A6 the taps had gathered the new registers' resets on the
+tree's nets: one of them went from 17 loads in R16 to 71, and its slew from 74 to 123 ps;
+the repair had also put a hold buffer in front of the tree's port buffer (+23.6 ps), and the
+mean clock arrival that the port budgets count from moved 14 ps later with the new registers
+(269.1 to 283.1 ps). Three changes to the stage were tried, each from R16 with ``make
+eco-slice`` at 8 threads beside the top's run T10; none was kept.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change from A6
+     - Repair on global routes, three rounds (ps)
+     - Routed (ps)
+   * - A6
+     - (as above)
+     - -36.3, +13.0, +40.0
+     - -38.4 setup, -3.8 hold, 37 slew pins
+   * - A7, first start
+     - every frozen net with more than four new loads gives them a buffer of their own (707
+       buffers)
+     - -50.4, -14.0, then the stage stopped (ODB-0269, below)
+     - not routed
+   * - A7
+     - only the nets of frozen buffer trees do so (148 buffers); a new data load under the
+       setup margin is tapped where its tree's signal comes soonest (none was)
+     - -75.9, +7.6, +36.4
+     - -43.1 setup, -5.1 hold, 21 slew pins, 1 marker (78 minutes)
+   * - A9
+     - as A7, and every net timed on its global route, with the frozen wires dropped before
+       the repair; frozen nets over the slew limit freed for it
+     - -22.2, -17.3, -17.3, against the loop's 1,076 ps
+     - -91.2 setup, -6.0 hold, 27 slew pins, 1 marker (83 minutes)
+
+(A8 was A9 without the freed nets; its rounds read -21.4, -17.3 and -17.3 ps with four held
+frozen pins over the slew limit, and it was stopped during its route. Its database timed on
+a new global route without the loop's maximum delay read +18.9 ps.) In A7 and A9 the worst routed paths no longer ran from ``rst_n``: they ran from the
+``new_row`` registers through their frozen buffer trees (``place4427`` and ``place4428`` in
+A9, with 16 and 22 loads and 155 to 171 ps of slew) and the banks' row compare into the new
+credit logic and ``crd_count``, which A6's final database met by +14.3 ps. Timed on global
+routes the same paths read about +19 ps (A8), so the route of the crowded frozen trees is what
+the estimate misses; A7 and A9 were stopped in their first repair round on the routed
+wires, since two rounds take about two hours and had recovered 12 ps in A6. The stage is back
+to A6's, with one change that keeps its results: the repair rounds on global routes write no
+congestion report, since A7's first start stopped in its third round with ``[ERROR ODB-0269]
+Unable to open ... to write markers``, the file name printed as unreadable bytes.
+
+The ECO level's first signoff run, S23, ran on A6's final database (below in the run table).
+
+The ECO level's first signoff run (S23)
+---------------------------------------
+
+``signoff run signoff/gxb_slice_eco.toml -j 6 --record`` on A6's final database, beside the
+top's run T10, took 19 minutes and gives ``SIGNOFF FAIL`` with 22 checks passed
+(``excerpts/gxb_slice_eco_signoff_S23.rpt``). The frozen table passes all 15 items: outline,
+pins, pin order, ports, placement and clock tree unchanged outside the listed exceptions, and
+no change on M6 to M9 or their vias. Equivalence with the patched RTL, the slice bench and the
+starvation cases, gate simulation, coverage, mutants and the static drop (0.35% VDD, 0.39%
+VSS) pass. It fails on:
+
+* slack: -26.5 ps of setup at SS in func on 5 endpoints, the entry clock gates' enables behind
+  ``rst_n``, as in A6's final report; hold +14.9 ps at FF;
+* electrical: 4 pins over the slew limit at SS, up to 472.4 ps (``_44317_/A1``), on frozen
+  nets;
+* clocks: port skew, 3 of 1,547 port registers, the worst the new
+  ``gen_bank[0].u_bank.pick_engines[6]_reg`` clocked 145 ps before the mean;
+* routing: 14,544 Min_Area markers on M2 and 3,395 on M3 and M4, 9,989 corner spacing markers
+  on M2 to M4 and 43 others, where the ECO's last route reported 6; drc reads the same kinds in
+  the GDS (9,158 V1 enclosures by M2, 2,615 corner spacings on M2 and M3) and 6 database wires
+  missing from it, which lvs also fails. R16's own signoff run S21 reads none of these on the
+  slice's routes, which its timing ECO rounds also draw again in full, so the cause lies in the
+  ECO's route or final stage and is not found yet.
+
+The wire grew from 338,935.7 um (S21) to 363,580.7 um (+24,645 um, +7.3%), and the
+standard-cell area from 4,243.7 to 4,617.6 um2 (+373.9 um2) as signoff reads them.

@@ -938,6 +938,66 @@ runs that decided something.
      - 2 after the route, 4 and 6 after the repair rounds' routes; DEF outline and pins identical to R16's
      - 31,676
      - 4,685.2 (44.7%)
+   * - T10a
+     - gxb_top as T9, with u_regfile1 still in the second gap: regfile stacks of three cut rows under seven more M5 pairs, the regfiles' clock buffers beyond the keep-out strip, clock leaves split at the regfiles, and the repair on global routes with 15% slew margin and SLVT
+     - global routing with repair, judged and stopped
+     - -62.8 before and +10.3 after the repair on the global routes
+     - 0 after the repair
+     - -4.7 at FF after the repair
+     - 1,727 (1,441 within x = 80 to 100 um)
+     -
+     -
+     -
+   * - T10b
+     - gxb_top as T10a, u_regfile1 in the third gap (x = 125.8 to 134.2 um)
+     - global routing with repair, judged and stopped
+     - -150.0 before and +8.4 after the repair
+     - 0 after the repair
+     - -2.1 at FF after the repair
+     - 2,837 (2,239 within x = 120 to 140 um)
+     -
+     -
+     -
+   * - T10
+     - gxb_top as T10a, u_regfile1 at the spine's east end facing west (T10c at global route), make at 8 threads on R16's views
+     - routed, then the first timing ECO round and the second round's route
+     - -125.0 before and -4.1 after the repair on the global routes; routed -36.9; after the first ECO round +19.4 (flow mode)
+     - -693.5 routed; 0 after the first ECO round
+     - -13.6 after the repair on global routes; routed -14.5; after the first ECO round +6.9
+     - 811
+     - 0 after the route (70.5 minutes), 1 after the first ECO round's route
+     -
+     -
+   * - A7
+     - gxb_slice_eco on R16 as A6, with buffers of their own for the new loads of frozen buffer trees (148) and the soonest tap for new loads under the setup margin
+     - routed, stopped in the first repair round on the routed wires
+     - +36.4 on global routes; routed -43.1 (crd_count, from new_row through its frozen buffer tree)
+     -
+     - +8.1 on global routes; routed -5.1
+     -
+     - 1 after the route (78 minutes)
+     -
+     -
+   * - A9
+     - gxb_slice_eco on R16 as A7, every net timed on its global route with the frozen wires dropped, frozen nets over the slew limit freed for the repair
+     - routed, stopped in the first repair round on the routed wires
+     - -17.3 on global routes against the loop's 1,076 ps; routed -91.2 (crd_count, from new_row through its frozen buffer tree)
+     -
+     - +1.4 on global routes; routed -6.0
+     -
+     - 1 after the route (83 minutes)
+     -
+     -
+   * - S23
+     - gxb_slice_eco, ``signoff run`` whole on A6, 6 jobs, ``--record``
+     - signoff
+     - -26.5 at SS (rst_n into the entry clock gates)
+     - -83.0
+     - +14.9 at FF
+     -
+     - SIGNOFF FAIL, 22 passed, frozen 15 of 15; routing, drc, lvs, slack, clocks and electrical fail, goals open; ir 0.35% VDD, 0.39% VSS
+     - 31,676
+     - 4,617.6 (signoff)
 
 .. include:: cell_counts.rst
 .. include:: slice_arbiter_timing.rst
@@ -958,3 +1018,4 @@ runs that decided something.
 .. include:: top_port_buffers.rst
 .. include:: eco_route.rst
 .. include:: top_regfile_strip.rst
+.. include:: top_regfile_ends.rst
