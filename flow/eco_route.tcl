@@ -27,7 +27,8 @@ if {$unrouted == 0} {
   puts "eco: nothing to route, the round before's wires stand"
   check_placement -verbose
   write_db $build/$eco_name.odb
-  return
+  # A return outside a procedure is an error to OpenROAD
+  exit
 }
 
 # Route every net again from the ECO's global routes

@@ -60,7 +60,8 @@ if {[info exists eco_stop_when_met] && $eco_stop_when_met} {
   if {$met_setup >= 0 && $met_hold >= 0 && $met_slew == 0 && $met_capacitance == 0} {
     puts "eco: round $eco_round changes nothing, since its input meets timing"
     write_db $build/$eco_out.odb
-    return
+    # A return outside a procedure is an error to OpenROAD, which stopped T10's third round
+    exit
   }
 }
 
