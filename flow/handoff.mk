@@ -19,11 +19,13 @@ handoff: $(foreach level,$(HANDOFF_LEVELS),$(call handoff_files,$(level)))
 # The level's scripts find its folder at build/DESIGN, and the top finds the slice's views at
 # build/gxb_slice. A tree of links gives them the ECO slice's folder there, so that both
 # slices' views come from one script. It links level folders only, so that no link leads
-# back into the build folder.
+# back into the build folder. The top's settings list its RTL files by a pattern, so the
+# tree links rtl/ too (none of the views reads it).
 handoff_tree = $(BUILD)/handoff.tree/$(1)
 make_handoff_tree = mkdir -p $(call handoff_tree,$(1))/build && \
   ln -sfn $(CURDIR)/flow $(call handoff_tree,$(1))/flow && \
   ln -sfn $(CURDIR)/constraints $(call handoff_tree,$(1))/constraints && \
+  ln -sfn $(CURDIR)/rtl $(call handoff_tree,$(1))/rtl && \
   ln -sfn $(abspath $(BUILD))/$(1) $(call handoff_tree,$(1))/build/$(call handoff_design,$(1)) \
   $(if $(filter gxb_top,$(1)),&& ln -sfn $(abspath $(BUILD))/gxb_slice $(call handoff_tree,$(1))/build/gxb_slice)
 
