@@ -111,9 +111,15 @@ loop at SS (run R16), and the patch took 74 ps of it in synthesis without wires.
 bank holds its new loads for an aged entry is a conflict and can return later than 9 cycles,
 as the interface specification states. On the final slice R16 (run A6) the ECO keeps every
 cell's place and routes every signal wire of the slice again, since the router crashed
-beside the kept frozen wires; its routed wires read -34.5 ps of setup after one repair round,
-so the ECO slice is not signed off and its boundary is not yet checked against the slice
-budgets.
+beside the kept frozen wires. Its signoff run S23 passes the frozen table (outline, pins,
+pin order, ports, placement and clock tree unchanged outside the listed exceptions, nothing
+on M6 to M9) and fails on setup (-26.5 ps from ``rst_n`` into the entry clock gates), on 4
+slew pins, on the port skew of 3 new registers and on routing, drc and lvs markers whose cause
+is not found, so the ECO slice is not signed off. Its boundary is not yet checked against the
+slice budgets: ``make signoff`` now times the top flat with the ECO slice in each slice's
+place (``build/checks/flat_timing_eco``), which has not run yet. The ECO moves the mean clock
+arrival at the slice's registers, from which the port budgets count, 14 ps later (269.1 ps in
+R16's final report, 283.1 ps in A6's).
 
 What is not met
 ===============
@@ -142,10 +148,18 @@ What is not met
    * - Top clock slew at TT (60 ps)
      - 3 of 10,523 clock pins over, up to 78.2 ps
      - S22
+   * - Flat timing of R16 and the top's current build T10
+     - setup -1.9 ps at SS (the top's reset register into a slice's entry clock gate), hold
+       -1.6 ps at SS and -0.9 ps at FF (a slice return into a merge table)
+     - F9
    * - ECO slice sign-off
-     - not run, the routed ECO misses setup (-34.5 ps after one repair round)
-     - A6
+     - ``SIGNOFF FAIL``: setup -26.5 ps, 4 slew pins, port skew of 3 registers, routing, drc
+       and lvs markers
+     - S23
 
-The top in these figures (run T9) was built on the slice views of run R16. Flat timing of R16
+The top's current build, run T10, moves ``u_regfile1`` to the spine's east end: its route
+left no marker and its first timing ECO round's route one. It has no signoff run yet, so the
+top's rows above stay those of T9 (run S22). The top in these figures (run T9) was built on
+the slice views of run R16. Flat timing of R16
 with T9 passes in both modes at both corners (run F8): setup +24.9 ps in func, hold +3.4 ps at
 FF. The slice's budgets were set from flat timing of R8b with the top of that time.

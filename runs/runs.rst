@@ -960,14 +960,14 @@ runs that decided something.
      -
    * - T10
      - gxb_top as T10a, u_regfile1 at the spine's east end facing west (T10c at global route), make at 8 threads on R16's views
-     - routed, then the first timing ECO round and the second round's route
-     - -125.0 before and -4.1 after the repair on the global routes; routed -36.9; after the first ECO round +19.4 (flow mode)
+     - GDS after the second of three timing ECO rounds (the third changed nothing), top hand-off views (H2)
+     - -125.0 before and -4.1 after the repair on the global routes; routed -36.9; after the first ECO round +19.4, after the second +7.3 (flow mode); final +7.3 at SS in func
      - -693.5 routed; 0 after the first ECO round
-     - -13.6 after the repair on global routes; routed -14.5; after the first ECO round +6.9
+     - -13.6 after the repair on global routes; routed -14.5; after the rounds +6.9 and +6.6; final +9.5 at SS, +1.6 at FF in func
      - 811
-     - 0 after the route (70.5 minutes), 1 after the first ECO round's route
-     -
-     -
+     - 0 after the route (70.5 minutes), 1 and 3 after the ECO rounds' routes, below u_regfile0
+     - 57,319
+     - 9,251.1 (45.0%)
    * - A7
      - gxb_slice_eco on R16 as A6, with buffers of their own for the new loads of frozen buffer trees (148) and the soonest tap for new loads under the setup margin
      - routed, stopped in the first repair round on the routed wires
@@ -998,6 +998,36 @@ runs that decided something.
      - SIGNOFF FAIL, 22 passed, frozen 15 of 15; routing, drc, lvs, slack, clocks and electrical fail, goals open; ir 0.35% VDD, 0.39% VSS
      - 31,676
      - 4,617.6 (signoff)
+   * - S24
+     - gxb_top, ``signoff run --only clocks,electrical,slack`` on T10, 6 jobs, its own ``--out`` (no sign-off)
+     - three checks of signoff
+     - slack passes, 42 of 42 items
+     -
+     -
+     -
+     - electrical: no pin over a limit, failing only on the pending row of T9's slew pins, now removed; clocks did not end before the session's landing
+     -
+     -
+   * - F9
+     - flat timing, ``scripts/flat_timing.sh`` on R16's slice and T10's top, each with its final SPEF
+     - flat timing, four sessions
+     - func SS -1.9 (the top's slice_rst_n_q_reg into u_slice0's entry clock gate), scan_shift SS +539.1
+     - -1.9
+     - -1.6 at SS (u_slice2's rsp_tag into a merge lane_tag register), -0.9 at FF in func
+     -
+     -
+     -
+     -
+   * - O6
+     - ``scripts/scan_shift.sh gxb_top`` and ``scripts/check_layout.tcl`` on T10
+     - own scripts
+     - scan shift passes, 28 chains, 28,007 flops; layout checks 9 of 9 pass
+     -
+     -
+     -
+     -
+     -
+     -
 
 .. include:: cell_counts.rst
 .. include:: slice_arbiter_timing.rst

@@ -89,3 +89,52 @@ Detailed routing took 70.5 minutes at 8 threads (26.2 GB at its peak) and left n
 ten passes, from 36,050 after the first (T9: 24 left). The routed wire is 769,917 um (T9
 758,191 um). The routed wires read -36.9 ps of setup and -14.5 ps of hold in flow mode, with
 7 pins over the slew limit (T9: 64).
+
+Timing ECO rounds
+-----------------
+
+The first round's repair resized and buffered on the extracted wires and added 258 cells, with
+634 nets to route; on its estimate it read +30.1 ps of setup and +8.0 ps of hold. Its route,
+which draws every wire again, took 76 minutes and left one marker, an M3 short with VDD below
+``u_regfile0`` (x = 29.6 um, y = 111.8 um). The second round read those wires at +19.4 ps of
+setup and +6.9 ps of hold, with 6 pins over the slew limit, added 20 cells and routed again
+(81 minutes, 3 markers, M3 spacing and end-of-line keep-out to VSS at x = 28.2 to 30.0 um,
+y = 113.6 um, again below ``u_regfile0``). The third round read +7.3 ps of setup, +6.6 ps of
+hold and no slew or capacitance pin, and so changed nothing; it wrote its database and then
+stopped make with status 1, since a ``return`` outside a procedure is an error to OpenROAD
+(the round and the route's "nothing to route" branch now end with ``exit``, and the other
+rounds' stamps were rehashed, as their branches were not taken).
+
+The markers below ``u_regfile0`` lie where the spine's rows run under the seven M5 pairs that
+the grid adds over each regfile: those pairs run the spine's whole height (y = 102.2 to
+153.6 um, read from T10's grid database), not only the regfile's (119.1 to 152.7 um), and
+below the regfile they join the rails by stacks from M2 to M5 every 0.63 um,
+twice as dense as with T9's three pairs, across the columns where the regfile's pin wires
+turn down. Keeping the added pairs to the regfile's own height is the next change; it was not
+tried.
+
+Final, and what was checked on it
+---------------------------------
+
+The final stage, its report, the GDS and the picture (``images/gxb_top_final_T10.png``) then
+ran as make's rules. In func mode with extracted parasitics the final database reads +7.3 ps
+of setup at SS, +9.5 ps of hold at SS and +1.6 ps at FF; 57,319 cells, 9,251.1 um2 of standard
+cells (45.0% of the core less the macros) and 264 SLVT cells (0.5%)
+(``excerpts/gxb_top_final_T10.rpt``). No whole signoff run was made on T10 within the session.
+
+* S24, ``signoff run --only clocks,electrical,slack`` in a folder of its own: slack passes
+  all 42 items; electrical finds no pin over a slew, capacitance or fanout limit and fails only
+  because the pending row of T9's 52 slew pins matches nothing, so the row is removed; the
+  clocks check, which holds the 60 ps clock slew limit at TT that T9 missed, had not ended
+  when the session landed (``excerpts/gxb_top_checks_S24_O6.rpt``).
+* O6: ``scripts/scan_shift.sh gxb_top`` passes (28 chains, 28,007 flops) and
+  ``scripts/check_layout.tcl`` passes 9 of 9 rules, regfile facing included.
+* F9, flat timing of R16 and T10 (``excerpts/flat_timing_F9.rpt``): func at SS misses setup by
+  1.9 ps, from the top's ``slice_rst_n_q_reg`` into ``u_slice0``'s entry clock gate (the slice
+  alone meets that path by 13.1 ps against its ``rst_n`` budget of 370 ps, so the top's side
+  takes about 15 ps more than the budget, if the slice's part is as in its own run), and hold by 1.6 ps on a return from ``u_slice2`` into a merge
+  ``lane_tag`` register at SS in both modes, and by 0.9 ps at FF in func. F8 on T9 passed all
+  four sessions. These are misses of T10, listed, with no fix tried.
+* H2: the top's hand-off views (GDS, abstract, Liberty at SS and FF, netlist, SPEF per corner,
+  SDC per mode) were made by make's hand-off rules into ``build/gxb_top/handoff``, after the
+  hand-off tree was given a link to ``rtl/``, which the top's settings list by a pattern.

@@ -7,11 +7,12 @@ byte offsets within a packet. The design has one top level, `gxb_top`, and four 
 one hardened partition, `gxb_slice`, each holding four banks with their arbiters, replay
 queues and a byte-sliced return crossbar.
 
-![gxb_top routed (run T9)](doc/gxb_top_routed_small.png)
+![gxb_top routed (run T10)](doc/gxb_top_routed_small.png)
 
-The routed top of run T9, drawn by `flow/layout_image.py` from its final DEF: four
-162 x 99.9 um slices in two rows around the spine, the upper row flipped, and the two
-descriptor regfiles in the spine's first two gaps between supply bumps.
+The routed top of run T10, drawn by `flow/layout_image.py` from its final DEF (600 pixels
+wide): four 162 x 99.9 um slices in two rows around the spine, the upper row flipped, and the
+two descriptor regfiles at the spine's ends, each in a gap between supply bumps and facing
+the middle.
 
 ## Targets and results
 
@@ -19,41 +20,45 @@ Neither level is signed off. The slice's current build is R16: the port budgets 
 timing, and 15 ps of hold margin in its timing ECO rounds so that hold inside it passes in
 flat timing too. Its whole signoff run S21 gives `SIGNOFF OPEN`: 27 checks pass and only the
 outline goal of the locked limits is open. It also misses the routed utilization of the
-requirements (`scripts/check_layout.tcl`). The top's current build is T9, on R16's views with
-the new supply grid, port buffers, repair on the global routes, M7 routing adjustment and
-regfile keep-outs, made final after the first of its three timing ECO rounds. Its whole
-signoff run S22 gives `SIGNOFF FAIL`: timing passes in every mode and corner, and flat timing
-across both levels passes (F8), but 52 pins stay over the slew limit, VSS drops 1.53% against
-1.5% at one row end, the route left 23 markers, 5 of them shorts, at the regfiles' pin edges
-(routing, drc and lvs), and 3 clock pins exceed the 60 ps clock slew limit at TT (78.2 ps). The replay-age ECO on R16 (A6) reaches GDS with its outline and every pin
-identical to R16's and the arbitration loop at +87.0 ps, but misses setup by 29.2 ps on the
-`rst_n` paths into its entry clock gates, and is not signed off. Each miss is listed in
+requirements (`scripts/check_layout.tcl`). The top's current build is T10, on R16's views,
+with the two descriptor regfiles at the spine's ends, out of the slices' lengthwise buses: its
+route left no marker (T9: 24 at `u_regfile1`), and its first timing ECO round read +19.4 ps
+of setup, +6.9 ps of hold and 6 slew pins on its routed wires. Its final database, after the second round (the third changed nothing), reads +7.3 ps of setup at SS and +1.6 ps of hold at FF in func mode with extracted parasitics, and keeps 3 route markers below `u_regfile0`; it has no whole signoff run yet. Signoff's slack and electrical checks alone pass on it (S24), its scan shift and layout checks pass (O6), and flat timing with R16 misses by 1.9 ps of setup and 1.6 ps of hold (F9; F8 on T9 passed). The top's last
+whole signoff run is S22, on T9 (`SIGNOFF FAIL`: markers, slew, one VSS row end and three
+clock pins at TT, all at or beside the old regfile place). The replay-age ECO on R16 (A6)
+keeps its outline and every pin identical to R16's and passes the frozen table, but its first
+signoff run S23 gives `SIGNOFF FAIL`: setup misses by 26.5 ps from `rst_n` into its entry
+clock gates, 4 frozen nets break the slew limit, 3 new registers break the port skew limit,
+and signoff's routing, drc and lvs read thousands of Min_Area, corner spacing and V1
+enclosure markers that the ECO's own route did not report. Three changes to the ECO stage
+(A7 to A9) made its routed setup worse, and it stays as A6's. Each miss is listed in
 `signoff/pending` or below, and every figure names its run in `runs/runs.rst`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 5% OCV | 1,176 ps | slice +12.9 ps after its third ECO round; top passes in every mode and corner after its first ECO round (+27.3 ps in flow mode); flat +24.9 ps in func | S21, S22, T9, F8 |
-| Hold at SS and FF | 8 ps uncertainty | slice +25.6 ps at SS and +14.1 ps at FF; top +7.2 ps at FF in flow mode, passes at signoff; flat +4.2 ps at SS and +3.4 ps at FF in both modes | R16, S21, T9, S22, F8 |
-| Routing markers | none | slice none after its ECO routes; top 23 after its first ECO round's route, 5 of them shorts, at the regfiles' pin edges (T7d: none) | R16, S21, S22 |
+| Core clock at SS, 5% OCV | 1,176 ps | slice +12.9 ps after its third ECO round; top T10 +7.3 ps in func after its second ECO round (final report), signoff's slack check passes; flat on T10 -1.9 ps in func (on T9 +24.9 ps) | S21, T10, S24, F9, F8 |
+| Hold at SS and FF | 8 ps uncertainty | slice +25.6 ps at SS and +14.1 ps at FF; top T10 +9.5 ps at SS and +1.6 ps at FF in func (final report), signoff's slack check passes; flat on T10 -1.6 ps at SS and -0.9 ps at FF (on T9 +4.2 and +3.4 ps) | R16, S21, T10, S24, F9, F8 |
+| Routing markers | none | slice none after its ECO routes; top none after its route with the regfiles at the spine's ends, 1 after its first ECO round's route (T9: 23 at the regfiles' pin edges, 5 of them shorts); ECO slice 6 by its own route, and thousands by signoff's check | R16, S21, T10, S22, S23 |
 | Static IR, slice | 0.5% | 0.34% VDD, 0.37% VSS | S21 |
 | Signoff, slice | `SIGNOFF PASS` | `SIGNOFF OPEN`: 27 checks pass, the outline goal is open (die area 16,183.8 against 13,341 um2) | S21 |
-| Signoff, top | `SIGNOFF PASS` | `SIGNOFF FAIL` on T9 after one ECO round: 22 checks pass; routing, drc and lvs fail on the markers at the regfiles, clocks on 3 clock pins at TT (78.2 ps against 60 ps); electrical (52 slew pins), ir (VSS 1.53%) and levels (the slice's OPEN) are open | S22 |
-| Signoff, ECO slice | `SIGNOFF PASS` | not run: the ECO on R16 reaches GDS with 6 markers, -29.2 ps of setup (`rst_n` into the entry clock gates) and 4 slew pins; outline and pins identical to R16's | A6 |
+| Signoff, top | `SIGNOFF PASS` | no whole run on T10 (S24: slack and electrical pass); `SIGNOFF FAIL` on T9 after one ECO round: 22 checks pass; routing, drc and lvs fail on the markers at the regfiles, clocks on 3 clock pins at TT (78.2 ps against 60 ps); electrical (52 slew pins), ir (VSS 1.53%) and levels (the slice's OPEN) are open | S22 |
+| Signoff, ECO slice | `SIGNOFF PASS` | `SIGNOFF FAIL` on A6: 22 checks pass, the frozen table among them (outline, pins, placement and clock tree identical outside the listed exceptions); slack (-26.5 ps, `rst_n` into the entry clock gates), electrical (4 slew pins), clocks (port skew of 3 new registers), routing, drc and lvs fail; the die-area goal is open as at the slice | S23 |
 | Loads per cycle, workload | at least 8 | 8.000 | B2, S19 |
 | Ingress beats per cycle, workload | at least 1 | 1.000 | B2, S19 |
 | Load latency without conflicts | at most 10 cycles | 9 | B2, S19 |
 | Coverage, lines and branches | 90% at each level | slice 100% and 100%, top 100% and 98.1% | C1 |
 | Mutants caught | 26 of 30, 14 of 20 in control | slice draw by the top bench alone 90.0% and 100% (M5: 83.3% and 90.0%), with the slice bench 100%; top draw 93.3% and 95.0% | M6 |
 | Arbitration loop slack for the ECO | at least 100 ps | frozen slice +119.7 ps register to register, +243.3 ps into the SRAM inputs (R14: +130.4 ps); after the ECO +87.0 ps and +234.9 ps (A1 on R14: -173.6 ps) | R16, A6 |
+| Change of the ECO | outline and pins unchanged | outline and all 655 pins identical to R16's; +2,983 cells and +374.0 um2 of standard cells (+8.7%); wire +24,645 um (+7.3%, 338,935.7 to 363,580.7 um as signoff reads it) | A6, S21, S23 |
 | Starvation bound of the ECO | an entry aged over 16 cycles wins its bank | twelve directed cases: each breaks the bound on the frozen RTL and meets it with the patch (with the patch the longest wait is 31 cycles, in a case whose bound is 72) | ST1 |
 | Slice utilization, routed | 56% | 41.1% (4,311.2 um2 of cells), so `scripts/check_layout.tcl` fails; at 162 x 94.5 um (44.4%) 134 pins broke the slew limit after routing, at 162 x 82.08 um global routing overflowed | R16, O4, R12, R9 |
 | Slice die area, locked goal | at most 13,341 um2 | 16,183.8 um2 (162 x 99.9 um) | R16, S21 |
 | Channels between slices | at most 12 um | 10.04 um | O2 |
-| SLVT share | at most 35% of cells | slice 0.4%, top 0.3% | R16, O5 |
+| SLVT share | at most 35% of cells | slice 0.4%, top 0.5% (T10) | R16, O6 |
 | Slice cells (planned 24,000, mapped 26,482) | | 28,693 routed | R16 |
 | Top cells of its own (planned 53,500 after synthesis) | 34,000 locked, 1.5 times allowed | 53,490 synthesized, signoff size check passed | S1, S19 |
-| Scan chains | about 1,000 flops | slice 4 x 1,093 or 1,094; top 16 x 1,093 or 1,094 through the slices, 11 x 949 to 951, and 67 on `pclk`; scan shift passes on R16 and T9 | O4, O5 |
-| Static IR drop | 0.5% slice, 1.5% top, 2% in all | slice 0.34% VDD, 0.37% VSS; top 1.40% VDD and 1.53% VSS (T7d: 2.25% and 2.14%); in all 1.74% and 1.90% | S21, S22 |
+| Scan chains | about 1,000 flops | slice 4 x 1,093 or 1,094; top 16 x 1,093 or 1,094 through the slices, 11 x 949 to 951, and 67 on `pclk`; scan shift passes on R16, T9 and T10 | O4, O5, O6 |
+| Static IR drop | 0.5% slice, 1.5% top, 2% in all | slice 0.34% VDD, 0.37% VSS; top on T9 1.40% VDD and 1.53% VSS (T7d: 2.25% and 2.14%), not yet read on T10; in all 1.74% and 1.90% | S21, S22 |
 
 ## RTL freeze
 
@@ -88,7 +93,7 @@ Only a `SIGNOFF PASS` of `signoff run` is signed off. `make model` also needs De
 | `make gds LEVEL=gxb_slice FINAL_FROM=routed` | the same, with the final database made from the routed one and the timing ECO left out (as run R7 was made) |
 | `make eco-rtl` | a copy of `rtl/` with the replay-age patch `eco/age.patch` applied, in `build/eco/rtl` |
 | `make eco-slice` | the replay-age ECO on the slice's final routed database, into `build/gxb_slice_eco` (its routed wires do not yet meet timing, see Status) |
-| `make handoff` | GDS, abstract, Liberty at SS and FF, netlist, SPEF per corner and SDC per mode of each level, into `build/LEVEL/handoff` (not run yet on the final databases) |
+| `make handoff` | GDS, abstract, Liberty at SS and FF, netlist, SPEF per corner and SDC per mode of each level, into `build/LEVEL/handoff` (made for the slice from R16 and the top from T10, H1 and H2; not yet for the ECO slice) |
 
 The timing ECO of each level runs in three rounds, each in `flow/eco_timing.tcl` and
 `flow/eco_route.tcl` (make's `eco_timing`, `eco_timing2` and `eco_timing3` with their routes),
@@ -146,29 +151,40 @@ Open:
   16,183.8 um2 against 13,341 um2. At 162 x 94.5 um the slice routed but 134 pins stayed over
   the slew limit (R12), and at 162 x 82.08 um global routing overflowed (R9, R10); the demand
   analysis is in `runs/slice_outline.rst`. Rows in `signoff/pending`.
-- The top (T9, on R16's views, `runs/top_regfile_strip.rst`) is final after one of its three
-  timing ECO rounds, and its signoff run S22 fails: the route leaves 23 markers, 5 of them
-  shorts, at the regfiles' pin edges (24 before the ECO round, T8b 65 before the keep-out
-  strips); 52 pins stay over the slew limit, which the second round's repair found on its
-  estimate before it was stopped; and VSS drops 1.53% against 1.5% at the west ends of the
-  spine's top rows beside `u_regfile1`, 4 um from the nearest M5 strap. Timing, the regfiles'
-  and slices' drop, VDD (1.40%) and the sum with the slice pass, and flat timing passes in
-  both modes at both corners (F8). Rows in `signoff/pending`.
+- The top (T10, on R16's views, `runs/top_regfile_ends.rst`): with the regfiles at the
+  spine's ends its route left no marker, and its first timing ECO round's route one (an M3
+  short with VDD below `u_regfile0`); the routed wires read -36.9 ps of setup, -14.5 ps of hold
+  and 7 slew pins, and +19.4 ps, +6.9 ps and 6 slew pins after the first ECO round, whose
+  second round then routed every wire again. The final database reads +7.3 ps of setup at SS and +1.6 ps of hold at FF in func mode, with 57,319 cells and 9,251.1 um2 (45.0%); its 3 markers lie below `u_regfile0`, where the seven M5 pairs added over each regfile run on down the spine's rows with dense stacks to the rails. No whole signoff run has been made
+  on T10, so its drop, drc and lvs are not read; signoff's slack and electrical checks pass on
+  it (S24), and its pending row for slew is removed; S22 on T9 is the last whole run (the
+  other top rows in `signoff/pending` name T9). The repair on global routes left
+  -13.6 ps of hold without inserting a buffer (RSZ-0064), where the same repair in a session of
+  its own on the same routes inserted five; that difference is not explained.
+- Flat timing of R16 and T10 (F9) misses setup by 1.9 ps at SS, from the top's
+  `slice_rst_n_q_reg` into a slice's entry clock gate, and hold by 1.6 ps at SS and 0.9 ps at
+  FF, on a slice return into a merge table; no fix was tried. S24's clocks check, which holds
+  the 60 ps clock slew at TT that T9 missed, did not end within the session.
 - The top's first timing ECO route ended once with status 1 after the router's post
   processing, with no database and nothing in its log, and passed when started again by hand
-  with the same command.
+  with the same command. A round that changed nothing ended with status 1 too, from a
+  `return` outside a procedure; it now ends with `exit` (T10).
 - The replay-age ECO on R16 (A6, `runs/eco_route.rst`): the route beside the kept frozen wires
-  segfaulted six times, so the stage now routes every signal wire again with the placement
-  kept, and is no longer incremental. Routed, it reads -38.4 ps of setup, -3.8 ps of hold and
-  37 slew pins with 2 markers; after its two repair rounds on the routed wires -26.9 ps,
-  +14.8 ps, 4 slew pins and 6 markers, as those rounds only resize; the repair on global
-  routes had read +40.0 ps. The final database misses setup by 29.2 ps from `rst_n` into the
-  entry clock gates; the loop reads +87.0 ps. The DEF comparison passes: outline and all 655
-  pins identical. The change: +2,983 cells and +374.0 um2 of standard cells (+8.7%); the wire
-  change was not read. The 160 added registers are not scan flops and join no chain. The ECO
-  level has no signoff run.
-- `make handoff` has built the slice's files from R16 (H1), not yet the ECO slice's or the
-  top's, and `make signoff` has not been run in one piece. A timing ECO round routes every wire again, about 30 minutes on the slice and
+  segfaulted six times, so the stage routes every signal wire again with the placement kept,
+  and is no longer incremental. Its signoff run S23 fails: setup -26.5 ps from `rst_n` into
+  the entry clock gates, a frozen path that the new registers' resets load; 4 frozen nets over
+  the slew limit; the port skew of 3 new registers clocked from an early frozen leaf; and
+  14,544 Min_Area, 9,989 corner spacing and 9,158 V1 enclosure markers in signoff's routing and
+  drc checks, where the ECO's own last route reported 6, with 6 database wires missing from the
+  GDS. The cause of those markers is not found. Buffers for the new loads of frozen buffer
+  trees (A7) and timing every net on its global route (A9) moved the worst routed path to the
+  new credit logic and made it worse (-43.1 and -91.2 ps routed, against A6's -38.4 ps), so the
+  stage stays as A6's. The loop reads +87.0 ps after the ECO. The 160 added registers are not
+  scan flops and join no chain.
+- `make handoff` has built the slice's files from R16 (H1) and the top's from T10 (H2), not
+  yet the ECO slice's, and `make signoff` has not been run in one piece; it now runs the own scripts, flat
+  timing with the ECO slice in the slices' place and the hand-off beside the top's signoff
+  run. A timing ECO round routes every wire again, about 30 minutes on the slice and
   an hour on the top, so three rounds at each level make the whole run longer than a working
   session; a round whose repair changes nothing now keeps its wires, and at the top a round
   whose routed input meets timing and the electrical limits changes nothing.
