@@ -1013,7 +1013,7 @@ runs that decided something.
      - flat timing, four sessions
      - func SS -1.9 (the top's slice_rst_n_q_reg into u_slice0's entry clock gate), scan_shift SS +539.1
      - -1.9
-     - -1.6 at SS (u_slice2's rsp_tag into a merge lane_tag register), -0.9 at FF in func
+     - -1.6 at SS (u_slice2's rsp_tag into a merge lane_tag register), -0.9 at FF, both modes; all four sessions fail
      -
      -
      -

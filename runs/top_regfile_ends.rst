@@ -133,8 +133,8 @@ cells (45.0% of the core less the macros) and 264 SLVT cells (0.5%)
   1.9 ps, from the top's ``slice_rst_n_q_reg`` into ``u_slice0``'s entry clock gate (the slice
   alone meets that path by 13.1 ps against its ``rst_n`` budget of 370 ps, so the top's side
   takes about 15 ps more than the budget, if the slice's part is as in its own run), and hold by 1.6 ps on a return from ``u_slice2`` into a merge
-  ``lane_tag`` register at SS in both modes, and by 0.9 ps at FF in func. F8 on T9 passed all
-  four sessions. These are misses of T10, listed, with no fix tried.
+  ``lane_tag`` register at SS in both modes, and by 0.9 ps at FF in both modes, so all four
+  sessions fail. F8 on T9 passed all four. These are misses of T10, listed, with no fix tried.
 * H2: the top's hand-off views (GDS, abstract, Liberty at SS and FF, netlist, SPEF per corner,
   SDC per mode) were made by make's hand-off rules into ``build/gxb_top/handoff``, after the
   hand-off tree was given a link to ``rtl/``, which the top's settings list by a pattern.
