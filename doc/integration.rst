@@ -140,14 +140,14 @@ What is not met
      - VSS 1.53% at one row end beside a regfile; VDD 1.40% passes
      - S22
    * - Top slew
-     - 52 pins over at SS, after one of three timing ECO rounds
-     - S22
+     - 52 pins over at SS on T9, after one of three timing ECO rounds; none on T10
+     - S22, S24
    * - Top routing
      - 23 markers, 5 of them shorts, at the regfiles' pin edges, which drc and lvs also read
      - S22
    * - Top clock slew at TT (60 ps)
-     - 3 of 10,523 clock pins over, up to 78.2 ps
-     - S22
+     - 3 of 10,523 clock pins over on T9, up to 78.2 ps; none on T10
+     - S22, S24
    * - Flat timing of R16 and the top's current build T10
      - setup -1.9 ps at SS (the top's reset register into a slice's entry clock gate), hold
        -1.6 ps at SS and -0.9 ps at FF (a slice return into a merge table)

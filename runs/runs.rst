@@ -1005,7 +1005,7 @@ runs that decided something.
      -
      -
      -
-     - electrical: no pin over a limit, failing only on the pending row of T9's slew pins, now removed; clocks did not end before the session's landing
+     - electrical and clocks (the clock slew at TT included) pass every item and fail only on the pending rows of T9's slew and clock slew pins, now removed
      -
      -
    * - F9

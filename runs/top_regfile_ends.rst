@@ -125,8 +125,9 @@ cells (45.0% of the core less the macros) and 264 SLVT cells (0.5%)
 * S24, ``signoff run --only clocks,electrical,slack`` in a folder of its own: slack passes
   all 42 items; electrical finds no pin over a slew, capacitance or fanout limit and fails only
   because the pending row of T9's 52 slew pins matches nothing, so the row is removed; the
-  clocks check, which holds the 60 ps clock slew limit at TT that T9 missed, had not ended
-  when the session landed (``excerpts/gxb_top_checks_S24_O6.rpt``).
+  clocks check passes every item, the 60 ps clock slew limit at TT that T9 missed on three
+  pins included, and fails only because the pending row of those pins matches nothing, so that
+  row is removed too (``excerpts/gxb_top_checks_S24_O6.rpt``).
 * O6: ``scripts/scan_shift.sh gxb_top`` passes (28 chains, 28,007 flops) and
   ``scripts/check_layout.tcl`` passes 9 of 9 rules, regfile facing included.
 * F9, flat timing of R16 and T10 (``excerpts/flat_timing_F9.rpt``): func at SS misses setup by

@@ -23,7 +23,7 @@ outline goal of the locked limits is open. It also misses the routed utilization
 requirements (`scripts/check_layout.tcl`). The top's current build is T10, on R16's views,
 with the two descriptor regfiles at the spine's ends, out of the slices' lengthwise buses: its
 route left no marker (T9: 24 at `u_regfile1`), and its first timing ECO round read +19.4 ps
-of setup, +6.9 ps of hold and 6 slew pins on its routed wires. Its final database, after the second round (the third changed nothing), reads +7.3 ps of setup at SS and +1.6 ps of hold at FF in func mode with extracted parasitics, and keeps 3 route markers below `u_regfile0`; it has no whole signoff run yet. Signoff's slack and electrical checks alone pass on it (S24), its scan shift and layout checks pass (O6), and flat timing with R16 misses by 1.9 ps of setup and 1.6 ps of hold (F9; F8 on T9 passed). The top's last
+of setup, +6.9 ps of hold and 6 slew pins on its routed wires. Its final database, after the second round (the third changed nothing), reads +7.3 ps of setup at SS and +1.6 ps of hold at FF in func mode with extracted parasitics, and keeps 3 route markers below `u_regfile0`; it has no whole signoff run yet. Signoff's slack, electrical and clocks checks alone pass on it (S24), the clock slew at TT that T9 missed included, its scan shift and layout checks pass (O6), and flat timing with R16 misses by 1.9 ps of setup and 1.6 ps of hold (F9; F8 on T9 passed). The top's last
 whole signoff run is S22, on T9 (`SIGNOFF FAIL`: markers, slew, one VSS row end and three
 clock pins at TT, all at or beside the old regfile place). The replay-age ECO on R16 (A6)
 keeps its outline and every pin identical to R16's and passes the frozen table, but its first
@@ -41,7 +41,7 @@ enclosure markers that the ECO's own route did not report. Three changes to the 
 | Routing markers | none | slice none after its ECO routes; top none after its route with the regfiles at the spine's ends, 1 after its first ECO round's route (T9: 23 at the regfiles' pin edges, 5 of them shorts); ECO slice 6 by its own route, and thousands by signoff's check | R16, S21, T10, S22, S23 |
 | Static IR, slice | 0.5% | 0.34% VDD, 0.37% VSS | S21 |
 | Signoff, slice | `SIGNOFF PASS` | `SIGNOFF OPEN`: 27 checks pass, the outline goal is open (die area 16,183.8 against 13,341 um2) | S21 |
-| Signoff, top | `SIGNOFF PASS` | no whole run on T10 (S24: slack and electrical pass); `SIGNOFF FAIL` on T9 after one ECO round: 22 checks pass; routing, drc and lvs fail on the markers at the regfiles, clocks on 3 clock pins at TT (78.2 ps against 60 ps); electrical (52 slew pins), ir (VSS 1.53%) and levels (the slice's OPEN) are open | S22 |
+| Signoff, top | `SIGNOFF PASS` | no whole run on T10 (S24: slack, electrical and clocks pass); `SIGNOFF FAIL` on T9 after one ECO round: 22 checks pass; routing, drc and lvs fail on the markers at the regfiles, clocks on 3 clock pins at TT (78.2 ps against 60 ps); electrical (52 slew pins), ir (VSS 1.53%) and levels (the slice's OPEN) are open | S22 |
 | Signoff, ECO slice | `SIGNOFF PASS` | `SIGNOFF FAIL` on A6: 22 checks pass, the frozen table among them (outline, pins, placement and clock tree identical outside the listed exceptions); slack (-26.5 ps, `rst_n` into the entry clock gates), electrical (4 slew pins), clocks (port skew of 3 new registers), routing, drc and lvs fail; the die-area goal is open as at the slice | S23 |
 | Loads per cycle, workload | at least 8 | 8.000 | B2, S19 |
 | Ingress beats per cycle, workload | at least 1 | 1.000 | B2, S19 |
@@ -156,15 +156,14 @@ Open:
   short with VDD below `u_regfile0`); the routed wires read -36.9 ps of setup, -14.5 ps of hold
   and 7 slew pins, and +19.4 ps, +6.9 ps and 6 slew pins after the first ECO round, whose
   second round then routed every wire again. The final database reads +7.3 ps of setup at SS and +1.6 ps of hold at FF in func mode, with 57,319 cells and 9,251.1 um2 (45.0%); its 3 markers lie below `u_regfile0`, where the seven M5 pairs added over each regfile run on down the spine's rows with dense stacks to the rails. No whole signoff run has been made
-  on T10, so its drop, drc and lvs are not read; signoff's slack and electrical checks pass on
-  it (S24), and its pending row for slew is removed; S22 on T9 is the last whole run (the
+  on T10, so its drop, drc and lvs are not read; signoff's slack, electrical and clocks checks
+  pass on it (S24), and its pending rows for slew and clock slew are removed; S22 on T9 is the last whole run (the
   other top rows in `signoff/pending` name T9). The repair on global routes left
   -13.6 ps of hold without inserting a buffer (RSZ-0064), where the same repair in a session of
   its own on the same routes inserted five; that difference is not explained.
 - Flat timing of R16 and T10 (F9) misses setup by 1.9 ps at SS, from the top's
   `slice_rst_n_q_reg` into a slice's entry clock gate, and hold by 1.6 ps at SS and 0.9 ps at
-  FF, on a slice return into a merge table; no fix was tried. S24's clocks check, which holds
-  the 60 ps clock slew at TT that T9 missed, did not end within the session.
+  FF, on a slice return into a merge table; no fix was tried.
 - The top's first timing ECO route ended once with status 1 after the router's post
   processing, with no database and nothing in its log, and passed when started again by hand
   with the same command. A round that changed nothing ended with status 1 too, from a
