@@ -4,6 +4,11 @@
 SHELL := /bin/bash
 LEVEL ?= gxb_slice
 NUM_THREADS ?= 8
+# A level's tool runs take NUM_THREADS_<level> threads where that is set, and NUM_THREADS
+# elsewhere. Each stage's record holds its level's count, since a run repeats exactly only at
+# a fixed count; so every make that reads a level's stages, the levels that read its views
+# included, gets the same count for it.
+level_threads = $(or $(NUM_THREADS_$(1)),$(NUM_THREADS))
 BUILD := build
 # The final stage starts from the timing ECO's database, or with FINAL_FROM=routed from the
 # routed database when the ECO is left out. At both levels the ECO takes a second and a third
@@ -25,7 +30,7 @@ export FLOW_HOME
 # Tool commands for a level ($*) and a stage
 COMMON := flow/platform.tcl flow/load.tcl
 setting = $(shell tclsh flow/setting.tcl $(1) $(2))
-stamp = flow/stamp.sh $@ $(filter-out FORCE,$^)
+stamp = NUM_THREADS=$(call level_threads,$(stage_level)) flow/stamp.sh $@ $(filter-out FORCE,$^)
 # The level is the pattern's stem unless a rule sets one.
 stage_level = $(or $(level),$*)
 # Each prints its log's last lines when it fails.
@@ -36,7 +41,8 @@ yosys_stage = @echo "flow: $(stage_level) $(1)" && mkdir -p $(BUILD)/$(stage_lev
   echo "flow: $(stage_level) $(1) took $$((SECONDS - start)) s"
 openroad_stage = @echo "flow: $(stage_level) $(1)$(2)" && mkdir -p $(BUILD)/$(stage_level)/logs && \
   start=$$SECONDS && \
-  { LEVEL=$(stage_level) $(3) openroad -exit -no_init -no_splash -threads $(NUM_THREADS) \
+  { LEVEL=$(stage_level) NUM_THREADS=$(call level_threads,$(stage_level)) $(3) \
+  openroad -exit -no_init -no_splash -threads $(call level_threads,$(stage_level)) \
   -log $(BUILD)/$(stage_level)/logs/$(1)$(2).log flow/$(1).tcl > /dev/null || \
   { tail -20 $(BUILD)/$(stage_level)/logs/$(1)$(2).log; exit 1; }; \
   ! grep -E '^\[WARNING STA-(0[0-9]+|[2-9][0-9]+)\] .* not found' $(BUILD)/$(stage_level)/logs/$(1)$(2).log || \

@@ -6,6 +6,10 @@ ECO_FROZEN := $(BUILD)/gxb_slice
 ECO_RTL ?= $(BUILD)/eco/rtl
 ECO_RTL_TARGET ?= $(ECO_RTL)/gxb_bank.v
 
+# The ECO's tool runs and records take the ECO level's thread count
+ECO_THREADS = $(call level_threads,$(ECO_LEVEL))
+eco_stamp = NUM_THREADS=$(ECO_THREADS) flow/stamp.sh $@ $(filter-out FORCE,$^)
+
 .PHONY: eco-slice eco-synth
 
 eco-synth: $(ECO_DIR)/synth.v
@@ -30,7 +34,8 @@ eco_yosys = @echo "flow: $(ECO_LEVEL) $(1)" && $(eco_tree) && start=$$SECONDS &&
   { tail -20 $(ECO_DIR)/logs/$(1).log; exit 1; }; } && \
   echo "flow: $(ECO_LEVEL) $(1) took $$((SECONDS - start)) s"
 eco_openroad = @echo "flow: $(ECO_LEVEL) $(1)$(2)" && $(eco_tree) && start=$$SECONDS && \
-  { (cd $(ECO_TREE) && LEVEL=gxb_slice $(3) openroad -exit -no_init -no_splash -threads $(NUM_THREADS) \
+  { (cd $(ECO_TREE) && LEVEL=gxb_slice NUM_THREADS=$(ECO_THREADS) $(3) \
+  openroad -exit -no_init -no_splash -threads $(ECO_THREADS) \
   -log $(abspath $(ECO_DIR))/logs/$(1)$(2).log flow/$(1).tcl > /dev/null) || \
   { tail -20 $(ECO_DIR)/logs/$(1)$(2).log; exit 1; }; \
   ! grep -E '^\[WARNING STA-(0[0-9]+|[2-9][0-9]+)\] .* not found' $(ECO_DIR)/logs/$(1)$(2).log || \
@@ -46,7 +51,7 @@ ECO_FROZEN_HASHED := $(ECO_FROZEN)/synth.v $(if $(ECO_FROZEN_BUILT),,$(ECO_FROZE
 # Synthesis of the patched RTL with the slice's script and settings
 $(ECO_DIR)/stamps/synth: flow/synth.tcl flow/platform.tcl flow/config/gxb_slice.tcl \
   $(ECO_RTL_TARGET) FORCE
-	@$(stamp) $(ECO_RTL)/*.v
+	@$(eco_stamp) $(ECO_RTL)/*.v
 
 $(ECO_DIR)/synth.v: $(ECO_DIR)/stamps/synth
 	$(call eco_yosys,synth)
@@ -55,22 +60,22 @@ $(ECO_DIR)/synth.v: $(ECO_DIR)/stamps/synth
 $(ECO_DIR)/stamps/eco_age: flow/eco_age.tcl flow/eco_age_blif.tcl flow/eco_age_netlist.tcl \
   flow/fences.tcl flow/config/gxb_slice.tcl constraints/gxb_slice.sdc $(COMMON) \
   $(ECO_DIR)/synth.v $(ECO_FROZEN_BUILT) FORCE
-	@$(stamp) $(ECO_FROZEN_HASHED)
+	@$(eco_stamp) $(ECO_FROZEN_HASHED)
 
 $(ECO_DIR)/eco_placed.odb: $(ECO_DIR)/stamps/eco_age
 	$(call eco_yosys,eco_age_blif,ECO_NETLISTS="$(abspath $(ECO_FROZEN))/synth.v build/gxb_slice/frozen.blif build/gxb_slice/synth.v build/gxb_slice/synth.blif")
 	$(call eco_openroad,eco_age,,CORNERS="SS FF" ECO_FROZEN=$(abspath $(ECO_FROZEN)))
 
-# Detailed routing of the changed nets, and repair rounds on the routed wires
-$(ECO_DIR)/stamps/eco_age_route: flow/eco_age_route.tcl flow/fences.tcl flow/config/gxb_slice.tcl \
+# Detailed routing of the patched placement
+$(ECO_DIR)/stamps/eco_age_route: flow/eco_age_route.tcl flow/eco_age_wires.tcl flow/config/gxb_slice.tcl \
   constraints/gxb_slice.sdc $(COMMON) $(ECO_DIR)/eco_placed.odb FORCE
-	@$(stamp)
+	@$(eco_stamp)
 
 # A pin that the router finds without an access point stops it (DRT-1231), on nets that the
 # ECO kept too. Each such pin is listed, and the stage runs again with its net's wires dropped.
 # Any other failure stops the rule at once.
 ECO_NO_ACCESS := $(ECO_DIR)/reports/eco_age_no_access.txt
-$(ECO_DIR)/eco.odb: $(ECO_DIR)/stamps/eco_age_route
+$(ECO_DIR)/eco_age_routed.odb: $(ECO_DIR)/stamps/eco_age_route
 	@rm -f $(ECO_NO_ACCESS)
 	@for attempt in 1 2 3 4 5; do \
 	  $(MAKE) --no-print-directory eco-age-route-try && exit 0; \
@@ -84,10 +89,40 @@ $(ECO_DIR)/eco.odb: $(ECO_DIR)/stamps/eco_age_route
 eco-age-route-try:
 	$(call eco_openroad,eco_age_route,,CORNERS="SS FF")
 
+# Two repair rounds on the routed wires, each routed again in a session of its own
+# A second detailed route in the session of the first wrote no minimum-area patches (A6).
+$(ECO_DIR)/stamps/eco_age_repair1: flow/eco_age_repair.tcl flow/eco_age_wires.tcl flow/fences.tcl \
+  flow/config/gxb_slice.tcl constraints/gxb_slice.sdc $(COMMON) $(ECO_DIR)/eco_age_routed.odb FORCE
+	@$(eco_stamp) $(ECO_DIR)/reports/eco_age_cells.txt
+
+$(ECO_DIR)/eco_age_repair1.odb: $(ECO_DIR)/stamps/eco_age_repair1
+	$(call eco_openroad,eco_age_repair,1,CORNERS="SS FF" ECO_ROUND=1)
+
+$(ECO_DIR)/stamps/eco_age_reroute1: flow/eco_age_reroute.tcl flow/eco_age_wires.tcl \
+  flow/config/gxb_slice.tcl constraints/gxb_slice.sdc $(COMMON) $(ECO_DIR)/eco_age_repair1.odb FORCE
+	@$(eco_stamp)
+
+$(ECO_DIR)/eco_age_routed1.odb: $(ECO_DIR)/stamps/eco_age_reroute1
+	$(call eco_openroad,eco_age_reroute,1,CORNERS="SS FF" ECO_ROUND=1)
+
+$(ECO_DIR)/stamps/eco_age_repair2: flow/eco_age_repair.tcl flow/eco_age_wires.tcl flow/fences.tcl \
+  flow/config/gxb_slice.tcl constraints/gxb_slice.sdc $(COMMON) $(ECO_DIR)/eco_age_routed1.odb FORCE
+	@$(eco_stamp) $(ECO_DIR)/reports/eco_age_cells.txt $(ECO_DIR)/reports/eco_age_cells_repair1.txt
+
+$(ECO_DIR)/eco_age_repair2.odb: $(ECO_DIR)/stamps/eco_age_repair2
+	$(call eco_openroad,eco_age_repair,2,CORNERS="SS FF" ECO_ROUND=2)
+
+$(ECO_DIR)/stamps/eco_age_reroute2: flow/eco_age_reroute.tcl flow/eco_age_wires.tcl \
+  flow/config/gxb_slice.tcl constraints/gxb_slice.sdc $(COMMON) $(ECO_DIR)/eco_age_repair2.odb FORCE
+	@$(eco_stamp)
+
+$(ECO_DIR)/eco.odb: $(ECO_DIR)/stamps/eco_age_reroute2
+	$(call eco_openroad,eco_age_reroute,2,CORNERS="SS FF" ECO_ROUND=2)
+
 # Fill, final database, DEF, netlist and parasitics, by the slice's final stage
 $(ECO_DIR)/stamps/final: flow/final.tcl flow/config/gxb_slice.tcl constraints/gxb_slice.sdc \
   $(COMMON) $(ECO_DIR)/eco.odb FORCE
-	@$(stamp)
+	@$(eco_stamp)
 
 $(ECO_DIR)/final.odb: $(ECO_DIR)/stamps/final
 	$(call eco_openroad,final,,FINAL_FROM=eco)
@@ -98,7 +133,7 @@ $(ECO_DIR)/final.def $(ECO_DIR)/final.v $(ECO_DIR)/final.spef: $(ECO_DIR)/final.
 # Final timing and area report at SS and FF
 $(ECO_DIR)/stamps/final_report: flow/final_report.tcl flow/config/gxb_slice.tcl \
   constraints/gxb_slice.sdc $(COMMON) $(ECO_DIR)/final.odb FORCE
-	@$(stamp)
+	@$(eco_stamp)
 
 $(ECO_DIR)/reports/final.rpt: $(ECO_DIR)/stamps/final_report
 	$(call eco_openroad,final_report)

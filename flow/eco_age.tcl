@@ -794,6 +794,10 @@ tap_trees
 report_spread "after global placement"
 
 # Clock each new register from the nearest leaf net that clocks a frozen register alike
+# A register takes a leaf of frozen registers, and a clock gate a leaf of frozen clock gates.
+# The gates' leaves stand a level up the tree: A6 clocked three new pick registers from them,
+# 145 ps before the mean of the slice's port registers, and signoff run S23 failed their port
+# skew (144.9 ps against 58.8 ps).
 set sinks [dict create]
 foreach cell $netlist(frozen,cells) {
   set master $netlist(frozen,master,$cell)
@@ -805,16 +809,21 @@ foreach cell $netlist(frozen,cells) {
     continue
   }
   set box [$inst getBBox]
-  dict lappend sinks [net_id frozen $netlist(frozen,net,$cell,CLK)] \
+  dict lappend sinks [list [net_id frozen $netlist(frozen,net,$cell,CLK)] [string match ICG* $master]] \
     [list [$box xMin] [$box yMin] [[[$inst findITerm CLK] getNet] getName]]
 }
 foreach clock_pin $clock_pins {
   lassign $clock_pin inst pin id
   set net ""
-  if {[dict exists $sinks $id]} {
+  set gate [string match ICG* [[$inst getMaster] getName]]
+  set key [list $id $gate]
+  if {![dict exists $sinks $key]} {
+    set key [list $id [expr {!$gate}]]
+  }
+  if {[dict exists $sinks $key]} {
     lassign [$inst getLocation] x y
     set best ""
-    foreach sink [dict get $sinks $id] {
+    foreach sink [dict get $sinks $key] {
       lassign $sink sink_x sink_y sink_net
       set distance [expr {abs($sink_x - $x) + abs($sink_y - $y)}]
       if {$best eq "" || $distance < $best} {

@@ -59,7 +59,10 @@ if {[info exists eco_stop_when_met] && $eco_stop_when_met} {
     $met_setup $met_hold $met_slew $met_capacitance]
   if {$met_setup >= 0 && $met_hold >= 0 && $met_slew == 0 && $met_capacitance == 0} {
     puts "eco: round $eco_round changes nothing, since its input meets timing"
-    write_db $build/$eco_out.odb
+    # The input's file is kept as it is, since extract_parasitics drops the routed wires'
+    # patches from the session's database: T10's third round wrote it from here, and signoff
+    # run S25 found no patch on the top's final wires.
+    file copy -force $build/$eco_from.odb $build/$eco_out.odb
     # A return outside a procedure is an error to OpenROAD, which stopped T10's third round
     exit
   }
@@ -166,7 +169,12 @@ if {$eco_round >= 3} {
 # Mend the slews that the routed wires broke first
 # Routed, run R5 had 306 pins over the 320 ps slew limit at SS, the worst of them 493 ps on
 # a buffered net of 80 loads.
-repair_design -slew_margin 10 -cap_margin 10
+# A level may keep a wider margin, which eco_slew_margin gives
+set slew_margin 10
+if {[info exists eco_slew_margin]} {
+  set slew_margin $eco_slew_margin
+}
+repair_design -slew_margin $slew_margin -cap_margin $slew_margin
 
 # Buffering is left out of the setup repair, since rebuffering a routed net from its guides
 # stopped the first run with RSZ-0074 (a tree found to 2 of the net's 8 pins)

@@ -32,8 +32,9 @@ make_handoff_tree = mkdir -p $(call handoff_tree,$(1))/build && \
 # One OpenROAD session of a level's views, which prints its log's last lines when it fails
 handoff_openroad = @echo "handoff: $(1) $(2)" && $(call make_handoff_tree,$(1)) && \
   mkdir -p $(BUILD)/$(1)/logs && \
-  { (cd $(call handoff_tree,$(1)) && LEVEL=$(call handoff_design,$(1)) $(3) openroad -exit -no_init \
-  -no_splash -threads $(NUM_THREADS) -log $(abspath $(BUILD))/$(1)/logs/handoff_$(2).log \
+  { (cd $(call handoff_tree,$(1)) && LEVEL=$(call handoff_design,$(1)) \
+  NUM_THREADS=$(call level_threads,$(1)) $(3) openroad -exit -no_init \
+  -no_splash -threads $(call level_threads,$(1)) -log $(abspath $(BUILD))/$(1)/logs/handoff_$(2).log \
   flow/handoff.tcl > /dev/null) || { tail -20 $(BUILD)/$(1)/logs/handoff_$(2).log; exit 1; }; }
 
 # Final files that a level's views are made from
@@ -47,7 +48,7 @@ handoff_hashed = $(addprefix $(BUILD)/$(1)/final,.v .spef $(if $(call handoff_bu
 define handoff_level
 $(BUILD)/$(1)/handoff/stamp: flow/handoff.tcl flow/config/$(2).tcl constraints/$(2).sdc $(COMMON) \
   $(call handoff_built,$(1)) FORCE
-	@$$(stamp) $(call handoff_hashed,$(1))
+	@NUM_THREADS=$(call level_threads,$(1)) flow/stamp.sh $$@ $$(filter-out FORCE,$$^) $(call handoff_hashed,$(1))
 
 $(BUILD)/$(1)/handoff/$(2)_SS.lib $(BUILD)/$(1)/handoff/$(2).lef &: $(BUILD)/$(1)/handoff/stamp
 	$$(call handoff_openroad,$(1),SS,CORNER=SS)

@@ -11,5 +11,9 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Build this level's grid
 source flow/pdn_$level.tcl
 pdngen
+# A level may mend the grid after pdngen
+if {[info procs pdn_trim_regfile_pairs] ne ""} {
+  pdn_trim_regfile_pairs
+}
 
 write_db $build/pdn.odb

@@ -29,7 +29,13 @@ add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $strap_pit
 # drop at u_regfile0. Three more pairs with stacks of six rows of cuts read 8.9 mV (S22), but
 # the six-row landings on M6 took the tracks over the regfile in bands, and T9's route left
 # its M6 markers beside them; seven more pairs with stacks of three rows keep the number of
-# cuts and halve the bands.
+# cuts and halve the bands. The core grid draws them over the spine's whole height, and
+# pdn_trim_regfile_pairs then drops their stacks to the rails beyond the regfile's height
+# after pdngen: T10's second timing ECO round left its 3 markers between such stacks in the
+# rows below u_regfile0 (M3 to VSS, x = 28.2 to 30.0 um). A grid of each regfile's own takes
+# the spine's pairs off the regfile and leaves the rows above it without a VSS strap
+# (PDN-0179).
+set regfile_pairs {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "fakeregfile_128x64"} {
     continue
@@ -44,8 +50,60 @@ foreach inst [$block getInsts] {
       if {$x >= $x0 && $x + 0.312 <= $x1} {
         add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $strap_pitch \
           -offset [format %.3f $x] -number_of_straps 1
+        lappend regfile_pairs [list [expr {round($x * $dbu)}] [expr {round(($x + 0.312) * $dbu)}] \
+          [$box yMin] [$box yMax]]
       }
     }
+  }
+}
+
+# Drop the added pairs' stacks to the rails beyond their regfiles' height
+# Called by pdn.tcl after pdngen. The pairs themselves and their stacks to M8 stay, as do the
+# rails' own M1 to M2 cuts: cutting the pairs back to the regfiles' height as well left 150
+# rail pieces beside u_regfile0 without a supply path (PSM-0038).
+proc pdn_trim_regfile_pairs {} {
+  global regfile_pairs
+  set block [ord::get_db_block]
+  set dropped 0
+  foreach net_name {VDD VSS} {
+    foreach swire [[$block findNet $net_name] getSWires] {
+      foreach box [$swire getWires] {
+        set cx [expr {([$box xMin] + [$box xMax]) / 2}]
+        set cy [expr {([$box yMin] + [$box yMax]) / 2}]
+        set pair {}
+        foreach candidate $regfile_pairs {
+          lassign $candidate px0 px1
+          if {$cx >= $px0 && $cx <= $px1} {
+            set pair $candidate
+            break
+          }
+        }
+        if {$pair eq ""} {
+          continue
+        }
+        lassign $pair px0 px1 y0 y1
+        if {$cy >= $y0 && $cy <= $y1} {
+          continue
+        }
+        if {[$box isVia]} {
+          set via [$box getTechVia]
+          if {$via eq "NULL"} {
+            set via [$box getBlockVia]
+          }
+          if {[[$via getBottomLayer] getName] in {M2 M3 M4}} {
+            odb::dbSBox_destroy $box
+            incr dropped
+          }
+        } elseif {[[$box getTechLayer] getName] in {M3 M4} && [$box xMax] - [$box xMin] <= $px1 - $px0} {
+          odb::dbSBox_destroy $box
+          incr dropped
+        }
+      }
+    }
+  }
+  puts "pdn: [llength $regfile_pairs] added M5 pairs over the regfiles, $dropped of their cuts and landings to the rails beyond the regfiles dropped"
+  if {$dropped == 0} {
+    error "pdn: no stack of an added M5 pair beyond a regfile was found"
   }
 }
 # The M8 and M9 straps stand as close as the kit allows. At 1.6 um wide on a 25 um pitch,

@@ -1,14 +1,19 @@
 #!/usr/bin/env bash
 # Full sign-off of every level
 # Builds the slice, then the top while the slice is signed off and the replay-age ECO is
-# applied and signed off, then signs off the top while the project's own scripts and the
-# hand-off views run beside it. Every step runs even after a failure, and the summary lists
-# each.
+# applied and signed off, then signs off the top while the project's own scripts run beside
+# it, and last the checks that read the ECO slice and the hand-off views. Every step runs
+# even after a failure, and the summary lists each.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
 jobs=${SIGNOFF_JOBS:-8}
 side_jobs=${SIGNOFF_SIDE_JOBS:-4}
+# Threads of each level's tool runs, pinned, since a run repeats exactly only at a fixed count
+# The slice builds alone, the top and the ECO side by side.
+threads=(NUM_THREADS_gxb_slice="${SIGNOFF_SLICE_THREADS:-14}"
+    NUM_THREADS_gxb_top="${SIGNOFF_TOP_THREADS:-8}"
+    NUM_THREADS_gxb_slice_eco="${SIGNOFF_ECO_THREADS:-6}")
 out=build/signoff_logs
 mkdir -p "$out"
 rm -f "$out"/results.*
@@ -32,47 +37,54 @@ step() {
 }
 
 # Build the slice to GDS and its views
-step main build_slice make LEVEL=gxb_slice gds views NUM_THREADS="$jobs"
+step main build_slice make LEVEL=gxb_slice gds views "${threads[@]}"
 
-# Build the top while the slice is signed off and the replay-age ECO is applied to it
-# The ECO's make reads the slice's stages too, whose records hold the thread count, so it
-# runs at the same count.
+# Sign off the slice, and build the top while the replay-age ECO is applied to the slice and
+# signed off once the slice's run has ended
+rm -f "$out/slice_signoff.done"
 (
-    step side gxb_slice signoff run signoff/gxb_slice.toml -j "$side_jobs"
-    step side eco_build make eco-slice NUM_THREADS="$jobs"
+    step side gxb_slice signoff run signoff/gxb_slice.toml -j 2
+    touch "$out/slice_signoff.done"
+) &
+slice_run=$!
+(
+    step side eco_build make eco-slice "${threads[@]}"
+    while [ ! -e "$out/slice_signoff.done" ]; do sleep 30; done
     step side gxb_slice_eco signoff run signoff/gxb_slice_eco.toml -j "$side_jobs"
     step side compare_def python3 scripts/compare_def.py build/gxb_slice/final.def build/gxb_slice_eco/final.def
 ) &
 side=$!
-step main build_top make LEVEL=gxb_top gds NUM_THREADS="$jobs"
-wait "$side"
+step main build_top make LEVEL=gxb_top gds "${threads[@]}"
+wait "$slice_run"
 
-# Sign off the top, which reads the slice's run, while the project's own scripts and the
-# hand-off views run beside it: scan shift through every chain, four-state reset, flat timing
-# across both levels with the frozen and with the ECO slice, and layout targets. The IR
-# split reads both levels' runs and comes last.
+# Sign off the top as soon as it is built, while the replay-age ECO may still run, with the
+# project's own scripts that read the frozen levels beside it: scan shift through every chain,
+# four-state reset, flat timing across both levels, and layout targets. The IR split reads
+# both levels' runs and comes last.
 (
     step own scan_shift_slice scripts/scan_shift.sh gxb_slice
     step own scan_shift_top scripts/scan_shift.sh gxb_top
     step own reset_xcheck_rtl scripts/reset_xcheck.sh rtl
     step own reset_xcheck_netlist scripts/reset_xcheck.sh netlist
     step own flat_timing scripts/flat_timing.sh
-    # The top's timing with the ECO slice in each slice's place, so that the top's sign-off
-    # is seen to hold with the ECO slice's boundary
-    step own flat_timing_eco env FLAT_SLICE_NETLIST=build/gxb_slice_eco/final.v \
-        FLAT_SLICE_SPEF=build/gxb_slice_eco/final.spef \
-        scripts/flat_timing.sh --out build/checks/flat_timing_eco
     step own slice_budgets tclsh scripts/write_slice_budgets.tcl build/checks/flat_timing
     step own layout_slice env LEVEL=gxb_slice DATABASE=build/gxb_slice/final.odb \
         openroad -exit -no_init -no_splash scripts/check_layout.tcl
     step own layout_top env LEVEL=gxb_top DATABASE=build/gxb_top/final.odb \
         openroad -exit -no_init -no_splash scripts/check_layout.tcl
-    # The hand-off views read the levels' stages, whose records hold the thread count
-    step own handoff make handoff NUM_THREADS="$jobs"
 ) &
 own=$!
 step main gxb_top signoff run signoff/gxb_top.toml -j "$jobs"
 wait "$own"
+wait "$side"
+
+# Once the ECO slice is built: the top's timing with the ECO slice in each slice's place, so
+# that the top's sign-off is seen to hold with the ECO slice's boundary, and the hand-off
+# views of every level, which read the levels' stages, whose records hold the thread count
+step own flat_timing_eco env FLAT_SLICE_NETLIST=build/gxb_slice_eco/final.v \
+    FLAT_SLICE_SPEF=build/gxb_slice_eco/final.spef \
+    scripts/flat_timing.sh --out build/checks/flat_timing_eco
+step own handoff make handoff "${threads[@]}"
 step main ir_split tclsh scripts/ir_split.tcl
 
 echo "signoff: summary"

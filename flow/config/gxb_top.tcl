@@ -61,9 +61,18 @@ set clock_split_masters {fakeregfile_128x64}
 set max_wire_length 120
 
 # Timing repair
-set setup_margin 10
-set hold_margin 5
-set eco_hold_margin 8
+# Flat timing across both levels reads the top's paths worse than the top alone does on the
+# slices' views: on T10, F9 read -1.9 ps of setup from slice_rst_n_q_reg into a slice's entry
+# clock gate where the top's final report read +7.3 ps at worst, and -0.9 ps of hold at FF
+# from ing_data into u_ingress where it read +1.6 ps. T10 repaired with 10 ps of setup margin,
+# 5 ps of hold margin and 8 ps in its timing ECO rounds.
+set setup_margin 20
+set hold_margin 10
+set eco_hold_margin 12
+# The timing ECO's slew repair keeps 20% of the slew and capacitance limits in hand
+# T10's first round repaired with 10%, and its routed wires left 6 pins over the limit, which
+# took a second round and route (81 minutes) to mend.
+set eco_slew_margin 20
 # A timing ECO round whose routed input meets timing and the electrical limits changes nothing
 set eco_stop_when_met 1
 
