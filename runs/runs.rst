@@ -1028,6 +1028,26 @@ runs that decided something.
      -
      -
      -
+   * - S25
+     - gxb_top, ``signoff run`` whole on T10, 4 jobs, ``--record``, its own ``--out``
+     - signoff
+     - slack passes, 42 of 42 items (+7.3 at SS)
+     -
+     - +1.6
+     -
+     - SIGNOFF FAIL, 24 passed; ir passes (1.32% VDD, 1.44% VSS) and fails only on its pending row, now removed; routing open (12,677 corner spacings and 33 other markers, no wire has a patch), drc open (38,688 V1 enclosures, 6,432 corner spacings, on 177 of 884 windows), lvs open (9 wires missing from the GDS), levels open; 75 minutes
+     -
+     - 9,058.3 (signoff)
+   * - O7
+     - ``scripts/ir_split.tcl`` on S21 and S25
+     - own scripts
+     - IR split passes, 1.808% in all (slice 0.369%, top 1.438%)
+     -
+     -
+     -
+     -
+     -
+     -
 
 .. include:: cell_counts.rst
 .. include:: slice_arbiter_timing.rst
