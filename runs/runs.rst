@@ -1048,6 +1048,46 @@ runs that decided something.
      -
      -
      -
+   * - I1
+     - gxb_slice, a detailed route of R16's first timing ECO round with every routed net held as a special net, outside make, 8 threads
+     - detailed route, ten passes
+     -
+     -
+     -
+     -
+     - 131 markers (102 M2 shorts), then a segfault while writing the access points
+     -
+     -
+   * - I2
+     - gxb_slice, the same with the routed nets' guides taken away, outside make, 8 threads
+     - detailed route
+     -
+     -
+     -
+     -
+     - stopped about 8 minutes in: checkConnectivity break and a segfault
+     -
+     -
+   * - A10
+     - gxb_slice_eco, ``make eco-slice`` on R16, 8 threads: databases written before extraction, repair rounds as stages of their own, new registers clocked from register leaves
+     - final and GDS, two repair rounds; 3 h 22 min
+     - -29.0 (first route -34.0, after round 1 -10.7, after round 2 -26.7)
+     - -90.4
+     - +14.1 at FF
+     -
+     - 2 after the last route (1 after the first, 0 after round 1)
+     - 31,642
+     - 4,681.0 (44.7%)
+   * - S26
+     - gxb_slice_eco, ``signoff run`` whole on A10, 6 jobs, ``--record``
+     - signoff
+     - -29.3 (rst_n into the entry clock gates, 4 endpoints)
+     - -91.6
+     - +14.1 at FF
+     -
+     - SIGNOFF FAIL, 22 passed, frozen 15 of 15, clocks passes every item (fails only on its pending row, removed); routing 2 markers and drc 2 (M4 at x = 55.74 um), lvs 1 short, slack, electrical (9 slew pins, 351.3 ps) and goals open; 17 minutes
+     -
+     - 4,613.5 (signoff)
 
 .. include:: cell_counts.rst
 .. include:: slice_arbiter_timing.rst
@@ -1069,3 +1109,4 @@ runs that decided something.
 .. include:: eco_route.rst
 .. include:: top_regfile_strip.rst
 .. include:: top_regfile_ends.rst
+.. include:: route_patches.rst

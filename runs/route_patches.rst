@@ -1,0 +1,111 @@
+The router's patches, the ECO's rounds in sessions of their own, and T11
+=========================================================================
+
+This record covers T10's whole signoff run S25, two trials of an incremental detailed route
+outside make (I1, I2), the cause of the ECO slice's Min_Area and corner spacing markers, the
+ECO run A10 on R16 and the top's run T11 on R16's views.
+
+S25: T10's whole signoff run
+----------------------------
+
+``signoff run signoff/gxb_top.toml -j 4 --record`` in a folder of its own on T10's final
+database took 75 minutes and gives ``SIGNOFF FAIL`` with 24 checks passed
+(``excerpts/gxb_top_signoff_S25.rpt``). The static drop passes at 1.32% VDD and 1.44% VSS
+(9.25 and 10.1 mV, both at a clock buffer of the spine's top row near ``u_regfile1``), so ir
+fails only because its pending row from T9 matches nothing, and the row is removed; with the
+slice's S21 the IR split reads 1.808% in all (O7, ``excerpts/own_scripts_O7.rpt``). Slack,
+electrical, clocks, gate simulation, the bench, equivalence and mutants pass. Routing reads
+12,677 corner spacing markers on M2 to M7, 22 end-of-line keep-outs, 7 metal spacings (two of
+them the M3 markers to VSS below ``u_regfile0`` that T10's second timing ECO route left) and 3
+end-of-line spacings on M4, with the note that no wire has a patch. Drc reads the same kinds
+in the GDS on 177 of 884 windows (38,688 V1 enclosures by M2, 6,432 corner spacings on M2 and
+M3), and drc and lvs both find 9 database wires on M2 missing from the GDS. Levels is open on
+the slice's own ``SIGNOFF OPEN``.
+
+The patches that extraction drops
+---------------------------------
+
+signoff's note names the cause: ``extract_parasitics`` drops the router's patches (the short
+``RECT`` pieces that mend minimum area and corner spacing) from the session's database, so a
+database must be written before its wires are extracted. R16's final DEF holds 62,520
+patches; A9's first routed ECO database, written right after its route, 70,720; A6's final
+ECO database none, since the ECO stage wrote it after the last round's timing in the same
+session; and T10's final none, since its third timing ECO round, which changed nothing, wrote
+its database after extracting the wires. ``drt::check_drc`` on a 15 x 16 um box of A6's ECO
+database read 46,352 markers, where R16's final read 12 on the same box. This is what S23's
+14,544 Min_Area and 9,989 corner spacing markers on the ECO slice were.
+
+The timing ECO round that changes nothing now keeps its input file as it is, and the ECO
+stage writes each routed database before it times the wires. Its two repair rounds on the
+routed wires became stages of their own, ``flow/eco_age_repair.tcl`` and
+``flow/eco_age_reroute.tcl`` (make's ``eco_age_repair1``, ``eco_age_reroute1``,
+``eco_age_repair2`` and ``eco_age_reroute2``), with the shared procedures in
+``flow/eco_age_wires.tcl``.
+
+I1 and I2: an incremental route tried again
+-------------------------------------------
+
+Each timing ECO round routes every wire again, about 27 minutes on the slice and 76 on the
+top, which makes a whole ``make signoff`` longer than a working session. Two trials outside
+make, on R16's first timing ECO round (``eco_repaired.odb``: 1,725 nets without wires), at 8
+threads:
+
+* I1 held every routed net for the route as a special net (its wires copied into special
+  wires, 27,752 nets and 794,704 shapes in 9 s; its guides set aside, since the router reads
+  the guides of special nets too and stopped on them with DRT-0218). The route fell from 2,724
+  markers to 131 in ten passes (102 of them M2 shorts between new and held nets) in about 14
+  minutes, and then segfaulted while writing its access points
+  (``drt::io::Writer::updateDbAccessPoints``).
+* I2 kept the routed nets' wires as ordinary wires and took their guides away, so that only
+  the 1,725 nets would be routed. The route stopped about 8 minutes in with
+  ``checkConnectivity break, net rsp_tag[20]`` and a segfault.
+
+The full route of the same database took 25.7 minutes with no marker left (R16), so the
+rounds still route every wire again.
+
+A10: the replay-age ECO with its databases written before extraction
+--------------------------------------------------------------------
+
+A10 ran ``make eco-slice`` at 8 threads on R16, with the stage as A6's and three changes:
+each routed database is written before its wires are timed; the two repair rounds on the
+routed wires run as stages of their own; and a new register takes the nearest leaf that
+clocks frozen registers, and a new clock gate the nearest leaf of frozen clock gates. A6 had
+clocked ``pick_engines[0]``, ``[1]`` and ``[6]`` of bank 0 from ``clknet_leaf_3_clk`` and
+``clknet_leaf_4_clk``, leaves of four clock gates and a buffer a level up the tree, which S23
+read 145 ps before the mean of the port registers. It took 3 h 22 min
+(``excerpts/gxb_slice_eco_A10.rpt``):
+
+==========================  =========  ===============  ================  ===================
+Database                    Route      Setup at SS      Hold at FF        Slew pins, markers
+==========================  =========  ===============  ================  ===================
+First route                 62 min     -34.0 ps         -3.1 ps           34, 1
+After repair round 1        52 min     -10.7 ps         +13.5 ps          9, 0
+After repair round 2        65 min     -26.7 ps         +13.4 ps          9, 2
+==========================  =========  ===============  ================  ===================
+
+Round 1 added 150 cells (37 threshold swaps; 11 resizes of frozen cells undone), round 2 40
+cells. As in A6, each round's repair estimate read about +40 ps of setup and its new route of
+every wire took 30 to 50 ps of it back, so the second round ended worse than the first. The
+final database reads -29.0 ps of setup at SS (TNS -90.4 ps), +14.1 ps of hold at FF, 31,642
+cells, 4,681.0 um2 of standard cells (44.7%) and 406 SLVT cells (1.3%); its DEF holds 70,501
+patches, and its outline and every pin are identical to R16's (``scripts/compare_def.py``).
+The arbitration loop reads +58.2 ps register to register (``new_row[70]`` of bank 0 into
+``grant_queue[4]`` of bank 1) and +184.7 ps into the SRAM inputs (A6: +87.0 and +234.9 ps).
+Picture: ``images/gxb_slice_eco_final_A10.png``.
+
+S26: the ECO level's signoff run on A10
+---------------------------------------
+
+``signoff run signoff/gxb_slice_eco.toml -j 6 --record`` took 17 minutes and gives
+``SIGNOFF FAIL`` with 22 checks passed (``excerpts/gxb_slice_eco_signoff_S26.rpt``). The
+frozen table passes all 15 items again. The clocks check passes every item, the port skew
+included, and fails only because the pending row from S23 matches nothing, so that row is
+removed. Routing now reads 2 markers, both on M4 at x = 55.744 um (a short of VDD with
+``eco_age_net_4793`` and a VDD spacing to ``net6426``), which the last route left; drc reads
+the same 2 in the GDS and nothing missing from it; lvs the short. S23's thousands of Min_Area
+and corner spacing markers are gone. Open as before: setup -29.3 ps at SS in func on 4
+endpoints, from ``rst_n`` into bank 1's entry clock gates, through ``place4852``, which drives
+71 loads with 125 ps of slew where R16's drove 17, since the new registers' resets hang on it;
+and 9 pins over the slew limit, the worst ``_44317_/A1`` at 351.3 ps (S23: 472.4 ps), on
+frozen nets that the route draws again. Signoff reads 4,613.5 um2 of cells and 363,700 um of
+wire (S21 on R16: 4,243.7 um2 and 338,935.7 um).
