@@ -109,17 +109,16 @@ while an aged entry is served. It adds 160 flops to a slice and, in synthesis al
 cells (28,430 against 26,482). The frozen slice keeps +119.7 ps of setup on the arbitration
 loop at SS (run R16), and the patch took 74 ps of it in synthesis without wires. A load whose
 bank holds its new loads for an aged entry is a conflict and can return later than 9 cycles,
-as the interface specification states. On the final slice R16 (run A6) the ECO keeps every
+as the interface specification states. On the final slice R16 (run A10) the ECO keeps every
 cell's place and routes every signal wire of the slice again, since the router crashed
-beside the kept frozen wires. Its signoff run S23 passes the frozen table (outline, pins,
+beside the kept frozen wires. Its signoff run S26 passes the frozen table (outline, pins,
 pin order, ports, placement and clock tree unchanged outside the listed exceptions, nothing
-on M6 to M9) and fails on setup (-26.5 ps from ``rst_n`` into the entry clock gates), on 4
-slew pins, on the port skew of 3 new registers and on routing, drc and lvs markers whose cause
-is not found, so the ECO slice is not signed off. Its boundary is not yet checked against the
-slice budgets: ``make signoff`` now times the top flat with the ECO slice in each slice's
-place (``build/checks/flat_timing_eco``), which has not run yet. The ECO moves the mean clock
-arrival at the slice's registers, from which the port budgets count, 14 ps later (269.1 ps in
-R16's final report, 283.1 ps in A6's).
+on M6 to M9) and the clock checks, and fails on setup (-29.3 ps from ``rst_n`` into the entry
+clock gates), on 9 slew pins of frozen nets and on 2 route markers on M4, one a short with
+VDD, so the ECO slice is not signed off. Its boundary is not yet checked against the slice
+budgets: ``make signoff`` times the top flat with the ECO slice in each slice's place
+(``build/checks/flat_timing_eco``), which has not run yet. Its hand-off views are built
+(run H3).
 
 What is not met
 ===============
@@ -136,30 +135,21 @@ What is not met
    * - Slice outline goal (13,341 um2)
      - 16,183.8 um2, 162 x 99.9 um
      - S21
-   * - Top static IR (1.5% a rail)
-     - VSS 1.53% at one row end beside a regfile; VDD 1.40% passes
-     - S22
-   * - Top slew
-     - 52 pins over at SS on T9, after one of three timing ECO rounds; none on T10
-     - S22, S24
    * - Top routing
-     - 23 markers, 5 of them shorts, at the regfiles' pin edges, which drc and lvs also read
-     - S22
-   * - Top clock slew at TT (60 ps)
-     - 3 of 10,523 clock pins over on T9, up to 78.2 ps; none on T10
-     - S22, S24
+     - 12,677 corner spacing and 33 other markers on wires without the router's patches, which
+       drc also reads, and 9 database wires missing from the GDS, which lvs reads
+     - S25
    * - Flat timing of R16 and the top's current build T10
      - setup -1.9 ps at SS (the top's reset register into a slice's entry clock gate), hold
-       -1.6 ps at SS and -0.9 ps at FF (a slice return into a merge table)
+       -1.6 ps at SS (a slice return into a merge table) and -0.9 ps at FF (``ing_data`` into
+       ``u_ingress``)
      - F9
    * - ECO slice sign-off
-     - ``SIGNOFF FAIL``: setup -26.5 ps, 4 slew pins, port skew of 3 registers, routing, drc
-       and lvs markers
-     - S23
+     - ``SIGNOFF FAIL``: setup -29.3 ps, 9 slew pins, 2 route markers (one a short)
+     - S26
 
-The top's current build, run T10, moves ``u_regfile1`` to the spine's east end: its route
-left no marker and its first timing ECO round's route one. It has no signoff run yet, so the
-top's rows above stay those of T9 (run S22). The top in these figures (run T9) was built on
-the slice views of run R16. Flat timing of R16
-with T9 passes in both modes at both corners (run F8): setup +24.9 ps in func, hold +3.4 ps at
-FF. The slice's budgets were set from flat timing of R8b with the top of that time.
+The top's current build, run T10, has the regfiles at the spine's ends. Its signoff run S25
+passes slack, electrical, clocks and the static drop (1.32% VDD, 1.44% VSS; 1.808% in all
+with the slice, run O7), and leaves routing, drc and lvs open (above). Flat timing of R16
+with T9 passed in both modes at both corners (run F8): setup +24.9 ps in func, hold +3.4 ps
+at FF. The slice's budgets were set from flat timing of R8b with the top of that time.

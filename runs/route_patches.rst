@@ -109,3 +109,50 @@ endpoints, from ``rst_n`` into bank 1's entry clock gates, through ``place4852``
 and 9 pins over the slew limit, the worst ``_44317_/A1`` at 351.3 ps (S23: 472.4 ps), on
 frozen nets that the route draws again. Signoff reads 4,613.5 um2 of cells and 363,700 um of
 wire (S21 on R16: 4,243.7 um2 and 338,935.7 um).
+
+T11: the top with its regfile pairs' rail stacks dropped and wider margins
+--------------------------------------------------------------------------
+
+T11 is the top in the main flow on R16's views (``make LEVEL=gxb_top gds`` at 8 threads) with
+four changes from T10, each from a figure of T10:
+
+* The seven M5 pairs added over each regfile keep their stacks to the rails only over the
+  regfile's height (``pdn_trim_regfile_pairs`` in ``flow/pdn_gxb_top.tcl``, run by
+  ``flow/pdn.tcl`` after pdngen): 23 pairs, 6,120 cuts and landings from M2 to M5 dropped in
+  the spine's rows above and below the regfiles, where T10's second ECO route left its 3
+  markers. The pairs themselves and their stacks to M8 stay. Cutting the pairs back as well
+  left rail pieces beside ``u_regfile0`` without a supply path (PSM-0069 at detailed
+  placement, in a first start), and a grid of each regfile's own took the spine's pairs off
+  the regfile and left the rows above it without a VSS strap (PDN-0179); neither is kept.
+* Setup margin 20 ps (T10: 10) and hold margin 10 ps (5) in the repairs before the route, and
+  12 ps (8) of hold margin in the timing ECO rounds, for F9's flat misses of 1.9 ps of setup
+  and 0.9 ps of hold at FF on paths that the top alone read at +7.3 ps and +1.6 ps.
+* 20% of slew margin in the timing ECO rounds' slew repair (10%), since T10's first round
+  left 6 pins over the limit once routed, which took its second round.
+
+Its first start was stopped in detailed routing by the kernel's memory limit (the route at
+24.7 GB beside A10's route and S25); the stage was started again from its global route.
+
+====================================  =======================  =======================
+Figure                                T10                      T11
+====================================  =======================  =======================
+Global route overflow                 811                      872
+After the repair on global routes     -4.1 ps, -13.6 ps hold   +19.6 ps, +3.4 ps hold
+Slew pins after that repair           14                       11 (489 ps at worst)
+Detailed route                        70.5 min, 0 markers      71 min, 3 markers
+Routed, before the first ECO round    -36.9 ps, -14.5 ps       -18.8 ps, +1.3 ps
+First round: cells added              258                      561 (68 slew buffers, 493 hold buffers)
+First round's estimate                +30.1 ps, +8.0 ps        +10.0 ps, +12.0 ps
+First round's route                   76 min, 1 marker         71.5 min, 1 marker
+Routed after the first round          +19.4 ps, +6.9 ps        -23.8 ps, +8.1 ps
+====================================  =======================  =======================
+
+The repair on global routes again ended with RSZ-0064 after a single hold buffer, though
+the hold fell from -18.4 to +6.9 ps (margin 10 ps). T11's 3 route markers lie at the spine's
+top edge under ``u_slice2`` (x = 164.0 to 164.3 um, y = 152.3 to 154.2 um: an M4 short and
+an M3 spacing to VDD, an M4 spacing to the slice), and its first ECO route's one on M3 to
+VSS at x = 179.2 um, y = 138.0 um; none lies at the regfiles. In the first ECO round the hold
+repair to 12 ps took the setup estimate from +30.1 ps back to +10.0 ps, and the route left
+-23.8 ps, so a second round runs (85 cells added, estimate +30.0 ps setup and +12.0 ps hold).
+That round's route had not ended when this record was written; T11 has no final database
+in it.

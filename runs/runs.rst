@@ -1088,6 +1088,26 @@ runs that decided something.
      - SIGNOFF FAIL, 22 passed, frozen 15 of 15, clocks passes every item (fails only on its pending row, removed); routing 2 markers and drc 2 (M4 at x = 55.74 um), lvs 1 short, slack, electrical (9 slew pins, 351.3 ps) and goals open; 17 minutes
      -
      - 4,613.5 (signoff)
+   * - H3
+     - gxb_slice_eco, make's hand-off rules for the ECO slice on A10
+     - hand-off views
+     -
+     -
+     -
+     -
+     - GDS, abstract, Liberty at SS and FF, netlist, SPEF per corner and SDC per mode written
+     -
+     -
+   * - T11
+     - gxb_top on R16's views: the regfile pairs' rail stacks dropped beyond the regfiles, margins 20 ps setup, 10 ps hold, 12 ps ECO hold, 20% ECO slew
+     - second timing ECO round's route (not ended in the session)
+     - -18.8 routed, -23.8 after the first ECO round
+     -
+     - +1.3 routed, +8.1 after the first ECO round
+     - 872
+     - 3 after the route, 1 after the first ECO round's
+     -
+     -
 
 .. include:: cell_counts.rst
 .. include:: slice_arbiter_timing.rst

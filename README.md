@@ -20,36 +20,38 @@ Neither level is signed off. The slice's current build is R16: the port budgets 
 timing, and 15 ps of hold margin in its timing ECO rounds so that hold inside it passes in
 flat timing too. Its whole signoff run S21 gives `SIGNOFF OPEN`: 27 checks pass and only the
 outline goal of the locked limits is open. It also misses the routed utilization of the
-requirements (`scripts/check_layout.tcl`). The top's current build is T10, on R16's views,
-with the two descriptor regfiles at the spine's ends, out of the slices' lengthwise buses: its
-route left no marker (T9: 24 at `u_regfile1`), and its first timing ECO round read +19.4 ps
-of setup, +6.9 ps of hold and 6 slew pins on its routed wires. Its final database, after the second round (the third changed nothing), reads +7.3 ps of setup at SS and +1.6 ps of hold at FF in func mode with extracted parasitics, and keeps 3 route markers below `u_regfile0`; it has no whole signoff run yet. Signoff's slack, electrical and clocks checks alone pass on it (S24), the clock slew at TT that T9 missed included, its scan shift and layout checks pass (O6), and flat timing with R16 misses by 1.9 ps of setup and 1.6 ps of hold (F9; F8 on T9 passed). The top's last
-whole signoff run is S22, on T9 (`SIGNOFF FAIL`: markers, slew, one VSS row end and three
-clock pins at TT, all at or beside the old regfile place). The replay-age ECO on R16 (A6)
-keeps its outline and every pin identical to R16's and passes the frozen table, but its first
-signoff run S23 gives `SIGNOFF FAIL`: setup misses by 26.5 ps from `rst_n` into its entry
-clock gates, 4 frozen nets break the slew limit, 3 new registers break the port skew limit,
-and signoff's routing, drc and lvs read thousands of Min_Area, corner spacing and V1
-enclosure markers that the ECO's own route did not report. Three changes to the ECO stage
-(A7 to A9) made its routed setup worse, and it stays as A6's. Each miss is listed in
-`signoff/pending` or below, and every figure names its run in `runs/runs.rst`.
+requirements (`scripts/check_layout.tcl`). The top's last finished build is T10, on R16's
+views, with the two descriptor regfiles at the spine's ends: +7.3 ps of setup at SS and
++1.6 ps of hold at FF in func mode after two timing ECO rounds. Its whole signoff run S25
+gives `SIGNOFF FAIL` with 24 checks passed: slack, electrical, clocks and the static drop
+(1.32% VDD, 1.44% VSS; 1.808% in all with the slice, O7) pass, while routing, drc and lvs read
+thousands of corner spacing and V1 enclosure markers, since T10's third round wrote its
+database after extracting the wires, which drops the router's patches, and 9 wires missing
+from the GDS. T11, with that fixed, the regfile pairs' rail stacks kept to the regfiles and
+wider repair margins, was in its second timing ECO round when this was written. Flat timing
+of R16 and T10 misses by 1.9 ps of setup and 0.9 to 1.6 ps of hold (F9). The replay-age ECO
+on R16 (A10) keeps its outline and every pin identical to R16's and passes the frozen table;
+its signoff run S26 gives `SIGNOFF FAIL` with 22 checks passed: setup misses by 29.3 ps from
+`rst_n` into its entry clock gates, 9 frozen nets break the slew limit, and 2 route markers
+(one a short) remain. Each miss is listed in `signoff/pending` or below, and every figure
+names its run in `runs/runs.rst`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 5% OCV | 1,176 ps | slice +12.9 ps after its third ECO round; top T10 +7.3 ps in func after its second ECO round (final report), signoff's slack check passes; flat on T10 -1.9 ps in func (on T9 +24.9 ps) | S21, T10, S24, F9, F8 |
-| Hold at SS and FF | 8 ps uncertainty | slice +25.6 ps at SS and +14.1 ps at FF; top T10 +9.5 ps at SS and +1.6 ps at FF in func (final report), signoff's slack check passes; flat on T10 -1.6 ps at SS and -0.9 ps at FF (on T9 +4.2 and +3.4 ps) | R16, S21, T10, S24, F9, F8 |
-| Routing markers | none | slice none after its ECO routes; top none after its route with the regfiles at the spine's ends, 1 after its first ECO round's route (T9: 23 at the regfiles' pin edges, 5 of them shorts); ECO slice 6 by its own route, and thousands by signoff's check | R16, S21, T10, S22, S23 |
+| Core clock at SS, 5% OCV | 1,176 ps | slice +12.9 ps after its third ECO round; top T10 +7.3 ps in func after its second ECO round (final report), signoff's slack check passes; flat on T10 -1.9 ps in func (on T9 +24.9 ps) | S21, T10, S25, F9, F8 |
+| Hold at SS and FF | 8 ps uncertainty | slice +25.6 ps at SS and +14.1 ps at FF; top T10 +9.5 ps at SS and +1.6 ps at FF in func (final report), signoff's slack check passes; flat on T10 -1.6 ps at SS and -0.9 ps at FF (on T9 +4.2 and +3.4 ps) | R16, S21, T10, S25, F9, F8 |
+| Routing markers | none | slice none (S21); top T10: 3 by its last ECO route, and 12,677 corner spacings and 33 others by signoff's check on wires without the router's patches; ECO slice 2 on M4 (S26; S23 on A6 read thousands, also without patches) | S21, T10, S25, S26 |
 | Static IR, slice | 0.5% | 0.34% VDD, 0.37% VSS | S21 |
 | Signoff, slice | `SIGNOFF PASS` | `SIGNOFF OPEN`: 27 checks pass, the outline goal is open (die area 16,183.8 against 13,341 um2) | S21 |
-| Signoff, top | `SIGNOFF PASS` | no whole run on T10 (S24: slack, electrical and clocks pass); `SIGNOFF FAIL` on T9 after one ECO round: 22 checks pass; routing, drc and lvs fail on the markers at the regfiles, clocks on 3 clock pins at TT (78.2 ps against 60 ps); electrical (52 slew pins), ir (VSS 1.53%) and levels (the slice's OPEN) are open | S22 |
-| Signoff, ECO slice | `SIGNOFF PASS` | `SIGNOFF FAIL` on A6: 22 checks pass, the frozen table among them (outline, pins, placement and clock tree identical outside the listed exceptions); slack (-26.5 ps, `rst_n` into the entry clock gates), electrical (4 slew pins), clocks (port skew of 3 new registers), routing, drc and lvs fail; the die-area goal is open as at the slice | S23 |
+| Signoff, top | `SIGNOFF PASS` | `SIGNOFF FAIL` on T10: 24 checks pass, slack, electrical, clocks and ir among them; routing, drc and lvs open (wires without the router's patches, 9 wires missing from the GDS), levels open on the slice's OPEN | S25 |
+| Signoff, ECO slice | `SIGNOFF PASS` | `SIGNOFF FAIL` on A10: 22 checks pass, the frozen table among them (outline, pins, placement and clock tree identical outside the listed exceptions), and the clocks check with the new registers' port skew; open: slack (-29.3 ps, `rst_n` into the entry clock gates), electrical (9 slew pins on frozen nets), routing and drc (2 markers on M4), lvs (1 short) and the die-area goal as at the slice | S26 |
 | Loads per cycle, workload | at least 8 | 8.000 | B2, S19 |
 | Ingress beats per cycle, workload | at least 1 | 1.000 | B2, S19 |
 | Load latency without conflicts | at most 10 cycles | 9 | B2, S19 |
 | Coverage, lines and branches | 90% at each level | slice 100% and 100%, top 100% and 98.1% | C1 |
 | Mutants caught | 26 of 30, 14 of 20 in control | slice draw by the top bench alone 90.0% and 100% (M5: 83.3% and 90.0%), with the slice bench 100%; top draw 93.3% and 95.0% | M6 |
-| Arbitration loop slack for the ECO | at least 100 ps | frozen slice +119.7 ps register to register, +243.3 ps into the SRAM inputs (R14: +130.4 ps); after the ECO +87.0 ps and +234.9 ps (A1 on R14: -173.6 ps) | R16, A6 |
-| Change of the ECO | outline and pins unchanged | outline and all 655 pins identical to R16's; +2,983 cells and +374.0 um2 of standard cells (+8.7%); wire +24,645 um (+7.3%, 338,935.7 to 363,580.7 um as signoff reads it) | A6, S21, S23 |
+| Arbitration loop slack for the ECO | at least 100 ps | frozen slice +119.7 ps register to register, +243.3 ps into the SRAM inputs (R14: +130.4 ps); after the ECO +58.2 ps and +184.7 ps (A6: +87.0 and +234.9 ps) | R16, A10 |
+| Change of the ECO | outline and pins unchanged | outline and all 655 pins identical to R16's; 28,693 to 31,642 cells, +369.8 um2 of standard cells as signoff reads them (4,243.7 to 4,613.5 um2, +8.7%); wire +24,764 um (+7.3%, 338,935.7 to 363,700 um) | A10, S21, S26 |
 | Starvation bound of the ECO | an entry aged over 16 cycles wins its bank | twelve directed cases: each breaks the bound on the frozen RTL and meets it with the patch (with the patch the longest wait is 31 cycles, in a case whose bound is 72) | ST1 |
 | Slice utilization, routed | 56% | 41.1% (4,311.2 um2 of cells), so `scripts/check_layout.tcl` fails; at 162 x 94.5 um (44.4%) 134 pins broke the slew limit after routing, at 162 x 82.08 um global routing overflowed | R16, O4, R12, R9 |
 | Slice die area, locked goal | at most 13,341 um2 | 16,183.8 um2 (162 x 99.9 um) | R16, S21 |
@@ -58,7 +60,7 @@ enclosure markers that the ECO's own route did not report. Three changes to the 
 | Slice cells (planned 24,000, mapped 26,482) | | 28,693 routed | R16 |
 | Top cells of its own (planned 53,500 after synthesis) | 34,000 locked, 1.5 times allowed | 53,490 synthesized, signoff size check passed | S1, S19 |
 | Scan chains | about 1,000 flops | slice 4 x 1,093 or 1,094; top 16 x 1,093 or 1,094 through the slices, 11 x 949 to 951, and 67 on `pclk`; scan shift passes on R16, T9 and T10 | O4, O5, O6 |
-| Static IR drop | 0.5% slice, 1.5% top, 2% in all | slice 0.34% VDD, 0.37% VSS; top on T9 1.40% VDD and 1.53% VSS (T7d: 2.25% and 2.14%), not yet read on T10; in all 1.74% and 1.90% | S21, S22 |
+| Static IR drop | 0.5% slice, 1.5% top, 2% in all | slice 0.34% VDD, 0.37% VSS; top on T10 1.32% VDD and 1.44% VSS (T9: 1.40% and 1.53%); in all 1.808% (IR split) | S21, S25, O7 |
 
 ## RTL freeze
 
@@ -86,18 +88,26 @@ Only a `SIGNOFF PASS` of `signoff run` is signed off. `make model` also needs De
 | `make ci` | the test command: function checks of both levels with coverage and mutants, the ECO's starvation cases on the frozen and the patched RTL, the slice flow through scan stitching and placement, top synthesis, the early checks of both levels and the floorplan check |
 | `make bench` | the twelve runs of the top testbench on the RTL |
 | `make model` | the Murphi models of the protocol (outside CI) |
-| `make signoff` | the slice to GDS; then the top to GDS while the slice is signed off and the replay-age ECO is built and signed off; then `signoff run` whole on the top and the project's own scripts (outside CI, hours) |
+| `make signoff` | the slice to GDS at 14 threads; then the top to GDS at 8 while the slice is signed off and the replay-age ECO is built at 6 and signed off; `signoff run` whole on the top once it is built, with the project's own scripts beside it; last flat timing with the ECO slice, the hand-off views and the IR split (outside CI, hours) |
 | `make all-gds` | both levels to GDS, slice first, with the slice views |
 | `make gds LEVEL=gxb_slice` | one level to GDS and its final picture |
 | `make place LEVEL=gxb_slice` | one level through scan stitching and detailed placement |
 | `make gds LEVEL=gxb_slice FINAL_FROM=routed` | the same, with the final database made from the routed one and the timing ECO left out (as run R7 was made) |
 | `make eco-rtl` | a copy of `rtl/` with the replay-age patch `eco/age.patch` applied, in `build/eco/rtl` |
-| `make eco-slice` | the replay-age ECO on the slice's final routed database, into `build/gxb_slice_eco` (its routed wires do not yet meet timing, see Status) |
-| `make handoff` | GDS, abstract, Liberty at SS and FF, netlist, SPEF per corner and SDC per mode of each level, into `build/LEVEL/handoff` (made for the slice from R16 and the top from T10, H1 and H2; not yet for the ECO slice) |
+| `make eco-slice` | the replay-age ECO on the slice's final routed database, into `build/gxb_slice_eco`: the patch placed around the kept cells, a route of every wire and two repair rounds, each routed in a session of its own (its routed wires do not yet meet timing, see Status) |
+| `make handoff` | GDS, abstract, Liberty at SS and FF, netlist, SPEF per corner and SDC per mode of each level, into `build/LEVEL/handoff` (made for the slice from R16, the top from T10 and the ECO slice from A10: H1, H2 and H3) |
 
 The timing ECO of each level runs in three rounds, each in `flow/eco_timing.tcl` and
 `flow/eco_route.tcl` (make's `eco_timing`, `eco_timing2` and `eco_timing3` with their routes),
-each on the routed database of the round before.
+each on the routed database of the round before. A routed database is always written before
+its wires are extracted, since `extract_parasitics` drops the router's patches from the
+session's database.
+
+Each level's tool runs take `NUM_THREADS_<level>` threads where that is set and `NUM_THREADS`
+(8) elsewhere, and each stage's record holds that count, so a stage runs again when its
+level's count changes. `make signoff` pins 14 for the slice, 8 for the top and 6 for the ECO
+slice (`scripts/signoff.sh`); a make of one level must give the levels that it reads the
+same counts.
 
 The project's own scripts, which `make signoff` runs, each have a test in `tests/` that shows
 it failing on a bad input:
@@ -151,42 +161,49 @@ Open:
   16,183.8 um2 against 13,341 um2. At 162 x 94.5 um the slice routed but 134 pins stayed over
   the slew limit (R12), and at 162 x 82.08 um global routing overflowed (R9, R10); the demand
   analysis is in `runs/slice_outline.rst`. Rows in `signoff/pending`.
-- The top (T10, on R16's views, `runs/top_regfile_ends.rst`): with the regfiles at the
-  spine's ends its route left no marker, and its first timing ECO round's route one (an M3
-  short with VDD below `u_regfile0`); the routed wires read -36.9 ps of setup, -14.5 ps of hold
-  and 7 slew pins, and +19.4 ps, +6.9 ps and 6 slew pins after the first ECO round, whose
-  second round then routed every wire again. The final database reads +7.3 ps of setup at SS and +1.6 ps of hold at FF in func mode, with 57,319 cells and 9,251.1 um2 (45.0%); its 3 markers lie below `u_regfile0`, where the seven M5 pairs added over each regfile run on down the spine's rows with dense stacks to the rails. No whole signoff run has been made
-  on T10, so its drop, drc and lvs are not read; signoff's slack, electrical and clocks checks
-  pass on it (S24), and its pending rows for slew and clock slew are removed; S22 on T9 is the last whole run (the
-  other top rows in `signoff/pending` name T9). The repair on global routes left
-  -13.6 ps of hold without inserting a buffer (RSZ-0064), where the same repair in a session of
-  its own on the same routes inserted five; that difference is not explained.
+- The top (T10, on R16's views, `runs/top_regfile_ends.rst`, and its whole signoff run S25 in
+  `runs/route_patches.rst`): +7.3 ps of setup at SS and +1.6 ps of hold at FF in func after
+  two timing ECO rounds, 57,319 cells and 9,251.1 um2 (45.0%). S25 passes slack, electrical,
+  clocks and the static drop, and leaves routing, drc and lvs open: T10's third ECO round,
+  which changed nothing, wrote its database after extracting the wires, which drops the
+  router's patches, so signoff reads 12,677 corner spacings and 38,688 V1 enclosures; and 9
+  database wires on M2 are missing from the GDS, whose cause is not found. The round now
+  keeps its input file. T11 (same views) drops the rail stacks of the regfiles' added M5
+  pairs beyond the regfiles, where T10's 3 markers were, and repairs with 20 ps of setup,
+  10 ps of hold and 12 ps of ECO hold margin and 20% of ECO slew margin: its routed wires read
+  -18.8 ps and +1.3 ps (T10: -36.9 and -14.5 ps), but the first ECO round's 493 hold buffers
+  took its setup estimate to +10.0 ps and the route to -23.8 ps, and its second round had not
+  ended at this writing. The repair on global routes ends with RSZ-0064 after a single hold
+  buffer at both T10 and T11; that is not explained.
 - Flat timing of R16 and T10 (F9) misses setup by 1.9 ps at SS, from the top's
-  `slice_rst_n_q_reg` into a slice's entry clock gate, and hold by 1.6 ps at SS and 0.9 ps at
-  FF, on a slice return into a merge table; no fix was tried.
+  `slice_rst_n_q_reg` into a slice's entry clock gate, and hold by 1.6 ps at SS (a slice
+  return into a merge table) and 0.9 ps at FF (`ing_data` into `u_ingress`); T11's wider
+  margins answer them, and no flat run has read T11.
 - The top's first timing ECO route ended once with status 1 after the router's post
   processing, with no database and nothing in its log, and passed when started again by hand
   with the same command. A round that changed nothing ended with status 1 too, from a
   `return` outside a procedure; it now ends with `exit` (T10).
-- The replay-age ECO on R16 (A6, `runs/eco_route.rst`): the route beside the kept frozen wires
-  segfaulted six times, so the stage routes every signal wire again with the placement kept,
-  and is no longer incremental. Its signoff run S23 fails: setup -26.5 ps from `rst_n` into
-  the entry clock gates, a frozen path that the new registers' resets load; 4 frozen nets over
-  the slew limit; the port skew of 3 new registers clocked from an early frozen leaf; and
-  14,544 Min_Area, 9,989 corner spacing and 9,158 V1 enclosure markers in signoff's routing and
-  drc checks, where the ECO's own last route reported 6, with 6 database wires missing from the
-  GDS. The cause of those markers is not found. Buffers for the new loads of frozen buffer
-  trees (A7) and timing every net on its global route (A9) moved the worst routed path to the
-  new credit logic and made it worse (-43.1 and -91.2 ps routed, against A6's -38.4 ps), so the
-  stage stays as A6's. The loop reads +87.0 ps after the ECO. The 160 added registers are not
-  scan flops and join no chain.
-- `make handoff` has built the slice's files from R16 (H1) and the top's from T10 (H2), not
-  yet the ECO slice's, and `make signoff` has not been run in one piece; it now runs the own scripts, flat
-  timing with the ECO slice in the slices' place and the hand-off beside the top's signoff
-  run. A timing ECO round routes every wire again, about 30 minutes on the slice and
-  an hour on the top, so three rounds at each level make the whole run longer than a working
-  session; a round whose repair changes nothing now keeps its wires, and at the top a round
-  whose routed input meets timing and the electrical limits changes nothing.
+- The replay-age ECO on R16 (A10, `runs/route_patches.rst`): the route beside the kept frozen
+  wires segfaulted six times (A6), and two more trials of a route of the changed nets alone
+  stopped with segfaults (I1, I2), so the stage routes every signal wire again with the
+  placement kept, and is not incremental. Its signoff run S26 fails on setup, -29.3 ps from
+  `rst_n` into bank 1's entry clock gates, a frozen path whose buffer net `place4852` now
+  drives 71 loads (17 in R16) since the new registers' resets hang on it; on 9 frozen nets
+  over the slew limit (351.3 ps at worst); and on 2 route markers on M4 (a short with VDD),
+  which lvs reads as a short. S23's thousands of Min_Area and corner spacing markers came
+  from a database written after extraction, which drops the router's patches, and are gone.
+  Each repair round's estimate read about +40 ps and its new route of every wire took 30 to
+  50 ps back (-34.0, -10.7 and -26.7 ps routed). The loop reads +58.2 ps after the ECO. The
+  160 added registers are not scan flops and join no chain.
+- `make handoff` has built the slice's files from R16 (H1), the top's from T10 (H2) and the
+  ECO slice's from A10 (H3). `make signoff` has not been run in one piece. By this session's
+  stage times at 8 threads (R16: about 40 minutes to the route and 85 for three timing ECO
+  rounds; T11: 20 minutes to the global route, 71 for the route and about 75 for each ECO
+  round; A10: 3 h 22 min; S25: 75 minutes at 4 jobs), the one-piece run takes about 6 to 7
+  hours even with the slice at 14 threads and the top's signoff started as soon as the top is
+  built, since each timing ECO round routes every wire again (I1 and I2 show why); that is
+  longer than the part of a working session before landing. The run is not tried until it
+  fits: it has not been tried, and release 1.0 is not tagged.
 - Weaknesses: the ECO's wait bound assumes beats on alternate bank pairs, which the top always
   gives; the general bound of 27 + 9p cycles rests on the bench and the written argument, the
   model checking only the lone entry; mutants 19, 22 and 27 of the slice draw and 15, 27 and 92
