@@ -115,10 +115,12 @@ beside the kept frozen wires. Its signoff run S26 passes the frozen table (outli
 pin order, ports, placement and clock tree unchanged outside the listed exceptions, nothing
 on M6 to M9) and the clock checks, and fails on setup (-29.3 ps from ``rst_n`` into the entry
 clock gates), on 9 slew pins of frozen nets and on 2 route markers on M4, one a short with
-VDD, so the ECO slice is not signed off. Its boundary is not yet checked against the slice
-budgets: ``make signoff`` times the top flat with the ECO slice in each slice's place
-(``build/checks/flat_timing_eco``), which has not run yet. Its hand-off views are built
-(run H3).
+VDD, so the ECO slice is not signed off. Its boundary was checked by timing the top (T10) flat
+with the ECO slice in each slice's place (run F10, ``build/checks/flat_timing_eco``): hold
+passes in both modes at both corners (+11.2 ps at SS, +6.9 ps at FF), and setup passes
+everywhere but on the reset into the entry clock gates, which misses by 18.2 ps in func at SS,
+the path that the ECO level misses alone. The top's sign-off therefore holds with the ECO
+slice except on that path. Its hand-off views are built (run H3).
 
 What is not met
 ===============
@@ -147,6 +149,10 @@ What is not met
    * - ECO slice sign-off
      - ``SIGNOFF FAIL``: setup -29.3 ps, 9 slew pins, 2 route markers (one a short)
      - S26
+   * - Flat timing with the ECO slice
+     - setup -18.2 ps at SS in func, the top's reset register into the ECO slice's entry clock
+       gates
+     - F10
 
 The top's current build, run T10, has the regfiles at the spine's ends. Its signoff run S25
 passes slack, electrical, clocks and the static drop (1.32% VDD, 1.44% VSS; 1.808% in all

@@ -3,7 +3,8 @@ The router's patches, the ECO's rounds in sessions of their own, and T11
 
 This record covers T10's whole signoff run S25, two trials of an incremental detailed route
 outside make (I1, I2), the cause of the ECO slice's Min_Area and corner spacing markers, the
-ECO run A10 on R16 and the top's run T11 on R16's views.
+ECO run A10 on R16 with its signoff run S26, hand-off views H3 and flat timing with the top
+(F10), and the top's run T11 on R16's views.
 
 S25: T10's whole signoff run
 ----------------------------
@@ -109,6 +110,19 @@ endpoints, from ``rst_n`` into bank 1's entry clock gates, through ``place4852``
 and 9 pins over the slew limit, the worst ``_44317_/A1`` at 351.3 ps (S23: 472.4 ps), on
 frozen nets that the route draws again. Signoff reads 4,613.5 um2 of cells and 363,700 um of
 wire (S21 on R16: 4,243.7 um2 and 338,935.7 um).
+
+F10: the top timed flat with the ECO slice
+------------------------------------------
+
+``scripts/flat_timing.sh`` with A10's final netlist and SPEF in each slice's place and T10's
+top (``make signoff``'s ``flat_timing_eco`` step, run alone into
+``build/checks/flat_timing_eco``) took 17 minutes (``excerpts/flat_timing_F10.rpt``). Three
+of four sessions pass: hold reads +11.2 ps at SS and +6.9 ps at FF in both modes (F9 with
+R16's slices: -1.6 and -0.9 ps), and scan shift's setup +539.1 ps. Func at SS fails setup by
+18.2 ps on 7 endpoints (-56.5 ps in all), from the top's ``slice_rst_n_q_reg`` into the ECO
+slice's entry clock gates: the same path that the ECO level misses alone (S26, -29.3 ps
+against the ``rst_n`` budget), and that F9 missed by 1.9 ps with R16. So the top's sign-off
+does not hold with the ECO slice on this path; every other boundary path does.
 
 T11: the top with its regfile pairs' rail stacks dropped and wider margins
 --------------------------------------------------------------------------

@@ -1098,6 +1098,16 @@ runs that decided something.
      - GDS, abstract, Liberty at SS and FF, netlist, SPEF per corner and SDC per mode written
      -
      -
+   * - F10
+     - flat timing, ``scripts/flat_timing.sh`` with A10's ECO slice in each slice's place and T10's top, each with its final SPEF
+     - flat timing, four sessions
+     - func SS -18.2 (the top's slice_rst_n_q_reg into u_slice0's entry clock gate, 7 endpoints), scan_shift SS +539.1
+     - -56.5
+     - +11.2 at SS, +6.9 at FF, both modes
+     -
+     -
+     -
+     -
    * - T11
      - gxb_top on R16's views: the regfile pairs' rail stacks dropped beyond the regfiles, margins 20 ps setup, 10 ps hold, 12 ps ECO hold, 20% ECO slew
      - second timing ECO round's route (not ended in the session)

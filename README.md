@@ -194,7 +194,9 @@ Open:
   from a database written after extraction, which drops the router's patches, and are gone.
   Each repair round's estimate read about +40 ps and its new route of every wire took 30 to
   50 ps back (-34.0, -10.7 and -26.7 ps routed). The loop reads +58.2 ps after the ECO. The
-  160 added registers are not scan flops and join no chain.
+  160 added registers are not scan flops and join no chain. Timed flat with T10 in each
+  slice's place (F10), the ECO slice passes hold in both modes at both corners and misses
+  setup by 18.2 ps on the same reset path only.
 - `make handoff` has built the slice's files from R16 (H1), the top's from T10 (H2) and the
   ECO slice's from A10 (H3). `make signoff` has not been run in one piece. By this session's
   stage times at 8 threads (R16: about 40 minutes to the route and 85 for three timing ECO
