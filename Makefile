@@ -10,12 +10,13 @@ NUM_THREADS ?= 8
 # included, gets the same count for it.
 level_threads = $(or $(NUM_THREADS_$(1)),$(NUM_THREADS))
 BUILD := build
-# The final stage starts from the timing ECO's database, or with FINAL_FROM=routed from the
-# routed database when the ECO is left out. At both levels the ECO takes a second and a third
-# round, each on the round before's routed database (eco3).
+# The final stage starts from the timing ECO's threshold swap round, or with FINAL_FROM=routed
+# from the routed database when the ECO is left out. A level's eco_rounds setting gives the
+# number of repair rounds, each routed again, before the swap round, which routes nothing.
 FINAL_FROM ?=
 export NUM_THREADS
-final_from = $(or $(FINAL_FROM),eco3)
+final_from = $(or $(FINAL_FROM),eco_swapped)
+swap_from = $(word $(call setting,$(1),eco_rounds),eco eco2 eco3)
 
 ifeq ($(FLOW_HOME),)
 $(error FLOW_HOME must point at the flow folder that holds platforms/asap7)
@@ -221,8 +222,18 @@ $(BUILD)/%/stamps/eco_route3: flow/eco_route.tcl flow/config/%.tcl constraints/%
 $(BUILD)/%/eco3.odb: $(BUILD)/%/stamps/eco_route3
 	$(call openroad_stage,eco_route,3,ECO_ROUND=3)
 
-# Fill, final database, DEF, netlist and parasitics
+# Threshold swap round on the last repair round's routed database, from parasitics extracted
+# in a session of their own
 .SECONDEXPANSION:
+$(BUILD)/%/stamps/eco_swap: flow/eco_swap.tcl flow/eco_extract.tcl flow/config/%.tcl \
+  constraints/%.sdc $(COMMON) $(BUILD)/%/$$(call swap_from,$$*).odb FORCE
+	@$(stamp)
+
+$(BUILD)/%/eco_swapped.odb: $(BUILD)/%/stamps/eco_swap
+	$(call openroad_stage,eco_extract,,SWAP_FROM=$(call swap_from,$*))
+	$(call openroad_stage,eco_swap,,CORNERS="SS FF" SWAP_FROM=$(call swap_from,$*) SWAP_OUT=eco_swapped)
+
+# Fill, final database, DEF, netlist and parasitics
 $(BUILD)/%/stamps/final: flow/final.tcl flow/config/%.tcl constraints/%.sdc $(COMMON) \
   $(BUILD)/%/$$(call final_from,$$*).odb FORCE
 	@$(stamp)
@@ -270,7 +281,7 @@ $(SLICE_VIEWS) &: $(BUILD)/gxb_slice/stamps/views
 # the top's chains pass the slice's
 $(BUILD)/gxb_top/stamps/floorplan: flow/engine_pins.tcl
 $(foreach stage,floorplan scan pdn global_place scan_stitch repair_design detail_place \
-  place_report cts repair_timing global_route detail_route eco_timing eco_route final final_report,\
+  place_report cts repair_timing global_route detail_route eco_timing eco_route eco_swap final final_report,\
   $(BUILD)/gxb_top/stamps/$(stage)): $(SLICE_VIEWS)
 $(BUILD)/gxb_top/stamps/scan_stitch: $(BUILD)/gxb_slice/reports/scan_chains.tsv
 $(BUILD)/gxb_slice/reports/scan_chains.tsv: $(BUILD)/gxb_slice/stitched.odb

@@ -89,7 +89,7 @@ $(ECO_DIR)/eco_age_routed.odb: $(ECO_DIR)/stamps/eco_age_route
 eco-age-route-try:
 	$(call eco_openroad,eco_age_route,,CORNERS="SS FF")
 
-# Two repair rounds on the routed wires, each routed again in a session of its own
+# A repair round on the routed wires, routed again in a session of its own
 # A second detailed route in the session of the first wrote no minimum-area patches (A6).
 $(ECO_DIR)/stamps/eco_age_repair1: flow/eco_age_repair.tcl flow/eco_age_wires.tcl flow/fences.tcl \
   flow/config/gxb_slice.tcl constraints/gxb_slice.sdc $(COMMON) $(ECO_DIR)/eco_age_routed.odb FORCE
@@ -105,19 +105,16 @@ $(ECO_DIR)/stamps/eco_age_reroute1: flow/eco_age_reroute.tcl flow/eco_age_wires.
 $(ECO_DIR)/eco_age_routed1.odb: $(ECO_DIR)/stamps/eco_age_reroute1
 	$(call eco_openroad,eco_age_reroute,1,CORNERS="SS FF" ECO_ROUND=1)
 
-$(ECO_DIR)/stamps/eco_age_repair2: flow/eco_age_repair.tcl flow/eco_age_wires.tcl flow/fences.tcl \
-  flow/config/gxb_slice.tcl constraints/gxb_slice.sdc $(COMMON) $(ECO_DIR)/eco_age_routed1.odb FORCE
-	@$(eco_stamp) $(ECO_DIR)/reports/eco_age_cells.txt $(ECO_DIR)/reports/eco_age_cells_repair1.txt
-
-$(ECO_DIR)/eco_age_repair2.odb: $(ECO_DIR)/stamps/eco_age_repair2
-	$(call eco_openroad,eco_age_repair,2,CORNERS="SS FF" ECO_ROUND=2)
-
-$(ECO_DIR)/stamps/eco_age_reroute2: flow/eco_age_reroute.tcl flow/eco_age_wires.tcl \
-  flow/config/gxb_slice.tcl constraints/gxb_slice.sdc $(COMMON) $(ECO_DIR)/eco_age_repair2.odb FORCE
+# The threshold swap round on the first round's route, which routes nothing
+# (flow/eco_swap.tcl). A second repair round, routed again, took setup from -10.7 to -26.7 ps
+# (A10), and on the first round's wires threshold swaps alone mend setup.
+$(ECO_DIR)/stamps/eco_age_swap: flow/eco_swap.tcl flow/eco_extract.tcl flow/config/gxb_slice.tcl \
+  constraints/gxb_slice.sdc $(COMMON) $(ECO_DIR)/eco_age_routed1.odb FORCE
 	@$(eco_stamp)
 
-$(ECO_DIR)/eco.odb: $(ECO_DIR)/stamps/eco_age_reroute2
-	$(call eco_openroad,eco_age_reroute,2,CORNERS="SS FF" ECO_ROUND=2)
+$(ECO_DIR)/eco.odb: $(ECO_DIR)/stamps/eco_age_swap
+	$(call eco_openroad,eco_extract,,SWAP_FROM=eco_age_routed1)
+	$(call eco_openroad,eco_swap,,CORNERS="SS FF" SWAP_FROM=eco_age_routed1 SWAP_OUT=eco)
 
 # Fill, final database, DEF, netlist and parasitics, by the slice's final stage
 $(ECO_DIR)/stamps/final: flow/final.tcl flow/config/gxb_slice.tcl constraints/gxb_slice.sdc \

@@ -64,6 +64,10 @@ set sram_clock_buffer BUFx8_ASAP7_75t_L
 set setup_margin 40
 set hold_margin 5
 set eco_hold_margin 15
+# Timing ECO: three repair rounds, each routed again, then a threshold swap round that routes
+# nothing (flow/eco_swap.tcl) and keeps 5 ps of setup in hand
+set eco_rounds 3
+set eco_swap_margin 5
 
 # Routing
 set routing_adjustment 0.25

@@ -75,6 +75,11 @@ set eco_hold_margin 12
 set eco_slew_margin 20
 # A timing ECO round whose routed input meets timing and the electrical limits changes nothing
 set eco_stop_when_met 1
+# Two repair rounds, each routed again, then a threshold swap round that routes nothing
+# (flow/eco_swap.tcl). T11's first round routed read -23.8 ps and 30 slew pins; threshold
+# swaps alone took its setup to +1.5 ps and cleared 4 of the pins.
+set eco_rounds 2
+set eco_swap_margin 5
 
 # Routing
 # Routed T7d read -52.7 ps of setup where its repair after the tree had left +8.8 ps, so
