@@ -5,11 +5,16 @@
 # timing on the extracted wires is the final database's. A round that adds or resizes cells
 # routes every wire again, an hour at the top, and the new wires took back 30 to 75 ps of
 # what each repair had estimated (R16: -65.4, -46.6 and -5.9 ps routed after repairs that
-# read +30 ps). On R16's first routed round, six swaps took setup from -46.6 to +7.4 ps.
+# read +30 ps).
 #
-# The wires were extracted in a session of their own (eco_extract.tcl), since
+# The wires are extracted in a session of their own (eco_extract.tcl), since
 # extract_parasitics drops the router's patches from the session's database, which this
-# round writes out.
+# round writes out. The swaps are plain swaps of the master, which keep every wire and the
+# extracted parasitics. The resizer's threshold swap (repair_timing -sequence vt_swap) works
+# through the incremental global router, which routes the nets of each swapped cell again on
+# global routes and drops their wires: A11's first database lacked the wires of 9 nets,
+# which signoff run S27 found open, and its timing on the global routes read +5.4 ps where
+# the extracted wires read -1.7 ps.
 #
 # SWAP_FROM names the routed database and SWAP_OUT the database written.
 set ::clock_tree_built 1
@@ -22,8 +27,6 @@ foreach view_corner $corners {
   read_spef -corner $view_corner $build/$swap_from.spef
 }
 set block [ord::get_db_block]
-# Only the flavours that the timing ECO rounds may use: L and SL
-set_dont_use [lsearch -all -inline -not -exact $place_dont_use *_ASAP7_75t_SL]
 set swap_margin 5
 if {[info exists eco_swap_margin]} {
   set swap_margin $eco_swap_margin
@@ -38,32 +41,126 @@ proc swap_report {when} {
     $when $setup $hold $slew $capacitance]
   return [list $setup $hold $slew $capacitance]
 }
-lassign [swap_report before] setup_before hold_before slew_before capacitance_before
 
-# Every cell's master and place, for the check at the end
-set before [dict create]
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-}
-
-# The flavour of a master and the same cell in another flavour
+# The flavour of a master, and the SL master of the same cell
 proc flavour_of {master_name} {
   if {[regexp {^(.*)_ASAP7_75t_(L|R|SL)$} $master_name -> base flavour]} {
     return [list $base $flavour]
   }
   return {}
 }
-
-# The resizer swaps cells on the routed wires through the incremental global router's
-# callbacks, and segfaulted without them. Its guides are not written: no net is routed again.
-set_routing_layers -signal $routing_layers -clock $clock_layers
-set_global_routing_layer_adjustment $routing_layers $routing_adjustment
-global_route -start_incremental -allow_congestion
-
-# Setup by threshold swaps alone
-if {$setup_before < $swap_margin} {
-  repair_timing -setup -sequence vt_swap -setup_margin $swap_margin -repair_tns 100
+proc faster_master {inst} {
+  set flavour [flavour_of [[$inst getMaster] getName]]
+  if {$flavour eq "" || [lindex $flavour 1] eq "SL"} {
+    return NULL
+  }
+  return [[ord::get_db] findMaster [lindex $flavour 0]_ASAP7_75t_SL]
 }
+
+# Every net of an instance that has wires
+proc wired_nets {inst} {
+  set nets {}
+  foreach term [$inst getITerms] {
+    set net [$term getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+      lappend nets [$net getName]
+    }
+  }
+  return $nets
+}
+
+lassign [swap_report before] setup_before hold_before slew_before capacitance_before
+set instances [llength [$block getInsts]]
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [wired_nets $inst]]
+}
+# Hold may fall to the level's floor for the swaps, and no lower than it stood
+set hold_floor [expr {min($hold_before, $eco_swap_hold_floor)}]
+
+# Setup: each failing path's cells take their SL flavour one at a time, and keep it when the
+# path's slack rises and hold stays above the floor, until the path meets the margin
+# The paths are read in full before any other query of the timer, since a query between
+# two path ends of one search stopped the session with a segfault.
+set setup_swaps 0
+set given_up [dict create]
+for {set pass 1} {$pass <= 20} {incr pass} {
+  set paths [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 \
+    -slack_max [expr {$swap_margin - 0.01}]]
+  set failing {}
+  foreach path_end $paths {
+    set cells {}
+    foreach point [get_property $path_end points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] eq "output" && [get_cells -quiet -of_objects $pin] ne ""} {
+        lappend cells [get_full_name [get_cells -of_objects $pin]]
+      }
+    }
+    lappend failing [list [get_full_name [get_property $path_end endpoint]] [get_property $path_end slack] $cells]
+  }
+  set changed 0
+  foreach entry $failing {
+    lassign $entry endpoint slack cells
+    if {[dict exists $given_up $endpoint]} {
+      continue
+    }
+    set pin [get_pins -quiet $endpoint]
+    if {$pin eq ""} {
+      set pin [get_ports $endpoint]
+    }
+    set slack_now [get_property $pin slack_max]
+    if {$slack_now >= $swap_margin} {
+      continue
+    }
+    set kept 0
+    set tried 0
+    set no_gain 0
+    set hold_low 0
+    foreach name [lsort -unique $cells] {
+      set inst [$block findInst $name]
+      if {$inst eq "NULL"} {
+        continue
+      }
+      set faster [faster_master $inst]
+      if {$faster eq "NULL"} {
+        continue
+      }
+      set old [$inst getMaster]
+      incr tried
+      $inst swapMaster $faster
+      set slack_after [get_property $pin slack_max]
+      if {$slack_after <= $slack_now} {
+        incr no_gain
+        $inst swapMaster $old
+        continue
+      }
+      if {[sta::time_sta_ui [sta::worst_slack_cmd min]] < $hold_floor} {
+        incr hold_low
+        $inst swapMaster $old
+        continue
+      }
+      set slack_now $slack_after
+      incr kept
+      if {$slack_now >= $swap_margin} {
+        break
+      }
+    }
+    if {$kept == 0} {
+      puts [format "eco: %s left at %.1f ps: %d cells on its path, %d swaps tried, %d gained nothing, %d took hold below %.1f ps" \
+        $endpoint $slack_now [llength [lsort -unique $cells]] $tried $no_gain $hold_low $hold_floor]
+      dict set given_up $endpoint 1
+      continue
+    }
+    incr setup_swaps $kept
+    incr changed
+  }
+  puts [format "eco: setup pass %d, %d paths below %.1f ps, %d mended, worst %.1f ps" $pass \
+    [llength $failing] $swap_margin $changed [sta::time_sta_ui [sta::worst_slack_cmd max]]]
+  if {$changed == 0} {
+    break
+  }
+}
+puts "eco: $setup_swaps cells swapped to SL for setup, [dict size $given_up] endpoints left as they were"
 
 # Slew: a driver that is not yet SL takes its SL flavour when that brings the pin within the
 # limit and keeps setup
@@ -83,11 +180,7 @@ if {[sta::max_slew_violation_count] > 0} {
       continue
     }
     set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
-    set flavour [flavour_of [[$inst getMaster] getName]]
-    if {$flavour eq "" || [lindex $flavour 1] eq "SL"} {
-      continue
-    }
-    set faster [[ord::get_db] findMaster [lindex $flavour 0]_ASAP7_75t_SL]
+    set faster [faster_master $inst]
     if {$faster eq "NULL"} {
       continue
     }
@@ -96,7 +189,8 @@ if {[sta::max_slew_violation_count] > 0} {
     $inst swapMaster $faster
     # The property and the report's limit are both in the session's units (ps)
     set within [expr {[get_property $pin slew_max] <= $limit}]
-    if {!$within || [sta::time_sta_ui [sta::worst_slack_cmd max]] < min($worst_before, $swap_margin)} {
+    if {!$within || [sta::time_sta_ui [sta::worst_slack_cmd max]] < min($worst_before, $swap_margin) || \
+        [sta::time_sta_ui [sta::worst_slack_cmd min]] < $hold_floor} {
       $inst swapMaster $old
     } else {
       incr slew_swaps
@@ -106,7 +200,7 @@ if {[sta::max_slew_violation_count] > 0} {
 puts "eco: $slew_swaps slew drivers swapped to SL"
 lassign [swap_report after] setup_after hold_after slew_after capacitance_after
 
-# Nothing but flavours may have changed: no cell added, removed, moved or resized
+# Nothing but flavours may have changed, and every wire stays
 set swaps 0
 set slvt 0
 foreach inst [$block getInsts] {
@@ -118,9 +212,12 @@ foreach inst [$block getInsts] {
   if {![dict exists $before $name]} {
     error "eco: the swap round added $name ($master)"
   }
-  lassign [dict get $before $name] old_master location
+  lassign [dict get $before $name] old_master location wired
   if {$location ne [$inst getLocation]} {
     error "eco: the swap round moved $name"
+  }
+  if {[wired_nets $inst] ne $wired} {
+    error "eco: the nets of $name lost their wires: [wired_nets $inst] of $wired"
   }
   if {$old_master ne $master} {
     set old_flavour [flavour_of $old_master]
@@ -131,12 +228,11 @@ foreach inst [$block getInsts] {
     incr swaps
   }
 }
-if {[dict size $before] != [llength [$block getInsts]]} {
+if {[llength [$block getInsts]] != $instances} {
   error "eco: the swap round removed cells"
 }
-set cells [llength [$block getInsts]]
-puts [format "eco: %d threshold swaps, %d SL cells of %d (%.2f%%)" $swaps $slvt $cells \
-  [expr {100.0 * $slvt / $cells}]]
+puts [format "eco: %d threshold swaps, %d SL cells of %d (%.2f%%)" $swaps $slvt $instances \
+  [expr {100.0 * $slvt / $instances}]]
 set file [open $build/reports/${swap_out}_swaps.rpt w]
 puts $file [format "threshold swap round from %s: setup %.1f -> %.1f ps, hold %.1f -> %.1f ps, slew violations %d -> %d, capacitance violations %d -> %d, %d swaps" \
   $swap_from $setup_before $setup_after $hold_before $hold_after $slew_before $slew_after \
@@ -144,5 +240,4 @@ puts $file [format "threshold swap round from %s: setup %.1f -> %.1f ps, hold %.
 close $file
 report_checks -path_delay max -format end -group_path_count 5
 report_checks -path_delay min -format end -group_path_count 5
-
 write_db $build/$swap_out.odb

@@ -80,6 +80,8 @@ set eco_stop_when_met 1
 # swaps alone took its setup to +1.5 ps and cleared 4 of the pins.
 set eco_rounds 2
 set eco_swap_margin 5
+# The swap round lets hold fall to 5 ps, where it stood higher
+set eco_swap_hold_floor 5
 
 # Routing
 # Routed T7d read -52.7 ps of setup where its repair after the tree had left +8.8 ps, so
