@@ -12,11 +12,12 @@ level_threads = $(or $(NUM_THREADS_$(1)),$(NUM_THREADS))
 BUILD := build
 # The final stage starts from the timing ECO's threshold swap round, or with FINAL_FROM=routed
 # from the routed database when the ECO is left out. A level's eco_rounds setting gives the
-# number of repair rounds, each routed again, before the swap round, which routes nothing.
+# number of repair rounds, each routed again, before the swap round, which routes nothing
+# (0 to 3; with none the swap round reads the routed database).
 FINAL_FROM ?=
 export NUM_THREADS
 final_from = $(or $(FINAL_FROM),eco_swapped)
-swap_from = $(word $(call setting,$(1),eco_rounds),eco eco2 eco3)
+swap_from = $(word $(shell expr $(call setting,$(1),eco_rounds) + 1),routed eco eco2 eco3)
 
 ifeq ($(FLOW_HOME),)
 $(error FLOW_HOME must point at the flow folder that holds platforms/asap7)

@@ -42,53 +42,32 @@ proc swap_report {when} {
   return [list $setup $hold $slew $capacitance]
 }
 
-# The flavour of a master, and the SL master of the same cell
-proc flavour_of {master_name} {
-  if {[regexp {^(.*)_ASAP7_75t_(L|R|SL)$} $master_name -> base flavour]} {
-    return [list $base $flavour]
-  }
-  return {}
-}
-proc faster_master {inst} {
+# Flavours, wires and the check at the end, shared with tests/eco_swap_damaged.tcl
+source flow/eco_swap_check.tcl
+
+# The SL master of the same cellproc faster_master {inst} {
   set flavour [flavour_of [[$inst getMaster] getName]]
   if {$flavour eq "" || [lindex $flavour 1] eq "SL"} {
     return NULL
   }
   return [[ord::get_db] findMaster [lindex $flavour 0]_ASAP7_75t_SL]
 }
-
-# Every net of an instance that has wires
-proc wired_nets {inst} {
-  set nets {}
-  foreach term [$inst getITerms] {
-    set net [$term getNet]
-    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-      lappend nets [$net getName]
-    }
+# The next slower flavour: SL to L, L to R
+proc slower_master {inst} {
+  set flavour [flavour_of [[$inst getMaster] getName]]
+  if {$flavour eq "" || [lindex $flavour 1] eq "R"} {
+    return NULL
   }
-  return $nets
+  set slower [dict get {SL L L R} [lindex $flavour 1]]
+  return [[ord::get_db] findMaster [lindex $flavour 0]_ASAP7_75t_$slower]
 }
 
-lassign [swap_report before] setup_before hold_before slew_before capacitance_before
-set instances [llength [$block getInsts]]
-set before [dict create]
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [wired_nets $inst]]
-}
-# Hold may fall to the level's floor for the swaps, and no lower than it stood
-set hold_floor [expr {min($hold_before, $eco_swap_hold_floor)}]
-
-# Setup: each failing path's cells take their SL flavour one at a time, and keep it when the
-# path's slack rises and hold stays above the floor, until the path meets the margin
-# The paths are read in full before any other query of the timer, since a query between
-# two path ends of one search stopped the session with a segfault.
-set setup_swaps 0
-set given_up [dict create]
-for {set pass 1} {$pass <= 20} {incr pass} {
-  set paths [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 \
-    -slack_max [expr {$swap_margin - 0.01}]]
-  set failing {}
-  foreach path_end $paths {
+# The cells that drive the pins of each path found, and each path's endpoint and slack, read
+# in full before any other query of the timer, since a query between two path ends of one
+# search stopped the session with a segfault
+proc path_cells {args} {
+  set found {}
+  foreach path_end [find_timing_paths {*}$args] {
     set cells {}
     foreach point [get_property $path_end points] {
       set pin [get_property $point pin]
@@ -96,18 +75,39 @@ for {set pass 1} {$pass <= 20} {incr pass} {
         lappend cells [get_full_name [get_cells -of_objects $pin]]
       }
     }
-    lappend failing [list [get_full_name [get_property $path_end endpoint]] [get_property $path_end slack] $cells]
+    lappend found [list [get_full_name [get_property $path_end endpoint]] [get_property $path_end slack] $cells]
   }
+  return $found
+}
+proc endpoint_pin {name} {
+  set pin [get_pins -quiet $name]
+  if {$pin eq ""} {
+    set pin [get_ports $name]
+  }
+  return $pin
+}
+
+lassign [swap_report before] setup_before hold_before slew_before capacitance_before
+set instances [llength [$block getInsts]]
+set before [swap_record $block]
+# The setup swaps may take hold down to the level's hold margin for the swaps, and no lower
+# than it stood; the hold swaps raise it to that margin where they can
+set hold_floor [expr {min($hold_before, $eco_swap_hold_margin)}]
+
+# Setup: each failing path's cells take their SL flavour one at a time, and keep it when the
+# path's slack rises and hold stays above the floor, until the path meets the margin
+set setup_swaps 0
+set given_up [dict create]
+for {set pass 1} {$pass <= 20} {incr pass} {
+  set failing [path_cells -path_delay max -group_path_count 200 -endpoint_path_count 1 \
+    -slack_max [expr {$swap_margin - 0.01}]]
   set changed 0
   foreach entry $failing {
     lassign $entry endpoint slack cells
     if {[dict exists $given_up $endpoint]} {
       continue
     }
-    set pin [get_pins -quiet $endpoint]
-    if {$pin eq ""} {
-      set pin [get_ports $endpoint]
-    }
+    set pin [endpoint_pin $endpoint]
     set slack_now [get_property $pin slack_max]
     if {$slack_now >= $swap_margin} {
       continue
@@ -162,6 +162,67 @@ for {set pass 1} {$pass <= 20} {incr pass} {
 }
 puts "eco: $setup_swaps cells swapped to SL for setup, [dict size $given_up] endpoints left as they were"
 
+# Hold: where hold stands below the margin, each failing path's cells take the next
+# slower flavour one at a time, and keep it when the path's hold slack rises and setup stays
+# at or above the margin, or where it stood
+set hold_target $eco_swap_hold_margin
+set hold_swaps 0
+set hold_left 0
+for {set pass 1} {$pass <= 20} {incr pass} {
+  set failing [path_cells -path_delay min -group_path_count 200 -endpoint_path_count 1 \
+    -slack_max [expr {$hold_target - 0.01}]]
+  if {$failing eq ""} {
+    break
+  }
+  set changed 0
+  foreach entry $failing {
+    lassign $entry endpoint slack cells
+    if {[dict exists $given_up hold,$endpoint]} {
+      continue
+    }
+    set pin [endpoint_pin $endpoint]
+    set slack_now [get_property $pin slack_min]
+    set kept 0
+    foreach name [lsort -unique $cells] {
+      set inst [$block findInst $name]
+      if {$inst eq "NULL"} {
+        continue
+      }
+      set slower [slower_master $inst]
+      if {$slower eq "NULL"} {
+        continue
+      }
+      set old [$inst getMaster]
+      set setup_now [sta::time_sta_ui [sta::worst_slack_cmd max]]
+      $inst swapMaster $slower
+      set slack_after [get_property $pin slack_min]
+      if {$slack_after <= $slack_now || \
+          [sta::time_sta_ui [sta::worst_slack_cmd max]] < min($setup_now, $swap_margin)} {
+        $inst swapMaster $old
+        continue
+      }
+      set slack_now $slack_after
+      incr kept
+      if {$slack_now >= $hold_target} {
+        break
+      }
+    }
+    if {$kept == 0} {
+      puts [format "eco: hold at %s left at %.1f ps" $endpoint $slack_now]
+      dict set given_up hold,$endpoint 1
+      incr hold_left
+      continue
+    }
+    incr hold_swaps $kept
+    incr changed
+  }
+  if {$changed == 0} {
+    break
+  }
+}
+puts [format "eco: %d cells swapped slower for hold below %.1f ps, %d endpoints left as they were, hold %.1f ps" \
+  $hold_swaps $hold_target $hold_left [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+
 # Slew: a driver that is not yet SL takes its SL flavour when that brings the pin within the
 # limit and keeps setup
 set slew_swaps 0
@@ -201,36 +262,7 @@ puts "eco: $slew_swaps slew drivers swapped to SL"
 lassign [swap_report after] setup_after hold_after slew_after capacitance_after
 
 # Nothing but flavours may have changed, and every wire stays
-set swaps 0
-set slvt 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set master [[$inst getMaster] getName]
-  if {[string match *_ASAP7_75t_SL $master]} {
-    incr slvt
-  }
-  if {![dict exists $before $name]} {
-    error "eco: the swap round added $name ($master)"
-  }
-  lassign [dict get $before $name] old_master location wired
-  if {$location ne [$inst getLocation]} {
-    error "eco: the swap round moved $name"
-  }
-  if {[wired_nets $inst] ne $wired} {
-    error "eco: the nets of $name lost their wires: [wired_nets $inst] of $wired"
-  }
-  if {$old_master ne $master} {
-    set old_flavour [flavour_of $old_master]
-    set new_flavour [flavour_of $master]
-    if {$old_flavour eq "" || $new_flavour eq "" || [lindex $old_flavour 0] ne [lindex $new_flavour 0]} {
-      error "eco: the swap round resized $name from $old_master to $master"
-    }
-    incr swaps
-  }
-}
-if {[llength [$block getInsts]] != $instances} {
-  error "eco: the swap round removed cells"
-}
+lassign [check_swaps $block $before] swaps slvt
 puts [format "eco: %d threshold swaps, %d SL cells of %d (%.2f%%)" $swaps $slvt $instances \
   [expr {100.0 * $slvt / $instances}]]
 set file [open $build/reports/${swap_out}_swaps.rpt w]

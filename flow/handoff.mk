@@ -15,6 +15,10 @@ handoff_files = $(addprefix $(BUILD)/$(1)/handoff/$(call handoff_design,$(1)),.g
 
 handoff: $(foreach level,$(HANDOFF_LEVELS),$(call handoff_files,$(level)))
 
+# One level's views, for make signoff, which makes each as soon as its level is built
+.PHONY: $(addprefix handoff-,$(HANDOFF_LEVELS))
+$(foreach level,$(HANDOFF_LEVELS),$(eval handoff-$(level): $(call handoff_files,$(level))))
+
 # Run tree of a level
 # The level's scripts find its folder at build/DESIGN, and the top finds the slice's views at
 # build/gxb_slice. A tree of links gives them the ECO slice's folder there, so that both

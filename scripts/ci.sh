@@ -46,8 +46,8 @@ function_lane() {
         -j "$jobs" --out "$out/gxb_top_function"
 }
 
-# Slice flow through placement with scan stitching, top synthesis, the early checks and the
-# floorplan check with its damaged copy
+# Slice flow through placement with scan stitching, top synthesis, the early checks, the
+# floorplan check with its damaged copy, and the threshold swap round's check on damaged copies
 flow_lane() {
     step slice_place make place LEVEL=gxb_slice NUM_THREADS=8
     step top_synth make synth LEVEL=gxb_top NUM_THREADS=8
@@ -59,6 +59,8 @@ flow_lane() {
         openroad -exit -no_init -no_splash scripts/check_floorplan.tcl
     step floorplan_damaged env DATABASE=build/gxb_slice/placed.odb \
         openroad -exit -no_init -no_splash tests/check_floorplan_damaged.tcl
+    step eco_swap_damaged env LEVEL=gxb_slice DATABASE=build/gxb_slice/placed.odb \
+        openroad -exit -no_init -no_splash tests/eco_swap_damaged.tcl
 }
 
 function_lane &
@@ -69,7 +71,7 @@ wait $function_pid $flow_pid
 
 passed=$(grep -lx passed "$out"/results/* 2>/dev/null | wc -l)
 failed=$(grep -Lx passed "$out"/results/* 2>/dev/null | wc -l)
-expected=10
+expected=11
 if [ $((passed + failed)) -ne $expected ]; then
     echo "ci: only $((passed + failed)) of $expected steps recorded a verdict"
     failed=$((failed + expected - passed - failed))

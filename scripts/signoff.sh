@@ -1,9 +1,10 @@
 #!/usr/bin/env bash
 # Full sign-off of every level
 # Builds the slice, then the top while the slice is signed off and the replay-age ECO is
-# applied and signed off, then signs off the top while the project's own scripts run beside
-# it, and last the checks that read the ECO slice and the hand-off views. Every step runs
-# even after a failure, and the summary lists each.
+# applied and signed off, then signs off the top while the project's own scripts and the
+# top's hand-off views run beside it. Each level's hand-off views follow its build or its
+# signoff run, and flat timing with the ECO slice runs once both the ECO slice and the top
+# are built. Every step runs even after a failure, and the summary lists each.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -41,20 +42,28 @@ step main build_slice make LEVEL=gxb_slice gds views "${threads[@]}"
 
 # Sign off the slice, and build the top while the replay-age ECO is applied to the slice and
 # signed off once the slice's run has ended
-rm -f "$out/slice_signoff.done"
+rm -f "$out/slice_signoff.done" "$out/top_build.done"
 (
     step side gxb_slice signoff run signoff/gxb_slice.toml -j 2
     touch "$out/slice_signoff.done"
+    step side handoff_slice make handoff-gxb_slice "${threads[@]}"
 ) &
 slice_run=$!
+# The ECO slice's flat timing with the top waits for the top's build
 (
     step side eco_build make eco-slice "${threads[@]}"
     while [ ! -e "$out/slice_signoff.done" ]; do sleep 30; done
     step side gxb_slice_eco signoff run signoff/gxb_slice_eco.toml -j "$side_jobs"
     step side compare_def python3 scripts/compare_def.py build/gxb_slice/final.def build/gxb_slice_eco/final.def
+    step side handoff_eco make handoff-gxb_slice_eco "${threads[@]}"
+    while [ ! -e "$out/top_build.done" ]; do sleep 30; done
+    step side flat_timing_eco env FLAT_SLICE_NETLIST=build/gxb_slice_eco/final.v \
+        FLAT_SLICE_SPEF=build/gxb_slice_eco/final.spef \
+        scripts/flat_timing.sh --out build/checks/flat_timing_eco
 ) &
 side=$!
 step main build_top make LEVEL=gxb_top gds "${threads[@]}"
+touch "$out/top_build.done"
 wait "$slice_run"
 
 # Sign off the top as soon as it is built, while the replay-age ECO may still run, with the
@@ -72,19 +81,14 @@ wait "$slice_run"
         openroad -exit -no_init -no_splash scripts/check_layout.tcl
     step own layout_top env LEVEL=gxb_top DATABASE=build/gxb_top/final.odb \
         openroad -exit -no_init -no_splash scripts/check_layout.tcl
+    step own handoff_top make handoff-gxb_top "${threads[@]}"
 ) &
 own=$!
 step main gxb_top signoff run signoff/gxb_top.toml -j "$jobs"
 wait "$own"
 wait "$side"
 
-# Once the ECO slice is built: the top's timing with the ECO slice in each slice's place, so
-# that the top's sign-off is seen to hold with the ECO slice's boundary, and the hand-off
-# views of every level, which read the levels' stages, whose records hold the thread count
-step own flat_timing_eco env FLAT_SLICE_NETLIST=build/gxb_slice_eco/final.v \
-    FLAT_SLICE_SPEF=build/gxb_slice_eco/final.spef \
-    scripts/flat_timing.sh --out build/checks/flat_timing_eco
-step own handoff make handoff "${threads[@]}"
+# The IR split reads both levels' signoff runs
 step main ir_split tclsh scripts/ir_split.tcl
 
 echo "signoff: summary"

@@ -68,9 +68,10 @@ set eco_hold_margin 15
 # nothing (flow/eco_swap.tcl) and keeps 5 ps of setup in hand
 set eco_rounds 3
 set eco_swap_margin 5
-# The swap round lets hold fall to 10 ps, where it stood higher, since flat timing reads
-# hold inside the slice about 8 ps worse than the slice alone
-set eco_swap_hold_floor 10
+# The swap round keeps hold at 10 ps where it stood higher and raises it there where it
+# stood lower, since flat timing reads hold inside the slice about 8 ps worse than the slice
+# alone
+set eco_swap_hold_margin 10
 
 # Routing
 set routing_adjustment 0.25

@@ -75,23 +75,31 @@ set eco_hold_margin 12
 set eco_slew_margin 20
 # A timing ECO round whose routed input meets timing and the electrical limits changes nothing
 set eco_stop_when_met 1
-# Two repair rounds, each routed again, then a threshold swap round that routes nothing
-# (flow/eco_swap.tcl). T11's first round routed read -23.8 ps and 30 slew pins; threshold
-# swaps alone took its setup to +1.5 ps and cleared 4 of the pins.
-set eco_rounds 2
+# No repair round on the routed wires, only the threshold swap round, which routes nothing
+# (flow/eco_swap.tcl). T11's routed wires read -18.8 ps of setup, +1.3 ps of hold and 15
+# pins up to 17% over the slew limit, and swaps alone took setup to +6.3 ps. Its first repair
+# round added 493 hold buffers and 68 slew buffers, and its route read 30 pins over the
+# limit, some of them on nets into the channel between the upper slices that the router took
+# up to M7 and back, four to five times their length (335 um of wire for 71 um between the
+# pins of net281); the second round left 9.
+set eco_rounds 0
 set eco_swap_margin 5
-# The swap round lets hold fall to 5 ps, where it stood higher
-set eco_swap_hold_floor 5
+# The swap round keeps hold at 5 ps where it stood higher and raises it there where it stood
+# lower
+set eco_swap_hold_margin 5
 
 # Routing
+# T11's route left 3 markers after its ten passes, the last passes taking 0.5 to 3.5 minutes
+set route_passes 30
 # Routed T7d read -52.7 ps of setup where its repair after the tree had left +8.8 ps, so
 # the top repairs again on its global routes.
 set global_route_repair 1
-# The repair on global routes keeps 15% of the slew and capacitance limits in hand, and may
+# The repair on global routes keeps 25% of the slew and capacitance limits in hand, and may
 # use SLVT cells for setup. T9's routed wires read 64 pins over the slew limit at SS, 52
 # after its first timing ECO round, most of them 5 to 13% over on select nets of the merge
-# tables that span about 40 um.
-set global_route_slew_margin 15
+# tables that span about 40 um; T11's, repaired with 15%, read 15 pins up to 17% over, since
+# no repair round follows the route.
+set global_route_slew_margin 25
 set global_route_slvt 1
 set routing_adjustment 0.25
 # M7 carries the engine ports' straight columns over the upper slices and little else (8.6%
