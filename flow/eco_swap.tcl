@@ -45,7 +45,8 @@ proc swap_report {when} {
 # Flavours, wires and the check at the end, shared with tests/eco_swap_damaged.tcl
 source flow/eco_swap_check.tcl
 
-# The SL master of the same cellproc faster_master {inst} {
+# The SL master of the same cell
+proc faster_master {inst} {
   set flavour [flavour_of [[$inst getMaster] getName]]
   if {$flavour eq "" || [lindex $flavour 1] eq "SL"} {
     return NULL

@@ -61,6 +61,26 @@ if {[info exists global_route_repair] && $global_route_repair} {
   global_route -end_incremental -allow_congestion \
     -congestion_report_file $build/reports/congestion_repaired.rpt
   estimate_parasitics -global_routing
+
+  # Mend again the slews that the changed nets' new global routes break
+  # The repair's buffers and resizes are timed on its own estimate of the changed nets, and
+  # their new global routes run longer: T12's first try read 21 pins over the slew limit
+  # after the repair (T11: 11), among them net10163 at 338 ps, which a second repair_design
+  # on the new routes took to 89 ps with one buffer.
+  for {set pass 1} {$pass <= 2 && [sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] > 0} {incr pass} {
+    puts "global_route: slew pass $pass, [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance violations"
+    global_route -start_incremental -allow_congestion
+    if {[info exists global_route_slew_margin]} {
+      repair_design -slew_margin $global_route_slew_margin -cap_margin $global_route_slew_margin
+    } else {
+      repair_design
+    }
+    join_fences global_route
+    detailed_placement -max_displacement {50 50}
+    check_placement -verbose
+    global_route -end_incremental -allow_congestion
+    estimate_parasitics -global_routing
+  }
   puts "global_route: after repair"
   report_worst_slack -max
   report_worst_slack -min
