@@ -688,18 +688,10 @@ proc buffer_tree {net} {
   return $tree
 }
 
-#
-# The new loads of a tree named in own_buffer_trees take a buffer of their own beside the tree
-# buffer whose net they would join, driven from that buffer's input, so that the frozen
-# buffer keeps its frozen loads. The reset's tree carried the new registers' reset logic on
-# its nearest nets: R16's place4852 went from 17 loads to 71, and its frozen path into bank
-# 1's entry clock gates from +13.1 to -29.3 ps (signoff run S26 on A10).
-set own_buffer_trees {rst_n}
 proc tap_trees {} {
-  global block connections own_buffer_trees
+  global block connections
   set trees [dict create]
   set tapped 0
-  set own [dict create]
   foreach connection $connections {
     lassign $connection name pin
     set inst [$block findInst $name]
@@ -732,10 +724,6 @@ proc tap_trees {} {
         set best_distance $distance
       }
     }
-    if {$best ne "" && [lsearch -exact $own_buffer_trees [$root getName]] >= 0} {
-      dict lappend own [$best getName] $term
-      continue
-    }
     if {$best ne "" && $best ne $net} {
       $term disconnect
       $term connect $best
@@ -745,30 +733,6 @@ proc tap_trees {} {
     }
   }
   puts "eco: $tapped loads tapped further down their buffer trees"
-  dict for {member_name terms} $own {
-    set member [$block findNet $member_name]
-    set driver [[$member getFirstOutput] getInst]
-    set parent [[$driver findITerm A] getNet]
-    # A port's own net keeps its port buffer as its only load
-    if {[llength [$parent getBTerms]] > 0} {
-      set parent $member
-    }
-    set buffer [new_cell [[$driver getMaster] getName] [new_name tree]]
-    lassign [$driver getLocation] x y
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    [$buffer findITerm A] connect $parent
-    touch $parent
-    set net [new_net]
-    [$buffer findITerm Y] connect $net
-    foreach term $terms {
-      touch [$term getNet]
-      $term disconnect
-      $term connect $net
-    }
-    touch $net
-    puts "eco: [llength $terms] new loads of [$member getName] take [$buffer getName] beside [$driver getName], from [$parent getName]"
-  }
 }
 
 # Report the half-perimeter wire of the new cells' nets, the clock and reset trees aside
