@@ -83,7 +83,11 @@ set eco_stop_when_met 1
 # up to M7 and back, four to five times their length (335 um of wire for 71 um between the
 # pins of net281); the second round left 9.
 set eco_rounds 0
-set eco_swap_margin 5
+# The swap round keeps the setup margin of the repairs in hand, since flat timing reads the
+# top's paths into the slices worse than the top alone on the slices' views: with 5 ps, T12's
+# first final database read +6.9 ps alone and -28.5 ps flat (F11, req_size[4]_reg into
+# u_slice1's new_leader registers, 44 endpoints)
+set eco_swap_margin $setup_margin
 # The swap round keeps hold at 5 ps where it stood higher and raises it there where it stood
 # lower
 set eco_swap_hold_margin 5
