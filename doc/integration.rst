@@ -109,18 +109,20 @@ while an aged entry is served. It adds 160 flops to a slice and, in synthesis al
 cells (28,430 against 26,482). The frozen slice keeps +119.7 ps of setup on the arbitration
 loop at SS (run R16), and the patch took 74 ps of it in synthesis without wires. A load whose
 bank holds its new loads for an aged entry is a conflict and can return later than 9 cycles,
-as the interface specification states. On the final slice R16 (run A10) the ECO keeps every
-cell's place and routes every signal wire of the slice again, since the router crashed
-beside the kept frozen wires. Its signoff run S26 passes the frozen table (outline, pins,
-pin order, ports, placement and clock tree unchanged outside the listed exceptions, nothing
-on M6 to M9) and the clock checks, and fails on setup (-29.3 ps from ``rst_n`` into the entry
-clock gates), on 9 slew pins of frozen nets and on 2 route markers on M4, one a short with
-VDD, so the ECO slice is not signed off. Its boundary was checked by timing the top (T10) flat
-with the ECO slice in each slice's place (run F10, ``build/checks/flat_timing_eco``): hold
-passes in both modes at both corners (+11.2 ps at SS, +6.9 ps at FF), and setup passes
-everywhere but on the reset into the entry clock gates, which misses by 18.2 ps in func at SS,
-the path that the ECO level misses alone. The top's sign-off therefore holds with the ECO
-slice except on that path. Its hand-off views are built (run H3).
+as the interface specification states. On the final slice R16 the ECO keeps every cell's
+place and routes every signal wire of the slice again, since the router crashed beside the
+kept frozen wires; it then takes one repair round on the routed wires, routed again, and a
+last round that only swaps threshold flavours, which keeps every wire (run A11). Its signoff
+run S29 gives ``SIGNOFF OPEN``: it passes the frozen table (outline, pins, pin order, ports,
+placement and clock tree unchanged outside the listed exceptions, nothing on M6 to M9),
+routing, drc, lvs, electrical and the clock checks, and leaves open only setup, 3.1 ps short
+from ``rst_n`` into one of bank 1's entry clock gates, a frozen path that the new registers'
+reset logic loads, and the slice's die-area goal. The ECO takes the slice's standard cells
+from 4,243.7 to 4,608.7 um2 (+8.6%) and its wire from 338,935.7 to 363,567 um (+7.3%), and
+the arbitration loop reads +53.2 ps register to register and +182.7 ps into the SRAM inputs
+(run A11). Its boundary is checked by timing the top flat with the ECO slice in each slice's
+place (``build/checks/flat_timing_eco``, below). Its hand-off views were built from A10
+(run H3), and ``make handoff-gxb_slice_eco`` builds them again from the current ECO slice.
 
 What is not met
 ===============
@@ -137,25 +139,29 @@ What is not met
    * - Slice outline goal (13,341 um2)
      - 16,183.8 um2, 162 x 99.9 um
      - S21
-   * - Top routing
-     - 12,677 corner spacing and 33 other markers on wires without the router's patches, which
-       drc also reads, and 9 database wires missing from the GDS, which lvs reads
-     - S25
-   * - Flat timing of R16 and the top's current build T10
-     - setup -1.9 ps at SS (the top's reset register into a slice's entry clock gate), hold
-       -1.6 ps at SS (a slice return into a merge table) and -0.9 ps at FF (``ing_data`` into
-       ``u_ingress``)
-     - F9
+   * - Top slew
+     - one pin 6.3 ps over the 320 ps limit, the port buffer of ``eng_pkt_time[14]``
+     - S30
+   * - Flat timing of R16 and the top's current build T12
+     - setup -28.5 ps at SS in func on 44 endpoints, the top's ``req_size`` registers into the
+       ``new_leader`` and ``same_word`` registers of ``u_slice1`` and ``u_slice3``: the
+       slice's timing views carry scalar input constraints, and the top drives those pins with
+       262 ps of slew; hold passes (+3.7 ps at SS, +2.4 ps at FF)
+     - F11
    * - ECO slice sign-off
-     - ``SIGNOFF FAIL``: setup -29.3 ps, 9 slew pins, 2 route markers (one a short)
-     - S26
+     - ``SIGNOFF OPEN``: setup -3.1 ps (``rst_n`` into an entry clock gate of bank 1) and the
+       outline goal
+     - S29
    * - Flat timing with the ECO slice
-     - setup -18.2 ps at SS in func, the top's reset register into the ECO slice's entry clock
-       gates
-     - F10
+     - setup -2.0 ps at SS in func, the ECO slice's reset path and the ``req_size`` path of
+       F11; hold passes (+14.6 ps at SS, +4.6 ps at FF)
+     - F12
 
-The top's current build, run T10, has the regfiles at the spine's ends. Its signoff run S25
-passes slack, electrical, clocks and the static drop (1.32% VDD, 1.44% VSS; 1.808% in all
-with the slice, run O7), and leaves routing, drc and lvs open (above). Flat timing of R16
-with T9 passed in both modes at both corners (run F8): setup +24.9 ps in func, hold +3.4 ps
-at FF. The slice's budgets were set from flat timing of R8b with the top of that time.
+The top's current build, run T12, has the regfiles at the spine's ends and no repair round on
+its routed wires; its timing ECO is the threshold swap round alone. Its signoff run S30
+passes slack, clocks, routing, drc, lvs and the static drop (0.84% VDD, 0.999% VSS), and
+fails electrical on the one pin above. The top's own sign-off times its paths into the
+slices on the slices' views, which read the F11 paths at 20 ps or more; only flat timing of
+both netlists (``scripts/flat_timing.sh``) reads them as they are, and the top's timing
+views for the chip are written from the top's sign-off setup. The slice's budgets were set
+from flat timing of R8b with the top of that time.

@@ -1109,13 +1109,103 @@ runs that decided something.
      -
      -
    * - T11
-     - gxb_top on R16's views: the regfile pairs' rail stacks dropped beyond the regfiles, margins 20 ps setup, 10 ps hold, 12 ps ECO hold, 20% ECO slew
-     - second timing ECO round's route (not ended in the session)
-     - -18.8 routed, -23.8 after the first ECO round
-     -
-     - +1.3 routed, +8.1 after the first ECO round
+     - gxb_top on R16's views: the regfile pairs' rail stacks dropped beyond the regfiles, margins 20 ps setup, 10 ps hold, 12 ps ECO hold, 20% ECO slew; final from its second repair round through the swap round (no swap), make at 8 threads
+     - GDS
+     - -18.8 routed, -23.8 after the first ECO round, +20.8 after the second; final +27.7
+     - 0.0
+     - +1.3 routed, +8.1 and +9.3 after the rounds; final +9.3 at FF
      - 872
-     - 3 after the route, 1 after the first ECO round's
+     - 3 after the route, 1 and 3 after the rounds' routes
+     - 58,295
+     - 9,344.9
+   * - A11
+     - gxb_slice_eco on R16: A10's first routed repair round (``eco_age_routed1.odb``) through the threshold swap round, make at 8 threads
+     - GDS, DEF comparison passes
+     - -10.7 routed; final -0.1
+     - -0.1
+     - +13.5 at FF
+     -
+     - 0
+     - 31,602
+     - 4,676.2
+   * - S27
+     - gxb_slice_eco, ``signoff run`` whole on A11, 6 jobs
+     - signoff
+     - -3.1 (``rst_n`` into bank 1's entry clock gate, 1 endpoint)
+     - -3.1
+     - +13.5 at FF
+     -
+     - SIGNOFF FAIL, 23 passed: routing, drc, lvs and electrical fail only on their pending rows (nothing fails), record on S26's setup figure; slack and goals open; 16 minutes. A first try on A11's first database, from the resizer's swaps, found 9 nets open in lvs and was stopped
+     -
+     - 4,608.7 (signoff)
+   * - S28
+     - gxb_top, ``signoff run`` whole on T11's final, 4 jobs
+     - signoff, stopped during drc after 45 minutes
+     - passes (42 of 42)
+     -
+     - passes
+     -
+     - routing and lvs: 2 end-of-line keep-outs and a short of VSS with ``rsp_data3[20]`` on M4; electrical 9 slew pins (643.5 ps); drc, mutants, levels, goals and record not run
+     -
+     -
+   * - A12
+     - gxb_slice_eco on R16 in a build folder of its own: the reset tree's new loads on buffers of their own, one routed repair round and the swap round, make at 8 threads
+     - GDS, DEF comparison passes
+     - -45.9 routed, +0.5 after the round's route; final +7.6
+     - 0.0
+     - -5.5 routed; final +11.5 at FF
+     -
+     - 2 (a short with VSS at the high SRAM's pin)
+     - 31,628
+     - 4,681.0
+   * - T12
+     - gxb_top on T11's stages to the repair after the tree: 25% slew margin and a second slew pass on global routes, 30 route passes, no repair round on the routed wires, swap round with 20 ps setup margin, make at 8 threads
+     - GDS
+     - -13.4 routed; final +20.1 (+6.9 with a 5 ps swap margin)
+     - 0.0
+     - +2.5 routed; final +4.8 at FF
+     - 0 after the repair's global routes were mended
+     - 0 after 12 passes
+     - 57,682
+     - 9,297.2
+   * - S29
+     - gxb_slice_eco, ``signoff run`` whole on A11 rebuilt with the committed swap round, 4 jobs, ``--record``
+     - signoff
+     - -3.1 (the same endpoint)
+     - -3.1
+     - +13.5 at FF
+     -
+     - SIGNOFF OPEN, 27 passed: slack and the die-area goal open on their pending rows; 24 minutes
+     -
+     - 4,608.7 (signoff)
+   * - S30
+     - gxb_top, ``signoff run`` whole on T12, 6 jobs, ``--record``
+     - signoff
+     - +20.1 (passes, 42 of 42)
+     - 0.0
+     - +4.9 (passes)
+     -
+     - SIGNOFF FAIL, 24 passed: routing, drc and lvs fail only on their pending rows (nothing fails, the rows go); electrical 1 slew pin (``output1034/A`` 326.3 ps); levels on the slice's GDS written again after S21; static drop 0.84% VDD, 0.999% VSS; 50 minutes
+     -
+     - 9,104.4 (signoff)
+   * - F11
+     - flat timing, ``scripts/flat_timing.sh`` on R16's slice and T12's top
+     - flat timing, four sessions
+     - func SS -28.5 (the top's ``req_size[4]_reg`` into ``u_slice1``'s ``new_leader`` registers, 44 endpoints), scan_shift passes
+     - -927.7
+     - +3.7 at SS, +2.4 at FF, both modes
+     -
+     -
+     -
+     -
+   * - F12
+     - flat timing with A11's ECO slice in each slice's place and T12's top
+     - flat timing, four sessions
+     - func SS -2.0 (the ECO slices' reset path into entry clock gates, and ``req_size`` into ``new_leader``, 8 endpoints)
+     - -10.1
+     - +14.6 at SS, +4.6 at FF
+     -
+     -
      -
      -
 
@@ -1140,3 +1230,4 @@ runs that decided something.
 .. include:: top_regfile_strip.rst
 .. include:: top_regfile_ends.rst
 .. include:: route_patches.rst
+.. include:: threshold_swap.rst

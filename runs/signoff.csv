@@ -24,35 +24,35 @@ gxb_slice_eco,bench_ingress_beats_per_cycle,1
 gxb_slice_eco,bench_late_load_cycles,60
 gxb_slice_eco,bench_load_latency_cycles,9
 gxb_slice_eco,bench_loads_per_cycle,8
-gxb_slice_eco,cell_area_um2,4613.48
+gxb_slice_eco,cell_area_um2,4608.67
 gxb_slice_eco,core_area_um2,16096.3
 gxb_slice_eco,die_area_um2,16183.8
 gxb_slice_eco,excepted_endpoints,896
 gxb_slice_eco,exceptions,3
-gxb_slice_eco,hold_slack_ns,0.014063
+gxb_slice_eco,hold_slack_ns,0.01348
 gxb_slice_eco,multicycles,3
 gxb_slice_eco,period_ns,1.176
-gxb_slice_eco,power_mw,51.027
-gxb_slice_eco,setup_slack_ns,-0.029334
+gxb_slice_eco,power_mw,51.0225
+gxb_slice_eco,setup_slack_ns,-0.003104
 gxb_slice_eco,synth_cells,28422
 gxb_slice_eco,timed_endpoints,24097
-gxb_slice_eco,wire_length_um,363699
+gxb_slice_eco,wire_length_um,363567
 gxb_top,bench_coalesce_latency_cycles,9
 gxb_top,bench_cycles,1640
 gxb_top,bench_ingress_beats_per_cycle,1
 gxb_top,bench_late_load_cycles,60
 gxb_top,bench_load_latency_cycles,9
 gxb_top,bench_loads_per_cycle,8
-gxb_top,cell_area_um2,9058.35
+gxb_top,cell_area_um2,9104.44
 gxb_top,core_area_um2,85876.8
 gxb_top,die_area_um2,86699
 gxb_top,excepted_endpoints,648
 gxb_top,exceptions,7
-gxb_top,hold_slack_ns,0.001593
+gxb_top,hold_slack_ns,0.004879
 gxb_top,max_delays_ns,1.764
 gxb_top,period_ns,1.176
-gxb_top,power_mw,244.866
-gxb_top,setup_slack_ns,0.00734
+gxb_top,power_mw,42.6306
+gxb_top,setup_slack_ns,0.020142
 gxb_top,synth_cells,53494
 gxb_top,timed_endpoints,56387
-gxb_top,wire_length_um,770449
+gxb_top,wire_length_um,769213
