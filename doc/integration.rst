@@ -52,8 +52,9 @@ A slice's supply pins are its M5 straps. The top joins them from its M8 and M9 m
 M7 strap over each slice strap and M6 pairs across the slice at both ends of the straps and at
 every eighth of their length. The static IR limit of 2% is shared, 0.5% to the slice and 1.5%
 to the top. The slice read 0.34% on VDD and 0.37% on VSS of its own in run S21, and the top
-1.40% and 1.53% in run S22 (T9), 1.74% and 1.90% in all. The slices' supply terminals read
-8.9 mV of VDD drop and 7.4 mV of VSS drop from the top in S22.
+0.84% and 0.999% in run S30 (T12), 1.368% in all by the IR split of S31 and S30 (run O8). The
+slices' supply terminals read 8.9 mV of VDD drop and 7.4 mV of VSS drop from the top in run
+S22 (T9), whose grid T12 keeps but for the regfile pairs' stacks.
 
 Engine edge
 ===========
@@ -146,7 +147,9 @@ What is not met
      - setup -28.5 ps at SS in func on 44 endpoints, the top's ``req_size`` registers into the
        ``new_leader`` and ``same_word`` registers of ``u_slice1`` and ``u_slice3``: the
        slice's timing views carry scalar input constraints, and the top drives those pins with
-       262 ps of slew; hold passes (+3.7 ps at SS, +2.4 ps at FF)
+       262 ps of slew; hold passes (+3.7 ps at SS, +2.4 ps at FF). The views give their input
+       pins no transition limit, and the top delivers up to 412 ps at them, over the 320 ps
+       limit, which no check reads
      - F11
    * - ECO slice sign-off
      - ``SIGNOFF OPEN``: setup -3.1 ps (``rst_n`` into an entry clock gate of bank 1) and the

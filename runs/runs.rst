@@ -1208,6 +1208,36 @@ runs that decided something.
      -
      -
      -
+   * - S31
+     - gxb_slice, ``signoff run`` whole on R16's files after the swap round joined the flow (same DEF and views, GDS written again), 6 jobs, ``--record``
+     - signoff
+     - +13.1 (passes)
+     - 0.0
+     - passes
+     -
+     - SIGNOFF OPEN, 27 passed, goals open (die area); the same figures as S21 (``runs/signoff.csv`` unchanged); 19 minutes. ``signoff run signoff/gxb_top.toml --only levels`` after it: levels open on the slice's OPEN
+     -
+     - 4,243.7 (signoff)
+   * - O8
+     - ``scripts/ir_split.tcl`` on S31 and S30
+     - IR split
+     -
+     -
+     -
+     -
+     - PASS: slice 0.369%, top 0.999%, 1.368% in all against 2%
+     -
+     -
+   * - H4, H5
+     - ``make handoff-gxb_top handoff-gxb_slice_eco`` at 8 threads on T12 and A11
+     - hand-off views
+     -
+     -
+     -
+     -
+     - GDS, abstract, Liberty at SS and FF, netlist, SPEF per corner and SDC per mode written for each
+     -
+     -
 
 .. include:: cell_counts.rst
 .. include:: slice_arbiter_timing.rst

@@ -185,9 +185,15 @@ swapped no cell on those paths, which the top alone therefore reads at 20 ps or 
 ``req_size[4]`` at SS), written with no driver on the pin, so the top's timing takes no
 account of the slew that it delivers; in flat timing the top's ``place11551`` drives 39.4 fF
 to the pins of two slices with 262 ps of slew, and the hold buffer behind the pin takes
-257 ps on it. A fix at the cause is for the top to keep the transition at the slices' input
-pins to what the views were written for, or for the views to be written at the top's
-transition; neither was run.
+257 ps on it. Written with a 150 ps transition on the inputs (a trial outside make), the
+view's constraint for ``req_size[4]`` reads 490.0 ps, 40.2 ps more. On T12's final database
+the top delivers more than 150 ps to 472 of the slices' 1,332 input pins, more than 250 ps
+to 94, and 412.0 ps at worst (``u_slice1/req_size[4]``), over the 320 ps limit, which no
+check reads: the views give their input pins no transition limit, so the top's electrical
+check has none to apply there. A fix at the cause is to write the views at a stated input
+transition and to hold the top's nets into the slices to it; OpenSTA takes no
+``set_max_transition`` on a pin (STA-0100), so the limit has to come with the views or on
+the nets' drivers. Neither was built.
 
 S29: the ECO level on A11
 -------------------------
@@ -230,3 +236,17 @@ the pin within the limit; it now has a pending row. Levels fails because the sli
 was written again in this session (its final stage ran again when the swap round joined
 the flow, with the same DEF and views), so no run of the slice had judged that file; the
 slice's run S31 judges it.
+
+S31, O8, H4 and H5
+------------------
+
+The slice's final stage ran again when the swap round joined the flow (the swap round changed
+nothing on R16's third routed round), and wrote the same DEF and views and a new GDS file,
+which S30's levels check found no run of the slice to have judged. ``signoff run
+signoff/gxb_slice.toml -j 6 --record`` on those files (S31, 19 minutes,
+``excerpts/gxb_slice_signoff_S31.rpt``) gives ``SIGNOFF OPEN`` with 27 checks passed and the
+outline goal open, with the same figures as S21, and ``signoff run signoff/gxb_top.toml --only
+levels`` in a folder of its own then reads levels open on the slice's OPEN. The IR split of
+S31 and S30 (O8, ``scripts/ir_split.tcl``) reads 0.369% for the slice and 0.999% for the top,
+1.368% in all against 2%. ``make handoff-gxb_top handoff-gxb_slice_eco`` built the top's
+hand-off files from T12 (H4) and the ECO slice's from A11 (H5).
