@@ -197,7 +197,7 @@ Open:
   run in one piece, and release 1.0 is not tagged. By this session's stage times at 8 threads
   (T12: 10 minutes for the repair on global routes, 74 for the route, 4 for the swap round and
   the final stages; A11 and A12: 10 minutes to place the patch, 55 for the route, 2 for the
-  repair round and 55 to 66 for its route; the top's signoff run S30 about 45 minutes at 6
+  repair round and 55 to 66 for its route; the top's signoff run S30 50 minutes at 6
   jobs), and with the slice's three repair rounds and no repair round at the top, the
   one-piece run takes about 5 hours; the ECO's branch, not the top's, then sets its length.
 - The top's first timing ECO route once ended with status 1 after the router's post
