@@ -51,10 +51,11 @@ M6 and M7.
 A slice's supply pins are its M5 straps. The top joins them from its M8 and M9 mesh through an
 M7 strap over each slice strap and M6 pairs across the slice at both ends of the straps and at
 every eighth of their length. The static IR limit of 2% is shared, 0.5% to the slice and 1.5%
-to the top. The slice read 0.34% on VDD and 0.37% on VSS of its own in run S21, and the top
-0.84% and 0.999% in run S30 (T12), 1.368% in all by the IR split of S31 and S30 (run O8). The
-slices' supply terminals read 8.9 mV of VDD drop and 7.4 mV of VSS drop from the top in run
-S22 (T9), whose grid T12 keeps but for the regfile pairs' stacks.
+to the top. In the release run the slice read 0.359% on VDD and 0.467% on VSS of its own
+(run S32), and the top 1.289% and 1.359% with the slices' current drawn through its grid
+(run S34; S30 on T12, which counted none of the slices' power, read 0.84% and 0.999%),
+and 1.826% in all by the IR split of S32 and S34 (run O9). The slices' supply terminals read 8.9 mV of VDD drop and 7.4 mV of VSS
+drop from the top in run S22 (T9), whose grid T13 keeps but for the regfile pairs' stacks.
 
 Engine edge
 ===========
@@ -128,43 +129,56 @@ place (``build/checks/flat_timing_eco``, below). Its hand-off views were built f
 What is not met
 ===============
 
+The figures are the release run's (``make signoff`` in one piece at commit d61f44e, tag
+``v1.0``).
+
 .. list-table::
    :header-rows: 1
 
    * - Item
      - Figure
      - Run
+   * - Slice electrical
+     - 38 SE pins of bank-entry registers over the 320 ps slew limit, worst 353.6 ps at SS and
+       360.9 ps at FF, on one net of the scan-enable tree that the third timing ECO round's
+       route ran again; they switch only when ``scan_en`` does
+     - S32
    * - Slice utilization, routed (56%)
      - 41.1%
-     - R16
+     - R17
    * - Slice outline goal (13,341 um2)
      - 16,183.8 um2, 162 x 99.9 um
-     - S21
-   * - Top slew
-     - one pin 6.3 ps over the 320 ps limit, the port buffer of ``eng_pkt_time[14]``
-     - S30
-   * - Flat timing of R16 and the top's current build T12
-     - setup -28.5 ps at SS in func on 44 endpoints, the top's ``req_size`` registers into the
-       ``new_leader`` and ``same_word`` registers of ``u_slice1`` and ``u_slice3``: the
-       slice's timing views carry scalar input constraints, and the top drives those pins with
-       262 ps of slew; hold passes (+3.7 ps at SS, +2.4 ps at FF). The views give their input
-       pins no transition limit, and the top delivers up to 412 ps at them, over the 320 ps
-       limit, which no check reads
-     - F11
+     - S32
+   * - Top hold at FF
+     - -0.7 ps on 4 endpoints, the worst into ``u_frontend.f1_word[10]_reg/SI``
+     - S34
+   * - Flat timing of R17 and T13
+     - setup passes (+20.1 ps, top to slice +22.5 ps); hold at the top's engine input ports
+       -11.7 ps at SS and -5.6 ps at FF, from the flat session's clock reference (the mean
+       clock arrival takes in the slices' registers there), not from the design; slice to top
+       -2.4 ps at FF, ``u_slice0/rsp_data[120]_reg`` into a merge table
+     - F13
+   * - Slice views' input transition
+     - the views carry scalar input constraints for an ideal edge and no transition limit on
+       the slice's inputs, so the top's slew at a slice pin is held by no check (T12 drove one
+       with 412 ps, F11); a change that writes them at 150 ps with a 150 ps limit was built to
+       global route only (V1)
+     - F11, V1
    * - ECO slice sign-off
-     - ``SIGNOFF OPEN``: setup -3.1 ps (``rst_n`` into an entry clock gate of bank 1) and the
-       outline goal
+     - not run in the release run, whose ECO branch was still routing when the session
+       landed; on A11: ``SIGNOFF OPEN``, setup -3.1 ps (``rst_n`` into an entry clock gate of
+       bank 1) and the outline goal
      - S29
    * - Flat timing with the ECO slice
-     - setup -2.0 ps at SS in func, the ECO slice's reset path and the ``req_size`` path of
-       F11; hold passes (+14.6 ps at SS, +4.6 ps at FF)
+     - on A11 with T12: setup -2.0 ps at SS in func, the ECO slice's reset path and the
+       ``req_size`` path of F11; hold passes (+14.6 ps at SS, +4.6 ps at FF)
      - F12
 
-The top's current build, run T12, has the regfiles at the spine's ends and no repair round on
-its routed wires; its timing ECO is the threshold swap round alone. Its signoff run S30
-passes slack, clocks, routing, drc, lvs and the static drop (0.84% VDD, 0.999% VSS), and
-fails electrical on the one pin above. The top's own sign-off times its paths into the
-slices on the slices' views, which read the F11 paths at 20 ps or more; only flat timing of
-both netlists (``scripts/flat_timing.sh``) reads them as they are, and the top's timing
-views for the chip are written from the top's sign-off setup. The slice's budgets were set
-from flat timing of R8b with the top of that time.
+The top's release build, run T13, has the regfiles at the spine's ends and no repair round on
+its routed wires; its timing ECO is the threshold swap round alone. Its signoff run S34
+passes setup, clocks, routing, drc, lvs and the static drop, and fails hold at FF by 0.7 ps,
+levels on the slice's failure, and the record of its power, which now counts the slices.
+The top's own sign-off times its paths into the slices on the slices' views; only flat
+timing of both netlists (``scripts/flat_timing.sh``) reads them as they are, and the top's
+timing views for the chip are written from the top's sign-off setup. The slice's budgets were
+set from flat timing of R8b with the top of that time.

@@ -1238,7 +1238,109 @@ runs that decided something.
      - GDS, abstract, Liberty at SS and FF, netlist, SPEF per corner and SDC per mode written for each
      -
      -
+   * - V1
+     - gxb_top from T12's synthesis to global route on R16's views written by ``flow/view_model.tcl`` (setup at a 150 ps input transition, hold at an ideal edge, 150 ps limit on each slice data input; branch ``views-transition``), make at 4 threads
+     - global route
+     - +11.6 (flow mode)
+     - 0.0
+     - -4.8 (one merge-table endpoint)
+     - congestion warning as T12's
+     -
+     - 58,299 (global route)
+     -
+   * - R17
+     - gxb_slice in the release run (``make signoff`` at d61f44e, 14 threads)
+     - GDS
+     - -8.5 on the third round's route; final +8.1
+     - 0.0
+     - +30.4 at SS, +14.3 at FF
+     -
+     - 0
+     - 28,699
+     - 4,311.1
+   * - S32
+     - gxb_slice, ``signoff run`` whole on R17 in the release run, 2 jobs
+     - signoff
+     - +7.8 (passes)
+     - 0.0
+     - +14.3 (passes)
+     -
+     - SIGNOFF FAIL, 27 passed: electrical fails (38 SE pins over the slew limit, worst 353.6 ps at SS, 360.9 ps at FF); goals open (die area); record passes; static drop 0.359% VDD, 0.467% VSS; 43 minutes
+     -
+     - 4,243.5 (signoff)
+   * - T13
+     - gxb_top in the release run on R17's views, 8 threads
+     - GDS
+     - -18.9 routed; final +20.1
+     - 0.0
+     - -0.7 at FF (TNS -2.4); +11.0 at SS
+     - after repair +17.7 / -0.02 on global routes
+     - 0 after 8 passes (78 minutes)
+     - 57,689
+     - 9,296.1
+   * - S34
+     - gxb_top, ``signoff run`` whole on T13 in the release run, 6 jobs
+     - signoff
+     - +20.1 (passes)
+     - 0.0
+     - -0.7 at FF, 4 endpoints (fails)
+     -
+     - SIGNOFF FAIL, 26 passed: slack (hold), levels (the slice's FAIL), record (power 244.85 against 42.63 mW) and electrical on its stale pending row fail; routing, drc, lvs, mutants pass; static drop 1.289% VDD, 1.359% VSS with the slices' current
+     -
+     - 9,103.3 (signoff)
+   * - F13
+     - flat timing in the release run, on R17's slice and T13's top
+     - flat timing, four sessions
+     - func SS +20.1 (top to slice +22.5); passes
+     - 0.0
+     - -11.7 at SS (109 endpoints) and -5.6 at FF (67) at the top's engine input ports, from the flat session's clock reference; slice to top -2.4 at FF
+     -
+     -
+     -
+     -
+   * - S35
+     - gxb_top, ``signoff run --only power --record`` on T13 after the release run, 2 jobs
+     - signoff, power only
+     -
+     -
+     -
+     -
+     - SIGNOFF PARTIAL, power passes: 244.85 mW on the workload at TT, 217.63 mW of it in the macros; the figure written to ``runs/signoff.csv``; 7 minutes
+     -
+     -
+   * - A13
+     - gxb_slice_eco in the release run, on R17, 6 threads
+     - the route of its repair round, stopped when the session landed (at its 15th pass of 30, with 11 markers)
+     - -40.0 on its first route
+     -
+     - +2.3 on its first route
+     -
+     - 8 after its first route (82 minutes)
+     - 191 cells added by the repair round
+     -
+   * - O9
+     - ``scripts/ir_split.tcl`` on S32 and S34 (run in the release checkout once both had ended; the release run's own last step reads the same reports)
+     - IR split
+     -
+     -
+     -
+     -
+     - PASS: slice 0.467%, top 1.359%, 1.826% in all against 2%
+     -
+     -
+   * - H6, H7
+     - ``make handoff-gxb_slice`` and ``make handoff-gxb_top`` in the release run, on R17 and T13
+     - hand-off views
+     -
+     -
+     -
+     -
+     - GDS, abstract, Liberty at SS and FF, netlist, SPEF per corner and SDC per mode written for each
+     -
+     -
 
+.. include:: release_1_0.rst
+.. include:: view_transition.rst
 .. include:: cell_counts.rst
 .. include:: slice_arbiter_timing.rst
 .. include:: top_first_placement.rst

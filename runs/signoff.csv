@@ -51,7 +51,7 @@ gxb_top,exceptions,7
 gxb_top,hold_slack_ns,0.004879
 gxb_top,max_delays_ns,1.764
 gxb_top,period_ns,1.176
-gxb_top,power_mw,42.6306
+gxb_top,power_mw,244.846
 gxb_top,setup_slack_ns,0.020142
 gxb_top,synth_cells,53494
 gxb_top,timed_endpoints,56387

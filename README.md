@@ -7,60 +7,58 @@ byte offsets within a packet. The design has one top level, `gxb_top`, and four 
 one hardened partition, `gxb_slice`, each holding four banks with their arbiters, replay
 queues and a byte-sliced return crossbar.
 
-![gxb_top routed (run T12)](doc/gxb_top_routed_small.png)
+![gxb_top routed (run T13, the release run)](doc/gxb_top_routed_small.png)
 
-The routed top of run T12, drawn by `flow/layout_image.py` from its final DEF (600 pixels
-wide): four 162 x 99.9 um slices in two rows around the spine, the upper row flipped, and the
-two descriptor regfiles at the spine's ends, each in a gap between supply bumps and facing
-the middle.
+The routed top of run T13, the release run's, drawn by `flow/layout_image.py` from its final
+DEF (600 pixels wide): four 162 x 99.9 um slices in two rows around the spine, the upper row
+flipped, and the two descriptor regfiles at the spine's ends, each in a gap between supply
+bumps and facing the middle.
 
 ## Targets and results
 
-Neither level is signed off. The slice's current build is R16: the port budgets from flat
-timing, and 15 ps of hold margin in its timing ECO rounds so that hold inside it passes in
-flat timing too. Its whole signoff run S21 gives `SIGNOFF OPEN`: 27 checks pass and only the
-outline goal of the locked limits is open. It also misses the routed utilization of the
-requirements (`scripts/check_layout.tcl`). Each level's timing ECO now ends in a round that
-only swaps cells between the kit's threshold flavours, whose layouts differ in their
-threshold layers alone, so it keeps every routed wire and routes nothing
-(`runs/threshold_swap.rst`). The top's current build is T12, on R16's views, with no repair
-round on its routed wires: +20.1 ps of setup at SS and +4.8 ps of hold at FF in func, no
-route marker, and one pin 6.3 ps over the slew limit. Its whole signoff run S30 passes slack,
-clocks, routing, drc, lvs, the static drop (0.84% VDD, 0.999% VSS) and mutants, and fails
-electrical on that one pin.
-Flat timing of R16 and T12 passes hold in both modes at both corners and misses setup by
-28.5 ps from the top's `req_size` registers into two slices (F11), since the slice's timing
-views carry scalar input constraints and the top drives those pins with 262 ps of slew. The
-replay-age ECO on R16 (A11) keeps its outline and every pin identical to R16's; its signoff
-run S29 gives `SIGNOFF OPEN` with 27 checks passed: only setup, 3.1 ps short on a frozen reset
-path, and the slice's outline goal are open. Each miss is listed in `signoff/pending` or
-below, and every figure names its run in `runs/runs.rst`.
+The figures come from the release run, one `make signoff` at commit d61f44e from a fresh
+clone with `build/` linked to an empty folder (`runs/release_1_0.rst`): the slice R17 and its
+signoff run S32, the top T13 and S34, flat timing F13 and the IR split O9. Release 1.0 is not
+tagged, since that run did not end: its replay-age ECO branch (A13, at 6 threads) was still
+in the route of its repair round (at its 15th pass of 30, with 11 markers) when the session had to land, so the ECO's
+signoff run, the DEF comparison, its hand-off views and its flat timing did not run; the ECO
+figures below are A11's and S29's, built from R16 at 8 threads before the release run.
+Neither level is signed off. The slice fails electrical: 38 scan-enable pins of one
+bank-entry net read up to 360.9 ps against the 320 ps slew limit, after its third repair
+round's route ran that net again; the outline goal stays open. The top passes setup
+(+20.1 ps), routing, drc, lvs and the static drop, and fails hold at FF by 0.7 ps on 4
+endpoints, levels on the slice's failure, and the record of its power, which now counts the
+slices' 202.2 mW (recorded anew, S35). Flat timing passes setup and every check across the
+boundary at SS; its hold misses at the top's engine input ports come from the flat session's
+clock reference (`runs/release_1_0.rst`), and slice to top misses hold at FF by 2.4 ps. Each
+miss is listed in `signoff/pending` or below, and every figure names its run in
+`runs/runs.rst`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 5% OCV | 1,176 ps | slice +12.9 ps after its third ECO round; top T12 +20.1 ps in func after the swap round (final report), signoff's slack check passes; flat on T12 -28.5 ps in func (`req_size` into two slices; on T10 -1.9 ps), with the ECO slice -2.0 ps | S21, T12, S30, F11, F9, F12 |
-| Hold at SS and FF | 8 ps uncertainty | slice +25.6 ps at SS and +14.1 ps at FF; top T12 +12.2 ps at SS and +4.8 ps at FF in func (final report), signoff's slack check passes; flat on T12 +3.7 ps at SS and +2.4 ps at FF (on T10 -1.6 and -0.9 ps), with the ECO slice +14.6 and +4.6 ps | R16, S21, T12, S30, F11, F9, F12 |
-| Routing markers | none | slice none (S21); top T12 none after 12 passes, and signoff's routing check passes; ECO slice none (S29) | S21, T12, S30, S29 |
-| Static IR, slice | 0.5% | 0.34% VDD, 0.37% VSS | S21 |
-| Signoff, slice | `SIGNOFF PASS` | `SIGNOFF OPEN`: 27 checks pass, the outline goal is open (die area 16,183.8 against 13,341 um2); again on the GDS written anew with the swap round's stage (S31) | S21, S31 |
-| Signoff, top | `SIGNOFF PASS` | `SIGNOFF FAIL` on T12: 24 checks pass, slack, clocks, ir and mutants among them; routing, drc and lvs fail only on their pending rows from S25, which go (nothing fails); electrical fails on one slew pin (326.3 ps against 320 ps); levels fails, since the slice's GDS was written again after S21; run again alone after the slice's S31, levels is open on the slice's `SIGNOFF OPEN` | S30, S31 |
-| Signoff, ECO slice | `SIGNOFF PASS` | `SIGNOFF OPEN` on A11: 27 checks pass, the frozen table among them (outline, pins, placement and clock tree identical outside the listed exceptions), routing, drc, lvs, electrical and clocks; open: slack (-3.1 ps, `rst_n` into one of bank 1's entry clock gates, a frozen path) and the die-area goal as at the slice | S29 |
-| Loads per cycle, workload | at least 8 | 8.000 | B2, S19 |
-| Ingress beats per cycle, workload | at least 1 | 1.000 | B2, S19 |
-| Load latency without conflicts | at most 10 cycles | 9 | B2, S19 |
-| Coverage, lines and branches | 90% at each level | slice 100% and 100%, top 100% and 98.1% | C1 |
-| Mutants caught | 26 of 30, 14 of 20 in control | slice draw by the top bench alone 90.0% and 100% (M5: 83.3% and 90.0%), with the slice bench 100%; top draw 93.3% and 95.0% | M6 |
-| Arbitration loop slack for the ECO | at least 100 ps | frozen slice +119.7 ps register to register, +243.3 ps into the SRAM inputs (R14: +130.4 ps); after the ECO +53.2 ps and +182.7 ps (A10: +58.2 and +184.7 ps) | R16, A11 |
-| Change of the ECO | outline and pins unchanged | outline and all 655 pins identical to R16's; 28,693 to 31,602 cells, +365.0 um2 of standard cells as signoff reads them (4,243.7 to 4,608.7 um2, +8.6%); wire +24,631 um (+7.3%, 338,935.7 to 363,567 um) | A11, S21, S29 |
+| Core clock at SS, 5% OCV | 1,176 ps | slice +7.8 ps; top +20.1 ps; ECO slice -3.1 ps (A11, S29, before the release run); flat in func +20.1 ps (top to slice +22.5 ps), with the ECO slice -2.0 ps (F12, A11 with T12) | S32, S34, S29, F13, F12 |
+| Hold at SS and FF | 8 ps uncertainty | slice +30.4 ps at SS, +14.3 ps at FF; top +11.0 ps at SS, -0.7 ps at FF on 4 endpoints (S34 fails); ECO slice +13.5 ps at FF (A11); flat -11.7 ps at SS and -5.6 ps at FF at the top's engine input ports (the flat session's clock reference), slice to top -2.4 ps at FF, with the ECO slice +14.6 and +4.6 ps (F12) | R17, S32, T13, S34, A11, F13, F12 |
+| Routing markers | none | slice none; top none after 8 passes; ECO slice none (S29 on A11); the release run's A13 left 8 markers after its first route and was in its second when the session landed | S32, T13, S34, S29, A13 |
+| Static IR, slice | 0.5% | 0.359% VDD, 0.467% VSS | S32 |
+| Signoff, slice | `SIGNOFF PASS` | `SIGNOFF FAIL`: 27 checks pass; electrical fails (38 SE pins over the slew limit at SS and FF, 36 at TT, worst 353.6 ps at SS); the outline goal is open | S32 |
+| Signoff, top | `SIGNOFF PASS` | `SIGNOFF FAIL`: 26 checks pass; slack (hold -0.7 ps at FF), levels (the slice's FAIL), record (power 244.85 mW against 42.63 mW recorded, recorded anew in S35) and electrical on its stale pending row (no pin over a limit) fail | S34, S35 |
+| Signoff, ECO slice | `SIGNOFF PASS` | not run in the release run; on A11 `SIGNOFF OPEN`: 27 checks pass, the frozen table among them; open: slack (-3.1 ps, `rst_n` into one of bank 1's entry clock gates, a frozen path) and the die-area goal | S29 |
+| Loads per cycle, workload | at least 8 | 8.000 | S32, S34 |
+| Ingress beats per cycle, workload | at least 1 | 1.000 | S32, S34 |
+| Load latency without conflicts | at most 10 cycles | 9 | S32, S34 |
+| Coverage, lines and branches | 90% at each level | slice 100% and 100%, top 100% and 98.1%; signoff's coverage check passes at both levels | C1, S32, S34 |
+| Mutants caught | 26 of 30, 14 of 20 in control | slice draw by the top bench alone 90.0% and 100% (M5: 83.3% and 90.0%), with the slice bench 100%; top draw 93.3% and 95.0%; signoff's mutants check passes at both levels | M6, S32, S34 |
+| Arbitration loop slack for the ECO | at least 100 ps | frozen slice +111.5 ps register to register, +225.6 ps into the SRAM inputs; after the ECO +53.2 ps and +182.7 ps (A11 on R16, whose loop read +119.7 and +243.3 ps) | R17, A11 |
+| Change of the ECO | outline and pins unchanged | on A11: outline and all 655 pins identical to R16's; 28,693 to 31,602 cells, +365.0 um2 of standard cells as signoff reads them (4,243.7 to 4,608.7 um2, +8.6%); wire +24,631 um (+7.3%); not compared in the release run | A11, S21, S29 |
 | Starvation bound of the ECO | an entry aged over 16 cycles wins its bank | twelve directed cases: each breaks the bound on the frozen RTL and meets it with the patch (with the patch the longest wait is 31 cycles, in a case whose bound is 72) | ST1 |
-| Slice utilization, routed | 56% | 41.1% (4,311.2 um2 of cells), so `scripts/check_layout.tcl` fails; at 162 x 94.5 um (44.4%) 134 pins broke the slew limit after routing, at 162 x 82.08 um global routing overflowed | R16, O4, R12, R9 |
-| Slice die area, locked goal | at most 13,341 um2 | 16,183.8 um2 (162 x 99.9 um) | R16, S21 |
-| Channels between slices | at most 12 um | 10.04 um | O2 |
-| SLVT share | at most 35% of cells | slice 0.4%, top 0.3% (T12), ECO slice 1.2% (A11) | R16, T12, A11 |
-| Slice cells (planned 24,000, mapped 26,482) | | 28,693 routed | R16 |
-| Top cells of its own (planned 53,500 after synthesis) | 34,000 locked, 1.5 times allowed | 53,490 synthesized, signoff size check passed | S1, S19 |
-| Scan chains | about 1,000 flops | slice 4 x 1,093 or 1,094; top 16 x 1,093 or 1,094 through the slices, 11 x 949 to 951, and 67 on `pclk`; scan shift passes on R16, T9 and T10 | O4, O5, O6 |
-| Static IR drop | 0.5% slice, 1.5% top, 2% in all | slice 0.34% VDD, 0.37% VSS; top on T12 0.84% VDD and 0.999% VSS (T10: 1.32% and 1.44%); in all 1.368% (IR split of S31 and S30) | S21, S30, O8 |
+| Slice utilization, routed | 56% | 41.1% (4,311.1 um2 of cells), so `scripts/check_layout.tcl` fails; at 162 x 94.5 um (44.4%) 134 pins broke the slew limit after routing, at 162 x 82.08 um global routing overflowed | R17, R12, R9 |
+| Slice die area, locked goal | at most 13,341 um2 | 16,183.8 um2 (162 x 99.9 um) | R17, S32 |
+| Channels between slices | at most 12 um | 10.044 um | T13 |
+| SLVT share | at most 35% of cells | slice 0.4%, top 0.4%, ECO slice 1.2% (A11) | R17, T13, A11 |
+| Slice cells (planned 24,000, mapped 26,474) | | 28,699 routed | R17 |
+| Top cells of its own (planned 53,500 after synthesis) | 34,000 locked, 1.5 times allowed | 53,494 synthesized, signoff's size check passes | S34 |
+| Scan chains | about 1,000 flops | slice 4 x 1,093 or 1,094; top 16 x 1,093 or 1,094 through the slices, 11 x 949 to 951, and 67 on `pclk`; scan shift passes on R17 and T13 | O4, O5, release run |
+| Static IR drop | 0.5% slice, 1.5% top, 2% in all | slice 0.359% VDD, 0.467% VSS; top 1.289% VDD and 1.359% VSS, now with the slices' current; in all 1.826% (IR split of S32 and S34) | S32, S34, O9 |
 
 ## RTL freeze
 
@@ -95,7 +93,7 @@ Only a `SIGNOFF PASS` of `signoff run` is signed off. `make model` also needs De
 | `make gds LEVEL=gxb_slice FINAL_FROM=routed` | the same, with the final database made from the routed one and the timing ECO left out (as run R7 was made) |
 | `make eco-rtl` | a copy of `rtl/` with the replay-age patch `eco/age.patch` applied, in `build/eco/rtl` |
 | `make eco-slice` | the replay-age ECO on the slice's final routed database, into `build/gxb_slice_eco`: the patch placed around the kept cells, a route of every wire, one repair round routed again in a session of its own, and the threshold swap round |
-| `make handoff` | GDS, abstract, Liberty at SS and FF, netlist, SPEF per corner and SDC per mode of each level, into `build/LEVEL/handoff`; `make handoff-LEVEL` makes one level's (made for the slice from R16, H1; the top from T12, H4; the ECO slice from A11, H5) |
+| `make handoff` | GDS, abstract, Liberty at SS and FF, netlist, SPEF per corner and SDC per mode of each level, into `build/LEVEL/handoff`; `make handoff-LEVEL` makes one level's (made in the release run: the slice's from R17, H6; the top's from T13, H7; the ECO slice's last from A11, H5) |
 
 The timing ECO of a level takes the repair rounds that its `eco_rounds` setting gives, each
 in `flow/eco_timing.tcl` and `flow/eco_route.tcl` (make's `eco_timing`, `eco_timing2` and
@@ -155,55 +153,59 @@ Closed: the specification, the protocol models, the RTL of both levels (frozen, 
 top testbench with its workload figures, coverage and mutants at both levels (in CI), the
 flow from synthesis to GDS at both levels, with each level's timing ECO ending in the
 threshold swap round, the slice's port budgets set once from flat timing (F5,
-`doc/slice_budgets.rst`), the slice rebuilt with them and with the hold margin that flat
-timing needs (R16, S21, F7), the unit sizes in the plan (U1), the replay-age ECO's
+`doc/slice_budgets.rst`), the unit sizes in the plan (U1), the replay-age ECO's
 specification after its review (rows R21 to R24 of the review table), its model runs, RTL
 patch and starvation cases (ST1, in CI), and the integration notes (`doc/integration.rst`).
 
-Open:
-- The slice's routed utilization, 41.1% (R16) against 56%, and the locked outline goal,
+Open, each with its run:
+- The slice's electrical check (S32): 38 SE pins behind `place4843` on `net4842` of the
+  scan-enable tree over the slew limit, 353.6 ps at SS and 360.9 ps at FF. The net's 93 loads
+  read 262 ps on the routed wires, under the repair rounds' 10% margin; the third round's
+  route doubled the net's wire delay (226 to 347 ps at its SE pins), and the swap round can
+  change only the driver's flavour. R16, built at 8 threads, had split that net in a repair
+  round. The flow must mend slews that the last route leaves before the swap round. Row in
+  `signoff/pending`.
+- The slice's routed utilization, 41.1% (R17) against 56%, and the locked outline goal,
   16,183.8 um2 against 13,341 um2. At 162 x 94.5 um the slice routed but 134 pins stayed over
   the slew limit (R12), and at 162 x 82.08 um global routing overflowed (R9, R10); the demand
   analysis is in `runs/slice_outline.rst`. Rows in `signoff/pending`.
-- The top (T12, on R16's views, `runs/threshold_swap.rst`): +20.1 ps of setup at SS and
-  +4.8 ps of hold at FF in func, 57,682 cells and 9,297.2 um2 (45.2%), no route marker after
-  12 passes, and no repair round on the routed wires: the threshold swap round took the routed
-  -13.4 ps to +20.1 ps. Its signoff run S30 fails electrical on one pin, `output1034/A` at
-  326.3 ps against 320 ps, the port buffer of `eng_pkt_time[14]`, behind an INVx1 94 um north of it in the channel between the upper slices; T11's second repair round had left 9
-  pins on nets that its route took up to M7 and back (S28, stopped during drc).
-- Flat timing of R16 and T12 (F11) misses func setup at SS by 28.5 ps on 44 endpoints, from
-  the top's `req_size` registers into the `new_leader` and `same_word` registers of
-  `u_slice1` and `u_slice3`: the slice's timing views carry scalar input constraints, written
-  with no driver on the pin, and the top drives those pins with 262 ps of slew, on which the
-  slice's first cell behind the pin takes 257 ps. The views also give their input pins no
-  transition limit, so no check reads the 412 ps that the top delivers at worst
-  (`u_slice1/req_size[4]`, over the 320 ps limit; 94 of the 1,332 input pins above 250 ps).
-  The views must be written at a stated input transition and the top's nets into the slices
-  held to it; not yet built. Hold passes in both modes at both corners (F9 on T10 missed it by
-  1.6 and 0.9 ps).
-- The replay-age ECO on R16 (A11): one repair round on the routed wires and the swap round
-  leave setup 3.1 ps short on the frozen path from `rst_n` into one of bank 1's entry clock
-  gates, whose buffer tree the new registers' reset logic loads and whose cells are all SL
-  already (S29). A12 gave the new loads buffers of their own and met the path, but its route
-  left 45 frozen pins over the slew limit and 2 markers, so it was taken back. The stage
-  routes every signal wire again with the placement kept and is not incremental: the route
-  beside the kept frozen wires segfaulted six times (A6), and two trials of a route of the
-  changed nets alone stopped with segfaults (I1, I2). The 160 added registers are not scan
-  flops and join no chain. Timed flat with T12 (F12), the ECO slice passes hold in both modes
-  at both corners and misses setup by 2.0 ps on the same reset path and on F11's `req_size`
-  path.
-- `make handoff` has built the slice's files from R16 (H1), the top's from T12 (H4) and the
-  ECO slice's from A11 (H5). `make signoff` has not been
-  run in one piece, and release 1.0 is not tagged. By this session's stage times at 8 threads
-  (T12: 10 minutes for the repair on global routes, 74 for the route, 4 for the swap round and
-  the final stages; A11 and A12: 10 minutes to place the patch, 55 for the route, 2 for the
-  repair round and 55 to 66 for its route; the top's signoff run S30 50 minutes at 6
-  jobs), and with the slice's three repair rounds and no repair round at the top, the
-  one-piece run takes about 5 hours; the ECO's branch, not the top's, then sets its length.
-- The top's first timing ECO route once ended with status 1 after the router's post
-  processing, with no database and nothing in its log (T10); the top now takes no repair
-  round, and the round's script is unchanged.
+- The top's hold at FF (S34): -0.7 ps on 4 endpoints, the worst from
+  `u_frontend.f1_row_high[7]_reg/QN` into `u_frontend.f1_word[10]_reg/SI`, which the swap
+  round, with no repair round on the routed wires, could not mend. Its levels check fails on
+  the slice's FAIL. Rows in `signoff/pending`.
+- The top's power and IR with the slices' current: S34 counts the four slices' 202.2 mW in
+  its macros, where S30 counted none of it, and its static drop reads 1.289% VDD and 1.359%
+  VSS, within 1.5%. The power figure is recorded anew (S35).
+- Flat timing (F13): the hold misses at the top's engine input ports (-11.7 ps at SS, -5.6 ps
+  at FF) come from the flat session's clock reference: the top's SDC counts its port budgets
+  from the register nearest the mean clock arrival, and in the flat session the slices'
+  registers move that mean. `scripts/flat_timing.sh` must give the top's ports the reference
+  that the top's own session chose. Slice to top misses hold at FF by 2.4 ps
+  (`u_slice0/rsp_data[120]_reg` into a merge table, +3.8 ps on the slice's view).
+- The slice views' input transition (V1, `runs/view_transition.rst`): the views carry
+  scalar input constraints for an ideal edge and no transition limit: behind a slice pin that
+  T12 drove with 412 ps, F11 read about 110 ps more than the view showed. F13's pair meets setup
+  across the boundary by +22.5 ps, but nothing holds the top to an edge. A change that writes
+  the views at 150 ps with a 150 ps limit on each data input was built to global route on the
+  top (V1: every slice pin but two under 150 ps, +11.6 ps of setup and -4.8 ps of hold) and is
+  on the branch `views-transition`, not merged: it has not been routed.
+- The replay-age ECO in the release run (A13, at 6 threads): its first route took 82 minutes
+  and left 8 markers, read -40.0 ps of setup and 65 slew pins, and its repair round added 191
+  cells; the route of that round was at its 15th pass of 30, with 11 markers, when the session had to land, so the ECO's
+  signoff run, DEF comparison, hand-off views and flat timing did not run, and neither did
+  the run's own IR split step (O9 read the same reports by hand). The release run therefore
+  did not end, and release 1.0 is not tagged: at these thread counts the one-piece run takes
+  over six hours, longer than a session allows after its records. On A11 (R16, 8 threads,
+  S29) the ECO leaves setup 3.1 ps short on the frozen path from `rst_n` into one of bank 1's
+  entry clock gates, whose buffer tree the new registers' reset logic loads and whose cells are
+  all SL already; A12 met it but left 45 frozen slew pins and 2 markers. The stage routes
+  every signal wire again with the placement kept and is not incremental: the route beside the
+  kept frozen wires segfaulted six times (A6), and two trials of a route of the changed nets
+  alone stopped with segfaults (I1, I2). The 160 added registers are not scan flops and join
+  no chain. Timed flat with T12 (F12), the A11 slice passes hold and misses setup by 2.0 ps.
 - Weaknesses: the ECO's wait bound assumes beats on alternate bank pairs, which the top always
   gives; the general bound of 27 + 9p cycles rests on the bench and the written argument, the
   model checking only the lone entry; mutants 19, 22 and 27 of the slice draw and 15, 27 and 92
-  of the top draw cannot show at the top's ports (M6).
+  of the top draw cannot show at the top's ports (M6). A run repeats exactly only at a fixed
+  thread count, and the release run's counts (slice 14, ECO 6) differ from the 8 of R16 and
+  A11, so its levels are new builds with figures of their own.
