@@ -79,7 +79,11 @@ with the same driver and loads. The swap round can only change a driver's flavou
 43 pins to 38. R16, at 8 threads, had split the same net behind a BUFx24 in a repair round
 (35 and 59 loads, 78 ps). The flow lets the last route's slews stand when the swap round
 cannot mend them; it must instead mend them on the routed database before the swap round.
-Excerpts: ``runs/excerpts/gxb_slice_final_R17.rpt``, ``runs/excerpts/gxb_slice_signoff_S32.rpt``.
+The arbitration loop of R17, timed after the run by ``scripts/arbitration_loop.tcl``, reads
++111.5 ps register to register and +225.6 ps into the SRAM inputs (R16: +119.7 and
++243.3 ps), above the 100 ps that the ECO needs.
+Excerpts: ``runs/excerpts/gxb_slice_final_R17.rpt``, ``runs/excerpts/gxb_slice_signoff_S32.rpt``,
+``runs/excerpts/arbitration_loop_R17.rpt``.
 
 The top (T13, S34)
 ------------------
