@@ -145,15 +145,23 @@ The replay-age ECO (A13) and what did not run
 The ECO branch (``make eco-slice`` at 6 threads) placed the patch on R17's database in 659 s,
 routed every signal wire in 4,945 s (82 minutes) to 8 markers, and read -40.0 ps of setup,
 +2.3 ps of hold and 65 slew pins on those wires; its repair round added 191 cells, swapped
-43 thresholds and undid 7 resizes of frozen cells in 128 s. The route of that round had run
-at its 15th pass of 30, with 11 markers, when the session had to land, and the run was stopped with it. So the ECO's
-signoff run (S33), the DEF comparison, the ECO's hand-off views (H8), its flat timing (F14)
-and the run's last step, the IR split, did not run in it; O9 is the IR split read by hand
-from S32's and S34's reports once both had ended. The ECO's figures stay those of A11 on R16
-(S29), built at 8 threads before the release run.
+43 thresholds and undid 7 resizes of frozen cells in 128 s. The route of that round took 5,623 s (94 minutes) and
+left 8 markers after its 30 passes. On those wires the swap round found -66.7 ps and took it
+to -54.7 ps with 14 swaps: the worst paths, from ``rst_n`` into bank 1's entry clock gates
+(``gen_bank[1].u_bank.gen_entry[1].u_entry_gate.u_cell/ENA`` at -37.2 ps in the swap
+session), where the round tried no swap on the path's 8 cells. The final database reads -59.0 ps of setup at SS
+(TNS -176.1 ps), +33.1 ps of hold at SS and +13.5 ps at FF, 7 slew pins, 31,587 cells,
+4,672.9 um2 (44.6%) and 405 SL cells (1.3%); the arbitration loop reads +73.3 ps register to
+register and +189.9 ps into the SRAM inputs. The ECO reached GDS at 05:24 UTC, and its
+signoff run S33 was still running when the session had to land; the run was stopped with
+it. So S33, the DEF comparison, the ECO's hand-off views (H8), its flat timing (F14) and the
+run's last step, the IR split, did not end in it; O9 is the IR split read by hand from S32's
+and S34's reports once both had ended. The ECO's signoff figures stay those of A11 on R16
+(S29), built at 8 threads before the release run. Excerpt:
+``runs/excerpts/gxb_slice_eco_final_A13.rpt``.
 
 At these thread counts the ECO branch is the run's longest: the slice took 1 hour 42 minutes,
-the ECO's two routes over 3 hours after it, and the ECO's signoff run, DEF comparison,
+the ECO's two routes 2 hours 56 minutes after it, and the ECO's signoff run, DEF comparison,
 hand-off views and flat timing about an hour more, so the one-piece run takes over six hours,
 longer than a working session allows once its records are written. The top's branch (1 hour
 50 minutes to GDS, 45 minutes of signoff) ended at about 04:46 UTC.

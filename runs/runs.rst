@@ -1309,15 +1309,15 @@ runs that decided something.
      -
      -
    * - A13
-     - gxb_slice_eco in the release run, on R17, 6 threads
-     - the route of its repair round, stopped when the session landed (at its 15th pass of 30, with 11 markers)
-     - -40.0 on its first route
+     - gxb_slice_eco in the release run, on R17, 6 threads: one repair round routed again and the swap round
+     - GDS; its signoff run S33 did not end before the session landed
+     - -40.0 on its first route; -66.7 on the second; final -59.0 (the frozen reset path into bank 1's entry clock gates)
+     - -176.1
+     - +13.5 at FF, +33.1 at SS
      -
-     - +2.3 on its first route
-     -
-     - 8 after its first route (82 minutes)
-     - 191 cells added by the repair round
-     -
+     - 8 after each route (82 and 94 minutes)
+     - 31,587
+     - 4,672.9
    * - O9
      - ``scripts/ir_split.tcl`` on S32 and S34 (run in the release checkout once both had ended; the release run's own last step reads the same reports)
      - IR split

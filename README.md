@@ -19,10 +19,12 @@ bumps and facing the middle.
 The figures come from the release run, one `make signoff` at commit d61f44e from a fresh
 clone with `build/` linked to an empty folder (`runs/release_1_0.rst`): the slice R17 and its
 signoff run S32, the top T13 and S34, flat timing F13 and the IR split O9. Release 1.0 is not
-tagged, since that run did not end: its replay-age ECO branch (A13, at 6 threads) was still
-in the route of its repair round (at its 15th pass of 30, with 11 markers) when the session had to land, so the ECO's
-signoff run, the DEF comparison, its hand-off views and its flat timing did not run; the ECO
-figures below are A11's and S29's, built from R16 at 8 threads before the release run.
+tagged, since that run did not end: its replay-age ECO branch (A13, at 6 threads) reached GDS
+at 05:24 UTC, with setup 59.0 ps short at SS on the frozen reset path into bank 1's entry
+clock gates and 8 route markers, and its signoff run S33 was still running when the session
+had to land, so S33, the DEF comparison, the ECO's hand-off views, its flat timing and the
+run's IR split step did not end; the ECO's signoff figures below are A11's and S29's, built
+from R16 at 8 threads before the release run.
 Neither level is signed off. The slice fails electrical: 38 scan-enable pins of one
 bank-entry net read up to 360.9 ps against the 320 ps slew limit, after its third repair
 round's route ran that net again; the outline goal stays open. The top passes setup
@@ -189,13 +191,17 @@ Open, each with its run:
   the views at 150 ps with a 150 ps limit on each data input was built to global route on the
   top (V1: every slice pin but two under 150 ps, +11.6 ps of setup and -4.8 ps of hold) and is
   on the branch `views-transition`, not merged: it has not been routed.
-- The replay-age ECO in the release run (A13, at 6 threads): its first route took 82 minutes
-  and left 8 markers, read -40.0 ps of setup and 65 slew pins, and its repair round added 191
-  cells; the route of that round was at its 15th pass of 30, with 11 markers, when the session had to land, so the ECO's
-  signoff run, DEF comparison, hand-off views and flat timing did not run, and neither did
-  the run's own IR split step (O9 read the same reports by hand). The release run therefore
-  did not end, and release 1.0 is not tagged: at these thread counts the one-piece run takes
-  over six hours, longer than a session allows after its records. On A11 (R16, 8 threads,
+- The replay-age ECO in the release run (A13, at 6 threads, `runs/release_1_0.rst`): its
+  first route took 82 minutes and left 8 markers, and its repair round's route 94 minutes and
+  8 markers; after the swap round its final database reads -59.0 ps of setup at SS (TNS
+  -176.1 ps) on the frozen path from `rst_n` into bank 1's entry clock gates, +13.5 ps of
+  hold at FF and 7 slew pins, 31,587 cells, 4,672.9 um2, and its arbitration loop +73.3 ps
+  register to register and +189.9 ps into the SRAM inputs. Its signoff run S33 was still
+  running when the session had to land, and the DEF comparison, its hand-off views, its flat
+  timing and the run's own IR split step did not run (O9 read the same reports by hand). The
+  release run therefore did not end, and release 1.0 is not tagged: at these thread counts
+  the one-piece run takes over six hours, longer than a session allows after its records.
+  On A11 (R16, 8 threads,
   S29) the ECO leaves setup 3.1 ps short on the frozen path from `rst_n` into one of bank 1's
   entry clock gates, whose buffer tree the new registers' reset logic loads and whose cells are
   all SL already; A12 met it but left 45 frozen slew pins and 2 markers. The stage routes
