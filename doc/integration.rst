@@ -167,9 +167,10 @@ The figures are the release run's (``make signoff`` in one piece at commit d61f4
    * - ECO slice sign-off
      - in the release run the ECO on R17 (A13) reached GDS with setup -59.0 ps at SS on the
        frozen reset path into bank 1's entry clock gates, 8 route markers and 7 slew pins, and
-       its signoff run did not end before the session landed; on A11: ``SIGNOFF OPEN``, setup
+       its signoff run S33 gives ``SIGNOFF FAIL`` (frozen, routing, lvs, electrical, record);
+       on A11: ``SIGNOFF OPEN``, setup
        -3.1 ps (``rst_n`` into an entry clock gate of bank 1) and the outline goal
-     - A13, S29
+     - A13, S33, S29
    * - Flat timing with the ECO slice
      - on A11 with T12: setup -2.0 ps at SS in func, the ECO slice's reset path and the
        ``req_size`` path of F11; hold passes (+14.6 ps at SS, +4.6 ps at FF)

@@ -152,11 +152,18 @@ to -54.7 ps with 14 swaps: the worst paths, from ``rst_n`` into bank 1's entry c
 session), where the round tried no swap on the path's 8 cells. The final database reads -59.0 ps of setup at SS
 (TNS -176.1 ps), +33.1 ps of hold at SS and +13.5 ps at FF, 7 slew pins, 31,587 cells,
 4,672.9 um2 (44.6%) and 405 SL cells (1.3%); the arbitration loop reads +73.3 ps register to
-register and +189.9 ps into the SRAM inputs. The ECO reached GDS at 05:24 UTC, and its
-signoff run S33 was still running when the session had to land; the run was stopped with
-it. So S33, the DEF comparison, the ECO's hand-off views (H8), its flat timing (F14) and the
-run's last step, the IR split, did not end in it; O9 is the IR split read by hand from S32's
-and S34's reports once both had ended. The ECO's signoff figures stay those of A11 on R16
+register and +189.9 ps into the SRAM inputs. The ECO reached GDS at 05:24 UTC. Its signoff run S33 (SIGNOFF FAIL, 23 passed, 33 minutes) fails frozen, lvs,
+routing, electrical and slack: the frozen table's exceptions name R16's cells (``hold5596``,
+``load_slew5520`` and 4 more), which R17 does not hold, while R17's own (``hold5601``,
+``load_slew5519`` and 5 more) were removed by the ECO; the 8 route markers are shorts to
+VDD and VSS on M4 and V4 at two of bank 3's SRAM data pins and at ``net3296``, which lvs
+reads as 2 shorts; 7 pins are over the slew limit at SS, the worst ``place4671/A`` at
+739.7 ps; setup misses by 56.6 ps at SS on 4 endpoints from ``rst_n`` into bank 1's entry
+clock gates. Bench, coverage, gatesim, drc, ir, power, clocks and the rest pass; mutants pass; the record check fails on setup (-56.6 ps against the -3.1 ps recorded from S29), and slack and the die-area goal are open on their pending rows (the slack row still gives A11's -3.1 ps).
+The DEF comparison, the ECO's hand-off views (H8), its flat timing (F14) and the run's last
+step, the IR split, did not run before the session landed, and the run was stopped with them;
+O9 is the IR split read by hand from S32's and S34's reports once both had ended. Excerpt:
+``runs/excerpts/gxb_slice_eco_signoff_S33.rpt``. The ECO's signoff figures stay those of A11 on R16
 (S29), built at 8 threads before the release run. Excerpt:
 ``runs/excerpts/gxb_slice_eco_final_A13.rpt``.
 

@@ -1310,7 +1310,7 @@ runs that decided something.
      -
    * - A13
      - gxb_slice_eco in the release run, on R17, 6 threads: one repair round routed again and the swap round
-     - GDS; its signoff run S33 did not end before the session landed
+     - GDS
      - -40.0 on its first route; -66.7 on the second; final -59.0 (the frozen reset path into bank 1's entry clock gates)
      - -176.1
      - +13.5 at FF, +33.1 at SS
@@ -1318,6 +1318,16 @@ runs that decided something.
      - 8 after each route (82 and 94 minutes)
      - 31,587
      - 4,672.9
+   * - S33
+     - gxb_slice_eco, ``signoff run`` whole on A13 in the release run, 4 jobs
+     - signoff
+     - -56.6 (open on its row)
+     - -166.7
+     - passes
+     -
+     - SIGNOFF FAIL, 23 passed: frozen (the exceptions name R16's cells), routing and lvs (8 markers, 2 shorts to the supplies), electrical (7 slew pins, worst 739.7 ps) and record (setup) fail; slack and goals open; mutants, bench, drc, ir pass; 33 minutes
+     -
+     -
    * - O9
      - ``scripts/ir_split.tcl`` on S32 and S34 (run in the release checkout once both had ended; the release run's own last step reads the same reports)
      - IR split

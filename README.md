@@ -21,10 +21,10 @@ clone with `build/` linked to an empty folder (`runs/release_1_0.rst`): the slic
 signoff run S32, the top T13 and S34, flat timing F13 and the IR split O9. Release 1.0 is not
 tagged, since that run did not end: its replay-age ECO branch (A13, at 6 threads) reached GDS
 at 05:24 UTC, with setup 59.0 ps short at SS on the frozen reset path into bank 1's entry
-clock gates and 8 route markers, and its signoff run S33 was still running when the session
-had to land, so S33, the DEF comparison, the ECO's hand-off views, its flat timing and the
-run's IR split step did not end; the ECO's signoff figures below are A11's and S29's, built
-from R16 at 8 threads before the release run.
+clock gates and 8 route markers, and its signoff run S33 gives `SIGNOFF FAIL` (23 passed;
+frozen, routing, lvs, electrical and record fail), but the DEF comparison, the ECO's hand-off
+views, its flat timing and the run's IR split step did not end before the session had to
+land; the ECO figures below are A11's and S29's where S33 gives none.
 Neither level is signed off. The slice fails electrical: 38 scan-enable pins of one
 bank-entry net read up to 360.9 ps against the 320 ps slew limit, after its third repair
 round's route ran that net again; the outline goal stays open. The top passes setup
@@ -40,11 +40,11 @@ miss is listed in `signoff/pending` or below, and every figure names its run in
 |---|---|---|---|
 | Core clock at SS, 5% OCV | 1,176 ps | slice +7.8 ps; top +20.1 ps; ECO slice -3.1 ps (A11, S29, before the release run); flat in func +20.1 ps (top to slice +22.5 ps), with the ECO slice -2.0 ps (F12, A11 with T12) | S32, S34, S29, F13, F12 |
 | Hold at SS and FF | 8 ps uncertainty | slice +30.4 ps at SS, +14.3 ps at FF; top +11.0 ps at SS, -0.7 ps at FF on 4 endpoints (S34 fails); ECO slice +13.5 ps at FF (A11); flat -11.7 ps at SS and -5.6 ps at FF at the top's engine input ports (the flat session's clock reference), slice to top -2.4 ps at FF, with the ECO slice +14.6 and +4.6 ps (F12) | R17, S32, T13, S34, A11, F13, F12 |
-| Routing markers | none | slice none; top none after 8 passes; ECO slice none (S29 on A11); the release run's A13 left 8 markers after its first route and was in its second when the session landed | S32, T13, S34, S29, A13 |
+| Routing markers | none | slice none; top none after 8 passes; ECO slice none on A11 (S29); A13 in the release run 8 after each of its routes, so S33's routing and lvs fail | S32, T13, S34, S29, A13 |
 | Static IR, slice | 0.5% | 0.359% VDD, 0.467% VSS | S32 |
 | Signoff, slice | `SIGNOFF PASS` | `SIGNOFF FAIL`: 27 checks pass; electrical fails (38 SE pins over the slew limit at SS and FF, 36 at TT, worst 353.6 ps at SS); the outline goal is open | S32 |
 | Signoff, top | `SIGNOFF PASS` | `SIGNOFF FAIL`: 26 checks pass; slack (hold -0.7 ps at FF), levels (the slice's FAIL), record (power 244.85 mW against 42.63 mW recorded, recorded anew in S35) and electrical on its stale pending row (no pin over a limit) fail | S34, S35 |
-| Signoff, ECO slice | `SIGNOFF PASS` | not run in the release run; on A11 `SIGNOFF OPEN`: 27 checks pass, the frozen table among them; open: slack (-3.1 ps, `rst_n` into one of bank 1's entry clock gates, a frozen path) and the die-area goal | S29 |
+| Signoff, ECO slice | `SIGNOFF PASS` | `SIGNOFF FAIL` on A13 in the release run: 23 checks pass; frozen (exceptions named for R16's cells), routing and lvs (8 markers, 2 shorts at bank 3's SRAM data pins), electrical (7 slew pins) and record fail, slack (-56.6 ps) and the goal are open; before it, on A11 `SIGNOFF OPEN`: 27 checks pass, the frozen table among them; open: slack (-3.1 ps, `rst_n` into one of bank 1's entry clock gates, a frozen path) and the die-area goal | S33, S29 |
 | Loads per cycle, workload | at least 8 | 8.000 | S32, S34 |
 | Ingress beats per cycle, workload | at least 1 | 1.000 | S32, S34 |
 | Load latency without conflicts | at most 10 cycles | 9 | S32, S34 |
@@ -196,9 +196,12 @@ Open, each with its run:
   8 markers; after the swap round its final database reads -59.0 ps of setup at SS (TNS
   -176.1 ps) on the frozen path from `rst_n` into bank 1's entry clock gates, +13.5 ps of
   hold at FF and 7 slew pins, 31,587 cells, 4,672.9 um2, and its arbitration loop +73.3 ps
-  register to register and +189.9 ps into the SRAM inputs. Its signoff run S33 was still
-  running when the session had to land, and the DEF comparison, its hand-off views, its flat
-  timing and the run's own IR split step did not run (O9 read the same reports by hand). The
+  register to register and +189.9 ps into the SRAM inputs. Its signoff run S33 gives
+  `SIGNOFF FAIL`, 23 passed: the frozen table's exceptions name R16's cells, not R17's; the 8
+  markers are shorts to VDD and VSS at two of bank 3's SRAM data pins and one net (lvs: 2
+  shorts); 7 slew pins, the worst 739.7 ps; setup -56.6 ps (open on its row) and the record.
+  The DEF comparison, its hand-off views, its flat timing and the run's own IR split step did
+  not run before the session landed (O9 read the same reports by hand). The
   release run therefore did not end, and release 1.0 is not tagged: at these thread counts
   the one-piece run takes over six hours, longer than a session allows after its records.
   On A11 (R16, 8 threads,
