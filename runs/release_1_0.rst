@@ -6,8 +6,10 @@ fresh clone of the repository with ``build/`` linked to an empty folder, started
 2026-12-27 at 00:29 UTC. It made every level anew at the thread counts that
 ``scripts/signoff.sh`` pins (slice 14, top 8, ECO slice 6): the slice R17 and its signoff run
 S32, the top T13 and its signoff run S34, the replay-age ECO A13 and its signoff run S33,
-the DEF comparison, the project's own scripts with flat timing F13 and F14, each level's
-hand-off views (H6 to H8) and the IR split O9.
+the project's own scripts with flat timing F13, and the slice's and the top's hand-off views
+(H6, H7). The session had to land before the run's last steps (the DEF comparison, the ECO's
+hand-off views, its flat timing and the IR split) had run, so the run did not end and
+release 1.0 is not tagged; O9 is the IR split read by hand from S32 and S34.
 
 The builds before it were made at 8 threads (R16, T12, A11), and a run repeats exactly only
 at a fixed count, so the release run's levels are new builds and not copies of those; its
