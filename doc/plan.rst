@@ -50,17 +50,25 @@ SS and FF, with 5% OCV, 28 ps setup uncertainty and 8 ps hold uncertainty. The m
 holds ``scan_en`` at 0, and ``scan_shift`` holds it at 1 with both clocks at 10 ns.
 
 Both reset ports are asynchronous and active low. ASAP7 scan flops have no asynchronous reset, so
-every flop outside the synchronizers has a synchronous reset or none. Four reset synchronizers
+every flop outside the synchronizers has a synchronous reset or none. Two reset synchronizers
 (``gxb_reset_sync``) in the top assert at once and release after two edges of their own clock.
+Each side of the APB crossing learns that the other side is in reset through a two-flop level
+synchronizer (``gxb_sync``) instead, because the crossing's registers take that level as data.
+A level that fell between edges, as a reset synchronizer's output does, could send those
+registers down different branches at one edge. Both resets are held longer than the two edges
+that a level synchronizer takes to assert.
 
-=======================  =========  ===========  ================================================
-Instance                 Clock      Input        Use
-=======================  =========  ===========  ================================================
-``u_core_reset``         ``clk``    ``rst_n``    core logic
-``u_apb_reset``          ``pclk``   ``presetn``  APB registers and the pclk side of the crossing
-``u_apb_reset_core``     ``clk``    ``presetn``  tells the core side that the APB is in reset
-``u_core_reset_apb``     ``pclk``   ``rst_n``    tells the APB side that the core is in reset
-=======================  =========  ===========  ================================================
+=======================  ==================  =========  ===========  ==========================================
+Instance                 Kind                Clock      Input        Use
+=======================  ==================  =========  ===========  ==========================================
+``u_core_reset``         ``gxb_reset_sync``  ``clk``    ``rst_n``    core logic
+``u_apb_reset``          ``gxb_reset_sync``  ``pclk``   ``presetn``  APB registers and the pclk side of the
+                                                                     crossing
+``u_apb_reset_core``     ``gxb_sync``        ``clk``    ``presetn``  tells the core side that the APB is in
+                                                                     reset
+``u_core_reset_apb``     ``gxb_sync``        ``pclk``   ``rst_n``    tells the APB side that the core is in
+                                                                     reset
+=======================  ==================  =========  ===========  ==========================================
 
 The synchronized resets also close the handshake outputs combinationally (``ing_ready``,
 ``eng_req_credit``, ``eng_pkt_valid``, ``eng_rsp_valid`` and the APB response), so no port takes a
@@ -304,8 +312,11 @@ APB crossing
 A RELEASE write and every counter access cross to the core by one four-phase request and
 acknowledge handshake through two-flop synchronizers. The APB side raises the request only while it
 sees the core out of reset. The core leaves reset before the APB side sees it do so (section
-Clocks, resets and modes), so an access that fails on a core reset cannot act in the core. In the
-testbench no crossing access took more than 4 wait states.
+Clocks, resets and modes), so an access that fails on a core reset cannot act in the core. The
+operation and data registers on the APB side have no reset and keep their values through an APB
+reset, since the core can still take a request raised before that reset until its synchronizer
+shows the reset, and must then take it whole. In the testbench no crossing access took more than
+4 wait states.
 
 Protocol models
 ---------------

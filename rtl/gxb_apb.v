@@ -82,6 +82,9 @@ module gxb_apb (
   wire op_reads = (xop_q == OP_READ_CONFLICTS) | (xop_q == OP_READ_VIOLATIONS);
   wire release_done = (xop_q == OP_RELEASE) & ~xerr;
 
+  // Run the access
+  // The crossing's operation and data keep their values through an APB reset, because the
+  // core can still take a request raised before the reset until it sees the reset.
   always @(posedge pclk) begin
     if (!rst_n) begin
       state_q <= IDLE;
@@ -92,8 +95,6 @@ module gxb_apb (
       cnt_en_q <= 1'b1;
       release_q <= 9'd0;
       xreq_q <= 1'b0;
-      xop_q <= 3'd0;
-      xdata_q <= 9'd0;
     end else begin
       case (state_q)
         IDLE: begin

@@ -46,8 +46,9 @@ module gxb_apb_core (
     .q   (req_sync)
   );
 
-  // Start an operation on a new request. The request is ignored while the
-  // APB side is in reset, because its op and data are not held then.
+  // Start an operation on a new request
+  // A request is ignored once the APB side is seen in reset, since its request level is
+  // unknown until the APB side's reset has acted.
   wire idle = ~ack_q & ~rel_valid_q;
   wire start = idle & req_sync & apb_rst_n;
   wire start_release = start & (xop == OP_RELEASE);

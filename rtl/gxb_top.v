@@ -145,16 +145,21 @@ module gxb_top (
     .rst_n_out (apb_rst_n)
   );
 
-  gxb_reset_sync u_apb_reset_core (
-    .clk       (clk),
-    .arst_n    (presetn),
-    .rst_n_out (apb_rst_n_core)
+  // Tell each side of the crossing that the other is in reset
+  // These are plain level synchronizers, since their outputs are data to the handshake's
+  // registers. An output that fell at once, as a reset synchronizer's does, could split
+  // those registers between two branches at one edge. Both resets last longer than the
+  // two edges that these take to assert.
+  gxb_sync u_apb_reset_core (
+    .clk (clk),
+    .d   (presetn),
+    .q   (apb_rst_n_core)
   );
 
-  gxb_reset_sync u_core_reset_apb (
-    .clk       (pclk),
-    .arst_n    (rst_n),
-    .rst_n_out (core_rst_n_apb)
+  gxb_sync u_core_reset_apb (
+    .clk (pclk),
+    .d   (rst_n),
+    .q   (core_rst_n_apb)
   );
 
   // Register the slice reset
