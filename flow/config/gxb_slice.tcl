@@ -68,6 +68,11 @@ set eco_hold_margin 15
 # nothing (flow/eco_swap.tcl) and keeps 5 ps of setup in hand
 set eco_rounds 3
 set eco_swap_margin 5
+# The rounds' slew repair keeps 20% of the slew and capacitance limits in hand. R17's first
+# route left a scan-enable net of 93 loads at 262 ps, under the 288 ps that 10% repairs to,
+# and its third round's route doubled the net's wire delay, which left 38 pins up to 353.6 ps
+# against the 320 ps limit (signoff run S32).
+set eco_slew_margin 20
 # The swap round keeps hold at 10 ps where it stood higher and raises it there where it
 # stood lower, since flat timing reads hold inside the slice about 8 ps worse than the slice
 # alone

@@ -65,9 +65,12 @@ set max_wire_length 120
 # slices' views: on T10, F9 read -1.9 ps of setup from slice_rst_n_q_reg into a slice's entry
 # clock gate where the top's final report read +7.3 ps at worst, and -0.9 ps of hold at FF
 # from ing_data into u_ingress where it read +1.6 ps. T10 repaired with 10 ps of setup margin,
-# 5 ps of hold margin and 8 ps in its timing ECO rounds.
+# 5 ps of hold margin and 8 ps in its timing ECO rounds. T13's routed wires read -0.7 ps of
+# hold at FF on four scan inputs in u_frontend where its repair on global routes had kept
+# 10 ps, and F13 read -2.4 ps at FF from a slice's response output into u_merge, so hold
+# keeps 15 ps.
 set setup_margin 20
-set hold_margin 10
+set hold_margin 15
 set eco_hold_margin 12
 # The timing ECO's slew repair keeps 20% of the slew and capacitance limits in hand
 # T10's first round repaired with 10%, and its routed wires left 6 pins over the limit, which
