@@ -300,13 +300,17 @@ clean-level:
 FORCE:
 
 # Protocol models, outside CI
-.PHONY: model bench ci
+.PHONY: model bench unit ci
 model:
 	$(MAKE) -C model
 
 # Top-level testbench on the RTL
 bench:
 	tb/run_bench.sh
+
+# Unit bench of the APB crossing, with the reset splits
+unit:
+	tb/unit/run_apb.sh
 
 # Landing checks, the test command of the README
 ci:

@@ -35,9 +35,11 @@ signoff_step() {
     step "$name" bash -c 'signoff run "$@" | tee /dev/stderr | tail -1 | grep -Eq "^SIGNOFF (PASS|PARTIAL|OPEN)"' _ "$@"
 }
 
-# Function checks: design rules, bench, coverage and mutants, and the starvation test, which
-# the frozen slice must fail on the wait bound and the patched copy must pass
+# Function checks: the APB crossing's unit bench, design rules, bench, coverage and mutants,
+# and the starvation test, which the frozen slice must fail on the wait bound and the patched
+# copy must pass
 function_lane() {
+    step apb_unit env APB_OUT="$out/apb_unit" tb/unit/run_apb.sh
     step starvation_frozen env STARVATION_OUT="$out/starvation" scripts/starvation.sh frozen
     step starvation_eco env STARVATION_OUT="$out/starvation" scripts/starvation.sh eco
     signoff_step slice_function signoff/gxb_slice.toml --only lock,design,bench,coverage,mutants \
@@ -71,7 +73,7 @@ wait $function_pid $flow_pid
 
 passed=$(grep -lx passed "$out"/results/* 2>/dev/null | wc -l)
 failed=$(grep -Lx passed "$out"/results/* 2>/dev/null | wc -l)
-expected=11
+expected=12
 if [ $((passed + failed)) -ne $expected ]; then
     echo "ci: only $((passed + failed)) of $expected steps recorded a verdict"
     failed=$((failed + expected - passed - failed))

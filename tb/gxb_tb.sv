@@ -2556,6 +2556,10 @@ module gxb_tb;
     @(negedge clk);
     rst_n = 0;
     wait_cycles(4);
+
+    // Give the APB side's two-flop synchronizer its two pclk edges to show the core reset
+    repeat (2)
+      @(posedge pclk);
     expect_read(A_STATUS, 32'h1);
     release_to(0, 1);
     expect_read(A_CONFLICTS, 0, 1);
@@ -2800,6 +2804,78 @@ module gxb_tb;
     recovery_check("engines back in step with the block");
   endtask
 
+  // Every engine sends a request with its first initial credit. Its FIFO entry frees while the
+  // initial pulses still run, so the entry's pulse falls on the last initial one and is owed.
+  task automatic first_credit_requests();
+    int pulse_edges [ENGINES][$];
+    int seen [ENGINES];
+    int request_edge [ENGINES];
+    int leave;
+    $display("resets: every engine sends a request with its first initial credit");
+    @(negedge clk);
+    rst_n = 0;
+    stop_traffic_now();
+    wait_cycles(2);
+
+    // queue a bind on each table half and unbound loads, to go out as soon as a credit comes
+    push_bind(0, 8'h10);
+    push_bind(1, 8'h21);
+    for (int e = 2; e < ENGINES; e++)
+      push_load(e, 8 * e + 3, e % 3);
+    #(min_reset_ns());
+    rst_n = 1;
+    while (core_in_reset)
+      @(negedge clk);
+
+    // record the edges of each engine's pulses and request, counted from the rise of rst_n
+    for (int e = 0; e < ENGINES; e++) begin
+      seen[e] = 0;
+      request_edge[e] = 0;
+    end
+    while (edges_since_release(cycle) < CREDIT_LAST + 16) begin
+      for (int e = 0; e < ENGINES; e++) begin
+        if (eng_req_valid[e] && request_edge[e] == 0)
+          request_edge[e] = int'(edges_since_release(cycle));
+        while (seen[e] < pulses_since_reset[e]) begin
+          pulse_edges[e].push_back(int'(edges_since_release(cycle)));
+          seen[e]++;
+        end
+      end
+      @(negedge clk);
+    end
+    wait_engines();
+    wait_cycles(8);
+
+    // Expect the four initial pulses at R + 17 to R + 20 and the entry's pulse at R + 21
+    for (int e = 0; e < ENGINES; e++) begin
+      string edges;
+      bit exact;
+      edges = "";
+      for (int i = 0; i < pulse_edges[e].size(); i++)
+        edges = {edges, $sformatf(" %0d", pulse_edges[e][i])};
+      leave = pulse_edges[e].size() > 0 ? pulse_edges[e][0] - 17 : 0;
+      if (request_edge[e] != leave + 18)
+        fail($sformatf("bench error: engine %0d sent its request at edge %0d, not with its first credit at %0d",
+                       e, request_edge[e], leave + 18));
+      exact = pulse_edges[e].size() == FIFO_DEPTH + 1;
+      for (int i = 0; exact && i <= FIFO_DEPTH; i++)
+        if (pulse_edges[e][i] != leave + 17 + i)
+          exact = 0;
+      if (!exact)
+        fail($sformatf("engine %0d was sent credit pulses at edges%s after rst_n rose, expected %0d to %0d",
+                       e, edges, leave + 17, leave + 17 + FIFO_DEPTH));
+      if (credits[e] != FIFO_DEPTH)
+        fail($sformatf("engine %0d holds %0d credits after its request at the first credit was answered, expected %0d",
+                       e, credits[e], FIFO_DEPTH));
+      if (e == 0)
+        $display("resets: engine 0 request at edge %0d, credit pulses at edges%s, %0d credits held", request_edge[e], edges, credits[e]);
+    end
+
+    // Start again from a reset, so that a lost credit does not carry into the later checks
+    core_reset_pulse(min_reset_ns());
+    recovery_check("requests with the first credit");
+  endtask
+
   task automatic test_resets();
     int word;
     bit [31:0] data;
@@ -2878,6 +2954,7 @@ module gxb_tb;
     recovery_check("core reset with registers set");
 
     test_late_engines();
+    first_credit_requests();
 
     $display("resets: APB reset alone keeps the ring, the release index and the counters");
     bind_engines(8'hff, (model.desc_next + 100) & 255);
