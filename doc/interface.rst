@@ -423,8 +423,9 @@ with a tag whose response it has not yet sampled. The block does not detect the 
 outcome is undefined.
 
 Each cycle in which ``eng_rsp_valid`` is high carries one response with its tag, data and error.
-The engine cannot stall a response. In every engine field whose ``eng_rsp_valid`` bit is 0,
-``eng_rsp_tag``, ``eng_rsp_data`` and ``eng_rsp_error`` are zero.
+The engine cannot stall a response. From the edge at which the block leaves reset, in every
+engine field whose ``eng_rsp_valid`` bit is 0, ``eng_rsp_tag``, ``eng_rsp_data`` and
+``eng_rsp_error`` are zero.
 
 Initial credits
 ---------------
@@ -432,9 +433,12 @@ Initial credits
 Engines are reset with ``rst_n`` and come out of reset with no credits. After ``rst_n`` rises the
 block leaves reset at the second or third rising edge (edge R). ``eng_req_credit`` stays low
 until edge R + 16 and is then high for four consecutive cycles for every engine, which gives each
-engine its four credits. Counted from the rise of ``rst_n``, the engine samples the four pulses at
-edges between the 19th and the 23rd. Every engine must be out of reset, and counting pulses, by
-the 16th rising edge after ``rst_n`` rises.
+engine its four credits. A credit that an engine earns in a cycle that already carries an initial
+pulse is owed and paid one per cycle after the initial pulses, as after a credit hold, so a
+request sampled at edge R + 18 gets its credit back in the pulse sampled at edge R + 21. Counted
+from the rise of ``rst_n``, the engine samples the four initial pulses at edges between the 19th
+and the 23rd. Every engine must be out of reset, and counting pulses, by the 16th rising edge
+after ``rst_n`` rises.
 
 Credit hold
 -----------
@@ -556,8 +560,9 @@ A request sampled at edge Y that meets no conflict is answered with ``eng_rsp_va
 edge Y + 9, a latency of 9 cycles. A load meets no conflict when all of these hold:
 
 #. No earlier request of its engine is still waiting in the block to be issued.
-#. Each bank that it reads has, when it is issued at edge Y + 2, at least as many free credits
-   as there are load halves of all engines for that bank in that cycle (section Bank credits).
+#. Each bank that it reads has, when it is issued at edge Y + 2, at least as many free credits,
+   counted as in section Bank credits, as there are load halves of all engines for that bank in
+   that cycle.
 #. No beat writes that bank when it arbitrates at edge Y + 4. The beat sampled at edge Y + 1 is
    the one written then, in banks 0 to 7 if its slot is even and in banks 8 to 15 if it is odd.
 #. No load of another engine sampled at edge Y has a half on a different word of the same bank
@@ -594,11 +599,16 @@ edges after its own. A group that waits returns it to the issue three edges afte
 that empties its queue entry. A bank whose replay queue is empty therefore always has a free
 credit.
 
-When a bank has at least as many free credits as the load halves that want it in a cycle, all of
-them issue. Otherwise at most one group issues to that bank in that cycle, chosen by a rotating
-engine priority, and which one is free. A straddling load issues only when both its banks let it.
-A load that does not issue waits in its request FIFO with the later requests of its engine. Under
-sustained traffic that keeps its banks short of credits, that wait has no stated bound.
+At each issue, a bank's free credits are also reduced by a reservation left by the issue one edge
+earlier. When the bank then fit all the halves that wanted it, the reservation is one credit for
+each group that wanted the bank and of which no half issued, such as a straddling load held back by
+its other bank. When the bank did not fit them, had a free credit and no group issued to it, the
+reservation is one credit. When a bank has at least as many free credits as the load halves that
+want it in a cycle, all of them issue. Otherwise at most one group issues to that bank in that
+cycle, chosen by a rotating engine priority, and which one is free. A straddling load issues only
+when both its banks let it. A load that does not issue waits in its request FIFO with the later
+requests of its engine. Under sustained traffic that keeps its banks short of credits, that wait
+has no stated bound.
 
 To aim loads at the banks that the ingress leaves free, send the loads sampled at edge Y to the
 eight banks that the beat sampled at edge Y + 1 does not write (condition 3). A beat sampled at
@@ -639,8 +649,10 @@ The framing errors are handled as follows:
 
 A descriptor is taken from its packet's first beat until it is released, so ``ing_ready`` can fall
 a few cycles before the 256th notice. Otherwise ``ing_ready`` is high, so the writer takes one beat
-in every cycle. A first and last beat that arrives while a packet is open ends two packets, the
-open one and itself. Both descriptors are stored, one cycle apart, and ``ing_ready`` stays high.
+in every cycle. After a core reset, ``ing_ready`` is first high in the cycle after edge R + 1
+(section Initial credits). A first and last beat that arrives while a packet is open ends two
+packets, the open one and itself. Both descriptors are stored, one cycle apart, and ``ing_ready``
+stays high.
 
 Descriptors and packet notice
 =============================
@@ -720,8 +732,10 @@ and ignore writes.
      - STATUS
      - read only
      - (live)
-     - [0] CORE_RESET: the core is in reset, as seen on ``pclk``. [1] BUSY: a crossing to the
-       core is in progress.
+     - [0] CORE_RESET: the core is in reset, as seen on ``pclk``. It follows ``rst_n`` through
+       a two-flop synchronizer, and a read whose setup phase is sampled at the fourth ``pclk``
+       edge after ``rst_n`` falls or rises, or later, returns the new value. [1] BUSY: a
+       crossing to the core is in progress.
    * - 0x00C
      - CONFLICTS
      - read, any write clears
@@ -736,9 +750,9 @@ and ignore writes.
 A write to STATUS is ignored and completes without error. The counters live in the core and are
 cleared only by a core reset. They saturate at 2^32 - 1. A read returns the count at the ``clk``
 cycle in which the core takes it. A clear sets the count to zero, and the events of the ``clk``
-cycle in which it acts are not counted. A write to CTRL acts in the core within four ``clk``
-cycles after the write completes. After a core reset alone RELEASE still reads the last accepted
-value, while the core's release index is 0.
+cycle in which it acts are not counted. A write to CTRL can act in the core from its setup phase
+on, and acts within four ``clk`` cycles after it completes. After a core reset alone RELEASE still
+reads the last accepted value, while the core's release index is 0.
 
 Wait states
 -----------
@@ -759,6 +773,11 @@ An access completes with ``apb_pslverr`` set and changes nothing in these cases:
 * a RELEASE write with an index out of range;
 * a RELEASE write or a counter access while STATUS.CORE_RESET is 1, or when the core enters reset
   during the access (a read returns 0).
+
+A core reset whose ``rst_n`` falls in the last three ``pclk`` cycles before the edge at which a
+crossing access completes can no longer stop it. The access completes normally, the core has
+acted on it, and a RELEASE write then reads back its new index while the core's release index
+is 0.
 
 Resets
 ======
@@ -781,7 +800,8 @@ order.
 
 No port takes a transfer while the logic behind it is in reset. From the moment ``rst_n`` falls
 until the block leaves reset, ``ing_ready``, ``eng_req_credit``, ``eng_pkt_valid`` and
-``eng_rsp_valid`` are low, and engine requests are ignored. Loads in flight at a core reset are
+``eng_rsp_valid`` are low, and engine requests are ignored. ``eng_rsp_tag``, ``eng_rsp_data``
+and ``eng_rsp_error`` are undefined while the core is in reset. Loads in flight at a core reset are
 never answered, and an open packet is lost. While the APB side is in reset, ``apb_pready`` and
 ``apb_pslverr`` are low and no access completes.
 
@@ -860,7 +880,8 @@ Requests that meet
    * - A release of a descriptor that engines are bound to
      - The engines stay bound, and their loads may read overwritten data.
    * - An APB access and a core reset
-     - The access completes with ``apb_pslverr`` and no effect, as given in section Errors.
+     - The access completes with ``apb_pslverr`` and no effect, unless ``rst_n`` falls in its last
+       three ``pclk`` cycles, as given in section Errors.
    * - An APB reset during a crossing access
      - The access is abandoned. The core may or may not have acted on it.
    * - Two crossing accesses back to back
