@@ -58,9 +58,16 @@ if {!$sdc_views} {
 set_load 5 [all_outputs]
 
 # Port budgets count from the mean clock arrival at the registers
+# Flat timing gives the reference pins that the top's own final report chose, because a
+# flat session's mean would take in the slices' registers.
 source /opt/signoff/sdc.tcl
-set core_outside [at_mean_arrival clk]
-set apb_outside [at_mean_arrival pclk]
+if {[info exists ::flat_reference]} {
+  set core_outside [list -clock clk -reference_pin [get_pins [dict get $::flat_reference clk]]]
+  set apb_outside [list -clock pclk -reference_pin [get_pins [dict get $::flat_reference pclk]]]
+} else {
+  set core_outside [at_mean_arrival clk]
+  set apb_outside [at_mean_arrival pclk]
+}
 
 # Engine requests, responses and packet notices
 set engine_inputs [get_ports -filter "direction == input" eng_*]

@@ -11,6 +11,17 @@ read_sdc $sdc_file
 
 set reports $build/reports
 set summary [open $reports/final.rpt w]
+
+# Keep the port budgets' reference pins for flat timing
+set reference [open $reports/clock_reference.tsv w]
+if {[array exists ::clock_arrival::chosen]} {
+  foreach key [lsort [array names ::clock_arrival::chosen]] {
+    regexp {^([^,]*),(.*)$} $key -> clock_name pin_name
+    puts $reference "$clock_name\t$pin_name"
+  }
+}
+close $reference
+
 proc note {line} {
   global summary
   puts $line

@@ -213,6 +213,44 @@ if {$have_parasitics} {
   read_parasitics
 }
 
+# Take the top's reference pins for the port budgets
+# The top's final report wrote the registers that its own session measured the budgets
+# from. A development run without that file keeps the flat session's mean and says so.
+set reference_file [setting FLAT_REFERENCE build/gxb_top/reports/clock_reference.tsv]
+if {[file exists $reference_file]} {
+  set ::flat_reference [dict create]
+  set channel [open $reference_file]
+  foreach line [split [read $channel] "\n"] {
+    if {[regexp {^(\S+)\t(\S+)$} $line -> clock_name pin_name]} {
+      dict set ::flat_reference $clock_name $pin_name
+    } elseif {$line ne ""} {
+      check clock_reference 0 "$reference_file has a line that is not a clock and a pin: $line"
+    }
+  }
+  close $channel
+  set found {}
+  set missing {}
+  foreach clock_name {clk pclk} {
+    if {![dict exists $::flat_reference $clock_name]} {
+      lappend missing "$clock_name (not in the file)"
+    } elseif {[llength [get_pins -quiet [dict get $::flat_reference $clock_name]]] != 1} {
+      lappend missing "$clock_name ([dict get $::flat_reference $clock_name] not in the netlist)"
+    } else {
+      lappend found "$clock_name [dict get $::flat_reference $clock_name]"
+    }
+  }
+  check clock_reference [expr {[llength $missing] == 0}] \
+    "from $reference_file: [join [concat $found $missing] {, }]"
+  if {[llength $missing] > 0} {
+    finish
+  }
+} elseif {$development} {
+  note "no $reference_file, so the port budgets count from the flat session's mean clock arrival"
+} else {
+  check clock_reference 0 "$reference_file does not exist"
+  finish
+}
+
 # Read the constraints of the mode
 # The SDC measures the mean clock arrival, so the parasitics come first. The SDC's loads
 # follow the SPEF, so the SPEF is read once more to time them.

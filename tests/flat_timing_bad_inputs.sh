@@ -40,6 +40,15 @@ fi
 # Give a slice netlist whose module has another name, so gxb_slice links as a black box
 sed 's/^module gxb_slice /module gxb_slice_renamed /' "$inputs/gxb_slice.v" > "$out/gxb_slice_renamed.v"
 
+# Name a top register as the clock reference, and one that is not in the netlist
+register=$(grep -m1 -oE '^ *DFFHQNx[0-9]_ASAP7_75t_[A-Z]+ +[^ (]+' "$inputs/gxb_top.v" | awk '{print $2}' | sed 's/^\\//')
+if [ -z "$register" ]; then
+    echo "flat_timing_bad_inputs: FAIL no DFFHQN register found in $inputs/gxb_top.v"
+    exit 1
+fi
+printf 'clk\t%s/CLK\npclk\t%s/CLK\n' "$register" "$register" > "$out/reference_top.tsv"
+printf 'clk\tno_such_register/CLK\npclk\t%s/CLK\n' "$register" > "$out/reference_missing.tsv"
+
 # Run one func SS session and check one rule's outcome
 expect() {
     local name=$1 rule=$2 wanted=$3
@@ -66,6 +75,9 @@ expect missing_netlist input_files FAIL FLAT_TOP_NETLIST=$out/no_such.v
 expect no_parasitics parasitics FAIL FLAT_TOP_SPEF=none FLAT_SLICE_SPEF=none
 expect ideal_clocks_without_development clocks FAIL FLAT_IDEAL_CLOCKS=1
 expect slice_black_box slice_netlists FAIL FLAT_SLICE_NETLIST=$out/gxb_slice_renamed.v FLAT_DEVELOPMENT=1 FLAT_IDEAL_CLOCKS=1
+expect reference_missing clock_reference FAIL FLAT_REFERENCE=$out/no_such.tsv
+expect reference_unknown_register clock_reference FAIL FLAT_REFERENCE=$out/reference_missing.tsv FLAT_DEVELOPMENT=1 FLAT_IDEAL_CLOCKS=1
+expect reference_top_register clock_reference PASS FLAT_REFERENCE=$out/reference_top.tsv FLAT_DEVELOPMENT=1 FLAT_IDEAL_CLOCKS=1
 expect parasitics_whole parasitic_annotation PASS FLAT_DEVELOPMENT=1 FLAT_IDEAL_CLOCKS=1
 expect parasitics_cut parasitic_annotation FAIL FLAT_SLICE_SPEF=$out/gxb_slice_cut.spef FLAT_DEVELOPMENT=1 FLAT_IDEAL_CLOCKS=1
 SESSIONS="func:SS func:FF" expect clock_1176ps setup PASS FLAT_TOP_SPEF=none FLAT_SLICE_SPEF=none FLAT_DEVELOPMENT=1 FLAT_IDEAL_CLOCKS=1
