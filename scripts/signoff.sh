@@ -52,6 +52,9 @@ slice_run=$!
 # The ECO slice's flat timing with the top waits for the top's build
 (
     step side eco_build make eco-slice "${threads[@]}"
+    # Write the frozen table's exceptions for this slice build into the ECO configuration,
+    # which then differs from the commit until it is committed
+    step side eco_frozen_except make eco-frozen-except "${threads[@]}"
     while [ ! -e "$out/slice_signoff.done" ]; do sleep 30; done
     step side gxb_slice_eco signoff run signoff/gxb_slice_eco.toml -j "$side_jobs"
     step side compare_def python3 scripts/compare_def.py build/gxb_slice/final.def build/gxb_slice_eco/final.def
