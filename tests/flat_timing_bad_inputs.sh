@@ -40,14 +40,20 @@ fi
 # Give a slice netlist whose module has another name, so gxb_slice links as a black box
 sed 's/^module gxb_slice /module gxb_slice_renamed /' "$inputs/gxb_slice.v" > "$out/gxb_slice_renamed.v"
 
-# Name a top register as the clock reference, and one that is not in the netlist
-register=$(grep -m1 -oE '^ *DFFHQNx[0-9]_ASAP7_75t_[A-Z]+ +[^ (]+' "$inputs/gxb_top.v" | awk '{print $2}' | sed 's/^\\//')
-if [ -z "$register" ]; then
-    echo "flat_timing_bad_inputs: FAIL no DFFHQN register found in $inputs/gxb_top.v"
+# Name a top register of each clock as its reference, and one that is not in the netlist
+register_of() {
+    grep -m1 -oE "^ *SDFH[A-Za-z0-9]+_ASAP7_75t_[A-Z]+ +[^ ]+ +\(\.CLK\($1\)" "$inputs/gxb_top.v" |
+        awk '{print $2}' | sed 's/^\\//'
+}
+core_register=$(register_of clk)
+apb_register=$(register_of pclk)
+if [ -z "$core_register" ] || [ -z "$apb_register" ]; then
+    echo "flat_timing_bad_inputs: FAIL no scan register on clk or pclk found in $inputs/gxb_top.v"
     exit 1
 fi
-printf 'clk\t%s/CLK\npclk\t%s/CLK\n' "$register" "$register" > "$out/reference_top.tsv"
-printf 'clk\tno_such_register/CLK\npclk\t%s/CLK\n' "$register" > "$out/reference_missing.tsv"
+printf 'clk\t%s/CLK\npclk\t%s/CLK\n' "$core_register" "$apb_register" > "$out/reference_top.tsv"
+printf 'clk\tno_such_register/CLK\npclk\t%s/CLK\n' "$apb_register" > "$out/reference_missing.tsv"
+echo "flat_timing_bad_inputs: reference registers $core_register and $apb_register"
 
 # Run one func SS session and check one rule's outcome
 expect() {
