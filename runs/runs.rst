@@ -1348,7 +1348,38 @@ runs that decided something.
      - GDS, abstract, Liberty at SS and FF, netlist, SPEF per corner and SDC per mode written for each
      -
      -
+   * - K1, K2
+     - the top bench's resets run and the APB crossing's unit bench (``tb/unit/run_apb.sh``), on the top RTL before (8e444f4) and after its repair (dca329a)
+     - simulation
+     -
+     -
+     -
+     -
+     - K1: resets fails (16 errors, 3 credits held), 60 of 320 core-reset and 38 of 792 APB-reset splits fail at each clk; K2: all pass
+     -
+     -
+   * - R18
+     - gxb_slice at 14 threads, the repair rounds with 20% of slew margin; the slice of ``make signoff`` at c63cf31
+     - GDS
+     - -111.0, -77.9, -47.7 into the rounds, -25.1 on the third round's route; final +9.0
+     - 0.0
+     - +21.0 at SS, +14.3 at FF
+     -
+     - 0
+     - 28,804
+     - 4,325.7
+   * - S36
+     - gxb_slice, ``signoff run`` whole on R18 in ``make signoff`` at c63cf31, 2 jobs
+     - signoff
+     - +11.2 (passes)
+     - 0.0
+     - +14.3 (passes)
+     -
+     - SIGNOFF OPEN, 27 passed: electrical (20 pins over the slew limit at SS, worst 570.9 ps on wr_data nets) and the die-area goal open on their rows; static drop 0.355% VDD, 0.347% VSS; 37 minutes
+     -
+     - 4,258.1 (signoff)
 
+.. include:: top_repair.rst
 .. include:: release_1_0.rst
 .. include:: view_transition.rst
 .. include:: cell_counts.rst
