@@ -252,16 +252,14 @@ if {[file exists $reference_file]} {
 }
 
 # Read the constraints of the mode
-# The SDC measures the mean clock arrival, so the parasitics come first. The SDC's loads
-# follow the SPEF, so the SPEF is read once more to time them.
+# The SDC measures the mean clock arrival, so the parasitics come first. They are read only
+# once: read again after the SDC, this OpenSTA doubled the wire capacitance of some slice
+# nets (F14 read 44.1 fF on a net of 25.3 fF and failed setup inside the slices by 337 ps).
 set ::env(SDC_MODE) $mode
 if {!$ideal_clocks} {
   set ::clock_tree_built 1
 }
 read_sdc $sdc_file
-if {$have_parasitics} {
-  read_parasitics
-}
 
 # Give the slice SRAMs the derate of the slice's own constraints
 # The top's SDC derates only its regfiles, and fakeram_256x64 has a typical view only.
