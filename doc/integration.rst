@@ -51,11 +51,10 @@ M6 and M7.
 A slice's supply pins are its M5 straps. The top joins them from its M8 and M9 mesh through an
 M7 strap over each slice strap and M6 pairs across the slice at both ends of the straps and at
 every eighth of their length. The static IR limit of 2% is shared, 0.5% to the slice and 1.5%
-to the top. In the release run the slice read 0.359% on VDD and 0.467% on VSS of its own
-(run S32), and the top 1.289% and 1.359% with the slices' current drawn through its grid
-(run S34; S30 on T12, which counted none of the slices' power, read 0.84% and 0.999%),
-and 1.826% in all by the IR split of S32 and S34 (run O9). The slices' supply terminals read 8.9 mV of VDD drop and 7.4 mV of VSS
-drop from the top in run S22 (T9), whose grid T13 keeps but for the regfile pairs' stacks.
+to the top. In ``make signoff`` at c63cf31 the slice read 0.355% on VDD and 0.347% on VSS of its
+own (run S36), and the top 1.335% and 1.308% with the slices' current drawn through its grid
+(run S37), and 1.690% in all by the IR split of S36 and S37 (run O10). The slices' supply terminals read 8.9 mV of VDD drop and 7.4 mV of VSS
+drop from the top in run S22 (T9), whose grid T14 keeps but for the regfile pairs' stacks.
 
 Engine edge
 ===========
@@ -92,7 +91,7 @@ Scan
 
 The top has 28 chains. Ports 0 to 15 pass through the slices' chains (slice i / 4, chain
 i mod 4, 1,093 or 1,094 flops each), ports 16 to 26 hold the top's own ``clk`` flops (about
-950 each), and port 27 holds the 67 ``pclk`` flops. Chains invert, since the ASAP7 scan flop
+950 each), and port 27 holds the 68 ``pclk`` flops. Chains invert, since the ASAP7 scan flop
 has only an inverted output. Shift at 10 ns with ``rst_n`` and ``presetn`` high, and raise
 ``scan_en`` while both clocks are high before the first rising edge, so that every clock gate
 latches it and passes that edge. ``scripts/scan_shift.sh`` shifts through every chain of the
@@ -129,8 +128,8 @@ place (``build/checks/flat_timing_eco``, below). Its hand-off views were built f
 What is not met
 ===============
 
-The figures are the release run's (``make signoff`` in one piece at commit d61f44e, tag
-``v1.0``).
+The figures are those of ``make signoff`` at commit c63cf31, with flat timing run again at
+418bd36 (run F15). No release is tagged.
 
 .. list-table::
    :header-rows: 1
@@ -139,25 +138,28 @@ The figures are the release run's (``make signoff`` in one piece at commit d61f4
      - Figure
      - Run
    * - Slice electrical
-     - 38 SE pins of bank-entry registers over the 320 ps slew limit, worst 353.6 ps at SS and
-       360.9 ps at FF, on one net of the scan-enable tree that the third timing ECO round's
-       route ran again; they switch only when ``scan_en`` does
-     - S32
+     - 20 pins over the 320 ps slew limit at SS, 15 at TT and 11 at FF, worst 570.9 ps at SS on
+       the D pin of a bank write-data register, on 3-pin ``wr_data`` nets that the last timing
+       ECO round's route ran again
+     - S36
    * - Slice utilization, routed (56%)
-     - 41.1%
-     - R17
+     - 41.3%
+     - R18
    * - Slice outline goal (13,341 um2)
      - 16,183.8 um2, 162 x 99.9 um
-     - S32
+     - S36
    * - Top hold at FF
-     - -0.7 ps on 4 endpoints, the worst into ``u_frontend.f1_word[10]_reg/SI``
-     - S34
-   * - Flat timing of R17 and T13
-     - setup passes (+20.1 ps, top to slice +22.5 ps); hold at the top's engine input ports
-       -11.7 ps at SS and -5.6 ps at FF, from the flat session's clock reference (the mean
-       clock arrival takes in the slices' registers there), not from the design; slice to top
-       -2.4 ps at FF, ``u_slice0/rsp_data[120]_reg`` into a merge table
-     - F13
+     - -8.7 ps on 55 endpoints, from the engine input ports into the request FIFOs, timed from
+       the port budgets' reference register that the final timing chooses
+     - S37
+   * - Top electrical
+     - 2 pins over the slew limit at SS, worst 392.3 ps at ``output1025/A``
+     - S37
+   * - Flat timing of R18 and T14
+     - setup passes (+20.4 ps, top to slice +40.6 ps, slice to top +139.1 ps); hold across the
+       boundary passes (+41.4 and +15.6 ps at FF); hold at the top's engine input ports -8.4 ps
+       at FF, as the top alone
+     - F15
    * - Slice views' input transition
      - the views carry scalar input constraints for an ideal edge and no transition limit on
        the slice's inputs, so the top's slew at a slice pin is held by no check (T12 drove one
@@ -165,21 +167,23 @@ The figures are the release run's (``make signoff`` in one piece at commit d61f4
        global route only (V1)
      - F11, V1
    * - ECO slice sign-off
-     - in the release run the ECO on R17 (A13) reached GDS with setup -59.0 ps at SS on the
-       frozen reset path into bank 1's entry clock gates, 8 route markers and 7 slew pins, and
-       its signoff run S33 gives ``SIGNOFF FAIL`` (frozen, routing, lvs, electrical, record);
-       on A11: ``SIGNOFF OPEN``, setup
-       -3.1 ps (``rst_n`` into an entry clock gate of bank 1) and the outline goal
-     - A13, S33, S29
+     - the ECO on R18 (A14) was stopped in its repair round's route, with 2 markers after its
+       first route at an SRAM data pin; in the release run the ECO on R17 (A13) reached GDS with
+       setup -59.0 ps at SS on the frozen reset path into bank 1's entry clock gates, 8 route
+       markers and 7 slew pins, and its signoff run S33 gives ``SIGNOFF FAIL``; on A11:
+       ``SIGNOFF OPEN``, setup -3.1 ps (``rst_n`` into an entry clock gate of bank 1) and the
+       outline goal
+     - A14, A13, S33, S29
    * - Flat timing with the ECO slice
      - on A11 with T12: setup -2.0 ps at SS in func, the ECO slice's reset path and the
        ``req_size`` path of F11; hold passes (+14.6 ps at SS, +4.6 ps at FF)
      - F12
 
-The top's release build, run T13, has the regfiles at the spine's ends and no repair round on
-its routed wires; its timing ECO is the threshold swap round alone. Its signoff run S34
-passes setup, clocks, routing, drc, lvs and the static drop, and fails hold at FF by 0.7 ps,
-levels on the slice's failure, and the record of its power, which now counts the slices.
+The top's build, run T14, has the regfiles at the spine's ends and no repair round on its
+routed wires; its timing ECO is the threshold swap round alone. Its signoff run S37 passes
+setup, clocks, crossings, routing, drc, lvs and the static drop, and fails hold at FF by
+8.7 ps at the engine input ports, 2 slew pins and the record of its figures (since recorded
+anew, S38); its levels check is open on the slice's ``SIGNOFF OPEN``.
 The top's own sign-off times its paths into the slices on the slices' views; only flat
 timing of both netlists (``scripts/flat_timing.sh``) reads them as they are, and the top's
 timing views for the chip are written from the top's sign-off setup. The slice's budgets were

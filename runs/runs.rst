@@ -1378,6 +1378,86 @@ runs that decided something.
      - SIGNOFF OPEN, 27 passed: electrical (20 pins over the slew limit at SS, worst 570.9 ps on wr_data nets) and the die-area goal open on their rows; static drop 0.355% VDD, 0.347% VSS; 37 minutes
      -
      - 4,258.1 (signoff)
+   * - T14
+     - gxb_top with the repaired RTL in ``make signoff`` at c63cf31, on R18's views, 8 threads, hold margin 15 ps
+     - GDS
+     - -32.5 routed; final +20.4
+     - 0.0
+     - +7.4 at SS; -8.4 at FF (TNS -115.3) against the final reference register
+     - after repair +20.0 / +9.5 on global routes, 752 overflows from global routing
+     - 0 after 8 passes (84 minutes)
+     - 59,517
+     - 9,494.2
+   * - S37
+     - gxb_top, ``signoff run`` whole on T14 in ``make signoff`` at c63cf31, 8 jobs
+     - signoff
+     - +20.4 (passes)
+     - 0.0
+     - -8.7 at FF, 55 endpoints at the engine input ports (open)
+     -
+     - SIGNOFF FAIL, 26 passed: electrical (2 slew pins) and record (cell area, excepted endpoints) fail; slack and levels open; routing, drc, lvs, crossings, mutants pass; static drop 1.335% VDD, 1.308% VSS
+     -
+     - 9,301.4 (signoff)
+   * - S38
+     - gxb_top, ``signoff run --only size,placement,exceptions --record`` on T14, 4 jobs
+     - signoff, record
+     -
+     -
+     -
+     -
+     - the top's cell area and excepted endpoints written to ``runs/signoff.csv``
+     -
+     -
+   * - F14
+     - flat timing, the flat step of ``make signoff`` at c63cf31, on R18 and T14
+     - flat timing, four sessions
+     - func SS -337.1 inside the slices (parasitics read twice)
+     - -145,656.5
+     - -8.4 at FF at the engine input ports
+     -
+     - not used: the second read of the SPEF doubled some slice nets' wire capacitance
+     -
+     -
+   * - F15
+     - flat timing at 418bd36 (parasitics read once), on R18 and T14
+     - flat timing, four sessions
+     - func SS +20.4 (top to slice +40.6, slice to top +139.1); passes
+     - 0.0
+     - +7.4 at SS; -8.4 at FF (52 endpoints) at the top's engine input ports, as the top alone; across the boundary +41.4 / +15.6 at FF
+     -
+     -
+     -
+     -
+   * - O10
+     - ``scripts/ir_split.tcl`` on S36 and S37, by hand
+     - IR split
+     -
+     -
+     -
+     -
+     - PASS: slice 0.355%, top 1.335%, 1.690% in all against 2%
+     -
+     -
+   * - H8, H9
+     - ``make handoff-gxb_slice`` and ``make handoff-gxb_top`` in ``make signoff`` at c63cf31, on R18 and T14
+     - hand-off views
+     -
+     -
+     -
+     -
+     - GDS, abstract, Liberty at SS and FF, netlist, SPEF per corner and SDC per mode written for each
+     -
+     -
+   * - A14
+     - gxb_slice_eco in ``make signoff`` at c63cf31, on R18, 6 threads
+     - first route, then stopped in the repair round's route
+     -
+     -
+     -
+     -
+     - 2 after the first route (73 minutes): a short and a spacing fault at bank 2's SRAM data pin
+     -
+     -
 
 .. include:: top_repair.rst
 .. include:: release_1_0.rst

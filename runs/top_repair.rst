@@ -105,3 +105,58 @@ and routes with the other wires kept was tried by hand on R18's third-round data
 ``slew-mend``, 4 threads): it found the 19 nets, added one buffer, and its route stopped at 50%
 with DRT-1231 (no access point) on pins of cells that it had not touched. Sizing the drivers
 on the extracted wires, which that branch also holds, has not run.
+
+The top (T14, S37) and flat timing (F14, F15)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+T14 is the top with the repaired RTL on R18's views, with its hold margin raised from 10 to
+15 ps after T13's -0.7 ps at FF and F13's -2.4 ps from a slice output into ``u_merge``. Its
+repair on global routes read +20.0 / +9.5 ps (T13: +17.7 / -0.02 ps), with 752 overflows
+left by global routing, and its route ended with no marker after 8 passes in 84 minutes. On
+the routed wires it read -32.5 ps of setup, and the swap round took that to +20.4 ps with 91
+swaps (88 to SL). The final report reads +20.4 ps of setup at SS, +7.4 ps of hold at SS and
+-8.4 ps at FF (TNS -115.3 ps), 59,517 cells, 9,494.2 um2 (46.1%), 175 SL cells and 2 pins over
+the slew limit. S37 gives ``SIGNOFF FAIL``, 26 passed: electrical (the 2 pins) and record
+(cell area 9,301.4 against 9,104.4 um2, 640 excepted endpoints against 648, which the repair
+moved) fail, and slack (hold -8.7 ps at FF on 55 endpoints) and levels (the slice's
+``SIGNOFF OPEN``) are open. Crossings, equiv, rtl, bench, gatesim, mutants, routing, drc and lvs
+pass, and the static drop reads 1.335% VDD and 1.308% VSS. S38 records the top's figures anew.
+
+The swap round read +8.3 ps of hold where the final report read -8.4 ps on the same wires.
+Every miss runs from an engine input port into a request FIFO register, and the SDC counts
+the port delays from the register nearest the mean clock arrival. Timed twice on the final
+database, with the SDC read before the parasitics, as the flow's sessions read it, and after
+them, as the final report and signoff do, the reference and the worst hold differ::
+
+  spef_first: reference clk,u_frontend.u_bank_credits.cross_word_q[41]_reg/CLK
+  spef_first: worst hold -8.419875941250119
+  sdc_first:  reference clk,u_ingress.beat_data_q[392]_reg/CLK
+  sdc_first:  worst hold 8.306161347498508
+
+The repair after the tree, the repair on global routes and the swap round therefore hold the
+input ports to a reference 16.7 ps later than the final one. That is the next fix: the flow's
+sessions must choose the reference as the final timing does. T13's -0.7 ps came the same way.
+
+The run's own flat step (F14) failed setup inside the slices by 337 ps: it read the parasitics
+before and again after the SDC, and this machine's OpenSTA counted some slice nets' wire
+capacitance twice (44.1 fF on a net that the slice alone, and a session that reads the SPEF
+once, read at 25.3 fF). ``scripts/flat_timing.tcl`` now reads them once (418bd36), and F15 on
+the same netlists passes setup at SS in both modes (func +20.4 ps, top to slice +40.6 ps, slice
+to top +139.1 ps) and every check across the boundary (hold at FF top to slice +41.4 ps, slice
+to top +15.6 ps), and misses hold at FF only at the top's engine inputs (-8.4 ps, 52
+endpoints), where the top alone misses, since it now takes the top's own reference registers
+(``clock_reference`` passes). The slice port table written from F15 is kept as
+``runs/excerpts/slice_budgets_F15.rst``; the run's own step wrote one from F14, which was not
+kept. The IR split O10 (by hand on S36 and S37, since the run's last step waits for the ECO
+branch) passes: 0.355% and 1.335%, 1.690% in all against 2%. R18's arbitration loop reads
++122.8 ps register to register and +249.4 ps into the SRAM inputs.
+
+The ECO branch (A14) placed the patch on R18 in 684 s and routed every wire in 4,393 s to 2
+markers, a short and a spacing fault on M4 at ``gen_bank[2].u_bank.sram_data_high[33]``, the
+same kind as A13's at bank 3's SRAM data pins. It was stopped in its repair round's route when
+the session had to land, so it has no final database or signoff run.
+
+Excerpts: ``runs/excerpts/gxb_slice_final_R18.rpt``, ``gxb_slice_signoff_S36.rpt``,
+``gxb_top_final_T14.rpt``, ``gxb_top_signoff_S37.rpt``, ``flat_timing_F15.rpt``,
+``ir_split_O10.rpt``, ``arbitration_loop_R18.rpt``; pictures
+``runs/images/gxb_slice_final_R18.png`` and ``gxb_top_final_T14.png``.

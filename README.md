@@ -7,60 +7,57 @@ byte offsets within a packet. The design has one top level, `gxb_top`, and four 
 one hardened partition, `gxb_slice`, each holding four banks with their arbiters, replay
 queues and a byte-sliced return crossbar.
 
-![gxb_top routed (run T13, the release run)](doc/gxb_top_routed_small.png)
+![gxb_top routed (run T14)](doc/gxb_top_routed_small.png)
 
-The routed top of run T13, the release run's, drawn by `flow/layout_image.py` from its final
-DEF (600 pixels wide): four 162 x 99.9 um slices in two rows around the spine, the upper row
-flipped, and the two descriptor regfiles at the spine's ends, each in a gap between supply
-bumps and facing the middle.
+The routed top of run T14, drawn by `flow/layout_image.py` from its final DEF (600 pixels
+wide): four 162 x 99.9 um slices in two rows around the spine, the upper row flipped, and the
+two descriptor regfiles at the spine's ends, each in a gap between supply bumps and facing
+the middle.
 
 ## Targets and results
 
-The figures come from the release run, one `make signoff` at commit d61f44e from a fresh
-clone with `build/` linked to an empty folder (`runs/release_1_0.rst`): the slice R17 and its
-signoff run S32, the top T13 and S34, flat timing F13 and the IR split O9. Release 1.0 is not
-tagged, since that run did not end: its replay-age ECO branch (A13, at 6 threads) reached GDS
-at 05:24 UTC, with setup 59.0 ps short at SS on the frozen reset path into bank 1's entry
-clock gates and 8 route markers, and its signoff run S33 gives `SIGNOFF FAIL` (23 passed;
-frozen, routing, lvs, electrical and record fail), but the DEF comparison, the ECO's hand-off
-views, its flat timing and the run's IR split step did not end before the session had to
-land; the ECO figures below are A11's and S29's where S33 gives none.
-Neither level is signed off. The slice fails electrical: 38 scan-enable pins of one
-bank-entry net read up to 360.9 ps against the 320 ps slew limit, after its third repair
-round's route ran that net again; the outline goal stays open. The top passes setup
-(+20.1 ps), routing, drc, lvs and the static drop, and fails hold at FF by 0.7 ps on 4
-endpoints, levels on the slice's failure, and the record of its power, which now counts the
-slices' 202.2 mW (recorded anew, S35). Flat timing passes setup and every check across the
-boundary at SS; its hold misses at the top's engine input ports come from the flat session's
-clock reference (`runs/release_1_0.rst`), and slice to top misses hold at FF by 2.4 ps. Each
-miss is listed in `signoff/pending` or below, and every figure names its run in
-`runs/runs.rst`.
+The figures come from one `make signoff` at commit c63cf31 on a machine whose build folder
+started empty (`runs/top_repair.rst`). The slice R18 was built first at the same inputs, and
+the run took it from its stage records: the slice R18 and its signoff run S36, the top T14
+(with the top's RTL repair of the lost initial credit and the APB crossing's reset splits)
+and S37, flat timing F15 (the run's own flat step F14 read the parasitics twice and is not
+used), and the IR split O10. The run's replay-age ECO branch (A14) was stopped before its
+signoff, so the ECO figures below are A13's and S33's from the release run, and A11's and
+S29's before it. Release 1.0 is not tagged. Neither level is signed off. The slice gives
+`SIGNOFF OPEN`: it meets timing (+11.2 ps) and every other check, and 20 pins of its write
+data nets stay over the 320 ps slew limit after the last repair round's route, with the
+outline goal open. The top meets setup (+20.4 ps), routing, drc, lvs and the static drop, and
+misses hold at FF by 8.7 ps on 55 endpoints at its engine input ports, which its repair
+sessions timed against another reference register than the final one, and has 2 pins over the
+slew limit. Flat timing passes setup and every check across the boundary at SS and FF and
+misses hold at FF only where the top alone does. Each miss is listed in `signoff/pending` or
+below, and every figure names its run in `runs/runs.rst`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 5% OCV | 1,176 ps | slice +7.8 ps; top +20.1 ps; ECO slice -3.1 ps (A11, S29, before the release run); flat in func +20.1 ps (top to slice +22.5 ps), with the ECO slice -2.0 ps (F12, A11 with T12) | S32, S34, S29, F13, F12 |
-| Hold at SS and FF | 8 ps uncertainty | slice +30.4 ps at SS, +14.3 ps at FF; top +11.0 ps at SS, -0.7 ps at FF on 4 endpoints (S34 fails); ECO slice +13.5 ps at FF (A11); flat -11.7 ps at SS and -5.6 ps at FF at the top's engine input ports (the flat session's clock reference), slice to top -2.4 ps at FF, with the ECO slice +14.6 and +4.6 ps (F12) | R17, S32, T13, S34, A11, F13, F12 |
-| Routing markers | none | slice none; top none after 8 passes; ECO slice none on A11 (S29); A13 in the release run 8 after each of its routes, so S33's routing and lvs fail | S32, T13, S34, S29, A13 |
-| Static IR, slice | 0.5% | 0.359% VDD, 0.467% VSS | S32 |
-| Signoff, slice | `SIGNOFF PASS` | `SIGNOFF FAIL`: 27 checks pass; electrical fails (38 SE pins over the slew limit at SS and FF, 36 at TT, worst 353.6 ps at SS); the outline goal is open | S32 |
-| Signoff, top | `SIGNOFF PASS` | `SIGNOFF FAIL`: 26 checks pass; slack (hold -0.7 ps at FF), levels (the slice's FAIL), record (power 244.85 mW against 42.63 mW recorded, recorded anew in S35) and electrical on its stale pending row (no pin over a limit) fail | S34, S35 |
-| Signoff, ECO slice | `SIGNOFF PASS` | `SIGNOFF FAIL` on A13 in the release run: 23 checks pass; frozen (exceptions named for R16's cells), routing and lvs (8 markers, 2 shorts at bank 3's SRAM data pins), electrical (7 slew pins) and record fail, slack (-56.6 ps) and the goal are open; before it, on A11 `SIGNOFF OPEN`: 27 checks pass, the frozen table among them; open: slack (-3.1 ps, `rst_n` into one of bank 1's entry clock gates, a frozen path) and the die-area goal | S33, S29 |
-| Loads per cycle, workload | at least 8 | 8.000 | S32, S34 |
-| Ingress beats per cycle, workload | at least 1 | 1.000 | S32, S34 |
-| Load latency without conflicts | at most 10 cycles | 9 | S32, S34 |
-| Coverage, lines and branches | 90% at each level | slice 100% and 100%, top 100% and 98.1%; signoff's coverage check passes at both levels | C1, S32, S34 |
-| Mutants caught | 26 of 30, 14 of 20 in control | slice draw by the top bench alone 90.0% and 100% (M5: 83.3% and 90.0%), with the slice bench 100%; top draw 93.3% and 95.0%; signoff's mutants check passes at both levels | M6, S32, S34 |
-| Arbitration loop slack for the ECO | at least 100 ps | frozen slice +111.5 ps register to register, +225.6 ps into the SRAM inputs; after the ECO +53.2 ps and +182.7 ps (A11 on R16, whose loop read +119.7 and +243.3 ps) | R17, A11 |
-| Change of the ECO | outline and pins unchanged | on A11: outline and all 655 pins identical to R16's; 28,693 to 31,602 cells, +365.0 um2 of standard cells as signoff reads them (4,243.7 to 4,608.7 um2, +8.6%); wire +24,631 um (+7.3%); not compared in the release run | A11, S21, S29 |
+| Core clock at SS, 5% OCV | 1,176 ps | slice +11.2 ps; top +20.4 ps; ECO slice -56.6 ps (A13, S33; A11 -3.1 ps, S29); flat in func +20.4 ps (top to slice +40.6 ps, slice to top +139.1 ps) | S36, S37, S33, S29, F15 |
+| Hold at SS and FF | 8 ps uncertainty | slice +21.0 ps at SS, +14.3 ps at FF; top +7.4 ps at SS, -8.7 ps at FF on 55 endpoints at the engine input ports (S37 fails); ECO slice +13.5 ps at FF (A13); flat +7.4 ps at SS and -8.4 ps at FF at the same ports, top to slice +41.4 ps and slice to top +15.6 ps at FF | R18, S36, T14, S37, A13, F15 |
+| Routing markers | none | slice none; top none after 8 passes (84 minutes); ECO slice 8 after each route of A13 (S33's routing and lvs fail), and 2 after A14's first route | S36, T14, S37, A13, A14 |
+| Static IR, slice | 0.5% | 0.355% VDD, 0.347% VSS | S36 |
+| Signoff, slice | `SIGNOFF PASS` | `SIGNOFF OPEN`: 27 checks pass; electrical (20 pins over the slew limit at SS, worst 570.9 ps, on wr_data nets) and the outline goal are open on their rows | S36 |
+| Signoff, top | `SIGNOFF PASS` | `SIGNOFF FAIL`: 26 checks pass; electrical (2 pins over the slew limit, worst 392.3 ps at `output1025/A`) and record (cell area 9,301.4 against 9,104.4 um2 recorded, 640 excepted endpoints against 648, both moved by the RTL repair; recorded anew in S38) fail; slack (hold -8.7 ps at FF) and levels (the slice's `SIGNOFF OPEN`) are open on their rows | S37 |
+| Signoff, ECO slice | `SIGNOFF PASS` | `SIGNOFF FAIL` on A13 in the release run: 23 checks pass; frozen (exceptions named for R16's cells), routing and lvs (8 markers, 2 shorts at bank 3's SRAM data pins), electrical (7 slew pins) and record fail, slack (-56.6 ps) and the goal are open; before it, on A11 `SIGNOFF OPEN`: 27 checks pass, the frozen table among them; open: slack (-3.1 ps) and the die-area goal | S33, S29 |
+| Loads per cycle, workload | at least 8 | 8.000 | S36, S37 |
+| Ingress beats per cycle, workload | at least 1 | 1.000 | S36, S37 |
+| Load latency without conflicts | at most 10 cycles | 9 | S36, S37 |
+| Coverage, lines and branches | 90% at each level | slice 100% and 100%, top 100% and 98.1%; signoff's coverage check passes at both levels | C1, S36, S37 |
+| Mutants caught | 26 of 30, 14 of 20 in control | slice draw by the top bench alone 90.0% and 100% (M5: 83.3% and 90.0%), with the slice bench 100%; top draw 93.3% and 95.0%; signoff's mutants check passes at both levels | M6, S36, S37 |
+| Arbitration loop slack for the ECO | at least 100 ps | frozen slice +122.8 ps register to register, +249.4 ps into the SRAM inputs; after the ECO +73.3 ps and +189.9 ps (A13 on R17), +53.2 ps and +182.7 ps (A11 on R16) | R18, A13, A11 |
+| Change of the ECO | outline and pins unchanged | on A11: outline and all 655 pins identical to R16's; 28,693 to 31,602 cells, +365.0 um2 of standard cells as signoff reads them (+8.6%); wire +24,631 um (+7.3%); not compared since | A11, S21, S29 |
 | Starvation bound of the ECO | an entry aged over 16 cycles wins its bank | twelve directed cases: each breaks the bound on the frozen RTL and meets it with the patch (with the patch the longest wait is 31 cycles, in a case whose bound is 72) | ST1 |
-| Slice utilization, routed | 56% | 41.1% (4,311.1 um2 of cells), so `scripts/check_layout.tcl` fails; at 162 x 94.5 um (44.4%) 134 pins broke the slew limit after routing, at 162 x 82.08 um global routing overflowed | R17, R12, R9 |
-| Slice die area, locked goal | at most 13,341 um2 | 16,183.8 um2 (162 x 99.9 um) | R17, S32 |
-| Channels between slices | at most 12 um | 10.044 um | T13 |
-| SLVT share | at most 35% of cells | slice 0.4%, top 0.4%, ECO slice 1.2% (A11) | R17, T13, A11 |
-| Slice cells (planned 24,000, mapped 26,474) | | 28,699 routed | R17 |
-| Top cells of its own (planned 53,500 after synthesis) | 34,000 locked, 1.5 times allowed | 53,494 synthesized, signoff's size check passes | S34 |
-| Scan chains | about 1,000 flops | slice 4 x 1,093 or 1,094; top 16 x 1,093 or 1,094 through the slices, 11 x 949 to 951, and 67 on `pclk`; scan shift passes on R17 and T13 | O4, O5, release run |
-| Static IR drop | 0.5% slice, 1.5% top, 2% in all | slice 0.359% VDD, 0.467% VSS; top 1.289% VDD and 1.359% VSS, now with the slices' current; in all 1.826% (IR split of S32 and S34) | S32, S34, O9 |
+| Slice utilization, routed | 56% | 41.3% (4,325.7 um2 of cells), so `scripts/check_layout.tcl` fails; at 162 x 94.5 um (44.4%) 134 pins broke the slew limit after routing, at 162 x 82.08 um global routing overflowed | R18, R12, R9 |
+| Slice die area, locked goal | at most 13,341 um2 | 16,183.8 um2 (162 x 99.9 um) | R18, S36 |
+| Channels between slices | at most 12 um | 10.044 um | T14 |
+| SLVT share | at most 35% of cells | slice 0.7%, top 0.3%, ECO slice 1.3% (A13) | R18, T14, A13 |
+| Slice cells (planned 24,000, mapped 26,474) | | 28,804 routed | R18 |
+| Top cells of its own (planned 53,500 after synthesis) | 34,000 locked, 1.5 times allowed | 59,517 placed and routed; signoff's size check passes | S37 |
+| Scan chains | about 1,000 flops | slice 4 x 1,093 or 1,094; top 16 x 1,093 or 1,094 through the slices, 11 x 949 to 953, and 68 on `pclk`; scan shift passes on R18 and T14 | make signoff at c63cf31 |
+| Static IR drop | 0.5% slice, 1.5% top, 2% in all | slice 0.355% VDD, 0.347% VSS; top 1.335% VDD and 1.308% VSS; in all 1.690% (IR split of S36 and S37) | S36, S37, O10 |
 
 ## RTL freeze
 
@@ -75,6 +72,12 @@ locked limits from the figures of its routed run R8b: standard-cell area 4,272.3
 rows, 55.96%), a die area of 13,340.7 um2. Two global routes at 162 x 82.08 um (R9, R10)
 overflowed, so that outline is not shown to route.
 
+The top's RTL changed once after the freeze, in commit dca329a, to repair three faults found
+against the interface specification: an initial engine credit lost when a request's credit
+fell on the last initial pulse, and two reset-domain crossings of the APB handshake that
+could hang the APB port or release to an index that software never wrote
+(`runs/top_repair.rst`). The slice's RTL, which the replay-age ECO patches, is unchanged.
+
 ## Using the repository
 
 You need the installed tools of this machine: Yosys with `read_slang`, OpenROAD and
@@ -85,8 +88,9 @@ Only a `SIGNOFF PASS` of `signoff run` is signed off. `make model` also needs De
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: function checks of both levels with coverage and mutants, the ECO's starvation cases on the frozen and the patched RTL, the slice flow through scan stitching and placement, top synthesis, the early checks of both levels, the floorplan check and the threshold swap round's check on damaged copies |
+| `make ci` | the test command: the APB crossing's unit bench, function checks of both levels with coverage and mutants, the ECO's starvation cases on the frozen and the patched RTL, the slice flow through scan stitching and placement, top synthesis, the early checks of both levels, the floorplan check and the threshold swap round's check on damaged copies |
 | `make bench` | the twelve runs of the top testbench on the RTL |
+| `make unit` | the APB crossing's unit bench in Icarus, with the other side's reset resolved flop by flop at the capturing edge (in CI) |
 | `make model` | the Murphi models of the protocol (outside CI) |
 | `make signoff` | the slice to GDS at 14 threads; then the top to GDS at 8 while the slice is signed off and the replay-age ECO is built at 6 and signed off; `signoff run` whole on the top once it is built, with the project's own scripts and the top's hand-off views beside it; each level's hand-off views once it is built or signed off, flat timing with the ECO slice once it and the top are built, and last the IR split (outside CI, hours) |
 | `make all-gds` | both levels to GDS, slice first, with the slice views |
@@ -95,7 +99,7 @@ Only a `SIGNOFF PASS` of `signoff run` is signed off. `make model` also needs De
 | `make gds LEVEL=gxb_slice FINAL_FROM=routed` | the same, with the final database made from the routed one and the timing ECO left out (as run R7 was made) |
 | `make eco-rtl` | a copy of `rtl/` with the replay-age patch `eco/age.patch` applied, in `build/eco/rtl` |
 | `make eco-slice` | the replay-age ECO on the slice's final routed database, into `build/gxb_slice_eco`: the patch placed around the kept cells, a route of every wire, one repair round routed again in a session of its own, and the threshold swap round |
-| `make handoff` | GDS, abstract, Liberty at SS and FF, netlist, SPEF per corner and SDC per mode of each level, into `build/LEVEL/handoff`; `make handoff-LEVEL` makes one level's (made in the release run: the slice's from R17, H6; the top's from T13, H7; the ECO slice's last from A11, H5) |
+| `make handoff` | GDS, abstract, Liberty at SS and FF, netlist, SPEF per corner and SDC per mode of each level, into `build/LEVEL/handoff`; `make handoff-LEVEL` makes one level's (made in `make signoff` at c63cf31: the slice's from R18, H8; the top's from T14, H9; the ECO slice's last from A11, H5) |
 
 The timing ECO of a level takes the repair rounds that its `eco_rounds` setting gives, each
 in `flow/eco_timing.tcl` and `flow/eco_route.tcl` (make's `eco_timing`, `eco_timing2` and
@@ -119,7 +123,7 @@ it failing on a bad input:
 |---|---|
 | `scripts/scan_shift.sh LEVEL` | a shift through every chain in Icarus on the final netlist, length and order against `reports/scan_chains.tsv` |
 | `scripts/reset_xcheck.sh [rtl\|netlist]` | a four-state Icarus run in which no control output is unknown after either reset |
-| `scripts/flat_timing.sh` | both final netlists with their SPEF in one `sta` session for each mode and corner, and the slice port times |
+| `scripts/flat_timing.sh` | both final netlists with their SPEF in one `sta` session for each mode and corner, with the top's ports timed from the reference registers of the top's final report, and the slice port times |
 | `scripts/write_slice_budgets.tcl` | writes those port times as `doc/slice_budgets.rst` |
 | `scripts/check_layout.tcl` | utilization, channels, SLVT share, pin sides and macro orientation on a final database |
 | `scripts/ir_split.tcl` | the sum of both levels' static drop from their signoff reports, at most 2% |
@@ -160,61 +164,59 @@ specification after its review (rows R21 to R24 of the review table), its model 
 patch and starvation cases (ST1, in CI), and the integration notes (`doc/integration.rst`).
 
 Open, each with its run:
-- The slice's electrical check (S32): 38 SE pins behind `place4843` on `net4842` of the
-  scan-enable tree over the slew limit, 353.6 ps at SS and 360.9 ps at FF. The net's 93 loads
-  read 262 ps on the routed wires, under the repair rounds' 10% margin; the third round's
-  route doubled the net's wire delay (226 to 347 ps at its SE pins), and the swap round can
-  change only the driver's flavour. R16, built at 8 threads, had split that net in a repair
-  round. The flow must mend slews that the last route leaves before the swap round. Row in
-  `signoff/pending`.
-- The slice's routed utilization, 41.1% (R17) against 56%, and the locked outline goal,
+- The slice's electrical check (S36): 20 pins over the 320 ps slew limit at SS on 3-pin
+  `wr_data` nets behind BUFx2 drivers, the worst 570.9 ps at
+  `gen_bank[1].u_bank.u_sram_high.wdata[41]_reg/D`. Every repair round finds such nets on the
+  extracted wires, but `repair_design` times each net that it repairs from its placement
+  estimate, where a detoured wire reads under the limit, and each round's route draws every
+  wire again, so the last route leaves new ones. R17, whose rounds kept 10% of margin, left
+  38 scan-enable pins (S32); R18's 20% split that net and left these. A slew round that keeps
+  the other wires stopped in its route (DRT-1231), and driver sizing on the extracted wires has
+  not run (branch `slew-mend`, `runs/top_repair.rst`). Row in `signoff/pending`.
+- The slice's routed utilization, 41.3% (R18) against 56%, and the locked outline goal,
   16,183.8 um2 against 13,341 um2. At 162 x 94.5 um the slice routed but 134 pins stayed over
   the slew limit (R12), and at 162 x 82.08 um global routing overflowed (R9, R10); the demand
   analysis is in `runs/slice_outline.rst`. Rows in `signoff/pending`.
-- The top's hold at FF (S34): -0.7 ps on 4 endpoints, the worst from
-  `u_frontend.f1_row_high[7]_reg/QN` into `u_frontend.f1_word[10]_reg/SI`, which the swap
-  round, with no repair round on the routed wires, could not mend. Its levels check fails on
-  the slice's FAIL. Rows in `signoff/pending`.
-- The top's power and IR with the slices' current: S34 counts the four slices' 202.2 mW in
-  its macros, where S30 counted none of it, and its static drop reads 1.289% VDD and 1.359%
-  VSS, within 1.5%. The power figure is recorded anew (S35).
-- Flat timing (F13): the hold misses at the top's engine input ports (-11.7 ps at SS, -5.6 ps
-  at FF) come from the flat session's clock reference: the top's SDC counts its port budgets
-  from the register nearest the mean clock arrival, and in the flat session the slices'
-  registers move that mean. `scripts/flat_timing.sh` must give the top's ports the reference
-  that the top's own session chose. Slice to top misses hold at FF by 2.4 ps
-  (`u_slice0/rsp_data[120]_reg` into a merge table, +3.8 ps on the slice's view).
-- The slice views' input transition (V1, `runs/view_transition.rst`): the views carry
-  scalar input constraints for an ideal edge and no transition limit: behind a slice pin that
-  T12 drove with 412 ps, F11 read about 110 ps more than the view showed. F13's pair meets setup
-  across the boundary by +22.5 ps, but nothing holds the top to an edge. A change that writes
-  the views at 150 ps with a 150 ps limit on each data input was built to global route on the
-  top (V1: every slice pin but two under 150 ps, +11.6 ps of setup and -4.8 ps of hold) and is
-  on the branch `views-transition`, not merged: it has not been routed.
-- The replay-age ECO in the release run (A13, at 6 threads, `runs/release_1_0.rst`): its
-  first route took 82 minutes and left 8 markers, and its repair round's route 94 minutes and
-  8 markers; after the swap round its final database reads -59.0 ps of setup at SS (TNS
-  -176.1 ps) on the frozen path from `rst_n` into bank 1's entry clock gates, +13.5 ps of
-  hold at FF and 7 slew pins, 31,587 cells, 4,672.9 um2, and its arbitration loop +73.3 ps
-  register to register and +189.9 ps into the SRAM inputs. Its signoff run S33 gives
-  `SIGNOFF FAIL`, 23 passed: the frozen table's exceptions name R16's cells, not R17's; the 8
-  markers are shorts to VDD and VSS at two of bank 3's SRAM data pins and one net (lvs: 2
-  shorts); 7 slew pins, the worst 739.7 ps; setup -56.6 ps (open on its row) and the record.
-  The DEF comparison, its hand-off views, its flat timing and the run's own IR split step did
-  not run before the session landed (O9 read the same reports by hand). The
-  release run therefore did not end, and release 1.0 is not tagged: at these thread counts
-  the one-piece run takes over six hours, longer than a session allows after its records.
-  On A11 (R16, 8 threads,
-  S29) the ECO leaves setup 3.1 ps short on the frozen path from `rst_n` into one of bank 1's
-  entry clock gates, whose buffer tree the new registers' reset logic loads and whose cells are
-  all SL already; A12 met it but left 45 frozen slew pins and 2 markers. The stage routes
-  every signal wire again with the placement kept and is not incremental: the route beside the
-  kept frozen wires segfaulted six times (A6), and two trials of a route of the changed nets
-  alone stopped with segfaults (I1, I2). The 160 added registers are not scan flops and join
-  no chain. Timed flat with T12 (F12), the A11 slice passes hold and misses setup by 2.0 ps.
+- The top's hold at FF (S37): -8.7 ps on 55 endpoints, all from engine input ports into the
+  request FIFOs. The SDC counts the port delays from the register nearest the mean clock
+  arrival, and the flow's sessions read the SDC before the parasitics, so they chose another
+  register (T14's swap round read +8.3 ps at FF against `u_ingress.beat_data_q[392]_reg`) than
+  the final report and signoff, which read the parasitics first
+  (`u_frontend.u_bank_credits.cross_word_q[41]_reg`, 16.7 ps earlier). The repair sessions
+  must choose the reference as the final timing does. Its levels check is open on the slice's
+  `SIGNOFF OPEN`. Rows in `signoff/pending`.
+- The top's electrical check (S37): 2 pins over the slew limit at SS, `output1025/A` at
+  392.3 ps and `_77370_/Y` at 382.2 ps, which the top's route left and its swap round could
+  not mend. Row in `signoff/pending`.
+- Flat timing (F15) misses hold at FF only at those engine input ports (-8.4 ps), as the top
+  alone does. It now times the top's ports from the reference register that the top's final
+  report chose, and reads the parasitics once: the run's own flat step F14 read them twice,
+  which this machine's OpenSTA took as twice the wire capacitance of some slice nets, and
+  failed setup inside the slices by 337 ps.
+- The slice views' input transition (V1, `runs/view_transition.rst`): the views carry scalar
+  input constraints for an ideal edge and no transition limit. A change that writes the views
+  at 150 ps with a 150 ps limit on each data input was built to global route on the top (V1)
+  and is on the branch `views-transition`, not merged: it has not been routed.
+- The replay-age ECO. In this run its branch (A14, 6 threads) placed the patch on R18 and
+  routed every wire in 73 minutes to 2 markers, a short and a spacing fault on M4 at bank 2's
+  SRAM data pin `sram_data_high[33]`, as A13's 8 markers lay at bank 3's, and was stopped in
+  its repair round's route when the session had to land, so it has no signoff run. In the
+  release run A13 (on R17) read -59.0 ps of setup on the frozen path from `rst_n` into bank 1's
+  entry clock gates, and S33 gave `SIGNOFF FAIL` (frozen, routing, lvs, electrical, record;
+  slack -56.6 ps open). The frozen table's exceptions now follow the slice build: `make
+  signoff` writes them with `make eco-frozen-except` before the ECO's signoff run. On A11 (R16,
+  8 threads, S29) the ECO left setup 3.1 ps short on that path, whose buffer tree the new
+  registers' reset logic loads; A12 met it but left 45 frozen slew pins and 2 markers. The stage
+  routes every signal wire again with the placement kept: the route beside the kept frozen
+  wires segfaulted six times (A6), and two trials of a route of the changed nets alone stopped
+  with segfaults (I1, I2). The 160 added registers join no scan chain.
+- Release 1.0 is not tagged: no run has ended with every level built and signed off in one
+  piece, and the one-piece run takes over six hours at its thread counts.
 - Weaknesses: the ECO's wait bound assumes beats on alternate bank pairs, which the top always
   gives; the general bound of 27 + 9p cycles rests on the bench and the written argument, the
   model checking only the lone entry; mutants 19, 22 and 27 of the slice draw and 15, 27 and 92
   of the top draw cannot show at the top's ports (M6). A run repeats exactly only at a fixed
-  thread count, and the release run's counts (slice 14, ECO 6) differ from the 8 of R16 and
-  A11, so its levels are new builds with figures of their own.
+  thread count, and the counts of `make signoff` (slice 14, top 8, ECO 6) differ from the 8 of
+  R16 and A11, so its levels are new builds with figures of their own. The APB crossing's unit
+  bench reads and deposits internal registers by name, and only its slowed-clock pass shows
+  the hold of the crossing's operation and data through an APB reset.
