@@ -167,17 +167,15 @@ The figures are those of ``make signoff`` at commit c63cf31, with flat timing ru
        global route only (V1)
      - F11, V1
    * - ECO slice sign-off
-     - the ECO on R18 (A14) was stopped in its repair round's route, with 2 markers after its
-       first route at an SRAM data pin; in the release run the ECO on R17 (A13) reached GDS with
-       setup -59.0 ps at SS on the frozen reset path into bank 1's entry clock gates, 8 route
-       markers and 7 slew pins, and its signoff run S33 gives ``SIGNOFF FAIL``; on A11:
-       ``SIGNOFF OPEN``, setup -3.1 ps (``rst_n`` into an entry clock gate of bank 1) and the
-       outline goal
-     - A14, A13, S33, S29
+     - the ECO on R18 (A14) meets setup (+1.2 ps) and its frozen table, and keeps a short at an
+       SRAM data pin (``gen_bank[3].u_bank.sram_data_low[45]`` to VSS) and 16 slew pins; its
+       signoff run S39 gives ``SIGNOFF FAIL`` on three stale pending rows, since removed, with
+       routing, lvs, electrical and the outline goal open
+     - A14, S39
    * - Flat timing with the ECO slice
-     - on A11 with T12: setup -2.0 ps at SS in func, the ECO slice's reset path and the
-       ``req_size`` path of F11; hold passes (+14.6 ps at SS, +4.6 ps at FF)
-     - F12
+     - A14 with T14: setup passes (+6.4 ps at SS in func), hold across the boundary passes;
+       hold at FF at the top's engine input ports -8.4 ps, as with the frozen slice
+     - F16
 
 The top's build, run T14, has the regfiles at the spine's ends and no repair round on its
 routed wires; its timing ECO is the threshold swap round alone. Its signoff run S37 passes

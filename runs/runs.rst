@@ -1449,13 +1449,33 @@ runs that decided something.
      -
      -
    * - A14
-     - gxb_slice_eco in ``make signoff`` at c63cf31, on R18, 6 threads
-     - first route, then stopped in the repair round's route
+     - gxb_slice_eco in ``make signoff`` at c63cf31, on R18, 6 threads: one repair round routed again and the swap round
+     - GDS
+     - final +1.4
+     - 0.0
+     - +24.2 at SS, +13.3 at FF
+     -
+     - 2 after each route (73 and 64 minutes), shorts at SRAM data pins
+     - 31,822
+     - 4,697.4
+   * - S39
+     - gxb_slice_eco, ``signoff run`` whole on A14, started by ``make signoff`` at c63cf31, 4 jobs
+     - signoff
+     - +1.2 (passes)
+     - 0.0
+     - +13.3 (passes)
+     -
+     - SIGNOFF FAIL, 23 passed: frozen, slack and record fail only on their stale pending rows (since removed); routing and lvs (1 short at an SRAM data pin), electrical (16 slew pins) and the goal open; static drop 0.358% VDD, 0.360% VSS
+     -
+     - 4,629.8 (signoff)
+   * - F16
+     - flat timing at 418bd36 of A14 with T14, by hand
+     - flat timing, four sessions
+     - func SS +6.4 (top to slice +52.7, slice to top +153.0); passes
+     - 0.0
+     - +7.4 at SS; -8.4 at FF (52 endpoints) at the top's engine input ports; across the boundary +32.5 / +27.0 at FF
      -
      -
-     -
-     -
-     - 2 after the first route (73 minutes): a short and a spacing fault at bank 2's SRAM data pin
      -
      -
 

@@ -151,12 +151,25 @@ kept. The IR split O10 (by hand on S36 and S37, since the run's last step waits 
 branch) passes: 0.355% and 1.335%, 1.690% in all against 2%. R18's arbitration loop reads
 +122.8 ps register to register and +249.4 ps into the SRAM inputs.
 
-The ECO branch (A14) placed the patch on R18 in 684 s and routed every wire in 4,393 s to 2
-markers, a short and a spacing fault on M4 at ``gen_bank[2].u_bank.sram_data_high[33]``, the
-same kind as A13's at bank 3's SRAM data pins. It was stopped in its repair round's route when
-the session had to land, so it has no final database or signoff run.
+The ECO branch (A14, 6 threads) placed the patch on R18 in 684 s, routed every wire in 4,393 s
+to 2 markers at ``gen_bank[2].u_bank.sram_data_high[33]``, took 77 s for its repair round and
+3,829 s for that round's route, which left 2 markers, a short on M4 between
+``gen_bank[3].u_bank.sram_data_low[45]``, VSS and the SRAM at its pin, the same kind as A13's
+at bank 3's SRAM data pins. The swap round took setup to +5.4 ps with 5 swaps. The final report
+reads +1.4 ps of setup at SS, +24.2 / +13.3 ps of hold at SS / FF, 31,822 cells, 4,697.4 um2
+(44.8%), 501 SL cells (1.6%) and 16 slew pins; the arbitration loop reads +41.9 ps register to
+register and +190.9 ps into the SRAM inputs, and the outline and all 655 pins are those of R18
+(DEF comparison by hand). ``make signoff`` first wrote the frozen table's exceptions from A14
+(``make eco-frozen-except``, 3,188 exceptions), and its signoff run S39 gives ``SIGNOFF FAIL``,
+23 passed: frozen, slack (+1.2 ps) and record pass their items and fail only on their stale
+rows of ``signoff/pending``, since removed; routing and lvs (the short), electrical (16 pins,
+worst 426.1 ps) and the die-area goal are open on their rows. The run was stopped at 17:35 UTC,
+while S39 ran, so its ECO hand-off views and last step did not run; F16 (flat timing of A14
+with T14, by hand) passes setup (+6.4 ps) and every check across the boundary, and misses hold
+at FF only at the top's engine inputs, as F15.
 
 Excerpts: ``runs/excerpts/gxb_slice_final_R18.rpt``, ``gxb_slice_signoff_S36.rpt``,
 ``gxb_top_final_T14.rpt``, ``gxb_top_signoff_S37.rpt``, ``flat_timing_F15.rpt``,
-``ir_split_O10.rpt``, ``arbitration_loop_R18.rpt``; pictures
+``ir_split_O10.rpt``, ``arbitration_loop_R18.rpt``, ``gxb_slice_eco_final_A14.rpt``,
+``gxb_slice_eco_signoff_S39.rpt``, ``flat_timing_eco_F16.rpt``; pictures
 ``runs/images/gxb_slice_final_R18.png`` and ``gxb_top_final_T14.png``.

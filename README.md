@@ -21,39 +21,41 @@ started empty (`runs/top_repair.rst`). The slice R18 was built first at the same
 the run took it from its stage records: the slice R18 and its signoff run S36, the top T14
 (with the top's RTL repair of the lost initial credit and the APB crossing's reset splits)
 and S37, flat timing F15 (the run's own flat step F14 read the parasitics twice and is not
-used), and the IR split O10. The run's replay-age ECO branch (A14) was stopped before its
-signoff, so the ECO figures below are A13's and S33's from the release run, and A11's and
-S29's before it. Release 1.0 is not tagged. Neither level is signed off. The slice gives
+used), the IR split O10, and the replay-age ECO on R18 (A14) with its signoff run S39 and its
+flat timing F16. The run's driver was stopped while S39 ran, so its ECO hand-off views and last
+step did not run, and O10, F16 and the DEF comparison were run by hand. Release 1.0 is not
+tagged. Neither level is signed off. The slice gives
 `SIGNOFF OPEN`: it meets timing (+11.2 ps) and every other check, and 20 pins of its write
 data nets stay over the 320 ps slew limit after the last repair round's route, with the
 outline goal open. The top meets setup (+20.4 ps), routing, drc, lvs and the static drop, and
 misses hold at FF by 8.7 ps on 55 endpoints at its engine input ports, which its repair
 sessions timed against another reference register than the final one, and has 2 pins over the
 slew limit. Flat timing passes setup and every check across the boundary at SS and FF and
-misses hold at FF only where the top alone does. Each miss is listed in `signoff/pending` or
+misses hold at FF only where the top alone does. The ECO slice meets timing (+1.2 ps) and its
+frozen table, and keeps a short at an SRAM data pin and 16 slew pins. Each miss is listed in `signoff/pending` or
 below, and every figure names its run in `runs/runs.rst`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 5% OCV | 1,176 ps | slice +11.2 ps; top +20.4 ps; ECO slice -56.6 ps (A13, S33; A11 -3.1 ps, S29); flat in func +20.4 ps (top to slice +40.6 ps, slice to top +139.1 ps) | S36, S37, S33, S29, F15 |
-| Hold at SS and FF | 8 ps uncertainty | slice +21.0 ps at SS, +14.3 ps at FF; top +7.4 ps at SS, -8.7 ps at FF on 55 endpoints at the engine input ports (S37 fails); ECO slice +13.5 ps at FF (A13); flat +7.4 ps at SS and -8.4 ps at FF at the same ports, top to slice +41.4 ps and slice to top +15.6 ps at FF | R18, S36, T14, S37, A13, F15 |
-| Routing markers | none | slice none; top none after 8 passes (84 minutes); ECO slice 8 after each route of A13 (S33's routing and lvs fail), and 2 after A14's first route | S36, T14, S37, A13, A14 |
+| Core clock at SS, 5% OCV | 1,176 ps | slice +11.2 ps; top +20.4 ps; ECO slice +1.2 ps; flat in func +20.4 ps (top to slice +40.6 ps, slice to top +139.1 ps), with the ECO slice +6.4 ps | S36, S37, S39, F15, F16 |
+| Hold at SS and FF | 8 ps uncertainty | slice +21.0 ps at SS, +14.3 ps at FF; top +7.4 ps at SS, -8.7 ps at FF on 55 endpoints at the engine input ports (S37 fails); ECO slice +13.3 ps at FF; flat +7.4 ps at SS and -8.4 ps at FF at the same ports, top to slice +41.4 ps and slice to top +15.6 ps at FF, the same with the ECO slice (F16) | R18, S36, T14, S37, S39, F15, F16 |
+| Routing markers | none | slice none; top none after 8 passes (84 minutes); ECO slice 2 after each route of A14, a short at an SRAM data pin that S39's routing and lvs read (A13: 8) | S36, T14, S37, A14, S39 |
 | Static IR, slice | 0.5% | 0.355% VDD, 0.347% VSS | S36 |
 | Signoff, slice | `SIGNOFF PASS` | `SIGNOFF OPEN`: 27 checks pass; electrical (20 pins over the slew limit at SS, worst 570.9 ps, on wr_data nets) and the outline goal are open on their rows | S36 |
 | Signoff, top | `SIGNOFF PASS` | `SIGNOFF FAIL`: 26 checks pass; electrical (2 pins over the slew limit, worst 392.3 ps at `output1025/A`) and record (cell area 9,301.4 against 9,104.4 um2 recorded, 640 excepted endpoints against 648, both moved by the RTL repair; recorded anew in S38) fail; slack (hold -8.7 ps at FF) and levels (the slice's `SIGNOFF OPEN`) are open on their rows | S37 |
-| Signoff, ECO slice | `SIGNOFF PASS` | `SIGNOFF FAIL` on A13 in the release run: 23 checks pass; frozen (exceptions named for R16's cells), routing and lvs (8 markers, 2 shorts at bank 3's SRAM data pins), electrical (7 slew pins) and record fail, slack (-56.6 ps) and the goal are open; before it, on A11 `SIGNOFF OPEN`: 27 checks pass, the frozen table among them; open: slack (-3.1 ps) and the die-area goal | S33, S29 |
+| Signoff, ECO slice | `SIGNOFF PASS` | `SIGNOFF FAIL`: 23 checks pass; frozen (with the exceptions written from A14), slack (+1.2 ps) and record pass their items and fail on their stale rows of `signoff/pending`, since removed; routing and lvs (1 short at `gen_bank[3].u_bank.sram_data_low[45]`), electrical (16 slew pins, worst 426.1 ps) and the goal are open | S39 |
 | Loads per cycle, workload | at least 8 | 8.000 | S36, S37 |
 | Ingress beats per cycle, workload | at least 1 | 1.000 | S36, S37 |
 | Load latency without conflicts | at most 10 cycles | 9 | S36, S37 |
 | Coverage, lines and branches | 90% at each level | slice 100% and 100%, top 100% and 98.1%; signoff's coverage check passes at both levels | C1, S36, S37 |
 | Mutants caught | 26 of 30, 14 of 20 in control | slice draw by the top bench alone 90.0% and 100% (M5: 83.3% and 90.0%), with the slice bench 100%; top draw 93.3% and 95.0%; signoff's mutants check passes at both levels | M6, S36, S37 |
-| Arbitration loop slack for the ECO | at least 100 ps | frozen slice +122.8 ps register to register, +249.4 ps into the SRAM inputs; after the ECO +73.3 ps and +189.9 ps (A13 on R17), +53.2 ps and +182.7 ps (A11 on R16) | R18, A13, A11 |
-| Change of the ECO | outline and pins unchanged | on A11: outline and all 655 pins identical to R16's; 28,693 to 31,602 cells, +365.0 um2 of standard cells as signoff reads them (+8.6%); wire +24,631 um (+7.3%); not compared since | A11, S21, S29 |
+| Arbitration loop slack for the ECO | at least 100 ps | frozen slice +122.8 ps register to register, +249.4 ps into the SRAM inputs; after the ECO +41.9 ps and +190.9 ps (A14; A13 on R17 +73.3 and +189.9 ps) | R18, A14, A13 |
+| Change of the ECO | outline and pins unchanged | on A14: outline and all 655 pins identical to R18's (DEF comparison by hand); 28,804 to 31,822 cells, 4,258.1 to 4,629.8 um2 of standard cells as signoff reads them (+8.7%) | A14, S36, S39 |
 | Starvation bound of the ECO | an entry aged over 16 cycles wins its bank | twelve directed cases: each breaks the bound on the frozen RTL and meets it with the patch (with the patch the longest wait is 31 cycles, in a case whose bound is 72) | ST1 |
 | Slice utilization, routed | 56% | 41.3% (4,325.7 um2 of cells), so `scripts/check_layout.tcl` fails; at 162 x 94.5 um (44.4%) 134 pins broke the slew limit after routing, at 162 x 82.08 um global routing overflowed | R18, R12, R9 |
 | Slice die area, locked goal | at most 13,341 um2 | 16,183.8 um2 (162 x 99.9 um) | R18, S36 |
 | Channels between slices | at most 12 um | 10.044 um | T14 |
-| SLVT share | at most 35% of cells | slice 0.7%, top 0.3%, ECO slice 1.3% (A13) | R18, T14, A13 |
+| SLVT share | at most 35% of cells | slice 0.7%, top 0.3%, ECO slice 1.6% | R18, T14, A14 |
 | Slice cells (planned 24,000, mapped 26,474) | | 28,804 routed | R18 |
 | Top cells of its own (planned 53,500 after synthesis) | 34,000 locked, 1.5 times allowed | 59,517 placed and routed; signoff's size check passes | S37 |
 | Scan chains | about 1,000 flops | slice 4 x 1,093 or 1,094; top 16 x 1,093 or 1,094 through the slices, 11 x 949 to 953, and 68 on `pclk`; scan shift passes on R18 and T14 | make signoff at c63cf31 |
@@ -197,19 +199,18 @@ Open, each with its run:
   input constraints for an ideal edge and no transition limit. A change that writes the views
   at 150 ps with a 150 ps limit on each data input was built to global route on the top (V1)
   and is on the branch `views-transition`, not merged: it has not been routed.
-- The replay-age ECO. In this run its branch (A14, 6 threads) placed the patch on R18 and
-  routed every wire in 73 minutes to 2 markers, a short and a spacing fault on M4 at bank 2's
-  SRAM data pin `sram_data_high[33]`, as A13's 8 markers lay at bank 3's, and was stopped in
-  its repair round's route when the session had to land, so it has no signoff run. In the
-  release run A13 (on R17) read -59.0 ps of setup on the frozen path from `rst_n` into bank 1's
-  entry clock gates, and S33 gave `SIGNOFF FAIL` (frozen, routing, lvs, electrical, record;
-  slack -56.6 ps open). The frozen table's exceptions now follow the slice build: `make
-  signoff` writes them with `make eco-frozen-except` before the ECO's signoff run. On A11 (R16,
-  8 threads, S29) the ECO left setup 3.1 ps short on that path, whose buffer tree the new
-  registers' reset logic loads; A12 met it but left 45 frozen slew pins and 2 markers. The stage
+- The replay-age ECO (A14, S39): its two routes each leave a short on M4 at an SRAM data pin
+  (bank 2's `sram_data_high[33]` after the first, bank 3's `sram_data_low[45]` after the repair
+  round's), where the slice's own routes leave none, as A13's 8 markers lay at bank 3's; and
+  16 pins over the slew limit, worst 426.1 ps, from the same cause as the slice's (its route
+  draws every wire again after its repair round). It meets setup (+1.2 ps on the frozen path
+  from `rst_n` into bank 1's entry clock gates, where A13 missed by 56.6 ps) and its frozen
+  table, whose exceptions `make signoff` now writes from the ECO build with `make
+  eco-frozen-except`. Its arbitration loop reads +41.9 ps register to register. The stage
   routes every signal wire again with the placement kept: the route beside the kept frozen
   wires segfaulted six times (A6), and two trials of a route of the changed nets alone stopped
-  with segfaults (I1, I2). The 160 added registers join no scan chain.
+  with segfaults (I1, I2). The 160 added registers join no scan chain. Rows in
+  `signoff/pending`.
 - Release 1.0 is not tagged: no run has ended with every level built and signed off in one
   piece, and the one-piece run takes over six hours at its thread counts.
 - Weaknesses: the ECO's wait bound assumes beats on alternate bank pairs, which the top always
