@@ -69,8 +69,8 @@ core takes a request within 3.5 ns of its rise, before the APB side's reset can 
 held operation and data, so only the slowed-clock pass shows that hold (with ``gxb_apb`` of
 8e444f4 alone it fails 38 of 792 cases there and none at 1.176 ns). The unit bench reads and
 deposits internal registers by name, so a rename breaks it. CI runs it as its twelfth step;
-the landing check of commit c63cf31 passed all 12 steps in 21 minutes beside the slice's
-route.
+the landing check passed all 12 steps at commit c63cf31 (21 minutes, beside the slice's route)
+and again at 376b99f (21 minutes, beside the ECO's route).
 
 The signoff run at c63cf31
 ~~~~~~~~~~~~~~~~~~~~~~~~~~

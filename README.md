@@ -57,7 +57,7 @@ below, and every figure names its run in `runs/runs.rst`.
 | Channels between slices | at most 12 um | 10.044 um | T14 |
 | SLVT share | at most 35% of cells | slice 0.7%, top 0.3%, ECO slice 1.6% | R18, T14, A14 |
 | Slice cells (planned 24,000, mapped 26,474) | | 28,804 routed | R18 |
-| Top cells of its own (planned 53,500 after synthesis) | 34,000 locked, 1.5 times allowed | 59,517 placed and routed; signoff's size check passes | S37 |
+| Top cells of its own (planned 53,500 after synthesis) | 34,000 locked, 1.5 times allowed | 53,381 synthesized, 59,517 routed; signoff's size check passes | S37, S38 |
 | Scan chains | about 1,000 flops | slice 4 x 1,093 or 1,094; top 16 x 1,093 or 1,094 through the slices, 11 x 949 to 953, and 68 on `pclk`; scan shift passes on R18 and T14 | make signoff at c63cf31 |
 | Static IR drop | 0.5% slice, 1.5% top, 2% in all | slice 0.355% VDD, 0.347% VSS; top 1.335% VDD and 1.308% VSS; in all 1.690% (IR split of S36 and S37) | S36, S37, O10 |
 
