@@ -10,13 +10,14 @@ NUM_THREADS ?= 8
 # included, gets the same count for it.
 level_threads = $(or $(NUM_THREADS_$(1)),$(NUM_THREADS))
 BUILD := build
-# The final stage starts from the timing ECO's threshold swap round, or with FINAL_FROM=routed
-# from the routed database when the ECO is left out. A level's eco_rounds setting gives the
+# The final stage starts from the timing ECO's threshold swap round, or from its slew round
+# where the level's eco_slew setting asks for one, or with FINAL_FROM=routed from the routed
+# database when the ECO is left out. A level's eco_rounds setting gives the
 # number of repair rounds, each routed again, before the swap round, which routes nothing
 # (0 to 3; with none the swap round reads the routed database).
 FINAL_FROM ?=
 export NUM_THREADS
-final_from = $(or $(FINAL_FROM),eco_swapped)
+final_from = $(or $(FINAL_FROM),$(if $(filter 1,$(call setting,$(1),eco_slew,0)),eco_slewed,eco_swapped))
 swap_from = $(word $(shell expr $(call setting,$(1),eco_rounds) + 1),routed eco eco2 eco3)
 
 ifeq ($(FLOW_HOME),)
@@ -31,7 +32,7 @@ export FLOW_HOME
 
 # Tool commands for a level ($*) and a stage
 COMMON := flow/platform.tcl flow/load.tcl
-setting = $(shell tclsh flow/setting.tcl $(1) $(2))
+setting = $(shell tclsh flow/setting.tcl $(1) $(2) $(3))
 stamp = NUM_THREADS=$(call level_threads,$(stage_level)) flow/stamp.sh $@ $(filter-out FORCE,$^)
 # The level is the pattern's stem unless a rule sets one.
 stage_level = $(or $(level),$*)
@@ -147,7 +148,7 @@ $(BUILD)/%/reports/place.png: $(BUILD)/%/reports/place.rpt
 	  -rd lefs="$$(cat $(BUILD)/$*/placed.lefs)" -rd image=$@
 
 # Clock tree
-$(BUILD)/%/stamps/cts: flow/cts.tcl flow/fences.tcl flow/config/%.tcl constraints/%.sdc $(COMMON) \
+$(BUILD)/%/stamps/cts: flow/cts.tcl flow/fences.tcl flow/reference.tcl flow/config/%.tcl constraints/%.sdc $(COMMON) \
   $(BUILD)/%/placed.odb FORCE
 	@$(stamp)
 
@@ -155,16 +156,16 @@ $(BUILD)/%/cts.odb: $(BUILD)/%/stamps/cts
 	$(call openroad_stage,cts)
 
 # Timing repair at SS and FF
-$(BUILD)/%/stamps/repair_timing: flow/repair_timing.tcl flow/fences.tcl flow/config/%.tcl constraints/%.sdc \
-  $(COMMON) $(BUILD)/%/cts.odb FORCE
+$(BUILD)/%/stamps/repair_timing: flow/repair_timing.tcl flow/fences.tcl flow/reference.tcl \
+  flow/config/%.tcl constraints/%.sdc $(COMMON) $(BUILD)/%/cts.odb FORCE
 	@$(stamp)
 
 $(BUILD)/%/repaired.odb: $(BUILD)/%/stamps/repair_timing
 	$(call openroad_stage,repair_timing,,CORNERS="SS FF")
 
 # Global routing
-$(BUILD)/%/stamps/global_route: flow/global_route.tcl flow/fences.tcl flow/config/%.tcl constraints/%.sdc \
-  $(COMMON) $(BUILD)/%/repaired.odb FORCE
+$(BUILD)/%/stamps/global_route: flow/global_route.tcl flow/fences.tcl flow/reference.tcl \
+  flow/config/%.tcl constraints/%.sdc $(COMMON) $(BUILD)/%/repaired.odb FORCE
 	@$(stamp)
 
 $(BUILD)/%/global_route.odb: $(BUILD)/%/stamps/global_route
@@ -179,7 +180,7 @@ $(BUILD)/%/routed.odb: $(BUILD)/%/stamps/detail_route
 	$(call openroad_stage,detail_route)
 
 # Timing ECO on the extracted routed database
-$(BUILD)/%/stamps/eco_timing: flow/eco_timing.tcl flow/fences.tcl flow/config/%.tcl \
+$(BUILD)/%/stamps/eco_timing: flow/eco_timing.tcl flow/fences.tcl flow/reference.tcl flow/config/%.tcl \
   constraints/%.sdc $(COMMON) $(BUILD)/%/routed.odb FORCE
 	@$(stamp)
 
@@ -194,7 +195,7 @@ $(BUILD)/%/eco.odb: $(BUILD)/%/stamps/eco_route
 	$(call openroad_stage,eco_route)
 
 # A second round of the timing ECO on the first round's routed database
-$(BUILD)/%/stamps/eco_timing2: flow/eco_timing.tcl flow/fences.tcl flow/config/%.tcl \
+$(BUILD)/%/stamps/eco_timing2: flow/eco_timing.tcl flow/fences.tcl flow/reference.tcl flow/config/%.tcl \
   constraints/%.sdc $(COMMON) $(BUILD)/%/eco.odb FORCE
 	@$(stamp)
 
@@ -209,7 +210,7 @@ $(BUILD)/%/eco2.odb: $(BUILD)/%/stamps/eco_route2
 	$(call openroad_stage,eco_route,2,ECO_ROUND=2)
 
 # A third round on the second round's routed database
-$(BUILD)/%/stamps/eco_timing3: flow/eco_timing.tcl flow/fences.tcl flow/config/%.tcl \
+$(BUILD)/%/stamps/eco_timing3: flow/eco_timing.tcl flow/fences.tcl flow/reference.tcl flow/config/%.tcl \
   constraints/%.sdc $(COMMON) $(BUILD)/%/eco2.odb FORCE
 	@$(stamp)
 
@@ -226,13 +227,23 @@ $(BUILD)/%/eco3.odb: $(BUILD)/%/stamps/eco_route3
 # Threshold swap round on the last repair round's routed database, from parasitics extracted
 # in a session of their own
 .SECONDEXPANSION:
-$(BUILD)/%/stamps/eco_swap: flow/eco_swap.tcl flow/eco_extract.tcl flow/config/%.tcl \
+$(BUILD)/%/stamps/eco_swap: flow/eco_swap.tcl flow/eco_extract.tcl flow/reference.tcl flow/config/%.tcl \
   constraints/%.sdc $(COMMON) $(BUILD)/%/$$(call swap_from,$$*).odb FORCE
 	@$(stamp)
 
 $(BUILD)/%/eco_swapped.odb: $(BUILD)/%/stamps/eco_swap
 	$(call openroad_stage,eco_extract,,SWAP_FROM=$(call swap_from,$*))
 	$(call openroad_stage,eco_swap,,CORNERS="SS FF" SWAP_FROM=$(call swap_from,$*) SWAP_OUT=eco_swapped)
+
+# Slew round after the swap round, on the swap round's extracted wires, where the level's
+# eco_slew setting asks for it: it sizes up the drivers of the nets that break the slew or
+# capacitance limit and routes their nets again
+$(BUILD)/%/stamps/eco_slew: flow/eco_slew.tcl flow/reference.tcl flow/config/%.tcl constraints/%.sdc \
+  $(COMMON) $(BUILD)/%/eco_swapped.odb FORCE
+	@$(stamp)
+
+$(BUILD)/%/eco_slewed.odb: $(BUILD)/%/stamps/eco_slew
+	$(call openroad_stage,eco_slew,,CORNERS="SS FF" SWAP_FROM=$(call swap_from,$*))
 
 # Fill, final database, DEF, netlist and parasitics
 $(BUILD)/%/stamps/final: flow/final.tcl flow/config/%.tcl constraints/%.sdc $(COMMON) \
@@ -249,6 +260,18 @@ $(BUILD)/%/stamps/final_report: flow/final_report.tcl flow/config/%.tcl constrai
 
 $(BUILD)/%/reports/final.rpt: $(BUILD)/%/stamps/final_report
 	$(call openroad_stage,final_report)
+
+# Reference register check: every timed session's port budget reference against the final
+# timing's, where the level records them (sdc_after_parasitics)
+$(BUILD)/%/stamps/reference_check: flow/reference_check.tcl flow/reference.tcl flow/config/%.tcl \
+  constraints/%.sdc $(COMMON) $(BUILD)/%/reports/final.rpt FORCE
+	@$(stamp)
+
+$(BUILD)/%/reports/reference_check.rpt: $(BUILD)/%/stamps/reference_check
+	$(call openroad_stage,reference_check)
+
+.PHONY: reference-check
+reference-check: $(BUILD)/$(LEVEL)/reports/reference_check.rpt
 
 # GDS, merged from the DEF, the cell layouts and the hardened blocks
 # The fakeram and fakeregfile macros have no layout, so their cells stay empty.
@@ -282,7 +305,8 @@ $(SLICE_VIEWS) &: $(BUILD)/gxb_slice/stamps/views
 # the top's chains pass the slice's
 $(BUILD)/gxb_top/stamps/floorplan: flow/engine_pins.tcl
 $(foreach stage,floorplan scan pdn global_place scan_stitch repair_design detail_place \
-  place_report cts repair_timing global_route detail_route eco_timing eco_route eco_swap final final_report,\
+  place_report cts repair_timing global_route detail_route eco_timing eco_route eco_swap eco_slew final \
+  final_report reference_check,\
   $(BUILD)/gxb_top/stamps/$(stage)): $(SLICE_VIEWS)
 $(BUILD)/gxb_top/stamps/scan_stitch: $(BUILD)/gxb_slice/reports/scan_chains.tsv
 $(BUILD)/gxb_slice/reports/scan_chains.tsv: $(BUILD)/gxb_slice/stitched.odb

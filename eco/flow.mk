@@ -108,7 +108,7 @@ $(ECO_DIR)/eco_age_routed1.odb: $(ECO_DIR)/stamps/eco_age_reroute1
 # The threshold swap round on the first round's route, which routes nothing
 # (flow/eco_swap.tcl). A second repair round, routed again, took setup from -10.7 to -26.7 ps
 # (A10), and on the first round's wires threshold swaps alone mend setup.
-$(ECO_DIR)/stamps/eco_age_swap: flow/eco_swap.tcl flow/eco_extract.tcl flow/config/gxb_slice.tcl \
+$(ECO_DIR)/stamps/eco_age_swap: flow/eco_swap.tcl flow/eco_extract.tcl flow/reference.tcl flow/config/gxb_slice.tcl \
   constraints/gxb_slice.sdc $(COMMON) $(ECO_DIR)/eco_age_routed1.odb FORCE
 	@$(eco_stamp)
 

@@ -247,8 +247,15 @@ check_placement -verbose
 
 # Time the tree with the port budgets at the mean arrival that it gives
 set ::clock_tree_built 1
-read_sdc $sdc_file
-estimate_parasitics -placement
+source flow/reference.tcl
+if {[sdc_after_parasitics]} {
+  estimate_parasitics -placement
+  read_sdc $sdc_file
+  record_reference cts
+} else {
+  read_sdc $sdc_file
+  estimate_parasitics -placement
+}
 report_clock_skew
 report_worst_slack -max
 report_worst_slack -min

@@ -22,9 +22,11 @@ source flow/load.tcl
 set swap_from $::env(SWAP_FROM)
 set swap_out $::env(SWAP_OUT)
 puts "eco: threshold swap round from the $swap_from database"
-read_checkpoint $swap_from
-foreach view_corner $corners {
-  read_spef -corner $view_corner $build/$swap_from.spef
+source flow/reference.tcl
+open_timed_stage $swap_from eco_swap {
+  foreach view_corner $corners {
+    read_spef -corner $view_corner $build/$swap_from.spef
+  }
 }
 set block [ord::get_db_block]
 set swap_margin 5

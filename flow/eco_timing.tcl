@@ -14,31 +14,33 @@ if {$eco_round ni {1 2 3}} {
 set eco_from [lindex {routed eco eco2} [expr {$eco_round - 1}]]
 set eco_out [lindex {eco_repaired eco2_repaired eco3_repaired} [expr {$eco_round - 1}]]
 puts "eco: round $eco_round from the $eco_from database"
-read_checkpoint $eco_from
-# Let the ECO swap cells to SLVT, which the specification allows up to 35% of cells
-set_dont_use [lsearch -all -inline -not -exact $place_dont_use *_ASAP7_75t_SL]
-set_routing_layers -signal $routing_layers -clock $clock_layers
-set_global_routing_layer_adjustment $routing_layers $routing_adjustment
+source flow/reference.tcl
+open_timed_stage $eco_from eco_timing[expr {$eco_round == 1 ? "" : $eco_round}] {
+  # Let the ECO swap cells to SLVT, which the specification allows up to 35% of cells
+  set_dont_use [lsearch -all -inline -not -exact $place_dont_use *_ASAP7_75t_SL]
+  set_routing_layers -signal $routing_layers -clock $clock_layers
+  set_global_routing_layer_adjustment $routing_layers $routing_adjustment
 
-# Time the routed wires
-# The extraction goes to a SPEF that is read back for each corner. Extracted in this session
-# of two corners, only one corner had the routed parasitics, and the first try read +125.7 ps
-# of setup where the final report read -73.5 ps.
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build/$eco_from.spef
-# In the second round, every net is first estimated from its placement, and the extracted
-# wires are read over that, so that a net that repair splits or adds is estimated from its
-# pins' places. Without an estimate the resizer times such a net by wire load models
-# (EST-0027). The first round of T7b did so: its estimate read +29.2 ps of setup where its
-# final database read -11.7 ps, on a path through two of its hold buffers, and signoff run S15
-# found 22 pins over the 320 ps slew limit at SS behind buffers that its slew repair had
-# added (495 ps at output1161/A). The first round is left as it was, so that the databases of
-# runs R8b and T7b are made again as they were.
-if {$eco_round >= 2} {
-  estimate_parasitics -placement
-}
-foreach view_corner $corners {
-  read_spef -corner $view_corner $build/$eco_from.spef
+  # Time the routed wires
+  # The extraction goes to a SPEF that is read back for each corner. Extracted in this session
+  # of two corners, only one corner had the routed parasitics, and the first try read +125.7 ps
+  # of setup where the final report read -73.5 ps.
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $build/$eco_from.spef
+  # In the second round, every net is first estimated from its placement, and the extracted
+  # wires are read over that, so that a net that repair splits or adds is estimated from its
+  # pins' places. Without an estimate the resizer times such a net by wire load models
+  # (EST-0027). The first round of T7b did so: its estimate read +29.2 ps of setup where its
+  # final database read -11.7 ps, on a path through two of its hold buffers, and signoff run S15
+  # found 22 pins over the 320 ps slew limit at SS behind buffers that its slew repair had
+  # added (495 ps at output1161/A). The first round is left as it was, so that the databases of
+  # runs R8b and T7b are made again as they were.
+  if {$eco_round >= 2} {
+    estimate_parasitics -placement
+  }
+  foreach view_corner $corners {
+    read_spef -corner $view_corner $build/$eco_from.spef
+  }
 }
 puts "eco: before repair"
 report_worst_slack -max

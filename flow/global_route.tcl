@@ -1,31 +1,33 @@
 # Global routing
 set ::clock_tree_built 1
 source flow/load.tcl
-read_checkpoint repaired
-set_dont_use $place_dont_use
-set_routing_layers -signal $routing_layers -clock $clock_layers
-set_global_routing_layer_adjustment $routing_layers $routing_adjustment
-foreach {layer adjustment} $layer_adjustments {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
-
-# Take the tree's double-spacing rule off the clock nets
-# With the rule, the router drops it net by net wherever it meets congestion, and runs all
-# its congestion iterations again after each one.
-foreach net [[ord::get_db_block] getNets] {
-  if {[$net getNonDefaultRule] ne "NULL"} {
-    $net setNonDefaultRule NULL
+source flow/reference.tcl
+open_timed_stage repaired global_route {
+  set_dont_use $place_dont_use
+  set_routing_layers -signal $routing_layers -clock $clock_layers
+  set_global_routing_layer_adjustment $routing_layers $routing_adjustment
+  foreach {layer adjustment} $layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
   }
+
+  # Take the tree's double-spacing rule off the clock nets
+  # With the rule, the router drops it net by net wherever it meets congestion, and runs all
+  # its congestion iterations again after each one.
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+      $net setNonDefaultRule NULL
+    }
+  }
+
+  # Allow the overflow that stays at the SRAM pin edges
+  # The global cells that hold the SRAMs' M4 pins lie mostly over the SRAM's obstruction and
+  # have no capacity, so every net to those pins counts as overflow however often it is
+  # rerouted. Detailed routing reaches the pins from the channel side.
+  global_route -congestion_iterations 5 -allow_congestion \
+    -congestion_report_file $build/reports/congestion.rpt -verbose
+
+  estimate_parasitics -global_routing
 }
-
-# Allow the overflow that stays at the SRAM pin edges
-# The global cells that hold the SRAMs' M4 pins lie mostly over the SRAM's obstruction and
-# have no capacity, so every net to those pins counts as overflow however often it is
-# rerouted. Detailed routing reaches the pins from the channel side.
-global_route -congestion_iterations 5 -allow_congestion \
-  -congestion_report_file $build/reports/congestion.rpt -verbose
-
-estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
 report_tns

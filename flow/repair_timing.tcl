@@ -1,11 +1,13 @@
 # Timing repair after the clock tree, setup at SS and hold at FF
 set ::clock_tree_built 1
 source flow/load.tcl
-read_checkpoint cts
-set_dont_use $place_dont_use
-set_routing_layers -signal $routing_layers -clock $clock_layers
-set_wire_rc -clock -layer $clock_wire_layer
-estimate_parasitics -placement
+source flow/reference.tcl
+open_timed_stage cts repair_timing {
+  set_dont_use $place_dont_use
+  set_routing_layers -signal $routing_layers -clock $clock_layers
+  set_wire_rc -clock -layer $clock_wire_layer
+  estimate_parasitics -placement
+}
 
 repair_design
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100

@@ -71,6 +71,13 @@ set max_wire_length 120
 # keeps 15 ps.
 set setup_margin 20
 set hold_margin 15
+# The timed sessions read the SDC after the parasitics, as the final report and signoff do,
+# so that the port budgets count from the register that those arrivals put nearest the mean
+# (flow/reference.tcl), and record it for the reference check (flow/reference_check.tcl).
+# A session on estimated wires may choose a register that the final wires clock up to half
+# the hold margin apart from the final timing's.
+set sdc_after_parasitics 1
+set reference_tolerance [expr {$hold_margin / 2.0}]
 set eco_hold_margin 12
 # The timing ECO's slew repair keeps 20% of the slew and capacitance limits in hand
 # T10's first round repaired with 10%, and its routed wires left 6 pins over the limit, which
@@ -94,6 +101,9 @@ set eco_swap_margin $setup_margin
 # The swap round keeps hold at 5 ps where it stood higher and raises it there where it stood
 # lower
 set eco_swap_hold_margin 5
+# A slew round after the swap round sizes up the drivers of the nets whose routed wires break
+# the slew or capacitance limit, and routes only those drivers' nets again (flow/eco_slew.tcl)
+set eco_slew 1
 
 # Routing
 # T11's route left 3 markers after its ten passes, the last passes taking 0.5 to 3.5 minutes
