@@ -31,7 +31,8 @@ set_routing_layers -signal $routing_layers -clock $clock_layers
 proc limit_violators {} {
   set pins {}
   foreach {kind counter} {slew max_slew_violation_count capacitance max_capacitance_violation_count} {
-    with_output_to_variable report { report_check_types -max_$kind -violators }
+    # The body runs in with_output_to_variable's own scope, so it takes no variable
+    with_output_to_variable report [list report_check_types -max_$kind -violators]
     set found {}
     foreach line [split $report \n] {
       if {[regexp {^(\S+)\s+-?[0-9.]+\s+-?[0-9.]+\s+-[0-9.]+ \(VIOLATED\)$} [string trim $line] -> pin_name]} {
@@ -183,6 +184,17 @@ foreach driver $sized {
 }
 puts "eco: routing again [llength $rerouted] nets: $rerouted"
 global_route -end_incremental -allow_congestion
+
+# Leave guides only on those nets, so that the router keeps every other wire as it is
+# With the guides of every net kept, T14's route segfaulted as its first iteration started.
+set cleared 0
+foreach net [$block getNets] {
+  if {[$net getName] ni $rerouted && [llength [$net getGuides]]} {
+    $net clearGuides
+    incr cleared
+  }
+}
+puts "eco: guides cleared on $cleared nets"
 detailed_route -output_drc $build/reports/eco_slew_drc.rpt -droute_end_iter 10 -verbose 1
 check_placement -verbose
 

@@ -9,7 +9,7 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 
 out=${CHECK_OUT:-build/checks}/reference_check_bad
-threads=${REFERENCE_TEST_THREADS:-3}
+threads=${REFERENCE_TEST_THREADS:-2}
 mkdir -p "$out"
 for file in build/gxb_top/routed.odb build/gxb_top/routed.spef build/gxb_top/final.odb \
     build/gxb_top/final.spef build/gxb_top/reports/clock_reference.tsv; do
@@ -73,7 +73,11 @@ grep -v $'^pclk\t' "$out/parasitics/reference_eco_swap.tsv" > "$out/set_no_pclk/
 # Run the check on each set, and compare its verdict with the one wanted
 declare -A wanted=([good]=PASS [sdc_order_routed]=FAIL [sdc_order_estimated]=FAIL [missing]=FAIL
     [unparsed]=FAIL [no_pclk]=FAIL)
+jobs=${REFERENCE_TEST_JOBS:-3}
 for name in "${!wanted[@]}"; do
+    while [ "$(jobs -rp | wc -l)" -ge "$jobs" ]; do
+        wait -n
+    done
     LEVEL=gxb_top NUM_THREADS=$threads REFERENCE_DIR="$out/set_$name" \
         REFERENCE_REPORT="$out/check_$name.rpt" \
         openroad -exit -no_init -no_splash -threads "$threads" -log "$out/check_$name.log" \
