@@ -236,10 +236,10 @@ $(BUILD)/%/eco_swapped.odb: $(BUILD)/%/stamps/eco_swap
 	$(call openroad_stage,eco_swap,,CORNERS="SS FF" SWAP_FROM=$(call swap_from,$*) SWAP_OUT=eco_swapped)
 
 # Slew round after the swap round, on the swap round's extracted wires, where the level's
-# eco_slew setting asks for it: it sizes up the drivers of the nets that break the slew or
-# capacitance limit and routes their nets again
-$(BUILD)/%/stamps/eco_slew: flow/eco_slew.tcl flow/reference.tcl flow/config/%.tcl constraints/%.sdc \
-  $(COMMON) $(BUILD)/%/eco_swapped.odb FORCE
+# eco_slew setting asks for it: it sizes up in place the drivers of the nets that break the
+# slew or capacitance limit, keeping every wire
+$(BUILD)/%/stamps/eco_slew: flow/eco_slew.tcl flow/eco_slew_check.tcl flow/eco_swap_check.tcl \
+  flow/reference.tcl flow/config/%.tcl constraints/%.sdc $(COMMON) $(BUILD)/%/eco_swapped.odb FORCE
 	@$(stamp)
 
 $(BUILD)/%/eco_slewed.odb: $(BUILD)/%/stamps/eco_slew

@@ -1,17 +1,22 @@
 # Slew round after the threshold swap round
 # The route leaves a few nets whose wires detour well beyond their global routes, and no
 # repair round follows it at a level whose timing ECO swaps flavours only (eco_rounds 0): on
-# T14 the net from u_frontend's INVx1 _77370_ to the output buffer of eng_pkt_time[11] read
-# 382 and 392 ps against the 320 ps slew limit. A repair round would route every wire again,
-# and its new detours leave new violations.
+# T14 the net from the INVx1 _77370_ to the output buffer of eng_pkt_time[11] read 382 and
+# 392 ps against the 320 ps slew limit. A repair round routes every wire again, and its new
+# detours leave new violations.
 #
-# This round times the swap round's database on its extracted wires, sizes up the driver of
-# each net that breaks the slew or capacitance limit to the smallest size of its own cell and
-# flavour that mends that net without breaking another pin's limit, places the sized cells
-# with every other cell locked, and routes again only the nets on the sized cells' pins. With
-# no violation it writes the swap round's database unchanged. It reads the swap round's
-# extraction (SWAP_FROM names the routed database that it came from), which still holds for
-# every net that this round does not touch.
+# This round times the swap round's database on its extracted wires and sizes up the driver
+# of each net that breaks the slew or capacitance limit, in place: only to a larger size of its
+# own cell and flavour whose signal pins have the same shapes at the same places, so that
+# every routed wire still lands on them, and only where the added width falls on free sites
+# inside the cell's row and fence. It takes the smallest such size that mends the net without
+# putting another pin over a limit. No wire changes, so no route follows, and the extraction
+# that it reads (the swap round's, from the SWAP_FROM database) holds for the database that it
+# writes. A driver without such a size keeps its cell and is listed.
+#
+# A route of only the sized cells' nets does not serve here: on T14's swap database, with
+# every other wire kept, the router segfaulted as its first iteration started, and with the
+# guides of every other net cleared it stopped with DRT-1231 on an untouched pin, after 26 GB.
 set ::clock_tree_built 1
 source flow/load.tcl
 source flow/reference.tcl
@@ -23,7 +28,12 @@ open_timed_stage eco_swapped eco_slew {
   }
 }
 set block [ord::get_db_block]
-set_routing_layers -signal $routing_layers -clock $clock_layers
+set db [ord::get_db]
+
+# Wires, places and the check at the end, shared with tests/eco_slew_damaged.tcl
+source flow/eco_swap_check.tcl
+source flow/eco_slew_check.tcl
+set record [slew_record $block]
 
 # Pins over the slew or capacitance limit at any loaded corner
 # The count of each kind is checked against the timer's own, so that a line of the report that
@@ -54,7 +64,7 @@ proc limit_violators {} {
   return $pins
 }
 
-# The net of a violating pin, and the instance that drives it, or "" for a port
+# The instance that drives the net of a violating pin, or "" for a port or an undriven net
 proc driver_of {pin_name} {
   set pin [get_pins -quiet $pin_name]
   if {$pin eq ""} {
@@ -71,22 +81,43 @@ proc driver_of {pin_name} {
   return [get_full_name [get_cells -of_objects [lindex $drivers 0]]]
 }
 
-# Larger sizes of a cell in its own flavour, smallest first, without the kit's barred sizes
-proc larger_sizes {master_name} {
+# Shapes of a master's signal pins, relative to its origin
+proc pin_shapes {master} {
+  set shapes {}
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set boxes {}
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        lappend boxes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+    lappend shapes [list [$mterm getName] [lsort $boxes]]
+  }
+  return [lsort $shapes]
+}
+
+# Larger sizes of a cell in its own flavour whose signal pins match its own, smallest first
+proc in_place_sizes {master_name} {
+  global db
   if {![regexp {^(.+?)x([0-9]+)(p[0-9]+)?(f?)_ASAP7_75t_(L|R|SL)$} $master_name -> family whole part suffix flavour]} {
     return {}
   }
   set drive [expr {$whole + ($part eq "" ? 0 : double("0.[string range $part 1 end]"))}]
+  set shapes [pin_shapes [$db findMaster $master_name]]
   set found {}
   foreach lib_cell [get_lib_cells -quiet */${family}x*_ASAP7_75t_$flavour] {
     set name [get_property $lib_cell name]
     if {![regexp {^(.+?)x([0-9]+)(p[0-9]+)?(f?)_ASAP7_75t_(L|R|SL)$} $name -> other_family other_whole other_part]} {
       continue
     }
-    if {$other_family ne $family || $other_part ne ""} {
+    if {$other_family ne $family || $other_part ne "" || $other_whole <= $drive || $name in $found} {
       continue
     }
-    if {$other_whole > $drive && $name ni $found} {
+    set master [$db findMaster $name]
+    if {$master ne "NULL" && [pin_shapes $master] eq $shapes} {
       lappend found $name
     }
   }
@@ -97,15 +128,63 @@ proc larger_sizes {master_name} {
   }}} $found]
 }
 
-set before [limit_violators]
-puts "eco: [llength $before] pins over the slew or capacitance limit: [lrange $before 0 19]"
-if {![llength $before]} {
-  puts "eco: the slew round changes nothing, since the swap round's wires meet the limits"
-  write_db $build/eco_slewed.odb
-  exit
+# The location that keeps an instance's pins in place with a wider master, or "" where the
+# added width does not fall on free sites of its row and fence
+proc in_place_location {inst master} {
+  global block
+  set added [expr {[$master getWidth] - [[$inst getMaster] getWidth]}]
+  lassign [$inst getLocation] x y
+  # Mirrored about the y axis, the pins count from the right edge
+  if {[$inst getOrient] in {MY R180}} {
+    set x [expr {$x - $added}]
+  }
+  set x_max [expr {$x + [$master getWidth]}]
+  set y_max [expr {$y + [$master getHeight]}]
+  set row_found 0
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box xMin] <= $x && [$box xMax] >= $x_max && [$box yMin] <= $y && [$box yMax] >= $y_max} {
+      set row_found 1
+      break
+    }
+  }
+  if {!$row_found} {
+    return ""
+  }
+  foreach other [$block getInsts] {
+    if {$other eq $inst} {
+      continue
+    }
+    set box [$other getBBox]
+    if {[$box xMin] < $x_max && [$box xMax] > $x && [$box yMin] < $y_max && [$box yMax] > $y} {
+      return ""
+    }
+  }
+  foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    if {[$box xMin] < $x_max && [$box xMax] > $x && [$box yMin] < $y_max && [$box yMax] > $y} {
+      return ""
+    }
+  }
+  set region [$inst getRegion]
+  if {$region ne "NULL"} {
+    set inside 0
+    foreach box [$region getBoundaries] {
+      if {[$box xMin] <= $x && [$box xMax] >= $x_max && [$box yMin] <= $y && [$box yMax] >= $y_max} {
+        set inside 1
+      }
+    }
+    if {!$inside} {
+      return ""
+    }
+  }
+  return [list $x $y]
 }
 
-# Size each violating net's driver
+set before [limit_violators]
+puts "eco: [llength $before] pins over the slew or capacitance limit: [lrange $before 0 19]"
+
+# Size each violating net's driver in place
 set drivers {}
 set left {}
 foreach pin_name $before {
@@ -116,10 +195,12 @@ foreach pin_name $before {
     lappend drivers $driver
   }
 }
-set sized {}
+set sized 0
 foreach driver $drivers {
+  set inst [$block findInst $driver]
   set cell [get_cells $driver]
-  set master [get_property [get_lib_cells -of_objects $cell] name]
+  set master [[$inst getMaster] getName]
+  set location [$inst getLocation]
   set net_pins {}
   foreach pin [get_pins -of_objects $cell] {
     set net [get_nets -quiet -of_objects $pin]
@@ -127,75 +208,39 @@ foreach driver $drivers {
       lappend net_pins {*}[lmap other [get_pins -quiet -of_objects $net] {get_full_name $other}]
     }
   }
-  set mended 0
-  foreach larger [larger_sizes $master] {
+  set mended ""
+  foreach larger [in_place_sizes $master] {
+    set place [in_place_location $inst [$db findMaster $larger]]
+    if {$place eq ""} {
+      puts "eco: $driver has no free sites for $larger"
+      continue
+    }
     replace_cell $cell [lindex [get_lib_cells */$larger] 0]
+    $inst setLocation {*}$place
     set now [limit_violators]
     set on_net [lmap pin_name $now {expr {$pin_name in $net_pins ? $pin_name : [continue]}}]
     set new [lmap pin_name $now {expr {$pin_name ni $before ? $pin_name : [continue]}}]
     if {![llength $on_net] && ![llength $new]} {
-      set mended 1
+      set mended $larger
       break
     }
-  }
-  if {$mended} {
-    puts "eco: $driver sized from $master to $larger"
-    lappend sized $driver
-  } else {
     replace_cell $cell [lindex [get_lib_cells */$master] 0]
-    puts "eco: no larger size of $master mends the nets of $driver"
+    $inst setLocation {*}$location
+  }
+  if {$mended ne ""} {
+    puts "eco: $driver sized in place from $master to $mended"
+    incr sized
+  } else {
+    puts "eco: $driver ($master) has no larger size in place that mends its nets"
     lappend left $driver
   }
 }
 set after [limit_violators]
-puts "eco: [llength $sized] drivers sized, [llength $after] pins left over the limits: [lrange $after 0 19]"
-if {![llength $sized]} {
-  write_db $build/eco_slewed.odb
-  exit
-}
-
-# Place the sized cells with every other cell locked
-global_route -start_incremental -allow_congestion
-set kept {}
-foreach inst [$block getInsts] {
-  if {[$inst getName] ni $sized && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend kept $inst
-  }
-}
-detailed_placement -max_displacement {20 5}
-foreach inst $kept {
-  $inst setPlacementStatus PLACED
+puts "eco: $sized drivers sized in place; [llength $after] pins left over the limits: [lrange $after 0 19]"
+if {[llength $left]} {
+  puts "eco: left: $left"
 }
 check_placement -verbose
-
-# Route again the nets on the sized cells' pins
-set rerouted {}
-foreach driver $sized {
-  foreach iterm [[$block findInst $driver] getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial] && [$net getName] ni $rerouted} {
-      lappend rerouted [$net getName]
-      if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-    }
-  }
-}
-puts "eco: routing again [llength $rerouted] nets: $rerouted"
-global_route -end_incremental -allow_congestion
-
-# Leave guides only on those nets, so that the router keeps every other wire as it is
-# With the guides of every net kept, T14's route segfaulted as its first iteration started.
-set cleared 0
-foreach net [$block getNets] {
-  if {[$net getName] ni $rerouted && [llength [$net getGuides]]} {
-    $net clearGuides
-    incr cleared
-  }
-}
-puts "eco: guides cleared on $cleared nets"
-detailed_route -output_drc $build/reports/eco_slew_drc.rpt -droute_end_iter 10 -verbose 1
-check_placement -verbose
-
+set resized [check_in_place $block $record]
+puts "eco: the check finds $resized cells resized in place, every pin and wire where it stood"
 write_db $build/eco_slewed.odb

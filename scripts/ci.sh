@@ -63,6 +63,8 @@ flow_lane() {
         openroad -exit -no_init -no_splash tests/check_floorplan_damaged.tcl
     step eco_swap_damaged env LEVEL=gxb_slice DATABASE=build/gxb_slice/placed.odb \
         openroad -exit -no_init -no_splash tests/eco_swap_damaged.tcl
+    step eco_slew_damaged env LEVEL=gxb_slice DATABASE=build/gxb_slice/placed.odb \
+        openroad -exit -no_init -no_splash tests/eco_slew_damaged.tcl
 }
 
 function_lane &
@@ -73,7 +75,7 @@ wait $function_pid $flow_pid
 
 passed=$(grep -lx passed "$out"/results/* 2>/dev/null | wc -l)
 failed=$(grep -Lx passed "$out"/results/* 2>/dev/null | wc -l)
-expected=12
+expected=13
 if [ $((passed + failed)) -ne $expected ]; then
     echo "ci: only $((passed + failed)) of $expected steps recorded a verdict"
     failed=$((failed + expected - passed - failed))

@@ -71,7 +71,8 @@ wait "$slice_run"
 
 # Sign off the top as soon as it is built, while the replay-age ECO may still run, with the
 # project's own scripts that read the frozen levels beside it: scan shift through every chain,
-# four-state reset, flat timing across both levels, and layout targets. The IR split reads
+# four-state reset, flat timing across both levels, layout targets, and the top's reference
+# register check. The IR split reads
 # both levels' runs and comes last.
 (
     step own scan_shift_slice scripts/scan_shift.sh gxb_slice
@@ -84,6 +85,7 @@ wait "$slice_run"
         openroad -exit -no_init -no_splash scripts/check_layout.tcl
     step own layout_top env LEVEL=gxb_top DATABASE=build/gxb_top/final.odb \
         openroad -exit -no_init -no_splash scripts/check_layout.tcl
+    step own reference_top make LEVEL=gxb_top reference-check "${threads[@]}"
     step own handoff_top make handoff-gxb_top "${threads[@]}"
 ) &
 own=$!
