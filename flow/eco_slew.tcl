@@ -1,9 +1,7 @@
 # Slew round after the threshold swap round
-# The route leaves a few nets whose wires detour well beyond their global routes, and no
-# repair round follows it at a level whose timing ECO swaps flavours only (eco_rounds 0): on
-# T14 the net from the INVx1 _77370_ to the output buffer of eng_pkt_time[11] read 382 and
-# 392 ps against the 320 ps slew limit. A repair round routes every wire again, and its new
-# detours leave new violations.
+# At a level whose timing ECO swaps flavours only (eco_rounds 0), no repair follows the route,
+# and a net that the route draws well beyond its global route can end over the slew limit. A
+# repair round would route every wire again and leave new detours.
 #
 # This round times the swap round's database on its extracted wires and sizes up the driver
 # of each net that breaks the slew or capacitance limit, in place: only to a larger size of its
@@ -12,11 +10,8 @@
 # inside the cell's row and fence. It takes the smallest such size that mends the net without
 # putting another pin over a limit. No wire changes, so no route follows, and the extraction
 # that it reads (the swap round's, from the SWAP_FROM database) holds for the database that it
-# writes. A driver without such a size keeps its cell and is listed.
-#
-# A route of only the sized cells' nets does not serve here: on T14's swap database, with
-# every other wire kept, the router segfaulted as its first iteration started, and with the
-# guides of every other net cleared it stopped with DRT-1231 on an untouched pin, after 26 GB.
+# writes. A driver without such a size keeps its cell and is listed. A route of only the sized
+# cells' nets with the other wires kept did not serve (runs D3a and D3b).
 set ::clock_tree_built 1
 source flow/load.tcl
 source flow/reference.tcl
