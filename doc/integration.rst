@@ -52,9 +52,10 @@ A slice's supply pins are its M5 straps. The top joins them from its M8 and M9 m
 M7 strap over each slice strap and M6 pairs across the slice at both ends of the straps and at
 every eighth of their length. The static IR limit of 2% is shared, 0.5% to the slice and 1.5%
 to the top. In ``make signoff`` at c63cf31 the slice read 0.355% on VDD and 0.347% on VSS of its
-own (run S36), and the top 1.335% and 1.308% with the slices' current drawn through its grid
-(run S37), and 1.690% in all by the IR split of S36 and S37 (run O10). The slices' supply terminals read 8.9 mV of VDD drop and 7.4 mV of VSS
-drop from the top in run S22 (T9), whose grid T14 keeps but for the regfile pairs' stacks.
+own (run S36); the top T15 read 1.335% and 1.308% with the slices' current drawn through its
+grid (run S40), and 1.691% in all by the IR split of S36 and S40 (run O11). The slices' supply
+terminals read 8.9 mV of VDD drop and 7.4 mV of VSS drop from the top in run S22 (T9), whose
+grid T15 keeps but for the regfile pairs' stacks.
 
 Engine edge
 ===========
@@ -128,8 +129,9 @@ place (``build/checks/flat_timing_eco``, below). Its hand-off views were built f
 What is not met
 ===============
 
-The figures are those of ``make signoff`` at commit c63cf31, with flat timing run again at
-418bd36 (run F15). No release is tagged.
+The slice's and the ECO slice's figures are those of ``make signoff`` at commit c63cf31; the
+top's (T15, S40), flat timing's (F17, F18) and the IR split's (O11) come from runs by hand with
+the inputs of commit 405cf51. No release is tagged.
 
 .. list-table::
    :header-rows: 1
@@ -148,18 +150,15 @@ The figures are those of ``make signoff`` at commit c63cf31, with flat timing ru
    * - Slice outline goal (13,341 um2)
      - 16,183.8 um2, 162 x 99.9 um
      - S36
-   * - Top hold at FF
-     - -8.7 ps on 55 endpoints, from the engine input ports into the request FIFOs, timed from
-       the port budgets' reference register that the final timing chooses
-     - S37
-   * - Top electrical
-     - 2 pins over the slew limit at SS, worst 392.3 ps at ``output1025/A``
-     - S37
-   * - Flat timing of R18 and T14
-     - setup passes (+20.4 ps, top to slice +40.6 ps, slice to top +139.1 ps); hold across the
-       boundary passes (+41.4 and +15.6 ps at FF); hold at the top's engine input ports -8.4 ps
-       at FF, as the top alone
-     - F15
+   * - Top levels check
+     - open on the slice's ``SIGNOFF OPEN`` (S36); every other check of the top passes, hold
+       +9.8 ps at FF and no pin over the slew limit among them
+     - S40
+   * - Flat timing of R18 and T15
+     - every check passes at SS and FF in func and scan_shift: setup +20.5 ps (top to slice
+       +72.9 ps, slice to top +121.9 ps), hold +7.0 ps at FF (top to slice +22.2 ps, slice to top
+       +17.8 ps)
+     - F17
    * - Slice views' input transition
      - the views carry scalar input constraints for an ideal edge and no transition limit on
        the slice's inputs, so the top's slew at a slice pin is held by no check (T12 drove one
@@ -173,15 +172,18 @@ The figures are those of ``make signoff`` at commit c63cf31, with flat timing ru
        routing, lvs, electrical and the outline goal open
      - A14, S39
    * - Flat timing with the ECO slice
-     - A14 with T14: setup passes (+6.4 ps at SS in func), hold across the boundary passes;
-       hold at FF at the top's engine input ports -8.4 ps, as with the frozen slice
-     - F16
+     - A14 with T15: every check passes at SS and FF, setup +6.4 ps at SS in func, hold
+       +5.1 ps at FF (across the boundary +18.0 and +31.2 ps)
+     - F18
 
-The top's build, run T14, has the regfiles at the spine's ends and no repair round on its
-routed wires; its timing ECO is the threshold swap round alone. Its signoff run S37 passes
-setup, clocks, crossings, routing, drc, lvs and the static drop, and fails hold at FF by
-8.7 ps at the engine input ports, 2 slew pins and the record of its figures (since recorded
-anew, S38); its levels check is open on the slice's ``SIGNOFF OPEN``.
+The top's build, run T15, has the regfiles at the spine's ends and no repair round on its
+routed wires; its timing ECO is the threshold swap round and a slew round that sizes two
+inverters in place, and every timed session of its flow counts the port budgets from the
+register that its own parasitics put nearest the mean clock arrival, as signoff does (the
+reference check passes). Its signoff run S40 gives ``SIGNOFF OPEN``: 28 checks pass, setup
+(+20.5 ps at SS), hold (+9.8 ps at FF; the engine input ports +14.5 ps), electrical, routing,
+drc, lvs and the static drop among them, and its levels check is open on the slice's
+``SIGNOFF OPEN``.
 The top's own sign-off times its paths into the slices on the slices' views; only flat
 timing of both netlists (``scripts/flat_timing.sh``) reads them as they are, and the top's
 timing views for the chip are written from the top's sign-off setup. The slice's budgets were

@@ -43,16 +43,16 @@ gxb_top,bench_ingress_beats_per_cycle,1
 gxb_top,bench_late_load_cycles,60
 gxb_top,bench_load_latency_cycles,9
 gxb_top,bench_loads_per_cycle,8
-gxb_top,cell_area_um2,9301.43
+gxb_top,cell_area_um2,9315.92
 gxb_top,core_area_um2,85876.8
 gxb_top,die_area_um2,86699
 gxb_top,excepted_endpoints,640
 gxb_top,exceptions,7
-gxb_top,hold_slack_ns,0.004879
+gxb_top,hold_slack_ns,0.009797
 gxb_top,max_delays_ns,1.764
 gxb_top,period_ns,1.176
-gxb_top,power_mw,244.846
-gxb_top,setup_slack_ns,0.020142
+gxb_top,power_mw,245.297
+gxb_top,setup_slack_ns,0.020516
 gxb_top,synth_cells,53381
-gxb_top,timed_endpoints,56387
-gxb_top,wire_length_um,769213
+gxb_top,timed_endpoints,56390
+gxb_top,wire_length_um,767217

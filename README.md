@@ -7,59 +7,57 @@ byte offsets within a packet. The design has one top level, `gxb_top`, and four 
 one hardened partition, `gxb_slice`, each holding four banks with their arbiters, replay
 queues and a byte-sliced return crossbar.
 
-![gxb_top routed (run T14)](doc/gxb_top_routed_small.png)
+![gxb_top routed (run T15)](doc/gxb_top_routed_small.png)
 
-The routed top of run T14, drawn by `flow/layout_image.py` from its final DEF (600 pixels
+The routed top of run T15, drawn by `flow/layout_image.py` from its final DEF (600 pixels
 wide): four 162 x 99.9 um slices in two rows around the spine, the upper row flipped, and the
 two descriptor regfiles at the spine's ends, each in a gap between supply bumps and facing
 the middle.
 
 ## Targets and results
 
-The figures come from one `make signoff` at commit c63cf31 on a machine whose build folder
-started empty (`runs/top_repair.rst`). The slice R18 was built first at the same inputs, and
-the run took it from its stage records: the slice R18 and its signoff run S36, the top T14
-(with the top's RTL repair of the lost initial credit and the APB crossing's reset splits)
-and S37, flat timing F15 (the run's own flat step F14 read the parasitics twice and is not
-used), the IR split O10, and the replay-age ECO on R18 (A14) with its signoff run S39 and its
-flat timing F16. The run's driver was stopped while S39 ran, so its ECO hand-off views and last
-step did not run, and O10, F16 and the DEF comparison were run by hand. Release 1.0 is not
-tagged. Neither level is signed off. The slice gives
-`SIGNOFF OPEN`: it meets timing (+11.2 ps) and every other check, and 20 pins of its write
-data nets stay over the 320 ps slew limit after the last repair round's route, with the
-outline goal open. The top meets setup (+20.4 ps), routing, drc, lvs and the static drop, and
-misses hold at FF by 8.7 ps on 55 endpoints at its engine input ports, which its repair
-sessions timed against another reference register than the final one, and has 2 pins over the
-slew limit. Flat timing passes setup and every check across the boundary at SS and FF and
-misses hold at FF only where the top alone does. The ECO slice meets timing (+1.2 ps) and its
-frozen table, and keeps a short at an SRAM data pin and 16 slew pins. Each miss is listed in `signoff/pending` or
-below, and every figure names its run in `runs/runs.rst`.
+The slice, the replay-age ECO and the IR split's slice share come from one `make signoff` at
+commit c63cf31 on a machine whose build folder started empty (`runs/top_repair.rst`): the
+slice R18 and its signoff run S36, and the ECO on R18 (A14) with its signoff run S39. The top
+was laid out again after that run (T15, `runs/top_reference.rst`), with every timed session of
+its flow reading the SDC after the parasitics, as the final timing and signoff do, and with a
+slew round at the end. T15's stage inputs are those of commit 405cf51, on R18's views; its signoff
+run S40, flat timing F17 (with R18) and F18 (with A14), the IR split O11 and the hand-off
+views H10 were run by hand at that commit. Release 1.0 is not tagged. Neither level is signed
+off. The slice gives `SIGNOFF OPEN`: it meets timing (+11.2 ps) and every other check, and 20
+pins of its write data nets stay over the 320 ps slew limit after the last repair round's
+route, with the outline goal open. The top gives `SIGNOFF OPEN`: it passes every check of its
+own, setup (+20.5 ps), hold (+9.8 ps at FF) and the slew limits among them, and its levels
+check stays open on the slice's `SIGNOFF OPEN`. Flat timing passes every check at SS and FF
+with the frozen slice and with the ECO slice. The ECO slice meets timing (+1.2 ps) and its
+frozen table, and keeps a short at an SRAM data pin and 16 slew pins. Each miss is listed in
+`signoff/pending` or below, and every figure names its run in `runs/runs.rst`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 5% OCV | 1,176 ps | slice +11.2 ps; top +20.4 ps; ECO slice +1.2 ps; flat in func +20.4 ps (top to slice +40.6 ps, slice to top +139.1 ps), with the ECO slice +6.4 ps | S36, S37, S39, F15, F16 |
-| Hold at SS and FF | 8 ps uncertainty | slice +21.0 ps at SS, +14.3 ps at FF; top +7.4 ps at SS, -8.7 ps at FF on 55 endpoints at the engine input ports (S37 fails); ECO slice +13.3 ps at FF; flat +7.4 ps at SS and -8.4 ps at FF at the same ports, top to slice +41.4 ps and slice to top +15.6 ps at FF, the same with the ECO slice (F16) | R18, S36, T14, S37, S39, F15, F16 |
-| Routing markers | none | slice none; top none after 8 passes (84 minutes); ECO slice 2 after each route of A14, a short at an SRAM data pin that S39's routing and lvs read (A13: 8) | S36, T14, S37, A14, S39 |
+| Core clock at SS, 5% OCV | 1,176 ps | slice +11.2 ps; top +20.5 ps; ECO slice +1.2 ps; flat in func +20.5 ps (top to slice +72.9 ps, slice to top +121.9 ps), with the ECO slice +6.4 ps | S36, S40, S39, F17, F18 |
+| Hold at SS and FF | 8 ps uncertainty | slice +21.0 ps at SS, +14.3 ps at FF; top +23.4 ps at SS, +9.8 ps at FF, the engine input ports +14.5 ps at FF (T14: -8.7 ps there); ECO slice +13.3 ps at FF; flat +23.4 ps at SS and +7.0 ps at FF, top to slice +22.2 ps and slice to top +17.8 ps at FF; with the ECO slice +5.1 ps at FF, across the boundary +18.0 and +31.2 ps | R18, S36, T15, S40, S39, F17, F18 |
+| Routing markers | none | slice none; top none after 22 passes (111 minutes); ECO slice 2 after each route of A14, a short at an SRAM data pin that S39's routing and lvs read (A13: 8) | S36, T15, S40, A14, S39 |
 | Static IR, slice | 0.5% | 0.355% VDD, 0.347% VSS | S36 |
 | Signoff, slice | `SIGNOFF PASS` | `SIGNOFF OPEN`: 27 checks pass; electrical (20 pins over the slew limit at SS, worst 570.9 ps, on wr_data nets) and the outline goal are open on their rows | S36 |
-| Signoff, top | `SIGNOFF PASS` | `SIGNOFF FAIL`: 26 checks pass; electrical (2 pins over the slew limit, worst 392.3 ps at `output1025/A`) and record (cell area 9,301.4 against 9,104.4 um2 recorded, 640 excepted endpoints against 648, both moved by the RTL repair; recorded anew in S38) fail; slack (hold -8.7 ps at FF) and levels (the slice's `SIGNOFF OPEN`) are open on their rows | S37 |
+| Signoff, top | `SIGNOFF PASS` | `SIGNOFF OPEN`: 28 checks pass, electrical (no pin over a limit) and slack among them; levels is open on the slice's `SIGNOFF OPEN`; record wrote the figures (`--record`) | S40 |
 | Signoff, ECO slice | `SIGNOFF PASS` | `SIGNOFF FAIL`: 23 checks pass; frozen (with the exceptions written from A14), slack (+1.2 ps) and record pass their items and fail on their stale rows of `signoff/pending`, since removed; routing and lvs (1 short at `gen_bank[3].u_bank.sram_data_low[45]`), electrical (16 slew pins, worst 426.1 ps) and the goal are open | S39 |
-| Loads per cycle, workload | at least 8 | 8.000 | S36, S37 |
-| Ingress beats per cycle, workload | at least 1 | 1.000 | S36, S37 |
-| Load latency without conflicts | at most 10 cycles | 9 | S36, S37 |
-| Coverage, lines and branches | 90% at each level | slice 100% and 100%, top 100% and 98.1%; signoff's coverage check passes at both levels | C1, S36, S37 |
-| Mutants caught | 26 of 30, 14 of 20 in control | slice draw by the top bench alone 90.0% and 100% (M5: 83.3% and 90.0%), with the slice bench 100%; top draw 93.3% and 95.0%; signoff's mutants check passes at both levels | M6, S36, S37 |
+| Loads per cycle, workload | at least 8 | 8.000 | S36, S40 |
+| Ingress beats per cycle, workload | at least 1 | 1.000 | S36, S40 |
+| Load latency without conflicts | at most 10 cycles | 9 | S36, S40 |
+| Coverage, lines and branches | 90% at each level | slice 100% and 100%, top 100% and 98.1%; signoff's coverage check passes at both levels | C1, S36, S40 |
+| Mutants caught | 26 of 30, 14 of 20 in control | slice draw by the top bench alone 90.0% and 100% (M5: 83.3% and 90.0%), with the slice bench 100%; top draw 93.3% and 95.0%; signoff's mutants check passes at both levels | M6, S36, S40 |
 | Arbitration loop slack for the ECO | at least 100 ps | frozen slice +122.8 ps register to register, +249.4 ps into the SRAM inputs; after the ECO +41.9 ps and +190.9 ps (A14; A13 on R17 +73.3 and +189.9 ps) | R18, A14, A13 |
 | Change of the ECO | outline and pins unchanged | on A14: outline and all 655 pins identical to R18's (DEF comparison by hand); 28,804 to 31,822 cells, 4,258.1 to 4,629.8 um2 of standard cells as signoff reads them (+8.7%) | A14, S36, S39 |
 | Starvation bound of the ECO | an entry aged over 16 cycles wins its bank | twelve directed cases: each breaks the bound on the frozen RTL and meets it with the patch (with the patch the longest wait is 31 cycles, in a case whose bound is 72) | ST1 |
 | Slice utilization, routed | 56% | 41.3% (4,325.7 um2 of cells), so `scripts/check_layout.tcl` fails; at 162 x 94.5 um (44.4%) 134 pins broke the slew limit after routing, at 162 x 82.08 um global routing overflowed | R18, R12, R9 |
 | Slice die area, locked goal | at most 13,341 um2 | 16,183.8 um2 (162 x 99.9 um) | R18, S36 |
-| Channels between slices | at most 12 um | 10.044 um | T14 |
-| SLVT share | at most 35% of cells | slice 0.7%, top 0.3%, ECO slice 1.6% | R18, T14, A14 |
+| Channels between slices | at most 12 um | 10.044 um | T15 |
+| SLVT share | at most 35% of cells | slice 0.7%, top 0.3%, ECO slice 1.6% | R18, T15, A14 |
 | Slice cells (planned 24,000, mapped 26,474) | | 28,804 routed | R18 |
-| Top cells of its own (planned 53,500 after synthesis) | 34,000 locked, 1.5 times allowed | 53,381 synthesized, 59,517 routed; signoff's size check passes | S37, S38 |
-| Scan chains | about 1,000 flops | slice 4 x 1,093 or 1,094; top 16 x 1,093 or 1,094 through the slices, 11 x 949 to 953, and 68 on `pclk`; scan shift passes on R18 and T14 | make signoff at c63cf31 |
-| Static IR drop | 0.5% slice, 1.5% top, 2% in all | slice 0.355% VDD, 0.347% VSS; top 1.335% VDD and 1.308% VSS; in all 1.690% (IR split of S36 and S37) | S36, S37, O10 |
+| Top cells of its own (planned 53,500 after synthesis) | 34,000 locked, 1.5 times allowed | 53,381 synthesized, 59,670 routed; signoff's size check passes | S40 |
+| Scan chains | about 1,000 flops | slice 4 x 1,093 or 1,094; top 16 x 1,093 or 1,094 through the slices, 11 x 949 to 953, and 68 on `pclk`; scan shift passes on R18 (make signoff at c63cf31) and T15 (by hand at 405cf51) | R18, T15 |
+| Static IR drop | 0.5% slice, 1.5% top, 2% in all | slice 0.355% VDD, 0.347% VSS; top 1.335% VDD, 1.308% VSS (worst 9.35 and 9.16 mV); in all 1.691% (IR split of S36 and S40) | S36, S40, O11 |
 
 ## RTL freeze
 
@@ -90,7 +88,7 @@ Only a `SIGNOFF PASS` of `signoff run` is signed off. `make model` also needs De
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: the APB crossing's unit bench, function checks of both levels with coverage and mutants, the ECO's starvation cases on the frozen and the patched RTL, the slice flow through scan stitching and placement, top synthesis, the early checks of both levels, the floorplan check and the threshold swap round's check on damaged copies |
+| `make ci` | the test command: the APB crossing's unit bench, function checks of both levels with coverage and mutants, the ECO's starvation cases on the frozen and the patched RTL, the slice flow through scan stitching and placement, top synthesis, the early checks of both levels, the floorplan check, and the threshold swap round's and the slew round's checks on damaged copies |
 | `make bench` | the twelve runs of the top testbench on the RTL |
 | `make unit` | the APB crossing's unit bench in Icarus, with the other side's reset resolved flop by flop at the capturing edge (in CI) |
 | `make model` | the Murphi models of the protocol (outside CI) |
@@ -101,7 +99,7 @@ Only a `SIGNOFF PASS` of `signoff run` is signed off. `make model` also needs De
 | `make gds LEVEL=gxb_slice FINAL_FROM=routed` | the same, with the final database made from the routed one and the timing ECO left out (as run R7 was made) |
 | `make eco-rtl` | a copy of `rtl/` with the replay-age patch `eco/age.patch` applied, in `build/eco/rtl` |
 | `make eco-slice` | the replay-age ECO on the slice's final routed database, into `build/gxb_slice_eco`: the patch placed around the kept cells, a route of every wire, one repair round routed again in a session of its own, and the threshold swap round |
-| `make handoff` | GDS, abstract, Liberty at SS and FF, netlist, SPEF per corner and SDC per mode of each level, into `build/LEVEL/handoff`; `make handoff-LEVEL` makes one level's (made in `make signoff` at c63cf31: the slice's from R18, H8; the top's from T14, H9; the ECO slice's last from A11, H5) |
+| `make handoff` | GDS, abstract, Liberty at SS and FF, netlist, SPEF per corner and SDC per mode of each level, into `build/LEVEL/handoff`; `make handoff-LEVEL` makes one level's (the slice's from R18, H8, in `make signoff` at c63cf31; the top's from T15, H10, by hand at 405cf51; the ECO slice's last from A11, H5) |
 
 The timing ECO of a level takes the repair rounds that its `eco_rounds` setting gives, each
 in `flow/eco_timing.tcl` and `flow/eco_route.tcl` (make's `eco_timing`, `eco_timing2` and
@@ -109,7 +107,21 @@ in `flow/eco_timing.tcl` and `flow/eco_route.tcl` (make's `eco_timing`, `eco_tim
 threshold swap round (`flow/eco_swap.tcl`), which only swaps cells between the kit's L, R and
 SL flavours, whose layouts differ in their threshold layers alone, and so keeps every routed
 wire and routes nothing (`runs/threshold_swap.rst`). The slice takes three repair rounds and
-the top none. A routed database is always written before its wires are extracted, since
+the top none. A level whose `eco_slew` setting asks for it (the top) ends with a slew round
+(`flow/eco_slew.tcl`) on the swap round's extracted wires: it sizes up the driver of each net
+over the slew or capacitance limit, only to a size of its own cell and flavour whose signal
+pins have the same shapes (among the kit's sizes, INVx1 to INVx2), where the added width falls
+on free sites, so it too keeps every wire and routes nothing, and it lists the drivers that
+have no such size.
+
+The SDC counts the port budgets from the register nearest the mean clock arrival, which it
+chooses from the arrivals that the session can time when it is read. At a level whose
+`sdc_after_parasitics` setting asks for it (the top), every timed session of the flow loads
+its wire model and parasitics first and reads the SDC after them, as the final report and
+signoff do, and records the registers chosen in `reports/reference_SESSION.tsv`
+(`flow/reference.tcl`). `make reference-check` times each record on the final wires against
+the final timing's register (`flow/reference_check.tcl`). The slice's sessions still read the
+SDC first. A routed database is always written before its wires are extracted, since
 `extract_parasitics` drops the router's patches from the session's database.
 
 Each level's tool runs take `NUM_THREADS_<level>` threads where that is set and `NUM_THREADS`
@@ -132,6 +144,8 @@ it failing on a bad input:
 | `scripts/starvation.sh frozen\|eco` | the ECO's starvation cases in `tests/cases/`: each must break the wait bound on the frozen RTL and pass on the patched copy (in CI) |
 | `scripts/compare_def.py FROZEN ECO` | the outline and every pin of the frozen and the ECO slice's DEF, identical or it fails |
 | `flow/eco_swap_check.tcl` | in each level's threshold swap round: no cell added, removed, moved or resized but for its flavour, and every net of every cell with its wires (`tests/eco_swap_damaged.tcl`, in CI) |
+| `flow/eco_slew_check.tcl` | in the top's slew round: no cell added, removed, moved or changed but for a size of its own cell and flavour, every signal pin where it stood, and every net with its wires (`tests/eco_slew_damaged.tcl`, in CI) |
+| `flow/reference_check.tcl` (`make reference-check`) | each timed session's port budget reference register of the top, timed on the final wires: within 0.5 ps of the final timing's register for a session on routed wires, within half the hold margin for one on estimated wires, and the final register within 1 ps of each corner's mean; a missing or unreadable record fails (`tests/reference_check_bad.sh`, on the top's routed and final databases) |
 
 Two analysis scripts give figures to the run records without judging them:
 `scripts/route_demand.tcl` splits a global-routed slice's routing demand by net class, and
@@ -160,7 +174,8 @@ content of its inputs changes.
 Closed: the specification, the protocol models, the RTL of both levels (frozen, above), the
 top testbench with its workload figures, coverage and mutants at both levels (in CI), the
 flow from synthesis to GDS at both levels, with each level's timing ECO ending in the
-threshold swap round, the slice's port budgets set once from flat timing (F5,
+threshold swap round (at the top followed by the slew round), the top's port budget
+reference taken as the final timing takes it (T15, `make reference-check`), the slice's port budgets set once from flat timing (F5,
 `doc/slice_budgets.rst`), the unit sizes in the plan (U1), the replay-age ECO's
 specification after its review (rows R21 to R24 of the review table), its model runs, RTL
 patch and starvation cases (ST1, in CI), and the integration notes (`doc/integration.rst`).
@@ -173,28 +188,16 @@ Open, each with its run:
   estimate, where a detoured wire reads under the limit, and each round's route draws every
   wire again, so the last route leaves new ones. R17, whose rounds kept 10% of margin, left
   38 scan-enable pins (S32); R18's 20% split that net and left these. A slew round that keeps
-  the other wires stopped in its route (DRT-1231), and driver sizing on the extracted wires has
-  not run (branch `slew-mend`, `runs/top_repair.rst`). Row in `signoff/pending`.
+  the other wires stopped in its route (DRT-1231, `runs/top_repair.rst`; not landed), and the
+  top's slew round, which sizes in place, cannot serve these BUFx2 drivers, since among the
+  kit's sizes of one cell only INVx1 and INVx2 share their pins' shapes. Row in
+  `signoff/pending`.
 - The slice's routed utilization, 41.3% (R18) against 56%, and the locked outline goal,
   16,183.8 um2 against 13,341 um2. At 162 x 94.5 um the slice routed but 134 pins stayed over
   the slew limit (R12), and at 162 x 82.08 um global routing overflowed (R9, R10); the demand
   analysis is in `runs/slice_outline.rst`. Rows in `signoff/pending`.
-- The top's hold at FF (S37): -8.7 ps on 55 endpoints, all from engine input ports into the
-  request FIFOs. The SDC counts the port delays from the register nearest the mean clock
-  arrival, and the flow's sessions read the SDC before the parasitics, so they chose another
-  register (T14's swap round read +8.3 ps at FF against `u_ingress.beat_data_q[392]_reg`) than
-  the final report and signoff, which read the parasitics first
-  (`u_frontend.u_bank_credits.cross_word_q[41]_reg`, 16.7 ps earlier). The repair sessions
-  must choose the reference as the final timing does. Its levels check is open on the slice's
-  `SIGNOFF OPEN`. Rows in `signoff/pending`.
-- The top's electrical check (S37): 2 pins over the slew limit at SS, `output1025/A` at
-  392.3 ps and `_77370_/Y` at 382.2 ps, which the top's route left and its swap round could
-  not mend. Row in `signoff/pending`.
-- Flat timing (F15) misses hold at FF only at those engine input ports (-8.4 ps), as the top
-  alone does. It now times the top's ports from the reference register that the top's final
-  report chose, and reads the parasitics once: the run's own flat step F14 read them twice,
-  which this machine's OpenSTA took as twice the wire capacitance of some slice nets, and
-  failed setup inside the slices by 337 ps.
+- The top's levels check (S40) is open on the slice's `SIGNOFF OPEN`. Row in
+  `signoff/pending`.
 - The slice views' input transition (V1, `runs/view_transition.rst`): the views carry scalar
   input constraints for an ideal edge and no transition limit. A change that writes the views
   at 150 ps with a 150 ps limit on each data input was built to global route on the top (V1)
@@ -220,4 +223,13 @@ Open, each with its run:
   thread count, and the counts of `make signoff` (slice 14, top 8, ECO 6) differ from the 8 of
   R16 and A11, so its levels are new builds with figures of their own. The APB crossing's unit
   bench reads and deposits internal registers by name, and only its slowed-clock pass shows
-  the hold of the crossing's operation and data through an APB reset.
+  the hold of the crossing's operation and data through an APB reset. The slice's timed
+  sessions still read the SDC before the parasitics (its hold passes, +14.3 ps at FF in S36).
+  The top's sessions on estimated wires choose a register that the final wires clock up to
+  6.6 ps (SS) and 3.8 ps (FF) from the final one (T15), within the reference check's 7.5 ps; the
+  repair's 15 ps of hold margin covers it. The slew round mends only INVx1 drivers with a free
+  site beside them and lists any other. The new scripts are shared with the slice and the ECO
+  slice, whose sessions run as before: their stage records were written anew for the changed
+  files without running the stages again (the slice's clock tree stage, run again once by
+  mistake, wrote a database identical to R18's, byte for byte); no build from an empty folder
+  has run at this commit.
