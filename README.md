@@ -36,7 +36,7 @@ frozen table, and keeps a short at an SRAM data pin and 16 slew pins. Each miss 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Core clock at SS, 5% OCV | 1,176 ps | slice +11.2 ps; top +20.5 ps; ECO slice +1.2 ps; flat in func +20.5 ps (top to slice +72.9 ps, slice to top +121.9 ps), with the ECO slice +6.4 ps | S36, S40, S39, F17, F18 |
-| Hold at SS and FF | 8 ps uncertainty | slice +21.0 ps at SS, +14.3 ps at FF; top +23.4 ps at SS, +9.8 ps at FF, the engine input ports +14.5 ps at FF (T14: -8.7 ps there); ECO slice +13.3 ps at FF; flat +23.4 ps at SS and +7.0 ps at FF, top to slice +22.2 ps and slice to top +17.8 ps at FF; with the ECO slice +5.1 ps at FF, across the boundary +18.0 and +31.2 ps | R18, S36, T15, S40, S39, F17, F18 |
+| Hold at SS and FF | 8 ps uncertainty | slice +21.0 ps at SS, +14.3 ps at FF; top +23.4 ps at SS, +9.8 ps at FF, the engine input ports +14.5 ps at FF; ECO slice +13.3 ps at FF; flat +23.4 ps at SS and +7.0 ps at FF, top to slice +22.2 ps and slice to top +17.8 ps at FF; with the ECO slice +5.1 ps at FF, across the boundary +18.0 and +31.2 ps | R18, S36, T15, S40, S39, F17, F18 |
 | Routing markers | none | slice none; top none after 22 passes (111 minutes); ECO slice 2 after each route of A14, a short at an SRAM data pin that S39's routing and lvs read (A13: 8) | S36, T15, S40, A14, S39 |
 | Static IR, slice | 0.5% | 0.355% VDD, 0.347% VSS | S36 |
 | Signoff, slice | `SIGNOFF PASS` | `SIGNOFF OPEN`: 27 checks pass; electrical (20 pins over the slew limit at SS, worst 570.9 ps, on wr_data nets) and the outline goal are open on their rows | S36 |
