@@ -1,16 +1,15 @@
 # Port budget reference registers of a timed session
 # The SDC counts the port delays from the register nearest the mean clock arrival
-# (at_mean_arrival), and that register is chosen from the arrivals that the session can time
-# when the SDC is read. Read before any parasitics, the arrivals lack every wire: on the top's
-# T14 database the swap round so chose u_ingress.beat_data_q[392]_reg, which the final wires
-# clock 19.9 ps after the final timing's register at FF, and the repair fixed the engine input
-# ports' hold against it (+8.3 ps where the final timing read -8.4 ps).
+# (at_mean_arrival), chosen from the arrivals that the session can time when the SDC is read.
+# Read before any parasitics, those arrivals lack every wire, so the session can count the
+# port budgets from another register than the final timing and signoff do, and repair hold
+# against another input delay.
 #
 # A level whose sdc_after_parasitics is set opens each timed stage with its wire model and
 # parasitics first and the SDC after them, as the final report and signoff do, and records the
-# registers that the SDC chose in reports/reference_SESSION.tsv for the check that the final
-# timing makes (flow/reference_check.tcl). Other levels open the stage as before: constraints
-# first, then the wire model and the parasitics.
+# registers that the SDC chose in reports/reference_SESSION.tsv for the reference check
+# (flow/reference_check.tcl). Other levels read the constraints first, then the wire model
+# and the parasitics.
 
 # Open a stage's checkpoint; parasitics is a script that loads the session's wire model and
 # parasitics (layers, estimates or extracted wires), run in the global scope

@@ -101,8 +101,10 @@ set eco_swap_margin $setup_margin
 # The swap round keeps hold at 5 ps where it stood higher and raises it there where it stood
 # lower
 set eco_swap_hold_margin 5
-# A slew round after the swap round sizes up the drivers of the nets whose routed wires break
-# the slew or capacitance limit, and routes only those drivers' nets again (flow/eco_slew.tcl)
+# A slew round after the swap round sizes the drivers of the nets whose routed wires break the
+# slew or capacitance limit in place, to a size of the same cell and flavour whose signal pins
+# have the same shapes, and routes nothing; its check stops it if any wire or pin changes
+# (flow/eco_slew.tcl, flow/eco_slew_check.tcl)
 set eco_slew 1
 
 # Routing

@@ -120,9 +120,9 @@ chooses from the arrivals that the session can time when it is read. At a level 
 its wire model and parasitics first and reads the SDC after them, as the final report and
 signoff do, and records the registers chosen in `reports/reference_SESSION.tsv`
 (`flow/reference.tcl`). `make reference-check` times each record on the final wires against
-the final timing's register (`flow/reference_check.tcl`). The slice's sessions still read the
-SDC first. A routed database is always written before its wires are extracted, since
-`extract_parasitics` drops the router's patches from the session's database.
+the final timing's register (`flow/reference_check.tcl`). A routed database is always
+written before its wires are extracted, since `extract_parasitics` drops the router's
+patches from the session's database.
 
 Each level's tool runs take `NUM_THREADS_<level>` threads where that is set and `NUM_THREADS`
 (8) elsewhere, and each stage's record holds that count, so a stage runs again when its
@@ -228,8 +228,9 @@ Open, each with its run:
   The top's sessions on estimated wires choose a register that the final wires clock up to
   6.6 ps (SS) and 3.8 ps (FF) from the final one (T15), within the reference check's 7.5 ps; the
   repair's 15 ps of hold margin covers it. The slew round mends only INVx1 drivers with a free
-  site beside them and lists any other. The new scripts are shared with the slice and the ECO
-  slice, whose sessions run as before: their stage records were written anew for the changed
-  files without running the stages again (the slice's clock tree stage, run again once by
-  mistake, wrote a database identical to R18's, byte for byte); no build from an empty folder
-  has run at this commit.
+  site beside them and lists any other. Stage records were written anew without running the
+  stages where a change left a stage's code path as it was (the new shared scripts, at the
+  slice and the ECO slice; the slice's clock tree stage, run again once, wrote a database
+  identical to R18's, byte for byte) or changed only comments (the header of
+  `flow/reference.tcl` and the top's settings); no build from an empty folder has run at this
+  commit.
