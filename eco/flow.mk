@@ -116,13 +116,26 @@ $(ECO_DIR)/eco.odb: $(ECO_DIR)/stamps/eco_age_swap
 	$(call eco_openroad,eco_extract,,SWAP_FROM=eco_age_routed1)
 	$(call eco_openroad,eco_swap,,CORNERS="SS FF" SWAP_FROM=eco_age_routed1 SWAP_OUT=eco)
 
+# The mend round on the swap round's database (flow/eco_mend.tcl), into eco2.odb: the nets
+# over the slew or capacitance limit split among buffers and routed again beside the kept
+# wires, and the frozen slice's wires given back to the last route's markers' nets whose pins
+# are all the frozen slice's
+$(ECO_DIR)/stamps/eco_mend: flow/eco_mend.tcl flow/eco_mend_check.tcl flow/fences.tcl \
+  flow/config/gxb_slice.tcl constraints/gxb_slice.sdc $(COMMON) $(ECO_DIR)/eco.odb \
+  $(ECO_FROZEN_BUILT) FORCE
+	@$(eco_stamp) $(ECO_DIR)/eco_age_routed1.spef $(if $(ECO_FROZEN_BUILT),,$(ECO_FROZEN)/final.odb) \
+	  $(ECO_FROZEN)/final.def
+
+$(ECO_DIR)/eco2.odb: $(ECO_DIR)/stamps/eco_mend
+	$(call eco_openroad,eco_mend,,CORNERS="SS FF" ECO_FROZEN=$(abspath $(ECO_FROZEN)))
+
 # Fill, final database, DEF, netlist and parasitics, by the slice's final stage
 $(ECO_DIR)/stamps/final: flow/final.tcl flow/config/gxb_slice.tcl constraints/gxb_slice.sdc \
-  $(COMMON) $(ECO_DIR)/eco.odb FORCE
+  $(COMMON) $(ECO_DIR)/eco2.odb FORCE
 	@$(eco_stamp)
 
 $(ECO_DIR)/final.odb: $(ECO_DIR)/stamps/final
-	$(call eco_openroad,final,,FINAL_FROM=eco)
+	$(call eco_openroad,final,,FINAL_FROM=eco2)
 
 $(ECO_DIR)/final.def $(ECO_DIR)/final.v $(ECO_DIR)/final.spef: $(ECO_DIR)/final.odb
 	@test -f $@

@@ -49,7 +49,8 @@ function_lane() {
 }
 
 # Slice flow through placement with scan stitching, top synthesis, the early checks, the
-# floorplan check with its damaged copy, and the threshold swap round's check on damaged copies
+# floorplan check with its damaged copy, and the threshold swap, slew and mend rounds' checks on
+# damaged copies
 flow_lane() {
     step slice_place make place LEVEL=gxb_slice NUM_THREADS=8
     step top_synth make synth LEVEL=gxb_top NUM_THREADS=8
@@ -65,6 +66,8 @@ flow_lane() {
         openroad -exit -no_init -no_splash tests/eco_swap_damaged.tcl
     step eco_slew_damaged env LEVEL=gxb_slice DATABASE=build/gxb_slice/placed.odb \
         openroad -exit -no_init -no_splash tests/eco_slew_damaged.tcl
+    step eco_mend_damaged env LEVEL=gxb_slice DATABASE=build/gxb_slice/placed.odb \
+        openroad -exit -no_init -no_splash tests/eco_mend_damaged.tcl
 }
 
 function_lane &
@@ -75,7 +78,7 @@ wait $function_pid $flow_pid
 
 passed=$(grep -lx passed "$out"/results/* 2>/dev/null | wc -l)
 failed=$(grep -Lx passed "$out"/results/* 2>/dev/null | wc -l)
-expected=13
+expected=14
 if [ $((passed + failed)) -ne $expected ]; then
     echo "ci: only $((passed + failed)) of $expected steps recorded a verdict"
     failed=$((failed + expected - passed - failed))
