@@ -111,27 +111,32 @@ while an aged entry is served. It adds 160 flops to a slice and, in synthesis al
 cells (28,430 against 26,482). The frozen slice keeps +119.7 ps of setup on the arbitration
 loop at SS (run R16), and the patch took 74 ps of it in synthesis without wires. A load whose
 bank holds its new loads for an aged entry is a conflict and can return later than 9 cycles,
-as the interface specification states. On the final slice R16 the ECO keeps every cell's
+as the interface specification states. On the final slice R18 the ECO keeps every cell's
 place and routes every signal wire of the slice again, since the router crashed beside the
-kept frozen wires; it then takes one repair round on the routed wires, routed again, and a
-last round that only swaps threshold flavours, which keeps every wire (run A11). Its signoff
-run S29 gives ``SIGNOFF OPEN``: it passes the frozen table (outline, pins, pin order, ports,
-placement and clock tree unchanged outside the listed exceptions, nothing on M6 to M9),
-routing, drc, lvs, electrical and the clock checks, and leaves open only setup, 3.1 ps short
-from ``rst_n`` into one of bank 1's entry clock gates, a frozen path that the new registers'
-reset logic loads, and the slice's die-area goal. The ECO takes the slice's standard cells
-from 4,243.7 to 4,608.7 um2 (+8.6%) and its wire from 338,935.7 to 363,567 um (+7.3%), and
-the arbitration loop reads +53.2 ps register to register and +182.7 ps into the SRAM inputs
-(run A11). Its boundary is checked by timing the top flat with the ECO slice in each slice's
-place (``build/checks/flat_timing_eco``, below). Its hand-off views were built from A10
-(run H3), and ``make handoff-gxb_slice_eco`` builds them again from the current ECO slice.
+kept frozen wires; it then takes one repair round on the routed wires, routed again, a round
+that only swaps threshold flavours, which keeps every wire, and a mend round, which splits
+each net over the slew limit among buffers and routes it again beside the kept wires, and
+gives a net that the last route left with a marker the frozen slice's wires back where all its
+pins are the frozen slice's (run A15). Its signoff run S41 gives ``SIGNOFF OPEN``: it passes
+the frozen table (outline, pins, pin order, ports, placement and clock tree unchanged outside
+the listed exceptions, nothing on M6 to M9), routing, drc, lvs, electrical, slack (setup
++1.2 ps at SS, from ``rst_n`` into one of bank 1's entry clock gates, a frozen path that the
+new registers' reset logic loads; hold +13.3 ps at FF) and the clock checks, and leaves open
+only the slice's die-area goal. The ECO takes the slice's standard cells from 4,258.1 to
+4,630.3 um2 (+8.7%) and its wire from 344,150 to 365,759 um (+6.3%) as signoff reads them (S36,
+S41), and the arbitration loop reads +74.3 ps register to register and +191.1 ps into the
+SRAM inputs (run A15). Its boundary is checked by timing the top flat with the ECO slice in
+each slice's place (``build/checks/flat_timing_eco``, below). Its hand-off views were built
+from A15 (run H11) by ``make handoff-gxb_slice_eco``.
 
 What is not met
 ===============
 
-The slice's and the ECO slice's figures are those of ``make signoff`` at commit c63cf31; the
-top's (T15, S40), flat timing's (F17, F18) and the IR split's (O11) come from runs by hand with
-the inputs of commit 405cf51. No release is tagged.
+The slice's figures are those of ``make signoff`` at commit c63cf31; the top's (T15, S40),
+flat timing's with the frozen slice (F17) and the IR split's (O11) come from runs by hand with
+the inputs of commit 405cf51, and the ECO slice's (A15, S41) and flat timing's with it (F19)
+from runs by hand with the inputs of commit c274eaf, on that ``make signoff``'s ECO stages up
+to the swap round. No release is tagged.
 
 .. list-table::
    :header-rows: 1
@@ -166,15 +171,16 @@ the inputs of commit 405cf51. No release is tagged.
        global route only (V1)
      - F11, V1
    * - ECO slice sign-off
-     - the ECO on R18 (A14) meets setup (+1.2 ps) and its frozen table, and keeps a short at an
-       SRAM data pin (``gen_bank[3].u_bank.sram_data_low[45]`` to VSS) and 16 slew pins; its
-       signoff run S39 gives ``SIGNOFF FAIL`` on three stale pending rows, since removed, with
-       routing, lvs, electrical and the outline goal open
-     - A14, S39
+     - ``SIGNOFF OPEN`` on the outline goal alone, which the ECO keeps from the slice; every
+       other check passes, setup +1.2 ps, routing, lvs and the slew limits among them
+     - A15, S41
+   * - ECO arbitration loop (100 ps)
+     - +74.3 ps register to register, +191.1 ps into the SRAM inputs
+     - A15
    * - Flat timing with the ECO slice
-     - A14 with T15: every check passes at SS and FF, setup +6.4 ps at SS in func, hold
-       +5.1 ps at FF (across the boundary +18.0 and +31.2 ps)
-     - F18
+     - A15 with T15: every check passes at SS and FF, setup +8.8 ps at SS in func, hold
+       +5.1 ps at FF (across the boundary +18.2 and +31.2 ps)
+     - F19
 
 The top's build, run T15, has the regfiles at the spine's ends and no repair round on its
 routed wires; its timing ECO is the threshold swap round and a slew round that sizes two

@@ -24,19 +24,19 @@ gxb_slice_eco,bench_ingress_beats_per_cycle,1
 gxb_slice_eco,bench_late_load_cycles,60
 gxb_slice_eco,bench_load_latency_cycles,9
 gxb_slice_eco,bench_loads_per_cycle,8
-gxb_slice_eco,cell_area_um2,4608.67
+gxb_slice_eco,cell_area_um2,4630.27
 gxb_slice_eco,core_area_um2,16096.3
 gxb_slice_eco,die_area_um2,16183.8
 gxb_slice_eco,excepted_endpoints,896
 gxb_slice_eco,exceptions,3
-gxb_slice_eco,hold_slack_ns,0.01348
+gxb_slice_eco,hold_slack_ns,0.013332
 gxb_slice_eco,multicycles,3
 gxb_slice_eco,period_ns,1.176
-gxb_slice_eco,power_mw,51.0225
-gxb_slice_eco,setup_slack_ns,-0.003104
+gxb_slice_eco,power_mw,51.0504
+gxb_slice_eco,setup_slack_ns,0.001167
 gxb_slice_eco,synth_cells,28422
 gxb_slice_eco,timed_endpoints,24097
-gxb_slice_eco,wire_length_um,363567
+gxb_slice_eco,wire_length_um,365759
 gxb_top,bench_coalesce_latency_cycles,9
 gxb_top,bench_cycles,1640
 gxb_top,bench_ingress_beats_per_cycle,1

@@ -16,10 +16,13 @@ the middle.
 
 ## Targets and results
 
-The slice, the replay-age ECO and the IR split's slice share come from one `make signoff` at
-commit c63cf31 on a machine whose build folder started empty (`runs/top_repair.rst`): the
-slice R18 and its signoff run S36, and the ECO on R18 (A14) with its signoff run S39. The top
-was laid out again after that run (T15, `runs/top_reference.rst`), with every timed session of
+The slice, the replay-age ECO up to its swap round and the IR split's slice share come from one
+`make signoff` at commit c63cf31 on a machine whose build folder started empty
+(`runs/top_repair.rst`): the slice R18 and its signoff run S36, and the ECO on R18 (A14). The
+ECO slice then got a mend round after its swap round (A15, `runs/eco_mend.rst`), run by hand
+with `make eco-slice` on the stage inputs of commit c274eaf, with its signoff run S41, flat
+timing F19 and hand-off views H11. The top was laid out again after the `make signoff` run
+(T15, `runs/top_reference.rst`), with every timed session of
 its flow reading the SDC after the parasitics, as the final timing and signoff do, and with a
 slew round at the end. T15's stage inputs are those of commit 405cf51, on R18's views; its signoff
 run S40, flat timing F17 (with R18) and F18 (with A14), the IR split O11 and the hand-off
@@ -29,31 +32,32 @@ pins of its write data nets stay over the 320 ps slew limit after the last repai
 route, with the outline goal open. The top gives `SIGNOFF OPEN`: it passes every check of its
 own, setup (+20.5 ps), hold (+9.8 ps at FF) and the slew limits among them, and its levels
 check stays open on the slice's `SIGNOFF OPEN`. Flat timing passes every check at SS and FF
-with the frozen slice and with the ECO slice. The ECO slice meets timing (+1.2 ps) and its
-frozen table, and keeps a short at an SRAM data pin and 16 slew pins. Each miss is listed in
+with the frozen slice and with the ECO slice. The ECO slice gives `SIGNOFF OPEN`: it meets
+timing (+1.2 ps), its frozen table, routing, lvs and the slew limits, and only the outline goal
+that it keeps from the slice is open. Each miss is listed in
 `signoff/pending` or below, and every figure names its run in `runs/runs.rst`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 5% OCV | 1,176 ps | slice +11.2 ps; top +20.5 ps; ECO slice +1.2 ps; flat in func +20.5 ps (top to slice +72.9 ps, slice to top +121.9 ps), with the ECO slice +6.4 ps | S36, S40, S39, F17, F18 |
-| Hold at SS and FF | 8 ps uncertainty | slice +21.0 ps at SS, +14.3 ps at FF; top +23.4 ps at SS, +9.8 ps at FF, the engine input ports +14.5 ps at FF; ECO slice +13.3 ps at FF; flat +23.4 ps at SS and +7.0 ps at FF, top to slice +22.2 ps and slice to top +17.8 ps at FF; with the ECO slice +5.1 ps at FF, across the boundary +18.0 and +31.2 ps | R18, S36, T15, S40, S39, F17, F18 |
-| Routing markers | none | slice none; top none after 22 passes (111 minutes); ECO slice 2 after each route of A14, a short at an SRAM data pin that S39's routing and lvs read (A13: 8) | S36, T15, S40, A14, S39 |
+| Core clock at SS, 5% OCV | 1,176 ps | slice +11.2 ps; top +20.5 ps; ECO slice +1.2 ps; flat in func +20.5 ps (top to slice +72.9 ps, slice to top +121.9 ps), with the ECO slice +8.8 ps | S36, S40, S41, F17, F19 |
+| Hold at SS and FF | 8 ps uncertainty | slice +21.0 ps at SS, +14.3 ps at FF; top +23.4 ps at SS, +9.8 ps at FF, the engine input ports +14.5 ps at FF; ECO slice +13.3 ps at FF; flat +23.4 ps at SS and +7.0 ps at FF, top to slice +22.2 ps and slice to top +17.8 ps at FF; with the ECO slice +5.1 ps at FF, across the boundary +18.2 and +31.2 ps | R18, S36, T15, S40, S41, F17, F19 |
+| Routing markers | none | slice none; top none after 22 passes (111 minutes); ECO slice none after its mend round, where each route of A14 had left a short at an SRAM data pin (A15; routing and lvs pass in S41) | S36, T15, S40, A15, S41 |
 | Static IR, slice | 0.5% | 0.355% VDD, 0.347% VSS | S36 |
 | Signoff, slice | `SIGNOFF PASS` | `SIGNOFF OPEN`: 27 checks pass; electrical (20 pins over the slew limit at SS, worst 570.9 ps, on wr_data nets) and the outline goal are open on their rows | S36 |
 | Signoff, top | `SIGNOFF PASS` | `SIGNOFF OPEN`: 28 checks pass, electrical (no pin over a limit) and slack among them; levels is open on the slice's `SIGNOFF OPEN`; record wrote the figures (`--record`) | S40 |
-| Signoff, ECO slice | `SIGNOFF PASS` | `SIGNOFF FAIL`: 23 checks pass; frozen (with the exceptions written from A14), slack (+1.2 ps) and record pass their items and fail on their stale rows of `signoff/pending`, since removed; routing and lvs (1 short at `gen_bank[3].u_bank.sram_data_low[45]`), electrical (16 slew pins, worst 426.1 ps) and the goal are open | S39 |
+| Signoff, ECO slice | `SIGNOFF PASS` | `SIGNOFF OPEN`: 28 checks pass, routing, lvs, electrical (worst slew 295.8 ps), slack (+1.2 ps) and frozen (with the exceptions written from A14's placement) among them; only the outline goal is open on its row; record wrote the figures (`--record`) | S41 |
 | Loads per cycle, workload | at least 8 | 8.000 | S36, S40 |
 | Ingress beats per cycle, workload | at least 1 | 1.000 | S36, S40 |
 | Load latency without conflicts | at most 10 cycles | 9 | S36, S40 |
 | Coverage, lines and branches | 90% at each level | slice 100% and 100%, top 100% and 98.1%; signoff's coverage check passes at both levels | C1, S36, S40 |
 | Mutants caught | 26 of 30, 14 of 20 in control | slice draw by the top bench alone 90.0% and 100% (M5: 83.3% and 90.0%), with the slice bench 100%; top draw 93.3% and 95.0%; signoff's mutants check passes at both levels | M6, S36, S40 |
-| Arbitration loop slack for the ECO | at least 100 ps | frozen slice +122.8 ps register to register, +249.4 ps into the SRAM inputs; after the ECO +41.9 ps and +190.9 ps (A14; A13 on R17 +73.3 and +189.9 ps) | R18, A14, A13 |
-| Change of the ECO | outline and pins unchanged | on A14: outline and all 655 pins identical to R18's (DEF comparison by hand); 28,804 to 31,822 cells, 4,258.1 to 4,629.8 um2 of standard cells as signoff reads them (+8.7%) | A14, S36, S39 |
+| Arbitration loop slack for the ECO | at least 100 ps | frozen slice +122.8 ps register to register, +249.4 ps into the SRAM inputs; after the ECO +74.3 ps and +191.1 ps (A15; A14 before the mend round +41.9 and +190.9 ps), so the target is missed | R18, A15, A14 |
+| Change of the ECO | outline and pins unchanged | on A15: outline and all 655 pins identical to R18's (`scripts/compare_def.py` in `make eco-slice`); 28,804 to 31,825 cells, 4,258.1 to 4,630.3 um2 of standard cells as signoff reads them (+8.7%) | A15, S36, S41 |
 | Starvation bound of the ECO | an entry aged over 16 cycles wins its bank | twelve directed cases: each breaks the bound on the frozen RTL and meets it with the patch (with the patch the longest wait is 31 cycles, in a case whose bound is 72) | ST1 |
 | Slice utilization, routed | 56% | 41.3% (4,325.7 um2 of cells), so `scripts/check_layout.tcl` fails; at 162 x 94.5 um (44.4%) 134 pins broke the slew limit after routing, at 162 x 82.08 um global routing overflowed | R18, R12, R9 |
 | Slice die area, locked goal | at most 13,341 um2 | 16,183.8 um2 (162 x 99.9 um) | R18, S36 |
 | Channels between slices | at most 12 um | 10.044 um | T15 |
-| SLVT share | at most 35% of cells | slice 0.7%, top 0.3%, ECO slice 1.6% | R18, T15, A14 |
+| SLVT share | at most 35% of cells | slice 0.7%, top 0.3%, ECO slice 1.6% | R18, T15, A15 |
 | Slice cells (planned 24,000, mapped 26,474) | | 28,804 routed | R18 |
 | Top cells of its own (planned 53,500 after synthesis) | 34,000 locked, 1.5 times allowed | 53,381 synthesized, 59,670 routed; signoff's size check passes | S40 |
 | Scan chains | about 1,000 flops | slice 4 x 1,093 or 1,094; top 16 x 1,093 or 1,094 through the slices, 11 x 949 to 953, and 68 on `pclk`; scan shift passes on R18 (make signoff at c63cf31) and T15 (by hand at 405cf51) | R18, T15 |
@@ -88,7 +92,7 @@ Only a `SIGNOFF PASS` of `signoff run` is signed off. `make model` also needs De
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: the APB crossing's unit bench, function checks of both levels with coverage and mutants, the ECO's starvation cases on the frozen and the patched RTL, the slice flow through scan stitching and placement, top synthesis, the early checks of both levels, the floorplan check, and the threshold swap round's and the slew round's checks on damaged copies |
+| `make ci` | the test command: the APB crossing's unit bench, function checks of both levels with coverage and mutants, the ECO's starvation cases on the frozen and the patched RTL, the slice flow through scan stitching and placement, top synthesis, the early checks of both levels, the floorplan check, and the threshold swap round's, the slew round's and the ECO's mend round's checks on damaged copies |
 | `make bench` | the twelve runs of the top testbench on the RTL |
 | `make unit` | the APB crossing's unit bench in Icarus, with the other side's reset resolved flop by flop at the capturing edge (in CI) |
 | `make model` | the Murphi models of the protocol (outside CI) |
@@ -98,8 +102,8 @@ Only a `SIGNOFF PASS` of `signoff run` is signed off. `make model` also needs De
 | `make place LEVEL=gxb_slice` | one level through scan stitching and detailed placement |
 | `make gds LEVEL=gxb_slice FINAL_FROM=routed` | the same, with the final database made from the routed one and the timing ECO left out (as run R7 was made) |
 | `make eco-rtl` | a copy of `rtl/` with the replay-age patch `eco/age.patch` applied, in `build/eco/rtl` |
-| `make eco-slice` | the replay-age ECO on the slice's final routed database, into `build/gxb_slice_eco`: the patch placed around the kept cells, a route of every wire, one repair round routed again in a session of its own, and the threshold swap round |
-| `make handoff` | GDS, abstract, Liberty at SS and FF, netlist, SPEF per corner and SDC per mode of each level, into `build/LEVEL/handoff`; `make handoff-LEVEL` makes one level's (the slice's from R18, H8, in `make signoff` at c63cf31; the top's from T15, H10, by hand at 405cf51; the ECO slice's last from A11, H5) |
+| `make eco-slice` | the replay-age ECO on the slice's final routed database, into `build/gxb_slice_eco`: the patch placed around the kept cells, a route of every wire, one repair round routed again in a session of its own, the threshold swap round, and the mend round (`flow/eco_mend.tcl`): each net over the slew or capacitance limit split among buffers and routed again beside the kept wires, and each net that the last route's markers name given the frozen slice's wires back where all its pins are the frozen slice's |
+| `make handoff` | GDS, abstract, Liberty at SS and FF, netlist, SPEF per corner and SDC per mode of each level, into `build/LEVEL/handoff`; `make handoff-LEVEL` makes one level's (the slice's from R18, H8, in `make signoff` at c63cf31; the top's from T15, H10, by hand at 405cf51; the ECO slice's from A15, H11, by hand at c274eaf) |
 
 The timing ECO of a level takes the repair rounds that its `eco_rounds` setting gives, each
 in `flow/eco_timing.tcl` and `flow/eco_route.tcl` (make's `eco_timing`, `eco_timing2` and
@@ -145,6 +149,7 @@ it failing on a bad input:
 | `scripts/compare_def.py FROZEN ECO` | the outline and every pin of the frozen and the ECO slice's DEF, identical or it fails |
 | `flow/eco_swap_check.tcl` | in each level's threshold swap round: no cell added, removed, moved or resized but for its flavour, and every net of every cell with its wires (`tests/eco_swap_damaged.tcl`, in CI) |
 | `flow/eco_slew_check.tcl` | in the top's slew round: no cell added, removed, moved or changed but for a size of its own cell and flavour, every signal pin where it stood, and every net with its wires (`tests/eco_slew_damaged.tcl`, in CI) |
+| `flow/eco_mend_check.tcl` | in the ECO's mend round: no kept cell moved, changed or removed, and no cell added but the buffers that the round lists (`tests/eco_mend_damaged.tcl`, in CI); the round also stops if a signal net is left without wires |
 | `flow/reference_check.tcl` (`make reference-check`) | each timed session's port budget reference register of the top, timed on the final wires: within 0.5 ps of the final timing's register for a session on routed wires, within half the hold margin for one on estimated wires, and the final register within 1 ps of each corner's mean; a missing or unreadable record fails (`tests/reference_check_bad.sh`, on the top's routed and final databases) |
 
 Two analysis scripts give figures to the run records without judging them:
@@ -202,18 +207,15 @@ Open, each with its run:
   input constraints for an ideal edge and no transition limit. A change that writes the views
   at 150 ps with a 150 ps limit on each data input was built to global route on the top (V1)
   and is on the branch `views-transition`, not merged: it has not been routed.
-- The replay-age ECO (A14, S39): its two routes each leave a short on M4 at an SRAM data pin
-  (bank 2's `sram_data_high[33]` after the first, bank 3's `sram_data_low[45]` after the repair
-  round's), where the slice's own routes leave none, as A13's 8 markers lay at bank 3's; and
-  16 pins over the slew limit, worst 426.1 ps, from the same cause as the slice's (its route
-  draws every wire again after its repair round). It meets setup (+1.2 ps on the frozen path
-  from `rst_n` into bank 1's entry clock gates, where A13 missed by 56.6 ps) and its frozen
-  table, whose exceptions `make signoff` now writes from the ECO build with `make
-  eco-frozen-except`. Its arbitration loop reads +41.9 ps register to register. The stage
-  routes every signal wire again with the placement kept: the route beside the kept frozen
-  wires segfaulted six times (A6), and two trials of a route of the changed nets alone stopped
-  with segfaults (I1, I2). The 160 added registers join no scan chain. Rows in
-  `signoff/pending`.
+- The replay-age ECO (A15, S41): `SIGNOFF OPEN` on the outline goal alone, which it keeps
+  from the slice (row in `signoff/pending`). Its arbitration loop reads +74.3 ps register to
+  register against the 100 ps target (A14 before the mend round: +41.9 ps). Its stages route
+  every signal wire again with the placement kept (the route beside the kept frozen wires
+  segfaulted six times on R16, A6, and two trials of a route of the changed nets alone stopped
+  with segfaults, I1, I2), and each such route of A14 left a short at an SRAM data pin and a
+  net over the slew limit; the mend round after the swap round mends both beside the kept
+  wires (`runs/eco_mend.rst`). It meets setup by +1.2 ps on the frozen path from `rst_n` into
+  bank 1's entry clock gates. The 160 added registers join no scan chain.
 - Release 1.0 is not tagged: no run has ended with every level built and signed off in one
   piece, and the one-piece run takes over six hours at its thread counts.
 - Weaknesses: the ECO's wait bound assumes beats on alternate bank pairs, which the top always
@@ -228,9 +230,11 @@ Open, each with its run:
   The top's sessions on estimated wires choose a register that the final wires clock up to
   6.6 ps (SS) and 3.8 ps (FF) from the final one (T15), within the reference check's 7.5 ps; the
   repair's 15 ps of hold margin covers it. The slew round mends only INVx1 drivers with a free
-  site beside them and lists any other. Stage records were written anew without running the
-  stages where a change left a stage's code path as it was (the new shared scripts, at the
-  slice and the ECO slice; the slice's clock tree stage, run again once, wrote a database
-  identical to R18's, byte for byte) or changed only comments (the header of
-  `flow/reference.tcl` and the top's settings); no build from an empty folder has run at this
-  commit.
+  site beside them and lists any other. The ECO's mend round gives back the frozen slice's
+  wires only to a marker net whose pins are all the frozen slice's; it routes any other again,
+  which for the shorted net drew the same short twice (N1, N2). Stage records were written
+  anew without running the stages where a change left a stage's code path as it was (the new
+  shared scripts, at the slice and the ECO slice; the slice's clock tree stage, run again
+  once, wrote a database identical to R18's, byte for byte) or changed only comments (the
+  header of `flow/reference.tcl`, the top's settings, and the names of the trials in the mend
+  round's header after A15); no build from an empty folder has run at this commit.
