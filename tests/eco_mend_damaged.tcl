@@ -3,24 +3,8 @@
 # pass; an unlisted added cell, a listed cell that is no buffer, a listed name that is no new
 # cell, a moved cell, a changed master and a removed cell must each stop the check. DATABASE
 # names the database, LEVEL its level (by default gxb_slice).
-set level gxb_slice
-if {[info exists ::env(LEVEL)]} {
-  set level $::env(LEVEL)
-}
-source flow/platform.tcl
-source flow/config/$level.tcl
+source tests/damaged_database.tcl
 source flow/eco_mend_check.tcl
-read_lef $tech_lef
-foreach lef $cell_lefs {
-  read_lef $lef
-}
-foreach macro $macros {
-  read_lef $macro_lef($macro)
-}
-read_db $::env(DATABASE)
-set block [ord::get_db_block]
-set db [ord::get_db]
-set failures 0
 set record [mend_record $block]
 puts "eco_mend_damaged: $level from $::env(DATABASE), [dict size $record] cells"
 

@@ -3,25 +3,9 @@
 # pins, must pass; a resize that moves a pin, a move, a change of flavour, an added cell and,
 # where the database has wires, a net without its wires must each stop the check. DATABASE
 # names the database, LEVEL its level (by default gxb_slice).
-set level gxb_slice
-if {[info exists ::env(LEVEL)]} {
-  set level $::env(LEVEL)
-}
-source flow/platform.tcl
-source flow/config/$level.tcl
+source tests/damaged_database.tcl
 source flow/eco_swap_check.tcl
 source flow/eco_slew_check.tcl
-read_lef $tech_lef
-foreach lef $cell_lefs {
-  read_lef $lef
-}
-foreach macro $macros {
-  read_lef $macro_lef($macro)
-}
-read_db $::env(DATABASE)
-set block [ord::get_db_block]
-set db [ord::get_db]
-set failures 0
 set record [slew_record $block]
 puts "eco_slew_damaged: $level from $::env(DATABASE), [dict size $record] cells"
 

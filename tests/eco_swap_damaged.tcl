@@ -2,24 +2,8 @@
 # The copy is changed in memory only. A plain threshold swap must pass; a resize, a move, an
 # added cell and, where the database has wires, a net without its wires must each stop the
 # check. DATABASE names the database, LEVEL its level (by default gxb_slice).
-set level gxb_slice
-if {[info exists ::env(LEVEL)]} {
-  set level $::env(LEVEL)
-}
-source flow/platform.tcl
-source flow/config/$level.tcl
+source tests/damaged_database.tcl
 source flow/eco_swap_check.tcl
-read_lef $tech_lef
-foreach lef $cell_lefs {
-  read_lef $lef
-}
-foreach macro $macros {
-  read_lef $macro_lef($macro)
-}
-read_db $::env(DATABASE)
-set block [ord::get_db_block]
-set db [ord::get_db]
-set failures 0
 set record [swap_record $block]
 puts "eco_swap_damaged: $level from $::env(DATABASE), [dict size $record] cells"
 
