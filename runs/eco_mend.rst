@@ -86,9 +86,18 @@ S41, F19 and H11
 Open
 ~~~~
 
-- The round runs at the ECO level only. The slice's own 20 slew pins (S36) lie on ``wr_data``
-  nets of its last repair round's route; the round has not been applied to the slice, since a
-  new slice database makes the top and the ECO run again.
+- The round runs at the ECO level only, since a new slice database makes the top and the ECO
+  run again. Trial N3 (by hand, outside make, 6 threads, on R18's swap database with its
+  third round's extraction, writing only into a scratch folder) ran a copy of the round on the
+  slice: its 20 slew pins lie on 16 two-load nets whose repair buffers (``wireNNNN``) drive
+  two registers 40 to 80 um apart, each split into two one-load groups. The first route stopped
+  with DRT-1231 on two register D pins of untouched nets; with those two nets' wires dropped
+  too, the route ended with 0 markers after six passes (11 minutes). Timed on its own
+  extraction at SS in the flow's mode, 5 pins stay over the limit, all on the inputs of the
+  added buffers (worst 430.8 ps), against 20 on R18's database timed the same way: a buffer
+  placed amid a group far from the driver moves the long wire in front of itself. The round
+  places such buffers no better, and has no retry on DRT-1231
+  (``excerpts/slice_mend_trial_N3.txt``).
 - Restoring the frozen slice's wires serves only nets whose pins are all the frozen slice's at
   the same places; a marker net with an ECO cell on it is routed again, which N1 and N2 show
   may draw the same marker.

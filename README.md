@@ -195,8 +195,11 @@ Open, each with its run:
   38 scan-enable pins (S32); R18's 20% split that net and left these. A slew round that keeps
   the other wires stopped in its route (DRT-1231, `runs/top_repair.rst`; not landed), and the
   top's slew round, which sizes in place, cannot serve these BUFx2 drivers, since among the
-  kit's sizes of one cell only INVx1 and INVx2 share their pins' shapes. Row in
-  `signoff/pending`.
+  kit's sizes of one cell only INVx1 and INVx2 share their pins' shapes. A copy of the ECO's
+  mend round run on R18 by hand (N3, `runs/eco_mend.rst`) split these 16 two-load nets and
+  routed them beside the kept wires with 0 markers, and left 5 pins over the limit on the
+  inputs of the buffers that it added, since it places a buffer amid loads far from the
+  driver; it is not part of the slice's flow. Row in `signoff/pending`.
 - The slice's routed utilization, 41.3% (R18) against 56%, and the locked outline goal,
   16,183.8 um2 against 13,341 um2. At 162 x 94.5 um the slice routed but 134 pins stayed over
   the slew limit (R12), and at 162 x 82.08 um global routing overflowed (R9, R10); the demand
