@@ -180,10 +180,12 @@ Closed: the specification, the protocol models, the RTL of both levels (frozen, 
 top testbench with its workload figures, coverage and mutants at both levels (in CI), the
 flow from synthesis to GDS at both levels, with each level's timing ECO ending in the
 threshold swap round (at the top followed by the slew round), the top's port budget
-reference taken as the final timing takes it (T15, `make reference-check`), the slice's port budgets set once from flat timing (F5,
-`doc/slice_budgets.rst`), the unit sizes in the plan (U1), the replay-age ECO's
+reference taken as the final timing takes it (T15, `make reference-check`), the slice's port
+budgets set once from flat timing (F5, `doc/slice_budgets.rst`), the unit sizes in the plan
+(U1), the replay-age ECO's
 specification after its review (rows R21 to R24 of the review table), its model runs, RTL
-patch and starvation cases (ST1, in CI), and the integration notes (`doc/integration.rst`).
+patch and starvation cases (ST1, in CI), the ECO slice's routing, lvs and slew limits after
+its mend round (A15, S41), and the integration notes (`doc/integration.rst`).
 
 Open, each with its run:
 - The slice's electrical check (S36): 20 pins over the 320 ps slew limit at SS on 3-pin
