@@ -136,7 +136,9 @@ The slice's figures are those of ``make signoff`` at commit c63cf31; the top's (
 flat timing's with the frozen slice (F17) and the IR split's (O11) come from runs by hand with
 the inputs of commit 405cf51, and the ECO slice's (A15, S41) and flat timing's with it (F19)
 from runs by hand with the inputs of commit c274eaf, on that ``make signoff``'s ECO stages up
-to the swap round. No release is tagged.
+to the swap round. A build from an empty folder at commit
+7ee7769 gives another slice than R18 (R19) and so another top, which on two other machines
+(K1) missed the two top items below. No release is tagged.
 
 .. list-table::
    :header-rows: 1
@@ -159,6 +161,11 @@ to the swap round. No release is tagged.
      - open on the slice's ``SIGNOFF OPEN`` (S36); every other check of the top passes, hold
        +9.8 ps at FF and no pin over the slew limit among them
      - S40
+   * - Top hold at FF and clock-pin slew at TT, build from a clean checkout at 7ee7769
+     - hold -8.658 ps from ``u_merge.due_length[121]_reg/QN`` to
+       ``u_merge.due_length[112]_reg/SI``; 86.031 ps of slew at ``eng_pkt_time[16]_reg/CLK``
+       against 60 ps; both in func and scan_shift, neither repaired by the flow after its route
+     - K1
    * - Flat timing of R18 and T15
      - every check passes at SS and FF in func and scan_shift: setup +20.5 ps (top to slice
        +72.9 ps, slice to top +121.9 ps), hold +7.0 ps at FF (top to slice +22.2 ps, slice to top

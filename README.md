@@ -34,13 +34,17 @@ own, setup (+20.5 ps), hold (+9.8 ps at FF) and the slew limits among them, and 
 check stays open on the slice's `SIGNOFF OPEN`. Flat timing passes every check at SS and FF
 with the frozen slice and with the ECO slice. The ECO slice gives `SIGNOFF OPEN`: it meets
 timing (+1.2 ps), its frozen table, routing, lvs and the slew limits, and only the outline goal
-that it keeps from the slice is open. Each miss is listed in
+that it keeps from the slice is open. A build from an empty folder at 7ee7769 makes another
+slice than R18 (R19: 58 pins over the slew limit where R18 left 20) and so another top: in
+K1, that build on two other machines, the top missed hold at FF by 8.7 ps on one scan path and
+the 60 ps clock-pin slew limit at TT at one register (86.0 ps), both now on the pending list
+(`runs/clean_build.rst`). Each miss is listed in
 `signoff/pending` or below, and every figure names its run in `runs/runs.rst`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Core clock at SS, 5% OCV | 1,176 ps | slice +11.2 ps; top +20.5 ps; ECO slice +1.2 ps; flat in func +20.5 ps (top to slice +72.9 ps, slice to top +121.9 ps), with the ECO slice +8.8 ps | S36, S40, S41, F17, F19 |
-| Hold at SS and FF | 8 ps uncertainty | slice +21.0 ps at SS, +14.3 ps at FF; top +23.4 ps at SS, +9.8 ps at FF, the engine input ports +14.5 ps at FF; ECO slice +13.3 ps at FF; flat +23.4 ps at SS and +7.0 ps at FF, top to slice +22.2 ps and slice to top +17.8 ps at FF; with the ECO slice +5.1 ps at FF, across the boundary +18.2 and +31.2 ps | R18, S36, T15, S40, S41, F17, F19 |
+| Hold at SS and FF | 8 ps uncertainty | slice +21.0 ps at SS, +14.3 ps at FF; top +23.4 ps at SS, +9.8 ps at FF, the engine input ports +14.5 ps at FF; ECO slice +13.3 ps at FF; flat +23.4 ps at SS and +7.0 ps at FF, top to slice +22.2 ps and slice to top +17.8 ps at FF; with the ECO slice +5.1 ps at FF, across the boundary +18.2 and +31.2 ps; K1 (a build from a clean checkout at 7ee7769): top -8.7 ps at FF, pending | R18, S36, T15, S40, S41, F17, F19, K1 |
 | Routing markers | none | slice none; top none after 22 passes (111 minutes); ECO slice none after its mend round, where each route of A14 had left a short at an SRAM data pin (A15; routing and lvs pass in S41) | S36, T15, S40, A15, S41 |
 | Static IR, slice | 0.5% | 0.355% VDD, 0.347% VSS | S36 |
 | Signoff, slice | `SIGNOFF PASS` | `SIGNOFF OPEN`: 27 checks pass; electrical (20 pins over the slew limit at SS, worst 570.9 ps, on wr_data nets) and the outline goal are open on their rows | S36 |
@@ -208,6 +212,14 @@ Open, each with its run:
   analysis is in `runs/slice_outline.rst`. Rows in `signoff/pending`.
 - The top's levels check (S40) is open on the slice's `SIGNOFF OPEN`. Row in
   `signoff/pending`.
+- The top's hold at FF and clock-pin slew at TT (K1, `runs/clean_build.rst`): -8.658 ps from
+  `u_merge.due_length[121]_reg/QN` to `u_merge.due_length[112]_reg/SI`, and 86.031 ps at
+  `eng_pkt_time[16]_reg/CLK` against 60 ps, in func and scan_shift. The flow's repairs leave
+  internal paths at about the 15 ps hold margin on estimated wires (T16: +14.0 and +13.6 ps),
+  one global route against another moved the worst hold at FF by 16 ps (D6), and after the
+  route only the threshold swap round repairs hold, which a direct QN to SI path cannot take;
+  no session of the flow times the clock pins at TT. A mend round on the routed wires for both
+  is not written yet. Rows in `signoff/pending`.
 - The slice views' input transition (V1, `runs/view_transition.rst`): the views carry scalar
   input constraints for an ideal edge and no transition limit. A change that writes the views
   at 150 ps with a 150 ps limit on each data input was built to global route on the top (V1)
@@ -242,4 +254,6 @@ Open, each with its run:
   shared scripts, at the slice and the ECO slice; the slice's clock tree stage, run again
   once, wrote a database identical to R18's, byte for byte) or changed only comments (the
   header of `flow/reference.tcl`, the top's settings, and the names of the trials in the mend
-  round's header after A15); no build from an empty folder has run at this commit.
+  round's header after A15). The build from an empty folder at 7ee7769 (R19, T16) made
+another slice than R18 (the stage at which the two first part is not known), and its top did
+not finish (`runs/clean_build.rst`).
