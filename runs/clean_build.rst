@@ -16,14 +16,19 @@ R19 and T16: the same command here
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``make signoff`` ran at 7ee7769 on this machine from an empty build folder (slice 14 threads,
-top 8, ECO 6). The slice (R19) took 11,605 s to its views. The top (T16) reached detailed
-routing, and the ECO slice (A16) its route, when the session ended; neither finished, and the
-slice's signoff run in it (S42) is recorded below as far as it went.
+top 8, ECO 6). The slice (R19) took 11,605 s to its views. The ECO slice (A16) was stopped
+in its repair round's route to free cores, and the top (T16) was in detailed routing when the
+session ended; neither finished. The
+slice's signoff run in it, S42, gave ``SIGNOFF OPEN``: 27 checks pass, slack among them (setup
++9.4 ps, hold +14.1 ps), and electrical and the outline goal are open on their rows, with 50
+pins over the slew limit at SS, 47 at TT and 48 at FF (worst
+``gen_bank[2].u_bank.u_sram_high.wdata[31]_reg/D``, 489.7 ps at SS).
 
-R19 is not R18, the slice that ``make signoff`` at c63cf31 made (inputs of the slice's stages
-were changed since in their text and order of sessions, with the slice's path meant to stay
-the same). R18's logs before its first repair round were not kept, so the first stage at which
-the two part is not known; they differ from the first repair round on:
+R19 is not R18, the slice that ``make signoff`` at c63cf31 made. The scripts of the slice's
+stages changed in their text since then, with the slice's path meant to stay the same, and the
+slice's clock tree stage, run again once after those changes, had written R18's database byte
+for byte. R18's logs and databases before its first repair round were not kept, so the stage at
+which R19 first parts from R18 is not known; the two differ from the first repair round on:
 
 .. list-table::
    :header-rows: 1
