@@ -11,13 +11,15 @@ NUM_THREADS ?= 8
 level_threads = $(or $(NUM_THREADS_$(1)),$(NUM_THREADS))
 BUILD := build
 # The final stage starts from the timing ECO's threshold swap round, or from its slew round
-# where the level's eco_slew setting asks for one, or with FINAL_FROM=routed from the routed
+# where the level's eco_slew setting asks for one, or from the mend round after the slew round
+# where its route_mend setting asks for that, or with FINAL_FROM=routed from the routed
 # database when the ECO is left out. A level's eco_rounds setting gives the
 # number of repair rounds, each routed again, before the swap round, which routes nothing
 # (0 to 3; with none the swap round reads the routed database).
 FINAL_FROM ?=
 export NUM_THREADS
-final_from = $(or $(FINAL_FROM),$(if $(filter 1,$(call setting,$(1),eco_slew,0)),eco_slewed,eco_swapped))
+final_from = $(or $(FINAL_FROM),$(if $(filter 1,$(call setting,$(1),route_mend,0)),route_mended,$(if \
+  $(filter 1,$(call setting,$(1),eco_slew,0)),eco_slewed,eco_swapped)))
 swap_from = $(word $(shell expr $(call setting,$(1),eco_rounds) + 1),routed eco eco2 eco3)
 
 ifeq ($(FLOW_HOME),)
@@ -245,6 +247,38 @@ $(BUILD)/%/stamps/eco_slew: flow/eco_slew.tcl flow/eco_slew_check.tcl flow/eco_s
 $(BUILD)/%/eco_slewed.odb: $(BUILD)/%/stamps/eco_slew
 	$(call openroad_stage,eco_slew,,CORNERS="SS FF" SWAP_FROM=$(call swap_from,$*))
 
+# Mend round on the routed wires after the slew round, where the level's route_mend setting
+# asks for it (flow/route_mend.tcl): its clock part on the slew round's database and the swap
+# round's extraction, then the hold part on the clock part's own extraction. Each part routes
+# only the nets that it changes. A pin that the router finds without an access point stops a
+# part (DRT-1231, on kept nets too): each such pin is listed, and the part runs again with its
+# net's wires dropped, up to five tries. Any other failure stops the rule at once.
+mend_part = @log=$(BUILD)/$*/logs/route_mend_$(1).log; \
+  list=$(BUILD)/$*/reports/route_mend_$(1)_no_access.txt; rm -f $$list; \
+  for attempt in 1 2 3 4 5; do \
+  echo "flow: $* route_mend_$(1)"; start=$$SECONDS; \
+  if LEVEL=$* NUM_THREADS=$(call level_threads,$*) CORNERS="SS TT FF" MEND_PART=$(1) MEND_FROM=$(2) \
+    SWAP_FROM=$(3) MEND_OUT=$(4) MEND_NO_ACCESS=$$list openroad -exit -no_init -no_splash \
+    -threads $(call level_threads,$*) -log $$log flow/route_mend.tcl > /dev/null; then \
+    ! grep -E '^\[WARNING STA-(0[0-9]+|[2-9][0-9]+)\] .* not found' $$log || \
+    { echo "flow: a constraint of $* route_mend_$(1) matches nothing"; exit 1; }; \
+    echo "flow: $* route_mend_$(1) took $$((SECONDS - start)) s"; exit 0; fi; \
+  grep -q 'DRT-1231\] Pin ' $$log || { tail -20 $$log; exit 1; }; \
+  grep -o 'DRT-1231\] Pin [^ ]*' $$log | cut -d' ' -f3 >> $$list; \
+  cp $$log $(BUILD)/$*/logs/route_mend_$(1)_try$$attempt.log; \
+  echo "flow: $* route_mend_$(1) stopped on DRT-1231, $$(sort -u $$list | wc -l) pins so far"; \
+  done; exit 1
+
+$(BUILD)/%/stamps/route_mend: flow/route_mend.tcl flow/eco_mend_check.tcl flow/eco_extract.tcl \
+  flow/fences.tcl flow/reference.tcl flow/config/%.tcl constraints/%.sdc $(COMMON) \
+  $(BUILD)/%/eco_slewed.odb FORCE
+	@$(stamp)
+
+$(BUILD)/%/route_mended.odb: $(BUILD)/%/stamps/route_mend
+	$(call mend_part,clock,eco_slewed,$(call swap_from,$*),route_mend_clock)
+	$(call openroad_stage,eco_extract,_route_mend,SWAP_FROM=route_mend_clock)
+	$(call mend_part,hold,route_mend_clock,route_mend_clock,route_mended)
+
 # Fill, final database, DEF, netlist and parasitics
 $(BUILD)/%/stamps/final: flow/final.tcl flow/config/%.tcl constraints/%.sdc $(COMMON) \
   $(BUILD)/%/$$(call final_from,$$*).odb FORCE
@@ -305,7 +339,8 @@ $(SLICE_VIEWS) &: $(BUILD)/gxb_slice/stamps/views
 # the top's chains pass the slice's
 $(BUILD)/gxb_top/stamps/floorplan: flow/engine_pins.tcl
 $(foreach stage,floorplan scan pdn global_place scan_stitch repair_design detail_place \
-  place_report cts repair_timing global_route detail_route eco_timing eco_route eco_swap eco_slew final \
+  place_report cts repair_timing global_route detail_route eco_timing eco_route eco_swap eco_slew \
+  route_mend final \
   final_report reference_check,\
   $(BUILD)/gxb_top/stamps/$(stage)): $(SLICE_VIEWS)
 $(BUILD)/gxb_top/stamps/scan_stitch: $(BUILD)/gxb_slice/reports/scan_chains.tsv

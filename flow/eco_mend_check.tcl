@@ -1,4 +1,13 @@
-# Check of the replay-age ECO's mend round (eco_mend.tcl), shared with tests/eco_mend_damaged.tcl
+# Check of the replay-age ECO's mend round (eco_mend.tcl) and of the mend round on the routed
+# wires (route_mend.tcl), shared with tests/eco_mend_damaged.tcl
+
+# The kit's delay cells, which the hold part of the routed-wire mend round adds
+set mend_delay_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+
+# The pattern that allows exactly the masters listed
+proc mend_allowed {masters} {
+  return "^([join $masters |])\$"
+}
 
 # Each cell's master and place
 proc mend_record {block} {
@@ -10,9 +19,9 @@ proc mend_record {block} {
 }
 
 # Stop unless every cell of the record keeps its master and its place, and the cells that are
-# not in the record are exactly the buffers that the round lists as added. Returns the number
-# of added cells.
-proc check_mend {block before added} {
+# not in the record are exactly the cells that the round lists as added, each of a master that
+# the pattern allows (by default a buffer). Returns the number of added cells.
+proc check_mend {block before added {allowed {^BUFx[0-9]+f?_ASAP7_75t_L$}}} {
   set names [dict create]
   foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -22,8 +31,8 @@ proc check_mend {block before added} {
       if {$name ni $added} {
         error "eco: the mend round added $name ($master), which it does not list"
       }
-      if {![regexp {^BUFx[0-9]+f?_ASAP7_75t_L$} $master]} {
-        error "eco: the mend round added $name as $master, not a buffer"
+      if {![regexp $allowed $master]} {
+        error "eco: the mend round added $name as $master, which $allowed does not allow"
       }
       continue
     }

@@ -1,14 +1,16 @@
 # Fill, extraction and the final views
 set ::clock_tree_built 1
 source flow/load.tcl
-# From the timing ECO's threshold swap round (eco_swapped) or its slew round (eco_slewed), from
-# a repair round's database (eco, eco2, eco3), or from the routed one, as make's FINAL_FROM says
+# From the timing ECO's threshold swap round (eco_swapped), its slew round (eco_slewed) or the
+# mend round after it (route_mended), from a repair round's database (eco, eco2, eco3), or from
+# the routed one, as make's FINAL_FROM says
 set final_from eco
 if {[info exists ::env(FINAL_FROM)] && $::env(FINAL_FROM) ne ""} {
   set final_from $::env(FINAL_FROM)
 }
-if {$final_from ni {eco_swapped eco_slewed eco eco2 eco3 routed}} {
-  error "final: FINAL_FROM is $final_from, not eco_swapped, eco_slewed, eco, eco2, eco3 or routed"
+if {$final_from ni {eco_swapped eco_slewed route_mended eco eco2 eco3 routed}} {
+  error "final: FINAL_FROM is $final_from, not eco_swapped, eco_slewed, route_mended, eco, eco2,\
+    eco3 or routed"
 }
 puts "final: from the $final_from database"
 read_checkpoint $final_from

@@ -106,6 +106,17 @@ set eco_swap_hold_margin 5
 # have the same shapes, and routes nothing; its check stops it if any wire or pin changes
 # (flow/eco_slew.tcl, flow/eco_slew_check.tcl)
 set eco_slew 1
+# A mend round on the routed wires follows the slew round (flow/route_mend.tcl). Its clock part
+# gives a clock net with a sink over mend_clock_slew (ps) at TT a second driver amid the far
+# sinks; its hold part then puts a delay cell ahead of each endpoint below mend_hold_margin
+# (ps) at FF, on the clock part's extracted wires. Each routes only the nets that it changes.
+# Run K1 (make signoff at 7ee7769 from a clean checkout, on two other machines) read 86.0 ps of
+# clock slew at TT at eng_pkt_time[16]_reg/CLK against signoff's 60 ps, and -8.7 ps of hold at
+# FF from u_merge.due_length[121]_reg/QN to due_length[112]_reg/SI, where the repairs had kept
+# 15 ps on estimated wires.
+set route_mend 1
+set mend_clock_slew 48
+set mend_hold_margin 10
 
 # Routing
 # T11's route left 3 markers after its ten passes, the last passes taking 0.5 to 3.5 minutes
