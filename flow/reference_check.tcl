@@ -7,7 +7,8 @@
 # - this session's choice is not the final report's (reports/clock_reference.tsv);
 # - the final register is more than final_tolerance from the mean arrival at a corner, since
 #   signoff, one corner at a time, counts from the register nearest that corner's mean;
-# - a session on extracted routed wires has a register that the final wires clock more than
+# - a session on extracted routed wires (the ECO rounds, the swap and slew rounds and the mend
+#   round's two parts) has a register that the final wires clock more than
 #   routed_tolerance apart from the final register at a corner;
 # - a session on estimated wires (after the tree, on global routes) has one more than the
 #   level's reference_tolerance apart.
@@ -49,6 +50,9 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
 lappend sessions eco_swap routed
 if {[info exists eco_slew] && $eco_slew} {
   lappend sessions eco_slew routed
+}
+if {[info exists route_mend] && $route_mend} {
+  lappend sessions route_mend_clock routed route_mend_hold routed
 }
 
 read_db $final_db

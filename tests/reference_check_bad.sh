@@ -47,6 +47,7 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
 }
 lappend sessions eco_swap
 if {[info exists eco_slew] && $eco_slew} { lappend sessions eco_slew }
+if {[info exists route_mend] && $route_mend} { lappend sessions route_mend_clock route_mend_hold }
 puts $sessions
 EOF
 )

@@ -96,7 +96,7 @@ Only a `SIGNOFF PASS` of `signoff run` is signed off. `make model` also needs De
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: the APB crossing's unit bench, function checks of both levels with coverage and mutants, the ECO's starvation cases on the frozen and the patched RTL, the slice flow through scan stitching and placement, top synthesis, the early checks of both levels, the floorplan check, and the threshold swap round's, the slew round's and the ECO's mend round's checks on damaged copies |
+| `make ci` | the test command: the APB crossing's unit bench, function checks of both levels with coverage and mutants, the ECO's starvation cases on the frozen and the patched RTL, the slice flow through scan stitching and placement, top synthesis, the early checks of both levels, the floorplan check, and the threshold swap round's, the slew round's and the mend rounds' check on damaged copies |
 | `make bench` | the twelve runs of the top testbench on the RTL |
 | `make unit` | the APB crossing's unit bench in Icarus, with the other side's reset resolved flop by flop at the capturing edge (in CI) |
 | `make model` | the Murphi models of the protocol (outside CI) |
@@ -120,7 +120,16 @@ the top none. A level whose `eco_slew` setting asks for it (the top) ends with a
 over the slew or capacitance limit, only to a size of its own cell and flavour whose signal
 pins have the same shapes (among the kit's sizes, INVx1 to INVx2), where the added width falls
 on free sites, so it too keeps every wire and routes nothing, and it lists the drivers that
-have no such size.
+have no such size. A level whose `route_mend` setting asks for it (the top) then takes a mend
+round on its routed wires (`flow/route_mend.tcl`, make's `route_mend`), in two parts, each on
+extracted wires and each routing again only the nets that it changes, beside the kept wires.
+The clock part gives each clock net with a sink over the level's `mend_clock_slew` at TT a
+second driver of the same clock buffer, fed from the same net, amid the far sinks. The hold
+part, on the clock part's own extraction, puts the smallest of the kit's delay cells that
+reaches the level's `mend_hold_margin` at FF ahead of each endpoint below it, where setup
+keeps the swap round's margin, and lists any endpoint that it leaves. Each part legalizes its
+cells with every other cell locked, and runs again with the listed nets' wires dropped when
+the router finds a pin without an access point (DRT-1231).
 
 The SDC counts the port budgets from the register nearest the mean clock arrival, which it
 chooses from the arrivals that the session can time when it is read. At a level whose
@@ -153,7 +162,7 @@ it failing on a bad input:
 | `scripts/compare_def.py FROZEN ECO` | the outline and every pin of the frozen and the ECO slice's DEF, identical or it fails |
 | `flow/eco_swap_check.tcl` | in each level's threshold swap round: no cell added, removed, moved or resized but for its flavour, and every net of every cell with its wires (`tests/eco_swap_damaged.tcl`, in CI) |
 | `flow/eco_slew_check.tcl` | in the top's slew round: no cell added, removed, moved or changed but for a size of its own cell and flavour, every signal pin where it stood, and every net with its wires (`tests/eco_slew_damaged.tcl`, in CI) |
-| `flow/eco_mend_check.tcl` | in the ECO's mend round: no kept cell moved, changed or removed, and no cell added but the buffers that the round lists (`tests/eco_mend_damaged.tcl`, in CI); the round also stops if a signal net is left without wires |
+| `flow/eco_mend_check.tcl` | in the ECO's mend round: no kept cell moved, changed or removed, and no cell added but the buffers that the round lists; in each part of the top's mend round on routed wires, the same with the level's clock buffers (clock part) or the kit's delay cells (hold part) in place of the buffers (`tests/eco_mend_damaged.tcl`, in CI); each round also stops if a signal net is left without wires |
 | `flow/reference_check.tcl` (`make reference-check`) | each timed session's port budget reference register of the top, timed on the final wires: within 0.5 ps of the final timing's register for a session on routed wires, within half the hold margin for one on estimated wires, and the final register within 1 ps of each corner's mean; a missing or unreadable record fails (`tests/reference_check_bad.sh`, on the top's routed and final databases) |
 
 Two analysis scripts give figures to the run records without judging them:
