@@ -110,10 +110,8 @@ set eco_slew 1
 # gives a clock net with a sink over mend_clock_slew (ps) at TT a second driver amid the far
 # sinks; its hold part then puts a delay cell ahead of each endpoint below mend_hold_margin
 # (ps) at FF, on the clock part's extracted wires. Each routes only the nets that it changes.
-# Run K1 (make signoff at 7ee7769 from a clean checkout, on two other machines) read 86.0 ps of
-# clock slew at TT at eng_pkt_time[16]_reg/CLK against signoff's 60 ps, and -8.7 ps of hold at
-# FF from u_merge.due_length[121]_reg/QN to due_length[112]_reg/SI, where the repairs had kept
-# 15 ps on estimated wires.
+# The targets keep 12 ps of the 60 ps clock-pin slew limit and 10 ps of hold in hand for the
+# difference between the round's extraction and sign-off's.
 set route_mend 1
 set mend_clock_slew 48
 set mend_hold_margin 10
