@@ -138,7 +138,10 @@ the inputs of commit 405cf51, and the ECO slice's (A15, S41) and flat timing's w
 from runs by hand with the inputs of commit c274eaf, on that ``make signoff``'s ECO stages up
 to the swap round. A build from an empty folder at commit
 7ee7769 gives another slice than R18 (R19) and so another top, which on two other machines
-(K1) missed the two top items below. No release is tagged.
+(K1) missed the two top items below. The top's flow now ends with a mend round on its routed
+wires for those two items; a build from a clean checkout at commit 2952654 (K3) made a third
+slice (R20) and its top did not finish, so no top layout with the round has finished and T15
+is the last finished top. No release is tagged.
 
 .. list-table::
    :header-rows: 1
@@ -164,8 +167,9 @@ to the swap round. A build from an empty folder at commit
    * - Top hold at FF and clock-pin slew at TT, build from a clean checkout at 7ee7769
      - hold -8.658 ps from ``u_merge.due_length[121]_reg/QN`` to
        ``u_merge.due_length[112]_reg/SI``; 86.031 ps of slew at ``eng_pkt_time[16]_reg/CLK``
-       against 60 ps; both in func and scan_shift, neither repaired by the flow after its route
-     - K1
+       against 60 ps; both in func and scan_shift; the mend round on routed wires that the
+       top's flow now ends with has not run through a finished top (K3)
+     - K1, K3
    * - Flat timing of R18 and T15
      - every check passes at SS and FF in func and scan_shift: setup +20.5 ps (top to slice
        +72.9 ps, slice to top +121.9 ps), hold +7.0 ps at FF (top to slice +22.2 ps, slice to top

@@ -37,8 +37,11 @@ timing (+1.2 ps), its frozen table, routing, lvs and the slew limits, and only t
 that it keeps from the slice is open. A build from an empty folder at 7ee7769 makes another
 slice than R18 (R19: 58 pins over the slew limit where R18 left 20) and so another top: in
 K1, that build on two other machines, the top missed hold at FF by 8.7 ps on one scan path and
-the 60 ps clock-pin slew limit at TT at one register (86.0 ps), both now on the pending list
-(`runs/clean_build.rst`). Each miss is listed in
+the 60 ps clock-pin slew limit at TT at one register (86.0 ps), both on the pending list
+(`runs/clean_build.rst`). The top's flow now ends with a mend round on its routed wires for
+those two items; a build from a clean checkout at 2952654 (K3, `runs/route_mend.rst`) made
+another slice again (R20) and was in the mend round of its top (T17) when the session ended, so no
+top layout with the round has finished, and the last finished top is T15. Each miss is listed in
 `signoff/pending` or below, and every figure names its run in `runs/runs.rst`.
 
 | Target | Limit | Measured | Run |
@@ -223,12 +226,17 @@ Open, each with its run:
   `signoff/pending`.
 - The top's hold at FF and clock-pin slew at TT (K1, `runs/clean_build.rst`): -8.658 ps from
   `u_merge.due_length[121]_reg/QN` to `u_merge.due_length[112]_reg/SI`, and 86.031 ps at
-  `eng_pkt_time[16]_reg/CLK` against 60 ps, in func and scan_shift. The flow's repairs leave
-  internal paths at about the 15 ps hold margin on estimated wires (T16: +14.0 and +13.6 ps),
-  one global route against another moved the worst hold at FF by 16 ps (D6), and after the
-  route only the threshold swap round repairs hold, which a direct QN to SI path cannot take;
-  no session of the flow times the clock pins at TT. A mend round on the routed wires for both
-  is not written yet. Rows in `signoff/pending`.
+  `eng_pkt_time[16]_reg/CLK` against 60 ps, in func and scan_shift, in a build from a clean
+  checkout at 7ee7769. The mend round on the routed wires (above) is for both, and no finished
+  top layout has been through it: K3's top (T17, `runs/route_mend.rst`) was routing the
+  round's clock part when the session ended. On a routed copy of the slice with raised
+  targets (D9), the clock part split one leaf and routed it with 0 markers, and hold at FF fell
+  from +13.9 to +3.4 ps on its wires, which is the hold part's to mend; the hold part's route
+  did not run there. Rows in `signoff/pending`, with K1's figures.
+- T17's detailed route left one short on M2 (`rsp_data2[237]` against
+  `clknet_leaf_541_clk_regs`), and its swap round one pin over the slew limit behind a BUFx3
+  that the slew round has no size in place for; the mend round as written takes neither, and
+  no signoff run has read them (`runs/route_mend.rst`).
 - The slice views' input transition (V1, `runs/view_transition.rst`): the views carry scalar
   input constraints for an ideal edge and no transition limit. A change that writes the views
   at 150 ps with a 150 ps limit on each data input was built to global route on the top (V1)
@@ -265,4 +273,8 @@ Open, each with its run:
   header of `flow/reference.tcl`, the top's settings, and the names of the trials in the mend
   round's header after A15). The build from an empty folder at 7ee7769 (R19, T16) made
 another slice than R18 (the stage at which the two first part is not known), and its top did
-not finish (`runs/clean_build.rst`).
+not finish (`runs/clean_build.rst`); the build from a clean checkout at 2952654 (K3) made a
+third slice (R20: 28 pins over the slew limit at SS and setup +2.8 ps in S43), and its top
+did not finish either (`runs/route_mend.rst`). S43 compared no locked limits, since that
+checkout lay where the locked limits are not. The top's mend round has run on a routed copy
+of the slice alone (D9), where its clock part routed and its hold part did not.
