@@ -70,10 +70,12 @@ reads; no top stage had run.
   nets that it changed (``runs/excerpts/top_mend_T17.txt``).
 - The clock part's first route stopped on DRT-1231 at
   ``u_merge.g_engine[2].u_table.entry_data[153]_reg/SE``, a pin of a net that it had not
-  changed, and make ran the part again with that net's wires dropped too. That second route
-  was running when the session ended, so the clock part's report, naming the nets that it
-  split, was not written, and the hold part, the final stages and the top's signoff run did
-  not run.
+  changed, and make ran the part again with that net's wires dropped too. The second route
+  stopped the same way at ``u_merge.g_engine[7].u_table.entry_data[192]_reg/SE``, another
+  scan-enable pin, and the third was running when the session ended, so the clock part's
+  report, naming the nets that it split, was not written, and the hold part, the final stages
+  and the top's signoff run did not run. Each try took 20 to 25 minutes before its route
+  reaches the pin.
 
 Reading and what is open
 ~~~~~~~~~~~~~~~~~~~~~~~~
